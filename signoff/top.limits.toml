@@ -1,0 +1,64 @@
+kind = "block"
+kit = "asap7"
+cells = 28000
+
+[limits]
+# share of 3% at 1.25 times full load (2.4% at the full-load workload), with 0.4% in the tile
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8533
+uncertainty_ns = [0.008, 0.026]
+
+[[timing.clock]]
+name = "clk_line"
+modes = ["func"]
+period_ns = 2.56
+uncertainty_ns = [0.008, 0.077]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.026]
+
+[[timing.clock]]
+name = "clk_line"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.077]
+
+[[timing.port]]
+name = "line_*"
+modes = ["func"]
+input_ns = [0.0, 1.02]
+
+[[timing.port]]
+name = "host_*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.38]
+
+# workload run: one word per line cycle on all 32 lines, minimum-size frames
+[[goal]]
+figure = "bench_offered_load_pct"
+min = 100
+
+[[goal]]
+figure = "bench_delivered_pct"
+min = 100
