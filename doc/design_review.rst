@@ -1,0 +1,103 @@
+Heeler-ARB design review
+========================
+
+Before design work the plan was worked through case by case for ordinary operation,
+limits, errors and mode changes, and budgets. A second pass on the fixed plan found
+six more cases (R1 to R6). Each row gives the failing case, its severity, the fix or the
+reason for none, and what covers it. Bench runs are named as in the specification,
+section Verification, and model tests are in ``model/``. No requirement was eased.
+
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| Id  | Severity | Failing case                                 | Fix                                    | Covered by                     |
++=====+==========+==============================================+========================================+================================+
+| D1  | serious  | A line idle for two line cycles has its root | Line-root enable taken from the        | partial, config                |
+|     |          | gate closed, and an enable flop sampling     | ``line_valid`` port without a          |                                |
+|     |          | ``line_valid`` opens it one edge late, so    | register. The top holds ``cfg_req``    |                                |
+|     |          | word 0 of every frame after an idle gap is   | until ``cfg_ack``.                     |                                |
+|     |          | lost. A one-cycle ``cfg_req`` to a gated     |                                        |                                |
+|     |          | tile is lost the same way.                   |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D2  | serious  | Root-gate enables reset to 0 keep the gates  | Every root enable includes the         | resets, four-state simulation  |
+|     |          | closed through reset, so nothing behind them | synchronized reset. The gate wake is   | after reset                    |
+|     |          | is reset and ``egr_valid`` stays unknown.    | part of the minimum reset length.      |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D3  | serious  | A reset of one domain alone returns one FIFO | Each reset is synchronized into both   | resets                         |
+|     |          | pointer to 0 while the other side keeps      | domains and holds both halves of every |                                |
+|     |          | running, so stale words are read into a      | crossing. Line words are dropped until |                                |
+|     |          | released packet.                             | the next ``line_sop`` after both       |                                |
+|     |          |                                              | resets. Minimum length 24 ns.          |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D4  | serious  | A long first copy ends with a MAC error      | ``egr_error`` and ``out_error`` on the | errors, ``test_tile`` error    |
+|     |          | after most of it has left. Without an error  | last word. Counted as a bad end, and   | cases                          |
+|     |          | bit the book builder takes it as good, and   | the hash is taken from the next clean  |                                |
+|     |          | the clean copies count as mismatches.        | copy.                                  |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D5  | serious  | A number lost on three lines while the       | Reserve of one descriptor and 12       | gaps, ``test_tile`` reserve    |
+|     |          | fourth lags: later packets take every        | blocks for an in-order arrival. Held   | case, message model            |
+|     |          | descriptor, the engine waits for space,      | arrivals beyond that are refused       |                                |
+|     |          | FIFOs overflow and the missing number can    | unmarked, and the engine never waits.  |                                |
+|     |          | never be taken.                              |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D6  | serious  | Three lines lag the fourth by one frame, so  | Ingress compares with a registered     | lag, the 16-cycle assertion,   |
+|     |          | late copies and the in-order arrival request | expected value, candidates win over    | ``test_tile`` lag case         |
+|     |          | together and round robin grants it 6 cycles  | late copies, and late copies bypass    |                                |
+|     |          | late (19 against 16).                        | the loop. Worst case 15 cycles.        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D7  | serious  | All 32 lines start in one line cycle. One    | The beat with word 6 leaves at once,   | workload, the 14-cycle         |
+|     |          | feed per beat puts the eighth feed's word 6  | per-tile FIFOs feed one round robin    | assertion                      |
+|     |          | at 17 cycles, and a packer that waits for    | with replies below feeds. Fixed path   |                                |
+|     |          | four words adds 10.                          | at most 7 cycles.                      |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D8  | moderate | Aligned copies finish together, and a        | Same-cycle ends compared directly with | aligned, ``test_tile`` aligned |
+|     |          | compare can read the slot before the first   | the hash being written. A slot's hash  | case                           |
+|     |          | copy's hash is written, giving a false       | write is served before any read.       |                                |
+|     |          | mismatch.                                    |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D9  | moderate | With a table read and a loop pass per held   | Held bitmap per session in flip-flops, | gaps, ``test_tile`` run case   |
+|     |          | packet, a filled gap with three held packets | and the whole run released in one      |                                |
+|     |          | delays the next in-order arrival past 16     | pass.                                  |                                |
+|     |          | cycles.                                      |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D10 | serious  | Root-gate enable flops on an early branch    | Enable flops clocked at the leaves'    | flat clock report (not run     |
+|     |          | give 330 ps of skew against 100 ps, and port | insertion delay, about 300 ps left for | yet)                           |
+|     |          | registers far from the mean arrival.         | the enable path.                       |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| D11 | moderate | A VDD and VSS bump checkerboard at 50 um     | Split 2.0% top and 0.4% tile, M8 and   | early IR run at the top (not   |
+|     |          | puts same-rail bumps 70.7 um apart, and the  | M9 mesh with wide M9 straps.           | run yet)                       |
+|     |          | top's drop reaches 2.0 to 2.6% against a     |                                        |                                |
+|     |          | smaller share.                               |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| R1  | serious  | Two sessions of one feed reach the output    | ``out_session`` on every packet beat,  | sessions, ``test_tile``        |
+|     |          | with the same sequence numbers and nothing   | from ``egr_session``.                  | session case                   |
+|     |          | tells them apart.                            |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| R2  | serious  | After a reset the expected value is 0, so a  | The first arrival after a reset or     | sessions, resets, gaps,        |
+|     |          | running feed is beyond the window forever.   | identifier write is adopted. Gap-timer | ``test_tile`` adoption cases   |
+|     |          | After an outage longer than the window the   | expiry with nothing held makes the     |                                |
+|     |          | same happens.                                | next arrival adopted.                  |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| R3  | serious  | Line 0 delivers number 100 first with an     | Open. The specification states it as a | errors (shows the limitation)  |
+|     |          | error found only at ``line_eop``, lines 1 to | known limitation.                      |                                |
+|     |          | 3 deliver it clean. The first copy leaves    |                                        |                                |
+|     |          | closed with ``out_error`` and the clean      |                                        |                                |
+|     |          | bodies are dropped, so no good 100 reaches   |                                        |                                |
+|     |          | the book builder.                            |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| R4  | moderate | A copy more than 32 numbers late reads the   | A tag of number bits 14 to 5 per slot. | lag, ``test_tile`` slot tag    |
+|     |          | slot of a newer number, gives a false        | A copy with a different tag counts     | case                           |
+|     |          | mismatch and sets the wrong mask bit.        | only as late.                          |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| R5  | serious  | With two feeds active and six quiet, the     | Only tiles that accepted a packet in   | vote, partial, ``test_vote``   |
+|     |          | quiet tiles see no events and outvote the    | the window vote. A tie is unhealthy,   |                                |
+|     |          | tiles that see a bad path.                   | and with no voter the last result      |                                |
+|     |          |                                              | stays.                                 |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| R6  | moderate | Copies of the expected number from several   | Requests equal to the expected value   | lag, aligned, ``test_tile``    |
+|     |          | lines and an ahead-of-gap arrival meet at    | first, and all requests for one packet | priority case                  |
+|     |          | the engine, and serving them one per loop    | answered in one pass.                  |                                |
+|     |          | pass delays the in-order packet past its     |                                        |                                |
+|     |          | bound.                                       |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+
+Noted, not a fault: hold repair on the fake SRAMs' inputs (about 50 ps at every corner)
+adds several thousand buffers per tile, which count among the placed cells.

@@ -1,0 +1,791 @@
+Heeler-ARB specification
+========================
+
+Heeler-ARB is a quorum arbiter for sequenced market-data feeds. Each of eight feeds
+arrives as identical UDP packets on four redundant 25GbE lines. The arbiter releases
+every sequence number of a session once, in order, on its first arrival from any line,
+and delivers the eight deduplicated feeds on one 256-bit stream to the book builder.
+It is built in ASAP7 for a 1.171875 GHz core clock as eight copies of one hardened
+tile and a top level that holds the shared logic.
+
+Port lists, stream rules and register fields are given in the interface document.
+
+
+Levels and names
+----------------
+
++-------+--------------+----------------------------+---------------+------------------+
+| Level | Module       | Instances                  | Sign-off name | Planned cells    |
++=======+==============+============================+===============+==================+
+| Tile  | ``arb_tile`` | ``u_tile0`` to ``u_tile7`` | ``tile``      | 26,000           |
++-------+--------------+----------------------------+---------------+------------------+
+| Top   | ``arb_top``  | design top                 | ``top``       | 14,000 own cells |
++-------+--------------+----------------------------+---------------+------------------+
+
+Feed ``f`` is served by ``u_tile<f>``. Line ``l`` of every feed arrives over physical
+network path ``l`` (0 to 3), so the top line index is ``4f + l``. The tile is hardened
+once and placed eight times with no parameter override.
+
+The package ``arb_pkg`` holds the sizes. ``SESSIONS`` is 12 (8 to 16 are accepted),
+``WINDOW`` is 32 sequence numbers, the body buffer has 64 descriptors and 64 blocks of
+16 words, and ``RESERVE_BLOCKS`` is 12.
+
+Each tile contains, in pipeline order:
+
++-------------------+-------------------+----------------------------------------+--------------------------+
+| Unit              | Instance          | Function                               | Memory                   |
++===================+===================+========================================+==========================+
+| Line ingress (x4) | ``u_ingress0..3`` | capture, clock crossing, header parse, | ``fakeregfile_64x64``    |
+|                   |                   | CRC-32C                                |                          |
++-------------------+-------------------+----------------------------------------+--------------------------+
+| Sequence engine   | ``u_seq``         | expected value, held bitmap and gap    | flip-flops               |
+|                   |                   | timer per session, release decisions   |                          |
++-------------------+-------------------+----------------------------------------+--------------------------+
+| Sequence table    | ``u_seqtab``      | first-copy hash, arrival mask, first   | 2 x ``fakeram_256x64``   |
+|                   |                   | line and first-arrival time per slot   |                          |
++-------------------+-------------------+----------------------------------------+--------------------------+
+| Body buffer       | ``u_body``        | first-copy words, release list, egress | 2 x ``fakeram_256x128``, |
+|                   |                   |                                        | ``fakeram7_64x28``       |
++-------------------+-------------------+----------------------------------------+--------------------------+
+| Statistics        | ``u_stats``       | per-line counters and vote events      | flip-flops               |
++-------------------+-------------------+----------------------------------------+--------------------------+
+| Configuration     | ``u_cfg``         | registers and the ``cfg_`` bus         | flip-flops               |
++-------------------+-------------------+----------------------------------------+--------------------------+
+
+There are nine macros per tile and 72 in all. Every macro, clock gate and synchronizer
+is instantiated through a wrapper (``sram_*``, ``clock_gate``, ``sync_bit``,
+``sync_reset``). The kit has no usable model for ``fakeram7_64x28`` or
+``fakeregfile_64x64``, so the project keeps its own simulation models of all four
+macros.
+
+The top contains the merge of the eight egress streams onto ``out_``, the 64-bit
+timestamp, the health vote and the configuration decoder.
+
+
+Clocks and modes
+----------------
+
++--------------+--------------+----------+--------------------------+-----------------------------+
+| Clock        | Frequency    | Period   | Setup / hold uncertainty | Use                         |
++==============+==============+==========+==========================+=============================+
+| ``clk_core`` | 1.171875 GHz | 853.3 ps | 26 / 8 ps                | everything but line capture |
++--------------+--------------+----------+--------------------------+-----------------------------+
+| ``clk_line`` | 390.625 MHz  | 2560 ps  | 77 / 8 ps                | the 32 MAC receive ports    |
++--------------+--------------+----------+--------------------------+-----------------------------+
+
+The core clock is three times the line word rate. The two clocks are asynchronous.
+Every crossing is a Gray-coded FIFO pointer or a flag through a two-stage
+``sync_bit``, or a reset through a three-stage ``sync_reset``.
+
+The functional mode is ``func``. In the ``shift`` mode both clock ports run at 100 MHz
+(10 ns) under the same clock names and ``scan_en`` is 1. Capture uses the functional
+clocks and constraints. There is no test-mode pin. ``scan_en`` drives the test
+enable of every clock gate, so every gate is open while the chains shift.
+
+
+Resets
+------
+
+``rst_core_n`` and ``rst_line_n`` are active low and asynchronous at the ports. The
+top and every tile synchronize each of them into both clock domains through three
+stages. ASAP7 has no scan flip-flop with an asynchronous reset, so the port reset
+enters only the D input of the first synchronizer stage and every other register
+is reset synchronously. Assertion therefore needs both clocks running, and every
+root clock gate is held open while a synchronized reset is asserted.
+
+While either reset is asserted, both halves of every clock crossing are held in
+reset: the FIFO write and read pointers, the capture stage, and the parse and CRC
+state. Line words are dropped until the next ``line_sop`` after both resets have
+ended.
+
+Effect of each reset
+~~~~~~~~~~~~~~~~~~~~
+
++---------------------------------------+----------------------+----------------------+---------------+
+| State                                 | ``rst_core_n`` alone | ``rst_line_n`` alone | both          |
++=======================================+======================+======================+===============+
+| Capture, FIFOs, parse and CRC         | reset                | reset                | reset         |
++---------------------------------------+----------------------+----------------------+---------------+
+| Open copies on the lines              | abandoned            | end bad              | abandoned     |
++---------------------------------------+----------------------+----------------------+---------------+
+| Engine state, held packets, timers    | reset                | kept                 | reset         |
++---------------------------------------+----------------------+----------------------+---------------+
+| Sequence table slots                  | all unused           | kept                 | all unused    |
++---------------------------------------+----------------------+----------------------+---------------+
+| Body buffer and egress                | emptied              | kept                 | emptied       |
++---------------------------------------+----------------------+----------------------+---------------+
+| Counters and configuration registers  | reset values         | kept                 | reset values  |
++---------------------------------------+----------------------+----------------------+---------------+
+| Top merge, reply queue, vote, decoder | reset                | kept                 | reset         |
++---------------------------------------+----------------------+----------------------+---------------+
+| Timestamp                             | restarts at 0        | kept                 | restarts at 0 |
++---------------------------------------+----------------------+----------------------+---------------+
+
+A core reset restarts the core side of the whole block. A packet partly sent on
+``out_`` is cut off without ``out_last``, so the book builder must restart its own
+stream state with the arbiter's core reset. After a core reset every session is
+disabled and every frame is a header drop until the host writes the session
+identifiers. Sequence-table slots written before a core reset are never read as
+valid afterwards, so they give no loss, mismatch or latency event.
+
+A line reset alone drops the frames in progress on all 32 lines and keeps everything
+behind the engine. Every copy whose words were being written to the body buffer ends
+bad, and its packet is closed with ``egr_error`` as described under Error closing.
+The gap timers keep running, so numbers that no line delivers during the reset are
+declared lost in the normal way.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+A reset must be held long enough to pass both synchronizers, to open the clock gates
+and to reach every register behind them. The parts are added without overlap:
+
++---------------------------------------+----------------+-----------+
+| Part                                  | Cycles         | Time (ns) |
++=======================================+================+===========+
+| line-domain synchronizer              | 3 line         | 7.68      |
++---------------------------------------+----------------+-----------+
+| core-domain synchronizer              | 3 core         | 2.56      |
++---------------------------------------+----------------+-----------+
+| gate wake (tile-root enable flop and  | 4 core         | 3.41      |
+| latch, line core root below it)       |                |           |
++---------------------------------------+----------------+-----------+
+| port edge just after a clock edge     | 1 line, 1 core | 3.41      |
++---------------------------------------+----------------+-----------+
+| first edge behind the open gates with | 1 line, 1 core | 3.41      |
+| reset applied                         |                |           |
++---------------------------------------+----------------+-----------+
+| Total                                 |                | 20.48     |
++---------------------------------------+----------------+-----------+
+
+The minimum length of each reset, alone or together, is 24 ns, which leaves 3.5 ns of
+margin. Both clocks must run for the whole reset.
+
+Ports during and after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
++------------+------------------------------------------+
+| Port group | While in reset, and after the reset ends |
++============+==========================================+
+| ``line_``  | Words are dropped and not counted. A     |
+|            | frame whose ``line_sop`` comes in the    |
+|            | first three line cycles after the later  |
+|            | reset rises is dropped whole, and one    |
+|            | whose ``line_sop`` comes from the fifth  |
+|            | line cycle on is taken. The fourth cycle |
+|            | may go either way.                       |
++------------+------------------------------------------+
+| ``host_``  | Words are ignored during a core reset    |
+|            | and in the first three core cycles after |
+|            | ``rst_core_n`` rises, and taken from the |
+|            | eighth cycle on. The host must not send  |
+|            | in cycles 4 to 7 and must not resume a   |
+|            | packet that a reset cut.                 |
++------------+------------------------------------------+
+| ``out_``   | ``out_valid`` is low. ``out_ready`` is   |
+|            | ignored.                                 |
++------------+------------------------------------------+
+| ``egr_``   | ``egr_valid`` is low. ``egr_ready`` is   |
+|            | ignored.                                 |
++------------+------------------------------------------+
+| ``cfg_``   | ``cfg_ack`` stays low. A request held    |
+|            | through a reset is served after the      |
+|            | reset ends.                              |
++------------+------------------------------------------+
+| ``stat_``  | No pulses.                               |
++------------+------------------------------------------+
+
+
+Packet format
+-------------
+
+The MAC delivers a frame without FCS as one 64-bit word per line cycle while
+``line_valid`` is high, with ``line_sop`` on word 0, ``line_eop`` on the last word,
+and ``line_empty`` and ``line_error`` meaningful only with ``line_eop``. The MAC never
+waits, so the line interface has no ready. Byte lanes are little-endian: frame byte
+``8k + i`` is ``line_data[8i+7:8i]`` of word ``k``, and the unused bytes of the last
+word are the highest lanes. Multi-byte header fields are big-endian in the frame.
+
++-------+-------------+------------------------------+-----------------------------+
+| Bytes | Word, lanes | Field                        | Check                       |
++=======+=============+==============================+=============================+
+| 12-13 | 1, 4-5      | ethertype                    | 0x0800                      |
++-------+-------------+------------------------------+-----------------------------+
+| 14    | 1, 6        | IP version and header length | 0x45                        |
++-------+-------------+------------------------------+-----------------------------+
+| 23    | 2, 7        | IP protocol                  | 17 (UDP)                    |
++-------+-------------+------------------------------+-----------------------------+
+| 36-37 | 4, 4-5      | UDP destination port         | equals the tile's port      |
++-------+-------------+------------------------------+-----------------------------+
+| 38-39 | 4, 6-7      | UDP length ``U``             | 26 <= ``U`` <= 1480         |
++-------+-------------+------------------------------+-----------------------------+
+| 42-45 | 5, 2-5      | session identifier           | enabled in a ``SESSION_ID`` |
++-------+-------------+------------------------------+-----------------------------+
+| 46-47 | 5, 6-7      | message count                | ignored                     |
++-------+-------------+------------------------------+-----------------------------+
+| 48-55 | 6           | sequence number, 64 bits     | none                        |
++-------+-------------+------------------------------+-----------------------------+
+
+The frame holds ``34 + U`` bytes. The body is frame bytes 48 to ``33 + U``, which is
+``U - 14`` bytes in ``ceil((U - 14) / 8)`` words, starting with word 6. A minimum frame
+(``U`` = 26) is 60 bytes in 8 words with a 2-word body and 4 empty bytes. A maximum
+frame (``U`` = 1480) is 1514 bytes in 190 words with a 184-word body and 6 empty bytes.
+
+A frame is a header drop when any check above fails, when its session identifier
+matches no enabled ``SESSION_ID``, when its line is disabled in ``CONTROL``, or when
+``line_eop`` comes before word 6. Nothing of a header drop reaches the engine, and the
+line's header-drop counter counts it. When two enabled sessions have the same
+identifier, the lower session index is taken.
+
+A copy ends clean when ``line_eop`` comes exactly at byte ``34 + U`` with
+``line_error`` low. It ends bad on ``line_error``, on ``line_eop`` early (truncated) or
+late (length mismatch, in which case words past the body are not stored), on a
+``line_sop`` before ``line_eop`` (the open copy ends bad and the new frame starts), and
+on a reset in mid-frame.
+
+The hash of a copy is the CRC-32C (polynomial 0x1EDC6F41, reflected, initial value and
+final XOR 0xFFFFFFFF) over the body words in frame byte order, with the unused bytes of
+the last word set to zero, and with the body length in bytes (``U - 14``) then XORed
+into bits 15 to 0. Only equality of hashes is used.
+
+
+Sequence rules
+--------------
+
+Each session ``s`` keeps an expected value (the next number to release), an adopted
+flag, a held bitmap of ``WINDOW`` bits in which bit ``i`` marks number
+``expected + 1 + i`` as held in the body buffer, a gap timer and a beyond-window flag.
+
+Answers
+~~~~~~~
+
+A request carries the session and the sequence number ``n`` of a copy once its word 6
+is readable. The engine answers FIRST (the copy is stored and will be released), LATE
+(the number was taken already, and only the hash is checked) or DROP (the rest of the
+frame is discarded and the line's arrival is not recorded).
+
++-----------------------------------------+-----------------------------------------+
+| Case                                    | Answer                                  |
++=========================================+=========================================+
+| session not adopted                     | FIRST, released at once. ``n`` is       |
+|                                         | adopted and expected becomes ``n + 1``. |
++-----------------------------------------+-----------------------------------------+
+| ``n`` = expected                        | FIRST, released at once. Expected moves |
+|                                         | past ``n`` and past the whole run of    |
+|                                         | held numbers that follows, and that run |
+|                                         | is released as one list in order.       |
++-----------------------------------------+-----------------------------------------+
+| expected < ``n`` <= expected + 32, held | LATE                                    |
++-----------------------------------------+-----------------------------------------+
+| expected < ``n`` <= expected + 32, not  | FIRST and held, if the reserve rule     |
+| held                                    | allows, otherwise DROP                  |
++-----------------------------------------+-----------------------------------------+
+| ``n`` > expected + 32                   | DROP, and the beyond-window flag is set |
++-----------------------------------------+-----------------------------------------+
+| ``n`` < expected                        | LATE                                    |
++-----------------------------------------+-----------------------------------------+
+
+A held FIRST and a beyond-window DROP start the gap timer if it is not running.
+After a release, the timer restarts if held bits remain and stops if none do.
+
+Each ingress flags a request as late when ``n`` is below its registered copy of the
+session's expected value. Such a request never enters the compare and update loop and
+is answered LATE in the cycle after the request, unless its session is not adopted, in
+which case it is taken as a candidate. Expected values only grow while a session stays
+adopted, so a stale copy can only make a late copy look like a candidate, which the
+loop then answers LATE. The compare and update loop takes two cycles through the
+session select, so the engine takes at most one candidate every two cycles.
+
+Adoption
+~~~~~~~~
+
+A session is not adopted after a core reset and after any write of its
+``SESSION_ID`` register. The first arrival after either sets the expected value, so a
+feed can start at any number. A write of ``SESSION_ID`` also clears the session's held
+bitmap and stops its timer. Its held packets are discarded without release and their
+space returns to the free pool once their copies have ended. Discarded numbers are not
+counted as lost.
+
+When all lines lose more than a window of packets, every arrival is beyond the window.
+The first of them starts the gap timer. When the timer expires with nothing held, the
+session leaves the adopted state and the next arrival is adopted.
+
+Gap timer
+~~~~~~~~~
+
+The timer expires ``GAP_LIMIT`` core cycles after it starts or restarts. At expiry with
+numbers held, the numbers from the expected value up to the lowest held number are
+declared lost, expected moves to the lowest held number, and the run from there is
+released as for an in-order arrival. Every number declared lost is one loss event on
+every line. At expiry with nothing held, the session leaves the adopted state and no
+loss is counted, because the number of missing packets is unknown.
+
+Reserve rule
+~~~~~~~~~~~~
+
+A FIRST answer allocates one descriptor and ``ceil(words / 16)`` blocks, counting every
+earlier allocation. An in-order FIRST needs that much free. A held FIRST needs in
+addition ``RESERVE_BLOCKS`` (12) blocks and one descriptor left free afterwards. Twelve
+blocks hold 192 words, so an in-order maximum frame (184 words) always fits behind
+held packets. A request that does not fit is answered DROP and counted as refused, and
+its number is not marked, so a later line can still deliver it. The engine never waits
+for space, so the pause of the ingress after word 6 stays bounded. Space returns when a
+packet has left the egress.
+
+Engine priority
+~~~~~~~~~~~~~~~
+
+Candidates equal to the expected value of their session are served before candidates
+above it. All requests for the same session and number that are pending in the same
+cycle are answered in one pass, with FIRST to the lowest line and LATE to the others.
+Among other candidates of the same class the order is free. With late copies
+bypassing the loop and equal copies merged, an in-order candidate waits behind at most
+the one candidate already in the loop.
+
+A write of ``SESSION_ID`` takes effect before any request of that session that the
+engine has not yet answered.
+
+
+Release and egress
+------------------
+
+Packets are released in the order of the engine's in-order FIRST answers and run
+releases. The egress sends released packets whole, one after another, each from word 6
+to its last word. Words leave cut-through, as soon as they are written, so
+``egr_valid`` can drop between the words of a packet. The sequence number thus leaves
+in the first word of every packet, and ``egr_session`` gives the session index.
+
+Error closing
+~~~~~~~~~~~~~
+
+A first copy that ends bad after part of it has left is closed with ``egr_error`` on
+its last word. The egress holds back the most recent word of an open copy until the
+next word or the end arrives, so the error always sits on a real word. The packet then
+carries the words written before the bad end. A copy that ends bad before any of its
+words is written sends nothing. A bad end counts on the copy's line as a bad end, never
+as a mismatch, and the session's hash for that number is taken from the next copy that
+ends clean.
+
+Known limitation: corrupt first copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When line 0 delivers number 100 first with a bit error that is found only at
+``line_eop`` and lines 1 to 3 then deliver clean copies, the first copy is released
+cut-through and closed with ``out_error``. The clean copies are answered LATE and their
+bodies are dropped, so the book builder never receives a good packet 100. It must
+recover that number by its own means. This is open.
+
+
+Sequence table
+--------------
+
+The table has one slot per session and number modulo 32 (512 slots). A slot holds the
+first copy's hash and a hash-valid bit, the arrival mask of the four lines, the first
+line, a tag (bits 14 to 5 of the number) and the first-arrival time (bits 14 to 0 of
+``ts_value`` when word 6 of the first copy became readable).
+
+A FIRST answer initializes the number's slot. If the old slot is valid, every line
+missing from its arrival mask gets a loss event. Each copy answered FIRST or LATE
+reports its end. If the slot's tag differs, the copy is too late for its slot and is
+counted only as late, with no compare and no change to the mask. Otherwise the line's
+mask bit is set, a late copy's latency is recorded, and a clean copy either writes the
+hash (when none is valid) or is compared with it. A difference is a mismatch event on
+the compared copy's line.
+
+Operations on one slot are served in order of arrival. A slot initialization is served
+before any end report of the same cycle. End reports of the same slot in the same
+cycle are served first line first, then in increasing line order, and a hash write is
+served before any later read of the slot. Copies that end in the same cycle are
+compared directly with the hash being written, so aligned copies never read an old
+hash. When the first copy ends bad in the same cycle, the lowest line that ends clean
+writes the hash.
+
+A copy answered DROP leaves its line's bit clear, so it counts as a loss event on that
+line when the slot is reused unless the line delivers the number again.
+
+
+Statistics
+----------
+
+Every line has eight counters (the ``LINE_COUNT`` registers) and every tile one set of
+refusal counters (``TILE_COUNT``). The events are:
+
++---------------+-----------------------------------------+
+| Event         | Counted when                            |
++===============+=========================================+
+| first copy    | the engine answers FIRST                |
++---------------+-----------------------------------------+
+| late copy     | the engine answers LATE, including      |
+|               | copies too late for their slot          |
++---------------+-----------------------------------------+
+| loss          | a line is missing from a valid slot's   |
+|               | mask when the slot is reused, and once  |
+|               | on every line for every number declared |
+|               | lost by the timer                       |
++---------------+-----------------------------------------+
+| mismatch      | a clean late copy's hash differs from   |
+|               | the slot's hash                         |
++---------------+-----------------------------------------+
+| bad end       | a copy answered FIRST or LATE ends bad  |
++---------------+-----------------------------------------+
+| header drop   | a frame is dropped at the header        |
++---------------+-----------------------------------------+
+| latency       | a late copy within its slot adds its    |
+|               | word-6 time minus the first copy's, in  |
+|               | core cycles modulo 2\ :sup:`15`, to the |
+|               | sum and the maximum                     |
++---------------+-----------------------------------------+
+| refused       | a held FIRST is refused by the reserve  |
+|               | rule                                    |
++---------------+-----------------------------------------+
+| beyond window | an arrival is above the window          |
++---------------+-----------------------------------------+
+| gap expiry    | the gap timer expires                   |
++---------------+-----------------------------------------+
+
+``stat_loss`` and ``stat_mismatch`` pulse once per event and line, and ``stat_active``
+pulses once per FIRST answer.
+
+
+Health vote
+-----------
+
+The top counts every tile's loss and mismatch pulses per line over a window of
+``VOTE_WINDOW`` core cycles. At the end of each window every tile that pulsed
+``stat_active`` in it votes. A voting tile calls line ``l`` bad when its loss and
+mismatch events on that line in the window exceed ``VOTE_THRESHOLD``, and good
+otherwise. Path ``l`` is healthy when strictly more voting tiles call it good than bad,
+so a tie is unhealthy. With no voting tile the previous result stays. The result
+resets to all healthy (0xF), is readable in ``VOTE_RESULT``, and is sent to every tile
+as ``vote_healthy``. Quiet tiles thus never outvote the tiles that carry traffic.
+
+
+Configuration
+-------------
+
+The host sends configuration packets on ``host_`` and the replies come back on
+``out_`` with ``out_reply`` high. A packet reads or writes one 64-bit register of a tile
+or of the top. The decoder accepts one host word every cycle. Commands are carried out
+one at a time in the order received, and each reply carries the command's header word
+with a status. A command takes an entry of the four-entry reply queue when its last
+word arrives. When all four are taken, the command is neither carried out nor answered,
+and ``REPLY_DROPS`` counts it. The top reaches a tile over the ``cfg_`` bus and holds
+``cfg_req`` until the tile acknowledges. Packet, reply and register formats are in the
+interface document.
+
+A feed is configured by writing its UDP destination port and line enables in
+``CONTROL``, the gap limit in ``GAP_LIMIT``, and one ``SESSION_ID`` register with the
+enable bit for every session that the feed carries.
+
+
+Output stream
+-------------
+
+Each tile's egress runs along the spine to its own FIFO and packer at the output stage.
+A beat of ``out_`` carries words of one packet only, filled from ``out_data[63:0]``
+upwards. The beat that holds word 6 is sent as soon as it can be, partly filled if need
+be, and the later beats of the packet are filled to four words, except the last. Every
+beat of a packet carries ``out_feed`` (the tile) and ``out_session`` (the session
+index within the feed), so the book builder can keep sequence numbers per session.
+Packets of one feed never interleave. Beats of different feeds do.
+
+The output arbiter serves the feeds round robin, one beat per feed per turn. Which
+feed goes first is free, but a ready beat waits for at most seven beats of other feeds.
+Replies are served only when no feed beat is ready. A minimum frame takes two beats,
+so eight feeds at full load need 0.67 beats per core cycle.
+
+
+Latency bounds
+--------------
+
++-------+---------------------------------------+------------------------------------------+-----------+
+| Level | From                                  | To                                       | Bound     |
++=======+=======================================+==========================================+===========+
+| Tile  | the core cycle in which the FIFO word | the cycle in which that word is valid at | 16 cycles |
+|       | holding word 6 becomes readable (the  | the egress (``egr_valid`` and            |           |
+|       | synchronized write pointer covers it) | ``egr_first``)                           |           |
++-------+---------------------------------------+------------------------------------------+-----------+
+| Top   | ``egr_valid`` and ``egr_first`` at a  | ``out_valid`` with that word             | 14 cycles |
+|       | tile port                             |                                          |           |
++-------+---------------------------------------+------------------------------------------+-----------+
+
+The tile bound holds for an in-order first arrival with ``egr_ready`` high once every
+packet released before it has left the tile. The top bound holds with ``out_ready``
+high once every earlier beat of the same feed has left.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
++---------------------------------------+--------+
+| Step                                  | Cycles |
++=======================================+========+
+| FIFO read                             | 2      |
++---------------------------------------+--------+
+| parse and session lookup              | 2      |
++---------------------------------------+--------+
+| arbitration                           | 1      |
++---------------------------------------+--------+
+| wait behind the candidate in the loop | 2      |
++---------------------------------------+--------+
+| engine compare and update             | 2      |
++---------------------------------------+--------+
+| answer to the ingress                 | 1      |
++---------------------------------------+--------+
+| body-buffer write                     | 1      |
++---------------------------------------+--------+
+| release                               | 1      |
++---------------------------------------+--------+
+| body-buffer read                      | 2      |
++---------------------------------------+--------+
+| egress register                       | 1      |
++---------------------------------------+--------+
+| Worst case                            | 15     |
++---------------------------------------+--------+
+
+Only words from word 6 on are written to the body buffer, so no word waits while the
+engine decides. The ingress stops reading its FIFO after word 6 until the answer
+arrives, and the FIFO absorbs the pause. The FIFO read port runs at one word per core
+cycle against 4/3 words per core cycle into the tile at full line rate, and first
+copies are at most one line's rate in the long run.
+
+Top pipeline
+~~~~~~~~~~~~
+
+The fixed path is at most 7 cycles: egress capture 1, spine 2, packer 1, arbiter and
+output register 2, and 1 spare. All eight tiles can release word 6 in the same cycle
+because every line shares ``clk_line``, and the round robin then adds at most 7 cycles,
+which gives 14.
+
+
+Clock gating
+------------
+
+With no traffic the standard-cell power must fall to 15% of full load, so no large
+tree runs free. Root gates sit at the top of each tile's tree.
+
++---------------------+------------------------------+------------------------------------------+
+| Gate                | Clock                        | Enable                                   |
++=====================+==============================+==========================================+
+| Tile root           | ``clk_core`` at the tile pin | any line busy, engine, table or buffer   |
+|                     |                              | work pending, egress valid, ``cfg_req``, |
+|                     |                              | or a synchronized reset                  |
++---------------------+------------------------------+------------------------------------------+
+| Line core root (x4) | tile-root output             | that line's FIFO not empty or frame in   |
+|                     |                              | progress, or reset                       |
++---------------------+------------------------------+------------------------------------------+
+| Line root (x4)      | ``clk_line`` at the tile pin | that line's ``line_valid`` port, data in |
+|                     |                              | the capture stage, or the line-domain    |
+|                     |                              | reset                                    |
++---------------------+------------------------------+------------------------------------------+
+
+The line-root enable is taken from the ``line_valid`` port without a register, so the
+first word after an idle line is captured at its own edge. The top holds ``cfg_req``
+until the tile acknowledges, so a request to a gated tile is never lost. Every enable
+includes the synchronized reset, so the gates are open while a reset is asserted.
+
+The tile-root and line-core enables come from flip-flops on the ungated branch,
+clocked at the leaves' insertion delay and never from an early branch, with at most a
+few gates before the clock gate. Such an enable is launched at about 550 ps and
+captured at the root gate at about 210 ps of the next cycle, which gives
+853.3 + 210 - 550 - 26 = 487 ps. After 5% variation on both clock paths, the flop's
+clock-to-output delay and the gate's setup, about 300 ps remains for logic. The line
+root enable arrives 1,080 ps after the line clock's mean arrival and has more than a
+microsecond to the next edge.
+
+Only the reset and pointer synchronizers and the enable flip-flops run on ungated
+clocks. Synthesis adds register-level gates below the roots, so that at least 92% of
+flip-flops sit behind a gate. Every SRAM enable is low whenever its unit has no work.
+A quiet line wakes in about six core cycles, against the 192 core cycles that its
+64-word FIFO takes to fill at line rate.
+
+
+Floorplan
+---------
+
+The die holds two rows of four tiles about a horizontal spine. The upper row is placed
+R0 and the lower row MX, so every tile has its line edge at the die edge and its spine
+edge on the spine.
+
+Tile outline
+~~~~~~~~~~~~
+
+The first estimate takes 26,000 cells at about 0.1 um\ :sup:`2` each and the nine
+macros, at 53% utilization and a 3:2 aspect ratio (width to height):
+
++-----------------------+----------------+---------------------+
+| Item                  | Arithmetic     | Area (um\ :sup:`2`) |
++=======================+================+=====================+
+| standard cells        | 26,000 x 0.1   | 2,600               |
++-----------------------+----------------+---------------------+
+| FIFO macros           | 4 x 8.36 x 28  | 936                 |
++-----------------------+----------------+---------------------+
+| sequence-table macros | 2 x 16.72 x 42 | 1,404               |
++-----------------------+----------------+---------------------+
+| body-buffer macros    | 2 x 16.72 x 84 | 2,809               |
++-----------------------+----------------+---------------------+
+| descriptor store      | 14.63 x 6      | 88                  |
++-----------------------+----------------+---------------------+
+| Total                 |                | 7,838               |
++-----------------------+----------------+---------------------+
+| Core at 53%           | 7,838 / 0.53   | 14,788              |
++-----------------------+----------------+---------------------+
+
+A 3:2 core of 14,788 um\ :sup:`2` is 148.9 by 99.3 um. Rounded up to the placement
+grid (0.054 um sites, 0.27 um rows) the tile core is 149.04 by 99.36 um, 2,760 sites
+by 368 rows, at 52.9% utilization. These figures are redone from the first synthesis,
+whose hold buffers on the macro inputs add cells.
+
+Inside the tile (R0, lines on the north edge, spine on the south edge):
+
+* The four FIFO macros stand along the north edge, each under its own line's pins.
+* The body-buffer macros stand against the west and east core edges from the south
+  edge up, the western one flipped MY, so both pin edges face inward. At 84 um they
+  leave 15 um at the north edge, so the FIFO macros stand clear of them.
+* The sequence-table macros are at the centre, beside the sequence engine.
+* The descriptor store is at the south edge next to the egress pins.
+* Macro halos leave room for hold buffers on the macro pins, and narrow channels get
+  soft blockages.
+
+Egress, ``cfg_``, ``ts_value``, ``stat_`` and ``vote_healthy`` pins are on the south
+edge and line pins on the north edge, with the clock pins at the middle of the south
+edge.
+
+Die
+~~~
+
+Channels between tiles are 10 um (at most 12 um), the spine is 30 um, a 6 um strip at
+the north and south edges holds the line ports' buffers, and 10 um is kept at the west
+and east edges. The die is then 4 x 149.04 + 3 x 10 + 2 x 10 = 646 um wide and
+2 x 99.36 + 30 + 2 x 6 = 241 um high. The ``out_`` and ``host_`` ports are on the west
+edge at the spine. ``clk_core``, ``clk_line`` and both resets enter on the north edge in
+the channel between columns 1 and 2, so the top's tree starts at the die centre and
+reaches the eight tile clock pins over equal paths.
+
+
+Clock tree budget
+-----------------
+
+Insertion delay from a top clock port to any register is at most 595 ps and skew at
+most 100 ps across both levels, for both clocks. The top tree reaches every tile clock
+pin in 200 ps, matched within 20 ps, and the tile's root gate and tree take 350 ps, so
+leaves sit at about 550 ps with 45 ps to spare. Registers at the tile ports are kept
+near the mean arrival. The fake SRAMs need about 50 ps of hold on every input at every
+corner, so room is left for about five hold buffers per macro input. The project's
+own script measures insertion and skew on flat timing through both levels.
+
+
+Tile port budgets
+-----------------
+
+The tile's budgets come from the top's timing and are stated against the mean clock
+arrival at the tile's registers. Every core-side port of the tile goes to or comes from
+a flip-flop, and the top's spine registers two cycles each way.
+
++---------------------------------------+-----------------------+------------------------------------------+
+| Ports                                 | Budget                | Derivation                               |
++=======================================+=======================+==========================================+
+| ``line_`` inputs                      | 1,080 ps in           | the top's 1,020 ps plus 60 ps for the    |
+|                                       |                       | edge buffer and wire                     |
++---------------------------------------+-----------------------+------------------------------------------+
+| ``cfg_`` inputs, ``egr_ready``,       | 400 ps in             | spine register, clock-to-output and wire |
+| ``vote_healthy``                      |                       |                                          |
++---------------------------------------+-----------------------+------------------------------------------+
+| ``ts_value``                          | 550 ps in             | unregistered fan-out from the counter at |
+|                                       |                       | the spine centre to the farthest tile    |
++---------------------------------------+-----------------------+------------------------------------------+
+| ``egr_``, ``cfg_``, ``stat_`` outputs | 500 ps out            | wire to the first spine register and its |
+|                                       |                       | setup                                    |
++---------------------------------------+-----------------------+------------------------------------------+
+| ``scan_in``, ``scan_out``             | 400 ps in, 500 ps out | in ``shift`` on the chain's clock        |
++---------------------------------------+-----------------------+------------------------------------------+
+
+A core output thus has 853.3 - 500 = 353 ps from its flip-flop's clock and a core input
+453 ps to its first flip-flop, both before uncertainty. Every input is driven by
+``BUFx8_ASAP7_75t_R`` and every output carries 10 fF at both levels.
+
+
+Power grid and IR drop
+----------------------
+
+Tiles route signals on M1 to M6 and carry power on M1 rails and M5 and M6 straps, with
+their supply pins on M6. The top routes signals up to M7, joins the tiles' M6 pins with
+M7 straps, and carries power on M8 and M9. Bumps sit on M9 on a 50 um grid with VDD and
+VSS in a checkerboard, so bumps of one rail are 70.7 um apart. The top's supply sources
+are the bumps' footprints on the M9 straps.
+
+The static-drop limit is 3% at 1.25 times full-load power. Drop scales with current, so
+at the full-load workload (all 32 lines at line rate with minimum frames) the limit is
+3 / 1.25 = 2.4%. The drops of the two levels add, so the limit is split 2.0% to the top
+and 0.4% to the tile. The top's M8 and M9 mesh has wide M9 straps for the 70.7 um bump
+spacing, and an early IR run at estimated currents checks it.
+
+SRAM power in power and IR reports is the requirements' estimate per macro: 2.5 mW per
+256x128, 1.6 mW per 256x64, 1.2 mW per 64x64 and 0.6 mW per 64x28. That is 13.6 mW per
+tile and 108.8 mW for the block. Figures that rest on these values or on the
+typical-only SRAM views are estimates.
+
+
+Scan
+----
+
+The design has full scan with 18 chains. Tile ``t`` has chain ``2t`` on ``clk_core``
+and chain ``2t + 1`` on ``clk_line``, and the top's own registers form chain 16 on
+``clk_core`` and chain 17 on ``clk_line``. ``scan_en`` is shared. The RTL ties every
+``scan_out`` to 0, and the chains are stitched by placement after the first global
+placement.
+
+
+Verification
+------------
+
+The reference model in ``model/`` is written from this document. It gives the egress
+packets of a tile in release order with their error flags and session index, the
+per-line counters and the health vote, and it leaves the order between feeds free. The
+self-checking testbench is written from this document by someone other than the RTL's
+author and asserts both latency bounds in every run. Its runs are:
+
++----------+------------------------------------------+
+| Run      | Covers                                   |
++==========+==========================================+
+| workload | one word per line cycle on all 32 lines  |
+|          | with minimum frames, all lines starting  |
+|          | in one cycle, throughput and full-load   |
+|          | activity                                 |
++----------+------------------------------------------+
+| idle     | no traffic, activity for the idle power  |
+|          | ratio                                    |
++----------+------------------------------------------+
+| partial  | two feeds at line rate and six quiet,    |
+|          | quiet lines waking after short and long  |
+|          | idle gaps                                |
++----------+------------------------------------------+
+| resets   | each reset alone and both, in            |
+|          | mid-traffic, at the minimum length, from |
+|          | a random start, in each cycle of a       |
+|          | crossing, and an access in the first     |
+|          | cycle after each reset                   |
++----------+------------------------------------------+
+| errors   | MAC error, truncated frame and length    |
+|          | mismatch on the first copy, header drops |
++----------+------------------------------------------+
+| gaps     | gaps filled by a lagging line, runs of   |
+|          | held packets, gap expiry, the reserve    |
+|          | rule                                     |
++----------+------------------------------------------+
+| lag      | lines lagging by exactly one frame and   |
+|          | by more than a window                    |
++----------+------------------------------------------+
+| aligned  | copies ending in the same cycle on all   |
+|          | four lines                               |
++----------+------------------------------------------+
+| config   | every register, reply status codes, the  |
+|          | reply queue, reads of idle tiles         |
++----------+------------------------------------------+
+| vote     | the health vote with quiet tiles, ties   |
+|          | and threshold crossings                  |
++----------+------------------------------------------+
+| sessions | interleaved sessions, ``out_session``,   |
+|          | adoption and identifier writes           |
++----------+------------------------------------------+
