@@ -1,0 +1,524 @@
+module seq_engine import arb_pkg::*; (
+  input  logic clk,
+  input  logic rst,
+  input  logic [LINES-1:0] req_valid,
+  input  logic [LINES*SESSION_BITS-1:0] req_session,
+  input  logic [LINES*64-1:0] req_seq,
+  input  logic [LINES-1:0] req_inorder,
+  input  logic [LINES-1:0] req_late,
+  input  logic [LINES*8-1:0] req_words,
+  input  logic [LINES*3-1:0] req_empty,
+  input  logic [LINES*16-1:0] req_ts,
+  output logic [LINES-1:0] ans_valid,
+  output logic [LINES*2-1:0] ans_kind,
+  output logic [LINES*DESC_BITS-1:0] ans_desc,
+  output logic [SESSIONS*64-1:0] expected,
+  input  logic [SESSIONS-1:0] session_reset,
+  input  logic [19:0] gap_limit,
+  input  logic [BLOCK_BITS:0] free_blocks,
+  input  logic [DESC_BITS:0] free_descs,
+  input  logic [DESC_BITS-1:0] next_desc,
+  output logic alloc_valid,
+  output logic [7:0] alloc_words,
+  output logic [2:0] alloc_empty,
+  output logic [SESSION_BITS-1:0] alloc_session,
+  output logic [WINDOW_BITS-1:0] alloc_seq_low,
+  output logic [1:0] alloc_line,
+  output logic alloc_held,
+  output logic rel_valid,
+  output logic [DESC_BITS-1:0] rel_desc,
+  output logic run_valid,
+  output logic [SESSION_BITS-1:0] run_session,
+  output logic [WINDOW_BITS-1:0] run_first_low,
+  output logic [WINDOW_BITS:0] run_count,
+  input  logic run_ready,
+  output logic slot_valid,
+  output logic [SESSION_BITS-1:0] slot_session,
+  output logic [63:0] slot_seq,
+  output logic [1:0] slot_line,
+  output logic [15:0] slot_ts,
+  output logic ev_gap_loss,
+  output logic ev_refused,
+  output logic ev_beyond,
+  output logic ev_expiry,
+  output logic [LINES-1:0] ev_first,
+  output logic [LINES-1:0] ev_late,
+  output logic busy
+);
+
+  // numbers up to WINDOW ahead fit in STEP_BITS, so the new expected value is a short add
+  localparam int STEP_BITS = WINDOW_BITS + 1;
+  localparam int NEED_BITS = BLOCK_BITS + 1;
+
+  // session state
+  logic [63:0] expected_q [SESSIONS];
+  logic [WINDOW-1:0] held_q [SESSIONS];
+  logic [19:0] timer_q [SESSIONS];
+  logic [SESSIONS-1:0] adopted_q;
+  logic [SESSIONS-1:0] beyond_q;
+  logic [SESSIONS-1:0] timer_run_q;
+  logic [SESSIONS-1:0] timer_expired;
+
+  for (genvar s = 0; s < SESSIONS; s++) begin : g_session_view
+    assign expected[64*s +: 64] = expected_q[s];
+    assign timer_expired[s] = timer_run_q[s] && timer_q[s] >= gap_limit;
+  end
+
+  // request fields per line
+  logic [SESSION_BITS-1:0] line_session [LINES];
+  logic [63:0] line_seq [LINES];
+  logic [SESSIONS-1:0] line_session_onehot [LINES];
+  logic [LINES-1:0] line_adopted;
+  logic [LINES-1:0] line_taken_q;
+  logic [LINES-1:0] line_open;
+  logic [LINES-1:0] late_path;
+  logic [LINES-1:0] candidate;
+  logic [LINES-1:0] urgent;
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      line_session[l] = req_session[SESSION_BITS*l +: SESSION_BITS];
+      line_seq[l] = req_seq[64*l +: 64];
+      for (int s = 0; s < SESSIONS; s++)
+        line_session_onehot[l][s] = line_session[l] == SESSION_BITS'(s);
+      line_adopted[l] = |(line_session_onehot[l] & adopted_q);
+    end
+  end
+
+  // a line answered this cycle still shows its old request
+  assign line_open = req_valid & ~line_taken_q & ~ans_valid;
+
+  // stale expected copies only make a late copy look early, so a late flag is trusted once adopted
+  assign late_path = line_open & req_late & line_adopted;
+  assign candidate = line_open & ~late_path;
+  assign urgent = candidate & (req_inorder | ~line_adopted);
+
+  // loop pipeline registers
+  logic sel_valid;
+  logic sel_expiry;
+  logic [SESSION_BITS-1:0] sel_session;
+  logic [SESSIONS-1:0] sel_session_onehot;
+  logic [LINES-1:0] sel_match;
+  logic [1:0] sel_first;
+  logic [63:0] sel_seq;
+  logic [7:0] sel_words;
+  logic [2:0] sel_empty;
+  logic [15:0] sel_ts;
+
+  logic cmp_valid;
+  logic cmp_expiry;
+  logic cmp_cancel;
+  logic [SESSION_BITS-1:0] cmp_session;
+  logic [SESSIONS-1:0] cmp_session_onehot;
+  logic [LINES-1:0] cmp_match;
+  logic [1:0] cmp_first;
+  logic [63:0] cmp_seq;
+  logic [63:0] cmp_seq_next;
+  logic [7:0] cmp_words;
+  logic [2:0] cmp_empty;
+  logic [15:0] cmp_ts;
+  logic [NEED_BITS-1:0] cmp_need;
+  logic [NEED_BITS:0] cmp_need_reserve;
+  logic cmp_adopted;
+  logic cmp_beyond_flag;
+  logic cmp_timer_run;
+  logic cmp_expired;
+  logic [WINDOW-1:0] cmp_held;
+  logic [63:0] cmp_diff;
+  logic cmp_late;
+  logic [63:0] cmp_expected;
+  logic [63-STEP_BITS:0] cmp_expected_high_next;
+  logic [WINDOW_BITS:0] cmp_run;
+  logic [WINDOW_BITS-1:0] cmp_gap;
+
+  logic run_stage_q;
+  logic [SESSION_BITS-1:0] run_stage_session;
+  logic [WINDOW_BITS-1:0] run_stage_first_low;
+  logic [WINDOW_BITS:0] run_stage_count;
+
+  logic run_clear;
+  logic sel_fire;
+  logic sel_load;
+
+  assign run_clear = !run_stage_q && (!run_valid || run_ready);
+  assign sel_fire = sel_valid && !cmp_valid && run_clear;
+  assign sel_load = !sel_valid || sel_fire;
+
+  // arbitration
+  logic [LINES-1:0] pool;
+  logic [LINES-1:0] winner;
+  logic [LINES-1:0] same_packet [LINES];
+  logic [LINES-1:0] match;
+  logic [LINES-1:0] first_onehot;
+  logic [1:0] first_index;
+  logic [SESSIONS-1:0] expiry_busy;
+  logic [SESSIONS-1:0] expiry_request;
+  logic [SESSIONS-1:0] expiry_onehot;
+  logic [SESSION_BITS-1:0] expiry_session;
+
+  always_comb begin
+    for (int w = 0; w < LINES; w++)
+      for (int l = 0; l < LINES; l++)
+        same_packet[w][l] = candidate[l] && line_session[l] == line_session[w] && line_seq[l] == line_seq[w];
+
+    pool = |urgent ? urgent : candidate;
+    winner = pool & ~(pool - 1'b1);
+
+    match = '0;
+    for (int w = 0; w < LINES; w++)
+      if (winner[w])
+        match = same_packet[w];
+
+    first_onehot = match & ~(match - 1'b1);
+    first_index = '0;
+    for (int l = 0; l < LINES; l++)
+      if (first_onehot[l])
+        first_index = 2'(l);
+  end
+
+  always_comb begin
+    expiry_busy = '0;
+    if (sel_valid && sel_expiry)
+      expiry_busy = expiry_busy | sel_session_onehot;
+    if (cmp_valid && cmp_expiry)
+      expiry_busy = expiry_busy | cmp_session_onehot;
+    expiry_request = timer_expired & ~expiry_busy;
+    expiry_onehot = expiry_request & ~(expiry_request - 1'b1);
+    expiry_session = '0;
+    for (int s = 0; s < SESSIONS; s++)
+      if (expiry_onehot[s])
+        expiry_session = SESSION_BITS'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sel_valid <= 1'b0;
+      line_taken_q <= '0;
+    end else begin
+      if (sel_load) begin
+        sel_valid <= |candidate || |expiry_request;
+        sel_expiry <= !(|candidate);
+        sel_match <= match;
+        sel_first <= first_index;
+        sel_seq <= line_seq[first_index];
+        sel_words <= req_words[8*first_index +: 8];
+        sel_empty <= req_empty[3*first_index +: 3];
+        sel_ts <= req_ts[16*first_index +: 16];
+        if (|candidate) begin
+          sel_session <= line_session[first_index];
+          sel_session_onehot <= line_session_onehot[first_index];
+        end else begin
+          sel_session <= expiry_session;
+          sel_session_onehot <= expiry_onehot;
+        end
+      end
+      line_taken_q <= (line_taken_q | (sel_load && |candidate ? match : '0)) & ~(cmp_valid ? cmp_match : '0);
+    end
+  end
+
+  // loop cycle 1: select the session and precompute
+  logic [63:0] pick_expected;
+  logic [WINDOW-1:0] pick_held;
+  logic [WINDOW:0] run_mask;
+  logic [WINDOW:0] gap_mask;
+  logic [WINDOW_BITS:0] run_length;
+  logic [WINDOW_BITS-1:0] gap_length;
+
+  // run of held numbers after expected, and zeros below the lowest held one
+  assign run_mask[0] = 1'b1;
+  assign gap_mask[0] = 1'b1;
+  for (genvar i = 0; i < WINDOW; i++) begin : g_prefix
+    assign run_mask[i+1] = run_mask[i] && pick_held[i];
+    assign gap_mask[i+1] = gap_mask[i] && !pick_held[i];
+  end
+
+  always_comb begin
+    pick_expected = '0;
+    pick_held = '0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      pick_expected = pick_expected | (sel_session_onehot[s] ? expected_q[s] : 64'd0);
+      pick_held = pick_held | (sel_session_onehot[s] ? held_q[s] : '0);
+    end
+
+    run_length = '0;
+    gap_length = '0;
+    for (int i = 1; i <= WINDOW; i++) begin
+      if (run_mask[i])
+        run_length = (WINDOW_BITS+1)'(i);
+      if (gap_mask[i] && i < WINDOW)
+        gap_length = WINDOW_BITS'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmp_valid <= 1'b0;
+    end else begin
+      cmp_valid <= sel_fire;
+      if (sel_fire) begin
+        cmp_expiry <= sel_expiry;
+        cmp_cancel <= |(session_reset & sel_session_onehot);
+        cmp_session <= sel_session;
+        cmp_session_onehot <= sel_session_onehot;
+        cmp_match <= sel_expiry ? '0 : sel_match;
+        cmp_first <= sel_first;
+        cmp_seq <= sel_seq;
+        cmp_seq_next <= sel_seq + 64'd1;
+        cmp_words <= sel_words;
+        cmp_empty <= sel_empty;
+        cmp_ts <= sel_ts;
+        cmp_need <= NEED_BITS'((sel_words + 8'd15) >> 4);
+        cmp_need_reserve <= (NEED_BITS+1)'((sel_words + 8'd15) >> 4) + (NEED_BITS+1)'(RESERVE_BLOCKS);
+        cmp_adopted <= |(adopted_q & sel_session_onehot);
+        cmp_beyond_flag <= |(beyond_q & sel_session_onehot);
+        cmp_timer_run <= |(timer_run_q & sel_session_onehot);
+        cmp_expired <= |(timer_expired & sel_session_onehot);
+        cmp_held <= pick_held;
+        {cmp_late, cmp_diff} <= {1'b0, sel_seq} - {1'b0, pick_expected};
+        cmp_expected <= pick_expected;
+        cmp_expected_high_next <= pick_expected[63:STEP_BITS] + 1'b1;
+        cmp_run <= run_length;
+        cmp_gap <= gap_length;
+      end
+    end
+  end
+
+  // loop cycle 2: compare and decide
+  logic high_zero;
+  logic is_equal;
+  logic is_window;
+  logic [WINDOW-1:0] window_bit;
+  logic already_held;
+  logic inorder_room;
+  logic held_room;
+  logic case_adopt;
+  logic case_inorder;
+  logic case_held;
+  logic case_duplicate;
+  logic case_late;
+  logic case_beyond;
+  logic grant_inorder;
+  logic grant_held;
+  logic first_granted;
+  answer_t pass_kind;
+  logic expiry_live;
+  logic expiry_empty;
+  logic expiry_align;
+  logic expiry_release;
+  logic advance;
+  logic [WINDOW_BITS:0] step;
+  logic step_carry;
+  logic [STEP_BITS:0] low_sum;
+  logic [63:0] advanced_expected;
+  logic [WINDOW-1:0] advanced_held;
+  logic [LINES-1:0] first_line_onehot;
+
+  always_comb begin
+    high_zero = cmp_diff[63:STEP_BITS] == '0;
+    is_equal = !cmp_late && high_zero && cmp_diff[STEP_BITS-1:0] == '0;
+    is_window = !cmp_late && high_zero && cmp_diff[STEP_BITS-1:0] != '0 && cmp_diff[STEP_BITS-1:0] <= STEP_BITS'(WINDOW);
+    for (int i = 0; i < WINDOW; i++)
+      window_bit[i] = cmp_diff[STEP_BITS-1:0] == STEP_BITS'(i + 1);
+    already_held = |(cmp_held & window_bit);
+
+    inorder_room = free_blocks >= (BLOCK_BITS+1)'(cmp_need) && free_descs >= (DESC_BITS+1)'(1);
+    held_room = (NEED_BITS+1)'(free_blocks) >= cmp_need_reserve && free_descs >= (DESC_BITS+1)'(2);
+
+    case_adopt = !cmp_expiry && !cmp_adopted;
+    case_inorder = !cmp_expiry && cmp_adopted && is_equal;
+    case_held = !cmp_expiry && cmp_adopted && is_window && !already_held;
+    case_duplicate = !cmp_expiry && cmp_adopted && is_window && already_held;
+    case_late = !cmp_expiry && cmp_adopted && cmp_late;
+    case_beyond = !cmp_expiry && cmp_adopted && !cmp_late && !is_equal && !is_window;
+
+    grant_inorder = (case_adopt || case_inorder) && inorder_room;
+    grant_held = case_held && held_room;
+    first_granted = grant_inorder || grant_held;
+    if (first_granted)
+      pass_kind = ANS_FIRST;
+    else if (case_duplicate || case_late)
+      pass_kind = ANS_LATE;
+    else
+      pass_kind = ANS_DROP;
+
+    expiry_live = cmp_expiry && cmp_expired;
+    expiry_empty = expiry_live && cmp_held == '0;
+    expiry_align = expiry_live && cmp_held != '0 && !cmp_held[0];
+    expiry_release = expiry_live && cmp_held[0];
+
+    // expected moves by step (plus one past a filled number): in order, release, or align on the lowest held
+    advance = (case_inorder && inorder_room) || expiry_release || expiry_align;
+    step = expiry_align ? (WINDOW_BITS+1)'(cmp_gap) : cmp_run;
+    step_carry = !expiry_align;
+    low_sum = (STEP_BITS+1)'(cmp_expected[STEP_BITS-1:0]) + (STEP_BITS+1)'(step) + (STEP_BITS+1)'(step_carry);
+    advanced_expected = {low_sum[STEP_BITS] ? cmp_expected_high_next : cmp_expected[63:STEP_BITS], low_sum[STEP_BITS-1:0]};
+    advanced_held = (step_carry ? cmp_held >> 1 : cmp_held) >> step;
+
+    first_line_onehot = '0;
+    first_line_onehot[cmp_first] = 1'b1;
+  end
+
+  // session state update
+  logic write_back;
+  assign write_back = cmp_valid && !cmp_cancel && !(|(session_reset & cmp_session_onehot));
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (rst) begin
+        expected_q[s] <= '0;
+        held_q[s] <= '0;
+        timer_q[s] <= '0;
+        adopted_q[s] <= 1'b0;
+        beyond_q[s] <= 1'b0;
+        timer_run_q[s] <= 1'b0;
+      end else if (session_reset[s]) begin
+        held_q[s] <= '0;
+        timer_q[s] <= '0;
+        adopted_q[s] <= 1'b0;
+        beyond_q[s] <= 1'b0;
+        timer_run_q[s] <= 1'b0;
+      end else if (write_back && cmp_session_onehot[s] && (first_granted || case_beyond || expiry_live)) begin
+        if (case_adopt) begin
+          expected_q[s] <= cmp_seq_next;
+          held_q[s] <= '0;
+          adopted_q[s] <= 1'b1;
+          beyond_q[s] <= 1'b0;
+          timer_run_q[s] <= 1'b0;
+          timer_q[s] <= '0;
+        end else if (advance) begin
+          expected_q[s] <= advanced_expected;
+          held_q[s] <= advanced_held;
+          if (!expiry_align) begin
+            timer_q[s] <= '0;
+            timer_run_q[s] <= advanced_held != '0 || (expiry_release && cmp_beyond_flag);
+            if (case_inorder && advanced_held == '0)
+              beyond_q[s] <= 1'b0;
+          end
+        end else if (expiry_empty) begin
+          adopted_q[s] <= 1'b0;
+          beyond_q[s] <= 1'b0;
+          timer_run_q[s] <= 1'b0;
+          timer_q[s] <= '0;
+        end else begin
+          if (grant_held)
+            held_q[s] <= cmp_held | window_bit;
+          if (case_beyond)
+            beyond_q[s] <= 1'b1;
+          if (!cmp_timer_run) begin
+            timer_run_q[s] <= 1'b1;
+            timer_q[s] <= '0;
+          end
+        end
+      end else if (timer_run_q[s] && !timer_expired[s]) begin
+        timer_q[s] <= timer_q[s] + 20'd1;
+      end
+    end
+  end
+
+  // answers, allocation and releases
+  logic [LINES-1:0] ans_first;
+  logic [LINES-1:0] ans_late;
+
+  always_comb begin
+    ans_first = '0;
+    ans_late = late_path;
+    if (cmp_valid && !cmp_expiry) begin
+      if (first_granted) begin
+        ans_first = first_line_onehot;
+        ans_late = ans_late | (cmp_match & ~first_line_onehot);
+      end else if (pass_kind == ANS_LATE) begin
+        ans_late = ans_late | cmp_match;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ans_valid <= '0;
+      alloc_valid <= 1'b0;
+      rel_valid <= 1'b0;
+      slot_valid <= 1'b0;
+      run_stage_q <= 1'b0;
+      run_valid <= 1'b0;
+      ev_gap_loss <= 1'b0;
+      ev_refused <= 1'b0;
+      ev_beyond <= 1'b0;
+      ev_expiry <= 1'b0;
+      ev_first <= '0;
+      ev_late <= '0;
+    end else begin
+      ans_valid <= late_path | (cmp_valid ? cmp_match : '0);
+      for (int l = 0; l < LINES; l++) begin
+        if (ans_first[l])
+          ans_kind[2*l +: 2] <= ANS_FIRST;
+        else if (ans_late[l])
+          ans_kind[2*l +: 2] <= ANS_LATE;
+        else
+          ans_kind[2*l +: 2] <= ANS_DROP;
+        ans_desc[DESC_BITS*l +: DESC_BITS] <= next_desc;
+      end
+      ev_first <= ans_first;
+      ev_late <= ans_late;
+
+      alloc_valid <= cmp_valid && first_granted;
+      rel_valid <= cmp_valid && grant_inorder;
+      slot_valid <= cmp_valid && first_granted;
+      ev_refused <= cmp_valid && (case_adopt || case_inorder || case_held) && !first_granted;
+      ev_beyond <= cmp_valid && case_beyond;
+      ev_expiry <= cmp_valid && (expiry_release || expiry_empty);
+      ev_gap_loss <= cmp_valid && expiry_release;
+
+      if (cmp_valid && (case_inorder && inorder_room || expiry_release) && cmp_run != '0) begin
+        run_stage_q <= 1'b1;
+        run_stage_session <= cmp_session;
+        run_stage_first_low <= cmp_expected[WINDOW_BITS-1:0] + 1'b1;
+        run_stage_count <= cmp_run;
+      end else if (run_stage_q && (!run_valid || run_ready)) begin
+        run_stage_q <= 1'b0;
+      end
+
+      if (run_stage_q && (!run_valid || run_ready)) begin
+        run_valid <= 1'b1;
+        run_session <= run_stage_session;
+        run_first_low <= run_stage_first_low;
+        run_count <= run_stage_count;
+      end else if (run_ready) begin
+        run_valid <= 1'b0;
+      end
+    end
+
+    if (cmp_valid) begin
+      alloc_words <= cmp_words;
+      alloc_empty <= cmp_empty;
+      alloc_session <= cmp_session;
+      alloc_seq_low <= cmp_seq[WINDOW_BITS-1:0];
+      alloc_line <= cmp_first;
+      alloc_held <= grant_held;
+      rel_desc <= next_desc;
+      slot_session <= cmp_session;
+      slot_seq <= cmp_seq;
+      slot_line <= cmp_first;
+      slot_ts <= cmp_ts;
+    end
+  end
+
+  assign busy = |req_valid || sel_valid || cmp_valid || run_stage_q || run_valid || |timer_run_q ||
+                |ans_valid || alloc_valid || rel_valid || slot_valid ||
+                ev_gap_loss || ev_refused || ev_beyond || ev_expiry;
+
+  // checks
+  for (genvar s = 0; s < SESSIONS; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst)
+      adopted_q[s] && !session_reset[s] |=> !adopted_q[s] || expected_q[s] >= $past(expected_q[s]));
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    $onehot0(ans_first));
+
+  assert property (@(posedge clk) disable iff (rst)
+    cmp_valid && first_granted && cmp_adopted |-> !cmp_late && !already_held && (is_equal || is_window));
+
+  assert property (@(posedge clk) disable iff (rst)
+    rel_valid |-> !run_valid || run_ready);
+
+endmodule

@@ -1,0 +1,46 @@
+module seq_table_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic overflow
+);
+
+  localparam int INDEX_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS:0] count;
+  logic full;
+
+  assign full = count == (INDEX_BITS+1)'(DEPTH);
+  assign head_valid = count != '0;
+  assign head_data = entry[read_index];
+  assign overflow = push && full && !pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_index <= '0;
+      write_index <= '0;
+      count <= '0;
+    end else begin
+      if (push && (!full || pop)) begin
+        entry[write_index] <= push_data;
+        write_index <= write_index == INDEX_BITS'(DEPTH - 1) ? '0 : write_index + 1'b1;
+      end
+      if (pop && head_valid)
+        read_index <= read_index == INDEX_BITS'(DEPTH - 1) ? '0 : read_index + 1'b1;
+      count <= count + (INDEX_BITS+1)'(push && (!full || pop)) - (INDEX_BITS+1)'(pop && head_valid);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !overflow);
+
+endmodule
