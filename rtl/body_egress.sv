@@ -1,0 +1,253 @@
+module body_egress import arb_pkg::*; (
+  input  logic clk,
+  input  logic rst,
+  input  logic head_valid,
+  input  logic [DESC_BITS-1:0] head_desc,
+  output logic head_pop,
+  output logic store_read,
+  input  logic store_grant,
+  input  logic [27:0] store_rdata,
+  input  logic [DESCRIPTORS*8-1:0] desc_count,
+  input  logic [DESCRIPTORS-1:0] desc_ended,
+  input  logic [DESCRIPTORS-1:0] desc_bad,
+  input  logic [BLOCKS*BLOCK_BITS-1:0] block_link,
+  output logic read_valid,
+  output logic read_bank,
+  output logic [7:0] read_addr,
+  input  logic [127:0] bank0_rdata,
+  input  logic [127:0] bank1_rdata,
+  output logic block_free_valid,
+  output logic [BLOCK_BITS-1:0] block_free,
+  output logic [1:0] desc_free_valid,
+  output logic [2*DESC_BITS-1:0] desc_free,
+  output logic [7:0] desc_free_blocks,
+  output logic egr_valid,
+  input  logic egr_ready,
+  output logic [63:0] egr_data,
+  output logic egr_first,
+  output logic egr_last,
+  output logic [2:0] egr_empty,
+  output logic egr_error,
+  output logic [SESSION_BITS-1:0] egr_session,
+  output logic [DESC_BITS-1:0] egr_desc,
+  output logic busy
+);
+
+  typedef struct packed {
+    logic [SESSION_BITS-1:0] session;
+    logic [2:0] empty;
+    logic [7:0] words;
+    logic [BLOCK_BITS-1:0] block;
+    logic [DESC_BITS-1:0] desc;
+  } packet_t;
+
+  typedef struct packed {
+    logic [7:0] index;
+    logic [SESSION_BITS-1:0] session;
+    logic [2:0] empty;
+    logic [7:0] words;
+    logic [DESC_BITS-1:0] desc;
+  } tag_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    tag_t tag;
+  } word_t;
+
+  logic fetch_pending;
+  logic [DESC_BITS-1:0] fetch_desc;
+  packet_t fetched;
+  logic next_valid;
+  packet_t next_packet;
+  logic current_valid;
+  packet_t current;
+  logic [6:0] entry;
+
+  logic [7:0] current_count;
+  logic current_ended;
+  logic [7:0] first_word;
+  logic readable;
+  logic issue;
+  logic new_block;
+  logic [BLOCK_BITS-1:0] read_block;
+  logic current_done;
+  logic current_free;
+
+  logic inflight_valid;
+  logic inflight_bank;
+  logic inflight_two;
+  tag_t inflight_tag;
+  logic [1:0] incoming_words;
+  logic [127:0] incoming_data;
+
+  word_t queue [4];
+  logic [2:0] queue_count;
+  word_t slot [6];
+  word_t head;
+  logic head_present;
+  logic [7:0] head_count;
+  logic head_ended;
+  logic head_bad;
+  logic head_last;
+  logic head_error;
+  logic load;
+
+  // descriptor fetch
+  assign store_read = head_valid && !next_valid && !fetch_pending;
+  assign head_pop = store_read && store_grant;
+
+  assign fetched.desc = fetch_desc;
+  assign fetched.block = store_rdata[5:0];
+  assign fetched.words = store_rdata[13:6];
+  assign fetched.empty = store_rdata[16:14];
+  assign fetched.session = store_rdata[20:17];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_pending <= 1'b0;
+    end else begin
+      fetch_pending <= head_pop;
+      if (head_pop)
+        fetch_desc <= head_desc;
+    end
+  end
+
+  // read issue
+  assign current_count = desc_count[8*current.desc +: 8];
+  assign current_ended = desc_ended[current.desc];
+  assign first_word = {entry, 1'b0};
+  assign readable = current_valid && first_word < current_count
+                    && (first_word + 8'd2 <= current_count || current_count == current.words
+                        || current_ended);
+  assign issue = readable && queue_count + 3'(incoming_words) <= 3'd2;
+  assign new_block = entry[2:0] == 3'd0 && entry != 7'd0;
+  assign read_block = new_block ? block_link[BLOCK_BITS*current.block +: BLOCK_BITS] : current.block;
+  assign current_done = current_valid && current_ended && first_word >= current_count;
+  assign current_free = !current_valid || current_done;
+
+  assign read_valid = issue;
+  assign read_bank = entry[0];
+  assign read_addr = {read_block, entry[2:1]};
+
+  assign block_free_valid = (issue && new_block) || current_done;
+  assign block_free = current.block;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (current_free) begin
+        current_valid <= next_valid || fetch_pending;
+        current <= next_valid ? next_packet : fetched;
+        entry <= '0;
+        next_valid <= 1'b0;
+      end else begin
+        if (fetch_pending) begin
+          next_valid <= 1'b1;
+          next_packet <= fetched;
+        end
+        if (issue) begin
+          entry <= entry + 7'd1;
+          current.block <= read_block;
+        end
+      end
+    end
+  end
+
+  // read data one cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inflight_valid <= 1'b0;
+    end else begin
+      inflight_valid <= issue;
+      if (issue) begin
+        inflight_bank <= entry[0];
+        inflight_two <= first_word + 8'd2 <= current_count;
+        inflight_tag.index <= first_word;
+        inflight_tag.session <= current.session;
+        inflight_tag.empty <= current.empty;
+        inflight_tag.words <= current.words;
+        inflight_tag.desc <= current.desc;
+      end
+    end
+  end
+
+  assign incoming_words = !inflight_valid ? 2'd0 : inflight_two ? 2'd2 : 2'd1;
+  assign incoming_data = inflight_bank ? bank1_rdata : bank0_rdata;
+
+  // word queue with the incoming words appended
+  always_comb begin
+    word_t low;
+    word_t high;
+    low.data = incoming_data[63:0];
+    low.tag = inflight_tag;
+    high.data = incoming_data[127:64];
+    high.tag = inflight_tag;
+    high.tag.index = inflight_tag.index + 8'd1;
+    for (int k = 0; k < 6; k++) begin
+      if (k < 4 && 3'(k) < queue_count)
+        slot[k] = queue[k];
+      else if (3'(k) == queue_count)
+        slot[k] = low;
+      else
+        slot[k] = high;
+    end
+  end
+
+  assign head = slot[0];
+  assign head_present = queue_count != 3'd0 || inflight_valid;
+  assign head_count = desc_count[8*head.tag.desc +: 8];
+  assign head_ended = desc_ended[head.tag.desc];
+  assign head_bad = desc_bad[head.tag.desc];
+
+  // The newest committed word of an open copy is held back, so that a copy
+  // that ends bad can still mark a real word with the error flag.
+  assign load = head_present && (head_ended || head.tag.index + 8'd1 < head_count)
+                && (!egr_valid || egr_ready);
+  assign head_last = head_ended && head.tag.index + 8'd1 == head_count;
+  assign head_error = head_last && (head_bad || head_count != head.tag.words);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(incoming_words) - 3'(load);
+      for (int k = 0; k < 4; k++)
+        queue[k] <= load ? slot[k + 1] : slot[k];
+    end
+  end
+
+  // egress register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egr_valid <= 1'b0;
+    end else if (load) begin
+      egr_valid <= 1'b1;
+      egr_data <= head.data;
+      egr_first <= head.tag.index == 8'd0;
+      egr_last <= head_last;
+      egr_error <= head_error;
+      egr_empty <= (head_last && head_count == head.tag.words) ? head.tag.empty : 3'd0;
+      egr_session <= head.tag.session;
+      egr_desc <= head.tag.desc;
+    end else if (egr_ready) begin
+      egr_valid <= 1'b0;
+    end
+  end
+
+  // descriptor release
+  assign desc_free_valid[0] = load && head_last;
+  assign desc_free[DESC_BITS-1:0] = head.tag.desc;
+  assign desc_free_blocks[3:0] = 4'((head.tag.words + 8'd15) >> 4);
+  assign desc_free_valid[1] = current_done && current_count == 8'd0;
+  assign desc_free[2*DESC_BITS-1:DESC_BITS] = current.desc;
+  assign desc_free_blocks[7:4] = 4'((current.words + 8'd15) >> 4);
+
+  assign busy = fetch_pending || next_valid || current_valid || inflight_valid
+                || queue_count != 3'd0 || egr_valid;
+
+  assert property (@(posedge clk) disable iff (rst) queue_count + 3'(incoming_words) <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst) fetch_pending |-> !next_valid);
+
+endmodule
