@@ -525,7 +525,7 @@ module arb_top import arb_pkg::*; (
     end
 
     latency: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
-      (leaving & timed[feed]) |-> (ts_value[15:0] - stamp[16*feed+:16] <= 16'd14));
+      !(leaving & timed[feed]) | (ts_value[15:0] - stamp[16*feed+:16] <= 16'd14));
   end
 
 endmodule
