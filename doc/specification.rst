@@ -437,8 +437,8 @@ refusal counters (``TILE_COUNT``). The events are:
 |               | core cycles modulo 2\ :sup:`15`, to the |
 |               | sum and the maximum                     |
 +---------------+-----------------------------------------+
-| refused       | a held FIRST is refused by the reserve  |
-|               | rule                                    |
+| refused       | a request is answered DROP for lack of  |
+|               | space                                   |
 +---------------+-----------------------------------------+
 | beyond window | an arrival is above the window          |
 +---------------+-----------------------------------------+
