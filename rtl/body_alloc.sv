@@ -94,11 +94,11 @@ module body_alloc import arb_pkg::*; (
   end
 
   // allocation never exceeds the counts it was offered
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     alloc_valid |-> free_descs != 0 && free_blocks >= (BLOCK_BITS + 1)'(alloc_blocks));
-  assert property (@(posedge clk) disable iff (rst) block_pop |-> next_block_valid);
-  assert property (@(posedge clk) disable iff (rst) alloc_valid |-> desc_map[next_desc]);
-  assert property (@(posedge clk) disable iff (rst) (block_map & block_free_mask) == '0);
-  assert property (@(posedge clk) disable iff (rst) (desc_map & desc_free_mask) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) block_pop |-> next_block_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> desc_map[next_desc]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (block_map & block_free_mask) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (desc_map & desc_free_mask) == '0);
 
 endmodule

@@ -375,10 +375,10 @@ module body_buffer import arb_pkg::*; (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     egr_valid && egr_first && watched[egr_desc] |-> 16'(ts_value - arrival[egr_desc]) <= 16'd16);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit_valid != 2'b11 || commit_desc[DESC_BITS-1:0] != commit_desc[2*DESC_BITS-1:DESC_BITS]);
 
 endmodule

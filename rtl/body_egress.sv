@@ -247,7 +247,7 @@ module body_egress import arb_pkg::*; (
   assign busy = fetch_pending || next_valid || current_valid || inflight_valid
                 || queue_count != 3'd0 || egr_valid;
 
-  assert property (@(posedge clk) disable iff (rst) queue_count + 3'(incoming_words) <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst) fetch_pending |-> !next_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count + 3'(incoming_words) <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_pending |-> !next_valid);
 
 endmodule

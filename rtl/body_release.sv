@@ -115,11 +115,11 @@ module body_release import arb_pkg::*; (
   assign head_desc = order[read_pointer[DESC_BITS-1:0]];
   assign busy = head_valid || run_active;
 
-  assert property (@(posedge clk) disable iff (rst) run_active |-> match_found);
-  assert property (@(posedge clk) disable iff (rst) !(rel_valid && run_active));
-  assert property (@(posedge clk) disable iff (rst) run_active |-> (match & (match - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) run_active |-> match_found);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rel_valid && run_active));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) run_active |-> (match & (match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push |-> (write_pointer - read_pointer) != (DESC_BITS + 1)'(DESCRIPTORS));
-  assert property (@(posedge clk) disable iff (rst) head_pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_pop |-> head_valid);
 
 endmodule
