@@ -1,0 +1,6 @@
+set core_period 853.3
+set line_period 2560
+source [file join [file dirname [info script]] tile_common.sdc]
+
+# capture and normal operation keep the scan multiplexers on their data inputs
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,57 @@
+source flow/views.tcl
+source flow/$::env(LEVEL).tcl
+read_db $::env(IN)
+
+set failures 0
+proc fail {text} {
+    global failures
+    puts "ci: FAIL $text"
+    incr failures
+}
+
+# every name in the constraints must match
+set sdc_log [with_output_to_variable text { read_sdc $::env(SDC) }]
+foreach line [split $sdc_log "\n"] {
+    if {[regexp -nocase {warning|error} $line]} { fail "constraints: $line" }
+}
+source $platform/setRC.tcl
+
+# every endpoint timed
+set unconstrained [with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }]
+if {[string trim $unconstrained] ne ""} { fail "unconstrained endpoints:\n$unconstrained" }
+
+# macros inside the core, on the grid, apart from each other
+set block [ord::get_db_block]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "macro [$inst getName] is [$inst getPlacementStatus]" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { fail "macro [$inst getName] is off the manufacturing grid" }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set o [$other getBBox]
+        if {[$box xMin] < [$o xMax] && [$o xMin] < [$box xMax] && [$box yMin] < [$o yMax] && [$o yMin] < [$box yMax]} {
+            fail "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
+
+# every supply pin on its net, and both nets whole
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] ni {POWER GROUND}} continue
+        if {[$term getNet] eq "NULL"} { fail "supply pin [$inst getName]/[[$term getMTerm] getName] is unconnected" }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch { check_power_grid -net $net } message]} { fail "power grid $net: $message" }
+}
+
+write_verilog $::env(NETLIST)
+puts "ci: [llength $macros] macros, [llength [$block getInsts]] instances, $failures failures"
+if {$failures} { exit 1 }

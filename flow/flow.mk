@@ -1,0 +1,98 @@
+LEVEL ?= tile
+OPENROAD ?= openroad
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+B = $(BUILD)/$(LEVEL)
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_64x64
+
+TOP_tile = arb_tile
+TOP_top = arb_top
+TOP = $(TOP_$(LEVEL))
+
+# the tile takes every module but the top's own
+TOP_ONLY_RTL = rtl/arb_top.sv rtl/merge_arbiter.sv rtl/merge_packer.sv rtl/merge_spine.sv rtl/health_vote.sv rtl/host_decoder.sv rtl/timestamp.sv
+RTL_tile = rtl/arb_pkg.sv $(filter-out rtl/arb_pkg.sv $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+RTL_top = rtl/arb_pkg.sv $(filter-out rtl/arb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL = $(RTL_$(LEVEL))
+
+FLOW_SDC = constraints/$(LEVEL)_flow.sdc
+SDC_FILES = $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
+VIEWS = flow/views.tcl flow/$(LEVEL).tcl
+
+.PHONY: flow flow-ci equiv-ci early floorplan-check floorplan-check-bad FORCE
+
+flow: $(B)/place.def $(B)/place.png
+
+# content hashes: a stage's hash file changes only when its inputs' content does
+define hash
+	@mkdir -p $(@D)
+	@{ echo '$(TOP) $(THREADS) $(SYNTH_DONT_USE)'; cat $(1); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(B)/synth.hash: FORCE
+	$(call hash,$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
+$(B)/floorplan.hash: $(B)/synth.hash FORCE
+	$(call hash,$< flow/floorplan.tcl $(VIEWS))
+$(B)/grid.hash: $(B)/floorplan.hash FORCE
+	$(call hash,$< flow/power_grid.tcl $(VIEWS))
+$(B)/scan_swap.hash: $(B)/grid.hash FORCE
+	$(call hash,$< flow/scan_swap.tcl $(VIEWS))
+$(B)/global_place.hash: $(B)/scan_swap.hash FORCE
+	$(call hash,$< flow/global_place.tcl $(VIEWS))
+$(B)/scan_stitch.hash: $(B)/global_place.hash FORCE
+	$(call hash,$< flow/scan_stitch.tcl $(VIEWS))
+$(B)/place.hash: $(B)/scan_stitch.hash FORCE
+	$(call hash,$< flow/place.tcl $(VIEWS))
+
+# synthesis
+$(B)/synth.v: $(B)/synth.hash
+	TOP=$(TOP) OUT=$(B) THREADS=$(THREADS) DONT_USE='$(SYNTH_DONT_USE)' MACROS='$(MACROS)' \
+	RTL='$(RTL)' SDC=$(FLOW_SDC) $(SYNTH) $(SYNTH_SCRIPT) > $(B)/synth.log 2>&1
+	@grep -E "FLOW-040" $(B)/synth.log
+
+# layout stages, each from the last one's database
+STAGE = LEVEL=$(LEVEL) TOP=$(TOP) SDC=$(FLOW_SDC)
+
+$(B)/floorplan.odb: $(B)/floorplan.hash | $(B)/synth.v
+	$(STAGE) NETLIST=$(B)/synth.v OUT=$@ $(PNR) flow/floorplan.tcl > $(B)/floorplan.log 2>&1
+$(B)/grid.odb: $(B)/grid.hash | $(B)/floorplan.odb
+	$(STAGE) IN=$(B)/floorplan.odb OUT=$@ $(PNR) flow/power_grid.tcl > $(B)/grid.log 2>&1
+$(B)/scan_swap.odb: $(B)/scan_swap.hash | $(B)/grid.odb
+	$(STAGE) IN=$(B)/grid.odb OUT=$@ $(PNR) flow/scan_swap.tcl > $(B)/scan_swap.log 2>&1
+$(B)/global_place.odb: $(B)/global_place.hash | $(B)/scan_swap.odb
+	$(STAGE) IN=$(B)/scan_swap.odb OUT=$@ $(PNR) flow/global_place.tcl > $(B)/global_place.log 2>&1
+$(B)/scan_stitch.odb: $(B)/scan_stitch.hash | $(B)/global_place.odb
+	$(STAGE) IN=$(B)/global_place.odb OUT=$@ $(PNR) flow/scan_stitch.tcl > $(B)/scan_stitch.log 2>&1
+	@grep "scan:" $(B)/scan_stitch.log
+$(B)/place.odb: $(B)/place.hash | $(B)/scan_stitch.odb
+	$(STAGE) IN=$(B)/scan_stitch.odb OUT=$@ $(PNR) flow/place.tcl > $(B)/place.log 2>&1
+	@grep "place:" $(B)/place.log
+
+# views for sign-off and a picture
+$(B)/%.def: $(B)/%.odb
+	IN=$< OUT=$@ $(PNR) flow/write_def.tcl > $(B)/$*.def.log 2>&1
+$(B)/%.png: $(B)/%.def
+	QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(B)/$*.png.log 2>&1
+
+# continuous integration: through global placement, with the chains stitched
+$(B)/ci.ok: $(B)/scan_stitch.odb flow/ci_checks.tcl
+	$(STAGE) IN=$(B)/scan_stitch.odb NETLIST=$(B)/scan_stitch.v $(PNR) flow/ci_checks.tcl > $(B)/ci_checks.log 2>&1 \
+	  || { grep -E "^ci:" $(B)/ci_checks.log; exit 1; }
+	@grep -E "^ci:" $(B)/ci_checks.log
+	@touch $@
+flow-ci: $(B)/ci.ok
+
+early: $(BUILD)/tile/place.def
+	signoff run signoff/tile.toml --early $(BUILD)/tile/place.def
+	signoff run signoff/top.toml --early $(BUILD)/top/synth.v
+
+floorplan-check: $(B)/place.def
+	$(PYTHON) checks/floorplan_check.py --settings flow/$(LEVEL).tcl --def $(B)/place.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+floorplan-check-bad:
+	! $(PYTHON) checks/floorplan_check.py --settings flow/tile.tcl --def tests/cases/floorplan_bad.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+FORCE:

@@ -1,0 +1,26 @@
+source flow/views.tcl
+source flow/$::env(LEVEL).tcl
+read_db $::env(IN)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails and straps
+define_pdn_grid -name core -pins $supply_pin_layer
+foreach layer $rail_layers {
+    add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# memories join the M5 straps from their M4 pins
+define_pdn_grid -name memories -macro -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+write_db $::env(OUT)

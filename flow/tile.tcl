@@ -1,0 +1,27 @@
+# floorplan
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin 1.08
+set macro_halo 1.08
+set channel_limit 12.0
+set hold_buffers_per_input 5
+set hold_buffer BUFx2_ASAP7_75t_R
+set pin_layers {M4 M5}
+
+# pin groups, west to east
+set north_groups {line0 line1 line2 line3}
+set south_groups {ts cfg centre egress}
+
+# power grid
+set rail_layers {M1 M2}
+set strap_layers {M5 M6}
+set supply_pin_layer M6
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.62
+set scan_flop_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}

@@ -1,0 +1,3 @@
+source flow/views.tcl
+read_db $::env(IN)
+write_def $::env(OUT)
