@@ -18,7 +18,7 @@ source $platform/setRC.tcl
 
 # every endpoint timed
 set unconstrained [with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }]
-if {[string trim $unconstrained] ne ""} { fail "unconstrained endpoints:\n$unconstrained" }
+if {[string trim $unconstrained] ni {"" 0}} { fail "unconstrained endpoints:\n$unconstrained" }
 
 # macros inside the core, on the grid, apart from each other
 set block [ord::get_db_block]
