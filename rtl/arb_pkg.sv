@@ -1,7 +1,7 @@
 package arb_pkg;
 
   // sizing
-  parameter int SESSIONS = 12;
+  parameter int SESSIONS = 8;
   parameter int SESSION_BITS = 4;
   parameter int LINES = 4;
   parameter int FEEDS = 8;
