@@ -50,7 +50,7 @@ module seq_engine import arb_pkg::*; (
   localparam int STEP_BITS = WINDOW_BITS + 1;
   localparam int NEED_BITS = BLOCK_BITS + 1;
 
-  // session state
+  // session state; the gap timer counts down from the limit
   logic [63:0] expected_q [SESSIONS];
   logic [WINDOW-1:0] held_q [SESSIONS];
   logic [19:0] timer_q [SESSIONS];
@@ -61,7 +61,7 @@ module seq_engine import arb_pkg::*; (
 
   for (genvar s = 0; s < SESSIONS; s++) begin : g_session_view
     assign expected[64*s +: 64] = expected_q[s];
-    assign timer_expired[s] = timer_run_q[s] && timer_q[s] >= gap_limit;
+    assign timer_expired[s] = timer_run_q[s] && timer_q[s] == '0;
   end
 
   // request fields per line
@@ -74,6 +74,7 @@ module seq_engine import arb_pkg::*; (
   logic [LINES-1:0] late_path;
   logic [LINES-1:0] candidate;
   logic [LINES-1:0] urgent;
+  logic [LINES-1:0] ahead;
 
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
@@ -91,7 +92,8 @@ module seq_engine import arb_pkg::*; (
   // stale expected copies only make a late copy look early, so a late flag is trusted once adopted
   assign late_path = line_open & req_late & line_adopted;
   assign candidate = line_open & ~late_path;
-  assign urgent = candidate & (req_inorder | ~line_adopted);
+  assign urgent = line_open & ~req_late & req_inorder;
+  assign ahead = line_open & ~req_late;
 
   // loop pipeline registers
   logic sel_valid;
@@ -104,6 +106,11 @@ module seq_engine import arb_pkg::*; (
   logic [7:0] sel_words;
   logic [2:0] sel_empty;
   logic [15:0] sel_ts;
+
+  // requests stay up until answered, so the first line's fields are read in cycle 1
+  assign sel_words = req_words[8*sel_first +: 8];
+  assign sel_empty = req_empty[3*sel_first +: 3];
+  assign sel_ts = req_ts[16*sel_first +: 16];
 
   logic cmp_valid;
   logic cmp_expiry;
@@ -124,8 +131,6 @@ module seq_engine import arb_pkg::*; (
   logic cmp_timer_run;
   logic cmp_expired;
   logic [WINDOW-1:0] cmp_held;
-  logic [63:0] cmp_diff;
-  logic cmp_late;
   logic [63:0] cmp_expected;
   logic [63-STEP_BITS:0] cmp_expected_high_next;
   logic [WINDOW_BITS:0] cmp_run;
@@ -151,6 +156,7 @@ module seq_engine import arb_pkg::*; (
   logic [LINES-1:0] match;
   logic [LINES-1:0] first_onehot;
   logic [1:0] first_index;
+  logic [1:0] winner_index;
   logic [SESSIONS-1:0] expiry_busy;
   logic [SESSIONS-1:0] expiry_request;
   logic [SESSIONS-1:0] expiry_onehot;
@@ -161,7 +167,13 @@ module seq_engine import arb_pkg::*; (
       for (int l = 0; l < LINES; l++)
         same_packet[w][l] = candidate[l] && line_session[l] == line_session[w] && line_seq[l] == line_seq[w];
 
-    pool = |urgent ? urgent : candidate;
+    // a late flag of a session that is not adopted goes through the loop, last
+    if (|urgent)
+      pool = urgent;
+    else if (|ahead)
+      pool = ahead;
+    else
+      pool = candidate;
     winner = pool & ~(pool - 1'b1);
 
     match = '0;
@@ -171,9 +183,13 @@ module seq_engine import arb_pkg::*; (
 
     first_onehot = match & ~(match - 1'b1);
     first_index = '0;
-    for (int l = 0; l < LINES; l++)
+    winner_index = '0;
+    for (int l = 0; l < LINES; l++) begin
       if (first_onehot[l])
         first_index = 2'(l);
+      if (winner[l])
+        winner_index = 2'(l);
+    end
   end
 
   always_comb begin
@@ -200,13 +216,10 @@ module seq_engine import arb_pkg::*; (
         sel_expiry <= !(|candidate);
         sel_match <= match;
         sel_first <= first_index;
-        sel_seq <= line_seq[first_index];
-        sel_words <= req_words[8*first_index +: 8];
-        sel_empty <= req_empty[3*first_index +: 3];
-        sel_ts <= req_ts[16*first_index +: 16];
+        sel_seq <= line_seq[winner_index];
         if (|candidate) begin
-          sel_session <= line_session[first_index];
-          sel_session_onehot <= line_session_onehot[first_index];
+          sel_session <= line_session[winner_index];
+          sel_session_onehot <= line_session_onehot[winner_index];
         end else begin
           sel_session <= expiry_session;
           sel_session_onehot <= expiry_onehot;
@@ -274,7 +287,6 @@ module seq_engine import arb_pkg::*; (
         cmp_timer_run <= |(timer_run_q & sel_session_onehot);
         cmp_expired <= |(timer_expired & sel_session_onehot);
         cmp_held <= pick_held;
-        {cmp_late, cmp_diff} <= {1'b0, sel_seq} - {1'b0, pick_expected};
         cmp_expected <= pick_expected;
         cmp_expected_high_next <= pick_expected[63:STEP_BITS] + 1'b1;
         cmp_run <= run_length;
@@ -284,7 +296,11 @@ module seq_engine import arb_pkg::*; (
   end
 
   // loop cycle 2: compare and decide
-  logic high_zero;
+  logic [STEP_BITS-1:0] low_diff;
+  logic low_borrow;
+  logic high_equal;
+  logic high_next;
+  logic cmp_late;
   logic is_equal;
   logic is_window;
   logic [WINDOW-1:0] window_bit;
@@ -314,11 +330,15 @@ module seq_engine import arb_pkg::*; (
   logic [LINES-1:0] first_line_onehot;
 
   always_comb begin
-    high_zero = cmp_diff[63:STEP_BITS] == '0;
-    is_equal = !cmp_late && high_zero && cmp_diff[STEP_BITS-1:0] == '0;
-    is_window = !cmp_late && high_zero && cmp_diff[STEP_BITS-1:0] != '0 && cmp_diff[STEP_BITS-1:0] <= STEP_BITS'(WINDOW);
+    // the distance to a number in the window fits the low bits, whichever high part it has
+    {low_borrow, low_diff} = {1'b0, cmp_seq[STEP_BITS-1:0]} - {1'b0, cmp_expected[STEP_BITS-1:0]};
+    high_equal = cmp_seq[63:STEP_BITS] == cmp_expected[63:STEP_BITS];
+    high_next = cmp_seq[63:STEP_BITS] == cmp_expected_high_next;
+    cmp_late = cmp_seq < cmp_expected;
+    is_equal = high_equal && low_diff == '0 && !low_borrow;
+    is_window = (low_borrow ? high_next : high_equal) && low_diff != '0 && low_diff <= STEP_BITS'(WINDOW);
     for (int i = 0; i < WINDOW; i++)
-      window_bit[i] = cmp_diff[STEP_BITS-1:0] == STEP_BITS'(i + 1);
+      window_bit[i] = low_diff == STEP_BITS'(i + 1);
     already_held = |(cmp_held & window_bit);
 
     inorder_room = free_blocks >= (BLOCK_BITS+1)'(cmp_need) && free_descs >= (DESC_BITS+1)'(1);
@@ -389,7 +409,7 @@ module seq_engine import arb_pkg::*; (
           expected_q[s] <= advanced_expected;
           held_q[s] <= advanced_held;
           if (!expiry_align) begin
-            timer_q[s] <= '0;
+            timer_q[s] <= gap_limit;
             timer_run_q[s] <= advanced_held != '0 || (expiry_release && cmp_beyond_flag);
             if (case_inorder && advanced_held == '0)
               beyond_q[s] <= 1'b0;
@@ -406,11 +426,11 @@ module seq_engine import arb_pkg::*; (
             beyond_q[s] <= 1'b1;
           if (!cmp_timer_run) begin
             timer_run_q[s] <= 1'b1;
-            timer_q[s] <= '0;
+            timer_q[s] <= gap_limit;
           end
         end
       end else if (timer_run_q[s] && !timer_expired[s]) begin
-        timer_q[s] <= timer_q[s] + 20'd1;
+        timer_q[s] <= timer_q[s] - 20'd1;
       end
     end
   end

@@ -96,7 +96,6 @@ module seq_table import arb_pkg::*; (
   logic access_bank;
   logic [7:0] access_address;
   logic [SESSION_BITS+WINDOW_BITS-1:0] access_slot;
-  logic access_slot_live;
   logic [1:0] access_line;
   logic [TAG_BITS-1:0] access_tag;
   logic [TIME_BITS-1:0] access_time;
@@ -163,7 +162,6 @@ module seq_table import arb_pkg::*; (
       access_bank <= issue_bank;
       access_address <= {issue_session, issue_number[WINDOW_BITS-1:1]};
       access_slot <= issue_slot;
-      access_slot_live <= issue_slot < (SESSION_BITS+WINDOW_BITS)'(SLOTS) && slot_live_q[issue_slot];
       access_tag <= issue_number[NUMBER_BITS-1:WINDOW_BITS];
       access_line <= init_line;
       access_time <= init_time;
@@ -207,6 +205,7 @@ module seq_table import arb_pkg::*; (
   logic [TIME_BITS-1:0] old_time;
   logic tag_match;
   logic [LINES-1:0] line_onehot;
+  logic access_slot_live;
   logic [15:0] latency_q;
 
   always_comb begin
@@ -216,6 +215,7 @@ module seq_table import arb_pkg::*; (
     old_mask = old_word[MASK_LOW +: LINES];
     old_tag = old_word[TAG_LOW +: TAG_BITS];
     old_time = old_word[TIME_LOW +: TIME_BITS];
+    access_slot_live = access_slot < (SESSION_BITS+WINDOW_BITS)'(SLOTS) && slot_live_q[access_slot];
     tag_match = access_slot_live && old_tag == access_tag;
     line_onehot = LINES'(1) << access_line;
 
