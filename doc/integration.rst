@@ -129,8 +129,6 @@ Scan
 +---------------+--------------+----------------------+
 | 16            | ``clk_core`` | top core side        |
 +---------------+--------------+----------------------+
-| 17            | ``clk_line`` | top line side        |
-+---------------+--------------+----------------------+
 
 ``scan_en`` at 1 selects the scan inputs of every flip-flop and opens every clock gate.
 Shift runs both clocks at 100 MHz. Capture uses the functional clocks with ``scan_en``

@@ -730,9 +730,9 @@ typical-only SRAM views are estimates.
 Scan
 ----
 
-The design has full scan with 18 chains. Tile ``t`` has chain ``2t`` on ``clk_core``
+The design has full scan with 17 chains. Tile ``t`` has chain ``2t`` on ``clk_core``
 and chain ``2t + 1`` on ``clk_line``, and the top's own registers form chain 16 on
-``clk_core`` and chain 17 on ``clk_line``. ``scan_en`` is shared. The RTL ties every
+``clk_core``. The top has no register on ``clk_line``, so it has no line-domain chain. ``scan_en`` is shared. The RTL ties every
 ``scan_out`` to 0, and the chains are stitched by placement after the first global
 placement.
 

@@ -35,7 +35,6 @@ module arb_top import arb_pkg::*; (
   localparam int WORD_BITS = 74;
 
   logic rst_core;
-  logic rst_line;
 
   logic [FEEDS-1:0] egr_valid;
   logic [FEEDS-1:0] egr_ready;
@@ -84,12 +83,6 @@ module arb_top import arb_pkg::*; (
     .clk(clk_core),
     .rst_n_async(rst_core_n),
     .rst_sync(rst_core)
-  );
-
-  sync_reset u_line_reset (
-    .clk(clk_line),
-    .rst_n_async(rst_line_n),
-    .rst_sync(rst_line)
   );
 
   // tiles
@@ -382,7 +375,7 @@ module arb_top import arb_pkg::*; (
   );
 
   // the top's own chains are stitched after placement
-  assign scan_out[TOP_CHAINS-1:TOP_CHAINS-2] = '0;
+  assign scan_out[TOP_CHAINS-1] = 1'b0;
 
   // shared services at the spine centre
   timestamp u_timestamp (
