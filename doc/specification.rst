@@ -318,8 +318,9 @@ Gap timer
 The timer expires ``GAP_LIMIT`` core cycles after it starts or restarts. At expiry with
 numbers held, the numbers from the expected value up to the lowest held number are
 declared lost, expected moves to the lowest held number, and the run from there is
-released as for an in-order arrival. Every number declared lost is one loss event on
-every line. At expiry with nothing held, the session leaves the adopted state and no
+released as for an in-order arrival. An expiry that declares numbers lost is one loss
+event on every line, however many numbers it skips, and the gap expiry counter of the
+tile records it. At expiry with nothing held, the session leaves the adopted state and no
 loss is counted, because the number of missing packets is unknown.
 
 Reserve rule
@@ -422,8 +423,8 @@ refusal counters (``TILE_COUNT``). The events are:
 +---------------+-----------------------------------------+
 | loss          | a line is missing from a valid slot's   |
 |               | mask when the slot is reused, and once  |
-|               | on every line for every number declared |
-|               | lost by the timer                       |
+|               | on every line for every timer expiry    |
+|               | that declares numbers lost              |
 +---------------+-----------------------------------------+
 | mismatch      | a clean late copy's hash differs from   |
 |               | the slot's hash                         |
