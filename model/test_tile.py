@@ -268,7 +268,7 @@ class AdoptionTest(unittest.TestCase):
         tile.run()
         self.assertEqual(tile.released(0), [10, 13, 14])
         self.assertEqual(tile.packets[1].released_at, 650)
-        self.assertEqual(column(tile, LOSS), [2, 2, 2, 2])
+        self.assertEqual(column(tile, LOSS), [1, 1, 1, 1])
         self.assertEqual(tile.read(0x0A0)[0] >> 32, 1)
 
 

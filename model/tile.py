@@ -268,10 +268,9 @@ class Tile:
         self.expiries += 1
         if state.held:
             lowest = min(state.held)
-            lost = lowest - state.expected
             for line in range(LINES):
-                self.counters[line][LOSS] += lost
-                self.events.extend([(time, "loss", line)] * lost)
+                self.counters[line][LOSS] += 1
+                self.events.append((time, "loss", line))
             state.expected = lowest
             self._release_run(time, state)
         else:
