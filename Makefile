@@ -1,14 +1,22 @@
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all ci model bench flow signoff clean
+.PHONY: all ci function model bench flow signoff clean
 
 all: bench
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/top.mk
 -include tb/bench.mk
 -include model/model.mk
+
+# continuous integration
+ci: function flow-ci floorplan-check floorplan-check-bad equiv-ci early
+
+function:
+	signoff run signoff/tile.toml --only lock,design,bench --out $(BUILD)/signoff/tile-function
+	signoff run signoff/top.toml --only lock,design,bench --out $(BUILD)/signoff/top-function
 
 clean:
 	rm -rf $(BUILD)/*
