@@ -58,6 +58,7 @@ module seq_engine import arb_pkg::*; (
   logic [SESSIONS-1:0] beyond_q;
   logic [SESSIONS-1:0] timer_run_q;
   logic [SESSIONS-1:0] timer_expired;
+  logic [SESSIONS-1:0] timer_expired_q;
 
   for (genvar s = 0; s < SESSIONS; s++) begin : g_session_view
     assign expected[64*s +: 64] = expected_q[s];
@@ -198,12 +199,20 @@ module seq_engine import arb_pkg::*; (
       expiry_busy = expiry_busy | sel_session_onehot;
     if (cmp_valid && cmp_expiry)
       expiry_busy = expiry_busy | cmp_session_onehot;
-    expiry_request = timer_expired & ~expiry_busy;
+    expiry_request = timer_expired_q & ~expiry_busy;
     expiry_onehot = expiry_request & ~(expiry_request - 1'b1);
     expiry_session = '0;
     for (int s = 0; s < SESSIONS; s++)
       if (expiry_onehot[s])
         expiry_session = SESSION_BITS'(s);
+  end
+
+  // expiry requests come from a registered copy of the timers; the second cycle checks the live state
+  always_ff @(posedge clk) begin
+    if (rst)
+      timer_expired_q <= '0;
+    else
+      timer_expired_q <= timer_expired;
   end
 
   always_ff @(posedge clk) begin

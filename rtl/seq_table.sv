@@ -29,6 +29,7 @@ module seq_table import arb_pkg::*; (
   localparam int DONE_WIDTH = SESSION_BITS + NUMBER_BITS + 32 + 2 + 16;
   localparam int QUEUE_DEPTH = 2;
   localparam int SLOTS = SESSIONS * WINDOW;
+  localparam int SLOT_INDEX_BITS = $clog2(SLOTS);
 
   // slot word fields
   localparam int HASH_VALID = 32;
@@ -206,6 +207,9 @@ module seq_table import arb_pkg::*; (
   logic tag_match;
   logic [LINES-1:0] line_onehot;
   logic access_slot_live;
+  logic [LINES-1:0] latency_pending;
+  logic [TIME_BITS-1:0] latency_start;
+  logic [TIME_BITS-1:0] latency_end;
   logic [15:0] latency_q;
 
   always_comb begin
@@ -215,7 +219,7 @@ module seq_table import arb_pkg::*; (
     old_mask = old_word[MASK_LOW +: LINES];
     old_tag = old_word[TAG_LOW +: TAG_BITS];
     old_time = old_word[TIME_LOW +: TIME_BITS];
-    access_slot_live = access_slot < (SESSION_BITS+WINDOW_BITS)'(SLOTS) && slot_live_q[access_slot];
+    access_slot_live = access_slot < (SESSION_BITS+WINDOW_BITS)'(SLOTS) && slot_live_q[access_slot[SLOT_INDEX_BITS-1:0]];
     tag_match = access_slot_live && old_tag == access_tag;
     line_onehot = LINES'(1) << access_line;
 
@@ -243,24 +247,29 @@ module seq_table import arb_pkg::*; (
       ev_mismatch <= '0;
       ev_too_late <= '0;
       ev_bad_end <= '0;
+      latency_pending <= '0;
       ev_latency_valid <= '0;
     end else begin
       if (access_valid && access_init)
-        slot_live_q[access_slot] <= 1'b1;
+        slot_live_q[access_slot[SLOT_INDEX_BITS-1:0]] <= 1'b1;
       ev_loss <= access_valid && access_init && access_slot_live ? ~old_mask : '0;
       ev_mismatch <= access_valid && !access_init && tag_match && access_clean && old_hash_valid && old_hash != access_hash ? line_onehot : '0;
       ev_too_late <= access_valid && !access_init && !tag_match ? line_onehot : '0;
       ev_bad_end <= access_valid && !access_init && !access_clean ? line_onehot : '0;
-      ev_latency_valid <= access_valid && !access_init && tag_match && !access_first ? line_onehot : '0;
+      latency_pending <= access_valid && !access_init && tag_match && !access_first ? line_onehot : '0;
+      ev_latency_valid <= latency_pending;
     end
-    latency_q <= 16'(TIME_BITS'(access_ts[TIME_BITS-1:0] - old_time));
+    latency_start <= old_time;
+    latency_end <= access_ts[TIME_BITS-1:0];
+    latency_q <= 16'(TIME_BITS'(latency_end - latency_start));
   end
 
+  // the latency follows the other events by one cycle, to keep the subtraction off the macro output
   // only the line with ev_latency_valid reads its field
   assign ev_latency = {LINES{latency_q}};
 
   assign busy = init_valid || |done_head_valid || access_valid ||
-                |ev_loss || |ev_mismatch || |ev_too_late || |ev_bad_end || |ev_latency_valid;
+                |ev_loss || |ev_mismatch || |ev_too_late || |ev_bad_end || |latency_pending || |ev_latency_valid;
 
   assert property (@(posedge clk) disable iff (rst) !init_overflow && done_overflow == '0);
 
