@@ -17,8 +17,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28 */fakeregfile_64x64}]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# loads
 set_load 10 [all_outputs]
 
 set core [at_mean_arrival clk_core]
@@ -72,11 +71,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_line_n}]
 
 # clock crossings
-set into_core [get_pins {*u_write_gray_sync.stage[0]*/D *u_sync_active.stage[0]*/D}]
-set into_line [get_pins {*u_read_gray_sync.stage[0]*/D}]
+set first_stages [get_pins {*.stage[0]*/D}]
 # Gray pointers and the activity flags cross through two-stage synchronizers, and one core period keeps a pointer's bits within one sample of each other
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_line] -to $into_core
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $into_line
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_line] -to $first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
 # a synchronizer's first stage may take either value, so it has no hold check
-set_false_path -hold -from [get_clocks clk_line] -to $into_core
-set_false_path -hold -from [get_clocks clk_core] -to $into_line
+set_false_path -hold -from [get_clocks clk_line] -to $first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $first_stages

@@ -1,5 +1,9 @@
 set core_period 853.3
 set line_period 2560
+
+# every input driven as the specification chooses
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [all_inputs]
+
 source [file join [file dirname [info script]] tile_common.sdc]
 
 # the flow leaves the scan enable free, so that shift paths get hold repair too

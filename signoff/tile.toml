@@ -45,14 +45,14 @@ reason = "the chains are stitched by location after global placement, and the RT
 name = "line_*"
 modes = ["func"]
 input_ns = [0.0, 1.08]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ts_value*"
 modes = ["func"]
 input_ns = [0.0, 0.55]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
@@ -60,7 +60,7 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 [[crossing]]
