@@ -21,7 +21,7 @@ FLOW_SDC = constraints/$(LEVEL)_flow.sdc
 SDC_FILES = $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
 VIEWS = flow/views.tcl flow/$(LEVEL).tcl
 
-.PHONY: flow flow-ci equiv-ci early floorplan-check floorplan-check-bad FORCE
+.PHONY: flow flow-ci equiv-ci early floorplan-check floorplan-check-bad tile-views FORCE
 
 flow: $(B)/place.def $(B)/place.png
 
@@ -84,6 +84,18 @@ $(B)/ci.ok: $(B)/scan_stitch.odb flow/ci_checks.tcl
 	@grep -E "^ci:" $(B)/ci_checks.log
 	@touch $@
 flow-ci: $(B)/ci.ok
+
+# hand-off views of the placed tile for the top, each corner in a session of its own
+TILE_VIEWS = $(BUILD)/tile/views
+tile-views: $(TILE_VIEWS)/arb_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib)
+
+$(TILE_VIEWS)/arb_tile.lef: $(BUILD)/tile/place.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	LEVEL=tile IN=$< OUT=$@ $(PNR) flow/abstract.tcl > $(TILE_VIEWS)/abstract.log 2>&1
+$(TILE_VIEWS)/arb_tile_%.lib: $(BUILD)/tile/place.odb flow/timing_model.tcl flow/views.tcl constraints/tile_views.sdc constraints/tile_common.sdc
+	@mkdir -p $(@D)
+	LEVEL=tile TOP=arb_tile CORNER=$* SDC=constraints/tile_views.sdc IN=$< OUT=$@ \
+	  $(PNR) flow/timing_model.tcl > $(TILE_VIEWS)/$*.log 2>&1
 
 early: $(BUILD)/tile/place.def
 	signoff run signoff/tile.toml --early $(BUILD)/tile/place.def

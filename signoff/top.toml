@@ -8,9 +8,9 @@ gds = "build/top/final.gds"
 
 [[macro]]
 name = "arb_tile"
-lef = "build/tile/arb_tile.lef"
+lef = "build/tile/views/arb_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/arb_tile_slow.lib", typical = "build/tile/arb_tile_typical.lib", fast = "build/tile/arb_tile_fast.lib" }
+lib = { slow = "build/tile/views/arb_tile_slow.lib", typical = "build/tile/views/arb_tile_typical.lib", fast = "build/tile/views/arb_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
