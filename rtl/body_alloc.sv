@@ -17,12 +17,23 @@ module body_alloc import arb_pkg::*; (
 );
 
   logic [BLOCKS-1:0] block_map;
-  logic [BLOCKS-1:0] block_map_next;
   logic [DESCRIPTORS-1:0] desc_map;
-  logic [DESCRIPTORS-1:0] desc_map_next;
+  logic next_desc_valid;
   logic block_pop;
-  logic [BLOCK_BITS-1:0] block_first;
-  logic [DESC_BITS-1:0] desc_first;
+
+  logic [BLOCKS-1:0] block_returned;
+  logic [DESCRIPTORS-1:0] desc_returned;
+  logic [4:0] block_return_late;
+  logic [1:0] desc_return_late;
+  logic [4:0] block_return_counted;
+  logic [1:0] desc_return_counted;
+
+  logic [BLOCKS-1:0] block_others;
+  logic [DESCRIPTORS-1:0] desc_others;
+  logic [BLOCK_BITS-1:0] block_candidate;
+  logic block_candidate_valid;
+  logic [DESC_BITS-1:0] desc_candidate;
+  logic desc_candidate_valid;
   logic [3:0] alloc_blocks;
 
   // refills take the cycles that allocation leaves free
@@ -38,37 +49,49 @@ module body_alloc import arb_pkg::*; (
 
   assign block_pop = alloc_valid || (|refill_grant);
 
-  always_comb begin
-    block_map_next = block_map;
-    if (block_pop)
-      block_map_next[next_block] = 1'b0;
-    block_map_next = block_map_next | block_free_mask;
+  // Returned entries reach the maps one cycle after they leave the egress and
+  // the counts one cycle after the maps, so a count never offers an entry
+  // that the next-entry registers do not hold yet.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_returned <= '0;
+      desc_returned <= '0;
+      block_return_late <= '0;
+      desc_return_late <= '0;
+      block_return_counted <= '0;
+      desc_return_counted <= '0;
+    end else begin
+      block_returned <= block_free_mask;
+      desc_returned <= desc_free_mask;
+      block_return_late <= block_return_count;
+      desc_return_late <= desc_return_count;
+      block_return_counted <= block_return_late;
+      desc_return_counted <= desc_return_late;
+    end
   end
 
-  always_comb begin
-    desc_map_next = desc_map;
-    if (alloc_valid)
-      desc_map_next[next_desc] = 1'b0;
-    desc_map_next = desc_map_next | desc_free_mask;
-  end
+  // lowest free entry besides the one already offered
+  assign block_others = next_block_valid ? block_map & ~(BLOCKS'(1) << next_block) : block_map;
+  assign desc_others = next_desc_valid ? desc_map & ~(DESCRIPTORS'(1) << next_desc) : desc_map;
 
-  // lowest free entry of each map
   always_comb begin
-    block_first = '0;
+    block_candidate = '0;
     for (int b = BLOCKS - 1; b >= 0; b--) begin
-      if (block_map_next[b])
-        block_first = BLOCK_BITS'(b);
+      if (block_others[b])
+        block_candidate = BLOCK_BITS'(b);
     end
   end
 
   always_comb begin
-    desc_first = '0;
+    desc_candidate = '0;
     for (int d = DESCRIPTORS - 1; d >= 0; d--) begin
-      if (desc_map_next[d])
-        desc_first = DESC_BITS'(d);
+      if (desc_others[d])
+        desc_candidate = DESC_BITS'(d);
     end
   end
 
+  assign block_candidate_valid = |block_others;
+  assign desc_candidate_valid = |desc_others;
   assign alloc_blocks = 4'((alloc_words + 8'd15) >> 4);
 
   always_ff @(posedge clk) begin
@@ -78,17 +101,23 @@ module body_alloc import arb_pkg::*; (
       next_block <= '0;
       next_block_valid <= 1'b1;
       next_desc <= '0;
+      next_desc_valid <= 1'b1;
       free_blocks <= (BLOCK_BITS + 1)'(BLOCKS);
       free_descs <= (DESC_BITS + 1)'(DESCRIPTORS);
     end else begin
-      block_map <= block_map_next;
-      desc_map <= desc_map_next;
-      next_block <= block_first;
-      next_block_valid <= |block_map_next;
-      next_desc <= desc_first;
-      free_blocks <= free_blocks + (BLOCK_BITS + 1)'(block_return_count)
+      block_map <= (block_pop ? block_map & ~(BLOCKS'(1) << next_block) : block_map) | block_returned;
+      desc_map <= (alloc_valid ? desc_map & ~(DESCRIPTORS'(1) << next_desc) : desc_map) | desc_returned;
+      if (block_pop || !next_block_valid) begin
+        next_block <= block_candidate;
+        next_block_valid <= block_candidate_valid;
+      end
+      if (alloc_valid || !next_desc_valid) begin
+        next_desc <= desc_candidate;
+        next_desc_valid <= desc_candidate_valid;
+      end
+      free_blocks <= free_blocks + (BLOCK_BITS + 1)'(block_return_counted)
                      - (alloc_valid ? (BLOCK_BITS + 1)'(alloc_blocks) : '0);
-      free_descs <= free_descs + (DESC_BITS + 1)'(desc_return_count)
+      free_descs <= free_descs + (DESC_BITS + 1)'(desc_return_counted)
                     - (DESC_BITS + 1)'(alloc_valid);
     end
   end
@@ -97,8 +126,11 @@ module body_alloc import arb_pkg::*; (
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     alloc_valid |-> free_descs != 0 && free_blocks >= (BLOCK_BITS + 1)'(alloc_blocks));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) block_pop |-> next_block_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> next_desc_valid);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> desc_map[next_desc]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (block_map & block_free_mask) == '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (desc_map & desc_free_mask) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (block_map & block_returned) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (desc_map & desc_returned) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    free_descs != 0 |-> next_desc_valid);
 
 endmodule

@@ -23,48 +23,25 @@ module body_release import arb_pkg::*; (
   logic [SESSION_BITS-1:0] held_session [DESCRIPTORS];
   logic [WINDOW_BITS-1:0] held_low [DESCRIPTORS];
 
+  logic run_accept;
   logic run_active;
   logic [SESSION_BITS-1:0] run_current_session;
   logic [WINDOW_BITS-1:0] run_low;
   logic [WINDOW_BITS:0] run_left;
+  logic [DESCRIPTORS-1:0] eligible;
 
+  logic match_valid;
   logic [DESCRIPTORS-1:0] match;
-  logic match_found;
   logic [DESC_BITS-1:0] match_desc;
+  logic [DESC_BITS:0] fill_pointer;
 
   logic [DESC_BITS-1:0] order [DESCRIPTORS];
   logic [DESC_BITS:0] write_pointer;
   logic [DESC_BITS:0] read_pointer;
-  logic push;
-  logic [DESC_BITS-1:0] push_desc;
+  logic [DESC_BITS:0] ready_pointer;
+  logic [DESC_BITS:0] rel_pointer;
 
   // held descriptors, looked up by session and low sequence bits
-  always_comb begin
-    for (int d = 0; d < DESCRIPTORS; d++)
-      match[d] = held[d] && held_session[d] == run_current_session && held_low[d] == run_low;
-  end
-
-  always_comb begin
-    match_desc = '0;
-    for (int d = DESCRIPTORS - 1; d >= 0; d--) begin
-      if (match[d])
-        match_desc = DESC_BITS'(d);
-    end
-  end
-
-  assign match_found = |match;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held <= '0;
-    end else begin
-      if (run_active && match_found)
-        held[match_desc] <= 1'b0;
-      if (alloc_valid)
-        held[alloc_desc] <= alloc_held;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       held_session[alloc_desc] <= alloc_session;
@@ -72,17 +49,30 @@ module body_release import arb_pkg::*; (
     end
   end
 
-  // run expansion, one descriptor a cycle
-  assign run_ready = !run_active;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+    end else begin
+      held <= (match_valid ? held & ~match : held)
+              | (alloc_valid && alloc_held ? DESCRIPTORS'(1) << alloc_desc : '0);
+    end
+  end
+
+  // Runs take their slots in the release order when accepted and are looked
+  // up over the following cycles. Only descriptors held at acceptance may
+  // match, because a later held number can share the low bits of one in the run.
+  assign run_ready = !run_active && !match_valid;
+  assign run_accept = run_valid && run_ready && run_count != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       run_active <= 1'b0;
-    end else if (run_valid && run_ready) begin
-      run_active <= run_count != '0;
+    end else if (run_accept) begin
+      run_active <= 1'b1;
       run_current_session <= run_session;
       run_low <= run_first_low;
       run_left <= run_count;
+      eligible <= held;
     end else if (run_active) begin
       run_low <= run_low + WINDOW_BITS'(1);
       run_left <= run_left - (WINDOW_BITS + 1)'(1);
@@ -90,36 +80,61 @@ module body_release import arb_pkg::*; (
     end
   end
 
-  // release order
-  assign push = rel_valid || (run_active && match_found);
-  assign push_desc = rel_valid ? rel_desc : match_desc;
+  // lookup, one number a cycle, and the slot fill behind it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match_valid <= 1'b0;
+    end else begin
+      match_valid <= run_active;
+      for (int d = 0; d < DESCRIPTORS; d++)
+        match[d] <= eligible[d] && held[d] && held_session[d] == run_current_session
+                    && held_low[d] == run_low;
+    end
+  end
+
+  always_comb begin
+    match_desc = '0;
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      if (match[d])
+        match_desc = match_desc | DESC_BITS'(d);
+    end
+  end
+
+  // release order, a single release behind a run accepted in the same cycle
+  assign rel_pointer = run_accept ? write_pointer + (DESC_BITS + 1)'(run_count) : write_pointer;
 
   always_ff @(posedge clk) begin
-    if (push)
-      order[write_pointer[DESC_BITS-1:0]] <= push_desc;
+    if (rel_valid)
+      order[rel_pointer[DESC_BITS-1:0]] <= rel_desc;
+    if (match_valid)
+      order[fill_pointer[DESC_BITS-1:0]] <= match_desc;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      fill_pointer <= '0;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
+      write_pointer <= rel_pointer + (DESC_BITS + 1)'(rel_valid);
+      if (run_accept)
+        fill_pointer <= write_pointer;
+      if (match_valid)
+        fill_pointer <= fill_pointer + 1'b1;
       if (head_pop)
         read_pointer <= read_pointer + 1'b1;
     end
   end
 
-  assign head_valid = write_pointer != read_pointer;
+  assign ready_pointer = (run_active || match_valid) ? fill_pointer : write_pointer;
+  assign head_valid = read_pointer != ready_pointer;
   assign head_desc = order[read_pointer[DESC_BITS-1:0]];
-  assign busy = head_valid || run_active;
+  assign busy = write_pointer != read_pointer || run_active || match_valid;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) run_active |-> match_found);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rel_valid && run_active));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) run_active |-> (match & (match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) match_valid |-> match != '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) match_valid |-> (match & (match - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    push |-> (write_pointer - read_pointer) != (DESC_BITS + 1)'(DESCRIPTORS));
+    rel_valid |-> (write_pointer - read_pointer) != (DESC_BITS + 1)'(DESCRIPTORS));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) head_pop |-> head_valid);
 
 endmodule
