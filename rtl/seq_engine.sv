@@ -536,18 +536,16 @@ module seq_engine import arb_pkg::*; (
                 ev_gap_loss || ev_refused || ev_beyond || ev_expiry;
 
   // checks
-  for (genvar s = 0; s < SESSIONS; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst)
-      adopted_q[s] && !session_reset[s] |=> !adopted_q[s] || expected_q[s] >= $past(expected_q[s]));
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (write_back && advance && cmp_adopted)
+        assert (advanced_expected > cmp_expected);
+      if (cmp_valid && first_granted && cmp_adopted)
+        assert (!cmp_late && !already_held && (is_equal || is_window));
+      assert ((ans_first & (ans_first - 1'b1)) == '0);
+      if (rel_valid)
+        assert (!run_valid);
+    end
   end
-
-  assert property (@(posedge clk) disable iff (rst)
-    $onehot0(ans_first));
-
-  assert property (@(posedge clk) disable iff (rst)
-    cmp_valid && first_granted && cmp_adopted |-> !cmp_late && !already_held && (is_equal || is_window));
-
-  assert property (@(posedge clk) disable iff (rst)
-    rel_valid |-> !run_valid || run_ready);
 
 endmodule

@@ -271,6 +271,8 @@ module seq_table import arb_pkg::*; (
   assign busy = init_valid || |done_head_valid || access_valid ||
                 |ev_loss || |ev_mismatch || |ev_too_late || |ev_bad_end || |latency_pending || |ev_latency_valid;
 
-  assert property (@(posedge clk) disable iff (rst) !init_overflow && done_overflow == '0);
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!init_overflow && done_overflow == '0);
 
 endmodule

@@ -41,6 +41,8 @@ module seq_table_queue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !overflow);
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!overflow);
 
 endmodule
