@@ -98,7 +98,9 @@ module body_buffer import arb_pkg::*; (
   logic [7:0] desc_count [DESCRIPTORS];
   logic [DESCRIPTORS-1:0] desc_ended;
   logic [DESCRIPTORS-1:0] desc_bad;
-  logic [DESCRIPTORS*8-1:0] desc_count_flat;
+  logic [DESCRIPTORS*8-1:0] desc_count_next;
+  logic [DESCRIPTORS-1:0] desc_ended_next;
+  logic [DESCRIPTORS-1:0] desc_bad_next;
   logic [DESCRIPTORS-1:0] end_set;
   logic [DESCRIPTORS-1:0] bad_set;
   logic [BLOCK_BITS-1:0] block_link [BLOCKS];
@@ -247,9 +249,9 @@ module body_buffer import arb_pkg::*; (
     .store_read(store_read),
     .store_grant(!alloc_valid),
     .store_rdata(store_rdata),
-    .desc_count(desc_count_flat),
-    .desc_ended(desc_ended),
-    .desc_bad(desc_bad),
+    .desc_count(desc_count_next),
+    .desc_ended(desc_ended_next),
+    .desc_bad(desc_bad_next),
     .block_link(block_link_flat),
     .read_valid(read_valid),
     .read_bank(read_bank),
@@ -316,26 +318,29 @@ module body_buffer import arb_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int d = 0; d < DESCRIPTORS; d++) begin
       if (alloc_valid && next_desc == DESC_BITS'(d)) begin
-        desc_count[d] <= 8'd0;
-        desc_ended[d] <= end_set[d];
-        desc_bad[d] <= bad_set[d];
+        desc_count_next[8*d +: 8] = 8'd0;
+        desc_ended_next[d] = end_set[d];
+        desc_bad_next[d] = bad_set[d];
       end else begin
+        desc_count_next[8*d +: 8] = desc_count[d];
         for (int b = 0; b < 2; b++) begin
           if (commit_valid[b] && commit_desc[DESC_BITS*b +: DESC_BITS] == DESC_BITS'(d))
-            desc_count[d] <= commit_count[8*b +: 8];
+            desc_count_next[8*d +: 8] = commit_count[8*b +: 8];
         end
-        desc_ended[d] <= desc_ended[d] | end_set[d];
-        desc_bad[d] <= desc_bad[d] | bad_set[d];
+        desc_ended_next[d] = desc_ended[d] | end_set[d];
+        desc_bad_next[d] = desc_bad[d] | bad_set[d];
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int d = 0; d < DESCRIPTORS; d++)
-      desc_count_flat[8*d +: 8] = desc_count[d];
+      desc_count[d] <= desc_count_next[8*d +: 8];
+    desc_ended <= desc_ended_next;
+    desc_bad <= desc_bad_next;
   end
 
   // block chains

@@ -42,6 +42,10 @@ module body_egress import arb_pkg::*; (
   } packet_t;
 
   typedef struct packed {
+    logic closed;
+    logic last;
+    logic error;
+    logic [2:0] last_empty;
     logic [7:0] index;
     logic [SESSION_BITS-1:0] session;
     logic [2:0] empty;
@@ -65,6 +69,9 @@ module body_egress import arb_pkg::*; (
 
   logic [7:0] current_count;
   logic current_ended;
+  logic current_bad;
+  logic [DESC_BITS-1:0] status_desc;
+  logic [BLOCK_BITS-1:0] link;
   logic [7:0] first_word;
   logic readable;
   logic issue;
@@ -85,12 +92,11 @@ module body_egress import arb_pkg::*; (
   word_t slot [6];
   word_t head;
   logic head_present;
-  logic [7:0] head_count;
-  logic head_ended;
-  logic head_bad;
   logic head_last;
   logic head_error;
+  logic [2:0] head_empty;
   logic load;
+  word_t queue_next [4];
 
   // descriptor fetch
   assign store_read = head_valid && !next_valid && !fetch_pending;
@@ -112,16 +118,31 @@ module body_egress import arb_pkg::*; (
     end
   end
 
+  // Progress of the current packet, read once when it is loaded and then
+  // followed through the descriptor's next state, so no wide select sits
+  // between these registers and the read issue.
+  assign status_desc = !current_free ? current.desc : next_valid ? next_packet.desc : fetched.desc;
+
+  always_ff @(posedge clk) begin
+    current_count <= desc_count[8*status_desc +: 8];
+    current_ended <= desc_ended[status_desc];
+    current_bad <= desc_bad[status_desc];
+  end
+
+  // The link is read a cycle late. A block is left only after its last word
+  // has been committed, which is at least two cycles after its link was written.
+  always_ff @(posedge clk) begin
+    link <= block_link[BLOCK_BITS*current.block +: BLOCK_BITS];
+  end
+
   // read issue
-  assign current_count = desc_count[8*current.desc +: 8];
-  assign current_ended = desc_ended[current.desc];
   assign first_word = {entry, 1'b0};
   assign readable = current_valid && first_word < current_count
                     && (first_word + 8'd2 <= current_count || current_count == current.words
                         || current_ended);
   assign issue = readable && queue_count + 3'(incoming_words) <= 3'd2;
   assign new_block = entry[2:0] == 3'd0 && entry != 7'd0;
-  assign read_block = new_block ? block_link[BLOCK_BITS*current.block +: BLOCK_BITS] : current.block;
+  assign read_block = new_block ? link : current.block;
   assign current_done = current_valid && current_ended && first_word >= current_count;
   assign current_free = !current_valid || current_done;
 
@@ -164,6 +185,10 @@ module body_egress import arb_pkg::*; (
       if (issue) begin
         inflight_bank <= entry[0];
         inflight_two <= first_word + 8'd2 <= current_count;
+        inflight_tag.closed <= 1'b0;
+        inflight_tag.last <= 1'b0;
+        inflight_tag.error <= 1'b0;
+        inflight_tag.last_empty <= 3'd0;
         inflight_tag.index <= first_word;
         inflight_tag.session <= current.session;
         inflight_tag.empty <= current.empty;
@@ -197,16 +222,32 @@ module body_egress import arb_pkg::*; (
 
   assign head = slot[0];
   assign head_present = queue_count != 3'd0 || inflight_valid;
-  assign head_count = desc_count[8*head.tag.desc +: 8];
-  assign head_ended = desc_ended[head.tag.desc];
-  assign head_bad = desc_bad[head.tag.desc];
 
+  // Words of the current packet take their end from its progress registers;
+  // words left behind when the packet is done carry their end in the tag.
   // The newest committed word of an open copy is held back, so that a copy
   // that ends bad can still mark a real word with the error flag.
-  assign load = head_present && (head_ended || head.tag.index + 8'd1 < head_count)
+  assign load = head_present && (head.tag.closed || current_ended || head.tag.index + 8'd1 < current_count)
                 && (!egr_valid || egr_ready);
-  assign head_last = head_ended && head.tag.index + 8'd1 == head_count;
-  assign head_error = head_last && (head_bad || head_count != head.tag.words);
+  assign head_last = head.tag.closed ? head.tag.last : current_ended && head.tag.index + 8'd1 == current_count;
+  assign head_error = head.tag.closed ? head.tag.error
+                      : head_last && (current_bad || current_count != head.tag.words);
+  assign head_empty = head.tag.closed ? head.tag.last_empty
+                      : (head_last && current_count == head.tag.words) ? head.tag.empty : 3'd0;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      queue_next[k] = load ? slot[k + 1] : slot[k];
+      if (current_done && !queue_next[k].tag.closed) begin
+        queue_next[k].tag.closed = 1'b1;
+        queue_next[k].tag.last = queue_next[k].tag.index + 8'd1 == current_count;
+        queue_next[k].tag.error = queue_next[k].tag.last
+                                  && (current_bad || current_count != queue_next[k].tag.words);
+        queue_next[k].tag.last_empty = (queue_next[k].tag.last && current_count == queue_next[k].tag.words)
+                                       ? queue_next[k].tag.empty : 3'd0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,7 +255,7 @@ module body_egress import arb_pkg::*; (
     end else begin
       queue_count <= queue_count + 3'(incoming_words) - 3'(load);
       for (int k = 0; k < 4; k++)
-        queue[k] <= load ? slot[k + 1] : slot[k];
+        queue[k] <= queue_next[k];
     end
   end
 
@@ -228,7 +269,7 @@ module body_egress import arb_pkg::*; (
       egr_first <= head.tag.index == 8'd0;
       egr_last <= head_last;
       egr_error <= head_error;
-      egr_empty <= (head_last && head_count == head.tag.words) ? head.tag.empty : 3'd0;
+      egr_empty <= head_empty;
       egr_session <= head.tag.session;
       egr_desc <= head.tag.desc;
     end else if (egr_ready) begin
