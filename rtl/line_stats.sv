@@ -31,7 +31,6 @@ module line_stats import arb_pkg::*; (
     logic [47:0] latency_sum;
     logic [15:0] latency_max;
     logic [15:0] latency;
-    logic [48:0] latency_total;
 
     assign increment[0] = 2'(ev_first[l]);
     assign increment[1] = 2'(ev_late[l]);
@@ -40,17 +39,15 @@ module line_stats import arb_pkg::*; (
     assign increment[4] = 2'(ev_bad_end[l]);
     assign increment[5] = 2'(ev_header_drop[l]);
 
-    // event counters, saturating
+    // event counters, wrapping; an event in the cycle of a clear is kept
     for (genvar k = 0; k < EVENT_COUNTERS; k++) begin : g_counter
-      logic [32:0] total;
-
-      assign total = {1'b0, count[k]} + 33'(increment[k]);
-
       always_ff @(posedge clk) begin
-        if (rst || line_clear[8*l + k])
+        if (rst)
           count[k] <= '0;
+        else if (line_clear[8*l + k])
+          count[k] <= 32'(increment[k]);
         else if (increment[k] != 2'd0)
-          count[k] <= total[32] ? '1 : total[31:0];
+          count[k] <= count[k] + 32'(increment[k]);
       end
 
       assign line_count[64*(8*l + k) +: 64] = {32'd0, count[k]};
@@ -58,18 +55,21 @@ module line_stats import arb_pkg::*; (
 
     // latency behind the first arrival
     assign latency = ev_latency[16*l +: 16];
-    assign latency_total = {1'b0, latency_sum} + 49'(latency);
 
     always_ff @(posedge clk) begin
-      if (rst || line_clear[8*l + 6])
+      if (rst)
         latency_sum <= '0;
+      else if (line_clear[8*l + 6])
+        latency_sum <= ev_latency_valid[l] ? 48'(latency) : '0;
       else if (ev_latency_valid[l])
-        latency_sum <= latency_total[48] ? '1 : latency_total[47:0];
+        latency_sum <= latency_sum + 48'(latency);
     end
 
     always_ff @(posedge clk) begin
-      if (rst || line_clear[8*l + 7])
+      if (rst)
         latency_max <= '0;
+      else if (line_clear[8*l + 7])
+        latency_max <= ev_latency_valid[l] ? latency : '0;
       else if (ev_latency_valid[l] && latency > latency_max)
         latency_max <= latency;
     end
@@ -78,7 +78,7 @@ module line_stats import arb_pkg::*; (
     assign line_count[64*(8*l + 7) +: 64] = {48'd0, latency_max};
   end
 
-  // tile counters, saturating at 16 bits
+  // tile counters
   for (genvar k = 0; k < 3; k++) begin : g_tile
     logic event_seen;
     logic [15:0] count;
@@ -86,9 +86,11 @@ module line_stats import arb_pkg::*; (
     assign event_seen = k == 0 ? ev_refused : k == 1 ? ev_beyond : ev_expiry;
 
     always_ff @(posedge clk) begin
-      if (rst || tile_clear)
+      if (rst)
         count <= '0;
-      else if (event_seen && count != '1)
+      else if (tile_clear)
+        count <= 16'(event_seen);
+      else if (event_seen)
         count <= count + 16'd1;
     end
 

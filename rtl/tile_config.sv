@@ -37,6 +37,7 @@ module tile_config import arb_pkg::*; (
   logic [LINES-1:0] healthy;
   logic served;
   logic start;
+  logic serve;
 
   logic [4:0] index;
   logic [SESSION_BITS-1:0] session;
@@ -45,6 +46,13 @@ module tile_config import arb_pkg::*; (
   logic count_hit;
   logic [63:0] read_value;
   logic found;
+  logic [32:0] session_word;
+  logic [63:0] expected_word;
+  logic [63:0] count_word;
+  logic [32:0] session_word_q;
+  logic [63:0] expected_word_q;
+  logic [63:0] count_word_q;
+  logic [3:0] hit_q;
 
   // request capture
   always_ff @(posedge clk) begin
@@ -84,23 +92,52 @@ module tile_config import arb_pkg::*; (
   assign expected_hit = addr[11:5] == 7'h02 && 32'(index) < SESSIONS;
   assign count_hit = addr[11:5] == 7'h04 && 32'(index) < LINES * 8;
 
+  // The read select is split over two cycles: each register group is
+  // selected into a flop, and the groups are joined in the cycle of cfg_ack.
+  always_comb begin
+    session_word = '0;
+    expected_word = '0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (session == SESSION_BITS'(s)) begin
+        session_word = {session_enable[s], session_id[32*s +: 32]};
+        expected_word = expected[64*s +: 64];
+      end
+    end
+  end
+
+  always_comb begin
+    count_word = '0;
+    for (int k = 0; k < LINES * 8; k++) begin
+      if (index == 5'(k))
+        count_word = line_count[64*k +: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    serve <= start && !rst;
+    session_word_q <= session_word;
+    expected_word_q <= expected_word;
+    count_word_q <= count_word;
+    hit_q <= {addr == ADDR_TILE_COUNT, count_hit, expected_hit, session_hit};
+  end
+
   always_comb begin
     read_value = '0;
     found = 1'b1;
-    if (session_hit)
-      read_value = {31'd0, session_enable[session], session_id[32*session +: 32]};
-    else if (expected_hit)
-      read_value = expected[64*session +: 64];
-    else if (count_hit)
-      read_value = line_count[64*index +: 64];
+    if (hit_q[0])
+      read_value = {31'd0, session_word_q};
+    else if (hit_q[1])
+      read_value = expected_word_q;
+    else if (hit_q[2])
+      read_value = count_word_q;
+    else if (hit_q[3])
+      read_value = {16'd0, tile_count};
     else if (addr == ADDR_GAP_LIMIT)
       read_value = {44'd0, gap_limit};
     else if (addr == ADDR_CONTROL)
       read_value = {32'd0, udp_port, 12'd0, line_enable};
     else if (addr == ADDR_STATUS)
       read_value = {45'd0, free_descs, 1'b0, free_blocks, healthy};
-    else if (addr == ADDR_TILE_COUNT)
-      read_value = {16'd0, tile_count};
     else
       found = 1'b0;
   end
@@ -112,8 +149,8 @@ module tile_config import arb_pkg::*; (
       cfg_error <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ack <= start;
-      if (start) begin
+      cfg_ack <= serve;
+      if (serve) begin
         cfg_error <= !found;
         cfg_rdata <= (write || !found) ? 64'd0 : read_value;
       end
@@ -128,10 +165,12 @@ module tile_config import arb_pkg::*; (
       gap_limit <= GAP_LIMIT_RESET;
       line_enable <= '1;
       udp_port <= UDP_PORT_RESET;
-    end else if (start && write) begin
-      if (session_hit) begin
-        session_id[32*session +: 32] <= wdata[31:0];
-        session_enable[session] <= wdata[32];
+    end else if (serve && write) begin
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (session_hit && session == SESSION_BITS'(s)) begin
+          session_id[32*s +: 32] <= wdata[31:0];
+          session_enable[s] <= wdata[32];
+        end
       end
       if (addr == ADDR_GAP_LIMIT)
         gap_limit <= wdata[19:0];
@@ -152,9 +191,9 @@ module tile_config import arb_pkg::*; (
       session_reset <= '0;
       line_clear <= '0;
       tile_clear <= 1'b0;
-      if (start && write) begin
-        if (session_hit)
-          session_reset[session] <= 1'b1;
+      if (serve && write) begin
+        for (int s = 0; s < SESSIONS; s++)
+          session_reset[s] <= session_hit && session == SESSION_BITS'(s);
         if (count_hit)
           line_clear[index] <= 1'b1;
         if (addr == ADDR_TILE_COUNT)
@@ -163,6 +202,6 @@ module tile_config import arb_pkg::*; (
     end
   end
 
-  assign busy = request || cfg_ack || (|session_reset) || (|line_clear) || tile_clear;
+  assign busy = request || serve || cfg_ack || (|session_reset) || (|line_clear) || tile_clear;
 
 endmodule
