@@ -97,6 +97,8 @@ module body_egress import arb_pkg::*; (
   logic [2:0] head_empty;
   logic load;
   word_t queue_next [4];
+  logic spare_valid;
+  logic [64+1+1+1+3+SESSION_BITS+DESC_BITS-1:0] spare;
 
   // descriptor fetch
   assign store_read = head_valid && !next_valid && !fetch_pending;
@@ -228,7 +230,7 @@ module body_egress import arb_pkg::*; (
   // The newest committed word of an open copy is held back, so that a copy
   // that ends bad can still mark a real word with the error flag.
   assign load = head_present && (head.tag.closed || current_ended || head.tag.index + 8'd1 < current_count)
-                && (!egr_valid || egr_ready);
+                && !spare_valid;
   assign head_last = head.tag.closed ? head.tag.last : current_ended && head.tag.index + 8'd1 == current_count;
   assign head_error = head.tag.closed ? head.tag.error
                       : head_last && (current_bad || current_count != head.tag.words);
@@ -259,11 +261,31 @@ module body_egress import arb_pkg::*; (
     end
   end
 
-  // egress register
+  // Egress register with a spare behind it, so that egr_ready only steers
+  // the two registers and never reaches the word queue.
   always_ff @(posedge clk) begin
     if (rst) begin
       egr_valid <= 1'b0;
-    end else if (load) begin
+      spare_valid <= 1'b0;
+    end else if (load && egr_valid && !egr_ready) begin
+      spare_valid <= 1'b1;
+      spare <= {head.data, head.tag.index == 8'd0, head_last, head_error, head_empty, head.tag.session,
+                head.tag.desc};
+    end else if (egr_ready) begin
+      if (spare_valid) begin
+        {egr_data, egr_first, egr_last, egr_error, egr_empty, egr_session, egr_desc} <= spare;
+        spare_valid <= 1'b0;
+      end else if (load) begin
+        egr_data <= head.data;
+        egr_first <= head.tag.index == 8'd0;
+        egr_last <= head_last;
+        egr_error <= head_error;
+        egr_empty <= head_empty;
+        egr_session <= head.tag.session;
+        egr_desc <= head.tag.desc;
+      end
+      egr_valid <= spare_valid || load;
+    end else if (!egr_valid && load) begin
       egr_valid <= 1'b1;
       egr_data <= head.data;
       egr_first <= head.tag.index == 8'd0;
@@ -272,8 +294,6 @@ module body_egress import arb_pkg::*; (
       egr_empty <= head_empty;
       egr_session <= head.tag.session;
       egr_desc <= head.tag.desc;
-    end else if (egr_ready) begin
-      egr_valid <= 1'b0;
     end
   end
 
@@ -286,7 +306,7 @@ module body_egress import arb_pkg::*; (
   assign desc_free_blocks[7:4] = 4'((current.words + 8'd15) >> 4);
 
   assign busy = fetch_pending || next_valid || current_valid || inflight_valid
-                || queue_count != 3'd0 || egr_valid;
+                || queue_count != 3'd0 || egr_valid || spare_valid;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count + 3'(incoming_words) <= 3'd4);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_pending |-> !next_valid);
