@@ -65,6 +65,7 @@ set_output_delay {*}$line -max 500 [get_ports {scan_out[1]}]
 set_output_delay {*}$line -min 0 [get_ports {scan_out[1]}]
 
 # resets
+set_input_delay {*}$core 0 [get_ports {rst_core_n rst_line_n}]
 # the resets are asynchronous at the ports and reach only the first synchronizer stages; one core period bounds them
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_line_n}]
 # no hold check on an asynchronous input
