@@ -68,12 +68,16 @@ proc macro_size {inst} {
 }
 
 # each line's fifo stands under its own pins on the north edge
+# place_macro moves a macro to the nearest point of the 48 nm pin grid, so the fifos ask for a point
+# on that grid below the core's top edge rather than one that may round up past it
+set pin_grid 0.048
 set slot [expr {$core_width / 4.0}]
 foreach inst [insts_of fakeregfile_64x64] {
     regexp {(?:u_ingress|g_line\\?\[)([0-3])} [$inst getName] -> line
     lassign [macro_size $inst] width height
     set x [expr {$x0 + ($line + 0.5) * $slot - $width / 2.0}]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$y1 - $height}]] -orientation R0
+    set y [expr {floor(($y1 - $height) / $pin_grid) * $pin_grid}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 
 # body buffers against the side edges from the south up, pins facing inward

@@ -21,7 +21,7 @@ FLOW_SDC = constraints/$(LEVEL)_flow.sdc
 SDC_FILES = $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
 VIEWS = flow/views.tcl flow/$(LEVEL).tcl
 
-.PHONY: flow flow-ci equiv-ci early floorplan-check floorplan-check-bad tile-views FORCE
+.PHONY: flow flow-ci flow-ci-bad equiv-ci early early-tile early-top floorplan-check floorplan-check-bad tile-views FORCE
 
 flow: $(B)/place.def $(B)/place.png
 
@@ -78,12 +78,40 @@ $(B)/%.png: $(B)/%.def
 	QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(B)/$*.png.log 2>&1
 
 # continuous integration: through global placement, with the chains stitched
-$(B)/ci.ok: $(B)/scan_stitch.odb flow/ci_checks.tcl
-	$(STAGE) IN=$(B)/scan_stitch.odb NETLIST=$(B)/scan_stitch.v $(PNR) flow/ci_checks.tcl > $(B)/ci_checks.log 2>&1 \
-	  || { grep -E "^ci:" $(B)/ci_checks.log; exit 1; }
-	@grep -E "^ci:" $(B)/ci_checks.log
+CHECK = $(STAGE) $(PNR) flow/ci_checks.tcl
+
+$(B)/ci.ok: $(B)/scan_stitch.odb flow/ci_checks.tcl $(SDC_FILES)
+	IN=$< $(CHECK) > $(B)/ci_checks.log 2>&1 || { grep "^ci:" $(B)/ci_checks.log; exit 1; }
+	@grep "^ci:" $(B)/ci_checks.log
 	@touch $@
 flow-ci: $(B)/ci.ok
+
+# each bad input must fail those checks, with the message that its name gives
+CASES = $(B)/cases
+SDC_CASES = $(basename $(notdir $(wildcard tests/cases/ci_*.sdc)))
+EDIT_CASES = $(basename $(notdir $(wildcard tests/cases/ci_*.tcl)))
+
+define caught
+	@kind=$$(echo $* | sed 's/^ci_//'); \
+	if grep -q "^ci: FAIL $$kind" $(CASES)/$*.log && grep -q "failures$$" $(CASES)/$*.log; then \
+	  echo "$*: caught: $$(grep -m1 "^ci: FAIL" $(CASES)/$*.log | cut -c1-160)"; \
+	else \
+	  echo "$*: not caught"; exit 1; \
+	fi
+endef
+
+flow-ci-bad: $(foreach case,$(SDC_CASES) $(EDIT_CASES),$(CASES)/$(case).log)
+
+$(CASES)/%.odb: tests/cases/%.tcl $(B)/scan_stitch.odb
+	@mkdir -p $(@D)
+	$(STAGE) IN=$(B)/scan_stitch.odb OUT=$@ $(PNR) $< > $(CASES)/$*.edit.log 2>&1
+$(foreach case,$(SDC_CASES),$(CASES)/$(case).log): $(CASES)/%.log: tests/cases/%.sdc $(B)/scan_stitch.odb FORCE
+	@mkdir -p $(@D)
+	! $(STAGE) SDC=$< IN=$(B)/scan_stitch.odb $(PNR) flow/ci_checks.tcl > $@ 2>&1
+	$(caught)
+$(foreach case,$(EDIT_CASES),$(CASES)/$(case).log): $(CASES)/%.log: $(CASES)/%.odb FORCE
+	! IN=$< $(CHECK) > $@ 2>&1
+	$(caught)
 
 # hand-off views of the placed tile for the top, each corner in a session of its own
 TILE_VIEWS = $(BUILD)/tile/views
@@ -97,9 +125,12 @@ $(TILE_VIEWS)/arb_tile_%.lib: $(BUILD)/tile/place.odb flow/timing_model.tcl flow
 	LEVEL=tile TOP=arb_tile CORNER=$* SDC=constraints/tile_views.sdc IN=$< OUT=$@ \
 	  $(PNR) flow/timing_model.tcl > $(TILE_VIEWS)/$*.log 2>&1
 
-early: $(BUILD)/tile/place.def
-	signoff run signoff/tile.toml --early $(BUILD)/tile/place.def
-	signoff run signoff/top.toml --early $(BUILD)/top/synth.v
+# constraints and taps of each level, the tile on the placement that continuous integration makes
+early: early-tile early-top
+early-tile: $(BUILD)/tile/scan_stitch.def
+	signoff run signoff/tile.toml --early $<
+early-top: $(BUILD)/top/synth.v
+	signoff run signoff/top.toml --early $<
 
 floorplan-check: $(B)/place.def
 	$(PYTHON) checks/floorplan_check.py --settings flow/$(LEVEL).tcl --def $(B)/place.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef

@@ -93,3 +93,4 @@ dict for {domain index} $chains {
 }
 
 write_db $::env(OUT)
+write_verilog [file rootname $::env(OUT)].v
