@@ -93,4 +93,3 @@ dict for {domain index} $chains {
 }
 
 write_db $::env(OUT)
-write_verilog [file rootname $::env(OUT)].v
