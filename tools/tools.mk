@@ -11,18 +11,20 @@ VERILATOR = poppy verilate
 
 EQUIV = eqcheck
 EQUIV_JOB = tools/equiv.yaml
-EQUIV_WALL = 1800
 
 # equivalence of the stitched netlist of the continuous-integration flow with the RTL
+# eqcheck refuses inputs in its working folder and paths through a link, so the job runs in the real
+# build folder with its inputs one level below
 EQUIV_DIR = $(realpath $(BUILD))/$(LEVEL)/equiv
 EQUIV_LIBS = $(shell sed -n "s/^  - '\(.*\.lib.*\)'$$/\1/p" $(EQUIV_JOB))
 
-equiv-ci: $(BUILD)/$(LEVEL)/ci.ok
+equiv-ci: flow-ci
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
-	sed -e 's/\(module $(TOP)\s*(.*\)scan_out\s*,/\1/' -e 's/^\s*output\s*\[1:0\]\s*scan_out\s*;//' \
-	  $(BUILD)/$(LEVEL)/scan_stitch.v > $(EQUIV_DIR)/in/net.v
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	IN=$(BUILD)/$(LEVEL)/scan_stitch.odb OUT=$(EQUIV_DIR)/in/net.v REMOVE_PORTS='scan_out*' \
+	  $(PNR) flow/equiv_netlist.tcl > $(EQUIV_DIR)/net.log 2>&1
 	cp -r $(BUILD)/$(LEVEL)/hints $(EQUIV_DIR)/in/hints
 	cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -m1 "Verdict" equiv.log || tail -5 equiv.log; exit $$status
