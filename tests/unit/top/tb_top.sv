@@ -30,8 +30,8 @@ module tb_top;
   logic out_reply;
   logic [3:0] out_session;
   logic scan_en = 1'b0;
-  logic [17:0] scan_in = '0;
-  logic [17:0] scan_out;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
 
   always #CORE_HALF clk_core = !clk_core;
   always #LINE_HALF clk_line = !clk_line;
