@@ -522,6 +522,7 @@ module arb_tile import arb_pkg::*; (
     .alloc_line(alloc_line),
     .alloc_held(alloc_held),
     .alloc_ts(req_ts[16*alloc_line +: 16]),
+    .session_reset(session_reset),
     .rel_valid(rel_valid),
     .rel_desc(rel_desc),
     .run_valid(run_valid),

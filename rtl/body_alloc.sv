@@ -7,7 +7,7 @@ module body_alloc import arb_pkg::*; (
   output logic [LINES-1:0] refill_grant,
   input  logic [BLOCKS-1:0] block_free_mask,
   input  logic [DESCRIPTORS-1:0] desc_free_mask,
-  input  logic [4:0] block_return_count,
+  input  logic [5:0] block_return_count,
   input  logic [1:0] desc_return_count,
   output logic [DESC_BITS-1:0] next_desc,
   output logic [BLOCK_BITS-1:0] next_block,
@@ -23,9 +23,9 @@ module body_alloc import arb_pkg::*; (
 
   logic [BLOCKS-1:0] block_returned;
   logic [DESCRIPTORS-1:0] desc_returned;
-  logic [4:0] block_return_late;
+  logic [5:0] block_return_late;
   logic [1:0] desc_return_late;
-  logic [4:0] block_return_counted;
+  logic [5:0] block_return_counted;
   logic [1:0] desc_return_counted;
 
   logic [BLOCKS-1:0] block_others;

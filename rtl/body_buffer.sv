@@ -20,6 +20,7 @@ module body_buffer import arb_pkg::*; (
   input  logic [1:0] alloc_line,
   input  logic alloc_held,
   input  logic [15:0] alloc_ts,
+  input  logic [SESSIONS-1:0] session_reset,
   input  logic rel_valid,
   input  logic [DESC_BITS-1:0] rel_desc,
   input  logic run_valid,
@@ -45,7 +46,7 @@ module body_buffer import arb_pkg::*; (
   logic [LINES-1:0] refill_grant;
   logic [BLOCKS-1:0] block_free_mask;
   logic [DESCRIPTORS-1:0] desc_free_mask;
-  logic [4:0] block_return_count;
+  logic [5:0] block_return_count;
   logic [1:0] desc_return_count;
 
   logic [LINES-1:0] link_valid;
@@ -79,7 +80,9 @@ module body_buffer import arb_pkg::*; (
 
   logic head_valid;
   logic [DESC_BITS-1:0] head_desc;
+  logic head_void;
   logic head_pop;
+  logic [DESCRIPTORS-1:0] discard;
   logic release_busy;
 
   logic store_read;
@@ -105,6 +108,19 @@ module body_buffer import arb_pkg::*; (
   logic [DESCRIPTORS-1:0] bad_set;
   logic [BLOCK_BITS-1:0] block_link [BLOCKS];
   logic [BLOCKS*BLOCK_BITS-1:0] block_link_flat;
+
+  logic [DESCRIPTORS-1:0] reclaim_wait;
+  logic [DESCRIPTORS-1:0] reclaim_ready;
+  logic [DESC_BITS-1:0] reclaim_pick;
+  logic reclaim_read;
+  logic reclaim_fetch;
+  logic reclaim_walk;
+  logic [DESC_BITS-1:0] reclaim_desc;
+  logic [BLOCK_BITS-1:0] reclaim_block;
+  logic [3:0] reclaim_left;
+  logic [3:0] reclaim_blocks;
+  logic [3:0] reclaim_count_blocks;
+  logic reclaim_done;
 
   // free lists
   body_alloc u_alloc (
@@ -212,9 +228,9 @@ module body_buffer import arb_pkg::*; (
   // descriptor store, written at allocation and read once by the egress
   sram_64x28 u_store (
     .clk(clk),
-    .ce(alloc_valid || store_read),
+    .ce(alloc_valid || store_read || reclaim_read),
     .we(alloc_valid),
-    .addr(alloc_valid ? next_desc : head_desc),
+    .addr(alloc_valid ? next_desc : store_read ? head_desc : reclaim_pick),
     .wdata({7'd0, alloc_session, alloc_empty, alloc_words, next_block}),
     .rdata(store_rdata)
   );
@@ -227,6 +243,7 @@ module body_buffer import arb_pkg::*; (
     .alloc_session(alloc_session),
     .alloc_seq_low(alloc_seq_low),
     .alloc_held(alloc_held),
+    .session_reset(session_reset),
     .rel_valid(rel_valid),
     .rel_desc(rel_desc),
     .run_valid(run_valid),
@@ -236,7 +253,9 @@ module body_buffer import arb_pkg::*; (
     .run_ready(run_ready),
     .head_valid(head_valid),
     .head_desc(head_desc),
+    .head_void(head_void),
     .head_pop(head_pop),
+    .discard(discard),
     .busy(release_busy)
   );
 
@@ -245,6 +264,7 @@ module body_buffer import arb_pkg::*; (
     .rst(rst),
     .head_valid(head_valid),
     .head_desc(head_desc),
+    .head_void(head_void),
     .head_pop(head_pop),
     .store_read(store_read),
     .store_grant(!alloc_valid),
@@ -275,11 +295,53 @@ module body_buffer import arb_pkg::*; (
     .busy(egress_busy)
   );
 
+  // Discarded descriptors wait for their copies to end. Their block chains
+  // are then walked one block a cycle, on store reads that neither the
+  // allocation nor the egress wants, so the egress never waits for them.
+  always_comb begin
+    reclaim_ready = reclaim_wait & desc_ended;
+    reclaim_pick = '0;
+    for (int d = DESCRIPTORS - 1; d >= 0; d--) begin
+      if (reclaim_ready[d])
+        reclaim_pick = DESC_BITS'(d);
+    end
+  end
+
+  assign reclaim_read = reclaim_ready != '0 && !reclaim_fetch && !reclaim_walk && !alloc_valid && !store_read;
+  assign reclaim_done = reclaim_walk && reclaim_left == 4'd1;
+  assign reclaim_blocks = desc_count[reclaim_desc] == 8'd0 ? 4'd1 : 4'((desc_count[reclaim_desc] + 8'd15) >> 4);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reclaim_wait <= '0;
+      reclaim_fetch <= 1'b0;
+      reclaim_walk <= 1'b0;
+    end else begin
+      reclaim_wait <= (reclaim_read ? reclaim_wait & ~(DESCRIPTORS'(1) << reclaim_pick) : reclaim_wait)
+                      | discard;
+      reclaim_fetch <= reclaim_read;
+      if (reclaim_read)
+        reclaim_desc <= reclaim_pick;
+      if (reclaim_fetch) begin
+        reclaim_walk <= 1'b1;
+        reclaim_block <= store_rdata[5:0];
+        reclaim_left <= reclaim_blocks;
+        reclaim_count_blocks <= 4'((store_rdata[13:6] + 8'd15) >> 4);
+      end else if (reclaim_walk) begin
+        reclaim_walk <= !reclaim_done;
+        reclaim_block <= block_link[reclaim_block];
+        reclaim_left <= reclaim_left - 4'd1;
+      end
+    end
+  end
+
   // returned blocks and descriptors
   always_comb begin
     block_free_mask = '0;
     if (block_free_valid)
       block_free_mask[block_free] = 1'b1;
+    if (reclaim_walk)
+      block_free_mask[reclaim_block] = 1'b1;
     for (int l = 0; l < LINES; l++) begin
       for (int r = 0; r < 2; r++) begin
         if (return_valid[2*l + r])
@@ -294,11 +356,14 @@ module body_buffer import arb_pkg::*; (
       if (desc_free_valid[k])
         desc_free_mask[desc_free[DESC_BITS*k +: DESC_BITS]] = 1'b1;
     end
+    if (reclaim_done)
+      desc_free_mask[reclaim_desc] = 1'b1;
   end
 
-  assign block_return_count = (desc_free_valid[0] ? 5'(desc_free_blocks[3:0]) : 5'd0)
-                              + (desc_free_valid[1] ? 5'(desc_free_blocks[7:4]) : 5'd0);
-  assign desc_return_count = 2'(desc_free_valid[0]) + 2'(desc_free_valid[1]);
+  assign block_return_count = (desc_free_valid[0] ? 6'(desc_free_blocks[3:0]) : 6'd0)
+                              + (desc_free_valid[1] ? 6'(desc_free_blocks[7:4]) : 6'd0)
+                              + (reclaim_done ? 6'(reclaim_count_blocks) : 6'd0);
+  assign desc_return_count = 2'(desc_free_valid[0]) + 2'(desc_free_valid[1]) + 2'(reclaim_done);
 
   // descriptor progress: committed words, end and error
   always_comb begin
@@ -356,7 +421,8 @@ module body_buffer import arb_pkg::*; (
       block_link_flat[BLOCK_BITS*b +: BLOCK_BITS] = block_link[b];
   end
 
-  assign busy = (|writer_busy) || release_busy || egress_busy;
+  assign busy = (|writer_busy) || release_busy || egress_busy || reclaim_wait != '0 || reclaim_fetch
+                || reclaim_walk;
 
   // latency of in-order first arrivals through an idle egress
   logic [15:0] arrival [DESCRIPTORS];

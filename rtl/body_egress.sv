@@ -3,6 +3,7 @@ module body_egress import arb_pkg::*; (
   input  logic rst,
   input  logic head_valid,
   input  logic [DESC_BITS-1:0] head_desc,
+  input  logic head_void,
   output logic head_pop,
   output logic store_read,
   input  logic store_grant,
@@ -101,8 +102,8 @@ module body_egress import arb_pkg::*; (
   logic [64+1+1+1+3+SESSION_BITS+DESC_BITS-1:0] spare;
 
   // descriptor fetch
-  assign store_read = head_valid && !next_valid && !fetch_pending;
-  assign head_pop = store_read && store_grant;
+  assign store_read = head_valid && !head_void && !next_valid && !fetch_pending;
+  assign head_pop = (store_read && store_grant) || (head_valid && head_void);
 
   assign fetched.desc = fetch_desc;
   assign fetched.block = store_rdata[5:0];
@@ -114,8 +115,8 @@ module body_egress import arb_pkg::*; (
     if (rst) begin
       fetch_pending <= 1'b0;
     end else begin
-      fetch_pending <= head_pop;
-      if (head_pop)
+      fetch_pending <= store_read && store_grant;
+      if (store_read)
         fetch_desc <= head_desc;
     end
   end

@@ -6,6 +6,7 @@ module body_release import arb_pkg::*; (
   input  logic [SESSION_BITS-1:0] alloc_session,
   input  logic [WINDOW_BITS-1:0] alloc_seq_low,
   input  logic alloc_held,
+  input  logic [SESSIONS-1:0] session_reset,
   input  logic rel_valid,
   input  logic [DESC_BITS-1:0] rel_desc,
   input  logic run_valid,
@@ -15,7 +16,9 @@ module body_release import arb_pkg::*; (
   output logic run_ready,
   output logic head_valid,
   output logic [DESC_BITS-1:0] head_desc,
+  output logic head_void,
   input  logic head_pop,
+  output logic [DESCRIPTORS-1:0] discard,
   output logic busy
 );
 
@@ -35,7 +38,20 @@ module body_release import arb_pkg::*; (
   logic [DESC_BITS-1:0] match_desc;
   logic [DESC_BITS:0] fill_pointer;
 
+  logic [SESSION_BITS-1:0] reset_index;
+  logic [SESSION_BITS-1:0] reset_session;
+  logic [1:0] reset_window;
+  logic recent_valid;
+  logic [SESSION_BITS-1:0] recent_session;
+  logic [(1 << SESSION_BITS)-1:0] reset_seen;
+  logic [DESCRIPTORS-1:0] doomed;
+  logic [DESCRIPTORS-1:0] held_stale;
+  logic [DESCRIPTORS-1:0] alloc_onehot;
+  logic alloc_stale;
+  logic reap;
+
   logic [DESC_BITS-1:0] order [DESCRIPTORS];
+  logic [DESCRIPTORS-1:0] order_void;
   logic [DESC_BITS:0] write_pointer;
   logic [DESC_BITS:0] read_pointer;
   logic [DESC_BITS:0] ready_pointer;
@@ -49,12 +65,58 @@ module body_release import arb_pkg::*; (
     end
   end
 
+  // A session reset marks the session's held descriptors, and for two
+  // cycles more its held allocations too, because the engine still answers
+  // a candidate that was in its loop at the reset. Marked descriptors leave
+  // the held set while no run lookup is active, since a run accepted before
+  // the reset may still release some of them. Later runs never match them.
+  // Configuration writes are several cycles apart, so the window holds one
+  // session at a time.
+  always_comb begin
+    reset_index = '0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (session_reset[s])
+        reset_index = SESSION_BITS'(s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_window <= '0;
+      reset_seen <= '0;
+    end else begin
+      reset_window <= {reset_window[0], session_reset != '0};
+      reset_seen <= reset_seen | (1 << SESSION_BITS)'(session_reset);
+    end
+    if (session_reset != '0)
+      reset_session <= reset_index;
+  end
+
+  assign recent_valid = session_reset != '0 || reset_window != '0;
+  assign recent_session = session_reset != '0 ? reset_index : reset_session;
+
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++)
+      held_stale[d] = held[d] && recent_valid && held_session[d] == recent_session;
+  end
+
+  assign alloc_stale = alloc_valid && alloc_held && recent_valid && alloc_session == recent_session;
+  assign alloc_onehot = DESCRIPTORS'(1) << alloc_desc;
+  assign reap = !run_active && !match_valid;
+  assign discard = reap ? (doomed & held) | held_stale | (alloc_stale ? alloc_onehot : '0) : '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
+      doomed <= '0;
     end else begin
-      held <= (match_valid ? held & ~match : held)
-              | (alloc_valid && alloc_held ? DESCRIPTORS'(1) << alloc_desc : '0);
+      held <= (match_valid ? held & ~match : held) & ~discard
+              | (alloc_valid && alloc_held && !(alloc_stale && reap) ? alloc_onehot : '0);
+      if (reap)
+        doomed <= '0;
+      else
+        doomed <= ((match_valid ? doomed & ~match : doomed) | held_stale)
+                  & ~(alloc_valid ? alloc_onehot : '0) | (alloc_stale ? alloc_onehot : '0);
     end
   end
 
@@ -72,7 +134,7 @@ module body_release import arb_pkg::*; (
       run_current_session <= run_session;
       run_low <= run_first_low;
       run_left <= run_count;
-      eligible <= held;
+      eligible <= held & ~doomed & ~held_stale;
     end else if (run_active) begin
       run_low <= run_low + WINDOW_BITS'(1);
       run_left <= run_left - (WINDOW_BITS + 1)'(1);
@@ -103,11 +165,17 @@ module body_release import arb_pkg::*; (
   // release order, a single release behind a run accepted in the same cycle
   assign rel_pointer = run_accept ? write_pointer + (DESC_BITS + 1)'(run_count) : write_pointer;
 
+  // A run of a session reset after the engine decided it can find its
+  // numbers discarded. Its slot then stays void and the egress skips it.
   always_ff @(posedge clk) begin
-    if (rel_valid)
+    if (rel_valid) begin
       order[rel_pointer[DESC_BITS-1:0]] <= rel_desc;
-    if (match_valid)
+      order_void[rel_pointer[DESC_BITS-1:0]] <= 1'b0;
+    end
+    if (match_valid) begin
       order[fill_pointer[DESC_BITS-1:0]] <= match_desc;
+      order_void[fill_pointer[DESC_BITS-1:0]] <= match == '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -129,12 +197,16 @@ module body_release import arb_pkg::*; (
   assign ready_pointer = (run_active || match_valid) ? fill_pointer : write_pointer;
   assign head_valid = read_pointer != ready_pointer;
   assign head_desc = order[read_pointer[DESC_BITS-1:0]];
+  assign head_void = order_void[read_pointer[DESC_BITS-1:0]];
   assign busy = write_pointer != read_pointer || run_active || match_valid;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) match_valid |-> match != '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    match_valid && match == '0 |-> reset_seen[run_current_session]);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) match_valid |-> (match & (match - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     rel_valid |-> (write_pointer - read_pointer) != (DESC_BITS + 1)'(DESCRIPTORS));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) head_pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    session_reset != '0 |-> reset_window == '0 && (session_reset & (session_reset - 1'b1)) == '0);
 
 endmodule

@@ -49,6 +49,7 @@ module tb_arb_tile;
   int worst_latency = 0;
   int worst_stamp_latency = 0;
   logic [15:0] stamp_queue [$];
+  int expected_seq [$];
 
   // word 6 readable stamp of each request, for the tile latency figure
   always @(posedge clk_core) begin
@@ -135,7 +136,7 @@ module tb_arb_tile;
   always @(posedge clk_core) begin
     if (rst_core_n && egr_valid && egr_ready) begin
       int seq;
-      seq = FIRST_SEQ + packets_seen;
+      seq = expected_seq.size() != 0 ? expected_seq[0] : -1;
       if (word_index == 0 && word6_cycle.size() != 0) begin
         int latency;
         latency = core_cycle - word6_cycle.pop_front();
@@ -159,6 +160,8 @@ module tb_arb_tile;
       if (word_index == 1) begin
         word_index = 0;
         packets_seen++;
+        if (expected_seq.size() != 0)
+          void'(expected_seq.pop_front());
       end else begin
         word_index++;
       end
@@ -189,6 +192,7 @@ module tb_arb_tile;
 
     // in-order minimum frames with three idle line cycles between them
     for (int f = 0; f < FRAMES; f++) begin
+      expected_seq.push_back(FIRST_SEQ + f);
       send_frame(FIRST_SEQ + f);
       repeat (3) @(negedge clk_line);
     end
@@ -206,6 +210,35 @@ module tb_arb_tile;
     end
     if (packets_seen != FRAMES) begin
       $error("%0d of %0d packets left the tile", packets_seen, FRAMES);
+      errors++;
+    end
+
+    // held frames of a session whose identifier is written again are
+    // discarded and their space returns; the next frame is adopted
+    send_frame(FIRST_SEQ + FRAMES + 2);
+    repeat (3) @(negedge clk_line);
+    send_frame(FIRST_SEQ + FRAMES + 3);
+    repeat (200) @(negedge clk_core);
+    cfg_access(1'b0, 12'h022, '0, rdata, error);
+    if (rdata[18:12] !== 7'(DESCRIPTORS - 2) || rdata[11:4] !== 8'(BLOCKS - 2)) begin
+      $error("STATUS %h with two packets held", rdata);
+      errors++;
+    end
+    cfg_access(1'b1, 12'h000, {31'd0, 1'b1, SESSION_IDENTIFIER}, rdata, error);
+    repeat (50) @(negedge clk_core);
+    cfg_access(1'b0, 12'h022, '0, rdata, error);
+    if (rdata[18:12] !== 7'(DESCRIPTORS) || rdata[11:4] !== 8'(BLOCKS)) begin
+      $error("STATUS %h after the session reset", rdata);
+      errors++;
+    end
+    word6_cycle.delete();
+    stamp_queue.delete();
+    expected_seq.push_back(3 * FIRST_SEQ);
+    send_frame(3 * FIRST_SEQ);
+    repeat (200) @(negedge clk_core);
+    cfg_access(1'b0, 12'h040, '0, rdata, error);
+    if (rdata !== 64'(3 * FIRST_SEQ + 1) || packets_seen != FRAMES + 1) begin
+      $error("EXPECTED[0] is %0d with %0d packets out after the session reset", rdata, packets_seen);
       errors++;
     end
 

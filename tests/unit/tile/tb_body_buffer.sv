@@ -22,6 +22,7 @@ module tb_body_buffer;
   logic [1:0] alloc_line = '0;
   logic alloc_held = 1'b0;
   logic [15:0] alloc_ts = '0;
+  logic [SESSIONS-1:0] session_reset = '0;
   logic rel_valid = 1'b0;
   logic [DESC_BITS-1:0] rel_desc = '0;
   logic run_valid = 1'b0;
@@ -273,6 +274,47 @@ module tb_body_buffer;
       end
     join
     egr_ready = 1'b1;
+
+    // A session reset discards its held packets: one complete, one still
+    // open, one allocated two cycles after the reset and one of the run
+    // the engine decided earlier. Another session's held packet survives.
+    allocate(1, 20, 0, 7, 20, 1'b1, d[10]);
+    allocate(2, 40, 0, 7, 21, 1'b1, d[11]);
+    allocate(3, 6, 2, 6, 3, 1'b1, d[12]);
+    fork
+      write_copy(1, d[10], 20, 20, 0, 0);
+      write_copy(2, d[11], 21, 9, 3, 1);
+      write_copy(3, d[12], 3, 6, 0, 0);
+    join
+    @(negedge clk);
+    session_reset[7] = 1'b1;
+    @(negedge clk);
+    session_reset[7] = 1'b0;
+    allocate(0, 3, 0, 7, 22, 1'b1, d[13]);
+    write_copy(0, d[13], 22, 3, 0, 0);
+    release_run(7, 20, 3);
+
+    // the egress keeps going while the discarded copy is still open
+    allocate(0, 24, 1, 6, 2, 1'b0, d[14]);
+    expect_packet(2, 24, 1, 6, 1'b0);
+    expect_packet(3, 6, 2, 6, 1'b0);
+    fork
+      begin
+        release_one(d[14]);
+        release_run(6, 3, 1);
+      end
+      write_copy(0, d[14], 2, 24, 0, 0);
+    join
+    repeat (60) @(negedge clk);
+    if (expected_queue.size() != 0) begin
+      $error("the egress waited for a discarded copy");
+      errors++;
+    end
+    if (free_descs != DESCRIPTORS - 1) begin
+      $error("%0d descriptors free while one discarded copy is open", free_descs);
+      errors++;
+    end
+    write_copy(2, d[11], 21, 0, 2, 0);
 
     repeat (200) @(negedge clk);
     if (expected_queue.size() != 0) begin
