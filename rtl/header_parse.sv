@@ -4,10 +4,8 @@ module header_parse import arb_pkg::*; (
   input  logic [15:0] udp_port,
   input  logic [SESSIONS*32-1:0] session_id,
   input  logic [SESSIONS-1:0] session_enable,
-  input  logic [SESSIONS*64-1:0] expected,
   output logic header_ok,
   output logic [SESSION_BITS-1:0] session,
-  output logic [63:0] session_expected,
   output logic [7:0] body_words,
   output logic [2:0] body_empty
 );
@@ -26,15 +24,15 @@ module header_parse import arb_pkg::*; (
     assign match[s] = session_enable[s] && (session_id[32*s +: 32] == identifier);
   end
 
-  // Enabled sessions are expected to hold distinct identifiers. The index and the expected
-  // value are ORed over the matches, which keeps a priority chain off this path.
+  // two enabled sessions with one identifier: the lower index wins
+  logic [SESSIONS-1:0] lowest_match;
+
+  assign lowest_match = match & ~(match - 1'b1);
+
   always_comb begin
     session = '0;
-    session_expected = '0;
-    for (int s = 0; s < SESSIONS; s++) begin
-      session = session | (match[s] ? SESSION_BITS'(s) : '0);
-      session_expected = session_expected | (match[s] ? expected[64*s +: 64] : 64'h0);
-    end
+    for (int s = 0; s < SESSIONS; s++)
+      session = session | (lowest_match[s] ? SESSION_BITS'(s) : '0);
   end
 
   assign header_ok = line_enable && (port == udp_port) && (match != '0);

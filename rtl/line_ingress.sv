@@ -225,7 +225,6 @@ module line_ingress import arb_pkg::*; #(
   // header check and session lookup
   logic header_ok;
   logic [SESSION_BITS-1:0] header_session;
-  logic [63:0] header_expected;
   logic [7:0] header_words;
   logic [2:0] header_empty;
   logic header_take;
@@ -236,10 +235,8 @@ module line_ingress import arb_pkg::*; #(
     .udp_port(udp_port),
     .session_id(session_id),
     .session_enable(session_enable),
-    .expected(expected),
     .header_ok(header_ok),
     .session(header_session),
-    .session_expected(header_expected),
     .body_words(header_words),
     .body_empty(header_empty)
   );
@@ -249,18 +246,25 @@ module line_ingress import arb_pkg::*; #(
   logic [SESSION_BITS-1:0] session_index;
   logic [7:0] body_words;
   logic [2:0] body_empty;
-  logic [63:0] expected_copy;
 
   always_ff @(posedge clk_core_gated) begin
     if (header_take) begin
       session_index <= header_session;
       body_words <= header_words;
       body_empty <= header_empty;
-      expected_copy <= header_expected;
     end
   end
 
-  // sequence number compare, split over two cycles by 16-bit chunks
+  // The session's expected value is picked by the registered index when word 6 arrives, so
+  // no copy of it is kept per line. The compare is split over two cycles by 16-bit chunks.
+  logic [63:0] session_expected;
+
+  always_comb begin
+    session_expected = '0;
+    for (int s = 0; s < SESSIONS; s++)
+      session_expected = session_expected | ((session_index == SESSION_BITS'(s)) ? expected[64*s +: 64] : 64'h0);
+  end
+
   logic [63:0] entry_sequence;
   logic word6_take;
   logic [63:0] sequence_word;
@@ -280,8 +284,8 @@ module line_ingress import arb_pkg::*; #(
       sequence_word <= entry_word;
       frame_ts <= stamp;
       for (int chunk = 0; chunk < 4; chunk++) begin
-        chunk_equal[chunk] <= entry_sequence[16*chunk +: 16] == expected_copy[16*chunk +: 16];
-        chunk_less[chunk] <= entry_sequence[16*chunk +: 16] < expected_copy[16*chunk +: 16];
+        chunk_equal[chunk] <= entry_sequence[16*chunk +: 16] == session_expected[16*chunk +: 16];
+        chunk_less[chunk] <= entry_sequence[16*chunk +: 16] < session_expected[16*chunk +: 16];
       end
     end
   end
