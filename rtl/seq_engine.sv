@@ -444,6 +444,12 @@ module seq_engine import arb_pkg::*; (
     end
   end
 
+  // The table keeps only the tag and the slot of a number, so the upper bits are not registered.
+  localparam int SLOT_NUMBER_BITS = TAG_BITS + WINDOW_BITS;
+  logic [SLOT_NUMBER_BITS-1:0] slot_number;
+
+  assign slot_seq = 64'(slot_number);
+
   // answers, allocation and releases
   logic [LINES-1:0] ans_first;
   logic [LINES-1:0] ans_late;
@@ -525,7 +531,7 @@ module seq_engine import arb_pkg::*; (
       alloc_held <= grant_held;
       rel_desc <= next_desc;
       slot_session <= cmp_session;
-      slot_seq <= cmp_seq;
+      slot_number <= cmp_seq[SLOT_NUMBER_BITS-1:0];
       slot_line <= cmp_first;
       slot_ts <= cmp_ts;
     end
