@@ -43,21 +43,18 @@ reason = "the chains are stitched by location after global placement, and the RT
 # the spine centre, up to 350 um away, and is given 0.55 ns.
 [[timing.port]]
 name = "line_*"
-modes = ["func"]
 input_ns = [0.0, 1.08]
 driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ts_value*"
-modes = ["func"]
 input_ns = [0.0, 0.55]
 driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.5]
 driver = "BUFx8_ASAP7_75t_R"
