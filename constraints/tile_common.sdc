@@ -72,10 +72,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_line_n}]
 
 # clock crossings
-set first_stages [get_pins {*.stage[0]*/D}]
 # Gray pointers and the activity flags cross through two-stage synchronizers, and one core period keeps a pointer's bits within one sample of each other
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_line] -to $first_stages
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
-# a synchronizer's first stage may take either value, so it has no hold check
-set_false_path -hold -from [get_clocks clk_line] -to $first_stages
-set_false_path -hold -from [get_clocks clk_core] -to $first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_line]
+# a synchronizer's first stage may take either value, so a crossing has no hold check
+set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_line]

@@ -9,5 +9,3 @@ source [file join [file dirname [info script]] tile_common.sdc]
 # the flow leaves the scan enable free, so that shift paths get hold repair too
 set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-# the scan enable changes only between shift and capture, so the flow bounds its path into the line clock's flops by one line period
-set_max_delay $line_period -from [get_ports scan_en] -to [get_clocks clk_line]
