@@ -124,12 +124,20 @@ module body_egress import arb_pkg::*; (
   // Progress of the current packet, read once when it is loaded and then
   // followed through the descriptor's next state, so no wide select sits
   // between these registers and the read issue.
-  assign status_desc = !current_free ? current.desc : next_valid ? next_packet.desc : fetched.desc;
+  // The packet to load is selected ahead of the end test, which only picks
+  // between the two reads and so stays off the descriptor select.
+  assign status_desc = next_valid ? next_packet.desc : fetched.desc;
 
   always_ff @(posedge clk) begin
-    current_count <= desc_count[8*status_desc +: 8];
-    current_ended <= desc_ended[status_desc];
-    current_bad <= desc_bad[status_desc];
+    if (current_free) begin
+      current_count <= desc_count[8*status_desc +: 8];
+      current_ended <= desc_ended[status_desc];
+      current_bad <= desc_bad[status_desc];
+    end else begin
+      current_count <= desc_count[8*current.desc +: 8];
+      current_ended <= desc_ended[current.desc];
+      current_bad <= desc_bad[current.desc];
+    end
   end
 
   // The link is read a cycle late. A block is left only after its last word
