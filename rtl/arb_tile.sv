@@ -129,7 +129,10 @@ module arb_tile import arb_pkg::*; (
   logic stats_busy;
   logic config_busy;
 
-  logic [LINES*8*64-1:0] line_count;
+  logic count_read;
+  logic [4:0] count_index;
+  logic count_done;
+  logic [47:0] count_value;
   logic [47:0] tile_count;
   logic [LINES*8-1:0] line_clear;
   logic tile_clear;
@@ -560,7 +563,10 @@ module arb_tile import arb_pkg::*; (
     .ev_expiry(ev_expiry),
     .line_clear(line_clear),
     .tile_clear(tile_clear),
-    .line_count(line_count),
+    .read_valid(count_read),
+    .read_index(count_index),
+    .read_done(count_done),
+    .read_value(count_value),
     .tile_count(tile_count),
     .stat_loss(stat_loss),
     .stat_mismatch(stat_mismatch),
@@ -588,7 +594,10 @@ module arb_tile import arb_pkg::*; (
     .free_blocks(free_blocks),
     .free_descs(free_descs),
     .expected(expected),
-    .line_count(line_count),
+    .count_read(count_read),
+    .count_index(count_index),
+    .count_done(count_done),
+    .count_value(count_value),
     .tile_count(tile_count),
     .line_clear(line_clear),
     .tile_clear(tile_clear),

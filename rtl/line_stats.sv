@@ -15,7 +15,10 @@ module line_stats import arb_pkg::*; (
   input  logic ev_expiry,
   input  logic [LINES*8-1:0] line_clear,
   input  logic tile_clear,
-  output logic [LINES*8*64-1:0] line_count,
+  input  logic read_valid,
+  input  logic [4:0] read_index,
+  output logic read_done,
+  output logic [47:0] read_value,
   output logic [47:0] tile_count,
   output logic [LINES-1:0] stat_loss,
   output logic [LINES-1:0] stat_mismatch,
@@ -24,13 +27,43 @@ module line_stats import arb_pkg::*; (
 );
 
   localparam int EVENT_COUNTERS = 6;
+  localparam int PENDING_BITS = 4;
+  localparam int LATENCY_PENDING_BITS = 20;
+
+  // Every line updates one counter per cycle, chosen in turn by this slot
+  // counter, so that a single adder serves the line. Events wait as pending
+  // counts in between, and a configuration read takes the value in its slot.
+  logic [2:0] slot;
+  logic [LINES*48-1:0] slot_value;
+  logic read_pending;
+  logic [4:0] read_target;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot <= '0;
+    else
+      slot <= slot + 3'd1;
+  end
 
   for (genvar l = 0; l < LINES; l++) begin : g_line
     logic [1:0] increment [EVENT_COUNTERS];
+    logic [PENDING_BITS-1:0] pending [EVENT_COUNTERS];
+    logic [PENDING_BITS-1:0] pending_next [EVENT_COUNTERS];
+    logic [EVENT_COUNTERS-1:0] clear_pending;
     logic [31:0] count [EVENT_COUNTERS];
     logic [47:0] latency_sum;
     logic [15:0] latency_max;
+    logic [LATENCY_PENDING_BITS-1:0] latency_pending;
+    logic [15:0] latency_pending_max;
+    logic latency_seen;
+    logic latency_sum_clear;
+    logic latency_max_clear;
     logic [15:0] latency;
+    logic [47:0] current;
+    logic [47:0] addend;
+    logic [47:0] updated;
+    logic [15:0] latency_max_next;
+    logic keep;
 
     assign increment[0] = 2'(ev_first[l]);
     assign increment[1] = 2'(ev_late[l]);
@@ -38,44 +71,129 @@ module line_stats import arb_pkg::*; (
     assign increment[3] = 2'(ev_mismatch[l]);
     assign increment[4] = 2'(ev_bad_end[l]);
     assign increment[5] = 2'(ev_header_drop[l]);
-
-    // event counters, wrapping; an event in the cycle of a clear is kept
-    for (genvar k = 0; k < EVENT_COUNTERS; k++) begin : g_counter
-      always_ff @(posedge clk) begin
-        if (rst)
-          count[k] <= '0;
-        else if (line_clear[8*l + k])
-          count[k] <= 32'(increment[k]);
-        else if (increment[k] != 2'd0)
-          count[k] <= count[k] + 32'(increment[k]);
-      end
-
-      assign line_count[64*(8*l + k) +: 64] = {32'd0, count[k]};
-    end
-
-    // latency behind the first arrival
     assign latency = ev_latency[16*l +: 16];
 
+    // read side of the port
+    always_comb begin
+      current = '0;
+      addend = '0;
+      keep = 1'b1;
+      for (int k = 0; k < EVENT_COUNTERS; k++) begin
+        if (slot == 3'(k)) begin
+          current = 48'(count[k]);
+          addend = 48'(pending[k]);
+          keep = !clear_pending[k];
+        end
+      end
+      if (slot == 3'd6) begin
+        current = latency_sum;
+        addend = 48'(latency_pending);
+        keep = !latency_sum_clear;
+      end else if (slot == 3'd7) begin
+        current = 48'(latency_max);
+      end
+    end
+
+    // The reset goes through the port too, so the counters share its gating.
+    assign updated = rst ? '0 : (keep ? current : '0) + addend;
+    assign latency_max_next = rst ? '0
+                              : latency_max_clear || (latency_seen && latency_pending_max > latency_max)
+                              ? (latency_seen ? latency_pending_max : '0) : latency_max;
+
+    // reads see the counter as this cycle's update leaves it
+    assign slot_value[48*l +: 48] = slot == 3'd7 ? 48'(latency_max_next) : updated;
+
+    // A clear drops the events still pending, as they came before it, and
+    // keeps the event of its own cycle.
+    for (genvar k = 0; k < EVENT_COUNTERS; k++) begin : g_counter
+      assign pending_next[k] = (slot == 3'(k) || line_clear[8*l + k] ? '0 : pending[k])
+                               + PENDING_BITS'(increment[k]);
+
+      always_ff @(posedge clk) begin
+        if (rst || slot == 3'(k))
+          count[k] <= updated[31:0];
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          pending[k] <= '0;
+          clear_pending[k] <= 1'b0;
+        end else begin
+          pending[k] <= pending_next[k];
+          if (line_clear[8*l + k])
+            clear_pending[k] <= 1'b1;
+          else if (slot == 3'(k))
+            clear_pending[k] <= 1'b0;
+        end
+      end
+
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        32'(slot == 3'(k) || line_clear[8*l + k] ? '0 : pending[k]) + 32'(increment[k])
+          < (32'd1 << PENDING_BITS));
+    end
+
+    // latency sum and maximum behind the first arrival
     always_ff @(posedge clk) begin
-      if (rst)
-        latency_sum <= '0;
-      else if (line_clear[8*l + 6])
-        latency_sum <= ev_latency_valid[l] ? 48'(latency) : '0;
-      else if (ev_latency_valid[l])
-        latency_sum <= latency_sum + 48'(latency);
+      if (rst || slot == 3'd6)
+        latency_sum <= updated;
+      if (rst || slot == 3'd7)
+        latency_max <= latency_max_next;
     end
 
     always_ff @(posedge clk) begin
-      if (rst)
-        latency_max <= '0;
-      else if (line_clear[8*l + 7])
-        latency_max <= ev_latency_valid[l] ? latency : '0;
-      else if (ev_latency_valid[l] && latency > latency_max)
-        latency_max <= latency;
+      if (rst) begin
+        latency_pending <= '0;
+        latency_pending_max <= '0;
+        latency_seen <= 1'b0;
+        latency_sum_clear <= 1'b0;
+        latency_max_clear <= 1'b0;
+      end else begin
+        if (slot == 3'd6 || line_clear[8*l + 6])
+          latency_pending <= ev_latency_valid[l] ? LATENCY_PENDING_BITS'(latency) : '0;
+        else if (ev_latency_valid[l])
+          latency_pending <= latency_pending + LATENCY_PENDING_BITS'(latency);
+
+        if (slot == 3'd7 || line_clear[8*l + 7]) begin
+          latency_seen <= ev_latency_valid[l];
+          latency_pending_max <= ev_latency_valid[l] ? latency : '0;
+        end else if (ev_latency_valid[l]) begin
+          latency_seen <= 1'b1;
+          if (latency > latency_pending_max)
+            latency_pending_max <= latency;
+        end
+
+        if (line_clear[8*l + 6])
+          latency_sum_clear <= 1'b1;
+        else if (slot == 3'd6)
+          latency_sum_clear <= 1'b0;
+        if (line_clear[8*l + 7])
+          latency_max_clear <= 1'b1;
+        else if (slot == 3'd7)
+          latency_max_clear <= 1'b0;
+      end
     end
 
-    assign line_count[64*(8*l + 6) +: 64] = {16'd0, latency_sum};
-    assign line_count[64*(8*l + 7) +: 64] = {48'd0, latency_max};
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      ev_latency_valid[l] && !(slot == 3'd6 || line_clear[8*l + 6])
+        |-> {1'b0, latency_pending} + LATENCY_PENDING_BITS'(latency) < (1 << LATENCY_PENDING_BITS));
+  end
+
+  // configuration reads wait for their counter's slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+      read_done <= 1'b0;
+    end else begin
+      read_done <= 1'b0;
+      if (read_valid) begin
+        read_pending <= 1'b1;
+        read_target <= read_index;
+      end else if (read_pending && slot == read_target[2:0]) begin
+        read_pending <= 1'b0;
+        read_done <= 1'b1;
+        read_value <= slot_value[48*read_target[4:3] +: 48];
+      end
+    end
   end
 
   // tile counters
@@ -110,6 +228,6 @@ module line_stats import arb_pkg::*; (
     end
   end
 
-  assign busy = (|stat_loss) || (|stat_mismatch) || stat_active;
+  assign busy = (|stat_loss) || (|stat_mismatch) || stat_active || read_pending || read_done;
 
 endmodule

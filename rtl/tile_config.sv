@@ -18,7 +18,10 @@ module tile_config import arb_pkg::*; (
   input  logic [BLOCK_BITS:0] free_blocks,
   input  logic [DESC_BITS:0] free_descs,
   input  logic [SESSIONS*64-1:0] expected,
-  input  logic [LINES*8*64-1:0] line_count,
+  output logic count_read,
+  output logic [4:0] count_index,
+  input  logic count_done,
+  input  logic [47:0] count_value,
   input  logic [47:0] tile_count,
   output logic [LINES*8-1:0] line_clear,
   output logic tile_clear,
@@ -44,15 +47,11 @@ module tile_config import arb_pkg::*; (
   logic session_hit;
   logic expected_hit;
   logic count_hit;
-  logic [63:0] read_value;
   logic found;
-  logic [32:0] session_word;
-  logic [63:0] expected_word;
-  logic [63:0] count_word;
-  logic [32:0] session_word_q;
-  logic [63:0] expected_word_q;
-  logic [63:0] count_word_q;
-  logic [3:0] hit_q;
+  logic [63:0] read_word;
+  logic [63:0] read_word_q;
+  logic found_q;
+  logic count_q;
 
   // request capture
   always_ff @(posedge clk) begin
@@ -90,56 +89,47 @@ module tile_config import arb_pkg::*; (
   assign session = index[SESSION_BITS-1:0];
   assign session_hit = addr[11:5] == 7'h00 && 32'(index) < SESSIONS;
   assign expected_hit = addr[11:5] == 7'h02 && 32'(index) < SESSIONS;
-  assign count_hit = addr[11:5] == 7'h04 && 32'(index) < LINES * 8;
+  assign count_hit = addr[11:5] == 7'h04;
 
-  // The read select is split over two cycles: each register group is
-  // selected into a flop, and the groups are joined in the cycle of cfg_ack.
+  // Registers are selected into one word in the cycle after the request.
+  // Counters are read through the statistics unit, which answers within
+  // eight cycles, and a write to them only clears.
   always_comb begin
-    session_word = '0;
-    expected_word = '0;
-    for (int s = 0; s < SESSIONS; s++) begin
-      if (session == SESSION_BITS'(s)) begin
-        session_word = {session_enable[s], session_id[32*s +: 32]};
-        expected_word = expected[64*s +: 64];
+    read_word = '0;
+    found = 1'b1;
+    if (session_hit) begin
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (session == SESSION_BITS'(s))
+          read_word = {31'd0, session_enable[s], session_id[32*s +: 32]};
       end
+    end else if (expected_hit) begin
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (session == SESSION_BITS'(s))
+          read_word = expected[64*s +: 64];
+      end
+    end else if (addr == ADDR_TILE_COUNT) begin
+      read_word = {16'd0, tile_count};
+    end else if (addr == ADDR_GAP_LIMIT) begin
+      read_word = {44'd0, gap_limit};
+    end else if (addr == ADDR_CONTROL) begin
+      read_word = {32'd0, udp_port, 12'd0, line_enable};
+    end else if (addr == ADDR_STATUS) begin
+      read_word = {45'd0, free_descs, 1'b0, free_blocks, healthy};
+    end else if (!count_hit) begin
+      found = 1'b0;
     end
   end
 
-  always_comb begin
-    count_word = '0;
-    for (int k = 0; k < LINES * 8; k++) begin
-      if (index == 5'(k))
-        count_word = line_count[64*k +: 64];
-    end
-  end
+  assign count_read = start && count_hit && !write;
+  assign count_index = index;
 
   always_ff @(posedge clk) begin
-    serve <= start && !rst;
-    session_word_q <= session_word;
-    expected_word_q <= expected_word;
-    count_word_q <= count_word;
-    hit_q <= {addr == ADDR_TILE_COUNT, count_hit, expected_hit, session_hit};
-  end
-
-  always_comb begin
-    read_value = '0;
-    found = 1'b1;
-    if (hit_q[0])
-      read_value = {31'd0, session_word_q};
-    else if (hit_q[1])
-      read_value = expected_word_q;
-    else if (hit_q[2])
-      read_value = count_word_q;
-    else if (hit_q[3])
-      read_value = {16'd0, tile_count};
-    else if (addr == ADDR_GAP_LIMIT)
-      read_value = {44'd0, gap_limit};
-    else if (addr == ADDR_CONTROL)
-      read_value = {32'd0, udp_port, 12'd0, line_enable};
-    else if (addr == ADDR_STATUS)
-      read_value = {45'd0, free_descs, 1'b0, free_blocks, healthy};
-    else
-      found = 1'b0;
+    serve <= ((start && !(count_hit && !write)) || count_done) && !rst;
+    if (start) begin
+      read_word_q <= read_word;
+      found_q <= found;
+      count_q <= count_hit;
+    end
   end
 
   // response
@@ -151,8 +141,8 @@ module tile_config import arb_pkg::*; (
     end else begin
       cfg_ack <= serve;
       if (serve) begin
-        cfg_error <= !found;
-        cfg_rdata <= (write || !found) ? 64'd0 : read_value;
+        cfg_error <= !found_q;
+        cfg_rdata <= (write || !found_q) ? 64'd0 : count_q ? {16'd0, count_value} : read_word_q;
       end
     end
   end
@@ -203,5 +193,7 @@ module tile_config import arb_pkg::*; (
   end
 
   assign busy = request || serve || cfg_ack || (|session_reset) || (|line_clear) || tile_clear;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count_done |-> served && !serve);
 
 endmodule

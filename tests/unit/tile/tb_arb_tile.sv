@@ -203,6 +203,12 @@ module tb_arb_tile;
       $error("LINE_COUNT[0][0] is %0d after %0d frames", rdata, FRAMES);
       errors++;
     end
+    cfg_access(1'b1, 12'h080, '0, rdata, error);
+    cfg_access(1'b0, 12'h080, '0, rdata, error);
+    if (rdata !== 64'd0 || error) begin
+      $error("LINE_COUNT[0][0] is %0d after its clear", rdata);
+      errors++;
+    end
     cfg_access(1'b0, 12'h040, '0, rdata, error);
     if (rdata !== 64'(FIRST_SEQ + FRAMES)) begin
       $error("EXPECTED[0] is %0d", rdata);
@@ -236,6 +242,11 @@ module tb_arb_tile;
     expected_seq.push_back(3 * FIRST_SEQ);
     send_frame(3 * FIRST_SEQ);
     repeat (200) @(negedge clk_core);
+    cfg_access(1'b0, 12'h080, '0, rdata, error);
+    if (rdata !== 64'd3) begin
+      $error("LINE_COUNT[0][0] is %0d with three first copies since its clear", rdata);
+      errors++;
+    end
     cfg_access(1'b0, 12'h040, '0, rdata, error);
     if (rdata !== 64'(3 * FIRST_SEQ + 1) || packets_seen != FRAMES + 1) begin
       $error("EXPECTED[0] is %0d with %0d packets out after the session reset", rdata, packets_seen);
