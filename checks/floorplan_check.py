@@ -61,6 +61,8 @@ def main():
     # components
     macros = []
     cell_area = 0.0
+    cells = 0
+    slvt = 0
     for item in sections(text, "COMPONENTS"):
         match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
         if not match:
@@ -73,12 +75,18 @@ def main():
             macros.append((name, master, place, halo, width, height))
         elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             cell_area += width * height
+            cells += 1
+            slvt += master.endswith("_SL")
     macro_area = sum(m[4] * m[5] for m in macros)
     utilization = (cell_area + macro_area) / core_area
     if float(settings["utilization"]) != 0.53:
         failures.append("the flow sizes the core for %s, not 0.53" % settings["utilization"])
     if not 0.50 <= utilization <= 0.62:
         failures.append("utilization %.3f lies outside 0.50 to 0.62" % utilization)
+
+    # threshold voltages
+    if cells and slvt / cells > float(settings["slvt_limit"]):
+        failures.append("%.1f%% of the cells are SLVT, over %.0f%%" % (100.0 * slvt / cells, 100 * float(settings["slvt_limit"])))
 
     # macros: keep-outs and orientation
     if len(macros) != 9:
@@ -151,7 +159,7 @@ def main():
         for depth in range(32):
             pins = [(i.replace("\\", ""), p) for i, p in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net)]
             driver = next(((i, p) for i, p in pins if p in ("Y", "QN")), None)
-            if not driver or driver[1] == "QN" or not masters.get(driver[0], "").startswith(("BUF", "HB")):
+            if not driver or driver[1] == "QN" or not masters.get(driver[0], "").startswith(("BUF", "HB", "INV")):
                 break
             net = net_of.get((driver[0], "A"), "")
         if not driver or driver[1] != "QN" or not masters.get(driver[0], "").startswith("SDFH"):

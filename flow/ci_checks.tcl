@@ -14,7 +14,7 @@ with_output_to_variable sdc_log { read_sdc $::env(SDC) }
 foreach line [split $sdc_log "\n"] {
     if {[regexp -nocase {warning|error} $line]} { fail "constraints: $line" }
 }
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 
 # every endpoint and port timed
 with_output_to_variable setup_log { check_setup -verbose }

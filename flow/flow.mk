@@ -19,7 +19,7 @@ RTL = $(RTL_$(LEVEL))
 
 FLOW_SDC = constraints/$(LEVEL)_flow.sdc
 SDC_FILES = $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
-VIEWS = flow/views.tcl flow/$(LEVEL).tcl
+VIEWS = flow/views.tcl flow/wire_rc.tcl flow/$(LEVEL).tcl
 
 .PHONY: flow flow-ci flow-ci-bad equiv-ci early early-tile early-top floorplan-check floorplan-check-bad tile-views FORCE
 

@@ -2,7 +2,7 @@ source flow/views.tcl
 source flow/$::env(LEVEL).tcl
 read_db $::env(IN)
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

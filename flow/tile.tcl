@@ -21,7 +21,12 @@ set supply_pin_layer M6
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# wire estimates, from the layers that most of each kind of net will take
+set signal_rc_layers {M3 M4}
+set clock_rc_layers {M5 M6}
+
 # placement
 set place_density 0.62
 set scan_flop_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
+set slvt_limit 0.28

@@ -5,6 +5,7 @@ set macros {fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_64x64}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
@@ -12,7 +13,7 @@ foreach macro $macros {
 # one corner a session, the slow one unless CORNER names another
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz

@@ -1,0 +1,5 @@
+source $platform/setRC.tcl
+
+# the platform's averages make clock wires almost three times as resistive as M5
+set_wire_rc -signal -layers $signal_rc_layers
+set_wire_rc -clock -layers $clock_rc_layers
