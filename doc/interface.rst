@@ -64,15 +64,15 @@ Top ports
 +-----------------+-----+-------+--------------+---------------------------------------------------------+
 | ``scan_en``     | in  | 1     |              | shift enable, 0 in the functional mode                  |
 +-----------------+-----+-------+--------------+---------------------------------------------------------+
-| ``scan_in``     | in  | 18    | chain's      | chain inputs                                            |
+| ``scan_in``     | in  | 17    | chain's      | chain inputs                                            |
 |                 |     |       | clock        |                                                         |
 +-----------------+-----+-------+--------------+---------------------------------------------------------+
-| ``scan_out``    | out | 18    | chain's      | chain outputs                                           |
+| ``scan_out``    | out | 17    | chain's      | chain outputs                                           |
 |                 |     |       | clock        |                                                         |
 +-----------------+-----+-------+--------------+---------------------------------------------------------+
 
 Chain ``2t`` runs on ``clk_core`` and chain ``2t + 1`` on ``clk_line`` in tile ``t``.
-Chain 16 is the top's ``clk_core`` chain and chain 17 its ``clk_line`` chain.
+Chain 16 is the top's own ``clk_core`` chain. The top has no ``clk_line`` register.
 
 
 Tile ports
