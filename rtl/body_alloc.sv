@@ -124,13 +124,13 @@ module body_alloc import arb_pkg::*; (
 
   // allocation never exceeds the counts it was offered
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    alloc_valid |-> free_descs != 0 && free_blocks >= (BLOCK_BITS + 1)'(alloc_blocks));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) block_pop |-> next_block_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> next_desc_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> desc_map[next_desc]);
+    !(alloc_valid) || (free_descs != 0 && free_blocks >= (BLOCK_BITS + 1)'(alloc_blocks)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(block_pop) || (next_block_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_valid) || (next_desc_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_valid) || (desc_map[next_desc]));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (block_map & block_returned) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (desc_map & desc_returned) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    free_descs != 0 |-> next_desc_valid);
+    !(free_descs != 0) || (next_desc_valid));
 
 endmodule

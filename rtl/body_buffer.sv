@@ -428,8 +428,10 @@ module body_buffer import arb_pkg::*; (
   logic [15:0] arrival [DESCRIPTORS];
   logic [DESCRIPTORS-1:0] watched;
   logic egress_idle;
+  logic [15:0] egr_arrival;
 
   assign egress_idle = !release_busy && !egress_busy;
+  assign egr_arrival = arrival[egr_desc];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -447,7 +449,7 @@ module body_buffer import arb_pkg::*; (
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    egr_valid && egr_first && watched[egr_desc] |-> 16'(ts_value - arrival[egr_desc]) <= 16'd16);
+    !(egr_valid && egr_first && watched[egr_desc]) || (16'(ts_value - egr_arrival) <= 16'd16));
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit_valid != 2'b11 || commit_desc[DESC_BITS-1:0] != commit_desc[2*DESC_BITS-1:DESC_BITS]);

@@ -318,6 +318,6 @@ module body_egress import arb_pkg::*; (
                 || queue_count != 3'd0 || egr_valid || spare_valid;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count + 3'(incoming_words) <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_pending |-> !next_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fetch_pending) || (!next_valid));
 
 endmodule

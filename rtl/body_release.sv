@@ -201,12 +201,12 @@ module body_release import arb_pkg::*; (
   assign busy = write_pointer != read_pointer || run_active || match_valid;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    match_valid && match == '0 |-> reset_seen[run_current_session]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) match_valid |-> (match & (match - 1'b1)) == '0);
+    !(match_valid && match == '0) || (reset_seen[run_current_session]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(match_valid) || ((match & (match - 1'b1)) == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    rel_valid |-> (write_pointer - read_pointer) != (DESC_BITS + 1)'(DESCRIPTORS));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_pop |-> head_valid);
+    !(rel_valid) || ((write_pointer - read_pointer) != (DESC_BITS + 1)'(DESCRIPTORS)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_pop) || (head_valid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    session_reset != '0 |-> reset_window == '0 && (session_reset & (session_reset - 1'b1)) == '0);
+    !(session_reset != '0) || (reset_window == '0 && (session_reset & (session_reset - 1'b1)) == '0));
 
 endmodule

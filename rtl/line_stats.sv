@@ -127,9 +127,12 @@ module line_stats import arb_pkg::*; (
         end
       end
 
+      logic [31:0] pending_total;
+
+      assign pending_total = 32'(slot == 3'(k) || line_clear[8*l + k] ? '0 : pending[k]) + 32'(increment[k]);
+
       assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        32'(slot == 3'(k) || line_clear[8*l + k] ? '0 : pending[k]) + 32'(increment[k])
-          < (32'd1 << PENDING_BITS));
+        pending_total < (32'd1 << PENDING_BITS));
     end
 
     // latency sum and maximum behind the first arrival
@@ -174,8 +177,7 @@ module line_stats import arb_pkg::*; (
     end
 
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      ev_latency_valid[l] && !(slot == 3'd6 || line_clear[8*l + 6])
-        |-> {1'b0, latency_pending} + LATENCY_PENDING_BITS'(latency) < (1 << LATENCY_PENDING_BITS));
+    !(ev_latency_valid[l] && !(slot == 3'd6 || line_clear[8*l + 6])) || ({1'b0, latency_pending} + LATENCY_PENDING_BITS'(latency) < (1 << LATENCY_PENDING_BITS)));
   end
 
   // configuration reads wait for their counter's slot

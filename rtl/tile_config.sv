@@ -194,6 +194,6 @@ module tile_config import arb_pkg::*; (
 
   assign busy = request || serve || cfg_ack || (|session_reset) || (|line_clear) || tile_clear;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) count_done |-> served && !serve);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(count_done) || (served && !serve));
 
 endmodule
