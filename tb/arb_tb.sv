@@ -1,0 +1,103 @@
+module arb_tb;
+
+  import arb_pkg::*;
+  import arb_tb_pkg::*;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_line = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_line_n = 1'b0;
+  real core_period_ns = 0.8533;
+
+  logic [TOP_LINES-1:0] line_valid = '0;
+  logic [TOP_LINES-1:0] line_sop = '0;
+  logic [TOP_LINES-1:0] line_eop = '0;
+  logic [TOP_LINES-1:0] line_error = '0;
+  logic [3*TOP_LINES-1:0] line_empty = '0;
+  logic [64*TOP_LINES-1:0] line_data = '0;
+  logic host_valid = 1'b0;
+  logic host_last = 1'b0;
+  logic [63:0] host_data = 64'd0;
+  logic out_valid;
+  logic out_ready = 1'b1;
+  logic [255:0] out_data;
+  logic out_last;
+  logic out_error;
+  logic [1:0] out_words;
+  logic [2:0] out_empty;
+  logic [2:0] out_feed;
+  logic out_reply;
+  logic [3:0] out_session;
+  logic scan_en = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  arb_top dut (.*);
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int failures;
+  bit verbose;
+  real watchdog_ns = 40000.0;
+
+  `include "host_driver.svh"
+  `include "line_driver.svh"
+  `include "scoreboard.svh"
+  `include "out_monitor.svh"
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (failures >= 25)
+      finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    $display("run %s: %0d packets delivered (%0d with out_error), %0d timed, worst word-6 latency %0.1f core cycles, %0d failures",
+             test_name, packets_delivered, packets_errored, timed_packets, worst_latency_ns / core_period_ns, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed in run %s", failures, test_name);
+    $finish;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    seed = seed * 32'd1664525 + 32'd1013904223;
+    return (seed >> 8) % limit;
+  endfunction
+
+
+  `include "arb_tb_tests.svh"
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #(LINE_START_NS);
+    forever begin
+      #(LINE_PERIOD_NS / 2.0) clk_line = ~clk_line;
+    end
+  end
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    shadow_reset();
+    run_test();
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,729 @@
+localparam real RESET_MIN_NS = 24.0;
+localparam int STATUS_ADDRESS = 12'h022;
+localparam int GAP_LIMIT_ADDRESS = 12'h020;
+localparam int CONTROL_ADDRESS = 12'h021;
+localparam int TILE_COUNT_ADDRESS = 12'h0A0;
+localparam int TOP = 8;
+localparam int COUNT_FIRST = 0;
+localparam int COUNT_LATE = 1;
+localparam int COUNT_LOSS = 2;
+localparam int COUNT_MISMATCH = 3;
+localparam int COUNT_BAD_END = 4;
+localparam int COUNT_HEADER_DROP = 5;
+localparam int COUNT_LATENCY_SUM = 6;
+localparam int COUNT_LATENCY_MAX = 7;
+
+real reset_start_ns;
+
+task automatic wait_core(int cycles);
+  repeat (cycles) @(posedge clk_core);
+endtask
+
+task automatic wait_line(int cycles);
+  repeat (cycles) @(posedge clk_line);
+endtask
+
+function automatic longint unsigned feed_base(int feed);
+  return (64'd1 << 40) * feed + 64'd1000;
+endfunction
+
+function automatic void queue_line(int feed, int line, int session, longint unsigned first, int count,
+                                   int udp_length, int lead_idle, int gap = 0);
+  add_idle(feed, line, lead_idle);
+  for (int i = 0; i < count; i++) begin
+    void'(add_frame(feed, line, session, first + i, udp_length));
+    add_idle(feed, line, gap);
+  end
+endfunction
+
+task automatic power_on();
+  rst_core_n = 1'b0;
+  rst_line_n = 1'b0;
+  #(2.0 * RESET_MIN_NS);
+  rst_core_n = 1'b1;
+  rst_line_n = 1'b1;
+  monitor_on = 1;
+  wait_core(16);
+endtask
+
+task automatic drain(int limit_cycles = 6000);
+  int quiet;
+  int busy;
+  while (!lines_empty())
+    @(posedge clk_line);
+  quiet = 0;
+  for (int cycle = 0; cycle < limit_cycles && quiet < 96; cycle++) begin
+    @(posedge clk_core);
+    busy = out_valid || expected_backlog() != 0;
+    for (int f = 0; f < FEEDS; f++)
+      busy = busy || open_packet[f];
+    quiet = busy ? 0 : quiet + 1;
+  end
+  report_missing();
+endtask
+
+task automatic expect_count(int feed, int line, int kind, longint unsigned value, string name);
+  expect_register(feed, line_count_address(line, kind), '1, value, $sformatf("feed %0d line %0d %s", feed, line, name));
+endtask
+
+task automatic read_count(int feed, int line, int kind, output longint unsigned value);
+  logic [63:0] data;
+  cfg_read(feed, line_count_address(line, kind), data);
+  value = data;
+endtask
+
+// resets
+
+task automatic assert_resets(bit core, bit line);
+  reference_loose(core);
+  if (core)
+    shadow_reset();
+  reset_start_ns = $realtime;
+  if (core)
+    rst_core_n = 1'b0;
+  if (line)
+    rst_line_n = 1'b0;
+endtask
+
+// a host word sampled at the first core edge after rst_core_n rises must be ignored
+task automatic release_core_with_access(int tag);
+  do
+    @(posedge clk_core);
+  while ($realtime + HOST_DRIVE_NS + 0.1 - reset_start_ns < RESET_MIN_NS);
+  #(HOST_DRIVE_NS);
+  host_valid = 1'b1;
+  host_last = 1'b1;
+  host_data = request_header(8'h01, tag, TOP, 12'h000);
+  #(0.1);
+  rst_core_n = 1'b1;
+  @(posedge clk_core);
+  #(HOST_DRIVE_NS);
+  host_valid = 1'b0;
+  host_last = 1'b0;
+  host_data = 64'd0;
+endtask
+
+// a frame whose sop the first line edge after the later reset rises samples is dropped
+// whole, and the next one, from the ninth line cycle, must be taken
+task automatic release_line_with_frames(int feed, longint unsigned number, bit taken);
+  do
+    @(posedge clk_line);
+  while ($realtime + 1.5 * LINE_DRIVE_NS - reset_start_ns < RESET_MIN_NS);
+  #(LINE_DRIVE_NS / 2.0);
+  for (int l = 0; l < LINES; l++)
+    line_queue[LINES * feed + l].delete();
+  void'(add_frame(feed, 0, 0, number, MIN_UDP_LENGTH));
+  void'(add_frame(feed, 0, 0, number + 1, MIN_UDP_LENGTH));
+  forbidden[sequence_key(feed, 0, number)] = 1;
+  if (taken)
+    required[sequence_key(feed, 0, number + 1)] = 1;
+  #(LINE_DRIVE_NS);
+  rst_core_n = 1'b1;
+  rst_line_n = 1'b1;
+endtask
+
+task automatic expect_no_reply(int tag, int cycles);
+  wait_core(cycles);
+  for (int i = 0; i < replies.size(); i++)
+    if (replies[i].header[55:48] == tag[7:0])
+      fail($sformatf("a request sent in the first cycle after the core reset was answered (tag %0d)", tag));
+endtask
+
+task automatic settle_and_resync(int feed_mask, bit reconfigure, int gap_limit);
+  logic [63:0] data;
+  drain(8000);
+  wait_core(gap_limit + 64);
+  for (int f = 0; f < FEEDS; f++) begin
+    if (!feed_mask[f])
+      continue;
+    if (reconfigure)
+      cfg_write(f, GAP_LIMIT_ADDRESS, gap_limit);
+    write_session(f, 0, 1'b1);
+    reference_strict(f);
+  end
+endtask
+
+task automatic test_resets();
+  int unsigned start_wait;
+  int phase;
+  longint unsigned next[FEEDS];
+  bit core;
+  bit line;
+  int tag;
+  logic [63:0] data;
+
+  // random start: the host and out_ready move before the first reset
+  start_wait = 20 + random_below(60);
+  rst_core_n = 1'b1;
+  rst_line_n = 1'b1;
+  for (int i = 0; i < int'(start_wait); i++) begin
+    @(posedge clk_core);
+    #(HOST_DRIVE_NS);
+    host_valid = 1'(random_below(2));
+    host_last = 1'(random_below(2));
+    host_data = {random_below(32'hFFFF_FFFF), random_below(32'hFFFF_FFFF)};
+    out_ready = 1'(random_below(2));
+  end
+  host_valid = 1'b0;
+  host_last = 1'b0;
+  out_ready = 1'b1;
+  assert_resets(1, 1);
+  #(RESET_MIN_NS);
+  rst_core_n = 1'b1;
+  rst_line_n = 1'b1;
+  monitor_on = 1;
+  wait_core(16);
+  settle_and_resync(8'h0F, 1, 300);
+  for (int f = 0; f < FEEDS; f++)
+    next[f] = feed_base(f);
+
+  // line reset alone, core reset alone and both, each at a different phase of the crossing
+  for (phase = 0; phase < 8; phase++) begin
+    core = (phase >= 3);
+    line = (phase < 3) || (phase >= 6);
+    for (int f = 0; f < 4; f++)
+      for (int l = 0; l < LINES; l++)
+        queue_line(f, l, 0, next[f], 24, MIN_UDP_LENGTH, l);
+    wait_line(60 + random_below(8));
+    #(LINE_DRIVE_NS + 0.1 + (phase % 3) * core_period_ns + 0.01 * random_below(80));
+    assert_resets(core, line);
+    tag = 200 + phase;
+    if (line) begin
+      release_line_with_frames(0, next[0] + 24, !core);
+      if (!core)
+        cfg_read(TOP, 12'h000, data);
+    end else begin
+      release_core_with_access(tag);
+      expect_no_reply(tag, 40);
+    end
+    wait_core(8);
+    for (int f = 0; f < FEEDS; f++)
+      next[f] = next[f] + 300;
+    settle_and_resync(8'h0F, core, 300);
+
+    // traffic in order after the resync
+    for (int f = 0; f < 4; f++) begin
+      for (int l = 0; l < LINES; l++)
+        queue_line(f, l, 0, next[f], 6, MIN_UDP_LENGTH, 2 * l);
+      next[f] = next[f] + 6;
+    end
+    drain();
+  end
+
+  // both resets at the minimum length while the block is idle, then traffic in order
+  assert_resets(1, 1);
+  #(RESET_MIN_NS);
+  rst_core_n = 1'b1;
+  rst_line_n = 1'b1;
+  wait_core(16);
+  settle_and_resync(8'hFF, 1, 300);
+  for (int f = 0; f < FEEDS; f++)
+    for (int l = 0; l < LINES; l++)
+      queue_line(f, l, 0, next[f], 6, MIN_UDP_LENGTH, l);
+  drain();
+endtask
+
+// runs
+
+task automatic test_workload();
+  int frames;
+  longint unsigned words;
+  longint unsigned cycles;
+  real start_ns;
+
+  frames = 150;
+  void'($value$plusargs("frames=%d", frames));
+  power_on();
+  configure_feeds(8'hFF, 1);
+  wait_core(32);
+
+  // every line of every feed starts in the same line cycle, with skew between copies
+  @(posedge clk_line);
+  counting_offered = 1;
+  line_counting = 1;
+  start_ns = $realtime;
+  for (int f = 0; f < FEEDS; f++)
+    for (int l = 0; l < LINES; l++)
+      queue_line(f, l, 0, feed_base(f), frames, MIN_UDP_LENGTH, (l == 0) ? 0 : (f + l) % 4);
+  drain();
+  line_counting = 0;
+  counting_offered = 0;
+  $display("full-load window from %0.0f ns to %0.0f ns", start_ns, $realtime);
+
+  words = 0;
+  cycles = 0;
+  for (int i = 0; i < TOP_LINES; i++) begin
+    words += line_words_driven[i];
+    cycles += line_last_cycle[i] - line_first_cycle[i] + 1;
+  end
+  offered_count = offered.size();
+  $display("FIGURE offered_load_pct %0d", (words * 100) / cycles);
+  $display("FIGURE delivered_pct %0d", (offered_count == 0) ? 0 : (delivered_count * 100) / offered_count);
+  if (delivered_count != offered_count)
+    fail($sformatf("%0d numbers offered, %0d delivered", offered_count, delivered_count));
+endtask
+
+task automatic test_idle();
+  real start_ns;
+  power_on();
+  configure_feeds(8'hFF, 1);
+  wait_core(64);
+  start_ns = $realtime;
+  #(3000.0);
+  $display("idle window from %0.0f ns to %0.0f ns", start_ns, $realtime);
+  if (packets_delivered != 0)
+    fail("packets delivered with no traffic");
+  for (int f = 0; f < FEEDS; f += 7)
+    expect_register(f, STATUS_ADDRESS, 64'h7_FFFF, {45'd0, 7'd64, 8'd64, 4'hF}, "STATUS when idle");
+endtask
+
+task automatic test_partial();
+  real start_ns;
+  power_on();
+  configure_feeds(8'hFF, 1);
+  wait_core(32);
+
+  @(posedge clk_line);
+  start_ns = $realtime;
+  for (int f = 0; f < 2; f++)
+    for (int l = 0; l < LINES; l++)
+      queue_line(f, l, 0, feed_base(f), 110, MIN_UDP_LENGTH, l);
+  drain();
+  $display("partial-load window from %0.0f ns to %0.0f ns", start_ns, $realtime);
+
+  // quiet lines wake for a first frame after a long idle, then after 1, 2 and 3 idle cycles
+  for (int f = 2; f < FEEDS; f++)
+    for (int l = 0; l < LINES; l++)
+      for (int gap = 1; gap <= 3; gap++)
+        queue_line(f, l, 0, feed_base(f) + 4 * gap, 4, MIN_UDP_LENGTH, (gap == 1) ? l : 0, gap);
+  drain();
+endtask
+
+task automatic test_lag();
+  longint unsigned value;
+  power_on();
+  configure_feeds(8'hFF, 1);
+  wait_core(32);
+
+  // lines 1 to 3 lag line 0 by exactly one frame
+  for (int f = 0; f < FEEDS; f++)
+    for (int l = 0; l < LINES; l++)
+      queue_line(f, l, 0, feed_base(f), 60, MIN_UDP_LENGTH, (l == 0) ? 0 : MIN_FRAME_WORDS);
+  drain();
+
+  // line 3 lags by more than a window, so its copies are too late for their slots
+  for (int l = 0; l < LINES; l++)
+    queue_line(1, l, 0, feed_base(1) + 100, 50, MIN_UDP_LENGTH, (l == 3) ? 40 * MIN_FRAME_WORDS : l);
+  drain();
+  for (int l = 0; l < LINES; l++)
+    expect_count(1, l, COUNT_MISMATCH, 0, "mismatches");
+  expect_count(1, 3, COUNT_FIRST, 0, "first copies");
+endtask
+
+task automatic test_aligned();
+  int count;
+  power_on();
+  configure_feeds(8'h0F, 1);
+  wait_core(32);
+
+  // the maximum frame is 190 words, the longest that the format allows
+  for (int f = 0; f < 4; f++)
+    for (int l = 0; l < LINES; l++) begin
+      queue_line(f, l, 0, feed_base(f), 30, udp_for_words(14), 0);
+      queue_line(f, l, 0, feed_base(f) + 30, 3, MAX_UDP_LENGTH, 0);
+    end
+  drain();
+  count = 33;
+  for (int f = 0; f < 4; f++)
+    for (int l = 0; l < LINES; l++)
+      expect_count(f, l, COUNT_MISMATCH, 0, "mismatches");
+  expect_count(0, 0, COUNT_FIRST, count, "first copies");
+  for (int l = 1; l < LINES; l++)
+    expect_count(0, l, COUNT_LATE, count, "late copies");
+endtask
+
+task automatic step_frames(int feed, longint unsigned number, int words, end_kind_t kind0, end_kind_t kind3,
+                           int late_skew);
+  void'(add_frame(feed, 0, 0, number, udp_for_words(words), kind0));
+  for (int l = 1; l < LINES; l++) begin
+    add_idle(feed, l, late_skew);
+    void'(add_frame(feed, l, 0, number, udp_for_words(words), (l == 3) ? kind3 : END_CLEAN));
+  end
+  drain();
+endtask
+
+task automatic test_errors();
+  longint unsigned n;
+  power_on();
+  configure_feeds(8'h03, 1);
+  wait_core(32);
+  n = feed_base(0);
+
+  // bad ends of the first copy, each followed by clean copies on lines 1 to 3
+  step_frames(0, n, 30, END_CLEAN, END_CLEAN, 4);
+  step_frames(0, n + 1, 30, END_MAC_ERROR, END_CLEAN, 4);
+  step_frames(0, n + 2, 30, END_CLEAN, END_CLEAN, 4);
+  step_frames(0, n + 3, 30, END_TRUNCATED, END_CLEAN, 4);
+  step_frames(0, n + 4, 8, END_TRUNCATED, END_CLEAN, 4);
+  step_frames(0, n + 5, 30, END_LONG, END_CLEAN, 4);
+  step_frames(0, n + 6, 30, END_CLEAN, END_MAC_ERROR, 4);
+  step_frames(0, n + 7, 8, END_MAC_ERROR, END_CLEAN, 4);
+  step_frames(0, n + 8, 8, END_CLEAN, END_CLEAN, 4);
+
+  expect_count(0, 0, COUNT_BAD_END, 5, "bad ends");
+  expect_count(0, 1, COUNT_BAD_END, 0, "bad ends");
+  expect_count(0, 3, COUNT_BAD_END, 1, "bad ends");
+  for (int l = 0; l < LINES; l++)
+    expect_count(0, l, COUNT_MISMATCH, 0, "mismatches");
+
+  // header drops on line 1 while the other lines deliver
+  n = feed_base(1);
+  for (int l = 0; l < LINES; l++)
+    if (l != 1)
+      queue_line(1, l, 0, n, 5, MIN_UDP_LENGTH, l);
+  void'(add_frame(1, 1, 0, n, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_ETHERTYPE));
+  void'(add_frame(1, 1, 0, n + 1, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_PORT));
+  void'(add_frame(1, 1, 0, n + 2, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_SESSION));
+  void'(add_frame(1, 1, 0, n + 3, MIN_UDP_LENGTH, END_EARLY));
+  void'(add_frame(1, 1, 0, n + 4, MIN_UDP_LENGTH));
+  drain();
+  expect_count(1, 1, COUNT_HEADER_DROP, 4, "header drops");
+  expect_count(1, 0, COUNT_HEADER_DROP, 0, "header drops");
+endtask
+
+task automatic test_gaps();
+  longint unsigned n;
+  logic [63:0] data;
+
+  power_on();
+  configure_feeds(8'h0F, 2);
+  wait_core(32);
+
+  // a gap that the lagging line 3 fills after three numbers are held
+  n = feed_base(0);
+  for (int l = 0; l < LINES; l++)
+    for (int i = 0; i < 10; i++) begin
+      if (i == 0)
+        add_idle(0, l, (l == 3) ? 30 : 0);
+      if (l == 3 || i != 3)
+        void'(add_frame(0, l, 0, n + i, MIN_UDP_LENGTH));
+    end
+  drain();
+
+  // a gap that no line fills is declared lost by the timer
+  cfg_write(0, GAP_LIMIT_ADDRESS, 300);
+  n = feed_base(0) + 20;
+  for (int l = 0; l < LINES; l++)
+    for (int i = 0; i < 10; i++)
+      if (i != 3)
+        void'(add_frame(0, l, 1, n + i, MIN_UDP_LENGTH));
+  while (!lines_empty())
+    @(posedge clk_line);
+  reference_gap_expiry(0, 1);
+  drain();
+  for (int l = 0; l < LINES; l++)
+    expect_count(0, l, COUNT_LOSS, 1, "loss events");
+  expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_0000_0000, 64'h1_0000_0000, "gap expiries");
+
+  // the store fills behind gaps in two sessions until the reserve refuses held packets,
+  // and the lagging line 3 delivers the missing and refused numbers
+  n = feed_base(1);
+  for (int l = 0; l < LINES; l++) begin
+    if (l == 3)
+      add_idle(1, l, 50 * MIN_FRAME_WORDS);
+    for (int i = 0; i < 31; i++)
+      for (int s = 0; s < 2; s++)
+        if (l == 3 || i != 1)
+          void'(add_frame(1, l, s, n + i, MIN_UDP_LENGTH));
+  end
+  drain();
+  cfg_read(1, TILE_COUNT_ADDRESS, data);
+  if (data[15:0] == 0)
+    fail("no held packet was refused with the store full");
+
+  // long stretches of out_ready low at full line rate on two feeds
+  for (int f = 2; f < 4; f++)
+    for (int l = 0; l < LINES; l++)
+      queue_line(f, l, 0, feed_base(f), 120, MIN_UDP_LENGTH, l);
+  for (int stretch = 0; stretch < 3; stretch++) begin
+    wait_core(300);
+    @(posedge clk_core);
+    #(HOST_DRIVE_NS);
+    out_ready = 1'b0;
+    wait_core(700);
+    #(HOST_DRIVE_NS);
+    out_ready = 1'b1;
+  end
+  drain();
+endtask
+
+task automatic test_config();
+  logic [63:0] data;
+  logic [63:0] pattern;
+  int status;
+  int first_tag;
+  int answered;
+  longint unsigned drops;
+  longint unsigned n;
+
+  power_on();
+
+  // reset values and write-read of every register of tile 0
+  for (int s = 0; s < SESSIONS; s++)
+    expect_register(0, s, 64'h1_FFFF_FFFF, 64'd0, "SESSION_ID after reset");
+  expect_register(0, GAP_LIMIT_ADDRESS, 64'hF_FFFF, GAP_LIMIT_RESET, "GAP_LIMIT after reset");
+  expect_register(0, CONTROL_ADDRESS, 64'hFFFF_000F, {32'd0, UDP_PORT_RESET, 12'd0, 4'hF}, "CONTROL after reset");
+  expect_register(0, STATUS_ADDRESS, 64'h7_FFFF, {45'd0, 7'd64, 8'd64, 4'hF}, "STATUS after reset");
+  for (int s = 0; s < SESSIONS; s++)
+    cfg_read(0, 12'h040 + s, data);
+  for (int l = 0; l < LINES; l++)
+    for (int k = 0; k < 8; k++)
+      expect_count(0, l, k, 0, "counter after reset");
+  expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_FFFF_FFFF, 64'd0, "TILE_COUNT after reset");
+  for (int s = 0; s < SESSIONS; s++) begin
+    pattern = {31'd0, 1'b1, 32'hA500_0000 ^ (32'h0101_0101 * s)};
+    cfg_write(0, s, pattern);
+    expect_register(0, s, 64'h1_FFFF_FFFF, pattern, "SESSION_ID written");
+  end
+  cfg_write(0, GAP_LIMIT_ADDRESS, 64'h5_A5A5);
+  expect_register(0, GAP_LIMIT_ADDRESS, 64'hF_FFFF, 64'h5_A5A5, "GAP_LIMIT written");
+  cfg_write(0, CONTROL_ADDRESS, {32'd0, 16'h1234, 12'd0, 4'h5});
+  expect_register(0, CONTROL_ADDRESS, 64'hFFFF_000F, {32'd0, 16'h1234, 12'd0, 4'h5}, "CONTROL written");
+  for (int s = 0; s < SESSIONS; s++)
+    write_session(0, s, 1'b0);
+  cfg_write(0, GAP_LIMIT_ADDRESS, GAP_LIMIT_RESET);
+  write_control(0, 4'hF, UDP_PORT_RESET);
+
+  // top registers
+  expect_register(TOP, 12'h000, 64'hFF_FFFF, VOTE_WINDOW_RESET, "VOTE_WINDOW after reset");
+  expect_register(TOP, 12'h001, 64'hFFFF, 64'd0, "VOTE_THRESHOLD after reset");
+  expect_register(TOP, 12'h002, 64'hF, 64'hF, "VOTE_RESULT after reset");
+  expect_register(TOP, 12'h003, '1, 64'd0, "REPLY_DROPS after reset");
+  cfg_write(TOP, 12'h000, 64'h12_3456);
+  expect_register(TOP, 12'h000, 64'hFF_FFFF, 64'h12_3456, "VOTE_WINDOW written");
+  cfg_write(TOP, 12'h001, 64'h00A5);
+  expect_register(TOP, 12'h001, 64'hFFFF, 64'h00A5, "VOTE_THRESHOLD written");
+  cfg_write(TOP, 12'h000, VOTE_WINDOW_RESET);
+  cfg_write(TOP, 12'h001, 64'd0);
+  cfg_read(TOP, 12'h004, pattern);
+  wait_core(100);
+  cfg_read(TOP, 12'h004, data);
+  if (data <= pattern || data - pattern > 400)
+    fail($sformatf("TIMESTAMP read %0d then %0d about 130 cycles later", pattern, data));
+
+  // status codes: no register, bad opcode, wrong lengths
+  cfg_access(1'b0, 0, 12'h0FF, 64'd0, data, status);
+  if (status != 2)
+    fail($sformatf("read of an unused tile address gave status %0d", status));
+  cfg_access(1'b0, TOP, 12'h0FF, 64'd0, data, status);
+  if (status != 2)
+    fail($sformatf("read of an unused top address gave status %0d", status));
+  pattern = request_header(8'h03, 77, 2, 12'h020);
+  host_word(pattern, 1'b1);
+  host_release();
+  wait_reply(pattern, data, status);
+  if (status != 1)
+    fail($sformatf("bad opcode gave status %0d", status));
+  pattern = request_header(8'h01, 78, 2, 12'h020);
+  host_word(pattern, 1'b0);
+  host_word(64'd0, 1'b1);
+  host_release();
+  wait_reply(pattern, data, status);
+  if (status != 1)
+    fail($sformatf("two-word read gave status %0d", status));
+  pattern = request_header(8'h02, 79, 2, 12'h020);
+  host_word(pattern, 1'b1);
+  host_release();
+  wait_reply(pattern, data, status);
+  if (status != 1)
+    fail($sformatf("one-word write gave status %0d", status));
+  expect_register(2, GAP_LIMIT_ADDRESS, 64'hF_FFFF, GAP_LIMIT_RESET, "GAP_LIMIT after a short write");
+
+  // counters of known traffic on feed 3, line 2 ahead of the others
+  configure_feeds(8'h08, 2);
+  n = feed_base(3);
+  for (int l = 0; l < LINES; l++)
+    queue_line(3, l, 1, n, 20, MIN_UDP_LENGTH, (l == 2) ? 0 : 4 + l);
+  drain();
+  for (int l = 0; l < LINES; l++) begin
+    expect_count(3, l, COUNT_FIRST, (l == 2) ? 20 : 0, "first copies");
+    expect_count(3, l, COUNT_LATE, (l == 2) ? 0 : 20, "late copies");
+    expect_count(3, l, COUNT_LOSS, 0, "loss events");
+    expect_count(3, l, COUNT_MISMATCH, 0, "mismatches");
+    expect_count(3, l, COUNT_BAD_END, 0, "bad ends");
+    expect_count(3, l, COUNT_HEADER_DROP, 0, "header drops");
+  end
+  cfg_read(3, line_count_address(0, COUNT_LATENCY_SUM), data);
+  if (data < 20 * 11 || data > 20 * 13)
+    fail($sformatf("line 0 latency sum %0d for 20 copies 4 line cycles behind", data));
+  cfg_read(3, line_count_address(0, COUNT_LATENCY_MAX), data);
+  if (data < 11 || data > 14)
+    fail($sformatf("line 0 latency maximum %0d for copies 4 line cycles behind", data));
+  expect_count(3, 2, COUNT_LATENCY_SUM, 0, "latency sum of the first line");
+  expect_register(3, 12'h041, '1, n + 20, "EXPECTED after traffic");
+  expect_register(3, STATUS_ADDRESS, 64'h7_FFFF, {45'd0, 7'd64, 8'd64, 4'hF}, "STATUS after traffic");
+  cfg_write(3, line_count_address(2, COUNT_FIRST), 64'd0);
+  expect_count(3, 2, COUNT_FIRST, 0, "first copies after a clearing write");
+  expect_count(3, 1, COUNT_LATE, 20, "late copies of another line after a clearing write");
+
+  // an idle tile answers after a long quiet stretch
+  #(2000.0);
+  expect_register(6, STATUS_ADDRESS, 64'hF, 64'hF, "STATUS of an idle tile");
+
+  // replies that find the queue full are dropped and counted
+  @(posedge clk_core);
+  #(HOST_DRIVE_NS);
+  out_ready = 1'b0;
+  first_tag = 120;
+  for (int i = 0; i < 8; i++)
+    host_word(request_header(8'h01, first_tag + i, TOP, 12'h002), 1'b1);
+  host_release();
+  wait_core(40);
+  #(HOST_DRIVE_NS);
+  out_ready = 1'b1;
+  wait_core(100);
+  answered = 0;
+  for (int i = replies.size() - 1; i >= 0; i--)
+    if (replies[i].header[55:48] >= first_tag && replies[i].header[55:48] < first_tag + 8) begin
+      answered++;
+      replies.delete(i);
+    end
+  cfg_read(TOP, 12'h003, data);
+  drops = data;
+  if (answered < 4 || answered + drops != 8)
+    fail($sformatf("8 requests against a stalled reply queue: %0d answered, REPLY_DROPS %0d", answered, drops));
+endtask
+
+// the vote is read while traffic runs, so that the last window closed is full of it
+task automatic vote_phase(int feed_mask, int bad_line, int bad_feeds, int offset, logic [3:0] result, string name);
+  for (int f = 0; f < FEEDS; f++) begin
+    if (!feed_mask[f])
+      continue;
+    for (int l = 0; l < LINES; l++) begin
+      add_idle(f, l, (l == 0) ? 0 : 3);
+      for (int i = 0; i < 70; i++)
+        void'(add_frame(f, l, 0, feed_base(f) + offset + i, MIN_UDP_LENGTH, END_CLEAN,
+                        (l == bad_line && f < bad_feeds) ? 7 + offset : 0));
+    end
+  end
+  wait_core(1400);
+  expect_register(TOP, 12'h002, 64'hF, result, name);
+  drain();
+endtask
+
+task automatic test_vote();
+  logic [63:0] settled;
+  power_on();
+  configure_feeds(8'hFF, 1);
+  cfg_write(TOP, 12'h000, 600);
+  wait_core(32);
+
+  // line 1 copies differ from the first copy in five of eight feeds
+  vote_phase(8'hFF, 1, 5, 0, 4'hD, "VOTE_RESULT with path 1 bad in five feeds");
+  expect_register(6, STATUS_ADDRESS, 64'hF, 64'hD, "STATUS vote of a tile");
+  expect_count(0, 1, COUNT_MISMATCH, 70, "mismatches");
+  expect_count(5, 1, COUNT_MISMATCH, 0, "mismatches");
+  expect_count(0, 2, COUNT_MISMATCH, 0, "mismatches");
+
+  // three bad against five good is a majority for good
+  vote_phase(8'hFF, 3, 3, 70, 4'hF, "VOTE_RESULT with path 3 bad in three feeds");
+
+  // four against four is a tie, which is unhealthy
+  vote_phase(8'hFF, 2, 4, 140, 4'hB, "VOTE_RESULT with path 2 bad in four feeds of eight");
+
+  // with no voting tile the result stays
+  wait_core(700);
+  cfg_read(TOP, 12'h002, settled);
+  wait_core(1300);
+  expect_register(TOP, 12'h002, 64'hF, settled, "VOTE_RESULT through quiet windows");
+
+  // two feeds carry traffic and path 2 fails on both, the six quiet tiles do not vote
+  vote_phase(8'h03, 2, 2, 210, 4'hB, "VOTE_RESULT with path 2 bad on the two active feeds");
+  vote_phase(8'h03, 1, 0, 280, 4'hF, "VOTE_RESULT with two active feeds and no fault");
+
+  // a threshold above the events in a window makes every voting tile call the path good
+  cfg_write(TOP, 12'h001, 1000);
+  vote_phase(8'h03, 2, 2, 350, 4'hF, "VOTE_RESULT with the threshold above the events");
+endtask
+
+task automatic test_sessions();
+  longint unsigned n;
+  power_on();
+  configure_feeds(8'h0F, 2);
+  wait_core(32);
+
+  // two sessions of feed 0 with the same numbers, interleaved
+  n = 500;
+  for (int l = 0; l < LINES; l++) begin
+    add_idle(0, l, l);
+    for (int i = 0; i < 30; i++)
+      for (int s = 0; s < 2; s++)
+        void'(add_frame(0, l, s, n + i, MIN_UDP_LENGTH));
+  end
+
+  // line 3 about 1 us late, at line rate on feed 1 and with long gaps on feed 2
+  for (int l = 0; l < LINES; l++) begin
+    queue_line(1, l, 0, feed_base(1), 60, MIN_UDP_LENGTH, (l == 3) ? 390 : l);
+    queue_line(2, l, 0, feed_base(2), 10, MIN_UDP_LENGTH, (l == 3) ? 390 : l, 40);
+  end
+  drain();
+  for (int l = 0; l < LINES; l++) begin
+    expect_count(1, l, COUNT_MISMATCH, 0, "mismatches");
+    expect_count(2, l, COUNT_MISMATCH, 0, "mismatches");
+  end
+
+  // a write of SESSION_ID re-adopts the session at any number
+  write_session(0, 0, 1'b1);
+  have_last[slot_of(0, 0)] = 0;
+  for (int l = 0; l < LINES; l++)
+    queue_line(0, l, 0, 20, 6, MIN_UDP_LENGTH, l);
+  drain();
+
+  // core reset in mid-traffic with both sessions of feed 3 near 5,000,000
+  n = 64'd4_999_990;
+  for (int l = 0; l < LINES; l++) begin
+    add_idle(3, l, l);
+    for (int i = 0; i < 20; i++)
+      for (int s = 0; s < 2; s++)
+        void'(add_frame(3, l, s, n + i, MIN_UDP_LENGTH));
+  end
+  wait_line(200);
+  assert_resets(1, 0);
+  #(RESET_MIN_NS);
+  rst_core_n = 1'b1;
+  wait_core(16);
+  drain();
+  configure_feeds(8'h0F, 2);
+  for (int f = 0; f < FEEDS; f++)
+    reference_strict(f);
+
+  // the feed goes on from where it was in session 0 and restarts at 1 in session 1
+  for (int l = 0; l < LINES; l++) begin
+    add_idle(3, l, l);
+    for (int i = 0; i < 20; i++) begin
+      void'(add_frame(3, l, 0, n + 40 + i, MIN_UDP_LENGTH));
+      void'(add_frame(3, l, 1, 1 + i, MIN_UDP_LENGTH));
+    end
+  end
+  drain();
+endtask
+
+`include "corrupt_first.svh"
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "idle": test_idle();
+    "partial": test_partial();
+    "resets": test_resets();
+    "errors": test_errors();
+    "gaps": test_gaps();
+    "lag": test_lag();
+    "aligned": test_aligned();
+    "config": test_config();
+    "vote": test_vote();
+    "sessions": test_sessions();
+    "corrupt_first": test_corrupt_first();
+    default: fail($sformatf("no run named %s", test_name));
+  endcase
+endtask

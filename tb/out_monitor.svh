@@ -1,0 +1,71 @@
+bit open_packet[FEEDS];
+int open_session[FEEDS];
+int open_beats[FEEDS];
+real open_first_ns[FEEDS];
+real previous_end_ns[FEEDS];
+int reset_cycles;
+logic [63:0] open_words[FEEDS][$];
+real ready_low_ns = -1.0e9;
+real reset_ns = -1.0e9;
+bit monitor_on;
+longint unsigned core_cycle;
+longint unsigned out_beats;
+
+function automatic void take_beat();
+  int f;
+  int words;
+
+  out_beats++;
+  if (out_reply) begin
+    if (!out_last || out_words != 2'd1)
+      fail($sformatf("reply beat with out_last %0d out_words %0d", out_last, out_words));
+    replies.push_back('{out_data[63:0], out_data[127:64], int'(out_feed)});
+    replies_seen++;
+    return;
+  end
+
+  f = int'(out_feed);
+  words = int'(out_words) + 1;
+  if (!open_packet[f]) begin
+    open_packet[f] = 1;
+    open_session[f] = int'(out_session);
+    open_beats[f] = 0;
+    open_first_ns[f] = $realtime;
+    open_words[f].delete();
+  end else begin
+    if (int'(out_session) != open_session[f])
+      fail($sformatf("feed %0d: out_session changed from %0d to %0d inside a packet", f, open_session[f], out_session));
+    if (!out_last && words != 4)
+      fail($sformatf("feed %0d: middle beat with %0d words", f, words));
+  end
+  for (int i = 0; i < words; i++)
+    open_words[f].push_back(out_data[64 * i +: 64]);
+  open_beats[f]++;
+  if (out_last) begin
+    open_packet[f] = 0;
+    packet_delivered(f, open_session[f], open_words[f], out_error, int'(out_empty), open_first_ns[f],
+                     previous_end_ns[f]);
+    previous_end_ns[f] = $realtime;
+  end
+endfunction
+
+always @(posedge clk_core) begin
+  core_cycle++;
+  if (!out_ready)
+    ready_low_ns = $realtime;
+  if (!rst_core_n || !rst_line_n)
+    reset_ns = $realtime;
+  // the synchronizer takes three cycles before out_ is held in reset
+  reset_cycles = rst_core_n ? 0 : reset_cycles + 1;
+  if (!rst_core_n) begin
+    for (int f = 0; f < FEEDS; f++)
+      open_packet[f] = 0;
+    if (reset_cycles > 5 && out_valid !== 1'b0)
+      fail("out_valid not low during a core reset");
+  end else if (monitor_on) begin
+    if ($isunknown(out_valid) || (out_valid && $isunknown({out_reply, out_feed, out_last, out_words})))
+      fail("unknown value on the out_ control signals");
+    else if (out_valid && out_ready)
+      take_beat();
+  end
+end
