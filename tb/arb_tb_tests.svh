@@ -430,7 +430,7 @@ task automatic test_gaps();
   n = feed_base(1);
   for (int l = 0; l < LINES; l++) begin
     if (l == 3)
-      add_idle(1, l, 50 * MIN_FRAME_WORDS);
+      add_idle(1, l, 70 * MIN_FRAME_WORDS);
     for (int i = 0; i < 31; i++)
       for (int s = 0; s < 2; s++)
         if (l == 3 || i != 1)

@@ -36,8 +36,10 @@ bench: $(BENCH_BINARY)
 	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  t0=$$(date +%s.%N); \
 	  $(BENCH_BINARY) $$args $(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
 	  t1=$$(date +%s.%N); \
-	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -qiE 'BENCH FAIL|%Error|^ERROR|assertion failed' $(BENCH_DIR)/$$name.log; then \
 	    verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-28s %-5s %6.1f s\n' "$$name" $$verdict $$(echo "$$t1 - $$t0" | bc); \
 	done < $(BENCH_RUNS); \
@@ -52,7 +54,9 @@ bench-poppy: $(BENCH_DIR)/files.f
 	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  $(SIM) --timescale 1ns/1ps --top $(BENCH_TOP) -f $(BENCH_DIR)/files.f $$args $(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/$$name.4state.log 2>&1; \
-	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.4state.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.4state.log; then \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.4state.log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -qiE 'BENCH FAIL|%Error|^ERROR|assertion failed' $(BENCH_DIR)/$$name.4state.log; then \
 	    verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-28s %s\n' "$$name" $$verdict; \
 	done < $(BENCH_RUNS); \

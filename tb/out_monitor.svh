@@ -5,8 +5,6 @@ real open_first_ns[FEEDS];
 real previous_end_ns[FEEDS];
 int reset_cycles;
 logic [63:0] open_words[FEEDS][$];
-real ready_low_ns = -1.0e9;
-real reset_ns = -1.0e9;
 bit monitor_on;
 longint unsigned core_cycle;
 longint unsigned out_beats;

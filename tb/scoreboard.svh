@@ -20,6 +20,8 @@ int delivered_count;
 bit offered[longint unsigned];
 bit counting_offered;
 real worst_latency_ns;
+real ready_low_ns = -1.0e9;
+real reset_ns = -1.0e9;
 int timed_packets;
 
 function automatic int slot_of(int feed, int session);
