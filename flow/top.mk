@@ -1,0 +1,55 @@
+T = $(BUILD)/top
+TILE_VIEWS ?= $(BUILD)/tile/views
+TOP_RTL = rtl/arb_pkg.sv $(TOP_ONLY_RTL) rtl/sync_reset.sv
+TOP_SDC = constraints/top_flow.sdc
+TOP_SDC_FILES = $(sort $(wildcard constraints/top_*.sdc))
+TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_VIEWS)/arb_tile_slow.lib
+
+.PHONY: top-synth top-flow
+
+top-synth: $(T)/synth.v
+top-flow: $(T)/place.def $(T)/place.png
+
+# content hashes, as for the tile
+$(T)/synth.hash: $(TILE_VIEWS)/arb_tile_slow.lib FORCE
+	$(call hash,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $<)
+$(T)/floorplan.hash: $(T)/synth.hash FORCE
+	$(call hash,$< flow/top/floorplan.tcl $(TOP_VIEWS))
+$(T)/grid.hash: $(T)/floorplan.hash FORCE
+	$(call hash,$< flow/top/power_grid.tcl $(TOP_VIEWS))
+$(T)/pins.hash: $(T)/grid.hash FORCE
+	$(call hash,$< flow/top/pins.tcl $(TOP_VIEWS))
+$(T)/global_place.hash: $(T)/pins.hash FORCE
+	$(call hash,$< flow/top/global_place.tcl $(TOP_VIEWS))
+$(T)/place.hash: $(T)/global_place.hash FORCE
+	$(call hash,$< flow/top/place.tcl $(TOP_VIEWS))
+
+# the top's own logic, with each tile a cell of its slow-corner timing view
+$(T)/synth.v: $(T)/synth.hash
+	TOP=arb_top OUT=$(T) THREADS=$(THREADS) DONT_USE='$(SYNTH_DONT_USE)' MACROS='$(TILE_VIEWS)/arb_tile_slow.lib' \
+	RTL='$(TOP_RTL)' SDC=$(TOP_SDC) $(SYNTH) $(SYNTH_SCRIPT) > $(T)/synth.log 2>&1
+	@grep -E "FLOW-040" $(T)/synth.log
+
+# layout stages around the tile abstracts
+TOP_STAGE = TILE_VIEWS=$(TILE_VIEWS) SDC=$(TOP_SDC)
+
+$(T)/floorplan.odb: $(T)/floorplan.hash | $(T)/synth.v
+	$(TOP_STAGE) NETLIST=$(T)/synth.v OUT=$@ $(PNR) flow/top/floorplan.tcl > $(T)/floorplan.log 2>&1
+	@grep "floorplan:" $(T)/floorplan.log
+$(T)/grid.odb: $(T)/grid.hash | $(T)/floorplan.odb
+	$(TOP_STAGE) IN=$(T)/floorplan.odb OUT=$@ $(PNR) flow/top/power_grid.tcl > $(T)/grid.log 2>&1
+	@grep "grid:" $(T)/grid.log
+$(T)/pins.odb: $(T)/pins.hash | $(T)/grid.odb
+	$(TOP_STAGE) IN=$(T)/grid.odb OUT=$@ $(PNR) flow/top/pins.tcl > $(T)/pins.log 2>&1
+	@grep "pins:" $(T)/pins.log
+$(T)/global_place.odb: $(T)/global_place.hash | $(T)/pins.odb
+	$(TOP_STAGE) IN=$(T)/pins.odb OUT=$@ $(PNR) flow/top/global_place.tcl > $(T)/global_place.log 2>&1
+$(T)/place.odb: $(T)/place.hash | $(T)/global_place.odb
+	$(TOP_STAGE) IN=$(T)/global_place.odb OUT=$@ $(PNR) flow/top/place.tcl > $(T)/place.log 2>&1
+	@grep -E "place:|GRT-904" $(T)/place.log | cut -c 1-300
+
+$(T)/place.def: $(T)/place.odb
+	IN=$< OUT=$@ $(PNR) flow/write_def.tcl > $(T)/place.def.log 2>&1
+$(T)/place.png: $(T)/place.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) IN=$< OUT=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(T)/place.png.log 2>&1
