@@ -66,16 +66,29 @@
       "tb/arb_tb_pkg.sv",
       "tb/arb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=resets +seed=7",
+      "+test=errors",
+      "+test=gaps",
+      "+test=lag",
+      "+test=aligned",
+      "+test=config",
+      "+test=vote",
+      "+test=sessions"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/",
   "macros": [
+    "arb_tile",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_64x28",

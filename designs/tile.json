@@ -66,10 +66,22 @@
       "tb/arb_tb_pkg.sv",
       "tb/arb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=resets +seed=7",
+      "+test=errors",
+      "+test=gaps",
+      "+test=lag",
+      "+test=aligned",
+      "+test=config",
+      "+test=vote",
+      "+test=sessions"
     ]
   },
   "spec": "doc/specification.rst",
