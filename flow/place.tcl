@@ -13,7 +13,7 @@ detailed_placement
 
 # setup, closing every end within reach rather than only the worst
 estimate_parasitics -placement
-set_opt_config -close_reachable 1
+set_opt_config -close_reachable 1 -effort high
 repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
