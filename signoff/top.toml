@@ -42,6 +42,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
 
+# The shift mode keeps the functional port budgets, and the scan ports take the tile's. Every input
+# is driven by BUFx8_ASAP7_75t_R and every output carries 10 fF, as the specification chooses.
+[[timing.port]]
+name = "line_*"
+modes = ["shift"]
+input_ns = [0.0, 1.02]
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "out_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 10
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_line_n"]
