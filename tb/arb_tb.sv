@@ -35,6 +35,14 @@ module arb_tb;
 
   arb_top dut (.*);
 
+  // loop bounds are variables, so that the compiled bench keeps its loops rolled
+  int feed_total = FEEDS;
+  int line_total = LINES;
+  int top_line_total = TOP_LINES;
+  int session_total = SESSIONS;
+  int session_slots = 16;
+  int slot_total = FEEDS * 16;
+
   string test_name = "workload";
   int unsigned seed = 1;
   int failures;

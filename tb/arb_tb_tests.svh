@@ -31,7 +31,7 @@ function automatic void queue_line(int feed, int line, int session, longint unsi
                                    int udp_length, int lead_idle, int gap = 0);
   add_idle(feed, line, lead_idle);
   for (int i = 0; i < count; i++) begin
-    void'(add_frame(feed, line, session, first + i, udp_length));
+    add_frame(feed, line, session, first + i, udp_length);
     add_idle(feed, line, gap);
   end
 endfunction
@@ -55,7 +55,7 @@ task automatic drain(int limit_cycles = 6000);
   for (int cycle = 0; cycle < limit_cycles && quiet < 96; cycle++) begin
     @(posedge clk_core);
     busy = out_valid || expected_backlog() != 0;
-    for (int f = 0; f < FEEDS; f++)
+    for (int f = 0; f < feed_total; f++)
       busy = busy || open_packet[f];
     quiet = busy ? 0 : quiet + 1;
   end
@@ -110,10 +110,10 @@ task automatic release_line_with_frames(int feed, longint unsigned number, bit t
     @(posedge clk_line);
   while ($realtime + 1.5 * LINE_DRIVE_NS - reset_start_ns < RESET_MIN_NS);
   #(LINE_DRIVE_NS / 2.0);
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     line_queue[LINES * feed + l].delete();
-  void'(add_frame(feed, 0, 0, number, MIN_UDP_LENGTH));
-  void'(add_frame(feed, 0, 0, number + 1, MIN_UDP_LENGTH));
+  add_frame(feed, 0, 0, number, MIN_UDP_LENGTH);
+  add_frame(feed, 0, 0, number + 1, MIN_UDP_LENGTH);
   forbidden[sequence_key(feed, 0, number)] = 1;
   if (taken)
     required[sequence_key(feed, 0, number + 1)] = 1;
@@ -133,7 +133,7 @@ task automatic settle_and_resync(int feed_mask, bit reconfigure, int gap_limit);
   logic [63:0] data;
   drain(8000);
   wait_core(gap_limit + 64);
-  for (int f = 0; f < FEEDS; f++) begin
+  for (int f = 0; f < feed_total; f++) begin
     if (!feed_mask[f])
       continue;
     if (reconfigure)
@@ -144,6 +144,7 @@ task automatic settle_and_resync(int feed_mask, bit reconfigure, int gap_limit);
 endtask
 
 task automatic test_resets();
+  int busy_feeds = 4;
   int unsigned start_wait;
   int phase;
   longint unsigned next[FEEDS];
@@ -174,15 +175,15 @@ task automatic test_resets();
   monitor_on = 1;
   wait_core(16);
   settle_and_resync(8'h0F, 1, 300);
-  for (int f = 0; f < FEEDS; f++)
+  for (int f = 0; f < feed_total; f++)
     next[f] = feed_base(f);
 
   // line reset alone, core reset alone and both, each at a different phase of the crossing
   for (phase = 0; phase < 8; phase++) begin
     core = (phase >= 3);
     line = (phase < 3) || (phase >= 6);
-    for (int f = 0; f < 4; f++)
-      for (int l = 0; l < LINES; l++)
+    for (int f = 0; f < busy_feeds; f++)
+      for (int l = 0; l < line_total; l++)
         queue_line(f, l, 0, next[f], 24, MIN_UDP_LENGTH, l);
     wait_line(60 + random_below(8));
     #(LINE_DRIVE_NS + 0.1 + (phase % 3) * core_period_ns + 0.01 * random_below(80));
@@ -197,13 +198,13 @@ task automatic test_resets();
       expect_no_reply(tag, 40);
     end
     wait_core(8);
-    for (int f = 0; f < FEEDS; f++)
+    for (int f = 0; f < feed_total; f++)
       next[f] = next[f] + 300;
     settle_and_resync(8'h0F, core, 300);
 
     // traffic in order after the resync
-    for (int f = 0; f < 4; f++) begin
-      for (int l = 0; l < LINES; l++)
+    for (int f = 0; f < busy_feeds; f++) begin
+      for (int l = 0; l < line_total; l++)
         queue_line(f, l, 0, next[f], 6, MIN_UDP_LENGTH, 2 * l);
       next[f] = next[f] + 6;
     end
@@ -217,8 +218,8 @@ task automatic test_resets();
   rst_line_n = 1'b1;
   wait_core(16);
   settle_and_resync(8'hFF, 1, 300);
-  for (int f = 0; f < FEEDS; f++)
-    for (int l = 0; l < LINES; l++)
+  for (int f = 0; f < feed_total; f++)
+    for (int l = 0; l < line_total; l++)
       queue_line(f, l, 0, next[f], 6, MIN_UDP_LENGTH, l);
   drain();
 endtask
@@ -242,8 +243,8 @@ task automatic test_workload();
   counting_offered = 1;
   line_counting = 1;
   start_ns = $realtime;
-  for (int f = 0; f < FEEDS; f++)
-    for (int l = 0; l < LINES; l++)
+  for (int f = 0; f < feed_total; f++)
+    for (int l = 0; l < line_total; l++)
       queue_line(f, l, 0, feed_base(f), frames, MIN_UDP_LENGTH, (l == 0) ? 0 : (f + l) % 4);
   drain();
   line_counting = 0;
@@ -252,7 +253,7 @@ task automatic test_workload();
 
   words = 0;
   cycles = 0;
-  for (int i = 0; i < TOP_LINES; i++) begin
+  for (int i = 0; i < top_line_total; i++) begin
     words += line_words_driven[i];
     cycles += line_last_cycle[i] - line_first_cycle[i] + 1;
   end
@@ -273,11 +274,13 @@ task automatic test_idle();
   $display("idle window from %0.0f ns to %0.0f ns", start_ns, $realtime);
   if (packets_delivered != 0)
     fail("packets delivered with no traffic");
-  for (int f = 0; f < FEEDS; f += 7)
+  for (int f = 0; f < feed_total; f += 7)
     expect_register(f, STATUS_ADDRESS, 64'h7_FFFF, {45'd0, 7'd64, 8'd64, 4'hF}, "STATUS when idle");
 endtask
 
 task automatic test_partial();
+  int busy_feeds = 2;
+  int max_gap = 3;
   real start_ns;
   power_on();
   configure_feeds(8'hFF, 1);
@@ -285,16 +288,16 @@ task automatic test_partial();
 
   @(posedge clk_line);
   start_ns = $realtime;
-  for (int f = 0; f < 2; f++)
-    for (int l = 0; l < LINES; l++)
+  for (int f = 0; f < busy_feeds; f++)
+    for (int l = 0; l < line_total; l++)
       queue_line(f, l, 0, feed_base(f), 110, MIN_UDP_LENGTH, l);
   drain();
   $display("partial-load window from %0.0f ns to %0.0f ns", start_ns, $realtime);
 
   // quiet lines wake for a first frame after a long idle, then after 1, 2 and 3 idle cycles
-  for (int f = 2; f < FEEDS; f++)
-    for (int l = 0; l < LINES; l++)
-      for (int gap = 1; gap <= 3; gap++)
+  for (int f = 2; f < feed_total; f++)
+    for (int l = 0; l < line_total; l++)
+      for (int gap = 1; gap <= max_gap; gap++)
         queue_line(f, l, 0, feed_base(f) + 4 * gap, 4, MIN_UDP_LENGTH, (gap == 1) ? l : 0, gap);
   drain();
 endtask
@@ -306,48 +309,49 @@ task automatic test_lag();
   wait_core(32);
 
   // lines 1 to 3 lag line 0 by exactly one frame
-  for (int f = 0; f < FEEDS; f++)
-    for (int l = 0; l < LINES; l++)
+  for (int f = 0; f < feed_total; f++)
+    for (int l = 0; l < line_total; l++)
       queue_line(f, l, 0, feed_base(f), 60, MIN_UDP_LENGTH, (l == 0) ? 0 : MIN_FRAME_WORDS);
   drain();
 
   // line 3 lags by more than a window, so its copies are too late for their slots
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     queue_line(1, l, 0, feed_base(1) + 100, 50, MIN_UDP_LENGTH, (l == 3) ? 40 * MIN_FRAME_WORDS : l);
   drain();
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     expect_count(1, l, COUNT_MISMATCH, 0, "mismatches");
   expect_count(1, 3, COUNT_FIRST, 0, "first copies");
 endtask
 
 task automatic test_aligned();
+  int busy_feeds = 4;
   int count;
   power_on();
   configure_feeds(8'h0F, 1);
   wait_core(32);
 
   // the maximum frame is 190 words, the longest that the format allows
-  for (int f = 0; f < 4; f++)
-    for (int l = 0; l < LINES; l++) begin
+  for (int f = 0; f < busy_feeds; f++)
+    for (int l = 0; l < line_total; l++) begin
       queue_line(f, l, 0, feed_base(f), 30, udp_for_words(14), 0);
       queue_line(f, l, 0, feed_base(f) + 30, 3, MAX_UDP_LENGTH, 0);
     end
   drain();
   count = 33;
-  for (int f = 0; f < 4; f++)
-    for (int l = 0; l < LINES; l++)
+  for (int f = 0; f < busy_feeds; f++)
+    for (int l = 0; l < line_total; l++)
       expect_count(f, l, COUNT_MISMATCH, 0, "mismatches");
   expect_count(0, 0, COUNT_FIRST, count, "first copies");
-  for (int l = 1; l < LINES; l++)
+  for (int l = 1; l < line_total; l++)
     expect_count(0, l, COUNT_LATE, count, "late copies");
 endtask
 
 task automatic step_frames(int feed, longint unsigned number, int words, end_kind_t kind0, end_kind_t kind3,
                            int late_skew);
-  void'(add_frame(feed, 0, 0, number, udp_for_words(words), kind0));
-  for (int l = 1; l < LINES; l++) begin
+  add_frame(feed, 0, 0, number, udp_for_words(words), kind0);
+  for (int l = 1; l < line_total; l++) begin
     add_idle(feed, l, late_skew);
-    void'(add_frame(feed, l, 0, number, udp_for_words(words), (l == 3) ? kind3 : END_CLEAN));
+    add_frame(feed, l, 0, number, udp_for_words(words), (l == 3) ? kind3 : END_CLEAN);
   end
   drain();
 endtask
@@ -373,25 +377,29 @@ task automatic test_errors();
   expect_count(0, 0, COUNT_BAD_END, 5, "bad ends");
   expect_count(0, 1, COUNT_BAD_END, 0, "bad ends");
   expect_count(0, 3, COUNT_BAD_END, 1, "bad ends");
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     expect_count(0, l, COUNT_MISMATCH, 0, "mismatches");
 
   // header drops on line 1 while the other lines deliver
   n = feed_base(1);
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     if (l != 1)
       queue_line(1, l, 0, n, 5, MIN_UDP_LENGTH, l);
-  void'(add_frame(1, 1, 0, n, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_ETHERTYPE));
-  void'(add_frame(1, 1, 0, n + 1, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_PORT));
-  void'(add_frame(1, 1, 0, n + 2, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_SESSION));
-  void'(add_frame(1, 1, 0, n + 3, MIN_UDP_LENGTH, END_EARLY));
-  void'(add_frame(1, 1, 0, n + 4, MIN_UDP_LENGTH));
+  add_frame(1, 1, 0, n, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_ETHERTYPE);
+  add_frame(1, 1, 0, n + 1, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_PORT);
+  add_frame(1, 1, 0, n + 2, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_SESSION);
+  add_frame(1, 1, 0, n + 3, MIN_UDP_LENGTH, END_EARLY);
+  add_frame(1, 1, 0, n + 4, MIN_UDP_LENGTH);
   drain();
   expect_count(1, 1, COUNT_HEADER_DROP, 4, "header drops");
   expect_count(1, 0, COUNT_HEADER_DROP, 0, "header drops");
 endtask
 
 task automatic test_gaps();
+  int busy_feeds = 4;
+  int numbers = 10;
+  int sessions = 2;
+  int stretches = 3;
   longint unsigned n;
   logic [63:0] data;
 
@@ -401,40 +409,40 @@ task automatic test_gaps();
 
   // a gap that the lagging line 3 fills after three numbers are held
   n = feed_base(0);
-  for (int l = 0; l < LINES; l++)
-    for (int i = 0; i < 10; i++) begin
+  for (int l = 0; l < line_total; l++)
+    for (int i = 0; i < numbers; i++) begin
       if (i == 0)
         add_idle(0, l, (l == 3) ? 30 : 0);
       if (l == 3 || i != 3)
-        void'(add_frame(0, l, 0, n + i, MIN_UDP_LENGTH));
+        add_frame(0, l, 0, n + i, MIN_UDP_LENGTH);
     end
   drain();
 
   // a gap that no line fills is declared lost by the timer
   cfg_write(0, GAP_LIMIT_ADDRESS, 300);
   n = feed_base(0) + 20;
-  for (int l = 0; l < LINES; l++)
-    for (int i = 0; i < 10; i++)
+  for (int l = 0; l < line_total; l++)
+    for (int i = 0; i < numbers; i++)
       if (i != 3)
-        void'(add_frame(0, l, 1, n + i, MIN_UDP_LENGTH));
+        add_frame(0, l, 1, n + i, MIN_UDP_LENGTH);
   while (!lines_empty())
     @(posedge clk_line);
   reference_gap_expiry(0, 1);
   drain();
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     expect_count(0, l, COUNT_LOSS, 1, "loss events");
   expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_0000_0000, 64'h1_0000_0000, "gap expiries");
 
   // the store fills behind gaps in two sessions until the reserve refuses held packets,
   // and the lagging line 3 delivers the missing and refused numbers
   n = feed_base(1);
-  for (int l = 0; l < LINES; l++) begin
+  for (int l = 0; l < line_total; l++) begin
     if (l == 3)
       add_idle(1, l, 70 * MIN_FRAME_WORDS);
-    for (int i = 0; i < 31; i++)
-      for (int s = 0; s < 2; s++)
+    for (int i = 0; i < numbers + 21; i++)
+      for (int s = 0; s < sessions; s++)
         if (l == 3 || i != 1)
-          void'(add_frame(1, l, s, n + i, MIN_UDP_LENGTH));
+          add_frame(1, l, s, n + i, MIN_UDP_LENGTH);
   end
   drain();
   cfg_read(1, TILE_COUNT_ADDRESS, data);
@@ -442,10 +450,10 @@ task automatic test_gaps();
     fail("no held packet was refused with the store full");
 
   // long stretches of out_ready low at full line rate on two feeds
-  for (int f = 2; f < 4; f++)
-    for (int l = 0; l < LINES; l++)
+  for (int f = 2; f < busy_feeds; f++)
+    for (int l = 0; l < line_total; l++)
       queue_line(f, l, 0, feed_base(f), 120, MIN_UDP_LENGTH, l);
-  for (int stretch = 0; stretch < 3; stretch++) begin
+  for (int stretch = 0; stretch < stretches; stretch++) begin
     wait_core(300);
     @(posedge clk_core);
     #(HOST_DRIVE_NS);
@@ -458,6 +466,8 @@ task automatic test_gaps();
 endtask
 
 task automatic test_config();
+  int counters = 8;
+  int requests = 8;
   logic [63:0] data;
   logic [63:0] pattern;
   int status;
@@ -469,18 +479,18 @@ task automatic test_config();
   power_on();
 
   // reset values and write-read of every register of tile 0
-  for (int s = 0; s < SESSIONS; s++)
+  for (int s = 0; s < session_total; s++)
     expect_register(0, s, 64'h1_FFFF_FFFF, 64'd0, "SESSION_ID after reset");
   expect_register(0, GAP_LIMIT_ADDRESS, 64'hF_FFFF, GAP_LIMIT_RESET, "GAP_LIMIT after reset");
   expect_register(0, CONTROL_ADDRESS, 64'hFFFF_000F, {32'd0, UDP_PORT_RESET, 12'd0, 4'hF}, "CONTROL after reset");
   expect_register(0, STATUS_ADDRESS, 64'h7_FFFF, {45'd0, 7'd64, 8'd64, 4'hF}, "STATUS after reset");
-  for (int s = 0; s < SESSIONS; s++)
+  for (int s = 0; s < session_total; s++)
     cfg_read(0, 12'h040 + s, data);
-  for (int l = 0; l < LINES; l++)
-    for (int k = 0; k < 8; k++)
+  for (int l = 0; l < line_total; l++)
+    for (int k = 0; k < counters; k++)
       expect_count(0, l, k, 0, "counter after reset");
   expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_FFFF_FFFF, 64'd0, "TILE_COUNT after reset");
-  for (int s = 0; s < SESSIONS; s++) begin
+  for (int s = 0; s < session_total; s++) begin
     pattern = {31'd0, 1'b1, 32'hA500_0000 ^ (32'h0101_0101 * s)};
     cfg_write(0, s, pattern);
     expect_register(0, s, 64'h1_FFFF_FFFF, pattern, "SESSION_ID written");
@@ -489,7 +499,7 @@ task automatic test_config();
   expect_register(0, GAP_LIMIT_ADDRESS, 64'hF_FFFF, 64'h5_A5A5, "GAP_LIMIT written");
   cfg_write(0, CONTROL_ADDRESS, {32'd0, 16'h1234, 12'd0, 4'h5});
   expect_register(0, CONTROL_ADDRESS, 64'hFFFF_000F, {32'd0, 16'h1234, 12'd0, 4'h5}, "CONTROL written");
-  for (int s = 0; s < SESSIONS; s++)
+  for (int s = 0; s < session_total; s++)
     write_session(0, s, 1'b0);
   cfg_write(0, GAP_LIMIT_ADDRESS, GAP_LIMIT_RESET);
   write_control(0, 4'hF, UDP_PORT_RESET);
@@ -518,23 +528,13 @@ task automatic test_config();
   cfg_access(1'b0, TOP, 12'h0FF, 64'd0, data, status);
   if (status != 2)
     fail($sformatf("read of an unused top address gave status %0d", status));
-  pattern = request_header(8'h03, 77, 2, 12'h020);
-  host_word(pattern, 1'b1);
-  host_release();
-  wait_reply(pattern, data, status);
+  host_command(request_header(8'h03, 77, 2, 12'h020), 64'd0, 1, data, status);
   if (status != 1)
     fail($sformatf("bad opcode gave status %0d", status));
-  pattern = request_header(8'h01, 78, 2, 12'h020);
-  host_word(pattern, 1'b0);
-  host_word(64'd0, 1'b1);
-  host_release();
-  wait_reply(pattern, data, status);
+  host_command(request_header(8'h01, 78, 2, 12'h020), 64'd0, 2, data, status);
   if (status != 1)
     fail($sformatf("two-word read gave status %0d", status));
-  pattern = request_header(8'h02, 79, 2, 12'h020);
-  host_word(pattern, 1'b1);
-  host_release();
-  wait_reply(pattern, data, status);
+  host_command(request_header(8'h02, 79, 2, 12'h020), 64'd0, 1, data, status);
   if (status != 1)
     fail($sformatf("one-word write gave status %0d", status));
   expect_register(2, GAP_LIMIT_ADDRESS, 64'hF_FFFF, GAP_LIMIT_RESET, "GAP_LIMIT after a short write");
@@ -542,10 +542,10 @@ task automatic test_config();
   // counters of known traffic on feed 3, line 2 ahead of the others
   configure_feeds(8'h08, 2);
   n = feed_base(3);
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     queue_line(3, l, 1, n, 20, MIN_UDP_LENGTH, (l == 2) ? 0 : 4 + l);
   drain();
-  for (int l = 0; l < LINES; l++) begin
+  for (int l = 0; l < line_total; l++) begin
     expect_count(3, l, COUNT_FIRST, (l == 2) ? 20 : 0, "first copies");
     expect_count(3, l, COUNT_LATE, (l == 2) ? 0 : 20, "late copies");
     expect_count(3, l, COUNT_LOSS, 0, "loss events");
@@ -575,7 +575,7 @@ task automatic test_config();
   #(HOST_DRIVE_NS);
   out_ready = 1'b0;
   first_tag = 120;
-  for (int i = 0; i < 8; i++)
+  for (int i = 0; i < requests; i++)
     host_word(request_header(8'h01, first_tag + i, TOP, 12'h002), 1'b1);
   host_release();
   wait_core(40);
@@ -596,14 +596,14 @@ endtask
 
 // the vote is read while traffic runs, so that the last window closed is full of it
 task automatic vote_phase(int feed_mask, int bad_line, int bad_feeds, int offset, logic [3:0] result, string name);
-  for (int f = 0; f < FEEDS; f++) begin
+  for (int f = 0; f < feed_total; f++) begin
     if (!feed_mask[f])
       continue;
-    for (int l = 0; l < LINES; l++) begin
+    for (int l = 0; l < line_total; l++) begin
       add_idle(f, l, (l == 0) ? 0 : 3);
       for (int i = 0; i < 70; i++)
-        void'(add_frame(f, l, 0, feed_base(f) + offset + i, MIN_UDP_LENGTH, END_CLEAN,
-                        (l == bad_line && f < bad_feeds) ? 7 + offset : 0));
+        add_frame(f, l, 0, feed_base(f) + offset + i, MIN_UDP_LENGTH, END_CLEAN,
+                  (l == bad_line && f < bad_feeds) ? 7 + offset : 0);
     end
   end
   wait_core(1400);
@@ -647,6 +647,9 @@ task automatic test_vote();
 endtask
 
 task automatic test_sessions();
+  int numbers = 30;
+  int restart_numbers = 20;
+  int sessions = 2;
   longint unsigned n;
   power_on();
   configure_feeds(8'h0F, 2);
@@ -654,20 +657,20 @@ task automatic test_sessions();
 
   // two sessions of feed 0 with the same numbers, interleaved
   n = 500;
-  for (int l = 0; l < LINES; l++) begin
+  for (int l = 0; l < line_total; l++) begin
     add_idle(0, l, l);
-    for (int i = 0; i < 30; i++)
-      for (int s = 0; s < 2; s++)
-        void'(add_frame(0, l, s, n + i, MIN_UDP_LENGTH));
+    for (int i = 0; i < numbers; i++)
+      for (int s = 0; s < sessions; s++)
+        add_frame(0, l, s, n + i, MIN_UDP_LENGTH);
   end
 
   // line 3 about 1 us late, at line rate on feed 1 and with long gaps on feed 2
-  for (int l = 0; l < LINES; l++) begin
+  for (int l = 0; l < line_total; l++) begin
     queue_line(1, l, 0, feed_base(1), 60, MIN_UDP_LENGTH, (l == 3) ? 390 : l);
     queue_line(2, l, 0, feed_base(2), 10, MIN_UDP_LENGTH, (l == 3) ? 390 : l, 40);
   end
   drain();
-  for (int l = 0; l < LINES; l++) begin
+  for (int l = 0; l < line_total; l++) begin
     expect_count(1, l, COUNT_MISMATCH, 0, "mismatches");
     expect_count(2, l, COUNT_MISMATCH, 0, "mismatches");
   end
@@ -675,17 +678,17 @@ task automatic test_sessions();
   // a write of SESSION_ID re-adopts the session at any number
   write_session(0, 0, 1'b1);
   have_last[slot_of(0, 0)] = 0;
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     queue_line(0, l, 0, 20, 6, MIN_UDP_LENGTH, l);
   drain();
 
   // core reset in mid-traffic with both sessions of feed 3 near 5,000,000
   n = 64'd4_999_990;
-  for (int l = 0; l < LINES; l++) begin
+  for (int l = 0; l < line_total; l++) begin
     add_idle(3, l, l);
-    for (int i = 0; i < 20; i++)
-      for (int s = 0; s < 2; s++)
-        void'(add_frame(3, l, s, n + i, MIN_UDP_LENGTH));
+    for (int i = 0; i < restart_numbers; i++)
+      for (int s = 0; s < sessions; s++)
+        add_frame(3, l, s, n + i, MIN_UDP_LENGTH);
   end
   wait_line(200);
   assert_resets(1, 0);
@@ -694,15 +697,15 @@ task automatic test_sessions();
   wait_core(16);
   drain();
   configure_feeds(8'h0F, 2);
-  for (int f = 0; f < FEEDS; f++)
+  for (int f = 0; f < feed_total; f++)
     reference_strict(f);
 
   // the feed goes on from where it was in session 0 and restarts at 1 in session 1
-  for (int l = 0; l < LINES; l++) begin
+  for (int l = 0; l < line_total; l++) begin
     add_idle(3, l, l);
-    for (int i = 0; i < 20; i++) begin
-      void'(add_frame(3, l, 0, n + 40 + i, MIN_UDP_LENGTH));
-      void'(add_frame(3, l, 1, 1 + i, MIN_UDP_LENGTH));
+    for (int i = 0; i < restart_numbers; i++) begin
+      add_frame(3, l, 0, n + 40 + i, MIN_UDP_LENGTH);
+      add_frame(3, l, 1, 1 + i, MIN_UDP_LENGTH);
     end
   end
   drain();

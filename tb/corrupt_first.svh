@@ -4,11 +4,11 @@ task automatic test_corrupt_first();
   power_on();
   configure_feeds(8'h01, 1);
   wait_core(32);
-  for (int l = 0; l < LINES; l++) begin
+  for (int l = 0; l < line_total; l++) begin
     add_idle(0, l, (l == 0) ? 0 : 4);
-    void'(add_frame(0, l, 0, 99, udp_for_words(30)));
-    void'(add_frame(0, l, 0, 100, udp_for_words(30), (l == 0) ? END_MAC_ERROR : END_CLEAN));
-    void'(add_frame(0, l, 0, 101, udp_for_words(30)));
+    add_frame(0, l, 0, 99, udp_for_words(30));
+    add_frame(0, l, 0, 100, udp_for_words(30), (l == 0) ? END_MAC_ERROR : END_CLEAN);
+    add_frame(0, l, 0, 101, udp_for_words(30));
   end
   loose[0] = 1;
   drain();

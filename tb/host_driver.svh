@@ -18,10 +18,10 @@ function automatic int unsigned session_ident(int feed, int session);
 endfunction
 
 function automatic void shadow_reset();
-  for (int f = 0; f < FEEDS; f++) begin
-    for (int s = 0; s < 16; s++)
+  for (int f = 0; f < feed_total; f++) begin
+    for (int s = 0; s < session_slots; s++)
       shadow_enable[f][s] = 0;
-    for (int l = 0; l < LINES; l++)
+    for (int l = 0; l < line_total; l++)
       shadow_line_enable[f][l] = 1;
     shadow_port[f] = UDP_PORT_RESET;
   end
@@ -70,16 +70,61 @@ task automatic wait_reply(logic [63:0] header, output logic [63:0] data, output 
   data = 64'd0;
 endtask
 
+// one process sends every command and waits for its reply, so that the command
+// sequence is built once however many call sites ask for it
+typedef struct {
+  logic [63:0] header;
+  logic [63:0] wdata;
+  int words;
+  int ticket;
+} command_t;
+
+command_t commands[$];
+int commands_issued;
+int commands_served;
+logic [63:0] command_data[int];
+int command_status[int];
+
+initial begin
+  command_t command;
+  logic [63:0] data;
+  int status;
+  forever begin
+    wait (commands.size() != 0);
+    command = commands.pop_front();
+    host_word(command.header, command.words == 1);
+    if (command.words == 2)
+      host_word(command.wdata, 1'b1);
+    host_release();
+    wait_reply(command.header, data, status);
+    command_data[command.ticket] = data;
+    command_status[command.ticket] = status;
+    commands_served++;
+  end
+end
+
+task automatic host_command(logic [63:0] header, logic [63:0] wdata, int words,
+                            output logic [63:0] rdata, output int status);
+  command_t command;
+  command.header = header;
+  command.wdata = wdata;
+  command.words = words;
+  command.ticket = commands_issued;
+  commands_issued++;
+  commands.push_back(command);
+  wait (commands_served > command.ticket);
+  rdata = command_data[command.ticket];
+  status = command_status[command.ticket];
+  command_data.delete(command.ticket);
+  command_status.delete(command.ticket);
+endtask
+
 task automatic cfg_access(bit write, int target, int address, logic [63:0] wdata,
                           output logic [63:0] rdata, output int status);
   logic [63:0] header;
   header = request_header(write ? 8'h02 : 8'h01, int'(next_tag[7:0]), target, address);
   next_tag++;
-  host_word(header, !write);
-  if (write)
-    host_word(wdata, 1'b1);
-  host_release();
-  wait_reply(header, rdata, status);
+  host_command(header, wdata, write ? 2 : 1, rdata, status);
 endtask
 
 task automatic cfg_write(int target, int address, logic [63:0] wdata);
@@ -114,7 +159,7 @@ task automatic write_session(int feed, int session, bit enable);
 endtask
 
 task automatic configure_feeds(int feed_mask, int sessions);
-  for (int f = 0; f < FEEDS; f++)
+  for (int f = 0; f < feed_total; f++)
     if (feed_mask[f])
       for (int s = 0; s < sessions; s++)
         write_session(f, s, 1'b1);
@@ -122,7 +167,7 @@ endtask
 
 task automatic write_control(int feed, int line_mask, int port);
   cfg_write(feed, 12'h021, {32'd0, 16'(port), 12'd0, 4'(line_mask)});
-  for (int l = 0; l < LINES; l++)
+  for (int l = 0; l < line_total; l++)
     shadow_line_enable[feed][l] = line_mask[l];
   shadow_port[feed] = port;
 endtask

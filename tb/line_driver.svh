@@ -12,30 +12,72 @@ function automatic longint unsigned sequence_key(int feed, int session, longint 
   return (longint'(feed) << 60) | (longint'(session) << 56) | (seq & 64'h00FF_FFFF_FFFF_FFFF);
 endfunction
 
-function automatic int add_frame(int feed, int line, int session, longint unsigned seq, int udp_length,
-                                 end_kind_t kind = END_CLEAN, int unsigned salt = 0,
-                                 header_fault_t fault = FAULT_NONE);
+// frames are built by one process in the time step they are queued, so that the
+// compiled bench holds the frame builder once however many call sites queue frames
+typedef struct {
+  int feed;
+  int line;
+  int session;
+  longint unsigned seq;
+  int udp_length;
+  end_kind_t kind;
+  int unsigned salt;
+  header_fault_t fault;
+  bit header_ok;
+  int idle;
+} line_request_t;
+
+line_request_t line_requests[$];
+
+function automatic void add_frame(int feed, int line, int session, longint unsigned seq, int udp_length,
+                                  end_kind_t kind = END_CLEAN, int unsigned salt = 0,
+                                  header_fault_t fault = FAULT_NONE);
+  line_request_t request;
+  request.feed = feed;
+  request.line = line;
+  request.session = session;
+  request.seq = seq;
+  request.udp_length = udp_length;
+  request.kind = kind;
+  request.salt = salt;
+  request.fault = fault;
+  request.header_ok = (fault == FAULT_NONE) && (kind != END_EARLY) && shadow_enable[feed][session]
+                      && shadow_line_enable[feed][line];
+  request.idle = 0;
+  line_requests.push_back(request);
+endfunction
+
+function automatic void add_idle(int feed, int line, int cycles);
+  line_request_t request;
+  request.feed = feed;
+  request.line = line;
+  request.idle = cycles;
+  if (cycles > 0)
+    line_requests.push_back(request);
+endfunction
+
+function automatic void build_frame(line_request_t request);
   copy_t c;
   int index;
   longint unsigned key;
 
-  c.feed = feed;
-  c.line = line;
-  c.session = session;
-  c.ident = session_ident(feed, session);
-  if (fault == FAULT_SESSION)
+  c.feed = request.feed;
+  c.line = request.line;
+  c.session = request.session;
+  c.ident = session_ident(request.feed, request.session);
+  if (request.fault == FAULT_SESSION)
     c.ident = c.ident ^ 32'h00A5_0000;
-  c.seq = seq;
-  c.udp_length = udp_length;
-  c.salt = salt;
-  c.udp_port = shadow_port[feed];
-  if (fault == FAULT_PORT)
-    c.udp_port = shadow_port[feed] ^ 16'h0101;
-  c.kind = kind;
-  c.fault = fault;
-  c.sent_words = frame_words(udp_length);
-  c.sent_empty = frame_empty(udp_length);
-  case (kind)
+  c.seq = request.seq;
+  c.udp_length = request.udp_length;
+  c.salt = request.salt;
+  c.udp_port = shadow_port[request.feed];
+  if (request.fault == FAULT_PORT)
+    c.udp_port = shadow_port[request.feed] ^ 16'h0101;
+  c.kind = request.kind;
+  c.fault = request.fault;
+  c.sent_words = frame_words(request.udp_length);
+  c.sent_empty = frame_empty(request.udp_length);
+  case (request.kind)
     END_TRUNCATED: begin
       c.sent_words = (c.sent_words - 2 < 7) ? 7 : c.sent_words - 2;
       c.sent_empty = 0;
@@ -50,8 +92,7 @@ function automatic int add_frame(int feed, int line, int session, longint unsign
     end
     default: ;
   endcase
-  c.header_ok = (fault == FAULT_NONE) && (kind != END_EARLY) && shadow_enable[feed][session]
-                && shadow_line_enable[feed][line];
+  c.header_ok = request.header_ok;
   c.sample6_ns = 0.0;
   c.last_ns = 0.0;
   c.arrived = 0;
@@ -61,31 +102,39 @@ function automatic int add_frame(int feed, int line, int session, longint unsign
   index = copies.size();
   if (verbose)
     $display("%0.3f ns: queued feed %0d line %0d session %0d number %0d, %0d words, end %s, fault %s",
-             $realtime, feed, line, session, seq, c.sent_words, kind.name(), fault.name());
-  key = sequence_key(feed, session, seq);
+             $realtime, c.feed, c.line, c.session, c.seq, c.sent_words, c.kind.name(), c.fault.name());
+  key = sequence_key(c.feed, c.session, c.seq);
   c.previous_same = copy_by_key.exists(key) ? copy_by_key[key] : -1;
   copy_by_key[key] = index;
   copies.push_back(c);
 
   for (int k = 0; k < c.sent_words; k++)
-    line_queue[LINES * feed + line].push_back(index * 256 + k);
-  return index;
+    line_queue[LINES * c.feed + c.line].push_back(index * 256 + k);
 endfunction
 
-function automatic void add_idle(int feed, int line, int cycles);
-  for (int k = 0; k < cycles; k++)
-    line_queue[LINES * feed + line].push_back(-1);
-endfunction
+initial begin
+  line_request_t request;
+  forever begin
+    wait (line_requests.size() != 0);
+    while (line_requests.size() != 0) begin
+      request = line_requests.pop_front();
+      if (request.idle > 0) begin
+        for (int k = 0; k < request.idle; k++)
+          line_queue[LINES * request.feed + request.line].push_back(-1);
+      end else begin
+        build_frame(request);
+      end
+    end
+  end
+end
 
 function automatic bit lines_empty();
-  for (int i = 0; i < TOP_LINES; i++)
+  if (line_requests.size() != 0)
+    return 0;
+  for (int i = 0; i < top_line_total; i++)
     if (line_queue[i].size() != 0)
       return 0;
   return 1;
-endfunction
-
-function automatic int line_backlog(int feed, int line);
-  return line_queue[LINES * feed + line].size();
 endfunction
 
 function automatic void drive_line(int i);
@@ -134,6 +183,6 @@ endfunction
 always @(posedge clk_line) begin
   #(LINE_DRIVE_NS);
   line_cycle++;
-  for (int i = 0; i < TOP_LINES; i++)
+  for (int i = 0; i < top_line_total; i++)
     drive_line(i);
 end

@@ -56,7 +56,7 @@ always @(posedge clk_core) begin
   // the synchronizer takes three cycles before out_ is held in reset
   reset_cycles = rst_core_n ? 0 : reset_cycles + 1;
   if (!rst_core_n) begin
-    for (int f = 0; f < FEEDS; f++)
+    for (int f = 0; f < feed_total; f++)
       open_packet[f] = 0;
     if (reset_cycles > 5 && out_valid !== 1'b0)
       fail("out_valid not low during a core reset");

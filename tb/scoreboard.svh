@@ -116,9 +116,9 @@ endfunction
 
 // around a reset the outcome of copies in flight is open
 function automatic void reference_loose(bit new_epoch);
-  for (int f = 0; f < FEEDS; f++) begin
+  for (int f = 0; f < feed_total; f++) begin
     loose[f] = 1;
-    for (int s = 0; s < 16; s++) begin
+    for (int s = 0; s < session_slots; s++) begin
       if (adopted[slot_of(f, s)])
         clear_held(f, s);
       adopted[slot_of(f, s)] = 0;
@@ -131,7 +131,7 @@ endfunction
 
 function automatic void reference_strict(int feed);
   loose[feed] = 0;
-  for (int s = 0; s < 16; s++) begin
+  for (int s = 0; s < session_slots; s++) begin
     adopted[slot_of(feed, s)] = 0;
     expect_queue[slot_of(feed, s)].delete();
   end
@@ -300,13 +300,13 @@ endfunction
 function automatic int expected_backlog();
   int total;
   total = 0;
-  for (int i = 0; i < SLOTS; i++)
+  for (int i = 0; i < slot_total; i++)
     total += expect_queue[i].size();
   return total;
 endfunction
 
 function automatic void report_missing();
-  for (int i = 0; i < SLOTS; i++)
+  for (int i = 0; i < slot_total; i++)
     if (expect_queue[i].size() != 0)
       fail($sformatf("feed %0d session %0d: %0d packets never delivered, first number %0d",
                      i / 16, i % 16, expect_queue[i].size(), copies[expect_queue[i][0]].seq));
