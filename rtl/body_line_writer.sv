@@ -225,6 +225,6 @@ module body_line_writer import arb_pkg::*; (
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_hit && accept && start));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_hit && !line_reset) || (!pend_valid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && crossing) || (spare_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_valid && wr_abort) || (!wr_last));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_valid && wr_abort) || (wr_last && wr_bad));
 
 endmodule

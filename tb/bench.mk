@@ -13,7 +13,7 @@ BENCH_SOURCES = tb/arb_tb_pkg.sv tb/arb_tb.sv
 BENCH_INCLUDES = $(wildcard tb/*.svh)
 BENCH_BINARY = $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-poppy bench-known
+.PHONY: bench bench-build bench-4state bench-known
 
 $(BENCH_DIR)/files.f: design.json $(BENCH_SOURCES) $(BENCH_INCLUDES) | $(BENCH_DIR)
 	printf '%s\n' +incdir+tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $@
@@ -47,7 +47,7 @@ bench: $(BENCH_BINARY)
 	exit $$failed
 
 # the same runs in the four-state simulator
-bench-poppy: $(BENCH_DIR)/files.f
+bench-4state: $(BENCH_DIR)/files.f
 	@failed=0; \
 	while read -r args; do \
 	  [ -z "$$args" ] && continue; \
