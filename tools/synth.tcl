@@ -17,7 +17,11 @@ foreach vt {RVT LVT} {
 
 # macros last, so the cells set the units
 foreach macro $::env(MACROS) {
-    read_liberty $lib_dir/$macro.lib
+    if {[file exists $macro]} {
+        read_liberty $macro
+    } else {
+        read_liberty $lib_dir/$macro.lib
+    }
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
