@@ -31,8 +31,8 @@ module arb_top import arb_pkg::*; (
   output logic [TOP_CHAINS-1:0] scan_out
 );
 
-  localparam int SPINE_CREDITS = 8;
-  localparam int WORD_BITS = 74;
+  localparam int SPINE_CREDITS = 3;
+  localparam int WORD_BITS = 71;
 
   logic rst_core;
 

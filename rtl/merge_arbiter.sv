@@ -28,10 +28,10 @@ module merge_arbiter import arb_pkg::*; (
   output logic [3:0] out_session
 );
 
-  logic grant_valid;
-  logic [FEEDS-1:0] grant;
-  logic grant_reply;
-  logic take;
+  localparam int CONTROL_BITS = 15;
+
+  logic [FEEDS-1:0] take;
+  logic taking;
   logic [FEEDS-1:0] eligible;
   logic [FEEDS-1:0] above;
   logic [FEEDS-1:0] pick;
@@ -40,21 +40,22 @@ module merge_arbiter import arb_pkg::*; (
   logic pick_reply;
   logic [$clog2(FEEDS)-1:0] last_feed;
   logic [$clog2(FEEDS)-1:0] pick_index;
+
   logic [255:0] next_data;
-  logic next_last;
-  logic next_error;
-  logic [1:0] next_words;
-  logic [2:0] next_empty;
-  logic [2:0] next_feed;
-  logic [3:0] next_session;
+  logic [CONTROL_BITS-1:0] next_control;
+  logic [CONTROL_BITS-1:0] out_control;
+  logic advance;
+  logic skid_valid;
+  logic skid_valid_next;
+  logic [255:0] skid_data;
+  logic [CONTROL_BITS-1:0] skid_control;
 
-  // the granted source stays until the output register takes it
-  assign take = grant_valid & (!out_valid | out_ready);
-  assign beat_take = take ? grant : '0;
-  assign reply_take = take & grant_reply;
+  // the take registers drive the packers, so out_ready reaches only this stage
+  assign beat_take = take;
+  assign taking = (take != '0) | reply_take;
 
-  // round robin from the feed after the last grant
-  assign eligible = beat_ready & ~grant;
+  // round robin from the feed after the last take, the beat being taken is not ready again yet
+  assign eligible = beat_ready & ~take;
 
   always_comb begin
     for (int feed = 0; feed < FEEDS; feed++) begin
@@ -66,8 +67,8 @@ module merge_arbiter import arb_pkg::*; (
   assign pick_any = eligible & ~(eligible - 1'b1);
   assign pick = (eligible & above) != '0 ? pick_above : pick_any;
 
-  // replies only when no feed beat is waiting, a granted reply still counts in the queue
-  assign pick_reply = (eligible == '0) & (grant_reply ? reply_more : reply_valid);
+  // replies only when no feed beat is waiting, a reply being taken still counts in the queue
+  assign pick_reply = (eligible == '0) & (reply_take ? reply_more : reply_valid);
 
   always_comb begin
     pick_index = '0;
@@ -78,77 +79,73 @@ module merge_arbiter import arb_pkg::*; (
     end
   end
 
+  // a take is allowed when the skid entry will be free, whatever out_ready does next
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_valid <= 1'b0;
-      grant <= '0;
-      grant_reply <= 1'b0;
+      take <= '0;
+      reply_take <= 1'b0;
       last_feed <= '0;
-    end else if (!grant_valid | take) begin
-      grant_valid <= (eligible != '0) | pick_reply;
-      grant <= pick;
-      grant_reply <= pick_reply;
-      if (eligible != '0) begin
+    end else begin
+      take <= skid_valid_next ? '0 : pick;
+      reply_take <= !skid_valid_next & pick_reply;
+      if (!skid_valid_next & (eligible != '0)) begin
         last_feed <= pick_index;
       end
     end
   end
 
-  // output register
+  // beat select
+  always_comb begin
+    next_data = reply_take ? {128'd0, reply_data} : '0;
+    next_control = reply_take ? {1'b1, 4'd0, reply_data[46:44], 3'd0, 2'd1, 1'b0, 1'b1} : '0;
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      next_data |= {256{take[feed]}} & beat_data[256*feed+:256];
+      next_control |= {CONTROL_BITS{take[feed]}} & {1'b0, beat_session[4*feed+:4], feed[2:0],
+                                                     beat_empty[3*feed+:3], beat_words[2*feed+:2],
+                                                     beat_error[feed], beat_last[feed]};
+    end
+  end
+
+  // output register and one skid entry
+  assign advance = !out_valid | out_ready;
+  assign skid_valid_next = !advance & (skid_valid | taking);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (take) begin
-      out_valid <= 1'b1;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
-    end
-  end
-
-  always_comb begin
-    next_data = grant_reply ? {128'd0, reply_data} : '0;
-    next_last = grant_reply;
-    next_error = 1'b0;
-    next_words = grant_reply ? 2'd1 : 2'd0;
-    next_empty = 3'd0;
-    next_feed = grant_reply ? reply_data[46:44] : 3'd0;
-    next_session = 4'd0;
-    for (int feed = 0; feed < FEEDS; feed++) begin
-      next_data |= {256{grant[feed]}} & beat_data[256*feed+:256];
-      next_last |= grant[feed] & beat_last[feed];
-      next_error |= grant[feed] & beat_error[feed];
-      next_words |= {2{grant[feed]}} & beat_words[2*feed+:2];
-      next_empty |= {3{grant[feed]}} & beat_empty[3*feed+:3];
-      next_feed |= {3{grant[feed]}} & feed[2:0];
-      next_session |= {4{grant[feed]}} & beat_session[4*feed+:4];
+      skid_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        out_valid <= skid_valid | taking;
+      end
+      skid_valid <= skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      out_data <= next_data;
+    if (taking & !advance) begin
+      skid_data <= next_data;
+      skid_control <= next_control;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & (skid_valid | taking)) begin
+      out_data <= skid_valid ? skid_data : next_data;
     end
   end
 
   // control fields are reset so that no output is unknown after reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_last <= 1'b0;
-      out_error <= 1'b0;
-      out_words <= 2'd0;
-      out_empty <= 3'd0;
-      out_feed <= 3'd0;
-      out_reply <= 1'b0;
-      out_session <= 4'd0;
-    end else if (take) begin
-      out_last <= next_last;
-      out_error <= next_error;
-      out_words <= next_words;
-      out_empty <= next_empty;
-      out_feed <= next_feed;
-      out_reply <= grant_reply;
-      out_session <= next_session;
+      out_control <= '0;
+    end else if (advance & (skid_valid | taking)) begin
+      out_control <= skid_valid ? skid_control : next_control;
     end
   end
+
+  assign {out_reply, out_session, out_feed, out_empty, out_words, out_error, out_last} = out_control;
+
+  skid_overrun: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(taking & skid_valid));
 
 endmodule

@@ -1,6 +1,6 @@
 module merge_packer #(
-  parameter int DEPTH = 8,
-  parameter int WORD_BITS = 74
+  parameter int DEPTH = 3,
+  parameter int WORD_BITS = 71
 ) (
   input  logic clk,
   input  logic rst,
@@ -20,15 +20,18 @@ module merge_packer #(
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [WORD_BITS-1:0] entries [DEPTH];
-  logic [INDEX_BITS:0] write_pointer;
-  logic [INDEX_BITS:0] read_pointer;
-  logic fifo_full;
-  logic head_valid;
-  logic [WORD_BITS-1:0] head;
-  logic head_first;
-  logic head_last;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [COUNT_BITS-1:0] stored;
+  logic stored_any;
+  logic source_valid;
+  logic [WORD_BITS-1:0] source;
+  logic source_first;
+  logic source_last;
+  logic push;
 
   logic [2:0] count;
   logic has_first;
@@ -40,33 +43,44 @@ module merge_packer #(
   logic joins;
   logic pop;
 
-  // fifo
-  assign fifo_full = (write_pointer[INDEX_BITS] != read_pointer[INDEX_BITS])
-                   & (write_pointer[INDEX_BITS-1:0] == read_pointer[INDEX_BITS-1:0]);
-  assign head_valid = write_pointer != read_pointer;
-  assign head = entries[read_pointer[INDEX_BITS-1:0]];
-  assign head_first = head[64];
-  assign head_last = head[65];
+  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
 
+  // the incoming word passes the fifo while it is empty
+  assign stored_any = stored != '0;
+  assign source_valid = stored_any | word_valid;
+  assign source = stored_any ? entries[read_index] : word;
+  assign source_first = source[64];
+  assign source_last = source[65];
+  assign push = word_valid & (stored_any | !pop);
+
+  // fifo
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      entries[write_pointer[INDEX_BITS-1:0]] <= word;
+    if (push) begin
+      entries[write_index] <= word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_index <= '0;
+      read_index <= '0;
+      stored <= '0;
     end else begin
-      write_pointer <= write_pointer + (INDEX_BITS + 1)'(word_valid);
-      read_pointer <= read_pointer + (INDEX_BITS + 1)'(pop);
+      if (push) begin
+        write_index <= advance(write_index);
+      end
+      if (pop & stored_any) begin
+        read_index <= advance(read_index);
+      end
+      stored <= stored + COUNT_BITS'(push) - COUNT_BITS'(pop & stored_any);
     end
   end
 
   // every packet ends with egr_last, so a word after a beat without it is of the same packet
   assign joins = (count != 3'd4) & !has_last;
-  assign pop = head_valid & (beat_take | joins);
+  assign pop = source_valid & (beat_take | joins);
   assign word_taken = pop;
   assign lane = beat_take ? 2'd0 : count[1:0];
 
@@ -78,12 +92,12 @@ module merge_packer #(
     end else begin
       if (beat_take) begin
         count <= {2'b00, pop};
-        has_first <= pop & head_first;
-        has_last <= pop & head_last;
+        has_first <= pop & source_first;
+        has_last <= pop & source_last;
       end else begin
         count <= count + {2'b00, pop};
-        has_first <= has_first | (pop & head_first);
-        has_last <= has_last | (pop & head_last);
+        has_first <= has_first | (pop & source_first);
+        has_last <= has_last | (pop & source_last);
       end
     end
   end
@@ -92,21 +106,22 @@ module merge_packer #(
   for (genvar index = 0; index < 4; index++) begin : gen_lane
     always_ff @(posedge clk) begin
       if (pop & (lane == index)) begin
-        beat_data[64*index+:64] <= head[63:0];
+        beat_data[64*index+:64] <= source[63:0];
       end
     end
   end
 
+  // the session holds for every beat of the packet
   always_ff @(posedge clk) begin
-    if (pop & (lane == 2'd0)) begin
-      session <= head[73:70];
+    if (pop & source_first) begin
+      session <= source[70:67];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop & head_last) begin
-      empty <= head[68:66];
-      error <= head[69];
+    if (pop & source_last) begin
+      empty <= source[69:67];
+      error <= source[66];
     end
   end
 
@@ -118,6 +133,7 @@ module merge_packer #(
   assign beat_empty = has_last ? empty : 3'd0;
   assign beat_session = session;
 
-  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(word_valid & fifo_full));
+  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(push & (stored == COUNT_BITS'(DEPTH))));
 
 endmodule

@@ -1,6 +1,6 @@
 module merge_spine #(
-  parameter int CREDITS = 8,
-  parameter int WORD_BITS = 74
+  parameter int CREDITS = 3,
+  parameter int WORD_BITS = 71
 ) (
   input  logic clk,
   input  logic rst,
@@ -22,68 +22,42 @@ module merge_spine #(
   localparam int COUNT_BITS = $clog2(CREDITS + 1);
 
   logic transfer;
-  logic capture_valid;
-  logic [WORD_BITS-1:0] capture_word;
-  logic middle_valid;
-  logic [WORD_BITS-1:0] middle_word;
-  logic return_far;
-  logic return_near;
+  logic [3:0] side;
+  logic returned;
   logic [COUNT_BITS-1:0] credits;
   logic [COUNT_BITS-1:0] credits_next;
 
   assign transfer = egr_valid & egr_ready;
 
+  // the session rides on the first word and the empty count on the last. a word that is
+  // both can only close a copy that ended bad, whose empty count has no meaning.
+  assign side = egr_first ? egr_session : {1'b0, egr_empty};
+
   // egress capture beside the tile
   always_ff @(posedge clk) begin
     if (rst) begin
-      capture_valid <= 1'b0;
+      word_valid <= 1'b0;
     end else begin
-      capture_valid <= transfer;
+      word_valid <= transfer;
     end
   end
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      capture_word <= {egr_session, egr_error, egr_empty, egr_last, egr_first, egr_data};
-    end
-  end
-
-  // two spine stages toward the output stage
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      middle_valid <= 1'b0;
-      word_valid <= 1'b0;
-    end else begin
-      middle_valid <= capture_valid;
-      word_valid <= middle_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      middle_word <= capture_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (middle_valid) begin
-      word <= middle_word;
-    end
-  end
-
-  // two spine stages back for the credits
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      return_far <= 1'b0;
-      return_near <= 1'b0;
-    end else begin
-      return_far <= word_taken;
-      return_near <= return_far;
+      word <= {side, egr_error, egr_last, egr_first, egr_data};
     end
   end
 
   // one credit per free entry of the packer's fifo
-  assign credits_next = credits - COUNT_BITS'(transfer) + COUNT_BITS'(return_near);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= word_taken;
+    end
+  end
+
+  assign credits_next = credits - COUNT_BITS'(transfer) + COUNT_BITS'(returned);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,4 +1,5 @@
 rtl/arb_pkg.sv
+rtl/sync_reset.sv
 rtl/merge_spine.sv
 rtl/merge_packer.sv
 rtl/merge_arbiter.sv
