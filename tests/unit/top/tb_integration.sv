@@ -209,10 +209,12 @@ module tb_integration;
     rst_line_n = 1'b1;
     repeat (12) @(negedge clk_core);
 
-    // one session on every feed, replies checked as they come
-    for (int f = 0; f < FEEDS; f++)
+    // one session on every feed, each write answered before the next
+    for (int f = 0; f < FEEDS; f++) begin
       host_write(f, 12'h000, {31'd0, 1'b1, identifier(f)}, f);
-    repeat (200) @(negedge clk_core);
+      for (int wait_cycles = 0; wait_cycles < 100 && replies <= f; wait_cycles++)
+        @(negedge clk_core);
+    end
     if (replies != FEEDS)
       fail($sformatf("%0d replies to %0d writes", replies, FEEDS));
 

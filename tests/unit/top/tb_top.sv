@@ -60,6 +60,36 @@ module tb_top;
     $display("ERROR at %0t: %s", $time, text);
   endtask
 
+  // word-6 latency from the tile port to out_, while out_ready stays high
+  int core_cycle = 0;
+  int entered [FEEDS][$];
+  int worst_latency = 0;
+  bit stall_on = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      if (dut.egr_valid[feed] && dut.egr_ready[feed] && dut.egr_first[feed]) begin
+        entered[feed].push_back(core_cycle);
+      end
+    end
+  end
+
+  task automatic time_packet(int feed);
+    int latency;
+    if (entered[feed].size() == 0) begin
+      fail($sformatf("feed %0d: packet start on out_ without word 6 at the tile port", feed));
+      return;
+    end
+    latency = core_cycle - entered[feed].pop_front();
+    if (!stall_on && latency > worst_latency) begin
+      worst_latency = latency;
+    end
+    if (!stall_on && latency > 14) begin
+      fail($sformatf("feed %0d: word 6 took %0d cycles through the top", feed, latency));
+    end
+  endtask
+
   // expected replies by tag
   logic [127:0] expected_reply [256];
   bit reply_pending [256];
@@ -112,6 +142,7 @@ module tb_top;
           fail($sformatf("feed %0d: packet %0d starts in lane %0d", feed, number[feed], lane));
         end
         has_first = 1;
+        time_packet(feed);
         if (out_session != 4'((number[feed] + feed) % 12)) begin
           fail($sformatf("feed %0d: packet %0d session %0d", feed, number[feed], out_session));
         end
@@ -166,8 +197,24 @@ module tb_top;
     reply_pending[head[55:48]] = 1;
   endtask
 
+  // the host keeps at most four commands unanswered
+  task automatic wait_room();
+    int pending;
+    forever begin
+      pending = 0;
+      for (int tag = 0; tag < 256; tag++) begin
+        pending += int'(reply_pending[tag]);
+      end
+      if (pending < 4) begin
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
   task automatic host_read(logic [3:0] target, logic [11:0] address, logic [3:0] status, logic [63:0] data);
     logic [63:0] head;
+    wait_room();
     head = header(8'h01, 8'(next_tag), target, address);
     next_tag++;
     expect_reply(head, status, data);
@@ -176,6 +223,7 @@ module tb_top;
 
   task automatic host_write(logic [3:0] target, logic [11:0] address, logic [63:0] value, logic [3:0] status);
     logic [63:0] head;
+    wait_room();
     head = header(8'h02, 8'(next_tag), target, address);
     next_tag++;
     expect_reply(head, status, 64'd0);
@@ -268,7 +316,6 @@ module tb_top;
   endtask
 
   // random backpressure
-  bit stall_on = 0;
   logic [15:0] lfsr = 16'hACE1;
 
   always @(posedge clk_core) begin
@@ -311,14 +358,17 @@ module tb_top;
     host_read(4'd9, 12'h000, 4'd2, 64'd0);
     begin
       logic [63:0] head;
+      wait_room();
       head = header(8'h07, 8'(next_tag), 4'd2, 12'h021);
       next_tag++;
       expect_reply(head, 4'd1, 64'd0);
       host_word(head, 1'b1);
+      wait_room();
       head = header(8'h02, 8'(next_tag), 4'd2, 12'h021);
       next_tag++;
       expect_reply(head, 4'd1, 64'd0);
       host_word(head, 1'b1);
+      wait_room();
       head = header(8'h01, 8'(next_tag), 4'd8, 12'h000);
       next_tag++;
       expect_reply(head, 4'd1, 64'd0);
@@ -331,7 +381,7 @@ module tb_top;
     // all eight tiles release word 6 in one cycle, minimum frames at line rate
     start_traffic(24, 2, 2, 2, 18, 0);
     finish_traffic(4000);
-    $display("minimum frames in step: %0d beats so far", beats);
+    $display("minimum frames in step: %0d beats so far, worst word-6 latency %0d cycles", beats, worst_latency);
 
     // bursts of mixed lengths at one word per cycle under backpressure, with bad ends
     stall_on = 1;
@@ -340,27 +390,27 @@ module tb_top;
     stall_on = 0;
     $display("mixed bursts: %0d beats so far", beats);
 
-    // a third request to a busy tile is dropped and counted
-    host_read(4'd5, 12'h001, 4'd0, tile_default(5, 12'h001));
-    host_read(4'd5, 12'h002, 4'd0, tile_default(5, 12'h002));
-    begin
+    // a burst of six commands to one tile fills the queue, the last two are dropped and counted
+    for (int count = 0; count < 6; count++) begin
       logic [63:0] head;
-      head = header(8'h01, 8'(next_tag), 4'd5, 12'h003);
+      head = header(8'h01, 8'(next_tag), 4'd5, 12'h001 + 12'(count));
+      if (count < 4) begin
+        expect_reply(head, 4'd0, tile_default(5, 12'h001 + 12'(count)));
+      end
       next_tag++;
       host_word(head, 1'b1);
     end
-    wait_replies(200);
-    host_read(4'd8, 12'h003, 4'd0, 64'd1);
+    wait_replies(300);
+    host_read(4'd8, 12'h003, 4'd0, 64'd2);
     wait_replies(200);
 
-    // replies beyond the queue are dropped while the output stalls
+    // while the output stalls, the output register and its skid entry hold two replies besides the queue
     stall_on = 0;
     force out_ready = 1'b0;
-    for (int count = 0; count < 6; count++) begin
+    for (int count = 0; count < 8; count++) begin
       logic [63:0] head;
       head = header(8'h01, 8'(next_tag), 4'd8, 12'h001);
-      // the output register holds one more besides the queue
-      if (count < 5) begin
+      if (count < 6) begin
         expect_reply(head, 4'd0, 64'd0);
       end
       next_tag++;
@@ -369,7 +419,7 @@ module tb_top;
     repeat (4) @(posedge clk_core);
     release out_ready;
     wait_replies(200);
-    host_read(4'd8, 12'h003, 4'd0, 64'd2);
+    host_read(4'd8, 12'h003, 4'd0, 64'd4);
     wait_replies(200);
 
     // vote: five tiles see line 1 bad, three see it good
