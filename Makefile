@@ -12,7 +12,7 @@ all: bench
 -include model/model.mk
 
 # continuous integration
-ci: function flow-ci floorplan-check floorplan-check-bad equiv-ci early
+ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early
 
 function:
 	signoff run signoff/tile.toml --only lock,design,bench --out $(BUILD)/signoff/tile-function
