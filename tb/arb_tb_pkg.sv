@@ -15,7 +15,10 @@ package arb_tb_pkg;
     END_MAC_ERROR,
     END_TRUNCATED,
     END_LONG,
-    END_EARLY
+    END_EARLY,
+    END_RUNT,
+    END_NO_BODY,
+    END_OVERLONG
   } end_kind_t;
 
   // header faults that make the tile drop a frame

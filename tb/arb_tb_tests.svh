@@ -72,6 +72,26 @@ task automatic read_count(int feed, int line, int kind, output longint unsigned 
   value = data;
 endtask
 
+task automatic read_line_counts(int feed, int kind, output longint unsigned values[LINES]);
+  for (int l = 0; l < line_total; l++)
+    read_count(feed, l, kind, values[l]);
+endtask
+
+task automatic expect_count_change(int feed, int kind, longint unsigned previous[LINES], longint unsigned change,
+                                   string name);
+  for (int l = 0; l < line_total; l++)
+    expect_count(feed, l, kind, previous[l] + change, name);
+endtask
+
+task automatic expect_free_space(int feed, int blocks, int descriptors, string name);
+  expect_register(feed, STATUS_ADDRESS, 64'h7_FFF0, {45'd0, 7'(descriptors), 8'(blocks), 4'h0}, name);
+endtask
+
+task automatic wait_lines_idle();
+  while (!lines_empty())
+    @(posedge clk_line);
+endtask
+
 // resets
 
 task automatic assert_resets(bit core, bit line);
@@ -304,6 +324,8 @@ endtask
 
 task automatic test_lag();
   longint unsigned value;
+  longint unsigned first;
+  longint unsigned second;
   power_on();
   configure_feeds(8'hFF, 1);
   wait_core(32);
@@ -321,6 +343,33 @@ task automatic test_lag();
   for (int l = 0; l < line_total; l++)
     expect_count(1, l, COUNT_MISMATCH, 0, "mismatches");
   expect_count(1, 3, COUNT_FIRST, 0, "first copies");
+
+  // lines 1 and 3 take numbers of session 0 that line 0 repeats a few line cycles later,
+  // while line 2 brings session 1 in order, so line 0's stale in-order flag meets line 2
+  write_session(0, 1, 1'b1);
+  first = feed_base(0) + 60;
+  second = 7000;
+  for (int skew = 0; skew < 3; skew++) begin
+    for (int l = 0; l < line_total; l++)
+      if (l == 2)
+        queue_line(0, l, 1, second, 12, MIN_UDP_LENGTH, skew);
+      else
+        queue_line(0, l, 0, first, 12, MIN_UDP_LENGTH, (l == 0) ? skew : 0);
+    first += 12;
+    second += 12;
+    drain();
+  end
+
+  // three held numbers of session 0 meet an in-order number of session 1 in every round
+  for (int round = 0; round < 10; round++) begin
+    add_frame(0, 0, 0, first + 1 + 3 * round, MIN_UDP_LENGTH);
+    add_frame(0, 1, 0, first + 2 + 3 * round, MIN_UDP_LENGTH);
+    add_frame(0, 3, 0, first + 3 + 3 * round, MIN_UDP_LENGTH);
+    add_frame(0, 2, 1, second + round, MIN_UDP_LENGTH);
+  end
+  add_frame(0, 0, 0, first, MIN_UDP_LENGTH);
+  drain();
+  expect_register(0, 12'h040, '1, first + 31, "EXPECTED after the held run");
 endtask
 
 task automatic test_aligned();
@@ -344,6 +393,27 @@ task automatic test_aligned();
   expect_count(0, 0, COUNT_FIRST, count, "first copies");
   for (int l = 1; l < line_total; l++)
     expect_count(0, l, COUNT_LATE, count, "late copies");
+
+  // copies end up to two line cycles apart in every order, so that a later copy's compare
+  // falls in each cycle around the first copy's hash write
+  for (int round = 0; round < 3; round++) begin
+    for (int f = 0; f < busy_feeds; f++)
+      for (int l = 0; l < line_total; l++)
+        queue_line(f, l, 0, feed_base(f) + 33 + 16 * round, 16, (f + round) % 2 ? udp_for_words(9) : MIN_UDP_LENGTH,
+                   (l * (f + round + 1)) % 3);
+    drain();
+  end
+
+  // a first copy that ends bad in the same cycle as three clean ones
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 0, feed_base(0) + 81, MIN_UDP_LENGTH, (l == 0) ? END_MAC_ERROR : END_CLEAN);
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 0, feed_base(0) + 82, udp_for_words(20));
+  drain();
+  for (int f = 0; f < busy_feeds; f++)
+    for (int l = 0; l < line_total; l++)
+      expect_count(f, l, COUNT_MISMATCH, 0, "mismatches of copies a line cycle apart");
+  expect_count(0, 0, COUNT_BAD_END, 1, "bad ends");
 endtask
 
 task automatic step_frames(int feed, longint unsigned number, int words, end_kind_t kind0, end_kind_t kind3,
@@ -374,7 +444,21 @@ task automatic test_errors();
   step_frames(0, n + 7, 8, END_MAC_ERROR, END_CLEAN, 4);
   step_frames(0, n + 8, 8, END_CLEAN, END_CLEAN, 4);
 
-  expect_count(0, 0, COUNT_BAD_END, 5, "bad ends");
+  step_frames(0, n + 9, 30, END_OVERLONG, END_CLEAN, 4);
+
+  // a burst of runt frames and a frame that ends before its body, all header drops
+  for (int l = 0; l < line_total; l++) begin
+    if (l == 2) begin
+      for (int i = 0; i < 6; i++)
+        add_frame(0, l, 0, n + 10, MIN_UDP_LENGTH, END_RUNT);
+      add_frame(0, l, 0, n + 10, MIN_UDP_LENGTH, END_NO_BODY);
+    end
+    queue_line(0, l, 0, n + 10, 3, MIN_UDP_LENGTH, 0);
+  end
+  drain();
+  expect_count(0, 2, COUNT_HEADER_DROP, 7, "header drops of runt and bodiless frames");
+
+  expect_count(0, 0, COUNT_BAD_END, 6, "bad ends");
   expect_count(0, 1, COUNT_BAD_END, 0, "bad ends");
   expect_count(0, 3, COUNT_BAD_END, 1, "bad ends");
   for (int l = 0; l < line_total; l++)
@@ -401,7 +485,9 @@ task automatic test_gaps();
   int sessions = 2;
   int stretches = 3;
   longint unsigned n;
+  longint unsigned losses[LINES];
   logic [63:0] data;
+  logic [63:0] tile_before;
 
   power_on();
   configure_feeds(8'h0F, 2);
@@ -433,6 +519,52 @@ task automatic test_gaps();
     expect_count(0, l, COUNT_LOSS, 1, "loss events");
   expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_0000_0000, 64'h1_0000_0000, "gap expiries");
 
+  // an expiry with nothing held keeps the expected value, so a copy that a slow line
+  // delivers after the outage is late and only a number above it is adopted
+  write_session(0, 2, 1'b1);
+  n = feed_base(0) + 200;
+  read_line_counts(0, COUNT_LOSS, losses);
+  cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
+  add_frame(0, 2, 2, n, MIN_UDP_LENGTH);
+  add_idle(0, 0, 20);
+  add_frame(0, 0, 2, n + WINDOW + 8, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  wait_core(300 + 200);
+  reference_gap_expiry(0, 2);
+  add_frame(0, 3, 2, n, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  wait_core(100);
+  for (int l = 0; l < line_total; l++)
+    queue_line(0, l, 2, n + WINDOW + 9, 4, MIN_UDP_LENGTH, l);
+  drain();
+  expect_register(0, 12'h042, '1, n + WINDOW + 13, "EXPECTED after re-adoption");
+  expect_count_change(0, COUNT_LOSS, losses, 0, "loss events after an expiry with nothing held");
+  expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_0000, tile_before + 64'h1_0000, "beyond-window arrivals");
+
+  // a store full beyond the reserve still takes the in-order number, a maximum frame here
+  write_session(0, 3, 1'b1);
+  cfg_write(0, GAP_LIMIT_ADDRESS, 20000);
+  n = feed_base(0) + 300;
+  cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
+  add_frame(0, 0, 3, n, MIN_UDP_LENGTH);
+  add_idle(0, 0, 1800);
+  add_frame(0, 0, 3, n + 1, MAX_UDP_LENGTH);
+  add_idle(0, 1, 30);
+  for (int i = 2; i <= 20; i++) begin
+    add_frame(0, 0, 3, n + i, udp_for_words(70));
+    add_frame(0, 1, 3, n + i, udp_for_words(70));
+  end
+  do
+    @(posedge clk_line);
+  while (line_requests.size() != 0 || line_queue[1].size() != 0);
+  wait_core(40);
+  expect_free_space(0, 12, 51, "STATUS with thirteen packets of four blocks held");
+  drain();
+  expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF, tile_before + 6, "refused held packets");
+  expect_register(0, 12'h043, '1, n + 21, "EXPECTED after the store drained");
+  expect_free_space(0, 64, 64, "STATUS after the store drained");
+  cfg_write(0, GAP_LIMIT_ADDRESS, 300);
+
   // the store fills behind gaps in two sessions until the reserve refuses held packets,
   // and the lagging line 3 delivers the missing and refused numbers
   n = feed_base(1);
@@ -449,7 +581,9 @@ task automatic test_gaps();
   if (data[15:0] == 0)
     fail("no held packet was refused with the store full");
 
-  // long stretches of out_ready low at full line rate on two feeds
+  // long stretches of out_ready low at full line rate on three feeds
+  for (int l = 0; l < line_total; l++)
+    queue_line(0, l, 0, feed_base(0) + numbers, 120, MIN_UDP_LENGTH, l);
   for (int f = 2; f < busy_feeds; f++)
     for (int l = 0; l < line_total; l++)
       queue_line(f, l, 0, feed_base(f), 120, MIN_UDP_LENGTH, l);
@@ -566,6 +700,27 @@ task automatic test_config();
   expect_count(3, 2, COUNT_FIRST, 0, "first copies after a clearing write");
   expect_count(3, 1, COUNT_LATE, 20, "late copies of another line after a clearing write");
 
+  // latency counters of tile 0 cleared one at a time
+  configure_feeds(8'h01, 1);
+  n = feed_base(0);
+  for (int l = 0; l < line_total; l++)
+    queue_line(0, l, 0, n, 10, MIN_UDP_LENGTH, (l == 0) ? 0 : 2 + l);
+  drain();
+  cfg_read(0, line_count_address(1, COUNT_LATENCY_SUM), data);
+  if (data == 0)
+    fail("line 1 latency sum is 0 for copies behind line 0");
+  cfg_write(0, line_count_address(1, COUNT_LATENCY_SUM), 64'd0);
+  expect_count(0, 1, COUNT_LATENCY_SUM, 0, "latency sum after a clearing write");
+  cfg_read(0, line_count_address(1, COUNT_LATENCY_MAX), data);
+  if (data == 0)
+    fail("line 1 latency maximum is 0 for copies behind line 0");
+  cfg_write(0, line_count_address(1, COUNT_LATENCY_MAX), 64'd0);
+  expect_count(0, 1, COUNT_LATENCY_MAX, 0, "latency maximum after a clearing write");
+  cfg_read(0, line_count_address(2, COUNT_LATENCY_SUM), data);
+  if (data == 0)
+    fail("line 2 latency sum cleared by a write of line 1");
+  cfg_write(0, TILE_COUNT_ADDRESS, 64'd0);
+
   // an idle tile answers after a long quiet stretch
   #(2000.0);
   expect_register(6, STATUS_ADDRESS, 64'hF, 64'hF, "STATUS of an idle tile");
@@ -612,7 +767,6 @@ task automatic vote_phase(int feed_mask, int bad_line, int bad_feeds, int offset
 endtask
 
 task automatic test_vote();
-  logic [63:0] settled;
   power_on();
   configure_feeds(8'hFF, 1);
   cfg_write(TOP, 12'h000, 600);
@@ -631,11 +785,11 @@ task automatic test_vote();
   // four against four is a tie, which is unhealthy
   vote_phase(8'hFF, 2, 4, 140, 4'hB, "VOTE_RESULT with path 2 bad in four feeds of eight");
 
-  // with no voting tile the result stays
+  // with no voting tile the tie's result stays
   wait_core(700);
-  cfg_read(TOP, 12'h002, settled);
+  expect_register(TOP, 12'h002, 64'hF, 4'hB, "VOTE_RESULT after a quiet window");
   wait_core(1300);
-  expect_register(TOP, 12'h002, 64'hF, settled, "VOTE_RESULT through quiet windows");
+  expect_register(TOP, 12'h002, 64'hF, 4'hB, "VOTE_RESULT through quiet windows");
 
   // two feeds carry traffic and path 2 fails on both, the six quiet tiles do not vote
   vote_phase(8'h03, 2, 2, 210, 4'hB, "VOTE_RESULT with path 2 bad on the two active feeds");
@@ -675,11 +829,36 @@ task automatic test_sessions();
     expect_count(2, l, COUNT_MISMATCH, 0, "mismatches");
   end
 
-  // a write of SESSION_ID re-adopts the session at any number
+  // a write of SESSION_ID sets expected to 0, so the session is adopted at any number
   write_session(0, 0, 1'b1);
+  expect_register(0, 12'h040, '1, 64'd0, "EXPECTED after an identifier write");
   have_last[slot_of(0, 0)] = 0;
   for (int l = 0; l < line_total; l++)
     queue_line(0, l, 0, 20, 6, MIN_UDP_LENGTH, l);
+  drain();
+
+  // the write lands while line 0 holds numbers of session 0 ahead of a gap that lines 1
+  // to 3 fill later, and while session 1 runs on every line
+  n = 26;
+  reference_loose_session(0, 0);
+  for (int i = 0; i < numbers; i++) begin
+    if (i != 0)
+      add_frame(0, 0, 0, n + i, MIN_UDP_LENGTH);
+    add_frame(0, 0, 1, 530 + i, MIN_UDP_LENGTH);
+  end
+  for (int l = 1; l < line_total; l++) begin
+    queue_line(0, l, 1, 530, numbers, MIN_UDP_LENGTH, l);
+    queue_line(0, l, 0, n, numbers, MIN_UDP_LENGTH, 0);
+  end
+  wait_line(64);
+  write_session(0, 0, 1'b1);
+  drain();
+  expect_register(0, 12'h040, '1, n + numbers, "EXPECTED after an identifier write in traffic");
+  expect_register(0, 12'h041, '1, 530 + numbers, "EXPECTED of the other session");
+  expect_free_space(0, 64, 64, "STATUS once the discarded packets have left");
+  reference_resume(0, 0, n + numbers);
+  for (int l = 0; l < line_total; l++)
+    queue_line(0, l, 0, n + numbers, 6, MIN_UDP_LENGTH, l);
   drain();
 
   // core reset in mid-traffic with both sessions of feed 3 near 5,000,000
@@ -696,6 +875,7 @@ task automatic test_sessions();
   rst_core_n = 1'b1;
   wait_core(16);
   drain();
+  expect_register(3, 12'h040, '1, 64'd0, "EXPECTED after a core reset");
   configure_feeds(8'h0F, 2);
   for (int f = 0; f < feed_total; f++)
     reference_strict(f);

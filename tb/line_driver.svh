@@ -1,4 +1,4 @@
-// per-line word queues, entry = copy * 256 + word, -1 = idle cycle
+// per-line word queues, entry = copy * 512 + word, -1 = idle cycle
 int line_queue[TOP_LINES][$];
 copy_t copies[$];
 int copy_by_key[longint unsigned];
@@ -41,7 +41,8 @@ function automatic void add_frame(int feed, int line, int session, longint unsig
   request.kind = kind;
   request.salt = salt;
   request.fault = fault;
-  request.header_ok = (fault == FAULT_NONE) && (kind != END_EARLY) && shadow_enable[feed][session]
+  request.header_ok = (fault == FAULT_NONE) && !(kind inside {END_EARLY, END_RUNT, END_NO_BODY})
+                      && shadow_enable[feed][session]
                       && shadow_line_enable[feed][line];
   request.idle = 0;
   line_requests.push_back(request);
@@ -90,6 +91,18 @@ function automatic void build_frame(line_request_t request);
       c.sent_words = 5;
       c.sent_empty = 0;
     end
+    END_RUNT: begin
+      c.sent_words = 1;
+      c.sent_empty = 0;
+    end
+    END_NO_BODY: begin
+      c.sent_words = 6;
+      c.sent_empty = 0;
+    end
+    END_OVERLONG: begin
+      c.sent_words = 300;
+      c.sent_empty = 0;
+    end
     default: ;
   endcase
   c.header_ok = request.header_ok;
@@ -109,7 +122,7 @@ function automatic void build_frame(line_request_t request);
   copies.push_back(c);
 
   for (int k = 0; k < c.sent_words; k++)
-    line_queue[LINES * c.feed + c.line].push_back(index * 256 + k);
+    line_queue[LINES * c.feed + c.line].push_back(index * 512 + k);
 endfunction
 
 initial begin
@@ -156,8 +169,8 @@ function automatic void drive_line(int i);
     return;
   end
 
-  index = item / 256;
-  k = item % 256;
+  index = item / 512;
+  k = item % 512;
   eop = (k == copies[index].sent_words - 1);
   line_valid[i] = 1'b1;
   line_sop[i] = (k == 0);

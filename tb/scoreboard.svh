@@ -2,6 +2,8 @@
 localparam int SLOTS = FEEDS * 16;
 
 bit loose[FEEDS];
+bit loose_session[SLOTS];
+int restarts[SLOTS];
 bit adopted[SLOTS];
 longint unsigned expected[SLOTS];
 int held[longint unsigned];
@@ -61,10 +63,12 @@ function automatic void reference_arrival(int index);
   if (counting_offered && copies[index].kind == END_CLEAN)
     offered[sequence_key(f, copies[index].session, n)] = 1;
 
-  if (loose[f])
+  if (loose[f] || loose_session[slot])
     return;
 
   if (!adopted[slot]) begin
+    if (n < expected[slot])
+      return;
     adopted[slot] = 1;
     expected[slot] = n;
   end
@@ -111,6 +115,24 @@ function automatic void reference_readopt(int feed, int session);
   if (adopted[slot])
     clear_held(feed, session);
   adopted[slot] = 0;
+  expected[slot] = 0;
+  expect_queue[slot].delete();
+endfunction
+
+// the outcome of copies in flight around an identifier write is open, so the session
+// is only checked for order, with one restart allowed where the write takes effect
+function automatic void reference_loose_session(int feed, int session);
+  reference_readopt(feed, session);
+  loose_session[slot_of(feed, session)] = 1;
+  restarts[slot_of(feed, session)] = 0;
+endfunction
+
+function automatic void reference_resume(int feed, int session, longint unsigned next);
+  int slot;
+  slot = slot_of(feed, session);
+  loose_session[slot] = 0;
+  adopted[slot] = 1;
+  expected[slot] = next;
   expect_queue[slot].delete();
 endfunction
 
@@ -123,8 +145,10 @@ function automatic void reference_loose(bit new_epoch);
         clear_held(f, s);
       adopted[slot_of(f, s)] = 0;
       expect_queue[slot_of(f, s)].delete();
-      if (new_epoch)
+      if (new_epoch) begin
         have_last[slot_of(f, s)] = 0;
+        expected[slot_of(f, s)] = 0;
+      end
     end
   end
 endfunction
@@ -160,7 +184,7 @@ function automatic void delivered_span(int index, output int least, output int m
       least = copies[index].sent_words - 6;
       most = least;
     end
-    END_LONG: begin
+    END_LONG, END_OVERLONG: begin
       least = body;
       most = copies[index].sent_words - 6;
     end
@@ -248,7 +272,9 @@ function automatic void packet_delivered(int feed, int session, logic [63:0] wor
   slot = slot_of(feed, session);
   n = word_sequence(words[0]);
 
-  if (have_last[slot] && (n < last_delivered[slot] || (n == last_delivered[slot] && !(loose[feed] && last_errored[slot]))))
+  if (have_last[slot] && loose_session[slot] && n <= last_delivered[slot] && restarts[slot] == 0)
+    restarts[slot]++;
+  else if (have_last[slot] && (n < last_delivered[slot] || (n == last_delivered[slot] && !(loose[feed] && last_errored[slot]))))
     fail($sformatf("feed %0d session %0d: number %0d delivered after %0d", feed, session, n, last_delivered[slot]));
   have_last[slot] = 1;
   last_delivered[slot] = n;
@@ -263,7 +289,7 @@ function automatic void packet_delivered(int feed, int session, logic [63:0] wor
   if (required.exists(sequence_key(feed, session, n)))
     required.delete(sequence_key(feed, session, n));
 
-  if (!loose[feed]) begin
+  if (!loose[feed] && !loose_session[slot]) begin
     if (expect_queue[slot].size() == 0) begin
       fail($sformatf("feed %0d session %0d: number %0d delivered, none expected", feed, session, n));
       return;
