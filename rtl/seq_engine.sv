@@ -49,6 +49,7 @@ module seq_engine import arb_pkg::*; (
   // numbers up to WINDOW ahead fit in STEP_BITS, so the new expected value is a short add
   localparam int STEP_BITS = WINDOW_BITS + 1;
   localparam int NEED_BITS = BLOCK_BITS + 1;
+  localparam int BYTES = 8;
 
   // session state; the gap timer counts down from the limit
   logic [63:0] expected_q [SESSIONS];
@@ -69,7 +70,6 @@ module seq_engine import arb_pkg::*; (
   logic [SESSION_BITS-1:0] line_session [LINES];
   logic [63:0] line_seq [LINES];
   logic [SESSIONS-1:0] line_session_onehot [LINES];
-  logic [LINES-1:0] line_adopted;
   logic [LINES-1:0] line_taken_q;
   logic [LINES-1:0] line_open;
   logic [LINES-1:0] late_path;
@@ -83,17 +83,54 @@ module seq_engine import arb_pkg::*; (
       line_seq[l] = req_seq[64*l +: 64];
       for (int s = 0; s < SESSIONS; s++)
         line_session_onehot[l][s] = line_session[l] == SESSION_BITS'(s);
-      line_adopted[l] = |(line_session_onehot[l] & adopted_q);
+    end
+  end
+
+  // A request arrives with flags compared two cycles earlier and keeps them while it waits. A line
+  // is marked once its session's expected value has moved since then, so that a stale in-order
+  // flag gets no priority. Only an identifier write lowers the expected value, so only a write
+  // since then makes a late flag untrustworthy.
+  logic [SESSIONS-1:0] moved;
+  logic [SESSIONS-1:0] moved_recent_q;
+  logic [SESSIONS-1:0] moved_older_q;
+  logic [SESSIONS-1:0] reset_recent_q;
+  logic [SESSIONS-1:0] reset_older_q;
+  logic [LINES-1:0] flags_stale;
+  logic [LINES-1:0] flags_stale_q;
+  logic [LINES-1:0] late_stale;
+  logic [LINES-1:0] late_stale_q;
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      flags_stale[l] = flags_stale_q[l] || |(line_session_onehot[l] & (moved_recent_q | moved_older_q));
+      late_stale[l] = late_stale_q[l] || |(line_session_onehot[l] & (reset_recent_q | reset_older_q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_recent_q <= '0;
+      moved_older_q <= '0;
+      reset_recent_q <= '0;
+      reset_older_q <= '0;
+      flags_stale_q <= '0;
+      late_stale_q <= '0;
+    end else begin
+      moved_recent_q <= moved | session_reset;
+      moved_older_q <= moved_recent_q;
+      reset_recent_q <= session_reset;
+      reset_older_q <= reset_recent_q;
+      flags_stale_q <= req_valid & flags_stale;
+      late_stale_q <= req_valid & late_stale;
     end
   end
 
   // a line answered this cycle still shows its old request
   assign line_open = req_valid & ~line_taken_q & ~ans_valid;
 
-  // stale expected copies only make a late copy look early, so a late flag is trusted once adopted
-  assign late_path = line_open & req_late & line_adopted;
+  assign late_path = line_open & req_late & ~late_stale;
   assign candidate = line_open & ~late_path;
-  assign urgent = line_open & ~req_late & req_inorder;
+  assign urgent = line_open & ~req_late & req_inorder & ~flags_stale;
   assign ahead = line_open & ~req_late;
 
   // loop pipeline registers
@@ -128,6 +165,8 @@ module seq_engine import arb_pkg::*; (
   logic [NEED_BITS-1:0] cmp_need;
   logic [NEED_BITS:0] cmp_need_reserve;
   logic cmp_adopted;
+  logic [BYTES-1:0] cmp_byte_less;
+  logic [BYTES-1:0] cmp_byte_equal;
   logic cmp_beyond_flag;
   logic cmp_timer_run;
   logic cmp_expired;
@@ -168,7 +207,7 @@ module seq_engine import arb_pkg::*; (
       for (int l = 0; l < LINES; l++)
         same_packet[w][l] = candidate[l] && line_session[l] == line_session[w] && line_seq[l] == line_seq[w];
 
-    // a late flag of a session that is not adopted goes through the loop, last
+    // a late flag older than an identifier write goes through the loop, last
     if (|urgent)
       pool = urgent;
     else if (|ahead)
@@ -292,6 +331,10 @@ module seq_engine import arb_pkg::*; (
         cmp_need <= NEED_BITS'((sel_words + 8'd15) >> 4);
         cmp_need_reserve <= (NEED_BITS+1)'((sel_words + 8'd15) >> 4) + (NEED_BITS+1)'(RESERVE_BLOCKS);
         cmp_adopted <= |(adopted_q & sel_session_onehot);
+        for (int b = 0; b < BYTES; b++) begin
+          cmp_byte_less[b] <= sel_seq[8*b +: 8] < pick_expected[8*b +: 8];
+          cmp_byte_equal[b] <= sel_seq[8*b +: 8] == pick_expected[8*b +: 8];
+        end
         cmp_beyond_flag <= |(beyond_q & sel_session_onehot);
         cmp_timer_run <= |(timer_run_q & sel_session_onehot);
         cmp_expired <= |(timer_expired & sel_session_onehot);
@@ -309,7 +352,10 @@ module seq_engine import arb_pkg::*; (
   logic low_borrow;
   logic high_equal;
   logic high_next;
-  logic cmp_late;
+  logic cmp_below;
+  logic reset_hit;
+  logic adopted_now;
+  logic below_now;
   logic is_equal;
   logic is_window;
   logic [WINDOW-1:0] window_bit;
@@ -343,7 +389,6 @@ module seq_engine import arb_pkg::*; (
     {low_borrow, low_diff} = {1'b0, cmp_seq[STEP_BITS-1:0]} - {1'b0, cmp_expected[STEP_BITS-1:0]};
     high_equal = cmp_seq[63:STEP_BITS] == cmp_expected[63:STEP_BITS];
     high_next = cmp_seq[63:STEP_BITS] == cmp_expected_high_next;
-    cmp_late = cmp_seq < cmp_expected;
     is_equal = high_equal && low_diff == '0 && !low_borrow;
     is_window = (low_borrow ? high_next : high_equal) && low_diff != '0 && low_diff <= STEP_BITS'(WINDOW);
     for (int i = 0; i < WINDOW; i++)
@@ -353,12 +398,24 @@ module seq_engine import arb_pkg::*; (
     inorder_room = free_blocks >= (BLOCK_BITS+1)'(cmp_need) && free_descs >= (DESC_BITS+1)'(1);
     held_room = (NEED_BITS+1)'(free_blocks) >= cmp_need_reserve && free_descs >= (DESC_BITS+1)'(2);
 
-    case_adopt = !cmp_expiry && !cmp_adopted;
-    case_inorder = !cmp_expiry && cmp_adopted && is_equal;
-    case_held = !cmp_expiry && cmp_adopted && is_window && !already_held;
-    case_duplicate = !cmp_expiry && cmp_adopted && is_window && already_held;
-    case_late = !cmp_expiry && cmp_adopted && cmp_late;
-    case_beyond = !cmp_expiry && cmp_adopted && !cmp_late && !is_equal && !is_window;
+    // The number is compared with the expected value byte by byte in cycle 1 and the bytes are
+    // joined here, because the session select and a whole 64-bit compare miss the clock in one cycle.
+    cmp_below = 1'b0;
+    for (int b = 0; b < BYTES; b++)
+      cmp_below = cmp_byte_less[b] || (cmp_byte_equal[b] && cmp_below);
+
+    // An identifier write that meets the pass in either loop cycle has cleared the state read in
+    // cycle 1, so the request is decided as the first arrival after the write.
+    reset_hit = cmp_cancel || |(session_reset & cmp_session_onehot);
+    adopted_now = cmp_adopted && !reset_hit;
+    below_now = cmp_below && !reset_hit;
+
+    case_adopt = !cmp_expiry && !adopted_now && !below_now;
+    case_inorder = !cmp_expiry && adopted_now && is_equal;
+    case_held = !cmp_expiry && adopted_now && is_window && !already_held;
+    case_duplicate = !cmp_expiry && adopted_now && is_window && already_held;
+    case_late = !cmp_expiry && below_now;
+    case_beyond = !cmp_expiry && adopted_now && !below_now && !is_equal && !is_window;
 
     grant_inorder = (case_adopt || case_inorder) && inorder_room;
     grant_held = case_held && held_room;
@@ -370,7 +427,7 @@ module seq_engine import arb_pkg::*; (
     else
       pass_kind = ANS_DROP;
 
-    expiry_live = cmp_expiry && cmp_expired;
+    expiry_live = cmp_expiry && cmp_expired && !reset_hit;
     expiry_empty = expiry_live && cmp_held == '0;
     expiry_align = expiry_live && cmp_held != '0 && !cmp_held[0];
     expiry_release = expiry_live && cmp_held[0];
@@ -388,9 +445,14 @@ module seq_engine import arb_pkg::*; (
   end
 
   // session state update
-  logic write_back;
-  assign write_back = cmp_valid && !cmp_cancel && !(|(session_reset & cmp_session_onehot));
+  logic adopt_write;
+  logic pass_write;
 
+  assign adopt_write = cmp_valid && case_adopt && inorder_room;
+  assign pass_write = cmp_valid && (first_granted || case_held || case_beyond || expiry_live);
+  assign moved = cmp_valid && (grant_inorder || expiry_release || expiry_align) ? cmp_session_onehot : '0;
+
+  // an adoption in the cycle of an identifier write is the first arrival after it, so it wins
   always_ff @(posedge clk) begin
     for (int s = 0; s < SESSIONS; s++) begin
       if (rst) begin
@@ -400,21 +462,22 @@ module seq_engine import arb_pkg::*; (
         adopted_q[s] <= 1'b0;
         beyond_q[s] <= 1'b0;
         timer_run_q[s] <= 1'b0;
+      end else if (adopt_write && cmp_session_onehot[s]) begin
+        expected_q[s] <= cmp_seq_next;
+        held_q[s] <= '0;
+        adopted_q[s] <= 1'b1;
+        beyond_q[s] <= 1'b0;
+        timer_run_q[s] <= 1'b0;
+        timer_q[s] <= '0;
       end else if (session_reset[s]) begin
+        expected_q[s] <= '0;
         held_q[s] <= '0;
         timer_q[s] <= '0;
         adopted_q[s] <= 1'b0;
         beyond_q[s] <= 1'b0;
         timer_run_q[s] <= 1'b0;
-      end else if (write_back && cmp_session_onehot[s] && (first_granted || case_beyond || expiry_live)) begin
-        if (case_adopt) begin
-          expected_q[s] <= cmp_seq_next;
-          held_q[s] <= '0;
-          adopted_q[s] <= 1'b1;
-          beyond_q[s] <= 1'b0;
-          timer_run_q[s] <= 1'b0;
-          timer_q[s] <= '0;
-        end else if (advance) begin
+      end else if (pass_write && cmp_session_onehot[s]) begin
+        if (advance) begin
           expected_q[s] <= advanced_expected;
           held_q[s] <= advanced_held;
           if (!expiry_align) begin
@@ -544,10 +607,12 @@ module seq_engine import arb_pkg::*; (
   // checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (write_back && advance && cmp_adopted)
+      if (pass_write && advance && adopted_now)
         assert (advanced_expected > cmp_expected);
-      if (cmp_valid && first_granted && cmp_adopted)
-        assert (!cmp_late && !already_held && (is_equal || is_window));
+      if (adopt_write && !reset_hit)
+        assert (cmp_seq >= cmp_expected);
+      if (cmp_valid && first_granted && adopted_now)
+        assert (!below_now && !already_held && (is_equal || is_window));
       assert ((ans_first & (ans_first - 1'b1)) == '0);
       if (rel_valid)
         assert (!run_valid);

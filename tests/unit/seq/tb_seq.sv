@@ -115,6 +115,9 @@ module tb_seq;
   int expiries = 0;
   int beyonds = 0;
   int refusals = 0;
+  int held_allocations = 0;
+  int requests [LINES];
+  int answers [LINES];
   int losses [LINES];
   int mismatches [LINES];
   int too_late [LINES];
@@ -131,6 +134,8 @@ module tb_seq;
       too_late[l] = 0;
       bad_ends[l] = 0;
       latencies[l] = 0;
+      requests[l] = 0;
+      answers[l] = 0;
     end
   end
 
@@ -141,6 +146,7 @@ module tb_seq;
       expiries <= expiries + int'(ev_expiry);
       beyonds <= beyonds + int'(ev_beyond);
       refusals <= refusals + int'(ev_refused);
+      held_allocations <= held_allocations + int'(alloc_valid && alloc_held);
       if (run_valid) begin
         runs <= runs + 1;
         last_run_first <= run_first_low;
@@ -153,6 +159,7 @@ module tb_seq;
         too_late[l] <= too_late[l] + int'(ev_too_late[l]);
         bad_ends[l] <= bad_ends[l] + int'(ev_bad_end[l]);
         latencies[l] <= latencies[l] + int'(ev_latency_valid[l]);
+        answers[l] <= answers[l] + int'(ans_valid[l]);
       end
     end
   end
@@ -170,25 +177,54 @@ module tb_seq;
     return expected[64*session +: 64];
   endfunction
 
-  // a request held until answered, as the ingress does it
-  task automatic request(input int line, input int session, input logic [63:0] number,
-                         output answer_t kind, output int wait_cycles);
-    @(negedge clk);
+  task automatic show(input int line, input int session, input logic [63:0] number,
+                      input bit inorder, input bit late);
     req_session[SESSION_BITS*line +: SESSION_BITS] = SESSION_BITS'(session);
     req_seq[64*line +: 64] = number;
-    req_inorder[line] = number == expected_of(session);
-    req_late[line] = number < expected_of(session);
+    req_inorder[line] = inorder;
+    req_late[line] = late;
     req_words[8*line +: 8] = 8'd2;
     req_empty[3*line +: 3] = 3'd4;
     req_ts[16*line +: 16] = now;
     req_valid[line] = 1'b1;
+    requests[line]++;
+  endtask
+
+  // The request stays up through the cycle in which its answer is valid, as the ingress
+  // drops it only at the next edge.
+  task automatic await_answer(input int line, output answer_t kind, output int wait_cycles);
     wait_cycles = 0;
     do begin
       @(negedge clk);
       wait_cycles++;
     end while (!ans_valid[line]);
     kind = answer_t'(ans_kind[2*line +: 2]);
+    @(negedge clk);
     req_valid[line] = 1'b0;
+  endtask
+
+  // flags from the expected value as the request shows
+  task automatic request(input int line, input int session, input logic [63:0] number,
+                         output answer_t kind, output int wait_cycles);
+    @(negedge clk);
+    show(line, session, number, number == expected_of(session), number < expected_of(session));
+    await_answer(line, kind, wait_cycles);
+  endtask
+
+  // flags from the expected value two cycles before the request shows, as the ingress takes them
+  // at word 6; called at a falling edge, it shows the request two cycles later
+  task automatic present(input int line, input int session, input logic [63:0] number,
+                         output answer_t kind, output int shown, output int answered);
+    bit inorder;
+    bit late;
+    int wait_cycles;
+    inorder = number == expected_of(session);
+    late = number < expected_of(session);
+    repeat (2) @(negedge clk);
+    show(line, session, number, inorder, late);
+    shown = now;
+    await_answer(line, kind, wait_cycles);
+    answered = shown + wait_cycles;
   endtask
 
   task automatic expect_answer(input int line, input int session, input logic [63:0] number,
@@ -213,6 +249,146 @@ module tb_seq;
   task automatic settle(input int cycles);
     repeat (cycles) @(negedge clk);
   endtask
+
+  logic [15:0] beyond_at;
+
+  always @(negedge clk)
+    if (ev_beyond)
+      beyond_at = now;
+
+  task automatic pulse_reset(input int session);
+    session_reset[session] = 1'b1;
+    @(negedge clk);
+    session_reset[session] = 1'b0;
+  endtask
+
+  // The write meets the request in the selection cycle, the first loop cycle or the second.
+  task automatic reset_in_loop(input int offset, input bit held);
+    logic [63:0] number;
+    answer_t kind;
+    int shown;
+    int answered;
+    int runs_before;
+    int held_before;
+    int releases_before;
+    string what;
+
+    what = $sformatf("write %0d cycles after a %s request shows", offset, held ? "held" : "in-order");
+    @(negedge clk);
+    pulse_reset(6);
+    expect_answer(0, 6, 64'd1000, ANS_FIRST, "adoption before the write");
+    expect_answer(0, 6, 64'd1002, ANS_FIRST, "held before the write");
+    number = held ? 64'd1003 : 64'd1001;
+    settle(1);
+    runs_before = runs;
+    held_before = held_allocations;
+    releases_before = releases;
+    fork
+      present(1, 6, number, kind, shown, answered);
+      begin
+        repeat (2 + offset) @(negedge clk);
+        pulse_reset(6);
+      end
+    join
+    settle(4);
+    check(kind == ANS_FIRST && answered == shown + 3, $sformatf("%s: answered %s after %0d cycles",
+          what, kind.name(), answered - shown));
+    check(held_allocations == held_before && runs == runs_before && releases == releases_before + 1,
+          $sformatf("%s: released at once, no held allocation and no run", what));
+    check(expected_of(6) == number + 64'd1, $sformatf("%s: expected %0d", what, expected_of(6)));
+    expect_answer(2, 6, number, ANS_LATE, $sformatf("%s: second copy", what));
+  endtask
+
+  task automatic stale_flag;
+    answer_t kinds [LINES];
+    int shown [LINES];
+    int answered [LINES];
+    int count_before;
+    logic [15:0] expiry_at;
+
+    // Lines 1 and 3 take session 5 number 101 into the loop while the expiry of session 7 waits,
+    // and lines 0 and 2 show two cycles later. Line 0's in-order flag is then stale.
+    expect_answer(0, 5, 64'd100, ANS_FIRST, "adopt session 5");
+    expect_answer(0, 6, 64'd200, ANS_FIRST, "adopt session 6");
+    expect_answer(0, 7, 64'd300, ANS_FIRST, "adopt session 7");
+    expect_answer(0, 7, 64'd400, ANS_DROP, "session 7 beyond the window");
+    count_before = expiries;
+    expiry_at = beyond_at + 16'(gap_limit) + 16'd1;
+    while (now != expiry_at - 16'd2)
+      @(negedge clk);
+    fork
+      present(1, 5, 64'd101, kinds[1], shown[1], answered[1]);
+      present(3, 5, 64'd101, kinds[3], shown[3], answered[3]);
+      begin
+        repeat (2) @(negedge clk);
+        present(0, 5, 64'd101, kinds[0], shown[0], answered[0]);
+      end
+      begin
+        repeat (2) @(negedge clk);
+        present(2, 6, 64'd201, kinds[2], shown[2], answered[2]);
+      end
+    join
+    check(shown[1] == int'(expiry_at) && expiries == count_before + 1, "stale flag: expiry between the passes");
+    check(kinds[1] == ANS_FIRST && kinds[3] == ANS_LATE && kinds[0] == ANS_LATE && kinds[2] == ANS_FIRST,
+          "stale flag: answers");
+    check(answered[2] < answered[0] && answered[2] - shown[2] <= 6,
+          $sformatf("stale flag: in-order request answered %0d cycles after it shows, stale copy %0d",
+                    answered[2] - shown[2], answered[0] - shown[0]));
+  endtask
+
+  task automatic masking;
+    answer_t kinds [LINES];
+    int shown [LINES];
+    int answered [LINES];
+
+    // the answered line stays up for one cycle beside a new in-order request
+    fork
+      present(0, 5, 64'd102, kinds[0], shown[0], answered[0]);
+      begin
+        repeat (3) @(negedge clk);
+        present(2, 6, 64'd202, kinds[2], shown[2], answered[2]);
+      end
+      begin
+        repeat (6) @(negedge clk);
+        present(1, 5, 64'd50, kinds[1], shown[1], answered[1]);
+      end
+    join
+    settle(6);
+    check(kinds[0] == ANS_FIRST && kinds[2] == ANS_FIRST && kinds[1] == ANS_LATE, "masking: answers");
+    check(answered[2] == shown[2] + 3 && answered[1] == shown[1] + 1, "masking: no delay");
+    check(answers[0] == requests[0] && answers[1] == requests[1] && answers[2] == requests[2],
+          "masking: one answer per request");
+  endtask
+
+  task automatic late_flag_before_write;
+    answer_t kinds [LINES];
+    int shown [LINES];
+    int answered [LINES];
+
+    // A late flag taken before an identifier write is not trusted after the next adoption.
+    expect_answer(0, 7, 64'd7000, ANS_FIRST, "adoption after the expiry");
+    settle(2);
+    fork
+      present(0, 7, 64'd5, kinds[0], shown[0], answered[0]);
+      begin
+        @(negedge clk);
+        pulse_reset(7);
+      end
+      begin
+        @(negedge clk);
+        present(1, 7, 64'd8, kinds[1], shown[1], answered[1]);
+      end
+      begin
+        @(negedge clk);
+        present(2, 6, expected_of(6), kinds[2], shown[2], answered[2]);
+      end
+    join
+    check(kinds[0] == ANS_FIRST && kinds[2] == ANS_FIRST, "old late flag: adoption and in-order request");
+    check(kinds[1] == ANS_FIRST && expected_of(7) == 64'd6,
+          $sformatf("old late flag: number 8 answered %s", kinds[1].name()));
+  endtask
+
+  bit basic_done = 1'b0;
 
   initial begin
     answer_t kinds [LINES];
@@ -367,9 +543,61 @@ module tb_seq;
     expect_answer(2, 3, 64'd21, ANS_FIRST, "in order takes the reserve");
     free_blocks = (BLOCK_BITS+1)'(BLOCKS);
     check(refusals == 1, "refusal counted");
+    basic_done = 1'b1;
+  end
+
+  // The cases below run in an initial block of their own, because the Verilator build
+  // loses a fork's join when it splits a long block into several functions.
+  initial begin
+    int count_before;
+
+    wait (basic_done);
+
+    // an identifier write clears the expected value
+    pulse_reset(3);
+    check(expected_of(3) == 64'd0, "expected cleared by the write");
+    expect_answer(1, 3, 64'd5, ANS_FIRST, "adoption below the old expected value");
+
+    // expiry with nothing held, then a lagging copy of a released number
+    expect_answer(2, 4, 64'd0, ANS_FIRST, "adoption from reset");
+    expect_answer(0, 4, 64'd34, ANS_DROP, "beyond the window");
+    count_before = expiries;
+    settle(60);
+    check(expiries == count_before + 1, "expiry with nothing held");
+    count_before = releases;
+    expect_answer(3, 4, 64'd0, ANS_LATE, "lagging copy after the expiry");
+    settle(2);
+    check(releases == count_before && expected_of(4) == 64'd1, "number 0 released once");
+    expect_answer(3, 4, 64'd35, ANS_FIRST, "adoption above the expected value");
+    settle(2);
+    check(expected_of(4) == 64'd36, "expected after adoption above the gap");
+
+    // a held request refused at the reserve starts the timer
+    pulse_reset(4);
+    expect_answer(1, 4, 64'd60, ANS_FIRST, "adoption before the refusal");
+    free_blocks = (BLOCK_BITS+1)'(RESERVE_BLOCKS);
+    count_before = expiries;
+    expect_answer(1, 4, 64'd62, ANS_DROP, "held refused at the reserve");
+    free_blocks = (BLOCK_BITS+1)'(BLOCKS);
+    settle(60);
+    check(expiries == count_before + 1, "timer started by the refusal");
+    check(expected_of(4) == 64'd61, "expiry keeps the expected value");
+
+    stale_flag();
+    masking();
+
+    // identifier writes that meet a request in the loop
+    for (int offset = 0; offset < 3; offset++) begin
+      reset_in_loop(offset, 1'b0);
+      reset_in_loop(offset, 1'b1);
+    end
+
+    late_flag_before_write();
 
     settle(80);
     check(!engine_busy && !table_busy, "idle at the end");
+    for (int l = 0; l < LINES; l++)
+      check(answers[l] == requests[l], $sformatf("line %0d: %0d answers to %0d requests", l, answers[l], requests[l]));
     $display("seq unit: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "seq unit failed");
