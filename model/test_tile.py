@@ -125,6 +125,18 @@ class ReserveTest(unittest.TestCase):
         self.assertEqual(tile.free_blocks, 64)
         self.assertEqual(tile.free_descriptors, 64)
 
+    def test_refused_held_packet_starts_the_timer(self):
+        tile = tile_for(gap_limit=300)
+        for offset in range(5):
+            tile.frame(100 + offset, offset % 4, build_frame(FEED, 100 + offset, body_length=MAXIMUM))
+        refused = tile.frame(110, 1, build_frame(FEED, 106))
+        tile.run(until=405)
+        self.assertEqual((refused.answer, tile.refused, tile.expiries), (DROP, 1, 0))
+        tile.run(until=415)
+        self.assertEqual(tile.expiries, 1)
+        self.assertFalse(tile.sessions[0].adopted)
+        self.assertEqual(tile.read(0x040), (105, False))
+
 
 class LagTest(unittest.TestCase):
     """D6: three lines one frame behind the fourth."""
@@ -232,9 +244,23 @@ class AdoptionTest(unittest.TestCase):
         tile = tile_for()
         tile.frame(100, 0, build_frame(FEED, 1000))
         tile.write(200, 0x000, (1 << 32) | FEED)
+        tile.run(until=250)
+        self.assertEqual(tile.read(0x040), (0, False))
         tile.frame(300, 0, build_frame(FEED, 5))
         tile.run()
         self.assertEqual(tile.released(0), [1000, 5])
+
+    def test_identifier_write_with_a_request_in_the_same_cycle(self):
+        tile = tile_for()
+        tile.frame(100, 0, build_frame(FEED, 1000))
+        tile.frame(124, 0, build_frame(FEED, 1002))
+        tile.write(200, 0x000, (1 << 32) | FEED)
+        fresh = tile.frame(200, 1, build_frame(FEED, 1003))
+        again = tile.frame(230, 2, build_frame(FEED, 1003))
+        tile.run()
+        self.assertEqual((fresh.answer, again.answer), (FIRST, LATE))
+        self.assertEqual(tile.released(0), [1000, 1003])
+        self.assertEqual(tile.read(0x040), (1004, False))
 
     def test_identifier_write_discards_held_packets(self):
         tile = tile_for()
@@ -259,6 +285,17 @@ class AdoptionTest(unittest.TestCase):
         self.assertEqual(tile.beyond, 2)
         self.assertEqual(tile.expiries, 1)
         self.assertEqual(column(tile, LOSS), [0, 0, 0, 0])
+
+    def test_lagging_copy_after_an_empty_expiry(self):
+        tile = tile_for(gap_limit=500)
+        tile.frame(100, 2, build_frame(FEED, 0))
+        beyond = tile.frame(200, 0, build_frame(FEED, 34))
+        lagging = tile.frame(800, 3, build_frame(FEED, 0))
+        adopted = tile.frame(900, 0, build_frame(FEED, 35))
+        tile.run()
+        self.assertEqual((beyond.answer, lagging.answer, adopted.answer), (DROP, LATE, FIRST))
+        self.assertEqual(tile.expiries, 1)
+        self.assertEqual(tile.released(0), [0, 35])
 
     def test_gap_expiry_declares_numbers_lost(self):
         tile = tile_for(gap_limit=500)

@@ -206,7 +206,9 @@ class Tile:
         state = self.sessions[copy.session]
         seq = copy.frame.seq
         blocks = math.ceil(copy.frame.body_words / BLOCK_WORDS)
-        if not state.adopted or seq == state.expected:
+        if seq < state.expected:
+            self._answer(copy, LATE)
+        elif not state.adopted or seq == state.expected:
             if self.free_blocks < blocks or self.free_descriptors < 1:
                 self._answer(copy, DROP)
                 self.refused += 1
@@ -216,8 +218,6 @@ class Tile:
             state.expected = seq + 1
             self._release(time, copy.packet)
             self._release_run(time, state)
-        elif seq < state.expected:
-            self._answer(copy, LATE)
         elif seq > state.expected + WINDOW:
             self._answer(copy, DROP)
             self.beyond += 1
@@ -229,9 +229,9 @@ class Tile:
             if self.free_blocks < blocks + RESERVE_BLOCKS or self.free_descriptors < 2:
                 self._answer(copy, DROP)
                 self.refused += 1
-                return
-            self._answer(copy, FIRST, blocks, time)
-            state.held[seq] = copy.packet
+            else:
+                self._answer(copy, FIRST, blocks, time)
+                state.held[seq] = copy.packet
             if state.timer_start is None:
                 state.timer_start = time
 
@@ -354,6 +354,7 @@ class Tile:
             state.identifier = value & 0xFFFFFFFF
             state.enable = bool((value >> 32) & 1)
             state.adopted = False
+            state.expected = 0
             state.timer_start = None
             for packet in state.held.values():
                 packet.discarded = True
