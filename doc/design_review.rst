@@ -3,9 +3,12 @@ Heeler-ARB design review
 
 Before design work the plan was worked through case by case for ordinary operation,
 limits, errors and mode changes, and budgets. A second pass on the fixed plan found
-six more cases (R1 to R6). Each row gives the failing case, its severity, the fix or the
-reason for none, and what covers it. Bench runs are named as in the specification,
-section Verification, and model tests are in ``model/``. No requirement was eased.
+six more cases (R1 to R6). Model checking of the sequence rules and the engine pipeline
+(``model/murphi``) found five more (M1 to M5), and the directed cases written for them
+in the sequence unit bench (``tests/unit/seq``) found M6. Each row gives the failing
+case, its severity, the fix or the reason for none, and what covers it. Bench runs are
+named as in the specification, section Verification, and model tests are in
+``model/``. No requirement was eased.
 
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | Id  | Severity | Failing case                                 | Fix                                    | Covered by                     |
@@ -74,7 +77,8 @@ section Verification, and model tests are in ``model/``. No requirement was ease
 | R2  | serious  | After a reset the expected value is 0, so a  | The first arrival after a reset or     | sessions, resets, gaps,        |
 |     |          | running feed is beyond the window forever.   | identifier write is adopted. Gap-timer | ``test_tile`` adoption cases   |
 |     |          | After an outage longer than the window the   | expiry with nothing held makes the     |                                |
-|     |          | same happens.                                | next arrival adopted.                  |                                |
+|     |          | same happens.                                | next arrival at or above the expected  |                                |
+|     |          |                                              | value adopted (M1).                    |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | R3  | serious  | Line 0 delivers number 100 first with an     | Open. The specification states it as a | errors (shows the limitation)  |
 |     |          | error found only at ``line_eop``, lines 1 to | known limitation.                      |                                |
@@ -97,6 +101,50 @@ section Verification, and model tests are in ``model/``. No requirement was ease
 |     |          | the engine, and serving them one per loop    | answered in one pass.                  |                                |
 |     |          | pass delays the in-order packet past its     |                                        |                                |
 |     |          | bound.                                       |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| M1  | serious  | Lines 2 and 3 deliver number 0 and line 2's  | An expiry keeps the expected value,    | message model, seq unit bench  |
+|     |          | copy is taken. Line 0 delivers a number      | and a session that is not adopted      | (lagging copy after the        |
+|     |          | beyond the window, which starts the timer,   | takes only numbers at or above it. A   | expiry), ``test_tile``         |
+|     |          | and the timer expires with nothing held. The | core reset or identifier write sets it | adoption case                  |
+|     |          | session is no longer adopted, so line 3's    | to 0.                                  |                                |
+|     |          | delayed copy of 0 is adopted and released a  |                                        |                                |
+|     |          | second time.                                 |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| M2  | serious  | Lines 1 and 3 take a number of session 0     | No in-order priority for a request     | pipeline model, seq unit bench |
+|     |          | into the loop. Line 0's copy of that number  | whose session's expected value moved   | (stale flag)                   |
+|     |          | and line 2's in-order request of another     | since its flags were taken.            |                                |
+|     |          | session arrive next. Line 0's in-order flag  |                                        |                                |
+|     |          | was taken before the loop moved the expected |                                        |                                |
+|     |          | value, so it wins the next pass on line      |                                        |                                |
+|     |          | order and line 2 is selected three cycles    |                                        |                                |
+|     |          | after it arrives.                            |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| M3  | moderate | An answered request is still valid in the    | Both ignore a line whose answer is     | pipeline model, seq unit bench |
+|     |          | cycle in which its answer is valid. An       | valid, because the ingress drops the   | (masking, one answer per       |
+|     |          | arbiter or late path that does not ignore    | request at the next edge. The engine   | request)                       |
+|     |          | the line selects it again, answers it twice  | already did so.                        |                                |
+|     |          | and delays an in-order request on another    |                                        |                                |
+|     |          | line.                                        |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| M4  | moderate | A held request refused by the reserve rule   | A refused held request starts the      | seq unit bench (refusal starts |
+|     |          | leaves the timer stopped. A later arrival    | timer like a held one.                 | the timer), ``test_tile``      |
+|     |          | restarts it, but until then the session can  |                                        | reserve case                   |
+|     |          | wait without bound for a number that every   |                                        |                                |
+|     |          | line has passed.                             |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| M5  | serious  | An identifier write meets a request in the   | The request is decided as the first    | seq unit bench (write in each  |
+|     |          | engine's loop. The engine answers FIRST,     | arrival after the write. It is adopted | cycle of the loop),            |
+|     |          | allocates a held descriptor or releases a    | and released at once, with no held     | ``test_tile`` adoption case    |
+|     |          | run from the state that the write has        | allocation and no run.                 |                                |
+|     |          | cleared, and leaves the session not adopted, |                                        |                                |
+|     |          | so a second copy of the number is released   |                                        |                                |
+|     |          | again.                                       |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| M6  | serious  | A request flagged late against the expected  | A late flag taken before an identifier | seq unit bench (old late flag) |
+|     |          | value before an identifier write waits until | write of its session is not trusted,   |                                |
+|     |          | the session is adopted again. The late flag  | and the request goes through the loop. |                                |
+|     |          | is then trusted, and a number above the new  |                                        |                                |
+|     |          | expected value is answered LATE.             |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 
 Noted, not a fault: hold repair on the fake SRAMs' inputs (about 50 ps at every corner)

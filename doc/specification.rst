@@ -269,7 +269,7 @@ frame is discarded and the line's arrival is not recorded).
 +-----------------------------------------+-----------------------------------------+
 | Case                                    | Answer                                  |
 +=========================================+=========================================+
-| session not adopted                     | FIRST, released at once. ``n`` is       |
+| session not adopted, ``n`` >= expected  | FIRST, released at once. ``n`` is       |
 |                                         | adopted and expected becomes ``n + 1``. |
 +-----------------------------------------+-----------------------------------------+
 | ``n`` = expected                        | FIRST, released at once. Expected moves |
@@ -284,33 +284,41 @@ frame is discarded and the line's arrival is not recorded).
 +-----------------------------------------+-----------------------------------------+
 | ``n`` > expected + 32                   | DROP, and the beyond-window flag is set |
 +-----------------------------------------+-----------------------------------------+
-| ``n`` < expected                        | LATE                                    |
+| ``n`` < expected, adopted or not        | LATE                                    |
 +-----------------------------------------+-----------------------------------------+
 
-A held FIRST and a beyond-window DROP start the gap timer if it is not running.
-After a release, the timer restarts if held bits remain and stops if none do.
+A held FIRST, a held request refused by the reserve rule and a beyond-window DROP
+start the gap timer if it is not running. After a release, the timer restarts if held
+bits remain and stops if none do.
 
-Each ingress flags a request as late when ``n`` is below its registered copy of the
-session's expected value. Such a request never enters the compare and update loop and
-is answered LATE in the cycle after the request, unless its session is not adopted, in
-which case it is taken as a candidate. Expected values only grow while a session stays
-adopted, so a stale copy can only make a late copy look like a candidate, which the
-loop then answers LATE. The compare and update loop takes two cycles through the
-session select, so the engine takes at most one candidate every two cycles.
+The expected value never decreases except when a core reset or an identifier write
+sets it to 0. Each ingress compares ``n`` with the session's expected value when word 6
+arrives and flags the request as late when ``n`` is below it and as in order when
+``n`` equals it. The request reaches the engine two cycles later and keeps its flags
+while it waits. A late request never enters the compare and update loop and is
+answered LATE in the cycle after the request. A stale comparison can only make a late
+copy look like a candidate, which the loop then answers LATE. The one exception is a
+late flag taken before an identifier write of the session, which the engine does not
+trust, so that request is taken as a candidate. The compare and update loop takes two
+cycles through the session select, so the engine takes at most one candidate every two
+cycles.
 
 Adoption
 ~~~~~~~~
 
 A session is not adopted after a core reset and after any write of its
-``SESSION_ID`` register. The first arrival after either sets the expected value, so a
-feed can start at any number. A write of ``SESSION_ID`` also clears the session's held
-bitmap and stops its timer. Its held packets are discarded without release and their
-space returns to the free pool once their copies have ended. Discarded numbers are not
-counted as lost.
+``SESSION_ID`` register, and both set its expected value to 0. The first arrival after
+either is therefore adopted whatever its number, so a feed can start at any number. A
+write of ``SESSION_ID`` also clears the session's held bitmap and stops its timer. Its
+held packets are discarded without release and their space returns to the free pool
+once their copies have ended. Discarded numbers are not counted as lost.
 
 When all lines lose more than a window of packets, every arrival is beyond the window.
 The first of them starts the gap timer. When the timer expires with nothing held, the
-session leaves the adopted state and the next arrival is adopted.
+session leaves the adopted state but keeps its expected value. The next arrival at or
+above the expected value is adopted, and an arrival below it is answered LATE. A copy
+that a slow line delivers after the outage can thus never release a number a second
+time.
 
 Gap timer
 ~~~~~~~~~
@@ -320,8 +328,9 @@ numbers held, the numbers from the expected value up to the lowest held number a
 declared lost, expected moves to the lowest held number, and the run from there is
 released as for an in-order arrival. An expiry that declares numbers lost is one loss
 event on every line, however many numbers it skips, and the gap expiry counter of the
-tile records it. At expiry with nothing held, the session leaves the adopted state and no
-loss is counted, because the number of missing packets is unknown.
+tile records it. At expiry with nothing held, the session leaves the adopted state with
+its expected value unchanged, and no loss is counted, because the number of missing
+packets is unknown.
 
 Reserve rule
 ~~~~~~~~~~~~
@@ -338,15 +347,30 @@ packet has left the egress.
 Engine priority
 ~~~~~~~~~~~~~~~
 
-Candidates equal to the expected value of their session are served before candidates
-above it. All requests for the same session and number that are pending in the same
-cycle are answered in one pass, with FIRST to the lowest line and LATE to the others.
-Among other candidates of the same class the order is free. With late copies
-bypassing the loop and equal copies merged, an in-order candidate waits behind at most
-the one candidate already in the loop.
+Candidates flagged in order are served before candidates above the expected value,
+and those before candidates with an untrusted late flag. All requests for the same
+session and number that are pending in the same cycle are answered in one pass, with
+FIRST to the lowest line and LATE to the others. Among other candidates of the same
+class the order is free. With late copies bypassing the loop and equal copies merged,
+an in-order candidate waits behind at most the one candidate already in the loop, and
+is selected at most two cycles after it reaches the engine.
+
+An in-order flag goes stale when the loop moves its session's expected value after the
+flag was taken. A copy of the number that the loop has just passed would then compete
+as in order and could take the next pass from an in-order request of another session.
+A request whose session's expected value has moved since its flags were taken
+therefore gets no in-order priority.
+
+A request stays valid in the cycle in which its answer is valid, because the ingress
+drops it at the next clock edge. The arbiter and the late path ignore a line in that
+cycle, so no request is answered twice.
 
 A write of ``SESSION_ID`` takes effect before any request of that session that the
-engine has not yet answered.
+engine has not yet answered. A request that is in the loop when the write takes effect
+is decided as the first arrival after the write. It is adopted, answered FIRST and
+released at once (or answered DROP when the in-order room is missing), and expected
+becomes ``n + 1``. No held packet and no run release is made from the state that the
+write cleared.
 
 
 Release and egress
