@@ -18,7 +18,8 @@ package arb_tb_pkg;
     END_EARLY,
     END_RUNT,
     END_NO_BODY,
-    END_OVERLONG
+    END_OVERLONG,
+    END_CUT
   } end_kind_t;
 
   // header faults that make the tile drop a frame

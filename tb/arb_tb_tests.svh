@@ -453,6 +453,8 @@ task automatic test_errors();
         add_frame(0, l, 0, n + 10, MIN_UDP_LENGTH, END_RUNT);
       add_frame(0, l, 0, n + 10, MIN_UDP_LENGTH, END_NO_BODY);
     end
+    if (l == 3)
+      add_frame(0, l, 0, n + 10, MIN_UDP_LENGTH, END_CUT);
     queue_line(0, l, 0, n + 10, 3, MIN_UDP_LENGTH, 0);
   end
   drain();

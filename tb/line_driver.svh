@@ -41,7 +41,7 @@ function automatic void add_frame(int feed, int line, int session, longint unsig
   request.kind = kind;
   request.salt = salt;
   request.fault = fault;
-  request.header_ok = (fault == FAULT_NONE) && !(kind inside {END_EARLY, END_RUNT, END_NO_BODY})
+  request.header_ok = (fault == FAULT_NONE) && !(kind inside {END_EARLY, END_RUNT, END_NO_BODY, END_CUT})
                       && shadow_enable[feed][session]
                       && shadow_line_enable[feed][line];
   request.idle = 0;
@@ -95,7 +95,7 @@ function automatic void build_frame(line_request_t request);
       c.sent_words = 1;
       c.sent_empty = 0;
     end
-    END_NO_BODY: begin
+    END_NO_BODY, END_CUT: begin
       c.sent_words = 6;
       c.sent_empty = 0;
     end
@@ -171,7 +171,7 @@ function automatic void drive_line(int i);
 
   index = item / 512;
   k = item % 512;
-  eop = (k == copies[index].sent_words - 1);
+  eop = (k == copies[index].sent_words - 1) && copies[index].kind != END_CUT;
   line_valid[i] = 1'b1;
   line_sop[i] = (k == 0);
   line_eop[i] = eop;
