@@ -508,7 +508,8 @@ enable bit for every session that the feed carries.
 Output stream
 -------------
 
-Each tile's egress runs along the spine to its own FIFO and packer at the output stage.
+Each tile's egress is captured beside the tile, where a three-entry FIFO and a packer
+form its beats, and the beats run along the spine to the output arbiter at the west end.
 A beat of ``out_`` carries words of one packet only, filled from ``out_data[63:0]``
 upwards. The beat that holds word 6 is sent as soon as it can be, partly filled if need
 be, and the later beats of the packet are filled to four words, except the last. Every
@@ -578,10 +579,11 @@ copies are at most one line's rate in the long run.
 Top pipeline
 ~~~~~~~~~~~~
 
-The fixed path is at most 7 cycles: egress capture 1, spine 2, packer 1, arbiter and
-output register 2, and 1 spare. All eight tiles can release word 6 in the same cycle
-because every line shares ``clk_line``, and the round robin then adds at most 7 cycles,
-which gives 14.
+The fixed path is 4 cycles: egress capture 1, packer 1, registered take 1 and output
+register 1. The take is a register so that ``out_ready`` steers only the output register
+and its one skid entry, which sit at the west end. All eight tiles can release word 6 in
+the same cycle because every line shares ``clk_line``, and the round robin then adds at
+most 7 cycles, which gives 11 against the bound of 14.
 
 
 Clock gating
@@ -706,7 +708,8 @@ Tile port budgets
 
 The tile's budgets come from the top's timing and are stated against the mean clock
 arrival at the tile's registers. Every core-side port of the tile goes to or comes from
-a flip-flop, and the top's spine registers two cycles each way.
+a flip-flop. The top captures the egress in one register beside the tile and returns
+``egr_ready`` from one credit register, with three credits for the three-cycle loop.
 
 +---------------------------------------+-----------------------+------------------------------------------+
 | Ports                                 | Budget                | Derivation                               |
