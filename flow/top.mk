@@ -3,7 +3,8 @@ TILE_VIEWS ?= $(BUILD)/tile/views
 TOP_RTL = rtl/arb_pkg.sv $(TOP_ONLY_RTL) rtl/sync_reset.sv
 TOP_SDC = constraints/top_flow.sdc
 TOP_SDC_FILES = $(sort $(wildcard constraints/top_*.sdc))
-TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_VIEWS)/arb_tile_slow.lib
+TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib)
+TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_LIBS)
 
 .PHONY: top-synth top-flow
 
@@ -19,9 +20,13 @@ $(T)/grid.hash: $(T)/floorplan.hash FORCE
 	$(call hash,$< flow/top/power_grid.tcl $(TOP_VIEWS))
 $(T)/pins.hash: $(T)/grid.hash FORCE
 	$(call hash,$< flow/top/pins.tcl $(TOP_VIEWS))
-$(T)/global_place.hash: $(T)/pins.hash FORCE
+$(T)/scan_swap.hash: $(T)/pins.hash FORCE
+	$(call hash,$< flow/top/scan_swap.tcl $(TOP_VIEWS))
+$(T)/global_place.hash: $(T)/scan_swap.hash FORCE
 	$(call hash,$< flow/top/global_place.tcl $(TOP_VIEWS))
-$(T)/place.hash: $(T)/global_place.hash FORCE
+$(T)/scan_stitch.hash: $(T)/global_place.hash FORCE
+	$(call hash,$< flow/top/scan_stitch.tcl $(TOP_VIEWS))
+$(T)/place.hash: $(T)/scan_stitch.hash FORCE
 	$(call hash,$< flow/top/place.tcl $(TOP_VIEWS))
 
 # the top's own logic, with each tile a cell of its slow-corner timing view
@@ -42,10 +47,16 @@ $(T)/grid.odb: $(T)/grid.hash | $(T)/floorplan.odb
 $(T)/pins.odb: $(T)/pins.hash | $(T)/grid.odb
 	$(TOP_STAGE) IN=$(T)/grid.odb OUT=$@ $(PNR) flow/top/pins.tcl > $(T)/pins.log 2>&1
 	@grep "pins:" $(T)/pins.log
-$(T)/global_place.odb: $(T)/global_place.hash | $(T)/pins.odb
-	$(TOP_STAGE) IN=$(T)/pins.odb OUT=$@ $(PNR) flow/top/global_place.tcl > $(T)/global_place.log 2>&1
-$(T)/place.odb: $(T)/place.hash | $(T)/global_place.odb
-	$(TOP_STAGE) IN=$(T)/global_place.odb OUT=$@ $(PNR) flow/top/place.tcl > $(T)/place.log 2>&1
+$(T)/scan_swap.odb: $(T)/scan_swap.hash | $(T)/pins.odb
+	$(TOP_STAGE) IN=$(T)/pins.odb OUT=$@ $(PNR) flow/top/scan_swap.tcl > $(T)/scan_swap.log 2>&1
+	@grep "scan:" $(T)/scan_swap.log
+$(T)/global_place.odb: $(T)/global_place.hash | $(T)/scan_swap.odb
+	$(TOP_STAGE) IN=$(T)/scan_swap.odb OUT=$@ $(PNR) flow/top/global_place.tcl > $(T)/global_place.log 2>&1
+$(T)/scan_stitch.odb: $(T)/scan_stitch.hash | $(T)/global_place.odb
+	$(TOP_STAGE) IN=$(T)/global_place.odb OUT=$@ $(PNR) flow/top/scan_stitch.tcl > $(T)/scan_stitch.log 2>&1
+	@grep "scan:" $(T)/scan_stitch.log
+$(T)/place.odb: $(T)/place.hash | $(T)/scan_stitch.odb
+	$(TOP_STAGE) IN=$(T)/scan_stitch.odb OUT=$@ $(PNR) flow/top/place.tcl > $(T)/place.log 2>&1
 	@grep -E "place:|GRT-904" $(T)/place.log | cut -c 1-300
 
 $(T)/place.def: $(T)/place.odb

@@ -6,7 +6,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# port buffers, electrical repair, then setup
+# port buffers, electrical repair with the scan enable's tree, then setup
 estimate_parasitics -placement
 buffer_ports
 repair_design

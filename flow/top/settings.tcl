@@ -6,11 +6,6 @@ set channel_width 10.0
 set tile_halo 1.08
 set tile_columns 4
 
-# pins
-set horizontal_pin_layers {M4 M6}
-set vertical_pin_layers {M5 M7}
-set line_pin_layer M5
-
 # power grid
 set rail_layers {M1 M2}
 set bump_pitch 50.0
@@ -18,10 +13,16 @@ set mesh_pitch 10.0
 set mesh_width 1.6
 set mesh_pair_spacing 2.4
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
+# pins
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set line_pin_layer M5
+
+# scan
+set top_chain 16
 
 # placement
 set place_density 0.55
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
+set signal_layers M2-M7
+set clock_layers M4-M7
