@@ -23,7 +23,7 @@ VIEWS = flow/views.tcl flow/wire_rc.tcl flow/$(LEVEL).tcl
 
 .PHONY: flow flow-ci flow-ci-bad equiv-ci early early-tile early-top floorplan-check floorplan-check-bad tile-views FORCE
 
-flow: $(B)/place.def $(B)/place.png
+flow: $(B)/final.def $(B)/final.gds $(B)/final.png
 
 # content hashes: a stage's hash file changes only when its inputs' content does
 define hash
@@ -46,6 +46,10 @@ $(B)/scan_stitch.hash: $(B)/global_place.hash FORCE
 	$(call hash,$< flow/scan_stitch.tcl $(VIEWS))
 $(B)/place.hash: $(B)/scan_stitch.hash FORCE
 	$(call hash,$< flow/place.tcl $(VIEWS))
+$(B)/clock_tree.hash: $(B)/place.hash FORCE
+	$(call hash,$< flow/clock_tree.tcl $(VIEWS))
+$(B)/final.hash: $(B)/clock_tree.hash FORCE
+	$(call hash,$< flow/route.tcl $(VIEWS))
 
 # synthesis
 $(B)/synth.v: $(B)/synth.hash
@@ -70,6 +74,23 @@ $(B)/scan_stitch.odb: $(B)/scan_stitch.hash | $(B)/global_place.odb
 $(B)/place.odb: $(B)/place.hash | $(B)/scan_stitch.odb
 	$(STAGE) IN=$(B)/scan_stitch.odb OUT=$@ $(PNR) flow/place.tcl > $(B)/place.log 2>&1
 	@grep "place:" $(B)/place.log
+
+# clock tree and routing repair setup and hold at the slow and fast corners together
+REPAIR = $(STAGE) CORNERS='slow fast'
+ROUTE_THREADS ?= $(THREADS)
+
+$(B)/clock_tree.odb: $(B)/clock_tree.hash | $(B)/place.odb
+	$(REPAIR) IN=$(B)/place.odb OUT=$@ $(PNR) flow/clock_tree.tcl > $(B)/clock_tree.log 2>&1
+	@grep "clock:" $(B)/clock_tree.log
+$(B)/final.odb: THREADS = $(ROUTE_THREADS)
+$(B)/final.odb: $(B)/final.hash | $(B)/clock_tree.odb
+	$(REPAIR) IN=$(B)/clock_tree.odb OUT=$@ $(PNR) flow/route.tcl > $(B)/route.log 2>&1
+	@grep "route:" $(B)/route.log
+
+# the kit's cell layouts merged into the routed DEF, the memories left as empty cells
+$(B)/final.gds: $(B)/final.def flow/gds.py
+	IN=$< OUT=$@ TOP=$(TOP) MACROS='$(MACROS)' $(PYTHON) flow/gds.py > $(B)/gds.log 2>&1
+	@grep "gds:" $(B)/gds.log
 
 # views for sign-off and a picture
 $(B)/%.def: $(B)/%.odb
@@ -113,17 +134,22 @@ $(foreach case,$(EDIT_CASES),$(CASES)/$(case).log): $(CASES)/%.log: $(CASES)/%.o
 	! IN=$< $(CHECK) > $@ 2>&1
 	$(caught)
 
-# hand-off views of the placed tile for the top, each corner in a session of its own
+# hand-off views of the routed tile for the top, each timing view in a session of its own corner
 TILE_VIEWS = $(BUILD)/tile/views
-tile-views: $(TILE_VIEWS)/arb_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib)
+tile-views: $(TILE_VIEWS)/arb_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib) \
+	$(TILE_VIEWS)/arb_tile.v
 
-$(TILE_VIEWS)/arb_tile.lef: $(BUILD)/tile/place.odb flow/abstract.tcl
+$(TILE_VIEWS)/arb_tile.lef: $(BUILD)/tile/final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	LEVEL=tile IN=$< OUT=$@ $(PNR) flow/abstract.tcl > $(TILE_VIEWS)/abstract.log 2>&1
-$(TILE_VIEWS)/arb_tile_%.lib: $(BUILD)/tile/place.odb flow/timing_model.tcl flow/views.tcl constraints/tile_views.sdc constraints/tile_common.sdc
+$(TILE_VIEWS)/arb_tile_%.lib: $(BUILD)/tile/final.odb flow/timing_model.tcl flow/views.tcl constraints/tile_views.sdc constraints/tile_common.sdc
 	@mkdir -p $(@D)
 	LEVEL=tile TOP=arb_tile CORNER=$* SDC=constraints/tile_views.sdc IN=$< OUT=$@ \
 	  $(PNR) flow/timing_model.tcl > $(TILE_VIEWS)/$*.log 2>&1
+$(TILE_VIEWS)/arb_tile.v $(TILE_VIEWS)/arb_tile.spef $(TILE_VIEWS)/arb_tile.sdc &: $(BUILD)/tile/final.odb flow/netlist.tcl \
+	  constraints/tile_func.sdc constraints/tile_common.sdc
+	@mkdir -p $(@D)
+	LEVEL=tile SDC=constraints/tile_func.sdc IN=$< OUT=$(TILE_VIEWS)/arb_tile $(PNR) flow/netlist.tcl > $(TILE_VIEWS)/netlist.log 2>&1
 
 # constraints and taps of each level, the tile on the placement that continuous integration makes
 early: early-tile early-top

@@ -23,10 +23,22 @@ set clock_layers M4-M6
 
 # wire estimates, from the layers that most of each kind of net will take
 set signal_rc_layers {M3 M4}
-set clock_rc_layers {M5 M6}
+set clock_rc_layer M5
 
 # placement
 set place_density 0.62
 set scan_flop_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
 set slvt_limit 0.28
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_skew_limit 40
+set hold_margin 6
+
+# routing and fill
+set route_time_limit 1800
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}

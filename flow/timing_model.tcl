@@ -1,9 +1,9 @@
 source flow/views.tcl
 source flow/$::env(LEVEL).tcl
 read_db $::env(IN)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source flow/wire_rc.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(OUT)

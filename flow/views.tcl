@@ -10,16 +10,31 @@ foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 
-# one corner a session, the slow one unless CORNER names another
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+proc read_corner_libraries {corner args} {
+    global lib_dir macros
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    # the memories have one view, used at every corner
+    foreach macro $macros {
+        read_liberty {*}$args $lib_dir/$macro.lib
+    }
 }
-foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+
+# one corner a session, the slow one unless CORNER names another; CORNERS loads several for repair
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_corner_libraries $corner -corner $corner
+    }
+    set corner [lindex $corners 0]
+} else {
+    set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    read_corner_libraries $corner
 }
