@@ -283,8 +283,8 @@ ignored on write. ``s`` is a session index below ``SESSIONS`` and ``l`` a line.
 | 0x080 + 8     | ``LINE_COUNT[l][k]`` | RO, a write | counter ``k`` of line ``l``, below                           |
 | ``l`` + ``k`` |                      | clears      |                                                              |
 +---------------+----------------------+-------------+--------------------------------------------------------------+
-| 0x0A0         | ``TILE_COUNT``       | RO          | [15:0] refused for lack of space, [31:16] beyond window,     |
-|               |                      |             | [47:32] gap expiries                                         |
+| 0x0A0         | ``TILE_COUNT``       | RO, a write | [15:0] refused for lack of space, [31:16] beyond window,     |
+|               |                      | clears      | [47:32] gap expiries                                         |
 +---------------+----------------------+-------------+--------------------------------------------------------------+
 
 +-------+------------------------------+--------+

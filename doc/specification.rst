@@ -235,7 +235,7 @@ frame (``U`` = 1480) is 1514 bytes in 190 words with a 184-word body and 6 empty
 
 A frame is a header drop when any check above fails, when its session identifier
 matches no enabled ``SESSION_ID``, when its line is disabled in ``CONTROL``, or when
-``line_eop`` comes before word 6. Nothing of a header drop reaches the engine, and the
+the frame ends before word 6, by ``line_eop`` or by a new ``line_sop``. Nothing of a header drop reaches the engine, and the
 line's header-drop counter counts it. When two enabled sessions have the same
 identifier, the lower session index is taken.
 
@@ -327,8 +327,8 @@ The timer expires ``GAP_LIMIT`` core cycles after it starts or restarts. At expi
 numbers held, the numbers from the expected value up to the lowest held number are
 declared lost, expected moves to the lowest held number, and the run from there is
 released as for an in-order arrival. An expiry that declares numbers lost is one loss
-event on every line, however many numbers it skips, and the gap expiry counter of the
-tile records it. At expiry with nothing held, the session leaves the adopted state with
+event on every line, however many numbers it skips. The gap expiry counter of the tile
+counts every expiry, with or without numbers held. At expiry with nothing held, the session leaves the adopted state with
 its expected value unchanged, and no loss is counted, because the number of missing
 packets is unknown.
 
