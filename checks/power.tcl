@@ -1,0 +1,49 @@
+if {$::env(LEVEL) eq "top"} {
+    source flow/top/views.tcl
+    source flow/top/settings.tcl
+    read_db $::env(IN)
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+} else {
+    source flow/views.tcl
+    source flow/$::env(LEVEL).tcl
+    read_db $::env(IN)
+    read_sdc $::env(SDC)
+    source flow/wire_rc.tcl
+}
+estimate_parasitics -placement
+set_cmd_units -time ns
+
+# inputs with no activity of their own are held, as scan_en is in the functional runs
+set_power_activity -input -density 0 -duty 0
+
+# one report for each activity file, each of which sets the same pins
+foreach file $::env(ACTIVITY) {
+    set stream [open $file]
+    set annotated 0
+    set missing 0
+    while {[gets $stream line] >= 0} {
+        lassign [split $line " "] kind name duty density
+        if {$kind eq "port"} {
+            set objects [get_ports -quiet $name]
+        } else {
+            set objects [get_pins -quiet $name]
+        }
+        if {[llength $objects] == 0} {
+            incr missing
+            continue
+        }
+        if {$kind eq "port"} {
+            set_power_activity -input_ports $objects -density $density -duty $duty
+        } else {
+            set_power_activity -pins $objects -density $density -duty $duty
+        }
+        incr annotated
+    }
+    close $stream
+    set report [file rootname $file].power
+    report_power -digits 6 > $report
+    set stream [open $report a]
+    puts $stream "annotated $annotated not found $missing"
+    close $stream
+}
