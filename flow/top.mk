@@ -6,10 +6,11 @@ TOP_SDC_FILES = $(sort $(wildcard constraints/top_*.sdc))
 TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib)
 TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_LIBS)
 
-.PHONY: top-synth top-flow
+.PHONY: top-synth top-flow top-place
 
 top-synth: $(T)/synth.v
-top-flow: $(T)/place.def $(T)/place.png
+top-place: $(T)/place.def $(T)/place.png
+top-flow: $(T)/clock_tree.def $(T)/clock_tree.png
 
 # content hashes, as for the tile
 $(T)/synth.hash: $(TILE_VIEWS)/arb_tile_slow.lib FORCE
@@ -28,6 +29,8 @@ $(T)/scan_stitch.hash: $(T)/global_place.hash FORCE
 	$(call hash,$< flow/top/scan_stitch.tcl $(TOP_VIEWS))
 $(T)/place.hash: $(T)/scan_stitch.hash FORCE
 	$(call hash,$< flow/top/place.tcl $(TOP_VIEWS))
+$(T)/clock_tree.hash: $(T)/place.hash FORCE
+	$(call hash,$< flow/top/clock_tree.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
 
 # the top's own logic, with each tile a cell of its slow-corner timing view
 $(T)/synth.v: $(T)/synth.hash
@@ -59,8 +62,16 @@ $(T)/place.odb: $(T)/place.hash | $(T)/scan_stitch.odb
 	$(TOP_STAGE) IN=$(T)/scan_stitch.odb OUT=$@ $(PNR) flow/top/place.tcl > $(T)/place.log 2>&1
 	@grep -E "place:|GRT-904" $(T)/place.log | cut -c 1-300
 
-$(T)/place.def: $(T)/place.odb
-	IN=$< OUT=$@ $(PNR) flow/write_def.tcl > $(T)/place.def.log 2>&1
-$(T)/place.png: $(T)/place.def flow/top/picture.tcl
+# clock tree repair at the slow and fast corners together
+TOP_REPAIR = $(TOP_STAGE) CORNERS='slow fast'
+
+$(T)/clock_tree.odb: $(T)/clock_tree.hash | $(T)/place.odb
+	$(TOP_REPAIR) IN=$(T)/place.odb OUT=$@ $(PNR) flow/top/clock_tree.tcl > $(T)/clock_tree.log 2>&1
+	@grep "clock:" $(T)/clock_tree.log
+
+# views for sign-off and pictures
+$(T)/%.def: $(T)/%.odb
+	IN=$< OUT=$@ $(PNR) flow/write_def.tcl > $(T)/$*.def.log 2>&1
+$(T)/%.png: $(T)/%.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) IN=$< OUT=$@ \
-	  $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(T)/place.png.log 2>&1
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(T)/$*.png.log 2>&1

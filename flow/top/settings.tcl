@@ -26,3 +26,9 @@ set place_density 0.55
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_rc_layer M6
+set clock_skew_limit 20
+set hold_margin 6
