@@ -1,5 +1,6 @@
 T = $(BUILD)/top
 TILE_VIEWS ?= $(BUILD)/tile/views
+TILE_GDS ?= $(BUILD)/tile/final.gds
 TOP_RTL = rtl/arb_pkg.sv $(TOP_ONLY_RTL) rtl/sync_reset.sv
 TOP_SDC = constraints/top_flow.sdc
 TOP_SDC_FILES = $(sort $(wildcard constraints/top_*.sdc))
@@ -10,7 +11,7 @@ TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS
 
 top-synth: $(T)/synth.v
 top-place: $(T)/place.def $(T)/place.png
-top-flow: $(T)/clock_tree.def $(T)/clock_tree.png
+top-flow: $(T)/final.def $(T)/final.gds $(T)/final.png
 
 # content hashes, as for the tile
 $(T)/synth.hash: $(TILE_VIEWS)/arb_tile_slow.lib FORCE
@@ -31,6 +32,8 @@ $(T)/place.hash: $(T)/scan_stitch.hash FORCE
 	$(call hash,$< flow/top/place.tcl $(TOP_VIEWS))
 $(T)/clock_tree.hash: $(T)/place.hash FORCE
 	$(call hash,$< flow/top/clock_tree.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
+$(T)/route.hash: $(T)/clock_tree.hash FORCE
+	$(call hash,$< flow/top/route.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
 
 # the top's own logic, with each tile a cell of its slow-corner timing view
 $(T)/synth.v: $(T)/synth.hash
@@ -62,12 +65,15 @@ $(T)/place.odb: $(T)/place.hash | $(T)/scan_stitch.odb
 	$(TOP_STAGE) IN=$(T)/scan_stitch.odb OUT=$@ $(PNR) flow/top/place.tcl > $(T)/place.log 2>&1
 	@grep -E "place:|GRT-904" $(T)/place.log | cut -c 1-300
 
-# clock tree repair at the slow and fast corners together
+# clock tree and routing repair at the slow and fast corners together
 TOP_REPAIR = $(TOP_STAGE) CORNERS='slow fast'
 
 $(T)/clock_tree.odb: $(T)/clock_tree.hash | $(T)/place.odb
 	$(TOP_REPAIR) IN=$(T)/place.odb OUT=$@ $(PNR) flow/top/clock_tree.tcl > $(T)/clock_tree.log 2>&1
 	@grep "clock:" $(T)/clock_tree.log
+$(T)/final.odb: $(T)/route.hash | $(T)/clock_tree.odb
+	$(TOP_REPAIR) IN=$(T)/clock_tree.odb OUT=$@ $(PNR) flow/top/route.tcl > $(T)/route.log 2>&1
+	@grep "route:" $(T)/route.log
 
 # views for sign-off and pictures
 $(T)/%.def: $(T)/%.odb
@@ -75,3 +81,9 @@ $(T)/%.def: $(T)/%.odb
 $(T)/%.png: $(T)/%.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) IN=$< OUT=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(T)/$*.png.log 2>&1
+
+# the routed top with the tile's layout and the kit's cells merged in
+$(T)/final.gds: $(T)/final.def $(TILE_GDS) flow/top/gds.py
+	TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) IN=$< OUT=$@ $(PYTHON) flow/top/gds.py > $(T)/gds.log 2>&1
+	@grep "gds:" $(T)/gds.log
+

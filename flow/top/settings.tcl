@@ -32,3 +32,14 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_rc_layer M6
 set clock_skew_limit 20
 set hold_margin 6
+
+# routing
+set layer_adjustment 0.25
+
+# fill, in each flavour's implant
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
