@@ -7,7 +7,7 @@ TOP_SDC_FILES = $(sort $(wildcard constraints/top_*.sdc))
 TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib)
 TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_LIBS)
 
-.PHONY: top-synth top-flow top-place
+.PHONY: top-synth top-flow top-place top-ir
 
 top-synth: $(T)/synth.v
 top-place: $(T)/place.def $(T)/place.png
@@ -87,3 +87,8 @@ $(T)/final.gds: $(T)/final.def $(TILE_GDS) flow/top/gds.py
 	TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) IN=$< OUT=$@ $(PYTHON) flow/top/gds.py > $(T)/gds.log 2>&1
 	@grep "gds:" $(T)/gds.log
 
+# static drop at estimated currents, fed at the bumps, ahead of the sign-off run on the workload's power
+top-ir: $(T)/ir.txt
+$(T)/ir.txt: $(T)/final.odb flow/top/ir.tcl
+	$(TOP_STAGE) CORNER=typical BUMPS=$(T)/bumps.toml IN=$< OUT=$@ $(PNR) flow/top/ir.tcl > $(T)/ir.log 2>&1
+	@grep "ir:" $(T)/ir.log
