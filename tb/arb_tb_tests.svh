@@ -599,6 +599,101 @@ task automatic test_gaps();
     out_ready = 1'b1;
   end
   drain();
+
+  test_store_limits();
+endtask
+
+// the store at its limits
+
+task automatic test_store_limits();
+  longint unsigned first;
+  longint unsigned second;
+  logic [63:0] tile_before;
+  logic [63:0] data;
+  int held_words[4] = '{40, 23, 40, 150};
+
+  cfg_write(0, GAP_LIMIT_ADDRESS, 20000);
+  write_session(0, 0, 1'b1);
+  write_session(0, 1, 1'b1);
+  first = 5000;
+  second = 9000;
+  for (int l = 0; l < line_total; l++) begin
+    add_frame(0, l, 0, first, MIN_UDP_LENGTH);
+    add_frame(0, l, 1, second, MIN_UDP_LENGTH);
+  end
+  drain();
+  cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
+
+  // session 0 holds every offset from 32 down to 1 and session 1 twenty more, which leaves
+  // exactly the reserve, so session 1's next held number is refused and only line 3 brings it
+  for (int i = WINDOW; i >= 1; i--)
+    add_frame(0, 0, 0, first + 1 + i, MIN_UDP_LENGTH);
+  add_idle(0, 1, (WINDOW + 2) * MIN_FRAME_WORDS);
+  for (int i = 1; i <= 21; i++)
+    add_frame(0, 1, 1, second + 1 + i, MIN_UDP_LENGTH);
+  add_idle(0, 2, 40);
+  add_frame(0, 2, 0, first + 2 + WINDOW, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  wait_core(60);
+  expect_free_space(0, 12, 12, "STATUS with 52 packets held");
+  expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_FFFF, tile_before + 64'h1_0001,
+                  "TILE_COUNT after a refused held packet and a beyond-window arrival");
+
+  // both runs start in one line cycle
+  add_frame(0, 2, 0, first + 1, MIN_UDP_LENGTH);
+  add_frame(0, 3, 1, second + 1, MIN_UDP_LENGTH);
+  add_idle(0, 3, 40);
+  add_frame(0, 3, 1, second + 22, MIN_UDP_LENGTH);
+  add_frame(0, 3, 0, first + 2 + WINDOW, MIN_UDP_LENGTH);
+  drain();
+  expect_register(0, 12'h040, '1, first + 3 + WINDOW, "EXPECTED after a run of 33");
+  expect_register(0, 12'h041, '1, second + 23, "EXPECTED after a run of 21 and the refused number");
+  expect_free_space(0, 64, 64, "STATUS after both runs left");
+
+  // held packets of several blocks are discarded by an identifier write while the last
+  // of them is still being written
+  write_session(0, 2, 1'b1);
+  first = 7000;
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 2, first, MIN_UDP_LENGTH);
+  drain();
+  for (int i = 0; i < 4; i++)
+    add_frame(0, 0, 2, first + 2 + i, udp_for_words(held_words[i]));
+  wait_line(8 + held_words[0] + held_words[1] + held_words[2] + 20);
+  write_session(0, 2, 1'b1);
+  drain();
+  expect_free_space(0, 64, 64, "STATUS once the discarded packets have ended");
+  for (int l = 0; l < line_total; l++)
+    queue_line(0, l, 2, first + 100, 4, udp_for_words(held_words[l]), l);
+  drain();
+
+  // out_ready low until every block and descriptor is taken by released packets; the
+  // numbers refused meanwhile come from the lagging lines once the store has drained
+  write_session(0, 3, 1'b1);
+  first = 20000;
+  cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
+  for (int l = 0; l < line_total; l++)
+    queue_line(0, l, 3, first, 72, MIN_UDP_LENGTH, (l == 0) ? 0 : 900);
+  @(posedge clk_core);
+  #(HOST_DRIVE_NS);
+  out_ready = 1'b0;
+  while (line_queue[0].size() != 0)
+    @(posedge clk_line);
+  wait_line(100);
+
+  // refused numbers leave behind a lagging line's copy, so no latency bound applies here
+  foreach (copies[i])
+    if (copies[i].feed == 0 && copies[i].session == 3 && copies[i].seq >= first)
+      copies[i].timed = 0;
+  #(HOST_DRIVE_NS);
+  out_ready = 1'b1;
+  drain();
+  cfg_read(0, TILE_COUNT_ADDRESS, data);
+  if (data[15:0] == tile_before[15:0])
+    fail("no in-order packet was refused with every block taken");
+  expect_register(0, 12'h043, '1, first + 72, "EXPECTED after the store was full");
+  expect_free_space(0, 64, 64, "STATUS after the full store drained");
+  cfg_write(0, GAP_LIMIT_ADDRESS, 300);
 endtask
 
 task automatic test_config();
@@ -802,6 +897,138 @@ task automatic test_vote();
   vote_phase(8'h03, 2, 2, 350, 4'hF, "VOTE_RESULT with the threshold above the events");
 endtask
 
+// every line leads in turn
+
+int lead_sizes[6] = '{8, 9, 22, 23, 40, 150};
+longint unsigned lead_next[16];
+
+function automatic int lead_lag(int line, int leader);
+  return (line == leader) ? 0 : 2 + (line - leader + LINES) % LINES;
+endfunction
+
+task automatic clear_line_counts(int feed);
+  for (int l = 0; l < line_total; l++)
+    for (int k = 0; k < 8; k++)
+      cfg_write(feed, line_count_address(l, k), 64'd0);
+endtask
+
+// the leader's last two first copies end bad, and one late copy on the next line
+task automatic lead_round(int leader, int frames);
+  int session;
+  int late_bad;
+  int lag;
+  end_kind_t kind;
+  logic [63:0] data;
+
+  late_bad = (leader + 1) % LINES;
+  for (int l = 0; l < line_total; l++) begin
+    add_frame(0, l, 0, 0, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_PORT);
+    add_idle(0, l, lead_lag(l, leader));
+  end
+  for (int i = 0; i < frames; i++) begin
+    session = (i + 5 * leader) % session_total;
+    for (int l = 0; l < line_total; l++) begin
+      kind = END_CLEAN;
+      if (l == leader && i == frames - 2)
+        kind = END_MAC_ERROR;
+      if (l == leader && i == frames - 1)
+        kind = END_TRUNCATED;
+      if (l == late_bad && i == 5)
+        kind = END_MAC_ERROR;
+      add_frame(0, l, session, lead_next[session], udp_for_words(lead_sizes[(i + leader) % 6]), kind);
+    end
+    lead_next[session]++;
+  end
+  drain();
+
+  for (int l = 0; l < line_total; l++) begin
+    expect_count(0, l, COUNT_FIRST, (l == leader) ? frames : 0, "first copies with every line leading");
+    expect_count(0, l, COUNT_LATE, (l == leader) ? 0 : frames, "late copies with every line leading");
+    expect_count(0, l, COUNT_LOSS, 0, "loss events with every line leading");
+    expect_count(0, l, COUNT_MISMATCH, 0, "mismatches with every line leading");
+    expect_count(0, l, COUNT_BAD_END, (l == leader) ? 2 : (l == late_bad) ? 1 : 0, "bad ends with every line leading");
+    expect_count(0, l, COUNT_HEADER_DROP, 1, "header drops with every line leading");
+    lag = 3 * lead_lag(l, leader);
+    cfg_read(0, line_count_address(l, COUNT_LATENCY_SUM), data);
+    if ((l == leader && data != 0) || (l != leader && (data < frames * (lag - 2) || data > frames * (lag + 2))))
+      fail($sformatf("line %0d latency sum %0d for %0d copies %0d core cycles behind line %0d",
+                     l, data, frames, lag, leader));
+    cfg_read(0, line_count_address(l, COUNT_LATENCY_MAX), data);
+    if ((l == leader && data != 0) || (l != leader && (data < lag - 2 || data > lag + 2)))
+      fail($sformatf("line %0d latency maximum %0d for copies %0d core cycles behind line %0d",
+                     l, data, lag, leader));
+  end
+  clear_line_counts(0);
+endtask
+
+task automatic test_every_line_leads();
+  int frames = 24;
+  logic [63:0] data;
+  logic [63:0] tile_before;
+
+  configure_feeds(8'h01, session_total);
+  for (int s = 0; s < session_total; s++)
+    lead_next[s] = 64'd3000 * s + 17;
+  clear_line_counts(0);
+  cfg_write(0, TILE_COUNT_ADDRESS, 64'd0);
+
+  for (int leader = 0; leader < line_total; leader++)
+    lead_round(leader, frames);
+  for (int s = 0; s < session_total; s++)
+    expect_register(0, 12'h040 + s, '1, lead_next[s], "EXPECTED with every line leading");
+
+  // an empty expiry in every session, a copy below the kept expected value, then re-adoption
+  cfg_write(0, GAP_LIMIT_ADDRESS, 200);
+  for (int s = 0; s < session_total; s++)
+    add_frame(0, 0, s, lead_next[s] + WINDOW + 5, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  wait_core(200 + 300);
+  for (int s = 0; s < session_total; s++) begin
+    reference_gap_expiry(0, s);
+    add_frame(0, 1, s, lead_next[s] - 1, MIN_UDP_LENGTH);
+  end
+  wait_lines_idle();
+  wait_core(100);
+  for (int s = 0; s < session_total; s++) begin
+    for (int l = 0; l < line_total; l++) begin
+      add_idle(0, l, lead_lag(l, s % LINES));
+      queue_line(0, l, s, lead_next[s] + WINDOW + 10, 2, MIN_UDP_LENGTH, 0);
+    end
+    lead_next[s] += WINDOW + 12;
+  end
+  drain();
+  for (int s = 0; s < session_total; s++)
+    expect_register(0, 12'h040 + s, '1, lead_next[s], "EXPECTED after an empty expiry");
+  cfg_read(0, TILE_COUNT_ADDRESS, data);
+  if (data[31:16] != session_total || data[47:32] != session_total)
+    fail($sformatf("TILE_COUNT %h after one beyond-window arrival and one expiry in each of %0d sessions",
+                   data, session_total));
+  for (int l = 0; l < line_total; l++)
+    expect_count(0, l, COUNT_LOSS, 0, "loss events after empty expiries");
+  cfg_write(0, GAP_LIMIT_ADDRESS, GAP_LIMIT_RESET);
+
+  // sessions 4, 6 and 7 repeat identifiers of sessions 2 and 5, which keep their frames
+  cfg_write(0, 4, {31'd0, 1'b1, session_ident(0, 2)});
+  cfg_write(0, 6, {31'd0, 1'b1, session_ident(0, 5)});
+  cfg_write(0, 7, {31'd0, 1'b1, session_ident(0, 5)});
+  shadow_enable[0][4] = 0;
+  shadow_enable[0][6] = 0;
+  shadow_enable[0][7] = 0;
+  for (int leader = 0; leader < line_total; leader++) begin
+    for (int l = 0; l < line_total; l++) begin
+      add_idle(0, l, lead_lag(l, leader));
+      for (int i = 0; i < 4; i++)
+        add_frame(0, l, (i % 2) ? 5 : 2, lead_next[(i % 2) ? 5 : 2] + i / 2, udp_for_words(lead_sizes[(i + leader) % 6]));
+    end
+    lead_next[2] += 2;
+    lead_next[5] += 2;
+    drain();
+  end
+  expect_register(0, 12'h042, '1, lead_next[2], "EXPECTED of a session whose identifier repeats higher up");
+  expect_register(0, 12'h045, '1, lead_next[5], "EXPECTED of a session whose identifier repeats higher up");
+  expect_register(0, 12'h044, '1, 64'd0, "EXPECTED of a session that repeats a lower identifier");
+endtask
+
 task automatic test_sessions();
   int numbers = 30;
   int restart_numbers = 20;
@@ -891,6 +1118,8 @@ task automatic test_sessions();
     end
   end
   drain();
+
+  test_every_line_leads();
 endtask
 
 `include "corrupt_first.svh"
