@@ -296,6 +296,11 @@ task automatic test_idle();
     fail("packets delivered with no traffic");
   for (int f = 0; f < feed_total; f += 7)
     expect_register(f, STATUS_ADDRESS, 64'h7_FFFF, {45'd0, 7'd64, 8'd64, 4'hF}, "STATUS when idle");
+  for (int i = 0; i < 3; i++) begin
+    expect_register(0, 12'h000, 64'h1_FFFF_FFFF, {31'd0, 1'b1, session_ident(0, 0)}, "SESSION_ID when idle");
+    expect_register(0, CONTROL_ADDRESS, 64'hFFFF_000F, {32'd0, UDP_PORT_RESET, 12'd0, 4'hF}, "CONTROL when idle");
+    wait_core(40 * i);
+  end
 endtask
 
 task automatic test_partial();
@@ -608,28 +613,48 @@ endtask
 task automatic test_store_limits();
   longint unsigned first;
   longint unsigned second;
+  longint unsigned third;
+  longint unsigned discarded;
   logic [63:0] tile_before;
   logic [63:0] data;
   int held_words[4] = '{40, 23, 40, 150};
 
   cfg_write(0, GAP_LIMIT_ADDRESS, 20000);
-  write_session(0, 0, 1'b1);
-  write_session(0, 1, 1'b1);
+  for (int s = 0; s < 4; s++)
+    write_session(0, s, 1'b1);
   first = 5000;
   second = 9000;
-  for (int l = 0; l < line_total; l++) begin
-    add_frame(0, l, 0, first, MIN_UDP_LENGTH);
-    add_frame(0, l, 1, second, MIN_UDP_LENGTH);
-  end
+  third = 13000;
+  for (int l = 0; l < line_total; l++)
+    for (int s = 0; s < 4; s++)
+      add_frame(0, l, s, (s == 0) ? first : (s == 1) ? second : third, MIN_UDP_LENGTH);
   drain();
+
+  // even offsets only, then the rest in order, each odd number releasing the next even one
+  for (int i = WINDOW; i >= 2; i -= 2)
+    add_frame(0, 0, 2, third + 1 + i, MIN_UDP_LENGTH);
+  add_idle(0, 1, (WINDOW / 2 + 2) * MIN_FRAME_WORDS);
+  add_frame(0, 1, 2, third + 1, MIN_UDP_LENGTH);
+  for (int i = 1; i < WINDOW; i += 2)
+    add_frame(0, 1, 2, third + 1 + i, MIN_UDP_LENGTH);
+  drain();
+  expect_register(0, 12'h042, '1, third + WINDOW + 2, "EXPECTED after even offsets were held");
+  write_session(0, 3, 1'b1);
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 3, third + WINDOW + 1, MIN_UDP_LENGTH);
+  drain();
+  third = third + WINDOW + 2;
   cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
 
-  // session 0 holds every offset from 32 down to 1 and session 1 twenty more, which leaves
-  // exactly the reserve, so session 1's next held number is refused and only line 3 brings it
+  // session 0 holds every offset from 32 down to 1, sessions 2 and 3 one each and session 1
+  // eighteen more, which leaves exactly the reserve, so session 1's next held number is
+  // refused and only line 3 brings it
+  add_frame(0, 2, 2, third + 1, MIN_UDP_LENGTH);
+  add_frame(0, 3, 3, third + 1, MIN_UDP_LENGTH);
   for (int i = WINDOW; i >= 1; i--)
     add_frame(0, 0, 0, first + 1 + i, MIN_UDP_LENGTH);
   add_idle(0, 1, (WINDOW + 2) * MIN_FRAME_WORDS);
-  for (int i = 1; i <= 21; i++)
+  for (int i = 1; i <= 19; i++)
     add_frame(0, 1, 1, second + 1 + i, MIN_UDP_LENGTH);
   add_idle(0, 2, 40);
   add_frame(0, 2, 0, first + 2 + WINDOW, MIN_UDP_LENGTH);
@@ -639,38 +664,54 @@ task automatic test_store_limits();
   expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_FFFF, tile_before + 64'h1_0001,
                   "TILE_COUNT after a refused held packet and a beyond-window arrival");
 
-  // both runs start in one line cycle
+  // four runs start in one line cycle
   add_frame(0, 2, 0, first + 1, MIN_UDP_LENGTH);
   add_frame(0, 3, 1, second + 1, MIN_UDP_LENGTH);
+  add_frame(0, 0, 2, third, MIN_UDP_LENGTH);
+  add_frame(0, 1, 3, third, MIN_UDP_LENGTH);
   add_idle(0, 3, 40);
-  add_frame(0, 3, 1, second + 22, MIN_UDP_LENGTH);
+  add_frame(0, 3, 1, second + 20, MIN_UDP_LENGTH);
   add_frame(0, 3, 0, first + 2 + WINDOW, MIN_UDP_LENGTH);
   drain();
   expect_register(0, 12'h040, '1, first + 3 + WINDOW, "EXPECTED after a run of 33");
-  expect_register(0, 12'h041, '1, second + 23, "EXPECTED after a run of 21 and the refused number");
-  expect_free_space(0, 64, 64, "STATUS after both runs left");
+  expect_register(0, 12'h041, '1, second + 21, "EXPECTED after a run of 19 and the refused number");
+  expect_register(0, 12'h042, '1, third + 2, "EXPECTED after a run of 2");
+  expect_register(0, 12'h043, '1, third + 2, "EXPECTED after a run of 2");
+  expect_free_space(0, 64, 64, "STATUS after the runs left");
 
-  // held packets of several blocks are discarded by an identifier write while the last
-  // of them is still being written
+  // held packets of several blocks are discarded by an identifier write while the last of
+  // them is still being written, and session 1 holds packets beside them
   write_session(0, 2, 1'b1);
-  first = 7000;
+  have_last[slot_of(0, 2)] = 0;
+  discarded = 7000;
   for (int l = 0; l < line_total; l++)
-    add_frame(0, l, 2, first, MIN_UDP_LENGTH);
+    add_frame(0, l, 2, discarded, MIN_UDP_LENGTH);
   drain();
-  for (int i = 0; i < 4; i++)
-    add_frame(0, 0, 2, first + 2 + i, udp_for_words(held_words[i]));
+  for (int i = 0; i < 4; i++) begin
+    add_frame(0, 0, 2, discarded + 2 + i, udp_for_words(held_words[i]));
+    add_frame(0, 1, 1, second + 22 + i, udp_for_words(held_words[3 - i]));
+  end
   wait_line(8 + held_words[0] + held_words[1] + held_words[2] + 20);
   write_session(0, 2, 1'b1);
+  wait_lines_idle();
+  wait_core(100);
+
+  // session 1's held packets stay whole while new packets take the space given back
+  for (int l = 0; l < line_total; l++)
+    queue_line(0, l, 3, third + 2, 6, udp_for_words(held_words[l]), l);
+  add_idle(0, 2, 6 * 150);
+  add_frame(0, 2, 1, second + 21, MIN_UDP_LENGTH);
   drain();
+  expect_register(0, 12'h041, '1, second + 26, "EXPECTED after the held packets beside a discard");
   expect_free_space(0, 64, 64, "STATUS once the discarded packets have ended");
   for (int l = 0; l < line_total; l++)
-    queue_line(0, l, 2, first + 100, 4, udp_for_words(held_words[l]), l);
+    queue_line(0, l, 2, discarded + 100, 4, udp_for_words(held_words[l]), l);
   drain();
 
   // out_ready low until every block and descriptor is taken by released packets; the
   // numbers refused meanwhile come from the lagging lines once the store has drained
   write_session(0, 3, 1'b1);
-  first = 20000;
+  first = 30000;
   cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
   for (int l = 0; l < line_total; l++)
     queue_line(0, l, 3, first, 72, MIN_UDP_LENGTH, (l == 0) ? 0 : 900);
@@ -706,6 +747,9 @@ task automatic test_config();
   int answered;
   longint unsigned drops;
   longint unsigned n;
+  longint unsigned sum;
+  longint unsigned most;
+  longint unsigned latency;
 
   power_on();
 
@@ -818,9 +862,40 @@ task automatic test_config();
     fail("line 2 latency sum cleared by a write of line 1");
   cfg_write(0, TILE_COUNT_ADDRESS, 64'd0);
 
-  // an idle tile answers after a long quiet stretch
+  // single late copies on every line, each further behind, so that the maximum follows
+  // each new copy's own latency
+  n = n + 10;
+  for (int late = 0; late < line_total; late++) begin
+    cfg_write(0, line_count_address(late, COUNT_LATENCY_SUM), 64'd0);
+    cfg_write(0, line_count_address(late, COUNT_LATENCY_MAX), 64'd0);
+    sum = 0;
+    most = 0;
+    for (int behind = 2; behind <= 7; behind++) begin
+      for (int l = 0; l < line_total; l++) begin
+        add_idle(0, l, (l == late) ? behind : (l == (late + 1) % LINES) ? 0 : 10);
+        add_frame(0, l, 0, n, MIN_UDP_LENGTH);
+      end
+      n++;
+      drain();
+      cfg_read(0, line_count_address(late, COUNT_LATENCY_SUM), data);
+      latency = data - sum;
+      sum = data;
+      if (latency < 3 * behind - 1 || latency > 3 * behind)
+        fail($sformatf("line %0d latency %0d for a copy %0d line cycles behind", late, latency, behind));
+      if (latency > most)
+        most = latency;
+      expect_count(0, late, COUNT_LATENCY_MAX, most, "latency maximum after a single late copy");
+    end
+  end
+
+  // an idle tile answers after a long quiet stretch, every time
   #(2000.0);
   expect_register(6, STATUS_ADDRESS, 64'hF, 64'hF, "STATUS of an idle tile");
+  for (int i = 0; i < 3; i++) begin
+    expect_register(0, GAP_LIMIT_ADDRESS, 64'hF_FFFF, GAP_LIMIT_RESET, "GAP_LIMIT of an idle tile");
+    expect_register(0, 12'h000, 64'h1_FFFF_FFFF, {31'd0, 1'b1, session_ident(0, 0)}, "SESSION_ID of an idle tile");
+    expect_register(0, STATUS_ADDRESS, 64'h7_FFFF, {45'd0, 7'd64, 8'd64, 4'hF}, "STATUS of an idle tile");
+  end
 
   // replies that find the queue full are dropped and counted
   @(posedge clk_core);
@@ -912,7 +987,9 @@ task automatic clear_line_counts(int feed);
       cfg_write(feed, line_count_address(l, k), 64'd0);
 endtask
 
-// the leader's last two first copies end bad, and one late copy on the next line
+// The bench's clocks are exactly 3 to 1, so a copy d line cycles behind is 3d core cycles
+// late, one less where the phases meet. The leader's last two first copies end bad, and one
+// late copy on the next line.
 task automatic lead_round(int leader, int frames);
   int session;
   int late_bad;
@@ -950,11 +1027,13 @@ task automatic lead_round(int leader, int frames);
     expect_count(0, l, COUNT_HEADER_DROP, 1, "header drops with every line leading");
     lag = 3 * lead_lag(l, leader);
     cfg_read(0, line_count_address(l, COUNT_LATENCY_SUM), data);
-    if ((l == leader && data != 0) || (l != leader && (data < frames * (lag - 2) || data > frames * (lag + 2))))
+    if (verbose)
+      $display("line %0d behind line %0d by %0d core cycles: latency sum %0d over %0d copies", l, leader, lag, data, frames);
+    if ((l == leader && data != 0) || (l != leader && (data < frames * lag - frames / 4 || data > frames * lag + frames / 4)))
       fail($sformatf("line %0d latency sum %0d for %0d copies %0d core cycles behind line %0d",
                      l, data, frames, lag, leader));
     cfg_read(0, line_count_address(l, COUNT_LATENCY_MAX), data);
-    if ((l == leader && data != 0) || (l != leader && (data < lag - 2 || data > lag + 2)))
+    if ((l == leader && data != 0) || (l != leader && (data < lag - 1 || data > lag + 1)))
       fail($sformatf("line %0d latency maximum %0d for copies %0d core cycles behind line %0d",
                      l, data, lag, leader));
   end
