@@ -73,7 +73,7 @@ $(T)/clock_tree.odb: $(T)/clock_tree.hash | $(T)/place.odb
 	@grep "clock:" $(T)/clock_tree.log
 $(T)/final.odb: $(T)/route.hash | $(T)/clock_tree.odb
 	$(TOP_REPAIR) IN=$(T)/clock_tree.odb OUT=$@ $(PNR) flow/top/route.tcl > $(T)/route.log 2>&1
-	@grep "route:" $(T)/route.log
+	@grep "^route:" $(T)/route.log
 
 # views for sign-off and pictures
 $(T)/%.def: $(T)/%.odb

@@ -41,10 +41,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
-# detailed route, then repair on extracted parasitics with the changed nets routed again
+# detailed route, then the routed trees evened out and timing repaired on extracted parasitics, each
+# with the changed nets routed again; the trees go first, since their rounds are judged by setup alone
+set extraction "-ext_model_file $platform/rcx_patterns.rules"
 detailed_route -output_drc $reports.drc.rpt -verbose 0
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin $hold_margin
-repair_clock_tree -max_skew $clock_skew_limit -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+repair_clock_tree -max_skew $clock_skew_limit -extract_args $extraction
+repair_routed_timing -extract_args $extraction -hold_margin $hold_margin
 check_antennas -report_file $reports.antenna.rpt
 
 # fill every row gap, then the database as routed
@@ -54,7 +56,7 @@ check_placement
 write_db $::env(OUT)
 
 # timing on extracted parasitics, after the database is written because extraction drops the router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$extraction
 report_worst_slack -max > $reports.slack.txt
 report_tns >> $reports.slack.txt
 report_worst_slack -min >> $reports.slack.txt
