@@ -28,60 +28,60 @@ model = ["sim/fakeram7_64x28.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
-# Feed points are each bump's footprint on the M9 straps of its net, for the 840.8 x 312.4 um die.
+# Feed points are each bump's footprint on the M9 straps of its net, for the 840.6 x 312.9 um die.
 # flow/top/power_grid.tcl writes them to build/top/bumps.toml, and they are copied here from there.
 [power]
 sources.VDD = [
-    ["M9", 43.417, 31.195], ["M9", 53.417, 31.195], ["M9", 43.417, 131.195], ["M9", 53.417, 131.195],
-    ["M9", 43.417, 231.195], ["M9", 53.417, 231.195], ["M9", 93.417, 81.195], ["M9", 103.417, 81.195],
-    ["M9", 93.417, 181.195], ["M9", 103.417, 181.195], ["M9", 93.417, 281.195], ["M9", 103.417, 281.195],
-    ["M9", 143.417, 31.195], ["M9", 153.417, 31.195], ["M9", 143.417, 131.195], ["M9", 153.417, 131.195],
-    ["M9", 143.417, 231.195], ["M9", 153.417, 231.195], ["M9", 193.417, 81.195], ["M9", 203.417, 81.195],
-    ["M9", 193.417, 181.195], ["M9", 203.417, 181.195], ["M9", 193.417, 281.195], ["M9", 203.417, 281.195],
-    ["M9", 243.417, 31.195], ["M9", 253.417, 31.195], ["M9", 243.417, 131.195], ["M9", 253.417, 131.195],
-    ["M9", 243.417, 231.195], ["M9", 253.417, 231.195], ["M9", 293.417, 81.195], ["M9", 303.417, 81.195],
-    ["M9", 293.417, 181.195], ["M9", 303.417, 181.195], ["M9", 293.417, 281.195], ["M9", 303.417, 281.195],
-    ["M9", 343.417, 31.195], ["M9", 353.417, 31.195], ["M9", 343.417, 131.195], ["M9", 353.417, 131.195],
-    ["M9", 343.417, 231.195], ["M9", 353.417, 231.195], ["M9", 393.417, 81.195], ["M9", 403.417, 81.195],
-    ["M9", 393.417, 181.195], ["M9", 403.417, 181.195], ["M9", 393.417, 281.195], ["M9", 403.417, 281.195],
-    ["M9", 443.417, 31.195], ["M9", 453.417, 31.195], ["M9", 443.417, 131.195], ["M9", 453.417, 131.195],
-    ["M9", 443.417, 231.195], ["M9", 453.417, 231.195], ["M9", 493.417, 81.195], ["M9", 503.417, 81.195],
-    ["M9", 493.417, 181.195], ["M9", 503.417, 181.195], ["M9", 493.417, 281.195], ["M9", 503.417, 281.195],
-    ["M9", 543.417, 31.195], ["M9", 553.417, 31.195], ["M9", 543.417, 131.195], ["M9", 553.417, 131.195],
-    ["M9", 543.417, 231.195], ["M9", 553.417, 231.195], ["M9", 593.417, 81.195], ["M9", 603.417, 81.195],
-    ["M9", 593.417, 181.195], ["M9", 603.417, 181.195], ["M9", 593.417, 281.195], ["M9", 603.417, 281.195],
-    ["M9", 643.417, 31.195], ["M9", 653.417, 31.195], ["M9", 643.417, 131.195], ["M9", 653.417, 131.195],
-    ["M9", 643.417, 231.195], ["M9", 653.417, 231.195], ["M9", 693.417, 81.195], ["M9", 703.417, 81.195],
-    ["M9", 693.417, 181.195], ["M9", 703.417, 181.195], ["M9", 693.417, 281.195], ["M9", 703.417, 281.195],
-    ["M9", 743.417, 31.195], ["M9", 753.417, 31.195], ["M9", 743.417, 131.195], ["M9", 753.417, 131.195],
-    ["M9", 743.417, 231.195], ["M9", 753.417, 231.195], ["M9", 793.417, 81.195], ["M9", 803.417, 81.195],
-    ["M9", 793.417, 181.195], ["M9", 803.417, 181.195], ["M9", 793.417, 281.195], ["M9", 803.417, 281.195],
+    ["M9", 43.309, 31.465], ["M9", 53.309, 31.465], ["M9", 43.309, 131.465], ["M9", 53.309, 131.465],
+    ["M9", 43.309, 231.465], ["M9", 53.309, 231.465], ["M9", 93.309, 81.465], ["M9", 103.309, 81.465],
+    ["M9", 93.309, 181.465], ["M9", 103.309, 181.465], ["M9", 93.309, 281.465], ["M9", 103.309, 281.465],
+    ["M9", 143.309, 31.465], ["M9", 153.309, 31.465], ["M9", 143.309, 131.465], ["M9", 153.309, 131.465],
+    ["M9", 143.309, 231.465], ["M9", 153.309, 231.465], ["M9", 193.309, 81.465], ["M9", 203.309, 81.465],
+    ["M9", 193.309, 181.465], ["M9", 203.309, 181.465], ["M9", 193.309, 281.465], ["M9", 203.309, 281.465],
+    ["M9", 243.309, 31.465], ["M9", 253.309, 31.465], ["M9", 243.309, 131.465], ["M9", 253.309, 131.465],
+    ["M9", 243.309, 231.465], ["M9", 253.309, 231.465], ["M9", 293.309, 81.465], ["M9", 303.309, 81.465],
+    ["M9", 293.309, 181.465], ["M9", 303.309, 181.465], ["M9", 293.309, 281.465], ["M9", 303.309, 281.465],
+    ["M9", 343.309, 31.465], ["M9", 353.309, 31.465], ["M9", 343.309, 131.465], ["M9", 353.309, 131.465],
+    ["M9", 343.309, 231.465], ["M9", 353.309, 231.465], ["M9", 393.309, 81.465], ["M9", 403.309, 81.465],
+    ["M9", 393.309, 181.465], ["M9", 403.309, 181.465], ["M9", 393.309, 281.465], ["M9", 403.309, 281.465],
+    ["M9", 443.309, 31.465], ["M9", 453.309, 31.465], ["M9", 443.309, 131.465], ["M9", 453.309, 131.465],
+    ["M9", 443.309, 231.465], ["M9", 453.309, 231.465], ["M9", 493.309, 81.465], ["M9", 503.309, 81.465],
+    ["M9", 493.309, 181.465], ["M9", 503.309, 181.465], ["M9", 493.309, 281.465], ["M9", 503.309, 281.465],
+    ["M9", 543.309, 31.465], ["M9", 553.309, 31.465], ["M9", 543.309, 131.465], ["M9", 553.309, 131.465],
+    ["M9", 543.309, 231.465], ["M9", 553.309, 231.465], ["M9", 593.309, 81.465], ["M9", 603.309, 81.465],
+    ["M9", 593.309, 181.465], ["M9", 603.309, 181.465], ["M9", 593.309, 281.465], ["M9", 603.309, 281.465],
+    ["M9", 643.309, 31.465], ["M9", 653.309, 31.465], ["M9", 643.309, 131.465], ["M9", 653.309, 131.465],
+    ["M9", 643.309, 231.465], ["M9", 653.309, 231.465], ["M9", 693.309, 81.465], ["M9", 703.309, 81.465],
+    ["M9", 693.309, 181.465], ["M9", 703.309, 181.465], ["M9", 693.309, 281.465], ["M9", 703.309, 281.465],
+    ["M9", 743.309, 31.465], ["M9", 753.309, 31.465], ["M9", 743.309, 131.465], ["M9", 753.309, 131.465],
+    ["M9", 743.309, 231.465], ["M9", 753.309, 231.465], ["M9", 793.309, 81.465], ["M9", 803.309, 81.465],
+    ["M9", 793.309, 181.465], ["M9", 803.309, 181.465], ["M9", 793.309, 281.465], ["M9", 803.309, 281.465],
 ]
 sources.VSS = [
-    ["M9", 37.417, 81.195], ["M9", 47.417, 81.195], ["M9", 37.417, 181.195], ["M9", 47.417, 181.195],
-    ["M9", 37.417, 281.195], ["M9", 47.417, 281.195], ["M9", 87.417, 31.195], ["M9", 97.417, 31.195],
-    ["M9", 87.417, 131.195], ["M9", 97.417, 131.195], ["M9", 87.417, 231.195], ["M9", 97.417, 231.195],
-    ["M9", 137.417, 81.195], ["M9", 147.417, 81.195], ["M9", 137.417, 181.195], ["M9", 147.417, 181.195],
-    ["M9", 137.417, 281.195], ["M9", 147.417, 281.195], ["M9", 187.417, 31.195], ["M9", 197.417, 31.195],
-    ["M9", 187.417, 131.195], ["M9", 197.417, 131.195], ["M9", 187.417, 231.195], ["M9", 197.417, 231.195],
-    ["M9", 237.417, 81.195], ["M9", 247.417, 81.195], ["M9", 237.417, 181.195], ["M9", 247.417, 181.195],
-    ["M9", 237.417, 281.195], ["M9", 247.417, 281.195], ["M9", 287.417, 31.195], ["M9", 297.417, 31.195],
-    ["M9", 287.417, 131.195], ["M9", 297.417, 131.195], ["M9", 287.417, 231.195], ["M9", 297.417, 231.195],
-    ["M9", 337.417, 81.195], ["M9", 347.417, 81.195], ["M9", 337.417, 181.195], ["M9", 347.417, 181.195],
-    ["M9", 337.417, 281.195], ["M9", 347.417, 281.195], ["M9", 387.417, 31.195], ["M9", 397.417, 31.195],
-    ["M9", 387.417, 131.195], ["M9", 397.417, 131.195], ["M9", 387.417, 231.195], ["M9", 397.417, 231.195],
-    ["M9", 437.417, 81.195], ["M9", 447.417, 81.195], ["M9", 437.417, 181.195], ["M9", 447.417, 181.195],
-    ["M9", 437.417, 281.195], ["M9", 447.417, 281.195], ["M9", 487.417, 31.195], ["M9", 497.417, 31.195],
-    ["M9", 487.417, 131.195], ["M9", 497.417, 131.195], ["M9", 487.417, 231.195], ["M9", 497.417, 231.195],
-    ["M9", 537.417, 81.195], ["M9", 547.417, 81.195], ["M9", 537.417, 181.195], ["M9", 547.417, 181.195],
-    ["M9", 537.417, 281.195], ["M9", 547.417, 281.195], ["M9", 587.417, 31.195], ["M9", 597.417, 31.195],
-    ["M9", 587.417, 131.195], ["M9", 597.417, 131.195], ["M9", 587.417, 231.195], ["M9", 597.417, 231.195],
-    ["M9", 637.417, 81.195], ["M9", 647.417, 81.195], ["M9", 637.417, 181.195], ["M9", 647.417, 181.195],
-    ["M9", 637.417, 281.195], ["M9", 647.417, 281.195], ["M9", 687.417, 31.195], ["M9", 697.417, 31.195],
-    ["M9", 687.417, 131.195], ["M9", 697.417, 131.195], ["M9", 687.417, 231.195], ["M9", 697.417, 231.195],
-    ["M9", 737.417, 81.195], ["M9", 747.417, 81.195], ["M9", 737.417, 181.195], ["M9", 747.417, 181.195],
-    ["M9", 737.417, 281.195], ["M9", 747.417, 281.195], ["M9", 787.417, 31.195], ["M9", 797.417, 31.195],
-    ["M9", 787.417, 131.195], ["M9", 797.417, 131.195], ["M9", 787.417, 231.195], ["M9", 797.417, 231.195],
+    ["M9", 37.309, 81.465], ["M9", 47.309, 81.465], ["M9", 37.309, 181.465], ["M9", 47.309, 181.465],
+    ["M9", 37.309, 281.465], ["M9", 47.309, 281.465], ["M9", 87.309, 31.465], ["M9", 97.309, 31.465],
+    ["M9", 87.309, 131.465], ["M9", 97.309, 131.465], ["M9", 87.309, 231.465], ["M9", 97.309, 231.465],
+    ["M9", 137.309, 81.465], ["M9", 147.309, 81.465], ["M9", 137.309, 181.465], ["M9", 147.309, 181.465],
+    ["M9", 137.309, 281.465], ["M9", 147.309, 281.465], ["M9", 187.309, 31.465], ["M9", 197.309, 31.465],
+    ["M9", 187.309, 131.465], ["M9", 197.309, 131.465], ["M9", 187.309, 231.465], ["M9", 197.309, 231.465],
+    ["M9", 237.309, 81.465], ["M9", 247.309, 81.465], ["M9", 237.309, 181.465], ["M9", 247.309, 181.465],
+    ["M9", 237.309, 281.465], ["M9", 247.309, 281.465], ["M9", 287.309, 31.465], ["M9", 297.309, 31.465],
+    ["M9", 287.309, 131.465], ["M9", 297.309, 131.465], ["M9", 287.309, 231.465], ["M9", 297.309, 231.465],
+    ["M9", 337.309, 81.465], ["M9", 347.309, 81.465], ["M9", 337.309, 181.465], ["M9", 347.309, 181.465],
+    ["M9", 337.309, 281.465], ["M9", 347.309, 281.465], ["M9", 387.309, 31.465], ["M9", 397.309, 31.465],
+    ["M9", 387.309, 131.465], ["M9", 397.309, 131.465], ["M9", 387.309, 231.465], ["M9", 397.309, 231.465],
+    ["M9", 437.309, 81.465], ["M9", 447.309, 81.465], ["M9", 437.309, 181.465], ["M9", 447.309, 181.465],
+    ["M9", 437.309, 281.465], ["M9", 447.309, 281.465], ["M9", 487.309, 31.465], ["M9", 497.309, 31.465],
+    ["M9", 487.309, 131.465], ["M9", 497.309, 131.465], ["M9", 487.309, 231.465], ["M9", 497.309, 231.465],
+    ["M9", 537.309, 81.465], ["M9", 547.309, 81.465], ["M9", 537.309, 181.465], ["M9", 547.309, 181.465],
+    ["M9", 537.309, 281.465], ["M9", 547.309, 281.465], ["M9", 587.309, 31.465], ["M9", 597.309, 31.465],
+    ["M9", 587.309, 131.465], ["M9", 597.309, 131.465], ["M9", 587.309, 231.465], ["M9", 597.309, 231.465],
+    ["M9", 637.309, 81.465], ["M9", 647.309, 81.465], ["M9", 637.309, 181.465], ["M9", 647.309, 181.465],
+    ["M9", 637.309, 281.465], ["M9", 647.309, 281.465], ["M9", 687.309, 31.465], ["M9", 697.309, 31.465],
+    ["M9", 687.309, 131.465], ["M9", 697.309, 131.465], ["M9", 687.309, 231.465], ["M9", 697.309, 231.465],
+    ["M9", 737.309, 81.465], ["M9", 747.309, 81.465], ["M9", 737.309, 181.465], ["M9", 747.309, 181.465],
+    ["M9", 737.309, 281.465], ["M9", 747.309, 281.465], ["M9", 787.309, 31.465], ["M9", 797.309, 31.465],
+    ["M9", 787.309, 131.465], ["M9", 797.309, 131.465], ["M9", 787.309, 231.465], ["M9", 797.309, 231.465],
 ]
 
 [[mode]]
