@@ -1056,6 +1056,21 @@ task automatic test_every_line_leads();
   for (int s = 0; s < session_total; s++)
     expect_register(0, 12'h040 + s, '1, lead_next[s], "EXPECTED with every line leading");
 
+  // every line leads its own session at once, so first copies meet at the banks
+  for (int i = 0; i < 6; i++)
+    for (int l = 0; l < line_total; l++)
+      for (int k = 0; k < line_total; k++)
+        add_frame(0, l, (l + k) % LINES, lead_next[(l + k) % LINES] + i,
+                  udp_for_words(lead_sizes[((l + k) % LINES + i) % 6]));
+  for (int s = 0; s < line_total; s++)
+    lead_next[s] += 6;
+  drain();
+  for (int l = 0; l < line_total; l++) begin
+    expect_count(0, l, COUNT_FIRST, 6, "first copies with every line leading its own session");
+    expect_count(0, l, COUNT_MISMATCH, 0, "mismatches with every line leading its own session");
+  end
+  clear_line_counts(0);
+
   // an empty expiry in every session, a copy below the kept expected value, then re-adoption
   cfg_write(0, GAP_LIMIT_ADDRESS, 200);
   for (int s = 0; s < session_total; s++)
