@@ -47,7 +47,7 @@ module arb_tb;
   int unsigned seed = 1;
   int failures;
   bit verbose;
-  real watchdog_ns = 40000.0;
+  real watchdog_ns = 60000.0;
 
   `include "host_driver.svh"
   `include "line_driver.svh"

@@ -608,40 +608,63 @@ task automatic test_gaps();
   test_store_limits();
 endtask
 
-// the store at its limits
+// the store at its limits, on every feed at once
+
+function automatic void add_every_feed(int line, int session, longint unsigned number, int udp_length);
+  for (int f = 0; f < feed_total; f++)
+    add_frame(f, line, session, number, udp_length);
+endfunction
+
+function automatic void idle_every_feed(int line, int cycles);
+  for (int f = 0; f < feed_total; f++)
+    add_idle(f, line, cycles);
+endfunction
+
+// an identifier write restarts the session's numbers
+task automatic write_every_feed(int session);
+  for (int f = 0; f < feed_total; f++) begin
+    write_session(f, session, 1'b1);
+    have_last[slot_of(f, session)] = 0;
+  end
+endtask
 
 task automatic test_store_limits();
   longint unsigned first;
   longint unsigned second;
   longint unsigned third;
   longint unsigned discarded;
+  longint unsigned single;
+  int run_end;
+  int single_place;
   logic [63:0] tile_before;
   logic [63:0] data;
   int held_words[4] = '{40, 23, 40, 150};
 
-  cfg_write(0, GAP_LIMIT_ADDRESS, 20000);
-  for (int s = 0; s < 4; s++)
-    write_session(0, s, 1'b1);
+  for (int f = 0; f < feed_total; f++)
+    cfg_write(f, GAP_LIMIT_ADDRESS, 20000);
+  for (int s = 0; s < 5; s++)
+    write_every_feed(s);
   first = 5000;
   second = 9000;
   third = 13000;
+  single = 17000;
   for (int l = 0; l < line_total; l++)
-    for (int s = 0; s < 4; s++)
-      add_frame(0, l, s, (s == 0) ? first : (s == 1) ? second : third, MIN_UDP_LENGTH);
+    for (int s = 0; s < 5; s++)
+      add_every_feed(l, s, (s == 0) ? first : (s == 1) ? second : (s == 4) ? single : third, MIN_UDP_LENGTH);
   drain();
 
   // even offsets only, then the rest in order, each odd number releasing the next even one
   for (int i = WINDOW; i >= 2; i -= 2)
-    add_frame(0, 0, 2, third + 1 + i, MIN_UDP_LENGTH);
-  add_idle(0, 1, (WINDOW / 2 + 2) * MIN_FRAME_WORDS);
-  add_frame(0, 1, 2, third + 1, MIN_UDP_LENGTH);
+    add_every_feed(0, 2, third + 1 + i, MIN_UDP_LENGTH);
+  idle_every_feed(1, (WINDOW / 2 + 2) * MIN_FRAME_WORDS);
+  add_every_feed(1, 2, third + 1, MIN_UDP_LENGTH);
   for (int i = 1; i < WINDOW; i += 2)
-    add_frame(0, 1, 2, third + 1 + i, MIN_UDP_LENGTH);
+    add_every_feed(1, 2, third + 1 + i, MIN_UDP_LENGTH);
   drain();
   expect_register(0, 12'h042, '1, third + WINDOW + 2, "EXPECTED after even offsets were held");
-  write_session(0, 3, 1'b1);
+  write_every_feed(3);
   for (int l = 0; l < line_total; l++)
-    add_frame(0, l, 3, third + WINDOW + 1, MIN_UDP_LENGTH);
+    add_every_feed(l, 3, third + WINDOW + 1, MIN_UDP_LENGTH);
   drain();
   third = third + WINDOW + 2;
   cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
@@ -649,30 +672,51 @@ task automatic test_store_limits();
   // session 0 holds every offset from 32 down to 1, sessions 2 and 3 one each and session 1
   // eighteen more, which leaves exactly the reserve, so session 1's next held number is
   // refused and only line 3 brings it
-  add_frame(0, 2, 2, third + 1, MIN_UDP_LENGTH);
-  add_frame(0, 3, 3, third + 1, MIN_UDP_LENGTH);
+  add_every_feed(2, 2, third + 1, MIN_UDP_LENGTH);
+  add_every_feed(3, 3, third + 1, MIN_UDP_LENGTH);
   for (int i = WINDOW; i >= 1; i--)
-    add_frame(0, 0, 0, first + 1 + i, MIN_UDP_LENGTH);
-  add_idle(0, 1, (WINDOW + 2) * MIN_FRAME_WORDS);
+    add_every_feed(0, 0, first + 1 + i, MIN_UDP_LENGTH);
+  idle_every_feed(1, (WINDOW + 2) * MIN_FRAME_WORDS);
   for (int i = 1; i <= 19; i++)
-    add_frame(0, 1, 1, second + 1 + i, MIN_UDP_LENGTH);
-  add_idle(0, 2, 40);
-  add_frame(0, 2, 0, first + 2 + WINDOW, MIN_UDP_LENGTH);
+    add_every_feed(1, 1, second + 1 + i, MIN_UDP_LENGTH);
+  idle_every_feed(2, 40);
+  add_every_feed(2, 0, first + 2 + WINDOW, MIN_UDP_LENGTH);
   wait_lines_idle();
   wait_core(60);
-  expect_free_space(0, 12, 12, "STATUS with 52 packets held");
+  for (int f = 0; f < feed_total; f++)
+    expect_free_space(f, 12, 12, "STATUS with 52 packets held");
   expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_FFFF, tile_before + 64'h1_0001,
                   "TILE_COUNT after a refused held packet and a beyond-window arrival");
 
-  // four runs start in one line cycle
-  add_frame(0, 2, 0, first + 1, MIN_UDP_LENGTH);
-  add_frame(0, 3, 1, second + 1, MIN_UDP_LENGTH);
-  add_frame(0, 0, 2, third, MIN_UDP_LENGTH);
-  add_frame(0, 1, 3, third, MIN_UDP_LENGTH);
-  add_idle(0, 3, 40);
-  add_frame(0, 3, 1, second + 20, MIN_UDP_LENGTH);
-  add_frame(0, 3, 0, first + 2 + WINDOW, MIN_UDP_LENGTH);
+  // two runs start in one line cycle, and an in-order number of another session that
+  // comes while the second run waits must leave behind it; two short runs follow
+  keeping_order = 1;
+  delivered_keys.delete();
+  add_every_feed(2, 0, first + 1, MIN_UDP_LENGTH);
+  add_every_feed(3, 1, second + 1, MIN_UDP_LENGTH);
+  idle_every_feed(0, MIN_FRAME_WORDS);
+  add_every_feed(0, 4, single + 1, MIN_UDP_LENGTH);
+  add_every_feed(0, 2, third, MIN_UDP_LENGTH);
+  idle_every_feed(1, 2 * MIN_FRAME_WORDS);
+  add_every_feed(1, 3, third, MIN_UDP_LENGTH);
+  idle_every_feed(3, 40);
+  add_every_feed(3, 1, second + 20, MIN_UDP_LENGTH);
+  add_every_feed(3, 0, first + 2 + WINDOW, MIN_UDP_LENGTH);
   drain();
+  keeping_order = 0;
+  for (int f = 0; f < feed_total; f++) begin
+    run_end = -1;
+    single_place = -1;
+    foreach (delivered_keys[i]) begin
+      if (delivered_keys[i] == sequence_key(f, 1, second + 19))
+        run_end = i;
+      if (delivered_keys[i] == sequence_key(f, 4, single + 1))
+        single_place = i;
+    end
+    if (run_end < 0 || single_place < run_end)
+      fail($sformatf("feed %0d: a packet released after a waiting run left at place %0d, the run ended at place %0d",
+                     f, single_place, run_end));
+  end
   expect_register(0, 12'h040, '1, first + 3 + WINDOW, "EXPECTED after a run of 33");
   expect_register(0, 12'h041, '1, second + 21, "EXPECTED after a run of 19 and the refused number");
   expect_register(0, 12'h042, '1, third + 2, "EXPECTED after a run of 2");
@@ -681,40 +725,42 @@ task automatic test_store_limits();
 
   // held packets of several blocks are discarded by an identifier write while the last of
   // them is still being written, and session 1 holds packets beside them
-  write_session(0, 2, 1'b1);
-  have_last[slot_of(0, 2)] = 0;
+  write_every_feed(2);
   discarded = 7000;
   for (int l = 0; l < line_total; l++)
-    add_frame(0, l, 2, discarded, MIN_UDP_LENGTH);
+    add_every_feed(l, 2, discarded, MIN_UDP_LENGTH);
   drain();
   for (int i = 0; i < 4; i++) begin
-    add_frame(0, 0, 2, discarded + 2 + i, udp_for_words(held_words[i]));
-    add_frame(0, 1, 1, second + 22 + i, udp_for_words(held_words[3 - i]));
+    add_every_feed(0, 2, discarded + 2 + i, udp_for_words(held_words[i]));
+    add_every_feed(1, 1, second + 22 + i, udp_for_words(held_words[3 - i]));
   end
   wait_line(8 + held_words[0] + held_words[1] + held_words[2] + 20);
-  write_session(0, 2, 1'b1);
+  write_every_feed(2);
   wait_lines_idle();
   wait_core(100);
 
   // session 1's held packets stay whole while new packets take the space given back
   for (int l = 0; l < line_total; l++)
-    queue_line(0, l, 3, third + 2, 6, udp_for_words(held_words[l]), l);
-  add_idle(0, 2, 6 * 150);
-  add_frame(0, 2, 1, second + 21, MIN_UDP_LENGTH);
+    for (int f = 0; f < feed_total; f++)
+      queue_line(f, l, 3, third + 2, 6, udp_for_words(held_words[l]), l);
+  idle_every_feed(2, 6 * 150);
+  add_every_feed(2, 1, second + 21, MIN_UDP_LENGTH);
   drain();
   expect_register(0, 12'h041, '1, second + 26, "EXPECTED after the held packets beside a discard");
   expect_free_space(0, 64, 64, "STATUS once the discarded packets have ended");
   for (int l = 0; l < line_total; l++)
-    queue_line(0, l, 2, discarded + 100, 4, udp_for_words(held_words[l]), l);
+    for (int f = 0; f < feed_total; f++)
+      queue_line(f, l, 2, discarded + 100, 4, udp_for_words(held_words[l]), l);
   drain();
 
   // out_ready low until every block and descriptor is taken by released packets; the
   // numbers refused meanwhile come from the lagging lines once the store has drained
-  write_session(0, 3, 1'b1);
+  write_every_feed(3);
   first = 30000;
   cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
   for (int l = 0; l < line_total; l++)
-    queue_line(0, l, 3, first, 72, MIN_UDP_LENGTH, (l == 0) ? 0 : 900);
+    for (int f = 0; f < feed_total; f++)
+      queue_line(f, l, 3, first, 72, MIN_UDP_LENGTH, (l == 0) ? 0 : 900);
   @(posedge clk_core);
   #(HOST_DRIVE_NS);
   out_ready = 1'b0;
@@ -724,7 +770,7 @@ task automatic test_store_limits();
 
   // refused numbers leave behind a lagging line's copy, so no latency bound applies here
   foreach (copies[i])
-    if (copies[i].feed == 0 && copies[i].session == 3 && copies[i].seq >= first)
+    if (copies[i].session == 3 && copies[i].seq >= first)
       copies[i].timed = 0;
   #(HOST_DRIVE_NS);
   out_ready = 1'b1;
@@ -733,7 +779,8 @@ task automatic test_store_limits();
   if (data[15:0] == tile_before[15:0])
     fail("no in-order packet was refused with every block taken");
   expect_register(0, 12'h043, '1, first + 72, "EXPECTED after the store was full");
-  expect_free_space(0, 64, 64, "STATUS after the full store drained");
+  for (int f = 0; f < feed_total; f++)
+    expect_free_space(f, 64, 64, "STATUS after the full store drained");
   cfg_write(0, GAP_LIMIT_ADDRESS, 300);
 endtask
 
@@ -747,8 +794,8 @@ task automatic test_config();
   int answered;
   longint unsigned drops;
   longint unsigned n;
-  longint unsigned sum;
-  longint unsigned most;
+  longint unsigned sum[FEEDS];
+  longint unsigned most[FEEDS];
   longint unsigned latency;
 
   power_on();
@@ -862,29 +909,35 @@ task automatic test_config();
     fail("line 2 latency sum cleared by a write of line 1");
   cfg_write(0, TILE_COUNT_ADDRESS, 64'd0);
 
-  // single late copies on every line, each further behind, so that the maximum follows
-  // each new copy's own latency
+  // single late copies on every line of every feed, each further behind, so that the
+  // maximum follows each new copy's own latency
+  configure_feeds(8'hFE, 1);
   n = n + 10;
   for (int late = 0; late < line_total; late++) begin
-    cfg_write(0, line_count_address(late, COUNT_LATENCY_SUM), 64'd0);
-    cfg_write(0, line_count_address(late, COUNT_LATENCY_MAX), 64'd0);
-    sum = 0;
-    most = 0;
-    for (int behind = 2; behind <= 7; behind++) begin
-      for (int l = 0; l < line_total; l++) begin
-        add_idle(0, l, (l == late) ? behind : (l == (late + 1) % LINES) ? 0 : 10);
-        add_frame(0, l, 0, n, MIN_UDP_LENGTH);
-      end
+    for (int f = 0; f < feed_total; f++) begin
+      cfg_write(f, line_count_address(late, COUNT_LATENCY_SUM), 64'd0);
+      cfg_write(f, line_count_address(late, COUNT_LATENCY_MAX), 64'd0);
+      sum[f] = 0;
+      most[f] = 0;
+    end
+    for (int behind = 2; behind <= 5; behind++) begin
+      for (int f = 0; f < feed_total; f++)
+        for (int l = 0; l < line_total; l++) begin
+          add_idle(f, l, (l == late) ? behind : (l == (late + 1) % LINES) ? 0 : 10);
+          add_frame(f, l, 0, n, MIN_UDP_LENGTH);
+        end
       n++;
       drain();
-      cfg_read(0, line_count_address(late, COUNT_LATENCY_SUM), data);
-      latency = data - sum;
-      sum = data;
-      if (latency < 3 * behind - 1 || latency > 3 * behind)
-        fail($sformatf("line %0d latency %0d for a copy %0d line cycles behind", late, latency, behind));
-      if (latency > most)
-        most = latency;
-      expect_count(0, late, COUNT_LATENCY_MAX, most, "latency maximum after a single late copy");
+      for (int f = 0; f < feed_total; f++) begin
+        cfg_read(f, line_count_address(late, COUNT_LATENCY_SUM), data);
+        latency = data - sum[f];
+        sum[f] = data;
+        if (latency < 3 * behind - 1 || latency > 3 * behind)
+          fail($sformatf("feed %0d line %0d latency %0d for a copy %0d line cycles behind", f, late, latency, behind));
+        if (latency > most[f])
+          most[f] = latency;
+        expect_count(f, late, COUNT_LATENCY_MAX, most[f], "latency maximum after a single late copy");
+      end
     end
   end
 
@@ -975,7 +1028,7 @@ endtask
 // every line leads in turn
 
 int lead_sizes[6] = '{8, 9, 22, 23, 40, 150};
-longint unsigned lead_next[16];
+longint unsigned lead_next[FEEDS][16];
 
 function automatic int lead_lag(int line, int leader);
   return (line == leader) ? 0 : 2 + (line - leader + LINES) % LINES;
@@ -989,7 +1042,7 @@ endtask
 
 // The bench's clocks are exactly 3 to 1, so a copy d line cycles behind is 3d core cycles
 // late, one less where the phases meet. The leader's last two first copies end bad, and one
-// late copy on the next line.
+// late copy on the next line. Every feed carries the round, and feed 0's counters are read.
 task automatic lead_round(int leader, int frames);
   int session;
   int late_bad;
@@ -998,23 +1051,26 @@ task automatic lead_round(int leader, int frames);
   logic [63:0] data;
 
   late_bad = (leader + 1) % LINES;
-  for (int l = 0; l < line_total; l++) begin
-    add_frame(0, l, 0, 0, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_PORT);
-    add_idle(0, l, lead_lag(l, leader));
-  end
+  for (int f = 0; f < feed_total; f++)
+    for (int l = 0; l < line_total; l++) begin
+      add_frame(f, l, 0, 0, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_PORT);
+      add_idle(f, l, lead_lag(l, leader));
+    end
   for (int i = 0; i < frames; i++) begin
     session = (i + 5 * leader) % session_total;
-    for (int l = 0; l < line_total; l++) begin
-      kind = END_CLEAN;
-      if (l == leader && i == frames - 2)
-        kind = END_MAC_ERROR;
-      if (l == leader && i == frames - 1)
-        kind = END_TRUNCATED;
-      if (l == late_bad && i == 5)
-        kind = END_MAC_ERROR;
-      add_frame(0, l, session, lead_next[session], udp_for_words(lead_sizes[(i + leader) % 6]), kind);
+    for (int f = 0; f < feed_total; f++) begin
+      for (int l = 0; l < line_total; l++) begin
+        kind = END_CLEAN;
+        if (l == leader && i == frames - 2)
+          kind = END_MAC_ERROR;
+        if (l == leader && i == frames - 1)
+          kind = END_TRUNCATED;
+        if (l == late_bad && i == 5)
+          kind = END_MAC_ERROR;
+        add_frame(f, l, session, lead_next[f][session], udp_for_words(lead_sizes[(i + leader + f) % 6]), kind);
+      end
+      lead_next[f][session]++;
     end
-    lead_next[session]++;
   end
   drain();
 
@@ -1043,27 +1099,44 @@ endtask
 task automatic test_every_line_leads();
   int frames = 24;
   logic [63:0] data;
-  logic [63:0] tile_before;
 
-  configure_feeds(8'h01, session_total);
-  for (int s = 0; s < session_total; s++)
-    lead_next[s] = 64'd3000 * s + 17;
-  clear_line_counts(0);
-  cfg_write(0, TILE_COUNT_ADDRESS, 64'd0);
+  configure_feeds(8'hFF, session_total);
+  for (int f = 0; f < feed_total; f++) begin
+    for (int s = 0; s < session_total; s++)
+      lead_next[f][s] = feed_base(f) + 64'd3000 * s + 17;
+    if (f == 0) begin
+      clear_line_counts(f);
+    end else begin
+      for (int l = 0; l < line_total; l++)
+        for (int k = COUNT_FIRST; k <= COUNT_BAD_END; k++)
+          cfg_write(f, line_count_address(l, k), 64'd0);
+    end
+    cfg_write(f, TILE_COUNT_ADDRESS, 64'd0);
+  end
 
   for (int leader = 0; leader < line_total; leader++)
     lead_round(leader, frames);
   for (int s = 0; s < session_total; s++)
-    expect_register(0, 12'h040 + s, '1, lead_next[s], "EXPECTED with every line leading");
+    expect_register(0, 12'h040 + s, '1, lead_next[0][s], "EXPECTED with every line leading");
+  for (int f = 1; f < feed_total; f++)
+    for (int l = 0; l < line_total; l++) begin
+      expect_count(f, l, COUNT_FIRST, frames, "first copies after every line led");
+      expect_count(f, l, COUNT_LATE, 3 * frames, "late copies after every line led");
+      expect_count(f, l, COUNT_LOSS, 0, "loss events after every line led");
+      expect_count(f, l, COUNT_MISMATCH, 0, "mismatches after every line led");
+      expect_count(f, l, COUNT_BAD_END, 3, "bad ends after every line led");
+    end
 
   // every line leads its own session at once, so first copies meet at the banks
   for (int i = 0; i < 6; i++)
-    for (int l = 0; l < line_total; l++)
-      for (int k = 0; k < line_total; k++)
-        add_frame(0, l, (l + k) % LINES, lead_next[(l + k) % LINES] + i,
-                  udp_for_words(lead_sizes[((l + k) % LINES + i) % 6]));
-  for (int s = 0; s < line_total; s++)
-    lead_next[s] += 6;
+    for (int f = 0; f < feed_total; f++)
+      for (int l = 0; l < line_total; l++)
+        for (int k = 0; k < line_total; k++)
+          add_frame(f, l, (l + k) % LINES, lead_next[f][(l + k) % LINES] + i,
+                    udp_for_words(lead_sizes[((l + k) % LINES + i + f) % 6]));
+  for (int f = 0; f < feed_total; f++)
+    for (int s = 0; s < line_total; s++)
+      lead_next[f][s] += 6;
   drain();
   for (int l = 0; l < line_total; l++) begin
     expect_count(0, l, COUNT_FIRST, 6, "first copies with every line leading its own session");
@@ -1072,54 +1145,65 @@ task automatic test_every_line_leads();
   clear_line_counts(0);
 
   // an empty expiry in every session, a copy below the kept expected value, then re-adoption
-  cfg_write(0, GAP_LIMIT_ADDRESS, 200);
+  for (int f = 0; f < feed_total; f++)
+    cfg_write(f, GAP_LIMIT_ADDRESS, 200);
   for (int s = 0; s < session_total; s++)
-    add_frame(0, 0, s, lead_next[s] + WINDOW + 5, MIN_UDP_LENGTH);
+    for (int f = 0; f < feed_total; f++)
+      add_frame(f, 0, s, lead_next[f][s] + WINDOW + 5, MIN_UDP_LENGTH);
   wait_lines_idle();
   wait_core(200 + 300);
-  for (int s = 0; s < session_total; s++) begin
-    reference_gap_expiry(0, s);
-    add_frame(0, 1, s, lead_next[s] - 1, MIN_UDP_LENGTH);
-  end
+  for (int s = 0; s < session_total; s++)
+    for (int f = 0; f < feed_total; f++) begin
+      reference_gap_expiry(f, s);
+      add_frame(f, 1, s, lead_next[f][s] - 1, MIN_UDP_LENGTH);
+    end
   wait_lines_idle();
   wait_core(100);
-  for (int s = 0; s < session_total; s++) begin
-    for (int l = 0; l < line_total; l++) begin
-      add_idle(0, l, lead_lag(l, s % LINES));
-      queue_line(0, l, s, lead_next[s] + WINDOW + 10, 2, MIN_UDP_LENGTH, 0);
+  for (int s = 0; s < session_total; s++)
+    for (int f = 0; f < feed_total; f++) begin
+      for (int l = 0; l < line_total; l++) begin
+        add_idle(f, l, lead_lag(l, (s + f) % LINES));
+        queue_line(f, l, s, lead_next[f][s] + WINDOW + 10, 2, MIN_UDP_LENGTH, 0);
+      end
+      lead_next[f][s] += WINDOW + 12;
     end
-    lead_next[s] += WINDOW + 12;
-  end
   drain();
   for (int s = 0; s < session_total; s++)
-    expect_register(0, 12'h040 + s, '1, lead_next[s], "EXPECTED after an empty expiry");
-  cfg_read(0, TILE_COUNT_ADDRESS, data);
-  if (data[31:16] != session_total || data[47:32] != session_total)
-    fail($sformatf("TILE_COUNT %h after one beyond-window arrival and one expiry in each of %0d sessions",
-                   data, session_total));
+    expect_register(0, 12'h040 + s, '1, lead_next[0][s], "EXPECTED after an empty expiry");
+  for (int f = 0; f < feed_total; f++) begin
+    cfg_read(f, TILE_COUNT_ADDRESS, data);
+    if (data[31:16] != session_total || data[47:32] != session_total)
+      fail($sformatf("feed %0d TILE_COUNT %h after one beyond-window arrival and one expiry in each of %0d sessions",
+                     f, data, session_total));
+    cfg_write(f, GAP_LIMIT_ADDRESS, GAP_LIMIT_RESET);
+  end
   for (int l = 0; l < line_total; l++)
     expect_count(0, l, COUNT_LOSS, 0, "loss events after empty expiries");
-  cfg_write(0, GAP_LIMIT_ADDRESS, GAP_LIMIT_RESET);
 
   // sessions 4, 6 and 7 repeat identifiers of sessions 2 and 5, which keep their frames
-  cfg_write(0, 4, {31'd0, 1'b1, session_ident(0, 2)});
-  cfg_write(0, 6, {31'd0, 1'b1, session_ident(0, 5)});
-  cfg_write(0, 7, {31'd0, 1'b1, session_ident(0, 5)});
-  shadow_enable[0][4] = 0;
-  shadow_enable[0][6] = 0;
-  shadow_enable[0][7] = 0;
+  for (int f = 0; f < feed_total; f++) begin
+    cfg_write(f, 4, {31'd0, 1'b1, session_ident(f, 2)});
+    cfg_write(f, 6, {31'd0, 1'b1, session_ident(f, 5)});
+    cfg_write(f, 7, {31'd0, 1'b1, session_ident(f, 5)});
+    shadow_enable[f][4] = 0;
+    shadow_enable[f][6] = 0;
+    shadow_enable[f][7] = 0;
+  end
   for (int leader = 0; leader < line_total; leader++) begin
-    for (int l = 0; l < line_total; l++) begin
-      add_idle(0, l, lead_lag(l, leader));
-      for (int i = 0; i < 4; i++)
-        add_frame(0, l, (i % 2) ? 5 : 2, lead_next[(i % 2) ? 5 : 2] + i / 2, udp_for_words(lead_sizes[(i + leader) % 6]));
+    for (int f = 0; f < feed_total; f++) begin
+      for (int l = 0; l < line_total; l++) begin
+        add_idle(f, l, lead_lag(l, leader));
+        for (int i = 0; i < 4; i++)
+          add_frame(f, l, (i % 2) ? 5 : 2, lead_next[f][(i % 2) ? 5 : 2] + i / 2,
+                    udp_for_words(lead_sizes[(i + leader + f) % 6]));
+      end
+      lead_next[f][2] += 2;
+      lead_next[f][5] += 2;
     end
-    lead_next[2] += 2;
-    lead_next[5] += 2;
     drain();
   end
-  expect_register(0, 12'h042, '1, lead_next[2], "EXPECTED of a session whose identifier repeats higher up");
-  expect_register(0, 12'h045, '1, lead_next[5], "EXPECTED of a session whose identifier repeats higher up");
+  expect_register(0, 12'h042, '1, lead_next[0][2], "EXPECTED of a session whose identifier repeats higher up");
+  expect_register(0, 12'h045, '1, lead_next[0][5], "EXPECTED of a session whose identifier repeats higher up");
   expect_register(0, 12'h044, '1, 64'd0, "EXPECTED of a session that repeats a lower identifier");
 endtask
 

@@ -25,6 +25,8 @@ real worst_latency_ns;
 real ready_low_ns = -1.0e9;
 real reset_ns = -1.0e9;
 int timed_packets;
+longint unsigned delivered_keys[$];
+bit keeping_order;
 
 function automatic int slot_of(int feed, int session);
   return 16 * feed + session;
@@ -271,6 +273,8 @@ function automatic void packet_delivered(int feed, int session, logic [63:0] wor
   end
   slot = slot_of(feed, session);
   n = word_sequence(words[0]);
+  if (keeping_order)
+    delivered_keys.push_back(sequence_key(feed, session, n));
 
   if (have_last[slot] && loose_session[slot] && n <= last_delivered[slot] && restarts[slot] == 0)
     restarts[slot]++;
