@@ -164,7 +164,7 @@ task automatic settle_and_resync(int feed_mask, bit reconfigure, int gap_limit);
 endtask
 
 task automatic test_resets();
-  int busy_feeds = 4;
+  int busy_feeds = 8;
   int unsigned start_wait;
   int phase;
   longint unsigned next[FEEDS];
@@ -826,6 +826,20 @@ task automatic test_config();
   cfg_write(0, GAP_LIMIT_ADDRESS, GAP_LIMIT_RESET);
   write_control(0, 4'hF, UDP_PORT_RESET);
 
+  // each identifier write touches its own session only, on every tile
+  for (int f = 0; f < feed_total; f++) begin
+    for (int s = 0; s < session_total; s++)
+      write_session(f, s, 1'b1);
+    write_session(f, 0, 1'b0);
+    write_session(f, 1, 1'b1);
+    for (int s = 0; s < session_total; s++)
+      expect_register(f, s, 64'h1_FFFF_FFFF, {31'd0, s != 0, session_ident(f, s)}, "SESSION_ID after writes of others");
+    write_session(f, 1, 1'b0);
+    expect_register(f, 0, 64'h1_0000_0000, 64'd0, "SESSION_ID enable after a write of another session");
+    for (int k = COUNT_FIRST; k <= COUNT_LATENCY_MAX; k++)
+      expect_count(f, k % LINES, k, 0, "counter after reset");
+  end
+
   // top registers
   expect_register(TOP, 12'h000, 64'hFF_FFFF, VOTE_WINDOW_RESET, "VOTE_WINDOW after reset");
   expect_register(TOP, 12'h001, 64'hFFFF, 64'd0, "VOTE_THRESHOLD after reset");
@@ -991,6 +1005,26 @@ task automatic vote_phase(int feed_mask, int bad_line, int bad_feeds, int offset
   drain();
 endtask
 
+// Every path is bad in its own set of feeds, and each feed is led by a line that is good
+// there, so that its first copies set the hash that the bad lines miss.
+task automatic vote_round(logic [7:0] bad_feeds[LINES], int offset, logic [3:0] result, string name);
+  int leader;
+  for (int f = 0; f < feed_total; f++) begin
+    leader = 0;
+    while (bad_feeds[leader][f])
+      leader++;
+    for (int l = 0; l < line_total; l++) begin
+      add_idle(f, l, (l == leader) ? 0 : 3);
+      for (int i = 0; i < 70; i++)
+        add_frame(f, l, 0, feed_base(f) + offset + i, MIN_UDP_LENGTH, END_CLEAN,
+                  bad_feeds[l][f] ? 7 + offset : 0);
+    end
+  end
+  wait_core(1400);
+  expect_register(TOP, 12'h002, 64'hF, result, name);
+  drain();
+endtask
+
 task automatic test_vote();
   power_on();
   configure_feeds(8'hFF, 1);
@@ -1023,12 +1057,32 @@ task automatic test_vote();
   // a threshold above the events in a window makes every voting tile call the path good
   cfg_write(TOP, 12'h001, 1000);
   vote_phase(8'h03, 2, 2, 350, 4'hF, "VOTE_RESULT with the threshold above the events");
+
+  // a threshold below the events, four bad feeds against four on two paths and three
+  // against five on the others, with every feed on each side of every path once
+  cfg_write(TOP, 12'h001, 10);
+  configure_feeds(8'hFF, 1);
+  vote_round('{8'h0F, 8'hF0, 8'h07, 8'hE0}, 420, 4'hC, "VOTE_RESULT with ties on paths 0 and 1");
+  vote_round('{8'h07, 8'hE0, 8'h0F, 8'hF0}, 490, 4'h3, "VOTE_RESULT with ties on paths 2 and 3");
+  vote_round('{8'hE0, 8'h07, 8'hF0, 8'h0F}, 560, 4'h3, "VOTE_RESULT with ties on paths 2 and 3");
+  vote_round('{8'hF0, 8'h0F, 8'hE0, 8'h07}, 630, 4'hC, "VOTE_RESULT with ties on paths 0 and 1");
 endtask
 
 // every line leads in turn
 
 int lead_sizes[6] = '{8, 9, 22, 23, 40, 150};
 longint unsigned lead_next[FEEDS][16];
+
+// header drops of each kind, so that every line sees several
+end_kind_t drop_kinds[6] = '{END_CLEAN, END_CLEAN, END_CLEAN, END_EARLY, END_RUNT, END_NO_BODY};
+header_fault_t drop_faults[6] = '{FAULT_PORT, FAULT_ETHERTYPE, FAULT_SESSION, FAULT_NONE, FAULT_NONE, FAULT_NONE};
+
+// the same number of words with every count of unused bytes, above the minimum length
+function automatic int lead_length(int words, int turn);
+  if (words == MIN_FRAME_WORDS)
+    return udp_for_words(words) + turn % 5;
+  return udp_for_words(words) + turn % 8 - 3;
+endfunction
 
 function automatic int lead_lag(int line, int leader);
   return (line == leader) ? 0 : 2 + (line - leader + LINES) % LINES;
@@ -1053,7 +1107,7 @@ task automatic lead_round(int leader, int frames);
   late_bad = (leader + 1) % LINES;
   for (int f = 0; f < feed_total; f++)
     for (int l = 0; l < line_total; l++) begin
-      add_frame(f, l, 0, 0, MIN_UDP_LENGTH, END_CLEAN, 0, FAULT_PORT);
+      add_frame(f, l, 0, 0, MIN_UDP_LENGTH, drop_kinds[(f + leader) % 6], 0, drop_faults[(f + leader) % 6]);
       add_idle(f, l, lead_lag(l, leader));
     end
   for (int i = 0; i < frames; i++) begin
@@ -1067,7 +1121,7 @@ task automatic lead_round(int leader, int frames);
           kind = END_TRUNCATED;
         if (l == late_bad && i == 5)
           kind = END_MAC_ERROR;
-        add_frame(f, l, session, lead_next[f][session], udp_for_words(lead_sizes[(i + leader + f) % 6]), kind);
+        add_frame(f, l, session, lead_next[f][session], lead_length(lead_sizes[(i + leader + f) % 6], i + f), kind);
       end
       lead_next[f][session]++;
     end
@@ -1108,7 +1162,7 @@ task automatic test_every_line_leads();
       clear_line_counts(f);
     end else begin
       for (int l = 0; l < line_total; l++)
-        for (int k = COUNT_FIRST; k <= COUNT_BAD_END; k++)
+        for (int k = COUNT_FIRST; k <= COUNT_HEADER_DROP; k++)
           cfg_write(f, line_count_address(l, k), 64'd0);
     end
     cfg_write(f, TILE_COUNT_ADDRESS, 64'd0);
@@ -1125,6 +1179,7 @@ task automatic test_every_line_leads();
       expect_count(f, l, COUNT_LOSS, 0, "loss events after every line led");
       expect_count(f, l, COUNT_MISMATCH, 0, "mismatches after every line led");
       expect_count(f, l, COUNT_BAD_END, 3, "bad ends after every line led");
+      expect_count(f, l, COUNT_HEADER_DROP, 4, "header drops after every line led");
     end
 
   // every line leads its own session at once, so first copies meet at the banks
