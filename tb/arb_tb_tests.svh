@@ -608,7 +608,7 @@ task automatic test_gaps();
   test_store_limits();
 endtask
 
-// the store at its limits, on every feed at once
+// store limits on every feed
 
 function automatic void add_every_feed(int line, int session, longint unsigned number, int udp_length);
   for (int f = 0; f < feed_total; f++)
@@ -653,7 +653,7 @@ task automatic test_store_limits();
       add_every_feed(l, s, (s == 0) ? first : (s == 1) ? second : (s == 4) ? single : third, MIN_UDP_LENGTH);
   drain();
 
-  // even offsets only, then the rest in order, each odd number releasing the next even one
+  // even offsets held alone
   for (int i = WINDOW; i >= 2; i -= 2)
     add_every_feed(0, 2, third + 1 + i, MIN_UDP_LENGTH);
   idle_every_feed(1, (WINDOW / 2 + 2) * MIN_FRAME_WORDS);
@@ -669,9 +669,9 @@ task automatic test_store_limits();
   third = third + WINDOW + 2;
   cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
 
-  // session 0 holds every offset from 32 down to 1, sessions 2 and 3 one each and session 1
-  // eighteen more, which leaves exactly the reserve, so session 1's next held number is
-  // refused and only line 3 brings it
+  // every offset held, then the reserve
+  // 32 + 1 + 1 + 18 held packets leave exactly the reserve, so session 1's next held number
+  // is refused and only line 3 brings it
   add_every_feed(2, 2, third + 1, MIN_UDP_LENGTH);
   add_every_feed(3, 3, third + 1, MIN_UDP_LENGTH);
   for (int i = WINDOW; i >= 1; i--)
@@ -688,8 +688,8 @@ task automatic test_store_limits();
   expect_register(0, TILE_COUNT_ADDRESS, 64'hFFFF_FFFF, tile_before + 64'h1_0001,
                   "TILE_COUNT after a refused held packet and a beyond-window arrival");
 
-  // two runs start in one line cycle, and an in-order number of another session that
-  // comes while the second run waits must leave behind it; two short runs follow
+  // runs meeting at the release
+  // an in-order number of session 4 is decided while session 1's run waits, so it leaves after that run
   keeping_order = 1;
   delivered_keys.delete();
   add_every_feed(2, 0, first + 1, MIN_UDP_LENGTH);
@@ -723,8 +723,7 @@ task automatic test_store_limits();
   expect_register(0, 12'h043, '1, third + 2, "EXPECTED after a run of 2");
   expect_free_space(0, 64, 64, "STATUS after the runs left");
 
-  // held packets of several blocks are discarded by an identifier write while the last of
-  // them is still being written, and session 1 holds packets beside them
+  // discard of multi-block packets in mid-write
   write_every_feed(2);
   discarded = 7000;
   for (int l = 0; l < line_total; l++)
@@ -739,7 +738,7 @@ task automatic test_store_limits();
   wait_lines_idle();
   wait_core(100);
 
-  // session 1's held packets stay whole while new packets take the space given back
+  // space given back beside held packets
   for (int l = 0; l < line_total; l++)
     for (int f = 0; f < feed_total; f++)
       queue_line(f, l, 3, third + 2, 6, udp_for_words(held_words[l]), l);
@@ -753,8 +752,7 @@ task automatic test_store_limits();
       queue_line(f, l, 2, discarded + 100, 4, udp_for_words(held_words[l]), l);
   drain();
 
-  // out_ready low until every block and descriptor is taken by released packets; the
-  // numbers refused meanwhile come from the lagging lines once the store has drained
+  // store full behind out_ready low
   write_every_feed(3);
   first = 30000;
   cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
@@ -768,7 +766,7 @@ task automatic test_store_limits();
     @(posedge clk_line);
   wait_line(100);
 
-  // refused numbers leave behind a lagging line's copy, so no latency bound applies here
+  // refused numbers leave behind a lagging line's copy, so no latency bound applies to them
   foreach (copies[i])
     if (copies[i].session == 3 && copies[i].seq >= first)
       copies[i].timed = 0;
@@ -826,7 +824,7 @@ task automatic test_config();
   cfg_write(0, GAP_LIMIT_ADDRESS, GAP_LIMIT_RESET);
   write_control(0, 4'hF, UDP_PORT_RESET);
 
-  // each identifier write touches its own session only, on every tile
+  // identifier writes on every tile
   for (int f = 0; f < feed_total; f++) begin
     for (int s = 0; s < session_total; s++)
       write_session(f, s, 1'b1);
@@ -923,8 +921,7 @@ task automatic test_config();
     fail("line 2 latency sum cleared by a write of line 1");
   cfg_write(0, TILE_COUNT_ADDRESS, 64'd0);
 
-  // single late copies on every line of every feed, each further behind, so that the
-  // maximum follows each new copy's own latency
+  // latency maximum over single late copies
   configure_feeds(8'hFE, 1);
   n = n + 10;
   for (int late = 0; late < line_total; late++) begin
@@ -955,7 +952,7 @@ task automatic test_config();
     end
   end
 
-  // an idle tile answers after a long quiet stretch, every time
+  // idle tiles read repeatedly
   #(2000.0);
   expect_register(6, STATUS_ADDRESS, 64'hF, 64'hF, "STATUS of an idle tile");
   for (int i = 0; i < 3; i++) begin
@@ -1005,8 +1002,7 @@ task automatic vote_phase(int feed_mask, int bad_line, int bad_feeds, int offset
   drain();
 endtask
 
-// Every path is bad in its own set of feeds, and each feed is led by a line that is good
-// there, so that its first copies set the hash that the bad lines miss.
+// each feed is led by a line that is good there, so that the bad lines are the ones that mismatch
 task automatic vote_round(logic [7:0] bad_feeds[LINES], int offset, logic [3:0] result, string name);
   int leader;
   for (int f = 0; f < feed_total; f++) begin
@@ -1058,8 +1054,7 @@ task automatic test_vote();
   cfg_write(TOP, 12'h001, 1000);
   vote_phase(8'h03, 2, 2, 350, 4'hF, "VOTE_RESULT with the threshold above the events");
 
-  // a threshold below the events, four bad feeds against four on two paths and three
-  // against five on the others, with every feed on each side of every path once
+  // ties and majorities above the threshold
   cfg_write(TOP, 12'h001, 10);
   configure_feeds(8'hFF, 1);
   vote_round('{8'h0F, 8'hF0, 8'h07, 8'hE0}, 420, 4'hC, "VOTE_RESULT with ties on paths 0 and 1");
@@ -1073,11 +1068,11 @@ endtask
 int lead_sizes[6] = '{8, 9, 22, 23, 40, 150};
 longint unsigned lead_next[FEEDS][16];
 
-// header drops of each kind, so that every line sees several
+// header drop kinds
 end_kind_t drop_kinds[6] = '{END_CLEAN, END_CLEAN, END_CLEAN, END_EARLY, END_RUNT, END_NO_BODY};
 header_fault_t drop_faults[6] = '{FAULT_PORT, FAULT_ETHERTYPE, FAULT_SESSION, FAULT_NONE, FAULT_NONE, FAULT_NONE};
 
-// the same number of words with every count of unused bytes, above the minimum length
+// every count of unused bytes
 function automatic int lead_length(int words, int turn);
   if (words == MIN_FRAME_WORDS)
     return udp_for_words(words) + turn % 5;
@@ -1094,9 +1089,8 @@ task automatic clear_line_counts(int feed);
       cfg_write(feed, line_count_address(l, k), 64'd0);
 endtask
 
-// The bench's clocks are exactly 3 to 1, so a copy d line cycles behind is 3d core cycles
-// late, one less where the phases meet. The leader's last two first copies end bad, and one
-// late copy on the next line. Every feed carries the round, and feed 0's counters are read.
+// the bench's clocks are exactly 3 to 1, so a copy d line cycles behind is 3d core cycles
+// late, or one less where the phases meet
 task automatic lead_round(int leader, int frames);
   int session;
   int late_bad;
@@ -1182,7 +1176,7 @@ task automatic test_every_line_leads();
       expect_count(f, l, COUNT_HEADER_DROP, 4, "header drops after every line led");
     end
 
-  // every line leads its own session at once, so first copies meet at the banks
+  // four leaders at once at the banks
   for (int i = 0; i < 6; i++)
     for (int f = 0; f < feed_total; f++)
       for (int l = 0; l < line_total; l++)
@@ -1199,7 +1193,7 @@ task automatic test_every_line_leads();
   end
   clear_line_counts(0);
 
-  // an empty expiry in every session, a copy below the kept expected value, then re-adoption
+  // empty expiry in every session
   for (int f = 0; f < feed_total; f++)
     cfg_write(f, GAP_LIMIT_ADDRESS, 200);
   for (int s = 0; s < session_total; s++)
@@ -1235,7 +1229,7 @@ task automatic test_every_line_leads();
   for (int l = 0; l < line_total; l++)
     expect_count(0, l, COUNT_LOSS, 0, "loss events after empty expiries");
 
-  // sessions 4, 6 and 7 repeat identifiers of sessions 2 and 5, which keep their frames
+  // repeated identifiers, lower index wins
   for (int f = 0; f < feed_total; f++) begin
     cfg_write(f, 4, {31'd0, 1'b1, session_ident(f, 2)});
     cfg_write(f, 6, {31'd0, 1'b1, session_ident(f, 5)});
