@@ -36,6 +36,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = [
+    "cfg_wdata[33]", "cfg_wdata[34]", "cfg_wdata[35]", "cfg_wdata[36]", "cfg_wdata[37]", "cfg_wdata[38]", "cfg_wdata[39]", "cfg_wdata[40]",
+    "cfg_wdata[41]", "cfg_wdata[42]", "cfg_wdata[43]", "cfg_wdata[44]", "cfg_wdata[45]", "cfg_wdata[46]", "cfg_wdata[47]", "cfg_wdata[48]",
+    "cfg_wdata[49]", "cfg_wdata[50]", "cfg_wdata[51]", "cfg_wdata[52]", "cfg_wdata[53]", "cfg_wdata[54]", "cfg_wdata[55]", "cfg_wdata[56]",
+    "cfg_wdata[57]", "cfg_wdata[58]", "cfg_wdata[59]", "cfg_wdata[60]", "cfg_wdata[61]", "cfg_wdata[62]", "cfg_wdata[63]",
+    "ts_value[15]", "ts_value[16]", "ts_value[17]", "ts_value[18]", "ts_value[19]", "ts_value[20]", "ts_value[21]", "ts_value[22]",
+    "ts_value[23]", "ts_value[24]", "ts_value[25]", "ts_value[26]", "ts_value[27]", "ts_value[28]", "ts_value[29]", "ts_value[30]",
+    "ts_value[31]", "ts_value[32]", "ts_value[33]", "ts_value[34]", "ts_value[35]", "ts_value[36]", "ts_value[37]", "ts_value[38]",
+    "ts_value[39]", "ts_value[40]", "ts_value[41]", "ts_value[42]", "ts_value[43]", "ts_value[44]", "ts_value[45]", "ts_value[46]",
+    "ts_value[47]", "ts_value[48]", "ts_value[49]", "ts_value[50]", "ts_value[51]", "ts_value[52]", "ts_value[53]", "ts_value[54]",
+    "ts_value[55]", "ts_value[56]", "ts_value[57]", "ts_value[58]", "ts_value[59]", "ts_value[60]", "ts_value[61]", "ts_value[62]",
+    "ts_value[63]"
+]
+reason = "the widest tile register takes 33 bits of write data, and the sequence table keeps 15 bits of the timestamp, while both buses stay 64 bits wide at the port"
+
 # Port budgets follow the top. The line inputs see the top's 1.02 ns at the die edge plus 60 ps for
 # the edge buffer and the short wire to the tile's north edge. Egress, configuration and statistics
 # outputs leave from tile registers and keep 0.5 ns for the top's wire to its first spine register.
@@ -66,6 +83,11 @@ from = ["u_ingress*.u_fifo.write_gray*", "u_ingress*.u_fifo.read_gray*"]
 reason = "FIFO pointers cross in Gray code through two-stage synchronizers"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_ingress*.u_fifo.control_flag"]
+reason = "per-entry frame flags of the line FIFO, written on clk_line and read on clk_core only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["line_active*"]
 reason = "line activity flags for the tile root gate, one bit each"
@@ -75,9 +97,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_line_n"]
 modes = ["func"]
 reason = "each port reset passes a three-stage synchronizer in each clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_line_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are part of the chains and take their scan inputs"
