@@ -31,29 +31,41 @@ foreach inst [$block getInsts] {
 # tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-    -max_skew $clock_skew_limit -apply_ndr none
+    -max_skew $clock_skew_limit -max_sink_slew $clock_slew_limit -apply_ndr none
 
-# memories back on the register tree
+# Each memory takes its own buffer, fed from the net ahead of the nearest register leaf, because a
+# memory's clock pin loads a leaf like a few dozen flops and would arrive late with a slow edge.
+set clock_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set count 0
 foreach entry $memory_clocks {
     lassign $entry term old_net registers
     lassign [$term getAvgXY] found pin_x pin_y
-    set best $old_net
+    set parent $old_net
     set best_distance 1e18
     foreach sink $registers {
-        set leaf [$sink getNet]
-        foreach driver [$leaf getITerms] {
+        foreach driver [[$sink getNet] getITerms] {
             if {![$driver isOutputSignal]} continue
             lassign [[$driver getInst] getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance < $best_distance} {
-                set best $leaf
+                set input [[$driver getInst] findITerm A]
+                set parent [expr {$input eq "NULL" ? [$driver getNet] : [$input getNet]}]
                 set best_distance $distance
             }
         }
     }
-    $term connect $best
-    puts "clock: [[$term getInst] getName]/[[$term getMTerm] getName] on [$best getName]"
+    set buffer [odb::dbInst_create $block $clock_master memory_clock_buffer_$count]
+    set net [odb::dbNet_create $block memory_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $term connect $net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "clock: [[$term getInst] getName]/[[$term getMTerm] getName] behind [$buffer getName] on [$parent getName]"
+    incr count
 }
+global_connect
 
 detailed_placement
 

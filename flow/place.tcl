@@ -6,7 +6,8 @@ source flow/wire_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# electrical repair, the scan enable's tree among it
+# a buffer on every port, then electrical repair, the scan enable's tree among it
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -12,7 +12,9 @@ define_pdn_grid -name core -pins $supply_pin_layer
 foreach layer $rail_layers {
     add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
 }
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The memories draw their current from the M6 straps through M5 alone, and the tile's share of the
+# drop is 0.4%, so M5 gets wide straps at half the M6 pitch.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

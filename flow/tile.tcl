@@ -34,6 +34,7 @@ set slvt_limit 0.28
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_skew_limit 40
+set clock_slew_limit 40
 set hold_margin 6
 
 # routing and fill
