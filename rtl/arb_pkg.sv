@@ -6,9 +6,9 @@ package arb_pkg;
   parameter int LINES = 4;
   parameter int FEEDS = 8;
 
-  // scan chains: per tile one on clk_core and one on clk_line, one for the top's own registers
+  // scan chains: per tile and for the top, one on clk_core and one on clk_line
   parameter int TILE_CHAINS = 2;
-  parameter int TOP_CHAINS = 2 * FEEDS + 1;
+  parameter int TOP_CHAINS = 2 * FEEDS + 2;
 
   // held bitmap and sequence-table slots per session
   parameter int WINDOW = 32;

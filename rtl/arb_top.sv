@@ -35,6 +35,14 @@ module arb_top import arb_pkg::*; (
   localparam int WORD_BITS = 71;
 
   logic rst_core;
+  logic rst_line;
+
+  logic [FEEDS*LINES-1:0] edge_valid;
+  logic [FEEDS*LINES-1:0] edge_sop;
+  logic [FEEDS*LINES-1:0] edge_eop;
+  logic [FEEDS*LINES*3-1:0] edge_empty;
+  logic [FEEDS*LINES-1:0] edge_error;
+  logic [FEEDS*LINES*64-1:0] edge_data;
 
   logic [FEEDS-1:0] egr_valid;
   logic [FEEDS-1:0] egr_ready;
@@ -85,18 +93,47 @@ module arb_top import arb_pkg::*; (
     .rst_sync(rst_core)
   );
 
+  sync_reset u_line_reset (
+    .clk(clk_line),
+    .rst_n_async(rst_line_n),
+    .rst_sync(rst_line)
+  );
+
+  // line capture at the die edge
+  // The tiles take their line pins from these registers rather than from the
+  // ports, so the port budget counts from registers on the top's own tree.
+  for (genvar line = 0; line < FEEDS * LINES; line++) begin : gen_edge
+    line_edge u_edge (
+      .clk_line(clk_line),
+      .rst(rst_line),
+      .scan_en(scan_en),
+      .line_valid(line_valid[line]),
+      .line_sop(line_sop[line]),
+      .line_eop(line_eop[line]),
+      .line_error(line_error[line]),
+      .line_empty(line_empty[3*line+:3]),
+      .line_data(line_data[64*line+:64]),
+      .word_valid(edge_valid[line]),
+      .word_sop(edge_sop[line]),
+      .word_eop(edge_eop[line]),
+      .word_error(edge_error[line]),
+      .word_empty(edge_empty[3*line+:3]),
+      .word_data(edge_data[64*line+:64])
+    );
+  end
+
   // tiles
   arb_tile u_tile0 (
     .clk_core(clk_core),
     .clk_line(clk_line),
     .rst_core_n(rst_core_n),
     .rst_line_n(rst_line_n),
-    .line_valid(line_valid[3:0]),
-    .line_sop(line_sop[3:0]),
-    .line_eop(line_eop[3:0]),
-    .line_error(line_error[3:0]),
-    .line_empty(line_empty[11:0]),
-    .line_data(line_data[255:0]),
+    .line_valid(edge_valid[3:0]),
+    .line_sop(edge_sop[3:0]),
+    .line_eop(edge_eop[3:0]),
+    .line_error(edge_error[3:0]),
+    .line_empty(edge_empty[11:0]),
+    .line_data(edge_data[255:0]),
     .egr_valid(egr_valid[0]),
     .egr_ready(egr_ready[0]),
     .egr_data(egr_data[63:0]),
@@ -127,12 +164,12 @@ module arb_top import arb_pkg::*; (
     .clk_line(clk_line),
     .rst_core_n(rst_core_n),
     .rst_line_n(rst_line_n),
-    .line_valid(line_valid[7:4]),
-    .line_sop(line_sop[7:4]),
-    .line_eop(line_eop[7:4]),
-    .line_error(line_error[7:4]),
-    .line_empty(line_empty[23:12]),
-    .line_data(line_data[511:256]),
+    .line_valid(edge_valid[7:4]),
+    .line_sop(edge_sop[7:4]),
+    .line_eop(edge_eop[7:4]),
+    .line_error(edge_error[7:4]),
+    .line_empty(edge_empty[23:12]),
+    .line_data(edge_data[511:256]),
     .egr_valid(egr_valid[1]),
     .egr_ready(egr_ready[1]),
     .egr_data(egr_data[127:64]),
@@ -163,12 +200,12 @@ module arb_top import arb_pkg::*; (
     .clk_line(clk_line),
     .rst_core_n(rst_core_n),
     .rst_line_n(rst_line_n),
-    .line_valid(line_valid[11:8]),
-    .line_sop(line_sop[11:8]),
-    .line_eop(line_eop[11:8]),
-    .line_error(line_error[11:8]),
-    .line_empty(line_empty[35:24]),
-    .line_data(line_data[767:512]),
+    .line_valid(edge_valid[11:8]),
+    .line_sop(edge_sop[11:8]),
+    .line_eop(edge_eop[11:8]),
+    .line_error(edge_error[11:8]),
+    .line_empty(edge_empty[35:24]),
+    .line_data(edge_data[767:512]),
     .egr_valid(egr_valid[2]),
     .egr_ready(egr_ready[2]),
     .egr_data(egr_data[191:128]),
@@ -199,12 +236,12 @@ module arb_top import arb_pkg::*; (
     .clk_line(clk_line),
     .rst_core_n(rst_core_n),
     .rst_line_n(rst_line_n),
-    .line_valid(line_valid[15:12]),
-    .line_sop(line_sop[15:12]),
-    .line_eop(line_eop[15:12]),
-    .line_error(line_error[15:12]),
-    .line_empty(line_empty[47:36]),
-    .line_data(line_data[1023:768]),
+    .line_valid(edge_valid[15:12]),
+    .line_sop(edge_sop[15:12]),
+    .line_eop(edge_eop[15:12]),
+    .line_error(edge_error[15:12]),
+    .line_empty(edge_empty[47:36]),
+    .line_data(edge_data[1023:768]),
     .egr_valid(egr_valid[3]),
     .egr_ready(egr_ready[3]),
     .egr_data(egr_data[255:192]),
@@ -235,12 +272,12 @@ module arb_top import arb_pkg::*; (
     .clk_line(clk_line),
     .rst_core_n(rst_core_n),
     .rst_line_n(rst_line_n),
-    .line_valid(line_valid[19:16]),
-    .line_sop(line_sop[19:16]),
-    .line_eop(line_eop[19:16]),
-    .line_error(line_error[19:16]),
-    .line_empty(line_empty[59:48]),
-    .line_data(line_data[1279:1024]),
+    .line_valid(edge_valid[19:16]),
+    .line_sop(edge_sop[19:16]),
+    .line_eop(edge_eop[19:16]),
+    .line_error(edge_error[19:16]),
+    .line_empty(edge_empty[59:48]),
+    .line_data(edge_data[1279:1024]),
     .egr_valid(egr_valid[4]),
     .egr_ready(egr_ready[4]),
     .egr_data(egr_data[319:256]),
@@ -271,12 +308,12 @@ module arb_top import arb_pkg::*; (
     .clk_line(clk_line),
     .rst_core_n(rst_core_n),
     .rst_line_n(rst_line_n),
-    .line_valid(line_valid[23:20]),
-    .line_sop(line_sop[23:20]),
-    .line_eop(line_eop[23:20]),
-    .line_error(line_error[23:20]),
-    .line_empty(line_empty[71:60]),
-    .line_data(line_data[1535:1280]),
+    .line_valid(edge_valid[23:20]),
+    .line_sop(edge_sop[23:20]),
+    .line_eop(edge_eop[23:20]),
+    .line_error(edge_error[23:20]),
+    .line_empty(edge_empty[71:60]),
+    .line_data(edge_data[1535:1280]),
     .egr_valid(egr_valid[5]),
     .egr_ready(egr_ready[5]),
     .egr_data(egr_data[383:320]),
@@ -307,12 +344,12 @@ module arb_top import arb_pkg::*; (
     .clk_line(clk_line),
     .rst_core_n(rst_core_n),
     .rst_line_n(rst_line_n),
-    .line_valid(line_valid[27:24]),
-    .line_sop(line_sop[27:24]),
-    .line_eop(line_eop[27:24]),
-    .line_error(line_error[27:24]),
-    .line_empty(line_empty[83:72]),
-    .line_data(line_data[1791:1536]),
+    .line_valid(edge_valid[27:24]),
+    .line_sop(edge_sop[27:24]),
+    .line_eop(edge_eop[27:24]),
+    .line_error(edge_error[27:24]),
+    .line_empty(edge_empty[83:72]),
+    .line_data(edge_data[1791:1536]),
     .egr_valid(egr_valid[6]),
     .egr_ready(egr_ready[6]),
     .egr_data(egr_data[447:384]),
@@ -343,12 +380,12 @@ module arb_top import arb_pkg::*; (
     .clk_line(clk_line),
     .rst_core_n(rst_core_n),
     .rst_line_n(rst_line_n),
-    .line_valid(line_valid[31:28]),
-    .line_sop(line_sop[31:28]),
-    .line_eop(line_eop[31:28]),
-    .line_error(line_error[31:28]),
-    .line_empty(line_empty[95:84]),
-    .line_data(line_data[2047:1792]),
+    .line_valid(edge_valid[31:28]),
+    .line_sop(edge_sop[31:28]),
+    .line_eop(edge_eop[31:28]),
+    .line_error(edge_error[31:28]),
+    .line_empty(edge_empty[95:84]),
+    .line_data(edge_data[2047:1792]),
     .egr_valid(egr_valid[7]),
     .egr_ready(egr_ready[7]),
     .egr_data(egr_data[511:448]),
@@ -375,7 +412,7 @@ module arb_top import arb_pkg::*; (
   );
 
   // the top's own chains are stitched after placement
-  assign scan_out[TOP_CHAINS-1] = 1'b0;
+  assign scan_out[TOP_CHAINS-1:2*FEEDS] = '0;
 
   // shared services at the spine centre
   timestamp u_timestamp (
