@@ -16,6 +16,7 @@
     "rtl/health_vote.sv",
     "rtl/host_decoder.sv",
     "rtl/line_capture.sv",
+    "rtl/line_edge.sv",
     "rtl/line_fifo.sv",
     "rtl/line_framer.sv",
     "rtl/line_ingress.sv",
