@@ -1,5 +1,7 @@
 rtl/arb_pkg.sv
 rtl/sync_reset.sv
+rtl/clock_gate.sv
+rtl/line_edge.sv
 rtl/merge_spine.sv
 rtl/merge_packer.sv
 rtl/merge_arbiter.sv

@@ -28,6 +28,7 @@ rtl/body_buffer.sv
 rtl/line_stats.sv
 rtl/tile_config.sv
 rtl/arb_tile.sv
+rtl/line_edge.sv
 rtl/merge_spine.sv
 rtl/merge_packer.sv
 rtl/merge_arbiter.sv

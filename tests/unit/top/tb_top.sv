@@ -315,6 +315,69 @@ module tb_top;
     wait_replies(200);
   endtask
 
+  // line words reach the tile pins one line cycle after the ports
+  logic [31:0] port_valid;
+  logic [31:0] port_sop;
+  logic [31:0] port_eop;
+  logic [31:0] port_error;
+  logic [95:0] port_empty;
+  logic [2047:0] port_data;
+  logic port_reset;
+  logic [31:0] port_valid_before = '0;
+  int edge_words = 0;
+  int edge_wakes = 0;
+
+  always @(posedge clk_line) begin
+    port_valid_before = port_valid;
+    port_valid = line_valid;
+    port_sop = line_sop;
+    port_eop = line_eop;
+    port_error = line_error;
+    port_empty = line_empty;
+    port_data = line_data;
+    port_reset = dut.rst_line;
+    #100;
+    if (port_reset === 1'b1) begin
+      if (dut.edge_valid !== '0) begin
+        fail($sformatf("line valids %h at the tile pins in a line reset", dut.edge_valid));
+      end
+    end else if (port_reset === 1'b0) begin
+      for (int line = 0; line < 32; line++) begin
+        if (dut.edge_valid[line] !== port_valid[line]) begin
+          fail($sformatf("line %0d: valid %b at the tile pins after %b at the port", line,
+                         dut.edge_valid[line], port_valid[line]));
+        end else if (port_valid[line]) begin
+          edge_words++;
+          edge_wakes += int'(!port_valid_before[line]);
+          if (dut.edge_sop[line] !== port_sop[line] || dut.edge_eop[line] !== port_eop[line]
+              || dut.edge_error[line] !== port_error[line]
+              || dut.edge_empty[3*line+:3] !== port_empty[3*line+:3]
+              || dut.edge_data[64*line+:64] !== port_data[64*line+:64]) begin
+            fail($sformatf("line %0d: word at the tile pins differs from the port's", line));
+          end
+        end
+      end
+    end
+  end
+
+  // random words with idle gaps on paths 2 and 3, which the tile model leaves unused
+  bit side_traffic = 0;
+
+  always @(negedge clk_line) begin
+    if (side_traffic) begin
+      for (int feed = 0; feed < FEEDS; feed++) begin
+        for (int path = 2; path < LINES; path++) begin
+          line_valid[4*feed+path] <= $urandom_range(4) > 1;
+          line_sop[4*feed+path] <= $urandom_range(1);
+          line_eop[4*feed+path] <= $urandom_range(1);
+          line_error[4*feed+path] <= $urandom_range(1);
+          line_empty[3*(4*feed+path)+:3] <= 3'($urandom_range(7));
+          line_data[256*feed+64*path+:64] <= {$urandom, $urandom};
+        end
+      end
+    end
+  end
+
   // random backpressure
   logic [15:0] lfsr = 16'hACE1;
 
@@ -327,13 +390,24 @@ module tb_top;
     for (int tag = 0; tag < 256; tag++) begin
       reply_pending[tag] = 0;
     end
+    // The tile model reads its feed number from line 0's data, which now reaches
+    // it only with a valid word, so send one while the model is held in reset.
     for (int feed = 0; feed < FEEDS; feed++) begin
       line_data[256*feed+:3] = 3'(feed);
     end
     repeat (8) @(posedge clk_core);
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      line_valid[4*feed] <= 1'b1;
+    end
+    repeat (4) @(posedge clk_core);
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      line_valid[4*feed] <= 1'b0;
+    end
+    repeat (18) @(posedge clk_core);
     rst_core_n <= 1'b1;
     rst_line_n <= 1'b1;
     repeat (8) @(posedge clk_core);
+    side_traffic = 1;
 
     // top registers after reset
     host_read(4'd8, 12'h000, 4'd0, 64'd65536);
@@ -431,6 +505,17 @@ module tb_top;
 
     // bad lines in tiles that accept nothing do not vote, the result stays
     vote_phase(4'b1111, 8, 1'b0, 64'hB);
+
+    // a line reset clears the capture stage while words keep coming
+    rst_line_n <= 1'b0;
+    repeat (30) @(posedge clk_core);
+    rst_line_n <= 1'b1;
+    repeat (60) @(posedge clk_core);
+    side_traffic = 0;
+    $display("capture stage: %0d words, %0d after an idle line cycle", edge_words, edge_wakes);
+    if (edge_wakes == 0) begin
+      fail("no word after an idle line cycle");
+    end
 
     if (errors == 0 && replies > 0 && beats > 0) begin
       $display("PASS: %0d beats, %0d replies", beats, replies);
