@@ -5,10 +5,10 @@ Before design work the plan was worked through case by case for ordinary operati
 limits, errors and mode changes, and budgets. A second pass on the fixed plan found
 six more cases (R1 to R6). Model checking of the sequence rules and the engine pipeline
 (``model/murphi``) found five more (M1 to M5), and the directed cases written for them
-in the sequence unit bench (``tests/unit/seq``) found M6. Each row gives the failing
-case, its severity, the fix or the reason for none, and what covers it. Bench runs are
-named as in the specification, section Verification, and model tests are in
-``model/``. No requirement was eased.
+in the sequence unit bench (``tests/unit/seq``) found M6, and the first layout of the
+top found L1. Each row gives the failing case, its severity, the fix or the reason for
+none, and what covers it. Bench runs are named as in the specification, section
+Verification, and model tests are in ``model/``. No requirement was eased.
 
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | Id  | Severity | Failing case                                 | Fix                                    | Covered by                     |
@@ -145,6 +145,15 @@ named as in the specification, section Verification, and model tests are in
 |     |          | the session is adopted again. The late flag  | and the request goes through the loop. |                                |
 |     |          | is then trusted, and a number above the new  |                                        |                                |
 |     |          | expected value is answered LATE.             |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| L1  | serious  | The line ports drive the tiles' line pins    | A gated capture register for every     | sign-off slack at the top, top |
+|     |          | with no ``clk_line`` register in the top.    | line bit at the die edge, balanced     | unit bench                     |
+|     |          | Their budget counts from the clock port,     | with the top's tree, whose gate enable |                                |
+|     |          | while the tiles' capture flops are clocked   | is the ``line_valid`` port without a   |                                |
+|     |          | about 600 ps later through the top's tree    | register. The tiles take their line    |                                |
+|     |          | and the tile's, so every one of the 2,272    | pins from these registers, one line    |                                |
+|     |          | line inputs fails hold, by up to 0.41 ns at  | cycle later. Chain 17 holds them.      |                                |
+|     |          | the slow corner and 0.30 ns at the fast one. |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 
 Noted, not a fault: hold repair on the fake SRAMs' inputs (about 50 ps at every corner)

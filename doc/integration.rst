@@ -25,7 +25,8 @@ Clocks
 
 The block's tree starts at the clock ports in the north channel between tile columns 1
 and 2 and reaches every register within 595 ps, with at most 100 ps of skew. Port
-budgets are given against the mean clock arrival at the registers.
+budgets are given against the mean clock arrival at the registers. Every line port
+goes to a capture register at the die edge on the block's own ``clk_line`` tree.
 
 
 Resets
@@ -128,6 +129,8 @@ Scan
 | to 15 odd)    |              |                      |
 +---------------+--------------+----------------------+
 | 16            | ``clk_core`` | top core side        |
++---------------+--------------+----------------------+
+| 17            | ``clk_line`` | top line capture     |
 +---------------+--------------+----------------------+
 
 ``scan_en`` at 1 selects the scan inputs of every flip-flop and opens every clock gate.

@@ -64,15 +64,15 @@ Top ports
 +-----------------+-----+-------+--------------+---------------------------------------------------------+
 | ``scan_en``     | in  | 1     |              | shift enable, 0 in the functional mode                  |
 +-----------------+-----+-------+--------------+---------------------------------------------------------+
-| ``scan_in``     | in  | 17    | chain's      | chain inputs                                            |
+| ``scan_in``     | in  | 18    | chain's      | chain inputs                                            |
 |                 |     |       | clock        |                                                         |
 +-----------------+-----+-------+--------------+---------------------------------------------------------+
-| ``scan_out``    | out | 17    | chain's      | chain outputs                                           |
+| ``scan_out``    | out | 18    | chain's      | chain outputs                                           |
 |                 |     |       | clock        |                                                         |
 +-----------------+-----+-------+--------------+---------------------------------------------------------+
 
 Chain ``2t`` runs on ``clk_core`` and chain ``2t + 1`` on ``clk_line`` in tile ``t``.
-Chain 16 is the top's own ``clk_core`` chain. The top has no ``clk_line`` register.
+Chains 16 and 17 are the top's own, on ``clk_core`` and ``clk_line``.
 
 
 Tile ports
@@ -143,7 +143,9 @@ Tile ports
 +-------------------+-----+-------+--------------+--------------------------------------------------+
 
 Every tile output comes straight from a flip-flop, and every core-side input goes into
-a flip-flop with little logic in front. ``ts_value`` is not registered at the top.
+a flip-flop with little logic in front. ``ts_value`` is not registered at the top. The
+tile's line inputs are driven by the top's capture registers at the die edge and carry
+each word one line cycle after the top's ports.
 
 
 Line interface

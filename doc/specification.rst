@@ -58,8 +58,9 @@ is instantiated through a wrapper (``sram_*``, ``clock_gate``, ``sync_bit``,
 ``fakeregfile_64x64``, so the project keeps its own simulation models of all four
 macros.
 
-The top contains the merge of the eight egress streams onto ``out_``, the 64-bit
-timestamp, the health vote and the configuration decoder.
+The top contains a capture register for every line signal at the die edge, the merge
+of the eight egress streams onto ``out_``, the 64-bit timestamp, the health vote and
+the configuration decoder.
 
 
 Clocks and modes
@@ -86,11 +87,12 @@ enable of every clock gate, so every gate is open while the chains shift.
 Resets
 ------
 
-``rst_core_n`` and ``rst_line_n`` are active low and asynchronous at the ports. The
-top and every tile synchronize each of them into both clock domains through three
-stages. ASAP7 has no scan flip-flop with an asynchronous reset, so the port reset
-enters only the D input of the first synchronizer stage and every other register
-is reset synchronously. Assertion therefore needs both clocks running, and every
+``rst_core_n`` and ``rst_line_n`` are active low and asynchronous at the ports. Every
+tile synchronizes each of them into both clock domains through three stages. The top
+synchronizes ``rst_core_n`` into ``clk_core`` and ``rst_line_n`` into ``clk_line``, also
+through three stages. ASAP7 has no scan flip-flop with an asynchronous reset, so the
+port reset enters only the D input of the first synchronizer stage and every other
+register is reset synchronously. Assertion therefore needs both clocks running, and every
 root clock gate is held open while a synchronized reset is asserted.
 
 While either reset is asserted, both halves of every clock crossing are held in
@@ -105,6 +107,8 @@ Effect of each reset
 | State                                 | ``rst_core_n`` alone | ``rst_line_n`` alone | both          |
 +=======================================+======================+======================+===============+
 | Capture, FIFOs, parse and CRC         | reset                | reset                | reset         |
++---------------------------------------+----------------------+----------------------+---------------+
+| Line capture at the die edge          | kept                 | reset                | reset         |
 +---------------------------------------+----------------------+----------------------+---------------+
 | Open copies on the lines              | abandoned            | end bad              | abandoned     |
 +---------------------------------------+----------------------+----------------------+---------------+
@@ -204,9 +208,12 @@ Packet format
 The MAC delivers a frame without FCS as one 64-bit word per line cycle while
 ``line_valid`` is high, with ``line_sop`` on word 0, ``line_eop`` on the last word,
 and ``line_empty`` and ``line_error`` meaningful only with ``line_eop``. The MAC never
-waits, so the line interface has no ready. Byte lanes are little-endian: frame byte
-``8k + i`` is ``line_data[8i+7:8i]`` of word ``k``, and the unused bytes of the last
-word are the highest lanes. Multi-byte header fields are big-endian in the frame.
+waits, so the line interface has no ready. The top registers every line signal once
+at the die edge, so each word reaches the tile's line pins one line cycle after it is
+at the top's ports. The latency bounds start at the tile's FIFO and are not changed by
+this cycle. Byte lanes are little-endian: frame byte ``8k + i`` is
+``line_data[8i+7:8i]`` of word ``k``, and the unused bytes of the last word are the
+highest lanes. Multi-byte header fields are big-endian in the frame.
 
 +-------+-------------+------------------------------+-----------------------------+
 | Bytes | Word, lanes | Field                        | Check                       |
@@ -590,7 +597,8 @@ Clock gating
 ------------
 
 With no traffic the standard-cell power must fall to 15% of full load, so no large
-tree runs free. Root gates sit at the top of each tile's tree.
+tree runs free. Root gates sit at the top of each tile's tree and in front of each
+line's capture registers at the die edge.
 
 +---------------------+------------------------------+------------------------------------------+
 | Gate                | Clock                        | Enable                                   |
@@ -606,11 +614,16 @@ tree runs free. Root gates sit at the top of each tile's tree.
 |                     |                              | the capture stage, or the line-domain    |
 |                     |                              | reset                                    |
 +---------------------+------------------------------+------------------------------------------+
+| Line edge (x32)     | ``clk_line`` in the top      | that line's ``line_valid`` port, the     |
+|                     |                              | captured valid, or the top's             |
+|                     |                              | line-domain reset                        |
++---------------------+------------------------------+------------------------------------------+
 
-The line-root enable is taken from the ``line_valid`` port without a register, so the
-first word after an idle line is captured at its own edge. The top holds ``cfg_req``
-until the tile acknowledges, so a request to a gated tile is never lost. Every enable
-includes the synchronized reset, so the gates are open while a reset is asserted.
+The line-edge and line-root enables are taken from ``line_valid`` without a register,
+so the first word after an idle line is captured at its own edge at the die edge and
+again one line cycle later in the tile. The top holds ``cfg_req`` until the tile
+acknowledges, so a request to a gated tile is never lost. Every enable includes the
+synchronized reset, so the gates are open while a reset is asserted.
 
 The tile-root and line-core enables come from flip-flops on the ungated branch,
 clocked at the leaves' insertion delay and never from an early branch, with at most a
@@ -683,8 +696,8 @@ Die
 ~~~
 
 Channels between tiles are 10 um (at most 12 um), the spine is 30 um, a 6 um strip at
-the north and south edges holds the line ports' buffers, and 10 um is kept at the west
-and east edges. The die is then 4 x 149.04 + 3 x 10 + 2 x 10 = 646 um wide and
+the north and south edges holds the line ports' buffers and capture registers, and
+10 um is kept at the west and east edges. The die is then 4 x 149.04 + 3 x 10 + 2 x 10 = 646 um wide and
 2 x 99.36 + 30 + 2 x 6 = 241 um high. The ``out_`` and ``host_`` ports are on the west
 edge at the spine. ``clk_core``, ``clk_line`` and both resets enter on the north edge in
 the channel between columns 1 and 2, so the top's tree starts at the die centre and
@@ -698,8 +711,9 @@ Insertion delay from a top clock port to any register is at most 595 ps and skew
 most 100 ps across both levels, for both clocks. The top tree reaches every tile clock
 pin in 200 ps, matched within 20 ps, and the tile's root gate and tree take 350 ps, so
 leaves sit at about 550 ps with 45 ps to spare. Registers at the tile ports are kept
-near the mean arrival. The fake SRAMs need about 50 ps of hold on every input at every
-corner, so room is left for about five hold buffers per macro input. The project's
+near the mean arrival, and so are the line capture registers at the die edge, from
+which the line port budget counts. The fake SRAMs need about 50 ps of hold on every
+input at every corner, so room is left for about five hold buffers per macro input. The project's
 own script measures insertion and skew on flat timing through both levels.
 
 
@@ -714,8 +728,10 @@ a flip-flop. The top captures the egress in one register beside the tile and ret
 +---------------------------------------+-----------------------+------------------------------------------+
 | Ports                                 | Budget                | Derivation                               |
 +=======================================+=======================+==========================================+
-| ``line_`` inputs                      | 1,080 ps in           | the top's 1,020 ps plus 60 ps for the    |
-|                                       |                       | edge buffer and wire                     |
+| ``line_`` inputs                      | 1,080 ps in           | clock-to-output of the capture register  |
+|                                       |                       | at the die edge and the wire to the      |
+|                                       |                       | tile, held at the ports' 1,020 ps plus   |
+|                                       |                       | 60 ps so that the tile's views stand     |
 +---------------------------------------+-----------------------+------------------------------------------+
 | ``cfg_`` inputs, ``egr_ready``,       | 400 ps in             | spine register, clock-to-output and wire |
 | ``vote_healthy``                      |                       |                                          |
@@ -758,11 +774,11 @@ typical-only SRAM views are estimates.
 Scan
 ----
 
-The design has full scan with 17 chains. Tile ``t`` has chain ``2t`` on ``clk_core``
-and chain ``2t + 1`` on ``clk_line``, and the top's own registers form chain 16 on
-``clk_core``. The top has no register on ``clk_line``, so it has no line-domain chain. ``scan_en`` is shared. The RTL ties every
-``scan_out`` to 0, and the chains are stitched by placement after the first global
-placement.
+The design has full scan with 18 chains. Tile ``t`` has chain ``2t`` on ``clk_core``
+and chain ``2t + 1`` on ``clk_line``. The top's own registers form chain 16 on
+``clk_core`` and chain 17 on ``clk_line``, which holds the line capture registers.
+``scan_en`` is shared. The RTL ties every ``scan_out`` to 0, and the chains are
+stitched by placement after the first global placement.
 
 
 Verification
