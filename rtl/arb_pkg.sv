@@ -28,7 +28,8 @@ package arb_pkg;
   typedef enum logic [1:0] {
     ANS_FIRST = 2'd0,
     ANS_LATE  = 2'd1,
-    ANS_DROP  = 2'd2
+    ANS_DROP  = 2'd2,
+    ANS_SPARE = 2'd3
   } answer_t;
 
   // frame format

@@ -25,8 +25,10 @@ module seq_engine import arb_pkg::*; (
   output logic [WINDOW_BITS-1:0] alloc_seq_low,
   output logic [1:0] alloc_line,
   output logic alloc_held,
+  output logic alloc_spare,
   output logic rel_valid,
   output logic [DESC_BITS-1:0] rel_desc,
+  output logic rel_spare,
   output logic run_valid,
   output logic [SESSION_BITS-1:0] run_session,
   output logic [WINDOW_BITS-1:0] run_first_low,
@@ -61,6 +63,11 @@ module seq_engine import arb_pkg::*; (
   logic [SESSIONS-1:0] timer_expired;
   logic [SESSIONS-1:0] timer_expired_q;
 
+  // A session is armed while the number below its expected value was released in order and has
+  // no spare yet. The low bits of that number let the late path pick out copies that may be a spare.
+  logic [SESSIONS-1:0] armed_q;
+  logic [STEP_BITS-1:0] armed_low_q [SESSIONS];
+
   for (genvar s = 0; s < SESSIONS; s++) begin : g_session_view
     assign expected[64*s +: 64] = expected_q[s];
     assign timer_expired[s] = timer_run_q[s] && timer_q[s] == '0;
@@ -76,6 +83,7 @@ module seq_engine import arb_pkg::*; (
   logic [LINES-1:0] candidate;
   logic [LINES-1:0] urgent;
   logic [LINES-1:0] ahead;
+  logic [LINES-1:0] spare_probe;
 
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
@@ -83,6 +91,15 @@ module seq_engine import arb_pkg::*; (
       line_seq[l] = req_seq[64*l +: 64];
       for (int s = 0; s < SESSIONS; s++)
         line_session_onehot[l][s] = line_session[l] == SESSION_BITS'(s);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      spare_probe[l] = 1'b0;
+      for (int s = 0; s < SESSIONS; s++)
+        if (line_session_onehot[l][s] && armed_q[s] && line_seq[l][STEP_BITS-1:0] == armed_low_q[s])
+          spare_probe[l] = 1'b1;
     end
   end
 
@@ -128,7 +145,7 @@ module seq_engine import arb_pkg::*; (
   // a line answered this cycle still shows its old request
   assign line_open = req_valid & ~line_taken_q & ~ans_valid;
 
-  assign late_path = line_open & req_late & ~late_stale;
+  assign late_path = line_open & req_late & ~late_stale & ~spare_probe;
   assign candidate = line_open & ~late_path;
   assign urgent = line_open & ~req_late & req_inorder & ~flags_stale;
   assign ahead = line_open & ~req_late;
@@ -140,6 +157,7 @@ module seq_engine import arb_pkg::*; (
   logic [SESSIONS-1:0] sel_session_onehot;
   logic [LINES-1:0] sel_match;
   logic [1:0] sel_first;
+  logic [LINES-1:0] sel_second;
   logic [63:0] sel_seq;
   logic [7:0] sel_words;
   logic [2:0] sel_empty;
@@ -157,6 +175,10 @@ module seq_engine import arb_pkg::*; (
   logic [SESSIONS-1:0] cmp_session_onehot;
   logic [LINES-1:0] cmp_match;
   logic [1:0] cmp_first;
+  logic [LINES-1:0] cmp_second;
+  logic cmp_armed;
+  logic [BYTES-1:0] cmp_byte_step;
+  logic [BYTES-1:0] cmp_byte_wrap;
   logic [63:0] cmp_seq;
   logic [63:0] cmp_seq_next;
   logic [7:0] cmp_words;
@@ -195,6 +217,8 @@ module seq_engine import arb_pkg::*; (
   logic [LINES-1:0] same_packet [LINES];
   logic [LINES-1:0] match;
   logic [LINES-1:0] first_onehot;
+  logic [LINES-1:0] second_pool;
+  logic [LINES-1:0] second_onehot;
   logic [1:0] first_index;
   logic [1:0] winner_index;
   logic [SESSIONS-1:0] expiry_busy;
@@ -222,6 +246,8 @@ module seq_engine import arb_pkg::*; (
         match = same_packet[w];
 
     first_onehot = match & ~(match - 1'b1);
+    second_pool = match & ~first_onehot;
+    second_onehot = second_pool & ~(second_pool - 1'b1);
     first_index = '0;
     winner_index = '0;
     for (int l = 0; l < LINES; l++) begin
@@ -264,6 +290,7 @@ module seq_engine import arb_pkg::*; (
         sel_expiry <= !(|candidate);
         sel_match <= match;
         sel_first <= first_index;
+        sel_second <= second_onehot;
         sel_seq <= line_seq[winner_index];
         if (|candidate) begin
           sel_session <= line_session[winner_index];
@@ -323,6 +350,8 @@ module seq_engine import arb_pkg::*; (
         cmp_session_onehot <= sel_session_onehot;
         cmp_match <= sel_expiry ? '0 : sel_match;
         cmp_first <= sel_first;
+        cmp_second <= sel_second;
+        cmp_armed <= |(armed_q & sel_session_onehot);
         cmp_seq <= sel_seq;
         cmp_seq_next <= sel_seq + 64'd1;
         cmp_words <= sel_words;
@@ -334,6 +363,8 @@ module seq_engine import arb_pkg::*; (
         for (int b = 0; b < BYTES; b++) begin
           cmp_byte_less[b] <= sel_seq[8*b +: 8] < pick_expected[8*b +: 8];
           cmp_byte_equal[b] <= sel_seq[8*b +: 8] == pick_expected[8*b +: 8];
+          cmp_byte_step[b] <= {1'b0, sel_seq[8*b +: 8]} + 9'd1 == {1'b0, pick_expected[8*b +: 8]};
+          cmp_byte_wrap[b] <= sel_seq[8*b +: 8] == 8'hFF && pick_expected[8*b +: 8] == 8'h00;
         end
         cmp_beyond_flag <= |(beyond_q & sel_session_onehot);
         cmp_timer_run <= |(timer_run_q & sel_session_onehot);
@@ -368,9 +399,17 @@ module seq_engine import arb_pkg::*; (
   logic case_duplicate;
   logic case_late;
   logic case_beyond;
+  logic case_spare;
+  logic [BYTES-1:0] wrap_below;
+  logic [BYTES-1:0] equal_above;
+  logic seq_previous;
   logic grant_inorder;
   logic grant_held;
+  logic grant_spare;
   logic first_granted;
+  logic arm;
+  logic disarm;
+  logic [LINES-1:0] withheld;
   answer_t pass_kind;
   logic expiry_live;
   logic expiry_empty;
@@ -404,6 +443,16 @@ module seq_engine import arb_pkg::*; (
     for (int b = 0; b < BYTES; b++)
       cmp_below = cmp_byte_less[b] || (cmp_byte_equal[b] && cmp_below);
 
+    // the number is one below the expected value when one byte steps up by one, every byte
+    // below it wraps from 0xFF to 0x00 and every byte above it is equal
+    wrap_below[0] = 1'b1;
+    equal_above[BYTES-1] = 1'b1;
+    for (int b = 1; b < BYTES; b++) begin
+      wrap_below[b] = wrap_below[b-1] && cmp_byte_wrap[b-1];
+      equal_above[BYTES-1-b] = equal_above[BYTES-b] && cmp_byte_equal[BYTES-b];
+    end
+    seq_previous = |(cmp_byte_step & wrap_below & equal_above);
+
     // An identifier write that meets the pass in either loop cycle has cleared the state read in
     // cycle 1, so the request is decided as the first arrival after the write.
     reset_hit = cmp_cancel || |(session_reset & cmp_session_onehot);
@@ -416,12 +465,16 @@ module seq_engine import arb_pkg::*; (
     case_duplicate = !cmp_expiry && adopted_now && is_window && already_held;
     case_late = !cmp_expiry && below_now;
     case_beyond = !cmp_expiry && adopted_now && !below_now && !is_equal && !is_window;
+    case_spare = case_late && seq_previous && cmp_armed;
 
     grant_inorder = (case_adopt || case_inorder) && inorder_room;
     grant_held = case_held && held_room;
+    grant_spare = case_spare && held_room;
     first_granted = grant_inorder || grant_held;
     if (first_granted)
       pass_kind = ANS_FIRST;
+    else if (grant_spare)
+      pass_kind = ANS_SPARE;
     else if (case_duplicate || case_late)
       pass_kind = ANS_LATE;
     else
@@ -431,6 +484,12 @@ module seq_engine import arb_pkg::*; (
     expiry_empty = expiry_live && cmp_held == '0;
     expiry_align = expiry_live && cmp_held != '0 && !cmp_held[0];
     expiry_release = expiry_live && cmp_held[0];
+
+    // An in-order release without a run arms the session for a spare. The next copy of the same
+    // pass is then left unanswered, so that it comes back as a spare in a later pass.
+    arm = grant_inorder && (case_adopt || cmp_run == '0);
+    disarm = grant_spare || grant_inorder || expiry_live;
+    withheld = arm ? cmp_second : '0;
 
     // expected moves by step (plus one past a filled number): in order, release, or align on the lowest held
     advance = (case_inorder && inorder_room) || expiry_release || expiry_align;
@@ -507,6 +566,19 @@ module seq_engine import arb_pkg::*; (
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (rst) begin
+        armed_q[s] <= 1'b0;
+      end else if (cmp_valid && cmp_session_onehot[s] && arm) begin
+        armed_q[s] <= 1'b1;
+        armed_low_q[s] <= cmp_seq[STEP_BITS-1:0];
+      end else if (session_reset[s] || (cmp_valid && cmp_session_onehot[s] && disarm)) begin
+        armed_q[s] <= 1'b0;
+      end
+    end
+  end
+
   // The table keeps only the tag and the slot of a number, so the upper bits are not registered.
   localparam int SLOT_NUMBER_BITS = TAG_BITS + WINDOW_BITS;
   logic [SLOT_NUMBER_BITS-1:0] slot_number;
@@ -515,14 +587,19 @@ module seq_engine import arb_pkg::*; (
 
   // answers, allocation and releases
   logic [LINES-1:0] ans_first;
+  logic [LINES-1:0] ans_spare;
   logic [LINES-1:0] ans_late;
 
   always_comb begin
     ans_first = '0;
+    ans_spare = '0;
     ans_late = late_path;
     if (cmp_valid && !cmp_expiry) begin
       if (first_granted) begin
         ans_first = first_line_onehot;
+        ans_late = ans_late | (cmp_match & ~first_line_onehot & ~withheld);
+      end else if (grant_spare) begin
+        ans_spare = first_line_onehot;
         ans_late = ans_late | (cmp_match & ~first_line_onehot);
       end else if (pass_kind == ANS_LATE) begin
         ans_late = ans_late | cmp_match;
@@ -545,10 +622,12 @@ module seq_engine import arb_pkg::*; (
       ev_first <= '0;
       ev_late <= '0;
     end else begin
-      ans_valid <= late_path | (cmp_valid ? cmp_match : '0);
+      ans_valid <= late_path | (cmp_valid ? cmp_match & ~withheld : '0);
       for (int l = 0; l < LINES; l++) begin
         if (ans_first[l])
           ans_kind[2*l +: 2] <= ANS_FIRST;
+        else if (ans_spare[l])
+          ans_kind[2*l +: 2] <= ANS_SPARE;
         else if (ans_late[l])
           ans_kind[2*l +: 2] <= ANS_LATE;
         else
@@ -556,10 +635,10 @@ module seq_engine import arb_pkg::*; (
         ans_desc[DESC_BITS*l +: DESC_BITS] <= next_desc;
       end
       ev_first <= ans_first;
-      ev_late <= ans_late;
+      ev_late <= ans_late | ans_spare;
 
-      alloc_valid <= cmp_valid && first_granted;
-      rel_valid <= cmp_valid && grant_inorder;
+      alloc_valid <= cmp_valid && (first_granted || grant_spare);
+      rel_valid <= cmp_valid && (grant_inorder || grant_spare);
       slot_valid <= cmp_valid && first_granted;
       ev_refused <= cmp_valid && (case_adopt || case_inorder || case_held) && !first_granted;
       ev_beyond <= cmp_valid && case_beyond;
@@ -592,7 +671,9 @@ module seq_engine import arb_pkg::*; (
       alloc_seq_low <= cmp_seq[WINDOW_BITS-1:0];
       alloc_line <= cmp_first;
       alloc_held <= grant_held;
+      alloc_spare <= grant_spare;
       rel_desc <= next_desc;
+      rel_spare <= grant_spare;
       slot_session <= cmp_session;
       slot_number <= cmp_seq[SLOT_NUMBER_BITS-1:0];
       slot_line <= cmp_first;
@@ -614,6 +695,9 @@ module seq_engine import arb_pkg::*; (
       if (cmp_valid && first_granted && adopted_now)
         assert (!below_now && !already_held && (is_equal || is_window));
       assert ((ans_first & (ans_first - 1'b1)) == '0);
+      assert ((ans_spare & (ans_spare - 1'b1)) == '0);
+      if (cmp_valid && grant_spare)
+        assert (cmp_armed && cmp_seq_next == cmp_expected);
       if (rel_valid)
         assert (!run_valid);
     end

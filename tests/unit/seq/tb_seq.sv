@@ -30,8 +30,10 @@ module tb_seq;
   logic [WINDOW_BITS-1:0] alloc_seq_low;
   logic [1:0] alloc_line;
   logic alloc_held;
+  logic alloc_spare;
   logic rel_valid;
   logic [DESC_BITS-1:0] rel_desc;
+  logic rel_spare;
   logic run_valid;
   logic [SESSION_BITS-1:0] run_session;
   logic [WINDOW_BITS-1:0] run_first_low;
@@ -75,8 +77,8 @@ module tb_seq;
     .free_blocks(free_blocks), .free_descs(free_descs), .next_desc(next_desc),
     .alloc_valid(alloc_valid), .alloc_words(alloc_words), .alloc_empty(alloc_empty),
     .alloc_session(alloc_session), .alloc_seq_low(alloc_seq_low), .alloc_line(alloc_line),
-    .alloc_held(alloc_held),
-    .rel_valid(rel_valid), .rel_desc(rel_desc),
+    .alloc_held(alloc_held), .alloc_spare(alloc_spare),
+    .rel_valid(rel_valid), .rel_desc(rel_desc), .rel_spare(rel_spare),
     .run_valid(run_valid), .run_session(run_session), .run_first_low(run_first_low),
     .run_count(run_count), .run_ready(1'b1),
     .slot_valid(slot_valid), .slot_session(slot_session), .slot_seq(slot_seq),
@@ -116,6 +118,9 @@ module tb_seq;
   int beyonds = 0;
   int refusals = 0;
   int held_allocations = 0;
+  int spares = 0;
+  int late_events [LINES];
+  int first_events [LINES];
   int requests [LINES];
   int answers [LINES];
   int losses [LINES];
@@ -136,6 +141,8 @@ module tb_seq;
       latencies[l] = 0;
       requests[l] = 0;
       answers[l] = 0;
+      late_events[l] = 0;
+      first_events[l] = 0;
     end
   end
 
@@ -147,6 +154,7 @@ module tb_seq;
       beyonds <= beyonds + int'(ev_beyond);
       refusals <= refusals + int'(ev_refused);
       held_allocations <= held_allocations + int'(alloc_valid && alloc_held);
+      spares <= spares + int'(alloc_valid && alloc_spare);
       if (run_valid) begin
         runs <= runs + 1;
         last_run_first <= run_first_low;
@@ -160,9 +168,18 @@ module tb_seq;
         bad_ends[l] <= bad_ends[l] + int'(ev_bad_end[l]);
         latencies[l] <= latencies[l] + int'(ev_latency_valid[l]);
         answers[l] <= answers[l] + int'(ans_valid[l]);
+        late_events[l] <= late_events[l] + int'(ev_late[l]);
+        first_events[l] <= first_events[l] + int'(ev_first[l]);
       end
     end
   end
+
+  // a spare is allocated and put in the release list in the same cycle, never held
+  always @(posedge clk)
+    if (!rst && alloc_valid && alloc_spare && !(rel_valid && rel_spare && !alloc_held && rel_desc == next_desc)) begin
+      failed++;
+      $display("FAIL at %0t: spare allocation without its release entry", $time);
+    end
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
@@ -296,7 +313,7 @@ module tb_seq;
     check(held_allocations == held_before && runs == runs_before && releases == releases_before + 1,
           $sformatf("%s: released at once, no held allocation and no run", what));
     check(expected_of(6) == number + 64'd1, $sformatf("%s: expected %0d", what, expected_of(6)));
-    expect_answer(2, 6, number, ANS_LATE, $sformatf("%s: second copy", what));
+    expect_answer(2, 6, number, ANS_SPARE, $sformatf("%s: second copy kept as the spare", what));
   endtask
 
   task automatic stale_flag;
@@ -329,7 +346,7 @@ module tb_seq;
       end
     join
     check(shown[1] == int'(expiry_at) && expiries == count_before + 1, "stale flag: expiry between the passes");
-    check(kinds[1] == ANS_FIRST && kinds[3] == ANS_LATE && kinds[0] == ANS_LATE && kinds[2] == ANS_FIRST,
+    check(kinds[1] == ANS_FIRST && kinds[3] == ANS_LATE && kinds[0] == ANS_SPARE && kinds[2] == ANS_FIRST,
           "stale flag: answers");
     check(answered[2] < answered[0] && answered[2] - shown[2] <= 6,
           $sformatf("stale flag: in-order request answered %0d cycles after it shows, stale copy %0d",
@@ -386,6 +403,69 @@ module tb_seq;
     check(kinds[0] == ANS_FIRST && kinds[2] == ANS_FIRST, "old late flag: adoption and in-order request");
     check(kinds[1] == ANS_FIRST && expected_of(7) == 64'd6,
           $sformatf("old late flag: number 8 answered %s", kinds[1].name()));
+  endtask
+
+  task automatic spare_copies;
+    int spares_before;
+    int releases_before;
+    int late_before;
+    int first_before;
+    int refusals_before;
+    int expiries_before;
+
+    // a later copy of the number just released in order is kept once and counts as late
+    pulse_reset(2);
+    expect_answer(0, 2, 64'h1FF, ANS_FIRST, "spare: adoption");
+    spares_before = spares;
+    releases_before = releases;
+    late_before = late_events[1];
+    first_before = first_events[1];
+    expect_answer(1, 2, 64'h1FF, ANS_SPARE, "spare: copy below a carry into the next byte");
+    expect_answer(2, 2, 64'h1FF, ANS_LATE, "spare: only one");
+    settle(2);
+    check(spares == spares_before + 1 && releases == releases_before + 1,
+          "spare: allocated and put in the release list");
+    check(late_events[1] == late_before + 1 && first_events[1] == first_before, "spare: counted as a late copy");
+
+    // none for an older number or a number released in a run
+    expect_answer(0, 2, 64'h200, ANS_FIRST, "spare: next number");
+    expect_answer(0, 2, 64'h201, ANS_FIRST, "spare: next number");
+    expect_answer(1, 2, 64'h200, ANS_LATE, "spare: older number");
+    expect_answer(0, 2, 64'h203, ANS_FIRST, "spare: held");
+    expect_answer(1, 2, 64'h202, ANS_FIRST, "spare: gap filled, run behind it");
+    expect_answer(2, 2, 64'h203, ANS_LATE, "spare: end of the run");
+    expect_answer(2, 2, 64'h202, ANS_LATE, "spare: number that led the run");
+
+    // a copy 64 numbers below shares the low bits, goes through the loop and is late
+    expect_answer(0, 2, 64'h204, ANS_FIRST, "spare: in order");
+    expect_answer(3, 2, 64'h1C4, ANS_LATE, "spare: same low bits, 64 below");
+    expect_answer(3, 2, 64'h204, ANS_SPARE, "spare: still armed");
+
+    // no room beyond the reserve gives a late answer, not a refusal
+    expect_answer(0, 2, 64'h205, ANS_FIRST, "spare: in order");
+    refusals_before = refusals;
+    free_blocks = (BLOCK_BITS+1)'(RESERVE_BLOCKS);
+    expect_answer(1, 2, 64'h205, ANS_LATE, "spare: no room beyond the reserve");
+    free_blocks = (BLOCK_BITS+1)'(BLOCKS);
+    settle(2);
+    check(refusals == refusals_before, "spare: no refusal counted");
+    expect_answer(2, 2, 64'h205, ANS_SPARE, "spare: room again");
+
+    // an expiry disarms the session
+    expect_answer(0, 2, 64'h206, ANS_FIRST, "spare: in order before the outage");
+    expect_answer(0, 2, 64'h300, ANS_DROP, "spare: beyond the window");
+    expiries_before = expiries;
+    settle(60);
+    check(expiries == expiries_before + 1, "spare: expiry with nothing held");
+    expect_answer(1, 2, 64'h206, ANS_LATE, "spare: copy after the expiry");
+
+    // a wide carry, and an identifier write disarms
+    pulse_reset(2);
+    expect_answer(0, 2, 64'h00FF_FFFF_FFFF_FFFF, ANS_FIRST, "spare: adoption below a long carry");
+    expect_answer(3, 2, 64'h00FF_FFFF_FFFF_FFFF, ANS_SPARE, "spare: copy below a long carry");
+    expect_answer(0, 2, 64'h0100_0000_0000_0000, ANS_FIRST, "spare: in order");
+    pulse_reset(2);
+    expect_answer(1, 2, 64'h0100_0000_0000_0000, ANS_FIRST, "spare: adoption after the write");
   endtask
 
   bit basic_done = 1'b0;
@@ -453,9 +533,11 @@ module tb_seq;
       request(2, 1, 64'd1000, kinds[2], waits[2]);
       request(3, 1, 64'd1000, kinds[3], waits[3]);
     join
-    check(kinds[0] == ANS_FIRST && kinds[1] == ANS_LATE && kinds[2] == ANS_LATE && kinds[3] == ANS_LATE,
-          "aligned copies: lowest line first, others late");
-    check(waits[0] == waits[1] && waits[1] == waits[2] && waits[2] == waits[3], "aligned copies answered in one pass");
+    check(kinds[0] == ANS_FIRST && kinds[1] == ANS_SPARE && kinds[2] == ANS_LATE && kinds[3] == ANS_LATE,
+          "aligned copies: lowest line first, the next one spare, others late");
+    check(waits[0] == waits[2] && waits[2] == waits[3] && waits[1] > waits[0] && waits[1] <= waits[0] + 3,
+          $sformatf("aligned copies: one pass, the spare in the next, waited %0d %0d %0d %0d",
+                    waits[0], waits[1], waits[2], waits[3]));
     settle(4);
     @(negedge clk);
     for (int l = 0; l < LINES; l++)
@@ -468,7 +550,7 @@ module tb_seq;
 
     // a real mismatch
     expect_answer(0, 1, 64'd1001, ANS_FIRST, "mismatch number");
-    expect_answer(2, 1, 64'd1001, ANS_LATE, "mismatch copy");
+    expect_answer(2, 1, 64'd1001, ANS_SPARE, "mismatch copy");
     settle(4);
     @(negedge clk);
     done(0, 1, 64'd1001, 32'hCAFE_0001, 1'b1, 1'b1);
@@ -482,7 +564,7 @@ module tb_seq;
 
     // a bad first copy takes its hash from the next clean copy
     expect_answer(0, 1, 64'd1002, ANS_FIRST, "bad first copy");
-    expect_answer(1, 1, 64'd1002, ANS_LATE, "clean reference");
+    expect_answer(1, 1, 64'd1002, ANS_SPARE, "clean reference");
     expect_answer(3, 1, 64'd1002, ANS_LATE, "clean compare");
     settle(4);
     @(negedge clk);
@@ -593,6 +675,7 @@ module tb_seq;
     end
 
     late_flag_before_write();
+    spare_copies();
 
     settle(80);
     check(!engine_busy && !table_busy, "idle at the end");
