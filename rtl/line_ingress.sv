@@ -147,6 +147,7 @@ module line_ingress import arb_pkg::*; #(
   logic fetch_free;
   logic output_free;
   logic first_copy;
+  logic spare_copy;
 
   assign entry_header = entry_valid && entry_control && entry_word[63];
   assign entry_record = entry_valid && entry_control && !entry_word[63];
@@ -340,6 +341,7 @@ module line_ingress import arb_pkg::*; #(
       wr_valid <= 1'b0;
       done_valid <= 1'b0;
       first_copy <= 1'b0;
+      spare_copy <= 1'b0;
     end else begin
       done_valid <= 1'b0;
       if (wr_valid && wr_ready) begin
@@ -373,8 +375,9 @@ module line_ingress import arb_pkg::*; #(
           if (ans_valid) begin
             req_valid <= 1'b0;
             case (ans_kind)
-              ANS_FIRST: begin
+              ANS_FIRST, ANS_SPARE: begin
                 first_copy <= 1'b1;
+                spare_copy <= ans_kind == ANS_SPARE;
                 wr_valid <= 1'b1;
                 wr_data <= sequence_word;
                 wr_desc <= ans_desc;
@@ -420,7 +423,7 @@ module line_ingress import arb_pkg::*; #(
           done_session <= session_index;
           done_hash <= ~crc ^ {21'd0, body_bytes};
           done_clean <= final_clean;
-          done_first <= first_copy;
+          done_first <= first_copy && !spare_copy;
           if (entry_header) begin
             state <= header_ok ? S_WAIT6 : S_SKIP;
           end else begin

@@ -317,7 +317,7 @@ module tb_line_ingress;
       if (f.answer != ANS_DROP) begin
         done_queue.push_back(c);
       end
-      if (f.answer == ANS_FIRST) begin
+      if (f.answer == ANS_FIRST || f.answer == ANS_SPARE) begin
         write_queue.push_back(c);
         for (int j = 0; j < c.delivered; j++) begin
           logic [63:0] word;
@@ -427,7 +427,7 @@ module tb_line_ingress;
         ans_valid <= 1'b1;
         ans_kind <= c.answer;
         ans_desc <= next_desc;
-        if (c.answer == ANS_FIRST && !tolerate) begin
+        if ((c.answer == ANS_FIRST || c.answer == ANS_SPARE) && !tolerate) begin
           desc_queue.push_back(next_desc);
         end
         next_desc = next_desc + 1'b1;
@@ -435,7 +435,7 @@ module tb_line_ingress;
         #(CORE_INPUT_DELAY);
         ans_valid <= 1'b0;
         @(posedge clk_core);
-        if (c.answer == ANS_FIRST && !rst_core_side && !wr_valid) begin
+        if ((c.answer == ANS_FIRST || c.answer == ANS_SPARE) && !rst_core_side && !wr_valid) begin
           $error("first body word not offered in the cycle after the answer");
           errors++;
         end
@@ -618,15 +618,15 @@ module tb_line_ingress;
 
     // minimum frames back to back at line rate
     for (int n = 0; n < 24; n++) begin
-      answer_t kinds[3] = '{ANS_FIRST, ANS_LATE, ANS_DROP};
-      f = make_frame(n % 11, expected_of(n % 11) + 64'(n % 3) - 64'd1, MIN_UDP_LENGTH, kinds[n % 3]);
+      answer_t kinds[4] = '{ANS_FIRST, ANS_LATE, ANS_DROP, ANS_SPARE};
+      f = make_frame(n % 11, expected_of(n % 11) + 64'(n % 3) - 64'd1, MIN_UDP_LENGTH, kinds[n % 4]);
       send_frame(f);
     end
     drain();
 
     // maximum frames back to back
     for (int n = 0; n < 3; n++) begin
-      f = make_frame(5, expected_of(5) + 64'(n), MAX_UDP_LENGTH, (n == 1) ? ANS_LATE : ANS_FIRST);
+      f = make_frame(5, expected_of(5) + 64'(n), MAX_UDP_LENGTH, (n == 1) ? ANS_LATE : (n == 2) ? ANS_SPARE : ANS_FIRST);
       send_frame(f);
     end
     drain();
@@ -634,7 +634,7 @@ module tb_line_ingress;
     // random lengths and gaps
     for (int n = 0; n < 30; n++) begin
       f = make_frame(int'($urandom_range(0, 10)), {$urandom, $urandom}, int'($urandom_range(MIN_UDP_LENGTH, 400)),
-                     answer_t'($urandom_range(0, 2)));
+                     answer_t'($urandom_range(0, 3)));
       f.gap = int'($urandom_range(0, 3));
       send_frame(f);
     end
@@ -689,6 +689,18 @@ module tb_line_ingress;
     end
     f = make_frame(6, expected_of(6) + 64'd9, MIN_UDP_LENGTH, ANS_FIRST);
     send_frame(f);
+    drain();
+
+    // spare copies are written like first copies and end as later copies
+    for (int n = 0; n < 3; n++) begin
+      f = make_frame(6, expected_of(6) + 64'(n), 200, ANS_SPARE);
+      case (n)
+        0: f.mac_error = 1'b1;
+        1: f.sent_words = 20;
+        default: ;
+      endcase
+      send_frame(f);
+    end
     drain();
 
     // long pause after word 6 while frames keep arriving
