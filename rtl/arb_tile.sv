@@ -99,8 +99,10 @@ module arb_tile import arb_pkg::*; (
   logic [WINDOW_BITS-1:0] alloc_seq_low;
   logic [1:0] alloc_line;
   logic alloc_held;
+  logic alloc_spare;
   logic rel_valid;
   logic [DESC_BITS-1:0] rel_desc;
+  logic rel_spare;
   logic run_valid;
   logic [SESSION_BITS-1:0] run_session;
   logic [WINDOW_BITS-1:0] run_first_low;
@@ -457,8 +459,10 @@ module arb_tile import arb_pkg::*; (
     .alloc_seq_low(alloc_seq_low),
     .alloc_line(alloc_line),
     .alloc_held(alloc_held),
+    .alloc_spare(alloc_spare),
     .rel_valid(rel_valid),
     .rel_desc(rel_desc),
+    .rel_spare(rel_spare),
     .run_valid(run_valid),
     .run_session(run_session),
     .run_first_low(run_first_low),
@@ -524,10 +528,12 @@ module arb_tile import arb_pkg::*; (
     .alloc_seq_low(alloc_seq_low),
     .alloc_line(alloc_line),
     .alloc_held(alloc_held),
+    .alloc_spare(alloc_spare),
     .alloc_ts(req_ts[16*alloc_line +: 16]),
     .session_reset(session_reset),
     .rel_valid(rel_valid),
     .rel_desc(rel_desc),
+    .rel_spare(rel_spare),
     .run_valid(run_valid),
     .run_session(run_session),
     .run_first_low(run_first_low),

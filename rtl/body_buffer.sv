@@ -19,10 +19,12 @@ module body_buffer import arb_pkg::*; (
   input  logic [WINDOW_BITS-1:0] alloc_seq_low,
   input  logic [1:0] alloc_line,
   input  logic alloc_held,
+  input  logic alloc_spare,
   input  logic [15:0] alloc_ts,
   input  logic [SESSIONS-1:0] session_reset,
   input  logic rel_valid,
   input  logic [DESC_BITS-1:0] rel_desc,
+  input  logic rel_spare,
   input  logic run_valid,
   input  logic [SESSION_BITS-1:0] run_session,
   input  logic [WINDOW_BITS-1:0] run_first_low,
@@ -81,7 +83,10 @@ module body_buffer import arb_pkg::*; (
   logic head_valid;
   logic [DESC_BITS-1:0] head_desc;
   logic head_void;
+  logic head_spare;
   logic head_pop;
+  logic spare_drop;
+  logic [DESC_BITS-1:0] spare_drop_desc;
   logic [DESCRIPTORS-1:0] discard;
   logic release_busy;
 
@@ -246,6 +251,7 @@ module body_buffer import arb_pkg::*; (
     .session_reset(session_reset),
     .rel_valid(rel_valid),
     .rel_desc(rel_desc),
+    .rel_spare(rel_spare),
     .run_valid(run_valid),
     .run_session(run_session),
     .run_first_low(run_first_low),
@@ -254,6 +260,7 @@ module body_buffer import arb_pkg::*; (
     .head_valid(head_valid),
     .head_desc(head_desc),
     .head_void(head_void),
+    .head_spare(head_spare),
     .head_pop(head_pop),
     .discard(discard),
     .busy(release_busy)
@@ -265,6 +272,7 @@ module body_buffer import arb_pkg::*; (
     .head_valid(head_valid),
     .head_desc(head_desc),
     .head_void(head_void),
+    .head_spare(head_spare),
     .head_pop(head_pop),
     .store_read(store_read),
     .store_grant(!alloc_valid),
@@ -283,6 +291,8 @@ module body_buffer import arb_pkg::*; (
     .desc_free_valid(desc_free_valid),
     .desc_free(desc_free),
     .desc_free_blocks(desc_free_blocks),
+    .spare_drop(spare_drop),
+    .spare_drop_desc(spare_drop_desc),
     .egr_valid(egr_valid),
     .egr_ready(egr_ready),
     .egr_data(egr_data),
@@ -295,7 +305,7 @@ module body_buffer import arb_pkg::*; (
     .busy(egress_busy)
   );
 
-  // Discarded descriptors wait for their copies to end. Their block chains
+  // Discarded descriptors and dropped spares wait for their copies to end. Their block chains
   // are then walked one block a cycle, on store reads that neither the
   // allocation nor the egress wants, so the egress never waits for them.
   always_comb begin
@@ -318,7 +328,7 @@ module body_buffer import arb_pkg::*; (
       reclaim_walk <= 1'b0;
     end else begin
       reclaim_wait <= (reclaim_read ? reclaim_wait & ~(DESCRIPTORS'(1) << reclaim_pick) : reclaim_wait)
-                      | discard;
+                      | discard | (spare_drop ? DESCRIPTORS'(1) << spare_drop_desc : '0);
       reclaim_fetch <= reclaim_read;
       if (reclaim_read)
         reclaim_desc <= reclaim_pick;
@@ -439,7 +449,7 @@ module body_buffer import arb_pkg::*; (
     end else begin
       if (alloc_valid) begin
         arrival[next_desc] <= alloc_ts;
-        watched[next_desc] <= !alloc_held;
+        watched[next_desc] <= !alloc_held && !alloc_spare;
       end
       if (rel_valid && !egress_idle)
         watched[rel_desc] <= 1'b0;

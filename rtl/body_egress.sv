@@ -4,6 +4,7 @@ module body_egress import arb_pkg::*; (
   input  logic head_valid,
   input  logic [DESC_BITS-1:0] head_desc,
   input  logic head_void,
+  input  logic head_spare,
   output logic head_pop,
   output logic store_read,
   input  logic store_grant,
@@ -22,6 +23,8 @@ module body_egress import arb_pkg::*; (
   output logic [1:0] desc_free_valid,
   output logic [2*DESC_BITS-1:0] desc_free,
   output logic [7:0] desc_free_blocks,
+  output logic spare_drop,
+  output logic [DESC_BITS-1:0] spare_drop_desc,
   output logic egr_valid,
   input  logic egr_ready,
   output logic [63:0] egr_data,
@@ -60,8 +63,12 @@ module body_egress import arb_pkg::*; (
   } word_t;
 
   logic fetch_pending;
+  logic fetch_spare;
+  logic fetch_take;
   logic [DESC_BITS-1:0] fetch_desc;
   packet_t fetched;
+  logic drained;
+  logic [(1 << SESSION_BITS)-1:0] last_bad;
   logic next_valid;
   packet_t next_packet;
   logic current_valid;
@@ -101,8 +108,12 @@ module body_egress import arb_pkg::*; (
   logic spare_valid;
   logic [64+1+1+1+3+SESSION_BITS+DESC_BITS-1:0] spare;
 
+  // A spare waits at the head until every earlier packet has been loaded, so that the end of the
+  // last packet of its session, the first copy, is known when the spare is fetched.
+  assign drained = !current_valid && !next_valid && !fetch_pending && !inflight_valid && queue_count == 3'd0;
+
   // descriptor fetch
-  assign store_read = head_valid && !head_void && !next_valid && !fetch_pending;
+  assign store_read = head_valid && !head_void && !next_valid && !fetch_pending && (!head_spare || drained);
   assign head_pop = (store_read && store_grant) || (head_valid && head_void);
 
   assign fetched.desc = fetch_desc;
@@ -116,10 +127,17 @@ module body_egress import arb_pkg::*; (
       fetch_pending <= 1'b0;
     end else begin
       fetch_pending <= store_read && store_grant;
-      if (store_read)
+      if (store_read) begin
         fetch_desc <= head_desc;
+        fetch_spare <= head_spare;
+      end
     end
   end
+
+  // a spare behind a first copy that ended clean is dropped and its space reclaimed
+  assign spare_drop = fetch_pending && fetch_spare && !last_bad[fetched.session];
+  assign spare_drop_desc = fetch_desc;
+  assign fetch_take = fetch_pending && !spare_drop;
 
   // Progress of the current packet, read once when it is loaded and then
   // followed through the descriptor's next state, so no wide select sits
@@ -170,12 +188,12 @@ module body_egress import arb_pkg::*; (
       next_valid <= 1'b0;
     end else begin
       if (current_free) begin
-        current_valid <= next_valid || fetch_pending;
+        current_valid <= next_valid || fetch_take;
         current <= next_valid ? next_packet : fetched;
         entry <= '0;
         next_valid <= 1'b0;
       end else begin
-        if (fetch_pending) begin
+        if (fetch_take) begin
           next_valid <= 1'b1;
           next_packet <= fetched;
         end
@@ -306,6 +324,18 @@ module body_egress import arb_pkg::*; (
     end
   end
 
+  // outcome of the last packet of each session
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_bad <= '0;
+    end else begin
+      if (load && head_last)
+        last_bad[head.tag.session] <= head_error;
+      if (current_done && current_count == 8'd0)
+        last_bad[current.session] <= 1'b1;
+    end
+  end
+
   // descriptor release
   assign desc_free_valid[0] = load && head_last;
   assign desc_free[DESC_BITS-1:0] = head.tag.desc;
@@ -319,5 +349,6 @@ module body_egress import arb_pkg::*; (
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count + 3'(incoming_words) <= 3'd4);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fetch_pending) || (!next_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fetch_pending && fetch_spare) || (current_free));
 
 endmodule

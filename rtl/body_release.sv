@@ -9,6 +9,7 @@ module body_release import arb_pkg::*; (
   input  logic [SESSIONS-1:0] session_reset,
   input  logic rel_valid,
   input  logic [DESC_BITS-1:0] rel_desc,
+  input  logic rel_spare,
   input  logic run_valid,
   input  logic [SESSION_BITS-1:0] run_session,
   input  logic [WINDOW_BITS-1:0] run_first_low,
@@ -17,6 +18,7 @@ module body_release import arb_pkg::*; (
   output logic head_valid,
   output logic [DESC_BITS-1:0] head_desc,
   output logic head_void,
+  output logic head_spare,
   input  logic head_pop,
   output logic [DESCRIPTORS-1:0] discard,
   output logic busy
@@ -52,6 +54,7 @@ module body_release import arb_pkg::*; (
 
   logic [DESC_BITS-1:0] order [DESCRIPTORS];
   logic [DESCRIPTORS-1:0] order_void;
+  logic [DESCRIPTORS-1:0] order_spare;
   logic [DESC_BITS:0] write_pointer;
   logic [DESC_BITS:0] read_pointer;
   logic [DESC_BITS:0] ready_pointer;
@@ -171,10 +174,12 @@ module body_release import arb_pkg::*; (
     if (rel_valid) begin
       order[rel_pointer[DESC_BITS-1:0]] <= rel_desc;
       order_void[rel_pointer[DESC_BITS-1:0]] <= 1'b0;
+      order_spare[rel_pointer[DESC_BITS-1:0]] <= rel_spare;
     end
     if (match_valid) begin
       order[fill_pointer[DESC_BITS-1:0]] <= match_desc;
       order_void[fill_pointer[DESC_BITS-1:0]] <= match == '0;
+      order_spare[fill_pointer[DESC_BITS-1:0]] <= 1'b0;
     end
   end
 
@@ -198,6 +203,7 @@ module body_release import arb_pkg::*; (
   assign head_valid = read_pointer != ready_pointer;
   assign head_desc = order[read_pointer[DESC_BITS-1:0]];
   assign head_void = order_void[read_pointer[DESC_BITS-1:0]];
+  assign head_spare = order_spare[read_pointer[DESC_BITS-1:0]];
   assign busy = write_pointer != read_pointer || run_active || match_valid;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -50,10 +50,12 @@ module tb_arb_tile;
   int worst_stamp_latency = 0;
   logic [15:0] stamp_queue [$];
   int expected_seq [$];
+  bit expected_error [$];
+  bit timed = 1'b1;
 
   // word 6 readable stamp of each request, for the tile latency figure
   always @(posedge clk_core) begin
-    if (rst_core_n && dut.req_valid[0] && dut.ans_valid[0])
+    if (rst_core_n && timed && dut.req_valid[0] && dut.ans_valid[0])
       stamp_queue.push_back(dut.req_ts[15:0]);
   end
 
@@ -98,22 +100,29 @@ module tb_arb_tile;
     return word;
   endfunction
 
-  task automatic send_frame(input int seq);
+  task automatic send_frame(input int seq, input int line = 0, input bit mac_error = 1'b0);
     for (int k = 0; k < 8; k++) begin
       @(negedge clk_line);
-      line_valid[0] = 1'b1;
-      line_sop[0] = k == 0;
-      line_eop[0] = k == 7;
-      line_empty[2:0] = k == 7 ? 3'd4 : 3'd0;
-      line_data[63:0] = frame_word(seq, k);
-      if (k == 6)
+      line_valid[line] = 1'b1;
+      line_sop[line] = k == 0;
+      line_eop[line] = k == 7;
+      line_error[line] = k == 7 && mac_error;
+      line_empty[3*line +: 3] = k == 7 ? 3'd4 : 3'd0;
+      line_data[64*line +: 64] = frame_word(seq, k);
+      if (k == 6 && timed)
         word6_cycle.push_back(core_cycle);
     end
     @(negedge clk_line);
-    line_valid[0] = 1'b0;
-    line_sop[0] = 1'b0;
-    line_eop[0] = 1'b0;
+    line_valid[line] = 1'b0;
+    line_sop[line] = 1'b0;
+    line_eop[line] = 1'b0;
+    line_error[line] = 1'b0;
   endtask
+
+  function automatic void expect_packet(int seq, bit error = 1'b0);
+    expected_seq.push_back(seq);
+    expected_error.push_back(error);
+  endfunction
 
   task automatic cfg_access(input bit write, input logic [11:0] addr, input logic [63:0] wdata,
                             output logic [63:0] rdata, output logic error);
@@ -136,7 +145,9 @@ module tb_arb_tile;
   always @(posedge clk_core) begin
     if (rst_core_n && egr_valid && egr_ready) begin
       int seq;
+      bit error;
       seq = expected_seq.size() != 0 ? expected_seq[0] : -1;
+      error = expected_error.size() != 0 ? expected_error[0] : 1'b0;
       if (word_index == 0 && word6_cycle.size() != 0) begin
         int latency;
         latency = core_cycle - word6_cycle.pop_front();
@@ -152,7 +163,8 @@ module tb_arb_tile;
       if ((word_index == 0 && egr_data !== frame_word(seq, 6))
           || (word_index == 1 && egr_data[31:0] !== frame_word(seq, 7)[31:0])
           || egr_first !== (word_index == 0) || egr_last !== (word_index == 1)
-          || egr_error !== 1'b0 || egr_session !== '0 || (word_index == 1 && egr_empty !== 3'd4)) begin
+          || egr_error !== (word_index == 1 && error) || egr_session !== '0
+          || (word_index == 1 && !error && egr_empty !== 3'd4)) begin
         $error("packet %0d word %0d: data %h first %b last %b error %b empty %0d session %0d",
                seq, word_index, egr_data, egr_first, egr_last, egr_error, egr_empty, egr_session);
         errors++;
@@ -160,8 +172,10 @@ module tb_arb_tile;
       if (word_index == 1) begin
         word_index = 0;
         packets_seen++;
-        if (expected_seq.size() != 0)
+        if (expected_seq.size() != 0) begin
           void'(expected_seq.pop_front());
+          void'(expected_error.pop_front());
+        end
       end else begin
         word_index++;
       end
@@ -192,7 +206,7 @@ module tb_arb_tile;
 
     // in-order minimum frames with three idle line cycles between them
     for (int f = 0; f < FRAMES; f++) begin
-      expected_seq.push_back(FIRST_SEQ + f);
+      expect_packet(FIRST_SEQ + f);
       send_frame(FIRST_SEQ + f);
       repeat (3) @(negedge clk_line);
     end
@@ -239,7 +253,7 @@ module tb_arb_tile;
     end
     word6_cycle.delete();
     stamp_queue.delete();
-    expected_seq.push_back(3 * FIRST_SEQ);
+    expect_packet(3 * FIRST_SEQ);
     send_frame(3 * FIRST_SEQ);
     repeat (200) @(negedge clk_core);
     cfg_access(1'b0, 12'h080, '0, rdata, error);
@@ -250,6 +264,54 @@ module tb_arb_tile;
     cfg_access(1'b0, 12'h040, '0, rdata, error);
     if (rdata !== 64'(3 * FIRST_SEQ + 1) || packets_seen != FRAMES + 1) begin
       $error("EXPECTED[0] is %0d with %0d packets out after the session reset", rdata, packets_seen);
+      errors++;
+    end
+
+    // a first copy with a MAC error is followed by the spare from line 1, then by the next number
+    timed = 1'b0;
+    word6_cycle.delete();
+    stamp_queue.delete();
+    expect_packet(3 * FIRST_SEQ + 1, 1'b1);
+    expect_packet(3 * FIRST_SEQ + 1);
+    expect_packet(3 * FIRST_SEQ + 2);
+    fork
+      begin
+        send_frame(3 * FIRST_SEQ + 1, 0, 1'b1);
+        send_frame(3 * FIRST_SEQ + 2, 0);
+      end
+      begin
+        repeat (2) @(negedge clk_line);
+        send_frame(3 * FIRST_SEQ + 1, 1);
+      end
+    join
+    repeat (200) @(negedge clk_core);
+    if (packets_seen != FRAMES + 4 || expected_seq.size() != 0) begin
+      $error("%0d packets out, %0d still expected after the bad first copy", packets_seen, expected_seq.size());
+      errors++;
+    end
+    cfg_access(1'b0, 12'h088, '0, rdata, error);
+    if (rdata !== 64'd0) begin
+      $error("LINE_COUNT[1][0] is %0d, a spare is no first copy", rdata);
+      errors++;
+    end
+    cfg_access(1'b0, 12'h089, '0, rdata, error);
+    if (rdata !== 64'd1) begin
+      $error("LINE_COUNT[1][1] is %0d, the spare is a late copy", rdata);
+      errors++;
+    end
+    cfg_access(1'b0, 12'h084, '0, rdata, error);
+    if (rdata !== 64'd1) begin
+      $error("LINE_COUNT[0][4] is %0d after one bad end", rdata);
+      errors++;
+    end
+    cfg_access(1'b0, 12'h08B, '0, rdata, error);
+    if (rdata !== 64'd0) begin
+      $error("LINE_COUNT[1][3] is %0d, the spare's hash is the first clean one", rdata);
+      errors++;
+    end
+    cfg_access(1'b0, 12'h022, '0, rdata, error);
+    if (rdata[18:12] !== 7'(DESCRIPTORS) || rdata[11:4] !== 8'(BLOCKS)) begin
+      $error("STATUS %h after the spare left", rdata);
       errors++;
     end
 

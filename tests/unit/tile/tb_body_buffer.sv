@@ -21,10 +21,12 @@ module tb_body_buffer;
   logic [WINDOW_BITS-1:0] alloc_seq_low = '0;
   logic [1:0] alloc_line = '0;
   logic alloc_held = 1'b0;
+  logic alloc_spare = 1'b0;
   logic [15:0] alloc_ts = '0;
   logic [SESSIONS-1:0] session_reset = '0;
   logic rel_valid = 1'b0;
   logic [DESC_BITS-1:0] rel_desc = '0;
+  logic rel_spare = 1'b0;
   logic run_valid = 1'b0;
   logic [SESSION_BITS-1:0] run_session = '0;
   logic [WINDOW_BITS-1:0] run_first_low = '0;
@@ -70,7 +72,7 @@ module tb_body_buffer;
 
   // allocation returns the descriptor that the buffer offered
   task automatic allocate(input int line, input int words, input int empty, input int session,
-                          input int seq, input bit held, output int desc);
+                          input int seq, input bit held, output int desc, input bit spare = 1'b0);
     @(negedge clk);
     desc = int'(next_desc);
     alloc_valid = 1'b1;
@@ -80,18 +82,29 @@ module tb_body_buffer;
     alloc_seq_low = WINDOW_BITS'(seq);
     alloc_line = 2'(line);
     alloc_held = held;
+    alloc_spare = spare;
     alloc_ts = ts_value;
     @(negedge clk);
     alloc_valid = 1'b0;
+    alloc_spare = 1'b0;
     @(negedge clk);
   endtask
 
-  task automatic release_one(input int desc);
+  task automatic release_one(input int desc, input bit spare = 1'b0);
     @(negedge clk);
     rel_valid = 1'b1;
     rel_desc = DESC_BITS'(desc);
+    rel_spare = spare;
     @(negedge clk);
     rel_valid = 1'b0;
+    rel_spare = 1'b0;
+  endtask
+
+  // a first copy and its spare allocated and released back to back, as the engine does
+  task automatic allocate_spare(input int line, input int words, input int empty, input int session,
+                                input int seq, output int desc);
+    allocate(line, words, empty, session, seq, 1'b0, desc, 1'b1);
+    release_one(desc, 1'b1);
   endtask
 
   task automatic release_run(input int session, input int first, input int count);
@@ -133,7 +146,8 @@ module tb_body_buffer;
       @(negedge clk);
       wr_valid[line] = 1'b1;
       wr_abort[line] = 1'b1;
-      wr_last[line] = 1'b0;
+      wr_last[line] = 1'b1;
+      wr_bad[line] = 1'b1;
       wr_desc[DESC_BITS*line +: DESC_BITS] = DESC_BITS'(desc);
       @(posedge clk);
       while (!wr_ready[line])
@@ -315,6 +329,77 @@ module tb_body_buffer;
       errors++;
     end
     write_copy(2, d[11], 21, 0, 2, 0);
+
+    // a first copy that ends bad is followed by its spare, then by the next number
+    expect_packet(30, 12, 0, 1, 1'b1);
+    expect_packet(30, 20, 0, 1, 1'b0);
+    expect_packet(31, 4, 0, 1, 1'b0);
+    allocate(0, 20, 0, 1, 30, 1'b0, d[0]);
+    fork
+      begin
+        release_one(d[0]);
+        write_copy(0, d[0], 30, 12, 1, 1);
+      end
+      begin
+        allocate_spare(1, 20, 0, 1, 30, d[1]);
+        fork
+          write_copy(1, d[1], 30, 20, 0, 2);
+          begin
+            allocate(2, 4, 0, 1, 31, 1'b0, d[2]);
+            release_one(d[2]);
+            write_copy(2, d[2], 31, 4, 0, 0);
+          end
+        join
+      end
+    join
+    repeat (40) @(negedge clk);
+    if (expected_queue.size() != 0) begin
+      $error("%0d packets left after a bad first copy and its spare", expected_queue.size());
+      errors++;
+    end
+
+    // a spare behind a clean first copy is dropped without holding up the next number
+    expect_packet(40, 6, 2, 2, 1'b0);
+    expect_packet(41, 3, 0, 2, 1'b0);
+    allocate(0, 6, 2, 2, 40, 1'b0, d[3]);
+    fork
+      begin
+        release_one(d[3]);
+        write_copy(0, d[3], 40, 6, 0, 0);
+      end
+      begin
+        allocate_spare(3, 6, 2, 2, 40, d[4]);
+        fork
+          write_copy(3, d[4], 40, 3, 3, 4);
+          begin
+            allocate(1, 3, 0, 2, 41, 1'b0, d[5]);
+            release_one(d[5]);
+            write_copy(1, d[5], 41, 3, 0, 0);
+          end
+        join
+      end
+    join
+    repeat (30) @(negedge clk);
+    if (expected_queue.size() != 0) begin
+      $error("the egress waited for a dropped spare");
+      errors++;
+    end
+    write_copy(3, d[4], 40, 0, 2, 0);
+
+    // a spare that ends bad too is closed with the error, and an aborted first copy counts as bad
+    expect_packet(50, 3, 0, 3, 1'b1);
+    expect_packet(50, 8, 0, 3, 1'b1);
+    allocate(2, 8, 0, 3, 50, 1'b0, d[6]);
+    fork
+      begin
+        release_one(d[6]);
+        write_copy(2, d[6], 50, 3, 2, 0);
+      end
+      begin
+        allocate_spare(0, 8, 0, 3, 50, d[7]);
+        write_copy(0, d[7], 50, 8, 1, 1);
+      end
+    join
 
     repeat (200) @(negedge clk);
     if (expected_queue.size() != 0) begin
