@@ -1,8 +1,8 @@
 import unittest
 
 from frames import build_frame, corrupted, lengthened, truncated
-from tile import (BAD_END, DROP, FIRST, FIRST_COPIES, LATE, LATE_COPIES, LATENCY_MAX,
-                  LATENCY_SUM, LOSS, MISMATCH, HEADER_DROP, Tile)
+from tile import (BAD_END, BLOCKS, DESCRIPTORS, DROP, FIRST, FIRST_COPIES, LATE, LATE_COPIES,
+                  LATENCY_MAX, LATENCY_SUM, LOSS, MISMATCH, HEADER_DROP, SPARE, Tile)
 
 FEED = 0x00C0FFEE
 OTHER = 0x00BEEF00
@@ -98,9 +98,86 @@ class ErrorClosingTest(unittest.TestCase):
         self.assertEqual(len(packet.words), 20)
         self.assertTrue(copy.bad)
 
-    def test_corrupt_first_copy_limitation(self):
-        tile = self.deliver(build_frame(FEED, 100, body_length=200, error=True))
-        self.assertEqual([packet.error for packet in tile.packets], [True])
+
+
+class SpareTest(unittest.TestCase):
+    """R3: a later copy kept while the first copy is open replaces a first copy that ends bad."""
+
+    def test_spare_follows_a_bad_first_copy(self):
+        tile = tile_for()
+        tile.frame(100, 0, build_frame(FEED, 100, body_length=200, error=True))
+        tile.frame(124 + 72, 0, build_frame(FEED, 101))
+        copies = [tile.frame(112 + line, line, build_frame(FEED, 100, body_length=200)) for line in (1, 2, 3)]
+        tile.run()
+        self.assertEqual([copy.answer for copy in copies], [SPARE, LATE, LATE])
+        self.assertEqual([(packet.seq, packet.error) for packet in tile.packets],
+                         [(100, True), (100, False), (101, False)])
+        self.assertEqual(tile.packets[1].line, 1)
+        self.assertEqual(len(tile.packets[1].words), 25)
+        self.assertEqual(column(tile, FIRST_COPIES), [2, 0, 0, 0])
+        self.assertEqual(column(tile, LATE_COPIES), [0, 1, 1, 1])
+        self.assertEqual(column(tile, MISMATCH), [0, 0, 0, 0])
+        self.assertEqual((tile.free_blocks, tile.free_descriptors), (BLOCKS, DESCRIPTORS))
+
+    def test_spare_dropped_behind_a_clean_first_copy(self):
+        tile = tile_for()
+        tile.frame(100, 0, build_frame(FEED, 100, body_length=200))
+        spare = tile.frame(112, 1, build_frame(FEED, 100, body_length=200))
+        tile.run()
+        self.assertEqual(spare.answer, SPARE)
+        self.assertEqual([(packet.seq, packet.error) for packet in tile.packets], [(100, False)])
+        self.assertEqual((tile.free_blocks, tile.free_descriptors), (BLOCKS, DESCRIPTORS))
+
+    def test_spare_kept_ahead_of_a_later_number_from_another_line(self):
+        tile = tile_for()
+        tile.frame(100, 0, build_frame(FEED, 100, body_length=400, error=True))
+        tile.frame(110, 1, build_frame(FEED, 100, body_length=400))
+        tile.frame(120, 2, build_frame(FEED, 101))
+        tile.run()
+        self.assertEqual([(packet.seq, packet.error) for packet in tile.packets],
+                         [(100, True), (100, False), (101, False)])
+
+    def test_spare_that_ends_bad_too(self):
+        tile = tile_for()
+        tile.frame(100, 0, build_frame(FEED, 100, body_length=200, error=True))
+        tile.frame(112, 1, truncated(build_frame(FEED, 100, body_length=200), 48 + 80))
+        tile.frame(114, 2, build_frame(FEED, 100, body_length=200))
+        tile.run()
+        self.assertEqual([(packet.seq, packet.error, len(packet.words)) for packet in tile.packets],
+                         [(100, True, 25), (100, True, 10)])
+
+    def test_no_spare_for_an_older_number(self):
+        tile = tile_for()
+        tile.frame(100, 0, build_frame(FEED, 100, error=True))
+        tile.frame(124, 0, build_frame(FEED, 101))
+        late = tile.frame(130, 1, build_frame(FEED, 100))
+        tile.run()
+        self.assertEqual(late.answer, LATE)
+        self.assertEqual([(packet.seq, packet.error) for packet in tile.packets], [(100, True), (101, False)])
+
+    def test_no_spare_after_a_run(self):
+        tile = tile_for()
+        tile.frame(100, 0, build_frame(FEED, 100))
+        tile.frame(124, 1, build_frame(FEED, 102))
+        tile.frame(148, 0, build_frame(FEED, 101, body_length=200, error=True))
+        copies = [tile.frame(160, 2, build_frame(FEED, 101, body_length=200)),
+                  tile.frame(161, 3, build_frame(FEED, 102))]
+        tile.run()
+        self.assertEqual([copy.answer for copy in copies], [LATE, LATE])
+        self.assertEqual(tile.released(0), [100, 101, 102])
+
+    def test_no_spare_without_room_beyond_the_reserve(self):
+        tile = tile_for(gap_limit=100000)
+        for offset in range(1, 5):
+            tile.frame(1000 * offset, 0, build_frame(FEED, 100 + offset, body_length=MAXIMUM))
+        tile.frame(10, 0, build_frame(FEED, 99))
+        tile.run(until=5000)
+        self.assertEqual(tile.free_blocks, 16)
+        tile.frame(6000, 1, build_frame(FEED, 100, body_length=MAXIMUM))
+        late = tile.frame(6010, 2, build_frame(FEED, 100, body_length=MAXIMUM))
+        tile.run()
+        self.assertEqual(late.answer, LATE)
+        self.assertEqual(tile.refused, 0)
 
 
 class ReserveTest(unittest.TestCase):
@@ -258,7 +335,7 @@ class AdoptionTest(unittest.TestCase):
         fresh = tile.frame(200, 1, build_frame(FEED, 1003))
         again = tile.frame(230, 2, build_frame(FEED, 1003))
         tile.run()
-        self.assertEqual((fresh.answer, again.answer), (FIRST, LATE))
+        self.assertEqual((fresh.answer, again.answer), (FIRST, SPARE))
         self.assertEqual(tile.released(0), [1000, 1003])
         self.assertEqual(tile.read(0x040), (1004, False))
 
@@ -341,7 +418,7 @@ class PriorityTest(unittest.TestCase):
         tile = tile_for()
         copies = [tile.frame(100, line, build_frame(FEED, 40)) for line in (3, 1, 2)]
         tile.run()
-        self.assertEqual([copy.answer for copy in copies], [LATE, FIRST, LATE])
+        self.assertEqual([copy.answer for copy in copies], [LATE, FIRST, SPARE])
 
     def test_in_order_before_ahead(self):
         tile = tile_for(FEED, OTHER)

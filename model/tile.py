@@ -15,7 +15,7 @@ RESERVE_BLOCKS = 12
 GAP_LIMIT_RESET = 4096
 LINE_CYCLE = 3
 
-FIRST, LATE, DROP = "FIRST", "LATE", "DROP"
+FIRST, LATE, DROP, SPARE = "FIRST", "LATE", "DROP", "SPARE"
 
 FIRST_COPIES, LATE_COPIES, LOSS, MISMATCH, BAD_END, HEADER_DROP, LATENCY_SUM, LATENCY_MAX = range(8)
 
@@ -49,6 +49,8 @@ class Packet:
     released_at: int = -1
     ended: bool = False
     discarded: bool = False
+    spare: object = None
+    pending: bool = False
 
 
 @dataclass
@@ -69,6 +71,7 @@ class Session:
     expected: int = 0
     held: dict = field(default_factory=dict)
     timer_start: int = None
+    armed: object = None
 
 
 class Tile:
@@ -207,7 +210,14 @@ class Tile:
         seq = copy.frame.seq
         blocks = math.ceil(copy.frame.body_words / BLOCK_WORDS)
         if seq < state.expected:
-            self._answer(copy, LATE)
+            parent = state.armed
+            if (parent is not None and seq == state.expected - 1
+                    and self.free_blocks >= blocks + RESERVE_BLOCKS and self.free_descriptors >= 2):
+                self._answer(copy, SPARE, blocks, time)
+                state.armed = None
+                self._keep_spare(time, parent, copy.packet)
+            else:
+                self._answer(copy, LATE)
         elif not state.adopted or seq == state.expected:
             if self.free_blocks < blocks or self.free_descriptors < 1:
                 self._answer(copy, DROP)
@@ -218,6 +228,7 @@ class Tile:
             state.expected = seq + 1
             self._release(time, copy.packet)
             self._release_run(time, state)
+            state.armed = copy.packet if state.expected == seq + 1 else None
         elif seq > state.expected + WINDOW:
             self._answer(copy, DROP)
             self.beyond += 1
@@ -239,12 +250,13 @@ class Tile:
         copy.answer = answer
         if answer == DROP:
             return
-        if answer == FIRST:
-            self.counters[copy.line][FIRST_COPIES] += 1
-            self.active.append(time)
+        if answer in (FIRST, SPARE):
             self.free_blocks -= blocks
             self.free_descriptors -= 1
             copy.packet = Packet(copy.session, copy.frame.seq, copy.line, [], 0, blocks=blocks)
+        if answer == FIRST:
+            self.counters[copy.line][FIRST_COPIES] += 1
+            self.active.append(time)
             self._init_slot(time, copy)
         else:
             self.counters[copy.line][LATE_COPIES] += 1
@@ -257,6 +269,26 @@ class Tile:
         if packet.ended:
             self._push(time, LEAVE, packet)
 
+    def _keep_spare(self, time, parent, spare):
+        """The spare takes its place in the release order now and is dropped if its first copy ends clean."""
+        parent.spare = spare
+        spare.released_at = time
+        self.packets.append(spare)
+        if parent.ended:
+            self._settle_spare(time, parent)
+        else:
+            spare.pending = True
+
+    def _settle_spare(self, time, parent):
+        spare = parent.spare
+        spare.pending = False
+        if not parent.error:
+            self.packets.remove(spare)
+            spare.released_at = -1
+            spare.discarded = True
+        if spare.ended:
+            self._push(max(time, spare.released_at), LEAVE, spare)
+
     def _release_run(self, time, state):
         while state.expected in state.held:
             self._release(time, state.held.pop(state.expected))
@@ -266,6 +298,7 @@ class Tile:
     def _expire(self, time, index):
         state = self.sessions[index]
         self.expiries += 1
+        state.armed = None
         if state.held:
             lowest = min(state.held)
             for line in range(LINES):
@@ -313,13 +346,15 @@ class Tile:
             copy.packet.empty = -len(body) % 8
             copy.packet.error = not clean
             copy.packet.ended = True
-            if copy.packet.released_at >= 0 or copy.packet.discarded:
+            if copy.packet.spare is not None and copy.packet.spare.pending:
+                self._settle_spare(time, copy.packet)
+            if not copy.packet.pending and (copy.packet.released_at >= 0 or copy.packet.discarded):
                 self._push(max(time, copy.packet.released_at), LEAVE, copy.packet)
         slot = self.slots.get((copy.session, copy.frame.seq % WINDOW))
         if slot is None or slot.tag != (copy.frame.seq >> 5) & 0x3FF:
             return
         slot.mask |= 1 << copy.line
-        if copy.answer == LATE:
+        if copy.answer in (LATE, SPARE):
             latency = (copy.time - slot.first_time) & 0x7FFF
             counters = self.counters[copy.line]
             counters[LATENCY_SUM] += latency
@@ -356,6 +391,7 @@ class Tile:
             state.adopted = False
             state.expected = 0
             state.timer_start = None
+            state.armed = None
             for packet in state.held.values():
                 packet.discarded = True
                 if packet.ended:
