@@ -80,12 +80,15 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | same happens.                                | next arrival at or above the expected  |                                |
 |     |          |                                              | value adopted (M1).                    |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| R3  | serious  | Line 0 delivers number 100 first with an     | Open. The specification states it as a | errors (shows the limitation)  |
-|     |          | error found only at ``line_eop``, lines 1 to | known limitation.                      |                                |
-|     |          | 3 deliver it clean. The first copy leaves    |                                        |                                |
-|     |          | closed with ``out_error`` and the clean      |                                        |                                |
-|     |          | bodies are dropped, so no good 100 reaches   |                                        |                                |
-|     |          | the book builder.                            |                                        |                                |
+| R3  | serious  | Line 0 delivers number 100 first with an     | One later copy of the number just      | errors, corrupt first,         |
+|     |          | error found only at ``line_eop``, lines 1 to | released in order is kept as a spare   | ``test_tile`` spare cases, seq |
+|     |          | 3 deliver it clean. The first copy leaves    | and sent after the first copy when     | and tile unit benches          |
+|     |          | closed with ``out_error`` and the clean      | that ends bad, so 100 comes with       |                                |
+|     |          | bodies are dropped, so no good 100 reaches   | ``out_error``, then clean, then 101.   |                                |
+|     |          | the book builder.                            | Fixed for lines in step. Still open    |                                |
+|     |          |                                              | when no spare is taken (lines lagging  |                                |
+|     |          |                                              | by more than a frame, a run release,   |                                |
+|     |          |                                              | no room beyond the reserve).           |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | R4  | moderate | A copy more than 32 numbers late reads the   | A tag of number bits 14 to 5 per slot. | lag, ``test_tile`` slot tag    |
 |     |          | slot of a newer number, gives a false        | A copy with a different tag counts     | case                           |

@@ -169,6 +169,10 @@ the copy is still arriving. ``egr_session`` is the same on every word of a packe
 ``egr_empty`` is meaningful only with ``egr_last`` and ``egr_error`` low. The unused
 bytes of a last word carry no meaning.
 
+The sequence numbers of a session increase from packet to packet with one exception. A
+packet closed with ``egr_error`` can be followed by a second packet with the same number,
+the spare, which is clean unless it ended bad too. A number never comes a third time.
+
 
 Output stream
 -------------
@@ -183,6 +187,12 @@ first word, and the beat with ``out_last`` holds its last. Every beat except the
 and the last of a packet holds four words. Beats of one feed come in order and packets
 of one feed never interleave, so a feed's next beat after ``out_last`` starts a new
 packet. Beats of different feeds interleave freely.
+
+A number can reach ``out_`` twice in a session, first in a packet closed with
+``out_error`` and then, before any higher number of the session, in a clean packet taken
+from another line. The book builder should drop the errored packet and take the second.
+When the second packet is also closed with ``out_error``, or does not come, the number
+must be recovered by other means.
 
 A reply is one beat:
 
@@ -339,9 +349,9 @@ Contention
 +--------------------------------+--------------------------------------------------------------+
 | Requests that meet             | Outcome                                                      |
 +================================+==============================================================+
-| copies of one session and      | FIRST to the lowest line, LATE to the others, in one pass    |
-| number at the engine in one    |                                                              |
-| cycle                          |                                                              |
+| copies of one session and      | FIRST to the lowest line, LATE to the others, in one pass.   |
+| number at the engine in one    | After an in-order FIRST that can take a spare, the next      |
+| cycle                          | lowest line is answered SPARE in a following pass.           |
 +--------------------------------+--------------------------------------------------------------+
 | an in-order candidate and      | the in-order candidate first                                 |
 | candidates above the expected  |                                                              |

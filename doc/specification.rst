@@ -270,8 +270,9 @@ Answers
 
 A request carries the session and the sequence number ``n`` of a copy once its word 6
 is readable. The engine answers FIRST (the copy is stored and will be released), LATE
-(the number was taken already, and only the hash is checked) or DROP (the rest of the
-frame is discarded and the line's arrival is not recorded).
+(the number was taken already, and only the hash is checked), SPARE (the copy is stored
+in case the first copy ends bad, as described under Spare copies) or DROP (the rest of
+the frame is discarded and the line's arrival is not recorded).
 
 +-----------------------------------------+-----------------------------------------+
 | Case                                    | Answer                                  |
@@ -291,7 +292,11 @@ frame is discarded and the line's arrival is not recorded).
 +-----------------------------------------+-----------------------------------------+
 | ``n`` > expected + 32                   | DROP, and the beyond-window flag is set |
 +-----------------------------------------+-----------------------------------------+
-| ``n`` < expected, adopted or not        | LATE                                    |
+| ``n`` = expected - 1, the session armed | SPARE, if the reserve rule for a held   |
+| for a spare                             | FIRST allows, otherwise LATE            |
++-----------------------------------------+-----------------------------------------+
+| ``n`` < expected otherwise, adopted or  | LATE                                    |
+| not                                     |                                         |
 +-----------------------------------------+-----------------------------------------+
 
 A held FIRST, a held request refused by the reserve rule and a beyond-window DROP
@@ -304,9 +309,10 @@ arrives and flags the request as late when ``n`` is below it and as in order whe
 ``n`` equals it. The request reaches the engine two cycles later and keeps its flags
 while it waits. A late request never enters the compare and update loop and is
 answered LATE in the cycle after the request. A stale comparison can only make a late
-copy look like a candidate, which the loop then answers LATE. The one exception is a
-late flag taken before an identifier write of the session, which the engine does not
-trust, so that request is taken as a candidate. The compare and update loop takes two
+copy look like a candidate, which the loop then answers LATE. There are two exceptions.
+A late flag taken before an identifier write of the session is not trusted, and a late
+request of a session armed for a spare whose number has the low six bits of the armed
+number may be that spare. Both are taken as candidates. The compare and update loop takes two
 cycles through the session select, so the engine takes at most one candidate every two
 cycles.
 
@@ -383,8 +389,8 @@ write cleared.
 Release and egress
 ------------------
 
-Packets are released in the order of the engine's in-order FIRST answers and run
-releases. The egress sends released packets whole, one after another, each from word 6
+Packets are released in the order of the engine's in-order FIRST answers, SPARE
+answers and run releases. The egress sends released packets whole, one after another, each from word 6
 to its last word. Words leave cut-through, as soon as they are written, so
 ``egr_valid`` can drop between the words of a packet. The sequence number thus leaves
 in the first word of every packet, and ``egr_session`` gives the session index.
@@ -400,14 +406,45 @@ words is written sends nothing. A bad end counts on the copy's line as a bad end
 as a mismatch, and the session's hash for that number is taken from the next copy that
 ends clean.
 
-Known limitation: corrupt first copy
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare copies
+~~~~~~~~~~~~
 
-When line 0 delivers number 100 first with a bit error that is found only at
-``line_eop`` and lines 1 to 3 then deliver clean copies, the first copy is released
-cut-through and closed with ``out_error``. The clean copies are answered LATE and their
-bodies are dropped, so the book builder never receives a good packet 100. It must
-recover that number by its own means. This is open.
+A first copy released cut-through can still end bad, and later copies of its number are
+normally answered LATE, so their bodies are not stored. To give the book builder a clean
+packet in that case, one later copy of the number is kept as a spare.
+
+An in-order FIRST answer (including an adoption) that releases no run arms its session
+for a spare. The next candidate of the same session whose number is expected - 1 is
+answered SPARE if the reserve rule for a held FIRST allows, and LATE otherwise. A SPARE
+answer, a later in-order FIRST, a timer expiry and an identifier write disarm the
+session, so a number has at most one spare. When copies of the number meet the
+in-order FIRST in one pass, the lowest of the other lines is left unanswered and comes
+back as the spare in a following pass. The other copies are answered LATE.
+
+The ingress writes a spare's body like that of a first copy and reports its end as a
+later copy. The spare takes its place in the release list when it is answered, so it
+follows its first copy and precedes every later number of its session. Packets of other
+sessions can lie between the two. The egress does not fetch a spare until every packet
+ahead of it has left, and then looks at the last packet of the session, which is the
+first copy:
+
+* If the first copy ended clean, the spare is dropped without sending any word, and its
+  space returns once its own copy has ended.
+* If the first copy ended bad, the spare is sent as a packet of its own, cut-through. If
+  it ends bad too, it is closed with ``egr_error`` in the same way. There is no second
+  spare.
+
+The book builder thus sees the number twice, first closed with ``out_error`` and then
+clean, before the next number of the session.
+
+Known limitation: corrupt first copy without a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When no spare was taken, a first copy that ends bad is still delivered only closed with
+``out_error``. This happens when the other lines lag by more than one frame, so that the
+next number is answered before any later copy of the bad one arrives, when the first
+copy released a run, and when the reserve rule left no room. The book builder must then
+recover the number by its own means. This is open.
 
 
 Sequence table
@@ -416,11 +453,12 @@ Sequence table
 The table has one slot per session and number modulo 32 (512 slots). A slot holds the
 first copy's hash and a hash-valid bit, the arrival mask of the four lines, the first
 line, a tag (bits 14 to 5 of the number) and the first-arrival time (bits 14 to 0 of
-``ts_value`` when word 6 of the first copy became readable).
+``ts_value`` when word 6 of the first copy became readable). A spare is a later copy to
+the table.
 
 A FIRST answer initializes the number's slot. If the old slot is valid, every line
-missing from its arrival mask gets a loss event. Each copy answered FIRST or LATE
-reports its end. If the slot's tag differs, the copy is too late for its slot and is
+missing from its arrival mask gets a loss event. Each copy answered FIRST, SPARE or
+LATE reports its end. If the slot's tag differs, the copy is too late for its slot and is
 counted only as late, with no compare and no change to the mask. Otherwise the line's
 mask bit is set, a late copy's latency is recorded, and a clean copy either writes the
 hash (when none is valid) or is compared with it. A difference is a mismatch event on
@@ -449,8 +487,9 @@ refusal counters (``TILE_COUNT``). The events are:
 +===============+=========================================+
 | first copy    | the engine answers FIRST                |
 +---------------+-----------------------------------------+
-| late copy     | the engine answers LATE, including      |
-|               | copies too late for their slot          |
+| late copy     | the engine answers LATE or SPARE,       |
+|               | including copies too late for their     |
+|               | slot                                    |
 +---------------+-----------------------------------------+
 | loss          | a line is missing from a valid slot's   |
 |               | mask when the slot is reused, and once  |
@@ -460,7 +499,8 @@ refusal counters (``TILE_COUNT``). The events are:
 | mismatch      | a clean late copy's hash differs from   |
 |               | the slot's hash                         |
 +---------------+-----------------------------------------+
-| bad end       | a copy answered FIRST or LATE ends bad  |
+| bad end       | a copy answered FIRST, SPARE or LATE    |
+|               | ends bad                                |
 +---------------+-----------------------------------------+
 | header drop   | a frame is dropped at the header        |
 +---------------+-----------------------------------------+
@@ -478,7 +518,9 @@ refusal counters (``TILE_COUNT``). The events are:
 +---------------+-----------------------------------------+
 
 ``stat_loss`` and ``stat_mismatch`` pulse once per event and line, and ``stat_active``
-pulses once per FIRST answer.
+pulses once per FIRST answer. A SPARE answer counts as a late copy and never as a first
+copy, a spare refused for lack of room is answered LATE and not counted as refused, and a
+dropped spare counts nowhere else.
 
 
 Health vote
@@ -545,7 +587,7 @@ Latency bounds
 +-------+---------------------------------------+------------------------------------------+-----------+
 
 The tile bound holds for an in-order first arrival with ``egr_ready`` high once every
-packet released before it has left the tile. The top bound holds with ``out_ready``
+packet released before it has left the tile, spares included, whether sent or dropped. The top bound holds with ``out_ready``
 high once every earlier beat of the same feed has left.
 
 Tile pipeline
@@ -790,46 +832,51 @@ per-line counters and the health vote, and it leaves the order between feeds fre
 self-checking testbench is written from this document by someone other than the RTL's
 author and asserts both latency bounds in every run. Its runs are:
 
-+----------+------------------------------------------+
-| Run      | Covers                                   |
-+==========+==========================================+
-| workload | one word per line cycle on all 32 lines  |
-|          | with minimum frames, all lines starting  |
-|          | in one cycle, throughput and full-load   |
-|          | activity                                 |
-+----------+------------------------------------------+
-| idle     | no traffic, activity for the idle power  |
-|          | ratio                                    |
-+----------+------------------------------------------+
-| partial  | two feeds at line rate and six quiet,    |
-|          | quiet lines waking after short and long  |
-|          | idle gaps                                |
-+----------+------------------------------------------+
-| resets   | each reset alone and both, in            |
-|          | mid-traffic, at the minimum length, from |
-|          | a random start, in each cycle of a       |
-|          | crossing, and an access in the first     |
-|          | cycle after each reset                   |
-+----------+------------------------------------------+
-| errors   | MAC error, truncated frame and length    |
-|          | mismatch on the first copy, header drops |
-+----------+------------------------------------------+
-| gaps     | gaps filled by a lagging line, runs of   |
-|          | held packets, gap expiry, the reserve    |
-|          | rule                                     |
-+----------+------------------------------------------+
-| lag      | lines lagging by exactly one frame and   |
-|          | by more than a window                    |
-+----------+------------------------------------------+
-| aligned  | copies ending in the same cycle on all   |
-|          | four lines                               |
-+----------+------------------------------------------+
-| config   | every register, reply status codes, the  |
-|          | reply queue, reads of idle tiles         |
-+----------+------------------------------------------+
-| vote     | the health vote with quiet tiles, ties   |
-|          | and threshold crossings                  |
-+----------+------------------------------------------+
-| sessions | interleaved sessions, ``out_session``,   |
-|          | adoption and identifier writes           |
-+----------+------------------------------------------+
++---------------+------------------------------------------+
+| Run           | Covers                                   |
++===============+==========================================+
+| workload      | one word per line cycle on all 32 lines  |
+|               | with minimum frames, all lines starting  |
+|               | in one cycle, throughput and full-load   |
+|               | activity                                 |
++---------------+------------------------------------------+
+| idle          | no traffic, activity for the idle power  |
+|               | ratio                                    |
++---------------+------------------------------------------+
+| partial       | two feeds at line rate and six quiet,    |
+|               | quiet lines waking after short and long  |
+|               | idle gaps                                |
++---------------+------------------------------------------+
+| resets        | each reset alone and both, in            |
+|               | mid-traffic, at the minimum length, from |
+|               | a random start, in each cycle of a       |
+|               | crossing, and an access in the first     |
+|               | cycle after each reset                   |
++---------------+------------------------------------------+
+| errors        | MAC error, truncated frame and length    |
+|               | mismatch on the first copy, each         |
+|               | followed by its spare, header drops      |
++---------------+------------------------------------------+
+| corrupt_first | a first copy with a MAC error and clean  |
+|               | copies on the other lines in step, which |
+|               | must reach ``out_`` clean after it       |
++---------------+------------------------------------------+
+| gaps          | gaps filled by a lagging line, runs of   |
+|               | held packets, gap expiry, the reserve    |
+|               | rule                                     |
++---------------+------------------------------------------+
+| lag           | lines lagging by exactly one frame and   |
+|               | by more than a window                    |
++---------------+------------------------------------------+
+| aligned       | copies ending in the same cycle on all   |
+|               | four lines                               |
++---------------+------------------------------------------+
+| config        | every register, reply status codes, the  |
+|               | reply queue, reads of idle tiles         |
++---------------+------------------------------------------+
+| vote          | the health vote with quiet tiles, ties   |
+|               | and threshold crossings                  |
++---------------+------------------------------------------+
+| sessions      | interleaved sessions, ``out_session``,   |
+|               | adoption and identifier writes           |
++---------------+------------------------------------------+
