@@ -62,7 +62,15 @@ bench-4state: $(BENCH_DIR)/files.f
 	done < $(BENCH_RUNS); \
 	exit $$failed
 
-# a directed check of a limitation that the specification leaves open; it is expected to fail
+# the corrupt first copy check, judged like the runs of tb/runs.txt and run ahead of them
 bench-known: $(BENCH_BINARY)
 	@$(BENCH_BINARY) $(BENCH_KNOWN) $(BENCH_PERIOD) > $(BENCH_DIR)/corrupt_first.log 2>&1; \
-	tail -n 3 $(BENCH_DIR)/corrupt_first.log
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(BENCH_DIR)/corrupt_first.log | tail -n 1)" = "BENCH PASS" ] \
+	   && ! grep -qiE 'BENCH FAIL|%Error|^ERROR|assertion failed' $(BENCH_DIR)/corrupt_first.log; then \
+	  printf '%-28s pass\n' test=corrupt_first; \
+	else \
+	  printf '%-28s FAIL\n' test=corrupt_first; grep -m 3 'BENCH FAIL' $(BENCH_DIR)/corrupt_first.log; exit 1; \
+	fi
+
+bench: bench-known
