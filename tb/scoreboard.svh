@@ -12,6 +12,8 @@ bit have_last[SLOTS];
 bit last_errored[SLOTS];
 bit delivered_clean[longint unsigned];
 longint unsigned last_delivered[SLOTS];
+bit armed[SLOTS];
+int armed_copy[SLOTS];
 
 bit forbidden[longint unsigned];
 bit required[longint unsigned];
@@ -81,6 +83,13 @@ function automatic void reference_arrival(int index);
     release_copy(index);
     expected[slot]++;
     release_run(slot);
+    armed[slot] = expected[slot] == n + 1;
+    armed_copy[slot] = index;
+  end else if (armed[slot] && n + 1 == expected[slot]) begin
+    // the spare of a number just released in order goes out after a first copy that ends bad
+    armed[slot] = 0;
+    if (copies[armed_copy[slot]].kind != END_CLEAN)
+      release_copy(index);
   end else if (n > expected[slot] && n - expected[slot] <= WINDOW) begin
     key = sequence_key(f, copies[index].session, n);
     if (!held.exists(key)) begin
@@ -94,6 +103,7 @@ endfunction
 function automatic void reference_gap_expiry(int feed, int session);
   int slot;
   slot = slot_of(feed, session);
+  armed[slot] = 0;
   for (longint unsigned n = expected[slot] + 1; n <= expected[slot] + WINDOW; n++) begin
     if (held.exists(sequence_key(feed, session, n))) begin
       expected[slot] = n;
@@ -117,6 +127,7 @@ function automatic void reference_readopt(int feed, int session);
   if (adopted[slot])
     clear_held(feed, session);
   adopted[slot] = 0;
+  armed[slot] = 0;
   expected[slot] = 0;
   expect_queue[slot].delete();
 endfunction
@@ -278,7 +289,7 @@ function automatic void packet_delivered(int feed, int session, logic [63:0] wor
 
   if (have_last[slot] && loose_session[slot] && n <= last_delivered[slot] && restarts[slot] == 0)
     restarts[slot]++;
-  else if (have_last[slot] && (n < last_delivered[slot] || (n == last_delivered[slot] && !(loose[feed] && last_errored[slot]))))
+  else if (have_last[slot] && (n < last_delivered[slot] || (n == last_delivered[slot] && !last_errored[slot])))
     fail($sformatf("feed %0d session %0d: number %0d delivered after %0d", feed, session, n, last_delivered[slot]));
   have_last[slot] = 1;
   last_delivered[slot] = n;
