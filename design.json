@@ -83,7 +83,8 @@
       "+test=aligned",
       "+test=config",
       "+test=vote",
-      "+test=sessions"
+      "+test=sessions",
+      "+test=corrupt_first"
     ]
   },
   "spec": "doc/specification.rst",

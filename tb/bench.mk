@@ -6,14 +6,13 @@ BENCH_DIR = $(BUILD)/bench
 BENCH_TOP = arb_tb
 BENCH_RUNS = tb/runs.txt
 BENCH_PERIOD = +period_ns=0.8533
-BENCH_KNOWN = +test=corrupt_first
 BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS = $(wildcard sim/*.v) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES = tb/arb_tb_pkg.sv tb/arb_tb.sv
 BENCH_INCLUDES = $(wildcard tb/*.svh)
 BENCH_BINARY = $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-4state bench-known
+.PHONY: bench bench-build bench-4state
 
 $(BENCH_DIR)/files.f: design.json $(BENCH_SOURCES) $(BENCH_INCLUDES) | $(BENCH_DIR)
 	printf '%s\n' +incdir+tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $@
@@ -61,16 +60,3 @@ bench-4state: $(BENCH_DIR)/files.f
 	  printf '%-28s %s\n' "$$name" $$verdict; \
 	done < $(BENCH_RUNS); \
 	exit $$failed
-
-# the corrupt first copy check, judged like the runs of tb/runs.txt and run ahead of them
-bench-known: $(BENCH_BINARY)
-	@$(BENCH_BINARY) $(BENCH_KNOWN) $(BENCH_PERIOD) > $(BENCH_DIR)/corrupt_first.log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(BENCH_DIR)/corrupt_first.log | tail -n 1)" = "BENCH PASS" ] \
-	   && ! grep -qiE 'BENCH FAIL|%Error|^ERROR|assertion failed' $(BENCH_DIR)/corrupt_first.log; then \
-	  printf '%-28s pass\n' test=corrupt_first; \
-	else \
-	  printf '%-28s FAIL\n' test=corrupt_first; grep -m 3 'BENCH FAIL' $(BENCH_DIR)/corrupt_first.log; exit 1; \
-	fi
-
-bench: bench-known
