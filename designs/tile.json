@@ -59,6 +59,7 @@
       "rtl/arb_top.sv",
       "rtl/health_vote.sv",
       "rtl/host_decoder.sv",
+      "rtl/line_edge.sv",
       "rtl/merge_arbiter.sv",
       "rtl/merge_packer.sv",
       "rtl/merge_spine.sv",

@@ -12,7 +12,7 @@ TOP_top = arb_top
 TOP = $(TOP_$(LEVEL))
 
 # the tile takes every module but the top's own
-TOP_ONLY_RTL = rtl/arb_top.sv rtl/merge_arbiter.sv rtl/merge_packer.sv rtl/merge_spine.sv rtl/health_vote.sv rtl/host_decoder.sv rtl/timestamp.sv
+TOP_ONLY_RTL = rtl/arb_top.sv rtl/line_edge.sv rtl/merge_arbiter.sv rtl/merge_packer.sv rtl/merge_spine.sv rtl/health_vote.sv rtl/host_decoder.sv rtl/timestamp.sv
 RTL_tile = rtl/arb_pkg.sv $(filter-out rtl/arb_pkg.sv $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
 RTL_top = rtl/arb_pkg.sv $(filter-out rtl/arb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL = $(RTL_$(LEVEL))
