@@ -610,6 +610,17 @@ module arb_tile import arb_pkg::*; (
     .busy(config_busy)
   );
 
-  assert property (@(posedge clk_tile) disable iff (reset_core_side !== 1'b0) ev_overflow == '0);
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_tile) begin
+    reset_run <= reset_core_side === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk_tile) disable iff (reset_core_side !== 1'b0 || !checks_armed) ev_overflow == '0);
 
 endmodule

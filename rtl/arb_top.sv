@@ -554,7 +554,18 @@ module arb_top import arb_pkg::*; (
       end
     end
 
-    latency: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
+    // checks start once a reset has been held for eight cycles, since a random start
+    // can show the synchronized resets for up to six
+    logic [3:0] reset_run = '0;
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk_core) begin
+      reset_run <= rst_core === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+      if (reset_run[3])
+        checks_armed <= 1'b1;
+    end
+
+    latency: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0 || !checks_armed)
       !(leaving & timed[feed]) | (ts_value[15:0] - stamp[16*feed+:16] <= 16'd14));
   end
 

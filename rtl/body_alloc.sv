@@ -16,6 +16,17 @@ module body_alloc import arb_pkg::*; (
   output logic [DESC_BITS:0] free_descs
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   logic [BLOCKS-1:0] block_map;
   logic [DESCRIPTORS-1:0] desc_map;
   logic next_desc_valid;
@@ -123,14 +134,14 @@ module body_alloc import arb_pkg::*; (
   end
 
   // allocation never exceeds the counts it was offered
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(alloc_valid) || (free_descs != 0 && free_blocks >= (BLOCK_BITS + 1)'(alloc_blocks)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(block_pop) || (next_block_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_valid) || (next_desc_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_valid) || (desc_map[next_desc]));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (block_map & block_returned) == '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (desc_map & desc_returned) == '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(block_pop) || (next_block_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(alloc_valid) || (next_desc_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(alloc_valid) || (desc_map[next_desc]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (block_map & block_returned) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (desc_map & desc_returned) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(free_descs != 0) || (next_desc_valid));
 
 endmodule

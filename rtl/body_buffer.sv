@@ -42,6 +42,17 @@ module body_buffer import arb_pkg::*; (
   output logic busy
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   logic [BLOCK_BITS-1:0] next_block;
   logic next_block_valid;
   logic [LINES-1:0] refill_request;
@@ -458,10 +469,10 @@ module body_buffer import arb_pkg::*; (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(egr_valid && egr_first && watched[egr_desc]) || (16'(ts_value - egr_arrival) <= 16'd16));
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     commit_valid != 2'b11 || commit_desc[DESC_BITS-1:0] != commit_desc[2*DESC_BITS-1:DESC_BITS]);
 
 endmodule

@@ -37,6 +37,17 @@ module body_egress import arb_pkg::*; (
   output logic busy
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   typedef struct packed {
     logic [SESSION_BITS-1:0] session;
     logic [2:0] empty;
@@ -347,8 +358,8 @@ module body_egress import arb_pkg::*; (
   assign busy = fetch_pending || next_valid || current_valid || inflight_valid
                 || queue_count != 3'd0 || egr_valid || spare_valid;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count + 3'(incoming_words) <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fetch_pending) || (!next_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fetch_pending && fetch_spare) || (current_free));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) queue_count + 3'(incoming_words) <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(fetch_pending) || (!next_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(fetch_pending && fetch_spare) || (current_free));
 
 endmodule

@@ -37,6 +37,17 @@ module body_line_writer import arb_pkg::*; (
   output logic busy
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   logic pend_valid;
   logic [DESC_BITS-1:0] pend_desc;
   logic [BLOCK_BITS-1:0] pend_block;
@@ -220,11 +231,11 @@ module body_line_writer import arb_pkg::*; (
   end
 
   // protocol checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && start) || (wr_desc == pend_desc));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && !start) || (wr_desc == act_desc));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_hit && accept && start));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_hit && !line_reset) || (!pend_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && crossing) || (spare_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_valid && wr_abort) || (wr_last && wr_bad));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(accept && start) || (wr_desc == pend_desc));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(accept && !start) || (wr_desc == act_desc));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(alloc_hit && accept && start));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(alloc_hit && !line_reset) || (!pend_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(accept && crossing) || (spare_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(wr_valid && wr_abort) || (wr_last && wr_bad));
 
 endmodule

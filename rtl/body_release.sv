@@ -24,6 +24,17 @@ module body_release import arb_pkg::*; (
   output logic busy
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   logic [DESCRIPTORS-1:0] held;
   logic [SESSION_BITS-1:0] held_session [DESCRIPTORS];
   logic [WINDOW_BITS-1:0] held_low [DESCRIPTORS];
@@ -206,13 +217,13 @@ module body_release import arb_pkg::*; (
   assign head_spare = order_spare[read_pointer[DESC_BITS-1:0]];
   assign busy = write_pointer != read_pointer || run_active || match_valid;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(match_valid && match == '0) || (reset_seen[run_current_session]));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(match_valid) || ((match & (match - 1'b1)) == '0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(match_valid) || ((match & (match - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(rel_valid) || ((write_pointer - read_pointer) != (DESC_BITS + 1)'(DESCRIPTORS)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_pop) || (head_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(head_pop) || (head_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(session_reset != '0) || (reset_window == '0 && (session_reset & (session_reset - 1'b1)) == '0));
 
 endmodule

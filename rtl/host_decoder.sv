@@ -26,6 +26,17 @@ module host_decoder import arb_pkg::*; (
   input  logic reply_take
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   localparam logic [7:0] OPCODE_READ = 8'h01;
   localparam logic [7:0] OPCODE_WRITE = 8'h02;
   localparam logic [3:0] TARGET_TOP = 4'd8;
@@ -276,6 +287,6 @@ module host_decoder import arb_pkg::*; (
   assign reply_more = (execute_pointer - read_pointer) > 3'd1;
   assign reply_data = {entry_data[read_pointer[1:0]], entry_header[read_pointer[1:0]]};
 
-  single_request: assert property (@(posedge clk) disable iff (rst !== 1'b0) (cfg_req & (cfg_req - 1'b1)) == '0);
+  single_request: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (cfg_req & (cfg_req - 1'b1)) == '0);
 
 endmodule

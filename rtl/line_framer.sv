@@ -14,6 +14,17 @@ module line_framer import arb_pkg::*; (
   output logic record_pending
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   // frame state
   logic in_frame;
   logic header_written;
@@ -185,6 +196,6 @@ module line_framer import arb_pkg::*; (
     end
   end
 
-  overflow_never: assert property (@(posedge clk) disable iff (rst !== 1'b0) !lost);
+  overflow_never: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !lost);
 
 endmodule

@@ -26,6 +26,17 @@ module line_stats import arb_pkg::*; (
   output logic busy
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   localparam int EVENT_COUNTERS = 6;
   localparam int PENDING_BITS = 4;
   localparam int LATENCY_PENDING_BITS = 20;
@@ -131,7 +142,7 @@ module line_stats import arb_pkg::*; (
 
       assign pending_total = 32'(slot == 3'(k) || line_clear[8*l + k] ? '0 : pending[k]) + 32'(increment[k]);
 
-      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         pending_total < (32'd1 << PENDING_BITS));
     end
 
@@ -176,7 +187,7 @@ module line_stats import arb_pkg::*; (
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(ev_latency_valid[l] && !(slot == 3'd6 || line_clear[8*l + 6])) || ({1'b0, latency_pending} + LATENCY_PENDING_BITS'(latency) < (1 << LATENCY_PENDING_BITS)));
   end
 

@@ -28,6 +28,17 @@ module merge_arbiter import arb_pkg::*; (
   output logic [3:0] out_session
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   localparam int CONTROL_BITS = 15;
 
   logic [FEEDS-1:0] take;
@@ -146,6 +157,6 @@ module merge_arbiter import arb_pkg::*; (
 
   assign {out_reply, out_session, out_feed, out_empty, out_words, out_error, out_last} = out_control;
 
-  skid_overrun: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(taking & skid_valid));
+  skid_overrun: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(taking & skid_valid));
 
 endmodule

@@ -19,6 +19,17 @@ module merge_packer #(
   input  logic beat_take
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
@@ -133,7 +144,7 @@ module merge_packer #(
   assign beat_empty = has_last ? empty : 3'd0;
   assign beat_session = session;
 
-  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(push & (stored == COUNT_BITS'(DEPTH))));
 
 endmodule

@@ -19,6 +19,17 @@ module merge_spine #(
   input  logic word_taken
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   localparam int COUNT_BITS = $clog2(CREDITS + 1);
 
   logic transfer;
@@ -69,6 +80,6 @@ module merge_spine #(
     end
   end
 
-  overdraw: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= COUNT_BITS'(CREDITS));
+  overdraw: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) credits <= COUNT_BITS'(CREDITS));
 
 endmodule

@@ -48,6 +48,17 @@ module seq_engine import arb_pkg::*; (
   output logic busy
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   // numbers up to WINDOW ahead fit in STEP_BITS, so the new expected value is a short add
   localparam int STEP_BITS = WINDOW_BITS + 1;
   localparam int NEED_BITS = BLOCK_BITS + 1;
@@ -687,7 +698,7 @@ module seq_engine import arb_pkg::*; (
 
   // checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       if (pass_write && advance && adopted_now)
         assert (advanced_expected > cmp_expected);
       if (adopt_write && !reset_hit)

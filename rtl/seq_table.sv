@@ -22,6 +22,17 @@ module seq_table import arb_pkg::*; (
   output logic busy
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   // a slot number carries the tag and the slot index within the session
   localparam int NUMBER_BITS = TAG_BITS + WINDOW_BITS;
   localparam int TIME_BITS = 15;
@@ -272,7 +283,7 @@ module seq_table import arb_pkg::*; (
                 |ev_loss || |ev_mismatch || |ev_too_late || |ev_bad_end || |latency_pending || |ev_latency_valid;
 
   always_ff @(posedge clk)
-    if (!rst)
+    if (!rst && checks_armed)
       assert (!init_overflow && done_overflow == '0);
 
 endmodule

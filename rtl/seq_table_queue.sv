@@ -12,6 +12,17 @@ module seq_table_queue #(
   output logic overflow
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   localparam int INDEX_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
 
   logic [WIDTH-1:0] entry [DEPTH];
@@ -42,7 +53,7 @@ module seq_table_queue #(
   end
 
   always_ff @(posedge clk)
-    if (!rst)
+    if (!rst && checks_armed)
       assert (!overflow);
 
 endmodule

@@ -28,6 +28,17 @@ module tile_config import arb_pkg::*; (
   output logic busy
 );
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
   localparam logic [11:0] ADDR_GAP_LIMIT = 12'h020;
   localparam logic [11:0] ADDR_CONTROL = 12'h021;
   localparam logic [11:0] ADDR_STATUS = 12'h022;
@@ -194,6 +205,6 @@ module tile_config import arb_pkg::*; (
 
   assign busy = request || serve || cfg_ack || (|session_reset) || (|line_clear) || tile_clear;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(count_done) || (served && !serve));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(count_done) || (served && !serve));
 
 endmodule
