@@ -64,7 +64,7 @@ session is configured. For feed ``f``, send write commands with target ``f`` to:
 2. ``GAP_LIMIT``: the time in core cycles that a gap may stay open before its numbers
    are declared lost. The reset value 4096 is 3.5 us.
 3. ``SESSION_ID[s]``: the session identifier in bits 31 to 0 and 1 in bit 32, for every
-   session ``s`` that the feed carries, at most ``SESSIONS`` (12) per feed.
+   session ``s`` that the feed carries, at most ``SESSIONS`` (8) per feed.
 
 Each write is answered on ``out_`` with ``out_reply`` high. The first arrival of a
 session after its identifier write sets its expected sequence number, so the feed may

@@ -26,8 +26,9 @@ Feed ``f`` is served by ``u_tile<f>``. Line ``l`` of every feed arrives over phy
 network path ``l`` (0 to 3), so the top line index is ``4f + l``. The tile is hardened
 once and placed eight times with no parameter override.
 
-The package ``arb_pkg`` holds the sizes. ``SESSIONS`` is 12 (8 to 16 are accepted),
-``WINDOW`` is 32 sequence numbers, the body buffer has 64 descriptors and 64 blocks of
+The package ``arb_pkg`` holds the sizes. ``SESSIONS`` is 8, the lowest of the
+accepted 8 to 16, because the first synthesis of the tile at 12 sessions gave 56,371
+cells against the planned 26,000 and 8 sessions come nearest. ``WINDOW`` is 32 sequence numbers, the body buffer has 64 descriptors and 64 blocks of
 16 words, and ``RESERVE_BLOCKS`` is 12.
 
 Each tile contains, in pipeline order:
