@@ -98,7 +98,7 @@ $(TARGETS_DIR)/%.top.done: $(TARGETS_DIR)/%.activity $(TARGETS_DIR)/layouts.txt 
 BAD = $(TARGETS_DIR)/bad
 CASE = tests/cases
 
-define caught
+define caught_on_bad_input
 	@mkdir -p $(BAD)
 	@if $(2) > $(BAD)/$(1).log 2>&1; then echo "$(1): not caught"; exit 1; fi
 	@if grep -q "FAIL $(3)" $(BAD)/$(1).log; then echo "$(1): caught: $$(grep -m1 "FAIL $(3)" $(BAD)/$(1).log)"; \
@@ -108,22 +108,22 @@ endef
 targets-bad: $(addprefix target-bad-,$(TARGET_CHECKS))
 
 target-bad-outline:
-	$(call caught,outline,$(PYTHON) checks/tile_outline.py --def $(CASE)/targets_outline_bad.def --lef-dir $(ASAP7_LEF),aspect)
+	$(call caught_on_bad_input,outline,$(PYTHON) checks/tile_outline.py --def $(CASE)/targets_outline_bad.def --lef-dir $(ASAP7_LEF),aspect)
 target-bad-channels:
-	$(call caught,channels,$(PYTHON) checks/channels.py --def $(CASE)/targets_channels_bad.def --tile-lef $(CASE)/targets_tile.lef,channel between)
+	$(call caught_on_bad_input,channels,$(PYTHON) checks/channels.py --def $(CASE)/targets_channels_bad.def --tile-lef $(CASE)/targets_tile.lef,channel between)
 target-bad-slvt:
-	$(call caught,slvt,$(PYTHON) checks/slvt_share.py $(CASE)/targets_slvt_bad.def,.*SLVT)
+	$(call caught_on_bad_input,slvt,$(PYTHON) checks/slvt_share.py $(CASE)/targets_slvt_bad.def,.*SLVT)
 target-bad-gating:
-	$(call caught,gating,$(PYTHON) checks/gated_flops.py $(CASE)/targets_gating_bad.def,.*behind a clock gate)
+	$(call caught_on_bad_input,gating,$(PYTHON) checks/gated_flops.py $(CASE)/targets_gating_bad.def,.*behind a clock gate)
 target-bad-sram:
-	$(call caught,sram,$(PYTHON) checks/sram_idle.py --activity $(CASE)/targets_sram_bad.activity --macros 2,.*low on)
+	$(call caught_on_bad_input,sram,$(PYTHON) checks/sram_idle.py --activity $(CASE)/targets_sram_bad.activity --macros 2,.*low on)
 target-bad-latency:
-	$(call caught,latency,$(PYTHON) checks/latency.py --log $(CASE)/targets_latency_bad.log,worst word-6)
+	$(call caught_on_bad_input,latency,$(PYTHON) checks/latency.py --log $(CASE)/targets_latency_bad.log,worst word-6)
 
 # one tile's idle report replaced by one that draws 100 mW in its registers
 target-bad-power: $(foreach run,$(ACTIVITY_RUNS),$(TARGETS_DIR)/$(run).tile.done $(TARGETS_DIR)/$(run).top.done)
 	@rm -rf $(BAD)/power && mkdir -p $(BAD)/power
 	@cp $(TARGETS_DIR)/*.power $(TARGETS_DIR)/*.activity $(BAD)/power/
 	@cp $(CASE)/targets_power_bad.power $(BAD)/power/idle.u_tile0.power
-	$(call caught,power,$(PYTHON) checks/power_report.py --dir $(BAD)/power --tile-def $(TILE_DEF) --top-def $(TOP_DEF) \
+	$(call caught_on_bad_input,power,$(PYTHON) checks/power_report.py --dir $(BAD)/power --tile-def $(TILE_DEF) --top-def $(TOP_DEF) \
 	  --out $(BAD)/power/table.txt,idle standard-cell)
