@@ -29,6 +29,8 @@ proc clock_root {net} {
 
 # a synchronizer's first stage takes its data from the other clock or from a port
 proc first_stage {flop domain} {
+    # the synchronizer wrappers name their stages, and an inverter ahead of a gate hides the source
+    if {[string match {*sync*.stage\[0\]*} [string map {\\ {}} [$flop getName]]]} { return 1 }
     set net [[$flop findITerm D] getNet]
     for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} { return 1 }
