@@ -1,7 +1,7 @@
 T = $(BUILD)/top
 TILE_VIEWS ?= $(BUILD)/tile/views
 TILE_GDS ?= $(BUILD)/tile/final.gds
-TOP_RTL = rtl/arb_pkg.sv $(TOP_ONLY_RTL) rtl/sync_reset.sv
+TOP_RTL = rtl/arb_pkg.sv $(TOP_ONLY_RTL) rtl/sync_reset.sv rtl/clock_gate.sv
 TOP_SDC = constraints/top_flow.sdc
 TOP_SDC_FILES = $(sort $(wildcard constraints/top_*.sdc))
 TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib)
@@ -14,8 +14,10 @@ top-place: $(T)/place.def $(T)/place.png
 top-flow: $(T)/final.def $(T)/final.gds $(T)/final.png
 
 # content hashes, as for the tile
-$(T)/synth.hash: $(TILE_VIEWS)/arb_tile_slow.lib FORCE
-	$(call hash,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $<)
+# The tile's views and layout are inputs here and enter only the hashes, never as prerequisites, so a
+# top target never restarts the tile's flow in its build folder.
+$(T)/synth.hash: FORCE
+	$(call hash,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(TILE_VIEWS)/arb_tile_slow.lib)
 $(T)/floorplan.hash: $(T)/synth.hash FORCE
 	$(call hash,$< flow/top/floorplan.tcl $(TOP_VIEWS))
 $(T)/grid.hash: $(T)/floorplan.hash FORCE
@@ -83,7 +85,7 @@ $(T)/%.png: $(T)/%.def flow/top/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(T)/$*.png.log 2>&1
 
 # the routed top with the tile's layout and the kit's cells merged in
-$(T)/final.gds: $(T)/final.def $(TILE_GDS) flow/top/gds.py
+$(T)/final.gds: $(T)/final.def flow/top/gds.py
 	TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) IN=$< OUT=$@ $(PYTHON) flow/top/gds.py > $(T)/gds.log 2>&1
 	@grep "gds:" $(T)/gds.log
 
