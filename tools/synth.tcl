@@ -35,7 +35,11 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 set_port_buffer BUFx4_ASAP7_75t_R
 
-read_rtl -top $top $::env(RTL)
+set boxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+    foreach module $::env(BLACKBOXES) { lappend boxes -blackbox $module }
+}
+read_rtl -top $top {*}$boxes $::env(RTL)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 synthesize -effort medium -stages $out/stages
