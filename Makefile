@@ -1,7 +1,7 @@
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all ci function model bench flow signoff clean
+.PHONY: all ci function early-top-ci model bench flow signoff clean
 
 all: bench
 
@@ -14,11 +14,22 @@ all: bench
 -include checks/checks.mk
 
 # continuous integration
-ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early
+ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci
 
 function:
 	signoff run signoff/tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/tile-function
 	signoff run signoff/top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/top-function
+
+# the top's early run in CI reads a netlist with the tiles as black boxes, so that it needs no tile layout
+CI_TOP = $(BUILD)/top-ci
+
+$(CI_TOP)/synth.v: $(TOP_RTL) rtl/arb_tile.sv $(TOP_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(CI_TOP)
+	TOP=arb_top OUT=$(CI_TOP) THREADS=$(THREADS) DONT_USE='$(SYNTH_DONT_USE)' MACROS= BLACKBOXES=arb_tile \
+	RTL='$(TOP_RTL) rtl/arb_tile.sv' SDC=$(TOP_SDC) $(SYNTH) $(SYNTH_SCRIPT) > $(CI_TOP)/synth.log 2>&1
+
+early-top-ci: $(CI_TOP)/synth.v
+	signoff run signoff/top.toml --early $< --out $(BUILD)/signoff/top.early-ci
 
 clean:
 	rm -rf $(BUILD)/*
