@@ -1,5 +1,6 @@
 BUILD ?= build
 THREADS ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: all ci function early-top-ci model bench flow signoff clean
 
@@ -17,8 +18,8 @@ all: bench
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci
 
 function:
-	signoff run signoff/tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/tile-function
-	signoff run signoff/top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/top-function
+	signoff run signoff/tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile-function
+	signoff run signoff/top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top-function
 
 # the top's early run in CI reads a netlist with the tiles as black boxes, so that it needs no tile layout
 CI_TOP = $(BUILD)/top-ci
