@@ -21,6 +21,18 @@ function:
 	signoff run signoff/tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile-function
 	signoff run signoff/top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top-function
 
+# every level from the RTL to GDS, the sign-off command at each level, then the project's own checks;
+# each step runs even when an earlier one fails, and the target fails if any did
+signoff:
+	$(MAKE) flow tile-views THREADS=$(THREADS)
+	$(MAKE) top-flow THREADS=$(THREADS)
+	@failed=0; \
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile || failed=1; \
+	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top || failed=1; \
+	$(MAKE) targets THREADS=$(THREADS) || failed=1; \
+	$(MAKE) scan-shift four-state THREADS=$(THREADS) || failed=1; \
+	exit $$failed
+
 # the top's early run in CI reads a netlist with the tiles as black boxes, so that it needs no tile layout
 CI_TOP = $(BUILD)/top-ci
 
