@@ -24,7 +24,8 @@ proc insts_of {master_name} {
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
-# core size from the netlist, with the scan flops' extra area counted ahead of the swap
+# core size from the netlist, with the scan flops' extra area counted ahead of the swap and the
+# utilization taken at the routed layout
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+set core_area [expr {(($cell_area + $scan_growth) * (1.0 + $cell_growth) + $macro_area) / $utilization}]
 set row_height 0.27
 set site_width 0.054
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]

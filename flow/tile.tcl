@@ -1,5 +1,7 @@
 # floorplan
 set utilization 0.53
+# the clock tree, hold buffers, repair and taps add about 11% to the synthesized cell area
+set cell_growth 0.11
 set aspect_ratio 1.5
 set core_margin 1.08
 set macro_halo 1.08
