@@ -716,9 +716,28 @@ macros, at 53% utilization and a 3:2 aspect ratio (width to height):
 +-----------------------+----------------+---------------------+
 
 A 3:2 core of 14,788 um\ :sup:`2` is 148.9 by 99.3 um. Rounded up to the placement
-grid (0.054 um sites, 0.27 um rows) the tile core is 149.04 by 99.36 um, 2,760 sites
-by 368 rows, at 52.9% utilization. These figures are redone from the first synthesis,
-whose hold buffers on the macro inputs add cells.
+grid (0.054 um sites, 0.27 um rows) the tile core would be 149.04 by 99.36 um.
+
+The synthesized tile is far larger than the estimate, so the floorplan takes its size
+from the netlist. The scan flops' extra area is counted ahead of the swap, and the clock
+tree, hold buffers, repair and taps add about 11% to the cell area by the routed layout:
+
++-----------------------------+------------------------------+---------------------+
+| Item                        | Arithmetic                   | Area (um\ :sup:`2`) |
++=============================+==============================+=====================+
+| synthesized cells           | 54,698 cells                 | 8,208               |
++-----------------------------+------------------------------+---------------------+
+| scan flops' extra area      |                              | 872                 |
++-----------------------------+------------------------------+---------------------+
+| growth to the routed layout | 9,080 x 0.11                 | 999                 |
++-----------------------------+------------------------------+---------------------+
+| macros                      | as above                     | 5,238               |
++-----------------------------+------------------------------+---------------------+
+| Core at 53%                 | 15,317 / 0.53                | 28,900              |
++-----------------------------+------------------------------+---------------------+
+
+A 3:2 core of 28,900 um\ :sup:`2` is 208.22 by 138.78 um. The routed tile fills it to
+52.9%.
 
 Inside the tile (R0, lines on the north edge, spine on the south edge):
 
