@@ -18,8 +18,8 @@ all: bench
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci
 
 function:
-	signoff run signoff/tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile-function
-	signoff run signoff/top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top-function
+	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile-function
+	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top-function
 
 # every level from the RTL to GDS, the sign-off command at each level, then the project's own checks;
 # each step runs even when an earlier one fails, and the target fails if any did
