@@ -37,8 +37,8 @@ set out_outputs [get_ports {out_valid out_data* out_last out_error out_words* ou
 set_output_delay {*}$core -max 380 $out_outputs
 set_output_delay {*}$core -min 0 $out_outputs
 
-# scan, even chains on clk_core and odd chains on clk_line, with the top's own chain 16 on clk_core
-for {set chain 0} {$chain < 17} {incr chain} {
+# scan, even chains on clk_core and odd chains on clk_line, the top's own chains 16 and 17 among them
+for {set chain 0} {$chain < 18} {incr chain} {
     set clock [expr {$chain % 2 ? $line : $core}]
     set_input_delay {*}$clock -max 400 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$chain\]"]

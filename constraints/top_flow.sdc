@@ -8,8 +8,3 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # the scan ports change only in shift at 10 ns, and the scan enable only between shift and capture, so the flow keeps only their hold checks
 set_false_path -setup -from [get_ports {scan_en scan_in*}]
 set_false_path -setup -to [get_ports scan_out*]
-
-# The line ports reach only tile pins, which sit behind the top's clk_line tree, and no top register on
-# clk_line moves their budget's reference off the clock port, so their hold misses by the tree's whole
-# insertion. The flow keeps them out of hold repair, where buffers cannot close them; sign-off times them.
-set_false_path -hold -from $line_inputs
