@@ -73,11 +73,6 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [llength [$group getInsts]] timestamp cells at x [format %.2f $centre]"
 
-# the edge strips hold the line ports' buffers, so other logic is kept out of them
-set core_y1 [expr {$die_height - $core_margin}]
-create_blockage -soft -region [list $core_margin $core_margin [expr {$die_width - $core_margin}] $strip]
-create_blockage -soft -region [list $core_margin [expr {$die_height - $strip}] [expr {$die_width - $core_margin}] $core_y1]
-
 # channels stay plain, so their row pieces are removed before the taps go in
 cut_rows -halo_width_x $tile_halo -halo_width_y $tile_halo
 set removed 0

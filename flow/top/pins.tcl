@@ -12,38 +12,70 @@ proc box_um {box} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }
 }
 
-# the tile pin that a port feeds, through the port's buffer
-proc tile_pin_of {net} {
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set next ""
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[[$inst getMaster] getName] eq "arb_tile"} { return $term }
-            if {[$term isInputSignal]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set next [$output getNet] }
-                }
-            }
-        }
-        if {$next eq ""} { return "" }
-        set net $next
-    }
-    return ""
-}
-
-# each line port on the die edge straight across from its tile pin
+# Line l of feed f is top line 4f + l, so each line port names its tile pin. Its capture register at
+# the die edge sits between the two, so the port goes straight across from that pin.
+set widths {valid 1 sop 1 eop 1 error 1 empty 3 data 64}
 set line_ports 0
+set line_x {}
 foreach port [$block getBTerms] {
     set name [$port getName]
-    if {![string match line_* $name]} continue
-    set term [tile_pin_of [$port getNet]]
-    if {$term eq ""} { error "pins: $name reaches no tile" }
+    if {![regexp {^line_([a-z]+)\[([0-9]+)\]$} $name -> signal bit]} continue
+    set width [dict get $widths $signal]
+    set line [expr {$bit / $width}]
+    set feed [expr {$line / 4}]
+    set tile [$block findInst u_tile$feed]
+    set term [$tile findITerm "line_$signal\[[expr {$bit - 4 * $feed * $width}]\]"]
     lassign [box_um [$term getBBox]] left bottom right top
+    set x [expr {($left + $right) / 2.0}]
     set edge_y [expr {$bottom > $die_height / 2.0 ? $die_height : 0.0}]
-    place_pin -pin_name $name -layer $line_pin_layer -location [list [expr {($left + $right) / 2.0}] $edge_y] -force_to_die_boundary
+    place_pin -pin_name $name -layer $line_pin_layer -location [list $x $edge_y] -force_to_die_boundary
+    dict lappend line_x $line $x
     incr line_ports
 }
 puts "pins: $line_ports line ports over their tile pins"
+
+# each line's capture stage, its gate and the gates that synthesis put below it, in a fence in the
+# edge strip under its ports
+set stages [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^gen_edge\\?\[([0-9]+)\\?\]\.u_edge\.} [$inst getName] -> line]} {
+        dict lappend stages $line $inst
+    }
+}
+set fenced 0
+dict for {line cells} $stages {
+    foreach inst $cells {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+            set load [$term getInst]
+            if {[string match ICG* [[$load getMaster] getName]] && [lsearch -exact $cells $load] < 0} {
+                lappend cells $load
+            }
+        }
+    }
+    set feed [expr {$line / 4}]
+    lassign [box_um [[$block findInst u_tile$feed] getBBox]] - tile_y0 - tile_y1
+    if {$feed < $tile_columns} {
+        set y0 [expr {$tile_y1 + $tile_halo}]
+        set y1 [expr {$die_height - $core_margin}]
+    } else {
+        set y0 $core_margin
+        set y1 [expr {$tile_y0 - $tile_halo}]
+    }
+    set xs [dict get $line_x $line]
+    set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set x0 [expr {$centre - $edge_fence_width / 2.0}]
+    set x1 [expr {$centre + $edge_fence_width / 2.0}]
+    set region [odb::dbRegion_create $block line_edge_$line]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region line_edge_$line]
+    foreach inst $cells {
+        $group addInst $inst
+        incr fenced
+    }
+}
+puts "pins: $fenced cells of [dict size $stages] line capture stages fenced under their ports"
 
 # clocks and resets enter the channel between columns 1 and 2, scan leaves it at the south edge
 lassign [box_um [[$block findInst u_tile1] getBBox]] - - channel_x0 -

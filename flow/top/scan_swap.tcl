@@ -16,8 +16,10 @@ foreach inst [$block getInsts] {
     set nets {}
     foreach term {D CLK QN} { dict set nets $term [[$inst findITerm $term] getNet] }
     set inst_name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $twin $inst_name]
+    if {$group ne "NULL"} { $group addInst $flop }
     dict for {term net} $nets {
         if {$net ne "NULL"} { [$flop findITerm $term] connect $net }
     }
