@@ -5,6 +5,7 @@ read_db $::env(IN)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the trunks run along the spine on M6, which the platform's averages make far more resistive
@@ -27,7 +28,7 @@ estimate_parasitics -placement
 repair_design
 set_opt_config -close_reachable 1 -effort high
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement

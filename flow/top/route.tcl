@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports [file rootname $::env(OUT)]
 
@@ -37,7 +38,7 @@ estimate_parasitics -global_routing
 repair_design
 set_opt_config -close_reachable 1 -effort high
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 
@@ -46,7 +47,7 @@ global_route -end_incremental
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
 detailed_route -output_drc $reports.drc.rpt -verbose 0
 repair_clock_tree -max_skew $clock_skew_limit -extract_args $extraction
-repair_routed_timing -extract_args $extraction -hold_margin $hold_margin
+repair_routed_timing -extract_args $extraction -hold_margin $hold_margin -hold_args [list -max_buffer_percent $hold_buffer_percent]
 check_antennas -report_file $reports.antenna.rpt
 
 # fill every row gap, then the database as routed
@@ -69,6 +70,11 @@ foreach clock {clk_core clk_line} {
 puts "route: total negative slack [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports.paths.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $reports.paths.txt
-report_clock_latency -include_internal_latency > $reports.clock.txt
 report_tile_clocks route $reports.tiles.txt
+
+# insertion and skew through both levels, the tiles' own trees taken from their views
+file delete $reports.clock.txt
+foreach scene $corners {
+    report_clock_latency -include_internal_latency -scenes $scene >> $reports.clock.txt
+}
 report_design_area
