@@ -1,0 +1,174 @@
+source flow/views.tcl
+
+# both levels as netlists, the tiles kept as hierarchy so that each level's parasitics find their pins
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier arb_top
+
+read_spef $::env(TOP_SPEF)
+foreach tile {0 1 2 3 4 5 6 7} {
+    read_spef -path u_tile$tile $::env(TILE_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_sdc checks/flat_tile.sdc
+set_propagated_clock [all_clocks]
+
+set mode $::env(MODE)
+set report [open $::env(OUT) w]
+set failures 0
+
+proc verdict {item value limit passed} {
+    global report corner mode failures
+    if {!$passed} { incr failures }
+    set line [format "flat: %s %s %s %.1f ps limit %s %s" $corner $mode $item $value $limit [expr {$passed ? "pass" : "FAIL"}]]
+    puts $line
+    puts $report $line
+}
+
+proc ps {seconds} { expr {$seconds * 1e12} }
+
+proc output_of {args} {
+    with_output_to_variable text $args
+    return $text
+}
+
+# parasitics on every net with a load; the adders' unused carry outputs and unread memory outputs drive nothing
+set missing 0
+foreach line [split [output_of report_parasitic_annotation -report_unannotated] "\n"] {
+    set name [string trim $line]
+    if {[llength $name] != 1 || [string match *drivers* $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        incr missing
+        puts $report "no parasitics: $name"
+    }
+}
+if {$missing} { error "flat timing: $missing loaded nets without parasitics" }
+puts $report "parasitics: every loaded net annotated, tiles u_tile0 to u_tile7 from [file tail $::env(TILE_SPEF)]\n"
+
+# worst setup and hold overall, then of the paths that cross a tile's edge
+set tile_ports [get_pins u_tile*/*]
+foreach {delay item} {max setup min hold} {
+    set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+    if {$worst eq ""} { error "flat timing: no $item path" }
+    set slack [ps [$worst slack]]
+    verdict ${item}_slack $slack 0 [expr {$slack >= 0}]
+    puts $report [output_of report_checks -path_delay $delay -format full_clock_expanded -digits 1]
+
+    set boundary [lindex [find_timing_paths -path_delay $delay -through $tile_ports -sort_by_slack] 0]
+    set slack [ps [$boundary slack]]
+    verdict boundary_${item}_slack $slack 0 [expr {$slack >= 0}]
+    puts $report [output_of report_checks -path_delay $delay -through $tile_ports -format full_clock_expanded -digits 1]
+    puts $report [output_of report_checks -path_delay $delay -through $tile_ports -group_path_count 20 \
+        -endpoint_path_count 1 -format end -digits 1]
+}
+
+# a clock-path slew limit, where the mode's constraints set one
+set slew_limit ""
+set sdc_dir [file dirname $::env(SDC)]
+foreach file [list $::env(SDC) $sdc_dir/top_common.sdc] {
+    set text [read [set channel [open $file]]]
+    close $channel
+    foreach command [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*$} $text] {
+        regexp {\s([0-9.]+)(\s|$)} $command -> slew_limit
+    }
+}
+
+# insertion and skew of each clock through both levels, registers apart from memories
+# A clock pin's latency is taken midway between its early and late arrival, which leaves out the 5% derates.
+proc latency_range {clock kind pins} {
+    global report
+    set latencies {}
+    foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        lappend latencies [list [expr {($late + $early) / 2}] $late $early [get_full_name $pin]]
+    }
+    set latencies [lsort -real -index 0 $latencies]
+    set first [lindex $latencies 0]
+    set last [lindex $latencies end]
+    set late [lmap entry $latencies { lindex $entry 1 }]
+    set early [lmap entry $latencies { lindex $entry 2 }]
+    puts $report [format "%s %s: %d clock pins, latency %.1f to %.1f ps (late %.1f to %.1f, early %.1f to %.1f)" \
+        $clock $kind [llength $pins] [lindex $first 0] [lindex $last 0] [tcl::mathfunc::min {*}$late] \
+        [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+    puts $report "  earliest [lindex $first 3]\n  latest [lindex $last 3]"
+    list [lindex $first 0] [lindex $last 0]
+}
+
+set insertion_limit $::env(INSERTION_LIMIT)
+set skew_limit $::env(SKEW_LIMIT)
+foreach clock {clk_core clk_line} {
+    set top_registers {}
+    set tile_registers {}
+    set memories {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $macros} {
+            lappend memories $pin
+            continue
+        }
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+        if {[string match u_tile* [get_full_name $pin]]} {
+            lappend tile_registers $pin
+        } else {
+            lappend top_registers $pin
+        }
+    }
+    if {![llength $top_registers] || ![llength $tile_registers]} { error "flat timing: $clock misses the registers of a level" }
+
+    lassign [latency_range $clock registers [concat $top_registers $tile_registers]] first last
+    verdict ${clock}_insertion $last $insertion_limit [expr {$last <= $insertion_limit}]
+    verdict ${clock}_skew [expr {$last - $first}] $skew_limit [expr {$last - $first <= $skew_limit}]
+    latency_range $clock "top registers" $top_registers
+    latency_range $clock "tile registers" $tile_registers
+    if {[llength $memories]} {
+        lassign [latency_range $clock memories $memories] first last
+        set line [format "flat: %s %s %s_memory_latency %.1f to %.1f ps" $corner $mode $clock $first $last]
+        puts $line
+        puts $report $line
+    }
+
+    # the register that the port budgets count from
+    set reference [at_mean_arrival $clock]
+    if {"-reference_pin" ni $reference} { error "flat timing: the port budgets of $clock have no reference register" }
+    puts $report "$clock port budgets count from [get_full_name [lindex $reference end]]"
+
+    # the top's tree to each tile
+    foreach tile {0 1 2 3 4 5 6 7} {
+        set pin [get_pins u_tile$tile/$clock]
+        puts $report [format "%s u_tile%d pin: late %.1f ps, early %.1f ps" $clock $tile \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+
+    # slew at every pin of the tree, from the port through buffers and gates to the clock pins
+    set worst 0.0
+    set worst_pin ""
+    set tree_pins 0
+    foreach pin [get_fanout -from [get_ports $clock] -flat -trace_arcs all] {
+        if {![sta::is_clock $pin]} continue
+        incr tree_pins
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $report "$clock clock slew at $tree_pins pins of the tree, worst at $worst_pin"
+    if {$slew_limit eq ""} {
+        set line [format "flat: %s %s %s_clock_slew %.1f ps limit none" $corner $mode $clock $worst]
+        puts $line
+        puts $report $line
+    } else {
+        verdict ${clock}_clock_slew $worst $slew_limit [expr {$worst <= $slew_limit}]
+    }
+    puts $report ""
+}
+
+set line "flat: $corner $mode finished with $failures failures"
+puts $line
+puts $report $line
+close $report
