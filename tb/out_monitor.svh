@@ -6,6 +6,8 @@ real previous_end_ns[FEEDS];
 int reset_cycles;
 logic [63:0] open_words[FEEDS][$];
 bit monitor_on;
+bit beat_held;
+logic [270:0] held_beat;
 longint unsigned core_cycle;
 longint unsigned out_beats;
 
@@ -60,7 +62,13 @@ always @(posedge clk_core) begin
       open_packet[f] = 0;
     if (reset_cycles > 5 && out_valid !== 1'b0)
       fail("out_valid not low during a core reset");
+    beat_held = 0;
   end else if (monitor_on) begin
+    if (beat_held && (out_valid !== 1'b1 || {out_data, out_words, out_last, out_empty, out_error, out_feed,
+                                             out_session, out_reply} !== held_beat))
+      fail("out_ changed under a valid beat while out_ready was low");
+    beat_held = out_valid === 1'b1 && !out_ready;
+    held_beat = {out_data, out_words, out_last, out_empty, out_error, out_feed, out_session, out_reply};
     if ($isunknown(out_valid) || (out_valid && $isunknown({out_reply, out_feed, out_last, out_words})))
       fail("unknown value on the out_ control signals");
     else if (out_valid && out_ready)
