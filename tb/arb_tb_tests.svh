@@ -1,4 +1,6 @@
 localparam real RESET_MIN_NS = 24.0;
+localparam int RESET_SWEEP_LEAD = 25;
+localparam int RESET_SWEEP_STEPS = 12;
 localparam int STATUS_ADDRESS = 12'h022;
 localparam int GAP_LIMIT_ADDRESS = 12'h020;
 localparam int CONTROL_ADDRESS = 12'h021;
@@ -222,6 +224,16 @@ task automatic test_resets();
       next[f] = next[f] + 300;
     settle_and_resync(8'h0F, core, 300);
 
+    // a six-word packet per feed behind out_ready low, so that the packers queue words
+    for (int f = 0; f < busy_feeds; f++) begin
+      for (int l = 0; l < line_total; l++) begin
+        add_idle(f, l, 2 * l);
+        add_frame(f, l, 0, next[f], udp_for_words(12));
+      end
+      next[f] = next[f] + 1;
+    end
+    stall_output(80);
+
     // traffic in order after the resync
     for (int f = 0; f < busy_feeds; f++) begin
       for (int l = 0; l < line_total; l++)
@@ -241,7 +253,76 @@ task automatic test_resets();
   for (int f = 0; f < feed_total; f++)
     for (int l = 0; l < line_total; l++)
       queue_line(f, l, 0, next[f], 6, MIN_UDP_LENGTH, l);
+  stall_on_beat(20);
   drain();
+
+  line_reset_sweep(RESET_SWEEP_STEPS);
+endtask
+
+task automatic stall_output(int cycles);
+  @(posedge clk_core);
+  #(HOST_DRIVE_NS);
+  out_ready = 1'b0;
+  wait_core(cycles);
+  #(HOST_DRIVE_NS);
+  out_ready = 1'b1;
+endtask
+
+// out_ready falls under a beat that is already valid
+task automatic stall_on_beat(int cycles);
+  for (int cycle = 0; cycle < 2000; cycle++) begin
+    @(posedge clk_core);
+    #(HOST_DRIVE_NS);
+    if (out_valid) begin
+      out_ready = 1'b0;
+      wait_core(cycles);
+      #(HOST_DRIVE_NS);
+      out_ready = 1'b1;
+      return;
+    end
+  end
+  fail("no beat on out_ to stall");
+endtask
+
+// Every line leads its own session with a three-block copy, and each step moves the line reset
+// one core cycle later across the first block boundary.
+task automatic line_reset_sweep(int steps);
+  longint unsigned number;
+  for (int s = 0; s < line_total; s++)
+    write_every_feed(s);
+  number = 64'd90_000;
+  for (int step = 0; step < steps; step++) begin
+    @(posedge clk_line);
+    for (int f = 0; f < feed_total; f++)
+      for (int l = 0; l < line_total; l++)
+        add_frame(f, l, l, number, udp_for_words(40));
+    wait_line(RESET_SWEEP_LEAD);
+    #(LINE_DRIVE_NS + 0.1 + step * core_period_ns);
+    assert_resets(0, 1);
+    for (int i = 0; i < top_line_total; i++)
+      line_queue[i].delete();
+    #(RESET_MIN_NS);
+    rst_line_n = 1'b1;
+    drain();
+    for (int f = 0; f < feed_total; f++)
+      expect_free_space(f, BLOCKS, DESCRIPTORS, $sformatf("STATUS after a line reset %0d core cycles into the sweep", step));
+    number++;
+  end
+
+  // A block that a reset failed to return still counts as free, so only filling every block
+  // shows it. Twenty four-block packets per tile meet out_ready low, the last of each session
+  // is refused, and a lagging line brings that number again once the store drains.
+  for (int f = 0; f < feed_total; f++) begin
+    reference_strict(f);
+    for (int l = 0; l < line_total; l++)
+      queue_line(f, l, l, number, 5, udp_for_words(56), 0);
+    for (int l = 0; l < line_total; l++)
+      queue_line(f, (l + 1) % LINES, l, number + 4, 1, udp_for_words(56), 200);
+  end
+  stall_output(800);
+  drain();
+  for (int f = 0; f < feed_total; f++)
+    expect_free_space(f, BLOCKS, DESCRIPTORS, "STATUS after the store was filled behind the sweep");
 endtask
 
 // runs
