@@ -48,14 +48,22 @@ foreach line [split [output_of report_parasitic_annotation -report_unannotated] 
 if {$missing} { error "flat timing: $missing loaded nets without parasitics" }
 puts $report "parasitics: every loaded net annotated, tiles u_tile0 to u_tile7 from [file tail $::env(TILE_SPEF)]\n"
 
-# worst setup and hold overall, then of the paths that cross a tile's edge
+# worst setup and hold overall, between registers, and of the paths that cross a tile's edge
 set tile_ports [get_pins u_tile*/*]
+set register_clocks [all_registers -clock_pins]
+set register_data [all_registers -data_pins]
 foreach {delay item} {max setup min hold} {
     set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
     if {$worst eq ""} { error "flat timing: no $item path" }
     set slack [ps [$worst slack]]
     verdict ${item}_slack $slack 0 [expr {$slack >= 0}]
     puts $report [output_of report_checks -path_delay $delay -format full_clock_expanded -digits 1]
+
+    set internal [lindex [find_timing_paths -path_delay $delay -from $register_clocks -to $register_data -sort_by_slack] 0]
+    set slack [ps [$internal slack]]
+    verdict register_${item}_slack $slack 0 [expr {$slack >= 0}]
+    puts $report [output_of report_checks -path_delay $delay -from $register_clocks -to $register_data \
+        -format full_clock_expanded -digits 1]
 
     set boundary [lindex [find_timing_paths -path_delay $delay -through $tile_ports -sort_by_slack] 0]
     set slack [ps [$boundary slack]]
