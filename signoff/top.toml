@@ -28,60 +28,64 @@ model = ["sim/fakeram7_64x28.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
-# Feed points are each bump's footprint on the M9 straps of its net, for the 840.6 x 312.9 um die.
+# Feed points are each bump's footprint on the M9 straps of its net, for the 873.882 x 323.730 um die.
 # flow/top/power_grid.tcl writes them to build/top/bumps.toml, and they are copied here from there.
 [power]
 sources.VDD = [
-    ["M9", 43.309, 31.465], ["M9", 53.309, 31.465], ["M9", 43.309, 131.465], ["M9", 53.309, 131.465],
-    ["M9", 43.309, 231.465], ["M9", 53.309, 231.465], ["M9", 93.309, 81.465], ["M9", 103.309, 81.465],
-    ["M9", 93.309, 181.465], ["M9", 103.309, 181.465], ["M9", 93.309, 281.465], ["M9", 103.309, 281.465],
-    ["M9", 143.309, 31.465], ["M9", 153.309, 31.465], ["M9", 143.309, 131.465], ["M9", 153.309, 131.465],
-    ["M9", 143.309, 231.465], ["M9", 153.309, 231.465], ["M9", 193.309, 81.465], ["M9", 203.309, 81.465],
-    ["M9", 193.309, 181.465], ["M9", 203.309, 181.465], ["M9", 193.309, 281.465], ["M9", 203.309, 281.465],
-    ["M9", 243.309, 31.465], ["M9", 253.309, 31.465], ["M9", 243.309, 131.465], ["M9", 253.309, 131.465],
-    ["M9", 243.309, 231.465], ["M9", 253.309, 231.465], ["M9", 293.309, 81.465], ["M9", 303.309, 81.465],
-    ["M9", 293.309, 181.465], ["M9", 303.309, 181.465], ["M9", 293.309, 281.465], ["M9", 303.309, 281.465],
-    ["M9", 343.309, 31.465], ["M9", 353.309, 31.465], ["M9", 343.309, 131.465], ["M9", 353.309, 131.465],
-    ["M9", 343.309, 231.465], ["M9", 353.309, 231.465], ["M9", 393.309, 81.465], ["M9", 403.309, 81.465],
-    ["M9", 393.309, 181.465], ["M9", 403.309, 181.465], ["M9", 393.309, 281.465], ["M9", 403.309, 281.465],
-    ["M9", 443.309, 31.465], ["M9", 453.309, 31.465], ["M9", 443.309, 131.465], ["M9", 453.309, 131.465],
-    ["M9", 443.309, 231.465], ["M9", 453.309, 231.465], ["M9", 493.309, 81.465], ["M9", 503.309, 81.465],
-    ["M9", 493.309, 181.465], ["M9", 503.309, 181.465], ["M9", 493.309, 281.465], ["M9", 503.309, 281.465],
-    ["M9", 543.309, 31.465], ["M9", 553.309, 31.465], ["M9", 543.309, 131.465], ["M9", 553.309, 131.465],
-    ["M9", 543.309, 231.465], ["M9", 553.309, 231.465], ["M9", 593.309, 81.465], ["M9", 603.309, 81.465],
-    ["M9", 593.309, 181.465], ["M9", 603.309, 181.465], ["M9", 593.309, 281.465], ["M9", 603.309, 281.465],
-    ["M9", 643.309, 31.465], ["M9", 653.309, 31.465], ["M9", 643.309, 131.465], ["M9", 653.309, 131.465],
-    ["M9", 643.309, 231.465], ["M9", 653.309, 231.465], ["M9", 693.309, 81.465], ["M9", 703.309, 81.465],
-    ["M9", 693.309, 181.465], ["M9", 703.309, 181.465], ["M9", 693.309, 281.465], ["M9", 703.309, 281.465],
-    ["M9", 743.309, 31.465], ["M9", 753.309, 31.465], ["M9", 743.309, 131.465], ["M9", 753.309, 131.465],
-    ["M9", 743.309, 231.465], ["M9", 753.309, 231.465], ["M9", 793.309, 81.465], ["M9", 803.309, 81.465],
-    ["M9", 793.309, 181.465], ["M9", 803.309, 181.465], ["M9", 793.309, 281.465], ["M9", 803.309, 281.465],
+    ["M9", 34.941, 36.865], ["M9", 44.941, 36.865], ["M9", 34.941, 136.865], ["M9", 44.941, 136.865],
+    ["M9", 34.941, 236.865], ["M9", 44.941, 236.865], ["M9", 84.941, 86.865], ["M9", 94.941, 86.865],
+    ["M9", 84.941, 186.865], ["M9", 94.941, 186.865], ["M9", 84.941, 286.865], ["M9", 94.941, 286.865],
+    ["M9", 134.941, 36.865], ["M9", 144.941, 36.865], ["M9", 134.941, 136.865], ["M9", 144.941, 136.865],
+    ["M9", 134.941, 236.865], ["M9", 144.941, 236.865], ["M9", 184.941, 86.865], ["M9", 194.941, 86.865],
+    ["M9", 184.941, 186.865], ["M9", 194.941, 186.865], ["M9", 184.941, 286.865], ["M9", 194.941, 286.865],
+    ["M9", 234.941, 36.865], ["M9", 244.941, 36.865], ["M9", 234.941, 136.865], ["M9", 244.941, 136.865],
+    ["M9", 234.941, 236.865], ["M9", 244.941, 236.865], ["M9", 284.941, 86.865], ["M9", 294.941, 86.865],
+    ["M9", 284.941, 186.865], ["M9", 294.941, 186.865], ["M9", 284.941, 286.865], ["M9", 294.941, 286.865],
+    ["M9", 334.941, 36.865], ["M9", 344.941, 36.865], ["M9", 334.941, 136.865], ["M9", 344.941, 136.865],
+    ["M9", 334.941, 236.865], ["M9", 344.941, 236.865], ["M9", 384.941, 86.865], ["M9", 394.941, 86.865],
+    ["M9", 384.941, 186.865], ["M9", 394.941, 186.865], ["M9", 384.941, 286.865], ["M9", 394.941, 286.865],
+    ["M9", 434.941, 36.865], ["M9", 444.941, 36.865], ["M9", 434.941, 136.865], ["M9", 444.941, 136.865],
+    ["M9", 434.941, 236.865], ["M9", 444.941, 236.865], ["M9", 484.941, 86.865], ["M9", 494.941, 86.865],
+    ["M9", 484.941, 186.865], ["M9", 494.941, 186.865], ["M9", 484.941, 286.865], ["M9", 494.941, 286.865],
+    ["M9", 534.941, 36.865], ["M9", 544.941, 36.865], ["M9", 534.941, 136.865], ["M9", 544.941, 136.865],
+    ["M9", 534.941, 236.865], ["M9", 544.941, 236.865], ["M9", 584.941, 86.865], ["M9", 594.941, 86.865],
+    ["M9", 584.941, 186.865], ["M9", 594.941, 186.865], ["M9", 584.941, 286.865], ["M9", 594.941, 286.865],
+    ["M9", 634.941, 36.865], ["M9", 644.941, 36.865], ["M9", 634.941, 136.865], ["M9", 644.941, 136.865],
+    ["M9", 634.941, 236.865], ["M9", 644.941, 236.865], ["M9", 684.941, 86.865], ["M9", 694.941, 86.865],
+    ["M9", 684.941, 186.865], ["M9", 694.941, 186.865], ["M9", 684.941, 286.865], ["M9", 694.941, 286.865],
+    ["M9", 734.941, 36.865], ["M9", 744.941, 36.865], ["M9", 734.941, 136.865], ["M9", 744.941, 136.865],
+    ["M9", 734.941, 236.865], ["M9", 744.941, 236.865], ["M9", 784.941, 86.865], ["M9", 794.941, 86.865],
+    ["M9", 784.941, 186.865], ["M9", 794.941, 186.865], ["M9", 784.941, 286.865], ["M9", 794.941, 286.865],
+    ["M9", 834.941, 36.865], ["M9", 844.941, 36.865], ["M9", 834.941, 136.865], ["M9", 844.941, 136.865],
+    ["M9", 834.941, 236.865], ["M9", 844.941, 236.865],
 ]
 sources.VSS = [
-    ["M9", 37.309, 81.465], ["M9", 47.309, 81.465], ["M9", 37.309, 181.465], ["M9", 47.309, 181.465],
-    ["M9", 37.309, 281.465], ["M9", 47.309, 281.465], ["M9", 87.309, 31.465], ["M9", 97.309, 31.465],
-    ["M9", 87.309, 131.465], ["M9", 97.309, 131.465], ["M9", 87.309, 231.465], ["M9", 97.309, 231.465],
-    ["M9", 137.309, 81.465], ["M9", 147.309, 81.465], ["M9", 137.309, 181.465], ["M9", 147.309, 181.465],
-    ["M9", 137.309, 281.465], ["M9", 147.309, 281.465], ["M9", 187.309, 31.465], ["M9", 197.309, 31.465],
-    ["M9", 187.309, 131.465], ["M9", 197.309, 131.465], ["M9", 187.309, 231.465], ["M9", 197.309, 231.465],
-    ["M9", 237.309, 81.465], ["M9", 247.309, 81.465], ["M9", 237.309, 181.465], ["M9", 247.309, 181.465],
-    ["M9", 237.309, 281.465], ["M9", 247.309, 281.465], ["M9", 287.309, 31.465], ["M9", 297.309, 31.465],
-    ["M9", 287.309, 131.465], ["M9", 297.309, 131.465], ["M9", 287.309, 231.465], ["M9", 297.309, 231.465],
-    ["M9", 337.309, 81.465], ["M9", 347.309, 81.465], ["M9", 337.309, 181.465], ["M9", 347.309, 181.465],
-    ["M9", 337.309, 281.465], ["M9", 347.309, 281.465], ["M9", 387.309, 31.465], ["M9", 397.309, 31.465],
-    ["M9", 387.309, 131.465], ["M9", 397.309, 131.465], ["M9", 387.309, 231.465], ["M9", 397.309, 231.465],
-    ["M9", 437.309, 81.465], ["M9", 447.309, 81.465], ["M9", 437.309, 181.465], ["M9", 447.309, 181.465],
-    ["M9", 437.309, 281.465], ["M9", 447.309, 281.465], ["M9", 487.309, 31.465], ["M9", 497.309, 31.465],
-    ["M9", 487.309, 131.465], ["M9", 497.309, 131.465], ["M9", 487.309, 231.465], ["M9", 497.309, 231.465],
-    ["M9", 537.309, 81.465], ["M9", 547.309, 81.465], ["M9", 537.309, 181.465], ["M9", 547.309, 181.465],
-    ["M9", 537.309, 281.465], ["M9", 547.309, 281.465], ["M9", 587.309, 31.465], ["M9", 597.309, 31.465],
-    ["M9", 587.309, 131.465], ["M9", 597.309, 131.465], ["M9", 587.309, 231.465], ["M9", 597.309, 231.465],
-    ["M9", 637.309, 81.465], ["M9", 647.309, 81.465], ["M9", 637.309, 181.465], ["M9", 647.309, 181.465],
-    ["M9", 637.309, 281.465], ["M9", 647.309, 281.465], ["M9", 687.309, 31.465], ["M9", 697.309, 31.465],
-    ["M9", 687.309, 131.465], ["M9", 697.309, 131.465], ["M9", 687.309, 231.465], ["M9", 697.309, 231.465],
-    ["M9", 737.309, 81.465], ["M9", 747.309, 81.465], ["M9", 737.309, 181.465], ["M9", 747.309, 181.465],
-    ["M9", 737.309, 281.465], ["M9", 747.309, 281.465], ["M9", 787.309, 31.465], ["M9", 797.309, 31.465],
-    ["M9", 787.309, 131.465], ["M9", 797.309, 131.465], ["M9", 787.309, 231.465], ["M9", 797.309, 231.465],
+    ["M9", 28.941, 86.865], ["M9", 38.941, 86.865], ["M9", 28.941, 186.865], ["M9", 38.941, 186.865],
+    ["M9", 28.941, 286.865], ["M9", 38.941, 286.865], ["M9", 78.941, 36.865], ["M9", 88.941, 36.865],
+    ["M9", 78.941, 136.865], ["M9", 88.941, 136.865], ["M9", 78.941, 236.865], ["M9", 88.941, 236.865],
+    ["M9", 128.941, 86.865], ["M9", 138.941, 86.865], ["M9", 128.941, 186.865], ["M9", 138.941, 186.865],
+    ["M9", 128.941, 286.865], ["M9", 138.941, 286.865], ["M9", 178.941, 36.865], ["M9", 188.941, 36.865],
+    ["M9", 178.941, 136.865], ["M9", 188.941, 136.865], ["M9", 178.941, 236.865], ["M9", 188.941, 236.865],
+    ["M9", 228.941, 86.865], ["M9", 238.941, 86.865], ["M9", 228.941, 186.865], ["M9", 238.941, 186.865],
+    ["M9", 228.941, 286.865], ["M9", 238.941, 286.865], ["M9", 278.941, 36.865], ["M9", 288.941, 36.865],
+    ["M9", 278.941, 136.865], ["M9", 288.941, 136.865], ["M9", 278.941, 236.865], ["M9", 288.941, 236.865],
+    ["M9", 328.941, 86.865], ["M9", 338.941, 86.865], ["M9", 328.941, 186.865], ["M9", 338.941, 186.865],
+    ["M9", 328.941, 286.865], ["M9", 338.941, 286.865], ["M9", 378.941, 36.865], ["M9", 388.941, 36.865],
+    ["M9", 378.941, 136.865], ["M9", 388.941, 136.865], ["M9", 378.941, 236.865], ["M9", 388.941, 236.865],
+    ["M9", 428.941, 86.865], ["M9", 438.941, 86.865], ["M9", 428.941, 186.865], ["M9", 438.941, 186.865],
+    ["M9", 428.941, 286.865], ["M9", 438.941, 286.865], ["M9", 478.941, 36.865], ["M9", 488.941, 36.865],
+    ["M9", 478.941, 136.865], ["M9", 488.941, 136.865], ["M9", 478.941, 236.865], ["M9", 488.941, 236.865],
+    ["M9", 528.941, 86.865], ["M9", 538.941, 86.865], ["M9", 528.941, 186.865], ["M9", 538.941, 186.865],
+    ["M9", 528.941, 286.865], ["M9", 538.941, 286.865], ["M9", 578.941, 36.865], ["M9", 588.941, 36.865],
+    ["M9", 578.941, 136.865], ["M9", 588.941, 136.865], ["M9", 578.941, 236.865], ["M9", 588.941, 236.865],
+    ["M9", 628.941, 86.865], ["M9", 638.941, 86.865], ["M9", 628.941, 186.865], ["M9", 638.941, 186.865],
+    ["M9", 628.941, 286.865], ["M9", 638.941, 286.865], ["M9", 678.941, 36.865], ["M9", 688.941, 36.865],
+    ["M9", 678.941, 136.865], ["M9", 688.941, 136.865], ["M9", 678.941, 236.865], ["M9", 688.941, 236.865],
+    ["M9", 728.941, 86.865], ["M9", 738.941, 86.865], ["M9", 728.941, 186.865], ["M9", 738.941, 186.865],
+    ["M9", 728.941, 286.865], ["M9", 738.941, 286.865], ["M9", 778.941, 36.865], ["M9", 788.941, 36.865],
+    ["M9", 778.941, 136.865], ["M9", 788.941, 136.865], ["M9", 778.941, 236.865], ["M9", 788.941, 236.865],
+    ["M9", 828.941, 86.865], ["M9", 838.941, 86.865], ["M9", 828.941, 186.865], ["M9", 838.941, 186.865],
+    ["M9", 828.941, 286.865], ["M9", 838.941, 286.865],
 ]
 
 [[mode]]
