@@ -588,8 +588,21 @@ Latency bounds
 +-------+---------------------------------------+------------------------------------------+-----------+
 
 The tile bound holds for an in-order first arrival with ``egr_ready`` high once every
-packet released before it has left the tile, spares included, whether sent or dropped. The top bound holds with ``out_ready``
-high once every earlier beat of the same feed has left.
+packet released before it has left the tile, spares included, whether sent or dropped.
+The top bound holds with ``out_ready`` high once every earlier beat of the same feed has
+left.
+
+Cut-through never holds a packet's tail back for a later packet. Two more rules bound
+the rest of a packet, both with ``out_ready`` high:
+
+* The last word of a released packet whose copy has ended reaches ``out_`` within 64
+  core cycles of the line cycle in which its ``line_eop`` is sampled at the ports,
+  whatever the feed's next packet does. The pipeline needs about 33 cycles at full load
+  on all 32 lines and 47 in the errors run, so 64 leaves margin for contention.
+* Words that are already in the body buffer when a packet starts on the egress (a held
+  packet released with its run, or a spare) leave the tile at one word per core cycle
+  while ``egr_ready`` is high, and the top forwards a feed's words at that rate when no
+  other feed has a beat ready.
 
 Tile pipeline
 ~~~~~~~~~~~~~
