@@ -47,7 +47,10 @@ global_route -end_incremental
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
 detailed_route -output_drc $reports.drc.rpt -verbose 0
 repair_clock_tree -max_skew $clock_skew_limit -extract_args $extraction
-repair_routed_timing -extract_args $extraction -hold_margin $hold_margin -hold_args [list -max_buffer_percent $hold_buffer_percent]
+# sign-off read setup 5 ps worse than these extracted estimates, on a clock gate enable from out_ready
+set setup_margin 8
+repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args [list -max_buffer_percent $hold_buffer_percent]
 check_antennas -report_file $reports.antenna.rpt
 
 # fill every row gap, then the database as routed
