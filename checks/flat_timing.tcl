@@ -48,10 +48,23 @@ foreach line [split [output_of report_parasitic_annotation -report_unannotated] 
 if {$missing} { error "flat timing: $missing loaded nets without parasitics" }
 puts $report "parasitics: every loaded net annotated, tiles u_tile0 to u_tile7 from [file tail $::env(TILE_SPEF)]\n"
 
-# worst setup and hold overall, between registers, and of the paths that cross a tile's edge
-set tile_ports [get_pins u_tile*/*]
+# worst setup and hold overall, between registers, and of the paths from one level into the other
+proc split_by_level {pins} {
+    set top {}
+    set tiles {}
+    foreach pin $pins {
+        if {[string match u_tile* [get_full_name $pin]]} { lappend tiles $pin } else { lappend top $pin }
+    }
+    list $top $tiles
+}
+
 set register_clocks [all_registers -clock_pins]
 set register_data [all_registers -data_pins]
+lassign [split_by_level $register_clocks] top_clocks tile_clocks
+lassign [split_by_level $register_data] top_data tile_data
+set crossings [list into_tiles [concat $top_clocks [all_inputs]] $tile_data \
+    from_tiles $tile_clocks [concat $top_data [all_outputs]]]
+
 foreach {delay item} {max setup min hold} {
     set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
     if {$worst eq ""} { error "flat timing: no $item path" }
@@ -65,12 +78,15 @@ foreach {delay item} {max setup min hold} {
     puts $report [output_of report_checks -path_delay $delay -from $register_clocks -to $register_data \
         -format full_clock_expanded -digits 1]
 
-    set boundary [lindex [find_timing_paths -path_delay $delay -through $tile_ports -sort_by_slack] 0]
-    set slack [ps [$boundary slack]]
-    verdict boundary_${item}_slack $slack 0 [expr {$slack >= 0}]
-    puts $report [output_of report_checks -path_delay $delay -through $tile_ports -format full_clock_expanded -digits 1]
-    puts $report [output_of report_checks -path_delay $delay -through $tile_ports -group_path_count 20 \
-        -endpoint_path_count 1 -format end -digits 1]
+    foreach {direction from to} $crossings {
+        set path [lindex [find_timing_paths -path_delay $delay -from $from -to $to -sort_by_slack] 0]
+        if {$path eq ""} { error "flat timing: no $item path $direction" }
+        set slack [ps [$path slack]]
+        verdict ${direction}_${item}_slack $slack 0 [expr {$slack >= 0}]
+        puts $report [output_of report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded -digits 1]
+        puts $report [output_of report_checks -path_delay $delay -from $from -to $to -group_path_count 10 \
+            -endpoint_path_count 1 -format end -digits 1]
+    }
 }
 
 # a clock-path slew limit, where the mode's constraints set one
