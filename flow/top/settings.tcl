@@ -31,15 +31,15 @@ set clock_layers M4-M7
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_rc_layer M6
-# The limit takes in the tile's own leaves, 52 ps apart at the slow corner by its views. At 30 ps or less
-# the builder gave up on balance and left the tile pins 51 ps apart, and at 75 the line capture
-# registers spread over 80 ps, which their ports' hold budget cannot take.
+# The limit takes in the tile's own leaves, which its views put 52 to 79 ps apart at the slow corner. At
+# 30 ps or less the builder gave up on balance and left the tile pins 51 ps apart, and at 75 the line
+# capture registers spread over 80 ps, which their ports' hold budget cannot take.
 set clock_skew_limit 40
 set hold_margin 6
 
 # Every line and host port needs 50 to 60 ps of delay at the slow corner, because its budget counts
 # from the mean register, early derated, against a late derated capture. The delay cells, which the
-# pattern for weak cells above bars, take that in one cell a port, and the repair may add that many.
+# pattern for weak cells above bars, take that in fewer cells than buffers, and the repair may add that many.
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set hold_buffer_percent 60
 
