@@ -13,6 +13,7 @@ all: bench
 -include model/model.mk
 -include checks/sim.mk
 -include checks/checks.mk
+-include checks/flat.mk
 
 # continuous integration
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci
@@ -30,7 +31,7 @@ signoff:
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile || failed=1; \
 	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top || failed=1; \
 	$(MAKE) targets THREADS=$(THREADS) || failed=1; \
-	$(MAKE) scan-shift four-state THREADS=$(THREADS) || failed=1; \
+	$(MAKE) scan-shift four-state flat-timing THREADS=$(THREADS) || failed=1; \
 	exit $$failed
 
 # the top's early run in CI reads a netlist with the tiles as black boxes, so that it needs no tile layout
