@@ -64,6 +64,8 @@ module arb_tb;
   function automatic void finish_run();
     $display("run %s: %0d packets delivered (%0d with out_error), %0d timed, worst word-6 latency %0.1f core cycles, %0d failures",
              test_name, packets_delivered, packets_errored, timed_packets, worst_latency_ns / core_period_ns, failures);
+    $display("run %s: worst tail %0.1f core cycles from the eop over %0d packets, %0d more left behind earlier packets",
+             test_name, worst_tail_ns / core_period_ns, tail_packets, queued_tail_packets);
     if (failures == 0)
       $display("BENCH PASS");
     else

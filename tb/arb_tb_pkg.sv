@@ -49,6 +49,7 @@ package arb_tb_pkg;
     bit arrived;
     bit first;
     bit timed;
+    bit timer_release;
     int previous_same;
   } copy_t;
 

@@ -406,6 +406,26 @@ task automatic test_partial();
       for (int gap = 1; gap <= max_gap; gap++)
         queue_line(f, l, 0, feed_base(f) + 4 * gap, 4, MIN_UDP_LENGTH, (gap == 1) ? l : 0, gap);
   drain();
+
+  paused_tails(0, feed_base(0) + 110);
+endtask
+
+// line 0 pauses for 40 line cycles after word 6 of a copy. From the second round on, line 1
+// brings the next number during that pause and then pauses for 120 line cycles itself, so a
+// tail that waits for the next packet shows against the 64-cycle bound.
+task automatic paused_tails(int feed, longint unsigned number);
+  int sizes[3] = '{30, 46, 12};
+  int pause_points[3] = '{12, 12, 11};
+  for (int round = 0; round < 3; round++) begin
+    add_frame(feed, 0, 0, number, udp_for_words(sizes[round]), END_CLEAN, 0, FAULT_NONE, pause_points[round], 40);
+    if (round != 0) begin
+      add_idle(feed, 1, pause_points[round] + 4);
+      add_frame(feed, 1, 0, number + 1, udp_for_words(20), END_CLEAN, 0, FAULT_NONE, 9, 120);
+      number++;
+    end
+    number++;
+    drain();
+  end
 endtask
 
 task automatic test_lag();

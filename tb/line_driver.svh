@@ -25,13 +25,15 @@ typedef struct {
   header_fault_t fault;
   bit header_ok;
   int idle;
+  int pause_word;
+  int pause_cycles;
 } line_request_t;
 
 line_request_t line_requests[$];
 
 function automatic void add_frame(int feed, int line, int session, longint unsigned seq, int udp_length,
                                   end_kind_t kind = END_CLEAN, int unsigned salt = 0,
-                                  header_fault_t fault = FAULT_NONE);
+                                  header_fault_t fault = FAULT_NONE, int pause_word = 0, int pause_cycles = 0);
   line_request_t request;
   request.feed = feed;
   request.line = line;
@@ -45,6 +47,8 @@ function automatic void add_frame(int feed, int line, int session, longint unsig
                       && shadow_enable[feed][session]
                       && shadow_line_enable[feed][line];
   request.idle = 0;
+  request.pause_word = pause_word;
+  request.pause_cycles = pause_cycles;
   line_requests.push_back(request);
 endfunction
 
@@ -111,6 +115,7 @@ function automatic void build_frame(line_request_t request);
   c.arrived = 0;
   c.first = 0;
   c.timed = 0;
+  c.timer_release = 0;
 
   index = copies.size();
   if (verbose)
@@ -121,8 +126,13 @@ function automatic void build_frame(line_request_t request);
   copy_by_key[key] = index;
   copies.push_back(c);
 
-  for (int k = 0; k < c.sent_words; k++)
+  // a pause holds line_valid low between two words of the frame
+  for (int k = 0; k < c.sent_words; k++) begin
+    if (k == request.pause_word)
+      for (int i = 0; i < request.pause_cycles; i++)
+        line_queue[LINES * c.feed + c.line].push_back(-1);
     line_queue[LINES * c.feed + c.line].push_back(index * 512 + k);
+  end
 endfunction
 
 initial begin

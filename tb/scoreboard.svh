@@ -27,14 +27,19 @@ real worst_latency_ns;
 real ready_low_ns = -1.0e9;
 real reset_ns = -1.0e9;
 int timed_packets;
+real worst_tail_ns;
+int tail_packets;
+int queued_tail_packets;
 longint unsigned delivered_keys[$];
 bit keeping_order;
+bit expiring;
 
 function automatic int slot_of(int feed, int session);
   return 16 * feed + session;
 endfunction
 
 function automatic void release_copy(int index);
+  copies[index].timer_release = expiring;
   expect_queue[slot_of(copies[index].feed, copies[index].session)].push_back(index);
 endfunction
 
@@ -107,7 +112,9 @@ function automatic void reference_gap_expiry(int feed, int session);
   for (longint unsigned n = expected[slot] + 1; n <= expected[slot] + WINDOW; n++) begin
     if (held.exists(sequence_key(feed, session, n))) begin
       expected[slot] = n;
+      expiring = 1;
       release_run(slot);
+      expiring = 0;
       return;
     end
   end
@@ -264,6 +271,50 @@ function automatic void check_latency(int index, real out_ns, real previous_end_
                    copies[index].line, out_ns, latency_ns / core_period_ns, start_ns));
 endfunction
 
+// a copy's tail is bounded by 64 core cycles from its eop. A packet that starts on the egress
+// only after its copy has ended, behind the feed's earlier packets, gets 64 core cycles and two
+// more for each of its words from the end of the packet before it, since a beat of four stored
+// words waits for at most seven beats of other feeds.
+function automatic bit tail_within(int index, int words, real out_ns, real previous_end_ns);
+  if (copies[index].last_ns == 0.0 || copies[index].last_ns > out_ns)
+    return 0;
+  if (out_ns - copies[index].last_ns <= 64.0 * core_period_ns)
+    return 1;
+  return previous_end_ns > copies[index].last_ns
+         && out_ns - previous_end_ns <= (64.0 + 2.0 * words) * core_period_ns;
+endfunction
+
+// a release by the gap timer has no time at the ports and is skipped. The reference does not
+// model the reserve rule, which can refuse its copy and take a later copy of the number, so a
+// tail beyond the bound is judged again from the other copies.
+function automatic void check_tail(int index, int words, real out_ns, real previous_end_ns);
+  real tail_ns;
+  bit met;
+  int other;
+  if (copies[index].last_ns == 0.0 || copies[index].timer_release)
+    return;
+  if (ready_low_ns >= copies[index].sample6_ns - core_period_ns || reset_ns > copies[index].sample6_ns - 100.0)
+    return;
+  tail_ns = out_ns - copies[index].last_ns;
+  met = tail_within(index, words, out_ns, previous_end_ns);
+  other = copy_by_key[sequence_key(copies[index].feed, copies[index].session, copies[index].seq)];
+  while (!met && other >= 0) begin
+    met = tail_within(other, words, out_ns, previous_end_ns);
+    other = copies[other].previous_same;
+  end
+  if (tail_ns <= 64.0 * core_period_ns) begin
+    tail_packets++;
+    if (tail_ns > worst_tail_ns)
+      worst_tail_ns = tail_ns;
+  end else if (met) begin
+    queued_tail_packets++;
+  end else begin
+    fail($sformatf("feed %0d session %0d number %0d: eop sampled at %0.3f ns on line %0d, last word on out_ %0.1f core cycles later at %0.3f ns, bound 64",
+                   copies[index].feed, copies[index].session, copies[index].seq, copies[index].last_ns,
+                   copies[index].line, tail_ns / core_period_ns, out_ns));
+  end
+endfunction
+
 function automatic void packet_delivered(int feed, int session, logic [63:0] words[$], bit error, int empty,
                                          real first_ns, real previous_end_ns);
   int slot;
@@ -318,6 +369,7 @@ function automatic void packet_delivered(int feed, int session, logic [63:0] wor
     if (fault != "")
       fail($sformatf("feed %0d session %0d number %0d from line %0d: %s", feed, session, n, copies[index].line, fault));
     check_latency(index, first_ns, previous_end_ns);
+    check_tail(index, words.size(), $realtime, previous_end_ns);
     return;
   end
 
