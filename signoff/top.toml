@@ -136,6 +136,19 @@ driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs feed only the scan inputs of flops, which scan_en at 0 holds on their functional inputs in this mode"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_line_n"]
+to = ["u_tile*.rst_core_n", "u_tile*.rst_line_n"]
+modes = ["func"]
+reason = "each tile takes the port resets raw and synchronizes them itself, three stages in each domain, which the tile's own crossings check holds"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_line_n"]
 modes = ["func"]
