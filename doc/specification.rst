@@ -601,8 +601,11 @@ the rest of a packet, both with ``out_ready`` high:
   on all 32 lines and 47 in the errors run, so 64 leaves margin for contention.
 * Words that are already in the body buffer when a packet starts on the egress (a held
   packet released with its run, or a spare) leave the tile at one word per core cycle
-  while ``egr_ready`` is high, and the top forwards a feed's words at that rate when no
-  other feed has a beat ready.
+  while ``egr_ready`` is high. When no other feed has a beat ready, the beats after the
+  first of such a packet reach ``out_`` at most five core cycles apart: the packer takes
+  no word into a full beat until the arbiter's registered take frees it, so four words
+  take five cycles. That is 0.8 words per core cycle for one feed, well above the
+  line's 1/3.
 
 Tile pipeline
 ~~~~~~~~~~~~~

@@ -66,6 +66,9 @@ module arb_tb;
              test_name, packets_delivered, packets_errored, timed_packets, worst_latency_ns / core_period_ns, failures);
     $display("run %s: worst tail %0.1f core cycles from the eop over %0d packets, %0d more left behind earlier packets",
              test_name, worst_tail_ns / core_period_ns, tail_packets, queued_tail_packets);
+    if (paced_beats != 0)
+      $display("run %s: beats of stored packets at most %0d core cycles apart over %0d beats", test_name, widest_pace,
+               paced_beats);
     if (failures == 0)
       $display("BENCH PASS");
     else

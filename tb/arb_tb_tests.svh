@@ -706,7 +706,22 @@ task automatic test_gaps();
   end
   drain();
 
+  stored_run(3, 1, feed_base(3) + 5000);
   test_store_limits();
+endtask
+
+// three maximum frames are held on lines 0 to 2 until line 3 brings the missing number, and
+// the run then leaves with no other feed active
+task automatic stored_run(int feed, int session, longint unsigned number);
+  add_frame(feed, 0, session, number, MIN_UDP_LENGTH);
+  drain();
+  for (int l = 0; l < 3; l++) begin
+    add_frame(feed, l, session, number + 2 + l, MAX_UDP_LENGTH);
+    paced[sequence_key(feed, session, number + 2 + l)] = 1;
+  end
+  add_idle(feed, 3, 200);
+  add_frame(feed, 3, session, number + 1, MIN_UDP_LENGTH);
+  drain();
 endtask
 
 // store limits on every feed

@@ -10,6 +10,27 @@ bit beat_held;
 logic [270:0] held_beat;
 longint unsigned core_cycle;
 longint unsigned out_beats;
+longint unsigned ready_low_cycle;
+longint unsigned previous_beat_cycle[FEEDS];
+bit paced[longint unsigned];
+bit pacing[FEEDS];
+int paced_beats;
+int widest_pace;
+
+// beats after a packet's first come at most five core cycles apart, since every later beat
+// but the last holds four words and the packer waits a cycle for the registered take. The
+// first beat is left out because it is sent partly filled as soon as word 6 is there.
+function automatic void check_pace(int f);
+  int interval;
+  if (ready_low_cycle >= previous_beat_cycle[f])
+    return;
+  interval = int'(core_cycle - previous_beat_cycle[f]);
+  paced_beats++;
+  if (interval > widest_pace)
+    widest_pace = interval;
+  if (interval > 5)
+    fail($sformatf("feed %0d: a beat of a stored packet came %0d core cycles after the one before", f, interval));
+endfunction
 
 function automatic void take_beat();
   int f;
@@ -32,12 +53,16 @@ function automatic void take_beat();
     open_beats[f] = 0;
     open_first_ns[f] = $realtime;
     open_words[f].delete();
+    pacing[f] = paced.exists(sequence_key(f, int'(out_session), word_sequence(out_data[63:0])));
   end else begin
     if (int'(out_session) != open_session[f])
       fail($sformatf("feed %0d: out_session changed from %0d to %0d inside a packet", f, open_session[f], out_session));
     if (!out_last && words != 4)
       fail($sformatf("feed %0d: middle beat with %0d words", f, words));
+    if (pacing[f])
+      check_pace(f);
   end
+  previous_beat_cycle[f] = core_cycle;
   for (int i = 0; i < words; i++)
     open_words[f].push_back(out_data[64 * i +: 64]);
   open_beats[f]++;
@@ -51,8 +76,10 @@ endfunction
 
 always @(posedge clk_core) begin
   core_cycle++;
-  if (!out_ready)
+  if (!out_ready) begin
     ready_low_ns = $realtime;
+    ready_low_cycle = core_cycle;
+  end
   if (!rst_core_n || !rst_line_n)
     reset_ns = $realtime;
   // the synchronizer takes three cycles before out_ is held in reset
