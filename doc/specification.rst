@@ -775,8 +775,10 @@ Die
 
 Channels between tiles are 10 um (at most 12 um), the spine is 30 um, a 6 um strip at
 the north and south edges holds the line ports' buffers and capture registers, and
-10 um is kept at the west and east edges. The die is then 4 x 149.04 + 3 x 10 + 2 x 10 = 646 um wide and
-2 x 99.36 + 30 + 2 x 6 = 241 um high. The ``out_`` and ``host_`` ports are on the west
+a margin is kept at the west and east edges. With the first estimate the die would be
+about 646 by 241 um. With the routed tile's outline of 210.384 by 140.940 um the die
+is 873.882 by 323.730 um (0.283 mm\ :sup:`2`), with channels of 10.03 um and a spine of
+29.97 um. The ``out_`` and ``host_`` ports are on the west
 edge at the spine. ``clk_core``, ``clk_line`` and both resets enter on the north edge in
 the channel between columns 1 and 2, so the top's tree starts at the die centre and
 reaches the eight tile clock pins over equal paths.
