@@ -6,6 +6,11 @@ synth = "build/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
+# the memories' power for the workload and the drop, by the requirements' estimate per macro, on top of
+# what their Liberty states
+[power]
+macro_mw = { fakeram_256x128 = 2.5, fakeram_256x64 = 1.6, fakeregfile_64x64 = 1.2, fakeram7_64x28 = 0.6 }
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
