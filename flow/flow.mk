@@ -93,7 +93,7 @@ $(B)/final.gds: $(B)/final.def flow/gds.py
 	@grep "gds:" $(B)/gds.log
 
 # views for sign-off and a picture
-$(B)/%.def: $(B)/%.odb
+$(B)/%.def: $(B)/%.odb flow/write_def.tcl
 	IN=$< OUT=$@ $(PNR) flow/write_def.tcl > $(B)/$*.def.log 2>&1
 $(B)/%.png: $(B)/%.def
 	QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(B)/$*.png.log 2>&1

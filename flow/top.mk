@@ -78,7 +78,7 @@ $(T)/final.odb: $(T)/route.hash | $(T)/clock_tree.odb
 	@grep "^route:" $(T)/route.log
 
 # views for sign-off and pictures
-$(T)/%.def: $(T)/%.odb
+$(T)/%.def: $(T)/%.odb flow/write_def.tcl
 	IN=$< OUT=$@ $(PNR) flow/write_def.tcl > $(T)/$*.def.log 2>&1
 $(T)/%.png: $(T)/%.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) IN=$< OUT=$@ \
