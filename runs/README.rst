@@ -22,6 +22,8 @@ reached or the figure was not taken.
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | T6  | tile  | GDS, partial sign-off     | +20.4     | 0    | +6.3     | 0        | 0 (router)| 15,093 / 26,664   | tile_signoff_1.rst     |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T7  | tile  | GDS, whole sign-off       | +13.3     | 0    | +7.5     | 0        | 0         | 15,395 / 28,897   | tile_signoff_2.rst     |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | P1  | top   | placement                 | -76.0     | \-   | \-       | \-       | \-        | \-                | top_place_1.rst        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | P2  | top   | placement                 | +57.7     | \-   | \-       | \-       | \-        | \-                | top_place_1.rst        |
@@ -30,7 +32,13 @@ reached or the figure was not taken.
 |     |       |                           |           |      | (line    |          |           |                   |                        |
 |     |       |                           |           |      | ports)   |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P4  | top   | GDS, whole sign-off       | +0.2      | 0    | +5.6     | 0        | running   | die 282,896       | top_route_2.rst        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F1  | both  | flat timing of T7 and P4  | -48.9     | \-   | -4.4     | \-       | \-        | \-                | flat_timing_1.rst      |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
-T5 and T6 slack and hold are sign-off's, on parasitics that it extracts. T1 to T4, P1 and
-P2 are the flow's own placed timing. Mutant rounds are in mutants_1.rst. Pictures:
-tile_route_1.png (T6) and top_route_1.png (P3).
+T5 to T7, P3 and P4 slack and hold are sign-off's, on parasitics that it extracts (P3
+from a partial run). T1 to T4, P1 and P2 are the flow's own placed timing. F1 is the
+project's flat timing, whose slack figures are port paths (every register path passes).
+Mutant rounds are in mutants_1.rst and mutants_2.rst. Pictures: tile_route_1.png (T6),
+tile_route_2.png (T7), top_route_1.png (P3) and top_route_2.png (P4).
