@@ -32,7 +32,7 @@ reached or the figure was not taken.
 |     |       |                           |           |      | (line    |          |           |                   |                        |
 |     |       |                           |           |      | ports)   |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P4  | top   | GDS, whole sign-off       | +0.2      | 0    | +5.6     | 0        | running   | die 282,896       | top_route_2.rst        |
+| P4  | top   | GDS, whole sign-off       | +0.2      | 0    | +5.6     | 0        | 22,800    | die 282,896       | top_route_2.rst        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F1  | both  | flat timing of T7 and P4  | -48.9     | \-   | -4.4     | \-       | \-        | \-                | flat_timing_1.rst      |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+

@@ -14,3 +14,18 @@ tile,setup_slack_ns,0.013257
 tile,synth_cells,54689
 tile,timed_endpoints,53128
 tile,wire_length_um,481403
+top,bench_delivered_pct,100
+top,bench_offered_load_pct,100
+top,cell_area_um2,7015.14
+top,core_area_um2,280320
+top,die_area_um2,282902
+top,excepted_endpoints,108
+top,exceptions,6
+top,hold_slack_ns,0.005622
+top,max_delays_ns,10.8533
+top,period_ns,0.8533
+top,power_mw,393.503
+top,setup_slack_ns,0.000217
+top,synth_cells,22767
+top,timed_endpoints,44408
+top,wire_length_um,854572

@@ -59,6 +59,11 @@ grid, power, gate-level simulation, bench, coverage, routing, macros and LVS::
             fail drop/VSS: 2.697 % (at most 2), 18.9 mV at u_tile0 (106.312, 247.293)
     FAIL  mutants      1 of 2 items passed, 3443 s
             fail all: 80 % (at least 85), 24 of 30 caught
+    FAIL  drc          3 of 4 items passed, 4894 s
+            fail rule/M4.W.3: 22800 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail arb_tile: build/signoff/tile/report.json says FAIL
+    SIGNOFF FAIL top (not signed off): 23 passed; failed: mutants, crossings, placement, ir, drc, levels
 
 The placement checker stops with a range error on a database that keeps the 33 placement
 fences of the capture stages and the timestamp; the same database without them has no
@@ -67,5 +72,8 @@ the scan inputs in the functional mode and for the tiles' raw reset pins, which 
 tile synchronizes itself; with them a partial run on the same layout passes crossings.
 The static drop is the real miss: the tiles' currents through the top's M7 joints to
 their M6 pins drop 4.05% against the top's 2.0% share, where the early estimate of the
-grid had given 1.95%. The rate check of the bench that was written for the credit
+grid had given 1.95%. The DRC markers (M4 wires at an even multiple of the minimum
+width, first in the south edge strip) are a second real miss whose cause is not found
+yet. The levels check failed because the tile's own whole run had ended FAIL on three
+stale pending rows. The rate check of the bench that was written for the credit
 survivor came after this run and has not been tried on it.
