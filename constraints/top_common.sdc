@@ -21,18 +21,20 @@ set core [at_mean_arrival clk_core]
 set line [at_mean_arrival clk_line]
 
 # line interface
+# Each input interface has one delay, which holds for the hold check as for the setup check. A -min of 0
+# would ask for 1 ns of hold padding on every line port.
 set line_inputs [get_ports {line_valid* line_sop* line_eop* line_error* line_empty* line_data*}]
 set_input_delay {*}$line -max 1020 $line_inputs
-set_input_delay {*}$line -min 0 $line_inputs
+set_input_delay {*}$line -min 1020 $line_inputs
 
 # host stream
 set host_inputs [get_ports {host_valid host_last host_data*}]
 set_input_delay {*}$core -max 430 $host_inputs
-set_input_delay {*}$core -min 0 $host_inputs
+set_input_delay {*}$core -min 430 $host_inputs
 
 # output stream
 set_input_delay {*}$core -max 380 [get_ports out_ready]
-set_input_delay {*}$core -min 0 [get_ports out_ready]
+set_input_delay {*}$core -min 380 [get_ports out_ready]
 set out_outputs [get_ports {out_valid out_data* out_last out_error out_words* out_empty* out_feed* out_reply out_session*}]
 set_output_delay {*}$core -max 380 $out_outputs
 set_output_delay {*}$core -min 0 $out_outputs

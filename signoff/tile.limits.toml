@@ -32,3 +32,8 @@ name = "clk_line"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.077]
+
+# outline at RTL freeze: 3:2 at 53% utilization, 208.22 x 138.78 um core
+[[goal]]
+figure = "die_area_um2"
+max = 29652

@@ -34,20 +34,21 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.077]
 
+# one input delay for each interface, which SDC applies to both the setup and the hold check
 [[timing.port]]
 name = "line_*"
 modes = ["func"]
-input_ns = [0.0, 1.02]
+input_ns = [1.02, 1.02]
 
 [[timing.port]]
 name = "host_*"
 modes = ["func"]
-input_ns = [0.0, 0.43]
+input_ns = [0.43, 0.43]
 
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.38, 0.38]
 
 [[timing.port]]
 name = "out_*"
@@ -62,3 +63,8 @@ min = 100
 [[goal]]
 figure = "bench_delivered_pct"
 min = 100
+
+# outline at RTL freeze: two rows of four 210.384 x 140.940 um tiles, 10.03 um channels, 29.97 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 282902

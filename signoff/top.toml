@@ -107,17 +107,17 @@ reason = "the chains are stitched by location after global placement, and the RT
 [[timing.port]]
 name = "line_*"
 modes = ["shift"]
-input_ns = [0.0, 1.02]
+input_ns = [1.02, 1.02]
 
 [[timing.port]]
 name = "host_*"
 modes = ["shift"]
-input_ns = [0.0, 0.43]
+input_ns = [0.43, 0.43]
 
 [[timing.port]]
 name = "out_ready"
 modes = ["shift"]
-input_ns = [0.0, 0.38]
+input_ns = [0.38, 0.38]
 
 [[timing.port]]
 name = "out_*"
