@@ -686,12 +686,8 @@ synchronized reset, so the gates are open while a reset is asserted.
 
 The tile-root and line-core enables come from flip-flops on the ungated branch,
 clocked at the leaves' insertion delay and never from an early branch, with at most a
-few gates before the clock gate. Such an enable is launched at about 550 ps and
-captured at the root gate at about 210 ps of the next cycle, which gives
-853.3 + 210 - 550 - 26 = 487 ps. After 5% variation on both clock paths, the flop's
-clock-to-output delay and the gate's setup, about 300 ps remains for logic. The line
-root enable arrives 1,080 ps after the line clock's mean arrival and has more than a
-microsecond to the next edge.
+few gates before the clock gate. Their timing at the budgeted insertion is given under
+Clock structure.
 
 Only the reset and pointer synchronizers and the enable flip-flops run on ungated
 clocks. Synthesis adds register-level gates below the roots, so that at least 92% of
@@ -784,17 +780,82 @@ the channel between columns 1 and 2, so the top's tree starts at the die centre 
 reaches the eight tile clock pins over equal paths.
 
 
-Clock tree budget
------------------
+Clock structure
+---------------
 
-Insertion delay from a top clock port to any register is at most 595 ps and skew at
-most 100 ps across both levels, for both clocks. The top tree reaches every tile clock
-pin in 200 ps, matched within 20 ps, and the tile's root gate and tree take 350 ps, so
-leaves sit at about 550 ps with 45 ps to spare. Registers at the tile ports are kept
-near the mean arrival, and so are the line capture registers at the die edge, from
-which the line port budget counts. The fake SRAMs need about 50 ps of hold on every
-input at every corner, so room is left for about five hold buffers per macro input. The project's
-own script measures insertion and skew on flat timing through both levels.
+Both clocks enter on the north die edge in the channel between columns 1 and 2 and run
+down that channel to the spine centre. From there each clock has a matched tree of its
+own along the spine to the eight tile clock pins, which sit at the middle of each tile's
+spine edge. The trunk is built on M7 with a non-default rule (double width and spacing)
+from strong buffers placed on the channel and the spine, and each tile pin sees the same
+number of buffers and the same wire length. The top's own registers hang from a tap of
+the same trunk, on a tree that is delayed to the mean arrival of the tiles' leaves.
+
+Insertion is counted from the top's clock port at the slow corner, as the midpoint of
+the early and late arrival, so the 5% derates are taken out. Both clocks and both
+corners keep to these budgets:
+
++-------------------------------+--------------------+--------------------------------+
+| Part                          | Budget             | Aim                            |
++===============================+====================+================================+
+| top port to every tile pin    | at most 280 ps     | matched within 15 ps           |
++-------------------------------+--------------------+--------------------------------+
+| tile pin to every tile leaf   | at most 280 ps     | at most 60 ps between earliest |
+|                               |                    | and latest leaf                |
++-------------------------------+--------------------+--------------------------------+
+| top port to the top's own     | the tiles' mean    | within the tiles' leaf spread  |
+| registers                     | leaf arrival       |                                |
++-------------------------------+--------------------+--------------------------------+
+| top port to any register      | at most 595 ps     | 560 ps                         |
++-------------------------------+--------------------+--------------------------------+
+| skew over every register      | at most 100 ps     |                                |
++-------------------------------+--------------------+--------------------------------+
+
+A leaf is every flip-flop, every enable register of a root gate and every memory clock
+pin. The first routed pass did not hold the earlier split of 200 ps at the top and 350
+ps in the tile: the top took 303 to 327 ps to the tile pins and the tile 219 to 298 ps,
+and the top's registers were balanced to the tiles' latest leaves, 620 ps in all (flat
+timing run F1).
+
+The top's tree builder learns each tile's insertion from the tile's timing views, whose
+clock pins carry the tile's earliest and latest pin-to-leaf delay (``min_clock_tree_path``
+and ``max_clock_tree_path``). The tile pins are driven by the matched trunk, not
+balanced against the top's registers, and the delay of the top's registers' tree is set
+to the tile pins' arrival plus the mean of those two figures.
+
+Inside the tile, each clock pin feeds a short ungated trunk to the root gates at the
+middle of the spine edge. The stack of gates on ``clk_core`` is the tile root, one line
+core root for each line, and the register-level gates that synthesis adds, so a leaf
+sits behind at most three gates. The tree builder balances the gated branches against
+the ungated one, on which only the synchronizers and the root-gate enable registers sit.
+Memory clock pins take a buffer of their own from the net ahead of the nearest register
+leaf, so they arrive with the registers and not ahead of them.
+
+Root-gate enables
+~~~~~~~~~~~~~~~~~
+
+With the tile pin at about 250 ps and the tile's leaves 220 to 280 ps below it, an
+enable register launches at about 500 ps. The tile root gate's clock pin lies about
+30 ps below the tile pin, so the enable is captured at about 853.3 + 280 = 1,133 ps,
+which leaves 1,133 - 500 - 26 = 607 ps before variation. After 5% on both clock paths,
+the register's clock-to-output delay and the gate's setup, about 450 ps remain for the
+enable logic. A line core root sits about 40 ps lower and gains that much. Register-level
+gates are driven from leaf registers and captured about 100 ps before the leaves, which
+costs them that part of the cycle and nothing more. No input port drives a gate enable
+on ``clk_core``.
+
+The line-edge gates at the top and the line roots in the tile take ``line_valid``
+without a register. The port's delay of 1,020 ps is counted from the mean arrival of
+the line capture registers, so the enable reaches a line-edge gate about 1,500 ps after
+the port clock's edge and has more than a microsecond to the next edge at 2,560 ps. The
+same delay is the hold budget, since the requirements give one delay for both checks.
+
+In the ``shift`` mode ``scan_en`` opens every gate, and each chain runs within one
+clock and one level. Shift hold paths between neighbouring leaves see at most the tile's
+60 ps of spread, which is covered by the flow's hold repair in that mode. The fake SRAMs
+need about 50 ps of hold on every input at every corner, so room is left for about five
+hold buffers per macro input. The project's own script measures insertion and skew on
+flat timing through both levels.
 
 
 Tile port budgets
