@@ -14,6 +14,7 @@ all: bench
 -include checks/sim.mk
 -include checks/checks.mk
 -include checks/flat.mk
+-include checks/units.mk
 
 # continuous integration
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci
