@@ -56,6 +56,7 @@ module merge_arbiter import arb_pkg::*; (
   logic [CONTROL_BITS-1:0] next_control;
   logic [CONTROL_BITS-1:0] out_control;
   logic advance;
+  logic loading;
   logic skid_valid;
   logic skid_valid_next;
   logic [255:0] skid_data;
@@ -119,7 +120,8 @@ module merge_arbiter import arb_pkg::*; (
 
   // output register and one skid entry
   assign advance = !out_valid | out_ready;
-  assign skid_valid_next = !advance & (skid_valid | taking);
+  assign loading = skid_valid | taking;
+  assign skid_valid_next = !advance & loading;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,30 +129,36 @@ module merge_arbiter import arb_pkg::*; (
       skid_valid <= 1'b0;
     end else begin
       if (advance) begin
-        out_valid <= skid_valid | taking;
+        out_valid <= loading;
       end
       skid_valid <= skid_valid_next;
     end
   end
 
+  // a take always finds the skid entry free, so the entry loads on every take and its
+  // enable leaves out out_ready
   always_ff @(posedge clk) begin
-    if (taking & !advance) begin
+    if (taking) begin
       skid_data <= next_data;
       skid_control <= next_control;
     end
   end
 
+  // the output register is kept off clock gates because its enable holds the late out_ready,
+  // and a gate checks its enable a clock tree stage ahead of the registers behind it
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (advance & (skid_valid | taking)) begin
+    if (advance & loading) begin
       out_data <= skid_valid ? skid_data : next_data;
     end
   end
 
   // control fields are reset so that no output is unknown after reset
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       out_control <= '0;
-    end else if (advance & (skid_valid | taking)) begin
+    end else if (advance & loading) begin
       out_control <= skid_valid ? skid_control : next_control;
     end
   end
