@@ -5,8 +5,8 @@ Before design work the plan was worked through case by case for ordinary operati
 limits, errors and mode changes, and budgets. A second pass on the fixed plan found
 six more cases (R1 to R6). Model checking of the sequence rules and the engine pipeline
 (``model/murphi``) found five more (M1 to M5), and the directed cases written for them
-in the sequence unit bench (``tests/unit/seq``) found M6, and the first layout of the
-top found L1. Each row gives the failing case, its severity, the fix or the reason for
+in the sequence unit bench (``tests/unit/seq``) found M6, and the top's layouts found
+L1 and L2. Each row gives the failing case, its severity, the fix or the reason for
 none, and what covers it. Bench runs are named as in the specification, section
 Verification, and model tests are in ``model/``. No requirement was eased.
 
@@ -157,6 +157,14 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | and the tile's, so every one of the 2,272    | pins from these registers, one line    |                                |
 |     |          | line inputs fails hold, by up to 0.41 ns at  | cycle later. Chain 17 holds them.      |                                |
 |     |          | the slow corner and 0.30 ns at the fast one. |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| L2  | moderate | ``out_ready``, with a 380 ps input budget,   | The skid entry loads on every take,    | resets, top unit bench,        |
+|     |          | drives the enables of the clock gates that   | and the output register is kept off    | sign-off slack at the top      |
+|     |          | synthesis put on the output and skid         | clock gates, so ``out_ready`` reaches  |                                |
+|     |          | registers. A gate checks its enable a tree   | register D pins alone, 7 cells deep    |                                |
+|     |          | stage before its registers, so the routed    | after synthesis.                       |                                |
+|     |          | top (P4) met setup by only 0.2 ps with       |                                        |                                |
+|     |          | repair aimed 8 ps past zero.                 |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 
 Noted, not a fault: hold repair on the fake SRAMs' inputs (about 50 ps at every corner)

@@ -699,7 +699,10 @@ Top pipeline
 
 The fixed path is 4 cycles: egress capture 1, packer 1, registered take 1 and output
 register 1. The take is a register so that ``out_ready`` steers only the output register
-and its one skid entry, which sit at the west end. All eight tiles can release word 6 in
+and its one skid entry, which sit at the west end. The skid entry loads on every take,
+because a take always finds it free. The output register has no clock gate, so
+``out_ready`` reaches only the D pins of registers and never a gate enable, which is
+checked a clock tree stage earlier. All eight tiles can release word 6 in
 the same cycle because every line shares ``clk_line``, and the round robin then adds at
 most 7 cycles, which gives 11 against the bound of 14.
 
