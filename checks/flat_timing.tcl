@@ -122,6 +122,14 @@ proc latency_range {clock kind pins} {
     list [lindex $first 0] [lindex $last 0]
 }
 
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
 set insertion_limit $::env(INSERTION_LIMIT)
 set skew_limit $::env(SKEW_LIMIT)
 foreach clock {clk_core clk_line} {
@@ -144,17 +152,22 @@ foreach clock {clk_core clk_line} {
     }
     if {![llength $top_registers] || ![llength $tile_registers]} { error "flat timing: $clock misses the registers of a level" }
 
-    lassign [latency_range $clock registers [concat $top_registers $tile_registers]] first last
+    # memory clock pins are leaves too, so they count in insertion and skew
+    lassign [latency_range $clock leaves [concat $top_registers $tile_registers $memories]] first last
     verdict ${clock}_insertion $last $insertion_limit [expr {$last <= $insertion_limit}]
     verdict ${clock}_skew [expr {$last - $first}] $skew_limit [expr {$last - $first <= $skew_limit}]
     latency_range $clock "top registers" $top_registers
     latency_range $clock "tile registers" $tile_registers
-    if {[llength $memories]} {
-        lassign [latency_range $clock memories $memories] first last
-        set line [format "flat: %s %s %s_memory_latency %.1f to %.1f ps" $corner $mode $clock $first $last]
-        puts $line
-        puts $report $line
-    }
+    if {[llength $memories]} { latency_range $clock memories $memories }
+
+    # The top's port budgets count from the mean of the whole chip here and from the mean of the
+    # top's own registers in the top's sign-off, so the offset between the two is reported.
+    set top_mean [mean_latency $top_registers]
+    set chip_mean [mean_latency [concat $top_registers $tile_registers]]
+    set line [format "flat: %s %s %s_reference_offset %.1f ps (top registers' mean %.1f, chip mean %.1f)" \
+        $corner $mode $clock [expr {$top_mean - $chip_mean}] $top_mean $chip_mean]
+    puts $line
+    puts $report $line
 
     # the register that the port budgets count from
     set reference [at_mean_arrival $clock]
