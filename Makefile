@@ -14,6 +14,7 @@ all: bench
 -include checks/sim.mk
 -include checks/checks.mk
 -include checks/flat.mk
+-include checks/ir.mk
 -include checks/units.mk
 
 # continuous integration
