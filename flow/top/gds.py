@@ -47,9 +47,29 @@ for flavour in ("R", "L", "SL"):
         if source is not None:
             cell.copy_shapes(source, mapping)
 
-# the tile's memories have no drawn layout in the kit
+# Draw the memories' LEF pins as metal in their empty cells. Without them the M4 landings of the
+# tile's memory grid vias stand alone and break M4.W.3. The tile's own sign-off puts in the pins of
+# its black boxes, so it passes there, but a memory two levels down gets no such pins at the top.
+pin_options = technology.load_layout_options
+pin_options.lefdef_config.lef_files = lefdef.lef_files[:1]
+pin_suffix = pin_options.lefdef_config.lef_pins_suffix
+memories = [cell for cell in layout.each_cell() if cell.name.startswith("fake") and is_empty(cell)]
+for cell in memories:
+    abstract = db.Layout()
+    abstract.read(os.path.join(platform, "lef", f"{cell.name}.lef"), pin_options)
+    source = abstract.cell(cell.name)
+    for index in abstract.layer_indexes():
+        info = abstract.get_info(index)
+        if not info.name.endswith(pin_suffix) or source.shapes(index).is_empty():
+            continue
+        metal = layout.layer(info.layer, 0)
+        for shape in source.shapes(index).each():
+            if shape.is_box() or shape.is_polygon() or shape.is_path():
+                cell.shapes(metal).insert(shape.dpolygon)
+    print(f"gds: {cell.name} pins drawn from its LEF")
+
 empty = sorted(cell.name for cell in layout.each_cell()
-               if cell.cell_index() != top.cell_index() and is_empty(cell) and not cell.name.startswith("fake"))
+               if cell.cell_index() != top.cell_index() and is_empty(cell))
 if empty:
     sys.exit("gds: cells without layout: " + " ".join(empty))
 
