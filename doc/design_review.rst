@@ -6,7 +6,8 @@ limits, errors and mode changes, and budgets. A second pass on the fixed plan fo
 six more cases (R1 to R6). Model checking of the sequence rules and the engine pipeline
 (``model/murphi``) found five more (M1 to M5), and the directed cases written for them
 in the sequence unit bench (``tests/unit/seq``) found M6, and the top's layouts found
-L1 and L2. Each row gives the failing case, its severity, the fix or the reason for
+L1 and L2. Working the clock structure case by case against the revised budget found
+C1 to C8. Each row gives the failing case, its severity, the fix or the reason for
 none, and what covers it. Bench runs are named as in the specification, section
 Verification, and model tests are in ``model/``. No requirement was eased.
 
@@ -165,6 +166,54 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | stage before its registers, so the routed    | after synthesis.                       |                                |
 |     |          | top (P4) met setup by only 0.2 ps with       |                                        |                                |
 |     |          | repair aimed 8 ps past zero.                 |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| C1  | serious  | The clock structure claimed that no input    | ``out_ready`` reaches register D pins  | sign-off slack at both levels  |
+|     |          | port drives a gate enable on ``clk_core``,   | alone (L2). The specification gives    |                                |
+|     |          | but synthesis puts ``cfg_req`` (tile, 8      | ``cfg_req`` and ``host_valid`` the     |                                |
+|     |          | gates) and ``host_valid`` (top, 11 gates)    | period less the input delay, the       |                                |
+|     |          | into register-level gate enables, and        | gate's lead and its setup (185 ps of   |                                |
+|     |          | ``out_ready`` into the skid gates' enable    | slack on ``cfg_req`` in T7).           |                                |
+|     |          | (+0.2 ps in P4).                             |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| C2  | moderate | Flat timing counts the top's port budgets    | The top's registers are balanced to    | flat timing (reference offset) |
+|     |          | from the whole chip's mean arrival, the      | the tiles' mean leaf, and flat timing  |                                |
+|     |          | top's sign-off from the mean of the top's    | reports the offset between the two     |                                |
+|     |          | own registers. They were 31 ps apart at SS   | references in every run.               |                                |
+|     |          | in F1, so ``out_`` and ``out_ready`` paths   |                                        |                                |
+|     |          | move in opposite directions between the two. |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| C3  | moderate | The specification allowed the top's          | Registers on port paths lie within 5%  | sign-off port skew at both     |
+|     |          | registers anywhere within the tiles' 60 ps   | of the period of their level's mean    | levels                         |
+|     |          | leaf spread, while port registers must lie   | arrival, stated under Clock structure. |                                |
+|     |          | within 5% of the period of the mean (43 ps   |                                        |                                |
+|     |          | on ``clk_core``), and the top's port skew    |                                        |                                |
+|     |          | was already 36.6 ps.                         |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| C4  | minor    | The root-gate enable was stated to keep      | The figure is corrected. The path      | sign-off slack at the tile,    |
+|     |          | about 450 ps. The scan flip-flop's inverted  | passes with the enable register        | gating checks                  |
+|     |          | output, its inverter and the gate's setup    | driving the gate directly (364 ps in   |                                |
+|     |          | leave about 320 ps at the budgeted           | T7).                                   |                                |
+|     |          | insertion, 322 ps at its extremes.           |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| C5  | moderate | Neither mode times ``scan_en`` into about    | ``scan_en`` changes only with both     | not covered by a check         |
+|     |          | 1,700 gate test enables and every scan flip- | clocks stopped or one shift period     |                                |
+|     |          | flop of a tile, and the tile's and top's     | before the next edge, stated under     |                                |
+|     |          | flow constraints treat it differently.       | Clock structure. No project check      |                                |
+|     |          |                                              | measures its arrival yet.              |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| C6  | moderate | Memory clock pins are leaves, but no check   | Flat timing counts memory clock pins   | flat timing                    |
+|     |          | judged them. F1 put the ``clk_core`` memory  | among the leaves for insertion and     |                                |
+|     |          | clock pins at 539.5 to 607.9 ps against 595  | skew.                                  |                                |
+|     |          | ps.                                          |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| C7  | minor    | The clock structure put the whole trunk on   | The wording follows the built trunk,   | top clock-tree stage report    |
+|     |          | M7, which runs vertically in ASAP7 and       | on M7 down the channel and M6 along    |                                |
+|     |          | carries the top's power straps at 10.8 um.   | the spine.                             |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| C8  | minor    | Two wording errors: the line-edge enable has | Both corrected in the specification.   | none needed                    |
+|     |          | about a nanosecond to the next edge, not a   |                                        |                                |
+|     |          | microsecond, and the line activity flags and |                                        |                                |
+|     |          | the hold counter also run on ungated clocks. |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 
 Noted, not a fault: hold repair on the fake SRAMs' inputs (about 50 ps at every corner)

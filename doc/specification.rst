@@ -744,8 +744,9 @@ clocked at the leaves' insertion delay and never from an early branch, with at m
 few gates before the clock gate. Their timing at the budgeted insertion is given under
 Clock structure.
 
-Only the reset and pointer synchronizers and the enable flip-flops run on ungated
-clocks. Synthesis adds register-level gates below the roots, so that at least 92% of
+Only the reset and pointer synchronizers, the enable flip-flops, the line activity
+flags on ``clk_line`` and the tile's hold counter run on ungated clocks. Synthesis adds
+register-level gates below the roots, so that at least 92% of
 flip-flops sit behind a gate. Every SRAM enable is low whenever its unit has no work.
 A quiet line wakes in about six core cycles, against the 192 core cycles that its
 64-word FIFO takes to fill at line rate.
@@ -882,7 +883,8 @@ Inside the tile, each clock pin feeds a short ungated trunk to the root gates at
 middle of the spine edge. The stack of gates on ``clk_core`` is the tile root, one line
 core root for each line, and the register-level gates that synthesis adds, so a leaf
 sits behind at most three gates. The tree builder balances the gated branches against
-the ungated one, on which only the synchronizers and the root-gate enable registers sit.
+the ungated one, which carries the synchronizers, the root-gate enable registers, the
+line activity flags and the hold counter.
 Memory clock pins take a buffer of their own from the net ahead of the nearest register
 leaf, so they arrive with the registers and not ahead of them.
 
@@ -892,25 +894,39 @@ Root-gate enables
 With the tile pin at about 250 ps and the tile's leaves 220 to 280 ps below it, an
 enable register launches at about 500 ps. The tile root gate's clock pin lies about
 30 ps below the tile pin, so the enable is captured at about 853.3 + 280 = 1,133 ps,
-which leaves 1,133 - 500 - 26 = 607 ps before variation. After 5% on both clock paths,
-the register's clock-to-output delay and the gate's setup, about 450 ps remain for the
-enable logic. A line core root sits about 40 ps lower and gains that much. Register-level
-gates are driven from leaf registers and captured about 100 ps before the leaves, which
-costs them that part of the cycle and nothing more. No input port drives a gate enable
-on ``clk_core``.
+which leaves 1,133 - 500 - 26 = 607 ps before variation. The enable register is a scan
+flip-flop whose only output is inverted (92 ps clock-to-output), its inverter adds
+about 60 ps and the gate's setup is about 90 ps. After 5% on both clock paths about
+320 ps remain, and the enable register drives the gate with no other logic. A line core
+root sits about 40 ps lower and gains that much. The routed tile of run T7 had 364 ps
+of slack on the tile root's enable and 403 ps on the line core roots'.
+
+A register-level gate is driven from leaf registers and loses its lead on the leaves
+(about 100 ps) and the difference between its setup and a flip-flop's. The ports
+``cfg_req`` (tile) and ``host_valid`` (top) qualify such gates, so their paths have the
+period less the input delay, the gate's lead and the gate's setup (185 ps of slack on
+``cfg_req`` in run T7). ``out_ready`` must reach no gate enable, because its 380 ps
+input delay leaves too little (run P4 closed such a path at +0.2 ps).
 
 The line-edge gates at the top and the line roots in the tile take ``line_valid``
 without a register. The port's delay of 1,020 ps is counted from the mean arrival of
 the line capture registers, so the enable reaches a line-edge gate about 1,500 ps after
-the port clock's edge and has more than a microsecond to the next edge at 2,560 ps. The
-same delay is the hold budget, since the requirements give one delay for both checks.
+the port clock's edge and has about 1,000 ps to the next edge at 2,560 ps. The same
+delay is the hold budget, since the requirements give one delay for both checks.
+
+Registers on port paths lie within 5% of the period of their level's mean arrival
+(43 ps on ``clk_core`` and 128 ps on ``clk_line``), because the port budgets count from
+that mean.
 
 In the ``shift`` mode ``scan_en`` opens every gate, and each chain runs within one
 clock and one level. Shift hold paths between neighbouring leaves see at most the tile's
-60 ps of spread, which is covered by the flow's hold repair in that mode. The fake SRAMs
-need about 50 ps of hold on every input at every corner, so room is left for about five
-hold buffers per macro input. The project's own script measures insertion and skew on
-flat timing through both levels.
+60 ps of spread, which is covered by the flow's hold repair in that mode. ``scan_en``
+must change only while both clocks are stopped, or at least one shift period (10 ns)
+before the next edge, because it reaches about 1,700 gate test enables and every scan
+flip-flop in each tile and neither mode times it. The fake SRAMs need about 50 ps of
+hold on every input at every corner, so room is left for about five hold buffers per
+macro input. The project's own script measures insertion and skew on flat timing through
+both levels, with the memory clock pins among the leaves.
 
 
 Tile port budgets
