@@ -38,7 +38,7 @@ top-ir-own-bad: $(IR_DIR)/tile_map.csv
 
 # the same solve with one group of layers made less resistive, to find where the drop accrues
 IR_STUDIES = mesh:M8,0.01,V8,0.01,M9,0.01 m9:M9,0.01 m7:M7,0.01 v7:V7,0.01 v6:V6,0.01 \
-  mesh_half:M8,0.5,V8,0.5,M9,0.5 m7_half:M7,0.5 both_half:M7,0.5,M8,0.5,V8,0.5,M9,0.5
+  mesh_half:M8,0.5,V8,0.5,M9,0.5 m9_half:M9,0.5 m7_half:M7,0.5 both_half:M7,0.5,M8,0.5,V8,0.5,M9,0.5
 
 top-ir-layers: $(IR_DIR)/tile_map.csv
 	@for study in $(IR_STUDIES); do \
