@@ -7,7 +7,7 @@ IR_TILE_LEF ?= $(BUILD)/tile/views/arb_tile.lef
 IR_TILE_POWER ?= $(BUILD)/signoff/tile/ir/VDD.tcl
 IR_TOP_POWER ?= $(BUILD)/signoff/top/ir/VDD.tcl
 IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct = //p' signoff/top.limits.toml)
-IR_SOLVE = TILE_VIEWS=$(BUILD)/tile/views CORNER=typical SDC=constraints/top_func.sdc IN=$(IR_TOP_ODB) \
+IR_SOLVE = LAYER_SCALE= TILE_VIEWS=$(BUILD)/tile/views CORNER=typical SDC=constraints/top_func.sdc IN=$(IR_TOP_ODB) \
   TOP_CELLS=$(IR_DIR)/top_cells.txt SOURCES=signoff/top.toml
 
 .PHONY: top-ir-own top-ir-own-bad top-ir-layers

@@ -13,6 +13,7 @@ set voltage 0.7
 # LEF carries none, and the timer's per-length values are not what the solver reads.
 set resistances {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
     M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3 Pad 0.401}
+
 # LAYER_SCALE (layer factor ...) lowers chosen layers' resistance to find where the drop accrues
 set scale [expr {[info exists ::env(LAYER_SCALE)] ? $::env(LAYER_SCALE) : {}}]
 dict for {layer ohms} $resistances {
@@ -27,7 +28,7 @@ set stream [open $::env(TILE_MAP)]
 gets $stream
 while {[gets $stream line] >= 0} {
     lassign [split $line ,] net y_low y_high x_low x_high watts
-    dict lappend map $net [list [expr {($y_low + $y_high)}] [expr {($x_low + $x_high) / 2.0}] $watts]
+    dict lappend map $net [list [expr {$y_low + $y_high}] [expr {($x_low + $x_high) / 2.0}] $watts]
 }
 close $stream
 foreach net {VDD VSS} {

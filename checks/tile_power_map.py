@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Bin a routed tile's per-instance power onto the M6 supply pin stripes of its abstract.
-
-Writes one row per stripe and x bin for each supply net, in the tile's own coordinates (microns, north
-orientation): net, y_low, y_high, x_low, x_high, watts. With --top-cells it also writes the power of the
-top's own cells, one "instance watts" line each.
-"""
+"""Bin a routed tile's per-instance power onto the M6 supply stripes of its abstract."""
 import argparse
 import bisect
 import glob

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Put each stripe's power of a tile power map back into one bin at the tile's centre line.
-
-This is how the sign-off drop analysis feeds a hardened block, and the spread drop check must fail on it.
-"""
+"""Put each stripe's power of a tile power map back on the tile's centre line, as sign-off feeds it."""
 import csv
 import sys
 
