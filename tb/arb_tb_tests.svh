@@ -708,6 +708,7 @@ task automatic test_gaps();
 
   stored_run(3, 1, feed_base(3) + 5000);
   test_store_limits();
+  paced_feeds(4, 40_000);
 endtask
 
 // three maximum frames are held on lines 0 to 2 until line 3 brings the missing number, and
@@ -721,6 +722,23 @@ task automatic stored_run(int feed, int session, longint unsigned number);
   end
   add_idle(feed, 3, 200);
   add_frame(feed, 3, session, number + 1, MIN_UDP_LENGTH);
+  drain();
+endtask
+
+// Each feed in turn releases a held 40-word packet behind the number that line 3 brings
+// late, 30 line cycles after the feed before, so no other feed has a beat ready while it
+// leaves. A spine that starts with fewer credits than the packer has entries shows here.
+task automatic paced_feeds(int session, longint unsigned number);
+  write_every_feed(session);
+  for (int f = 0; f < feed_total; f++)
+    add_frame(f, 0, session, number, MIN_UDP_LENGTH);
+  drain();
+  for (int f = 0; f < feed_total; f++) begin
+    add_frame(f, 0, session, number + 2, udp_for_words(46));
+    paced[sequence_key(f, session, number + 2)] = 1;
+    add_idle(f, 3, 60 + 30 * f);
+    add_frame(f, 3, session, number + 1, MIN_UDP_LENGTH);
+  end
   drain();
 endtask
 
