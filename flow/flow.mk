@@ -21,7 +21,7 @@ FLOW_SDC = constraints/$(LEVEL)_flow.sdc
 SDC_FILES = $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
 VIEWS = flow/views.tcl flow/wire_rc.tcl flow/$(LEVEL).tcl
 
-.PHONY: flow flow-ci flow-ci-bad equiv-ci early early-tile early-top floorplan-check floorplan-check-bad tile-views FORCE
+.PHONY: flow flow-ci flow-ci-bad eco-bad equiv-ci early early-tile early-top floorplan-check floorplan-check-bad tile-views FORCE
 
 flow: $(B)/final.def $(B)/final.gds $(B)/final.png
 
@@ -48,8 +48,11 @@ $(B)/place.hash: $(B)/scan_stitch.hash FORCE
 	$(call hash,$< flow/place.tcl $(VIEWS))
 $(B)/clock_tree.hash: $(B)/place.hash FORCE
 	$(call hash,$< flow/clock_tree.tcl $(VIEWS))
-$(B)/final.hash: $(B)/clock_tree.hash FORCE
+$(B)/route.hash: $(B)/clock_tree.hash FORCE
 	$(call hash,$< flow/route.tcl $(VIEWS))
+$(B)/eco.hash: $(B)/route.hash FORCE
+	@mkdir -p $(@D) && echo '$(ECO_SETTINGS)' > $(B)/eco.settings
+	$(call hash,$< $(B)/eco.settings flow/eco.tcl $(VIEWS))
 
 # synthesis
 $(B)/synth.v: $(B)/synth.hash
@@ -82,10 +85,33 @@ ROUTE_THREADS ?= $(THREADS)
 $(B)/clock_tree.odb: $(B)/clock_tree.hash | $(B)/place.odb
 	$(REPAIR) IN=$(B)/place.odb OUT=$@ $(PNR) flow/clock_tree.tcl > $(B)/clock_tree.log 2>&1
 	@grep "clock:" $(B)/clock_tree.log
-$(B)/final.odb: THREADS = $(ROUTE_THREADS)
-$(B)/final.odb: $(B)/final.hash | $(B)/clock_tree.odb
+$(B)/route.odb $(B)/final.odb: THREADS = $(ROUTE_THREADS)
+$(B)/route.odb: $(B)/route.hash | $(B)/clock_tree.odb
 	$(REPAIR) IN=$(B)/clock_tree.odb OUT=$@ $(PNR) flow/route.tcl > $(B)/route.log 2>&1
 	@grep "route:" $(B)/route.log
+
+# last misses mended on the routed database, which passes unchanged when nothing misses
+# The sign-off SPEF, if given, must be extracted from route.odb itself. Its folder enters the hash,
+# not its content, so that a later sign-off run of final.odb starts no new round.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_SPEF_DIR ?=
+ECO_SETTINGS = setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN) spef $(ECO_SPEF_DIR)
+ECO = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+
+$(B)/final.odb: $(B)/eco.hash | $(B)/route.odb
+	$(REPAIR) $(ECO) IN=$(B)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(B)/eco.log 2>&1
+	@grep "eco:" $(B)/eco.log
+
+# a routed database with one net's wire taken away must stop the stage
+# Margins far below any slack keep the stage on the path that passes the database on, where only
+# this check stands between an open net and final.odb.
+eco-bad: $(B)/route.odb tests/cases/eco_open_net.tcl
+	@mkdir -p $(CASES)
+	$(STAGE) IN=$(B)/route.odb OUT=$(CASES)/eco_open_net.odb $(PNR) tests/cases/eco_open_net.tcl > $(CASES)/eco_open_net.edit.log 2>&1
+	! $(REPAIR) ECO_SETUP_MARGIN=-1000 ECO_HOLD_MARGIN=-1000 IN=$(CASES)/eco_open_net.odb OUT=$(CASES)/eco_open_net.final.odb $(PNR) flow/eco.tcl \
+	  > $(CASES)/eco_open_net.log 2>&1
+	@grep -m1 "the routed database has .* unrouted nets" $(CASES)/eco_open_net.log
 
 # the kit's cell layouts merged into the routed DEF, the memories left as empty cells
 $(B)/final.gds: $(B)/final.def flow/gds.py

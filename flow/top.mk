@@ -36,6 +36,9 @@ $(T)/clock_tree.hash: $(T)/place.hash FORCE
 	$(call hash,$< flow/top/clock_tree.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
 $(T)/route.hash: $(T)/clock_tree.hash FORCE
 	$(call hash,$< flow/top/route.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
+$(T)/eco.hash: $(T)/route.hash FORCE
+	@mkdir -p $(@D) && echo '$(ECO_SETTINGS)' > $(T)/eco.settings
+	$(call hash,$< $(T)/eco.settings flow/eco.tcl $(TOP_VIEWS))
 
 # the top's own logic, with each tile a cell of its slow-corner timing view
 $(T)/synth.v: $(T)/synth.hash
@@ -73,9 +76,14 @@ TOP_REPAIR = $(TOP_STAGE) CORNERS='slow fast'
 $(T)/clock_tree.odb: $(T)/clock_tree.hash | $(T)/place.odb
 	$(TOP_REPAIR) IN=$(T)/place.odb OUT=$@ $(PNR) flow/top/clock_tree.tcl > $(T)/clock_tree.log 2>&1
 	@grep "clock:" $(T)/clock_tree.log
-$(T)/final.odb: $(T)/route.hash | $(T)/clock_tree.odb
+$(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 	$(TOP_REPAIR) IN=$(T)/clock_tree.odb OUT=$@ $(PNR) flow/top/route.tcl > $(T)/route.log 2>&1
 	@grep "^route:" $(T)/route.log
+
+# last misses mended on the routed database, as for the tile
+$(T)/final.odb: $(T)/eco.hash | $(T)/route.odb
+	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1
+	@grep "^eco:" $(T)/eco.log
 
 # views for sign-off and pictures
 $(T)/%.def: $(T)/%.odb flow/write_def.tcl

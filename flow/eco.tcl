@@ -1,0 +1,263 @@
+if {$::env(LEVEL) eq "top"} {
+    source flow/top/views.tcl
+    source flow/top/settings.tcl
+} else {
+    source flow/views.tcl
+    source flow/$::env(LEVEL).tcl
+}
+read_db $::env(IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+if {$::env(LEVEL) eq "top"} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer $clock_rc_layer
+    unset_dont_use [get_lib_cells $hold_cells]
+    set hold_args [list -max_buffer_percent $hold_buffer_percent]
+} else {
+    source flow/wire_rc.tcl
+    set hold_args {}
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set reports [file rootname $::env(OUT)]
+set rules $platform/rcx_patterns.rules
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set started [clock milliseconds]
+
+# one summary line a corner
+proc summarize {stage} {
+    global corners setup_margin hold_margin reports
+    set counts {setup 0 hold 0 slew 0 capacitance 0}
+    foreach corner $corners {
+        set line "eco: $stage $corner"
+        foreach {delay check margin} [list max setup $setup_margin min hold $hold_margin] {
+            set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
+            set ends {}
+            foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+                dict set ends [get_full_name [get_property $path endpoint]] 1
+            }
+            append line [format ", %s %.1f ps with %d ends under %s ps" $check [get_property $worst slack] [dict size $ends] $margin]
+            dict incr counts $check [dict size $ends]
+        }
+
+        set limits $reports.$stage.$corner.limits.txt
+        report_check_types -scenes $corner -max_slew -max_capacitance -violators > $limits
+        set section ""
+        set over {slew 0 capacitance 0}
+        set file [open $limits]
+        foreach text [split [read $file] \n] {
+            if {[regexp {^max (slew|capacitance)$} $text -> kind]} { set section $kind }
+            if {[string match "*(VIOLATED)" $text]} {
+                if {$section eq ""} { error "eco: limit report line outside a section: $text" }
+                dict incr over $section
+            }
+        }
+        close $file
+        append line [format ", %d pins over the slew limit, %d over the load limit" [dict get $over slew] [dict get $over capacitance]]
+        dict incr counts slew [dict get $over slew]
+        dict incr counts capacitance [dict get $over capacitance]
+        puts $line
+    }
+    return $counts
+}
+
+# cells with their signal nets
+proc inventory {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pins {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set pins [[$term getMTerm] getName] [$net getName]
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $cells
+}
+
+# signal nets left without wires
+proc count_unrouted {} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    return $unrouted
+}
+
+# routed parasitics
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
+    }
+} else {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+set before_counts [summarize before]
+
+if {[tcl::mathop::+ {*}[dict values $before_counts]] == 0} {
+    set unrouted [count_unrouted]
+    if {$unrouted > 0} { error "eco: the routed database has $unrouted unrouted nets" }
+    file copy -force $::env(IN) $::env(OUT)
+    puts "eco: nothing under the margins, routed database passed on unchanged"
+    summarize after
+    puts [format "eco: done in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+    exit
+}
+
+# Clock nets and their drivers are held while repair runs, so that the trees and the top's trunk
+# layers stay as the route stage left them.
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set objects [list $net]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { lappend objects [$term getInst] }
+    }
+    foreach object $objects {
+        if {![$object isDoNotTouch]} {
+            $object setDoNotTouch 1
+            lappend held $object
+        }
+    }
+}
+
+# repair
+remove_fillers
+set before [inventory]
+global_route -start_incremental
+if {[dict get $before_counts slew] + [dict get $before_counts capacitance] > 0} {
+    repair_design
+}
+if {[dict get $before_counts setup] > 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
+if {[dict get $before_counts hold] > 0} {
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_args
+}
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# legalize around the unchanged cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set old [dict get $before $name]
+    if {[lindex $old 0] eq [[$inst getMaster] getName] && [lrange $old 1 3] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# touched nets lose their wires
+set after [inventory]
+set touched {}
+set added 0
+set resized 0
+set moved 0
+set removed 0
+dict for {name entry} $after {
+    if {![dict exists $before $name]} {
+        incr added
+        foreach net [dict values [lindex $entry 4]] { dict set touched $net 1 }
+        continue
+    }
+    set old [dict get $before $name]
+    if {[lrange $old 0 3] ne [lrange $entry 0 3]} {
+        if {[lindex $old 0] ne [lindex $entry 0]} { incr resized } else { incr moved }
+        foreach net [concat [dict values [lindex $old 4]] [dict values [lindex $entry 4]]] { dict set touched $net 1 }
+        continue
+    }
+    set old_pins [lindex $old 4]
+    set new_pins [lindex $entry 4]
+    foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+        if {$old_net eq $new_net} continue
+        if {$old_net ne ""} { dict set touched $old_net 1 }
+        if {$new_net ne ""} { dict set touched $new_net 1 }
+    }
+}
+dict for {name entry} $before {
+    if {[dict exists $after $name]} continue
+    incr removed
+    foreach net [dict values [lindex $entry 4]] { dict set touched $net 1 }
+}
+
+set rerouted 0
+set listing [open $reports.nets.txt w]
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    incr rerouted
+    puts $listing $name
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+close $listing
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, $rerouted nets to route again"
+
+# Fill goes back ahead of the detailed route, as in the tile's route stage, because the decap
+# cells carry M1 shapes that wires routed before them could come too close to.
+filler_placement $fill_cells
+global_connect
+global_route -end_incremental
+
+# The router can stop on a pin that it finds no access to (DRT-1231), on nets that were not touched.
+# The nets and pins that the message names lose their wires too, and the route runs once more.
+proc route_changes {} {
+    global reports
+    detailed_route -output_drc $reports.drc.rpt -verbose 1
+}
+if {[catch route_changes message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set blocked 0
+    foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
+        set net [$block findNet $word]
+        if {$net eq "NULL"} {
+            set term [$block findITerm $word]
+            if {$term ne "NULL"} { set net [$term getNet] }
+        }
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr blocked
+    }
+    if {$blocked == 0} { error "eco: DRT-1231 names no routed net: $message" }
+    puts "eco: DRT-1231, $blocked more nets to route again"
+    route_changes
+}
+check_placement
+
+# route checks
+set violations [drt::detailed_route_num_drvs]
+drt::check_drc -output_file $reports.check_drc.rpt
+set markers [[$block findMarkerCategory DRC] getMarkerCount]
+set unrouted [count_unrouted]
+puts "eco: $violations router violations, $markers from check_drc, $unrouted unrouted nets, [check_antennas] antenna violations"
+if {$violations + $markers + $unrouted > 0} {
+    write_db $reports.rejected.odb
+    error "eco: routing left $violations router violations, $markers from check_drc and $unrouted unrouted nets"
+}
+write_db $::env(OUT)
+
+# timing afresh, after the database is written, since extraction drops the router's patches
+extract_parasitics -for_timing -ext_model_file $rules
+summarize after
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports.paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $reports.paths.txt
+report_design_area
+puts [format "eco: done in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
