@@ -11,7 +11,15 @@ if {$::env(LEVEL) eq "top"} {
     read_sdc $::env(SDC)
     source flow/wire_rc.tcl
 }
-estimate_parasitics -placement
+# the routed level's extracted parasitics where given, else wires estimated from placement
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set parasitics $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+set net_count [llength [get_nets *]]
 set_cmd_units -time ns
 
 # inputs with no activity of their own are held, as scan_en is in the functional runs
@@ -43,7 +51,10 @@ foreach file $::env(ACTIVITY) {
     close $stream
     set report [file rootname $file].power
     report_power -digits 6 > $report
+    report_parasitic_annotation >> $report
     set stream [open $report a]
     puts $stream "annotated $annotated not found $missing"
+    puts $stream "parasitics $parasitics"
+    puts $stream "nets $net_count"
     close $stream
 }
