@@ -16,6 +16,7 @@ all: bench
 -include checks/flat.mk
 -include checks/ir.mk
 -include checks/units.mk
+-include checks/release.mk
 
 # continuous integration
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci
