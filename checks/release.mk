@@ -1,5 +1,6 @@
 RELEASE ?= $(BUILD)/release
 RELEASE_FROM ?= $(BUILD)
+RELEASE_RUN ?=
 RELEASE_CORNERS = slow typical fast
 RELEASE_MODES = func shift
 RELEASE_VIEWS = $(RELEASE)/views
@@ -7,7 +8,7 @@ RELEASE_TILE = $(RELEASE_FROM)/tile
 RELEASE_TOP = $(RELEASE_FROM)/top
 RELEASE_TILE_VIEWS = $(RELEASE_TILE)/views
 
-.PHONY: views views-release views-check views-check-bad
+.PHONY: views views-release views-check views-check-bad power-reports power-release power-reports-bad
 
 view_files = $(addprefix $(RELEASE_VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,$(RELEASE_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(RELEASE_MODES),_$(mode).sdc))
@@ -96,3 +97,64 @@ views-check-bad:
 	  echo "views: not caught"; exit 1; fi
 	@if grep -q "FAIL .*missing" $(RELEASE)/bad/views.log; then echo "views: caught: $$(grep -m1 "FAIL .*missing" $(RELEASE)/bad/views.log)"; \
 	  else echo "views: failed for another reason"; cat $(RELEASE)/bad/views.log; exit 1; fi
+
+# power of every run on the routed netlists with their extracted parasitics at the typical corner,
+# the sign-off power corner
+RELEASE_POWER = $(RELEASE)/power
+RELEASE_TILE_SPEF = $(RELEASE_VIEWS)/arb_tile/arb_tile_typical.spef
+RELEASE_TOP_SPEF = $(RELEASE_VIEWS)/arb_top/arb_top_typical.spef
+POWER_RUNS = $(foreach run,$(ACTIVITY_RUNS),$(RELEASE_POWER)/$(run).tile.done $(RELEASE_POWER)/$(run).top.done)
+
+$(RELEASE_POWER)/%.tile.done: $(TARGETS_DIR)/%.activity $(RELEASE_TILE)/final.odb $(RELEASE_TILE)/final.def $(RELEASE_TILE_SPEF) \
+	  checks/power_activity.py checks/power.tcl
+	@mkdir -p $(@D)
+	for tile in $(TILES); do \
+	  $(PYTHON) checks/power_activity.py --def $(RELEASE_TILE)/final.def --activity $< --scope $$tile \
+	    --out $(@D)/$*.$$tile.act || exit 1; \
+	done
+	LEVEL=tile CORNER=typical IN=$(RELEASE_TILE)/final.odb SDC=constraints/tile_func.sdc SPEF=$(RELEASE_TILE_SPEF) \
+	  ACTIVITY="$(foreach tile,$(TILES),$(@D)/$*.$(tile).act)" \
+	  $(PNR) checks/power.tcl > $(@D)/$*.tile.log 2>&1 || (tail -5 $(@D)/$*.tile.log; exit 1)
+	@touch $@
+$(RELEASE_POWER)/%.top.done: $(TARGETS_DIR)/%.activity $(RELEASE_TOP)/final.odb $(RELEASE_TOP)/final.def $(RELEASE_TOP_SPEF) \
+	  checks/power_activity.py checks/power.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) checks/power_activity.py --def $(RELEASE_TOP)/final.def --activity $< --out $(@D)/$*.top.act
+	LEVEL=top CORNER=typical TILE_VIEWS=$(RELEASE_TILE_VIEWS) IN=$(RELEASE_TOP)/final.odb SDC=constraints/top_func.sdc \
+	  SPEF=$(RELEASE_TOP_SPEF) ACTIVITY=$(@D)/$*.top.act \
+	  $(PNR) checks/power.tcl > $(@D)/$*.top.log 2>&1 || (tail -5 $(@D)/$*.top.log; exit 1)
+	@touch $@
+
+# A limit missed here still leaves a line for the summary, which judges it. A missing or unread
+# input leaves none, and the summary then fails.
+$(RELEASE_POWER)/gating.txt: $(RELEASE_TILE)/final.def $(RELEASE_TOP)/final.def checks/gated_flops.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/gated_flops.py $(RELEASE_TILE)/final.def:8 $(RELEASE_TOP)/final.def > $@ || true
+$(RELEASE_POWER)/sram.txt: $(TARGETS_DIR)/idle.activity checks/sram_idle.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/sram_idle.py --activity $< > $@ || true
+
+POWER_SUMMARY = $(PYTHON) checks/power_summary.py --activity-dir $(TARGETS_DIR) --tile-layout $(RELEASE_TILE)/final.odb \
+	--top-layout $(RELEASE_TOP)/final.odb --tile-def $(RELEASE_TILE)/final.def --tile-spef $(RELEASE_TILE_SPEF) \
+	--top-spef $(RELEASE_TOP_SPEF) --gating $(RELEASE_POWER)/gating.txt --sram $(RELEASE_POWER)/sram.txt \
+	--config signoff/tile.toml --run-name '$(RELEASE_RUN)'
+
+# the parasitics come with the views, which bring both levels up to date in order
+power-reports: views
+	$(MAKE) power-release THREADS=$(THREADS)
+
+power-release: $(POWER_RUNS) $(RELEASE_POWER)/gating.txt $(RELEASE_POWER)/sram.txt checks/power_summary.py
+	$(POWER_SUMMARY) --power-dir $(RELEASE_POWER) --out-dir runs
+
+# one tile's idle report without its clock row
+power-reports-bad: $(POWER_RUNS) $(RELEASE_POWER)/gating.txt $(RELEASE_POWER)/sram.txt
+	@rm -rf $(RELEASE)/bad/power && mkdir -p $(RELEASE)/bad/power
+	@cp $(RELEASE_POWER)/*.power $(RELEASE)/bad/power/
+	@cp tests/cases/power_summary_no_clock.power $(RELEASE)/bad/power/idle.u_tile3.power
+	@if $(POWER_SUMMARY) --power-dir $(RELEASE)/bad/power --out-dir $(RELEASE)/bad/power > $(RELEASE)/bad/power.log 2>&1; then \
+	  echo "power reports: not caught"; exit 1; fi
+	@if grep -q "FAIL .*no Clock row" $(RELEASE)/bad/power.log; then echo "power reports: caught: $$(grep -m1 "FAIL" $(RELEASE)/bad/power.log)"; \
+	  else echo "power reports: failed for another reason"; cat $(RELEASE)/bad/power.log; exit 1; fi
+
+# the runs' activity is kept for the next report
+.SECONDARY: $(foreach run,$(ACTIVITY_RUNS),$(TARGETS_DIR)/$(run).activity)
