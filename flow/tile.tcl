@@ -34,7 +34,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
 set slvt_limit 0.28
 
 # clock tree
-# SLVT buffers, the largest at the roots: the LVT tree put clk_core leaves up to 40 ps later at SS
+# SLVT buffers, the largest at the roots: LVT BUFx12 alone put clk_core registers 38 to 51 ps later at SS
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_skew_limit 40
 set clock_slew_limit 40
