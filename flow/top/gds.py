@@ -47,29 +47,52 @@ for flavour in ("R", "L", "SL"):
         if source is not None:
             cell.copy_shapes(source, mapping)
 
-# Draw the memories' LEF pins as metal in their empty cells. Without them the M4 landings of the
-# tile's memory grid vias stand alone and break M4.W.3. The tile's own sign-off puts in the pins of
-# its black boxes, so it passes there, but a memory two levels down gets no such pins at the top.
-pin_options = technology.load_layout_options
-pin_options.lefdef_config.lef_files = lefdef.lef_files[:1]
-pin_suffix = pin_options.lefdef_config.lef_pins_suffix
-memories = [cell for cell in layout.each_cell() if cell.name.startswith("fake") and is_empty(cell)]
-for cell in memories:
-    abstract = db.Layout()
-    abstract.read(os.path.join(platform, "lef", f"{cell.name}.lef"), pin_options)
-    source = abstract.cell(cell.name)
-    for index in abstract.layer_indexes():
-        info = abstract.get_info(index)
-        if not info.name.endswith(pin_suffix) or source.shapes(index).is_empty():
+# Draw the memories' LEF supply pins in the top cell, over every memory of every tile. Without them
+# the M4 landings of the tile's memory grid vias stand alone and break M4.W.3. The tile's sign-off
+# adds the pins of its own black boxes, the top's does not reach two levels down, and the tile cell
+# must stay as its GDS draws it.
+def supply_pins(name):
+    rectangles = []
+    pin = None
+    with open(os.path.join(platform, "lef", f"{name}.lef")) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "PIN":
+                pin, supply, layer = words[1], False, None
+            elif pin and words[0] == "USE":
+                supply = words[1] in ("POWER", "GROUND")
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and words[0] == "RECT" and supply:
+                x0, y0, x1, y1 = map(float, words[1:5])
+                rectangles.append((layer, db.DBox(x0, y0, x1, y1)))
+            elif pin and words[0] == "END" and words[1:2] == [pin]:
+                pin = None
+    return rectangles
+
+layer_numbers = {"M4": 40, "M5": 50, "M6": 60}
+memory_pins = {}
+drawn = 0
+tiles = [instance for instance in top.each_inst() if instance.cell.name == "arb_tile"]
+for tile in tiles:
+    for memory in tile.cell.each_inst():
+        name = memory.cell.name
+        if not name.startswith("fake"):
             continue
-        metal = layout.layer(info.layer, 0)
-        for shape in source.shapes(index).each():
-            if shape.is_box() or shape.is_polygon() or shape.is_path():
-                cell.shapes(metal).insert(shape.dpolygon)
-    print(f"gds: {cell.name} pins drawn from its LEF")
+        if name not in memory_pins:
+            memory_pins[name] = supply_pins(name)
+            if not memory_pins[name]:
+                sys.exit(f"gds: no supply pins in the LEF of {name}")
+        placement = tile.dcplx_trans * memory.dcplx_trans
+        for layer, box in memory_pins[name]:
+            top.shapes(layout.layer(layer_numbers[layer], 0)).insert(box.transformed(placement))
+            drawn += 1
+print(f"gds: {drawn} supply pin shapes of the memories in {len(tiles)} tiles drawn in {top.name}")
 
 empty = sorted(cell.name for cell in layout.each_cell()
-               if cell.cell_index() != top.cell_index() and is_empty(cell))
+               if cell.cell_index() != top.cell_index() and is_empty(cell) and not cell.name.startswith("fake"))
 if empty:
     sys.exit("gds: cells without layout: " + " ".join(empty))
 
