@@ -5,9 +5,13 @@ TOP_RTL = rtl/arb_pkg.sv $(TOP_ONLY_RTL) rtl/sync_reset.sv rtl/clock_gate.sv
 TOP_SDC = constraints/top_flow.sdc
 TOP_SDC_FILES = $(sort $(wildcard constraints/top_*.sdc))
 TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib)
+# steps that use the router's own commands, sourced by name from the layout scripts
+export FLOW_HOOKS = tools/hooks
+TOP_HOOKS = $(wildcard $(FLOW_HOOKS)/top_*.tcl)
+
 TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_LIBS)
 
-.PHONY: top-synth top-flow top-place top-ir
+.PHONY: top-synth top-flow top-place
 
 top-synth: $(T)/synth.v
 top-place: $(T)/place.def $(T)/place.png
@@ -31,7 +35,7 @@ $(T)/global_place.hash: $(T)/scan_swap.hash FORCE
 $(T)/scan_stitch.hash: $(T)/global_place.hash FORCE
 	$(call hash,$< flow/top/scan_stitch.tcl $(TOP_VIEWS))
 $(T)/place.hash: $(T)/scan_stitch.hash FORCE
-	$(call hash,$< flow/top/place.tcl $(TOP_VIEWS))
+	$(call hash,$< flow/top/place.tcl $(TOP_VIEWS) $(TOP_HOOKS))
 $(T)/clock_tree.hash: $(T)/place.hash FORCE
 	$(call hash,$< flow/top/clock_tree.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
 $(T)/route.hash: $(T)/clock_tree.hash FORCE
@@ -96,9 +100,3 @@ $(T)/%.png: $(T)/%.def flow/top/picture.tcl
 $(T)/final.gds: $(T)/final.def flow/top/gds.py
 	TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) IN=$< OUT=$@ $(PYTHON) flow/top/gds.py > $(T)/gds.log 2>&1
 	@grep "gds:" $(T)/gds.log
-
-# static drop at estimated currents, fed at the bumps, ahead of the sign-off run on the workload's power
-top-ir: $(T)/ir.txt
-$(T)/ir.txt: $(T)/final.odb flow/top/ir.tcl
-	$(TOP_STAGE) CORNER=typical BUMPS=$(T)/bumps.toml IN=$< OUT=$@ $(PNR) flow/top/ir.tcl > $(T)/ir.log 2>&1
-	@grep "ir:" $(T)/ir.log

@@ -33,5 +33,5 @@ report_checks -path_delay max -from $tile_outputs -group_path_count 20 -fields {
 report_design_area
 
 # congestion of a trial route
-check_routability -report_file $reports.congestion.rpt
+run_hook top_place_routability
 write_db $::env(OUT)

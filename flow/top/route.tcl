@@ -24,8 +24,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
     if {$trunk} { lappend trunks [$net getName] }
 }
-set_net_routing -layers M6-M7 [get_nets $trunks]
-puts "route: [llength $trunks] clock trunk nets on M6 and M7"
+set trunk_layers M6-M7
+run_hook top_route_trunks
+puts "route: [llength $trunks] clock trunk nets"
 
 # global route, signals up to M7 with M8 and M9 left to the grid
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -46,11 +47,7 @@ global_route -end_incremental
 # with the changed nets routed again; the trees go first, since their rounds are judged by setup alone
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
 detailed_route -output_drc $reports.drc.rpt -verbose 0
-repair_clock_tree -max_skew $clock_skew_limit -extract_args $extraction
-# sign-off read setup 5 ps worse than these extracted estimates, on a clock gate enable from out_ready
-set setup_margin 8
-repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin \
-    -hold_args [list -max_buffer_percent $hold_buffer_percent]
+run_hook top_route_repair
 check_antennas -report_file $reports.antenna.rpt
 
 # fill every row gap, then the database as routed
