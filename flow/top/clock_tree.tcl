@@ -7,21 +7,162 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# the trunks run along the spine on M6, which the platform's averages make far more resistive
 set_wire_rc -clock -layer $clock_rc_layer
 
-# One tree for each clock from the channel mouth at the spine centre. The tiles' timing views give
-# their own insertion delay, so the tree balances a tile pin against the top's registers by it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set clocks {clk_core clk_line}
+
+proc pin_centre {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# tile pins leave the clock nets while the builder runs, so that it balances the top's registers among
+# themselves and not against the tiles' own insertion
+foreach clock $clocks {
+    foreach tile $tiles {
+        [[$block findInst $tile] findITerm $clock] disconnect
+    }
+}
+
+# register trees from the ports
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -max_skew $clock_skew_limit -apply_ndr none
-detailed_placement
 
-# port budgets now follow the built tree
+# trunk cells are fixed on the nearest site and the other cells give way
+proc fix_on_site {inst x y} {
+    global block dbu
+    set row_y [expr {round($y * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $row_y && $row_y < [$box yMax] && [$box xMin] <= $x * $dbu && $x * $dbu < [$box xMax]} break
+    }
+    set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set site_x [expr {[$box xMin] + round(($x * $dbu - $width / 2.0 - [$box xMin]) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $site_x [$box yMin]
+    $inst setPlacementStatus FIRM
+}
+
+# the line trunk runs two rows above the core trunk, and repeaters four rows above the column buffers
+# that share their x
+proc trunk_buffer {clock name x y pins {lane 0}} {
+    global trunk_buffer trunk_cells block
+    set y [expr {$y + 0.54 * ($lane + ($clock eq "clk_line"))}]
+    set inst [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $pins] -load_pins_on_diff_nets \
+        -location [list $x $y] -buffer_name ${clock}_trunk_$name -net_name ${clock}_trunk_$name]
+    set inst [$block findInst [get_full_name $inst]]
+    $inst rename ${clock}_trunk_$name
+    [[$inst findITerm Y] getNet] rename ${clock}_trunk_$name
+    fix_on_site $inst $x $y
+    lappend trunk_cells ${clock}_trunk_$name
+    return ${clock}_trunk_$name
+}
+
+# one H-tree a clock, from a port buffer that drives the channel between columns 1 and 2 (it has no
+# rows) down to the spine centre. Every tile pin then sees the same wire and the same four buffers,
+# the centre, a repeater, a half point and the column buffer between an R0 and an MX pin. Without
+# the repeaters the routed west half, which jogs round the merge logic, came 47 ps later than the east.
+set spine_y [expr {([lindex [pin_centre [[$block findInst u_tile0] findITerm clk_core]] 1] +
+                    [lindex [pin_centre [[$block findInst u_tile4] findITerm clk_core]] 1]) / 2.0}]
+set strip_y [expr {$die_height - $core_margin - $edge_strip / 2.0}]
+set trunk_cells {}
+set register_roots {}
+foreach clock $clocks {
+    set port_net [$block findNet $clock]
+    dict set register_roots $clock [lmap term [$port_net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+
+    set columns {}
+    foreach upper_tile {u_tile0 u_tile1 u_tile2 u_tile3} lower_tile {u_tile4 u_tile5 u_tile6 u_tile7} {
+        set upper [[$block findInst $upper_tile] findITerm $clock]
+        $upper connect $port_net
+        [[$block findInst $lower_tile] findITerm $clock] connect $port_net
+        lappend columns [list [lindex [pin_centre $upper] 0] $upper_tile/$clock $lower_tile/$clock]
+    }
+
+    set leaves {}
+    foreach column $columns index {0 1 2 3} {
+        lassign $column x upper lower
+        lappend leaves [trunk_buffer $clock column$index $x $spine_y [list $upper $lower]]
+    }
+    set column_x [lmap column $columns { lindex $column 0 }]
+    set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
+
+    set repeaters {}
+    foreach side {west east} first {0 2} {
+        set second [expr {$first + 1}]
+        set half_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2.0}]
+        set half [trunk_buffer $clock $side $half_x $spine_y [list [lindex $leaves $first]/A [lindex $leaves $second]/A]]
+        set repeat_x [expr {($half_x + $centre_x) / 2.0}]
+        lappend repeaters [trunk_buffer $clock ${side}_repeat $repeat_x $spine_y [list $half/A] 2]
+    }
+    trunk_buffer $clock centre $centre_x $spine_y [lmap repeater $repeaters { string cat $repeater /A }]
+
+    # the channel net feeds the trunk centre and the register tree alike
+    set port_x [lindex [pin_centre [lindex [[$block findBTerm $clock] getBPins] 0]] 0]
+    set port_pins [lmap term [$port_net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    trunk_buffer $clock port $port_x $strip_y $port_pins
+}
+
+# wide and spaced trunk wires
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+foreach net $trunk_cells {
+    assign_ndr -ndr clock_trunk -net $net
+}
+detailed_placement
+puts "clock: [llength $trunk_cells] trunk buffers fixed"
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A chain of buffers delays each register tree until its mean sits at the tiles' mean leaf, and a
+# buffer is kept only while it brings the worse corner closer. Where the registers come later the
+# tiles are not delayed to meet them, because the routed tile pins already come close to their budget
+# and later tile pins cost hold buffers on the line capture paths into the tiles.
+set chain_cells {}
+foreach clock $clocks {
+    set needs [lmap corner $corners {
+        expr {[dict get [tile_clock_figures $clock $corner] leaf_mean] - [mean_clock_arrival $clock $corner]}
+    }]
+    set chain_pins [dict get $register_roots $clock]
+    set probe [lindex $chain_pins 0]
+    set start [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
+    lassign [pin_centre [[$block findInst [file dirname $probe]] findITerm A]] x y
+    set worst [tcl::mathfunc::max {*}[lmap need $needs { expr {abs($need)} }]]
+    set added 0
+    while {[tcl::mathop::+ {*}$needs] > 0 && $added < $chain_limit} {
+        set name ${clock}_balance$added
+        set inst [insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $chain_pins] -load_pins_on_diff_nets \
+            -location [list $x $y] -buffer_name $name -net_name $name]
+        set inst [$block findInst [get_full_name $inst]]
+        $inst rename $name
+        [[$inst findITerm Y] getNet] rename $name
+        fix_on_site $inst [expr {$x - 0.6 * ($added + 1)}] [expr {$y + 0.27}]
+        estimate_parasitics -placement
+        set now [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
+        set left [lmap need $needs before $start after $now { expr {abs($need - ($after - $before))} }]
+        if {[tcl::mathfunc::max {*}$left] >= $worst} {
+            remove_buffers [list $name]
+            break
+        }
+        set worst [tcl::mathfunc::max {*}$left]
+        set chain_pins [list $name/A]
+        lappend chain_cells $name
+        incr added
+    }
+    puts [format "clock: %s %d balance buffers for %s ps, %.1f ps left" $clock $added \
+        [join [lmap need $needs { format %+.1f $need }] /] $worst]
+}
+detailed_placement
+set_dont_touch [get_cells [concat $trunk_cells $chain_cells]]
+set_dont_touch [get_nets [concat $trunk_cells $chain_cells]]
 estimate_parasitics -placement
 
 # repair at both corners
@@ -33,12 +174,10 @@ detailed_placement
 optimize_mirroring
 check_placement
 
-# insertion at the tile pins
+# reports
 estimate_parasitics -placement
 set reports [file rootname $::env(OUT)]
 report_tile_clocks clock $reports.tiles.txt
-
-# reports
 report_clock_latency -include_internal_latency > $reports.clock.txt
 foreach scene $corners {
     report_clock_latency -include_internal_latency -scenes $scene >> $reports.clock.txt
@@ -48,7 +187,7 @@ foreach scene $corners {
 report_worst_slack -max > $reports.slack.txt
 report_tns >> $reports.slack.txt
 report_worst_slack -min >> $reports.slack.txt
-foreach clock {clk_core clk_line} {
+foreach clock $clocks {
     foreach delay {max min} {
         set worst [lindex [find_timing_paths -path_delay $delay -path_group $clock -group_path_count 1] 0]
         puts "clock: worst $delay slack $clock [format %.1f [expr {[$worst slack] * 1e12}]] ps"

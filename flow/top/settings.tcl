@@ -31,15 +31,18 @@ set clock_layers M4-M7
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_rc_layer M6
-# The limit takes in the tile's own leaves, which its views put 52 to 79 ps apart at the slow corner. At
-# 30 ps or less the builder gave up on balance and left the tile pins 51 ps apart, and at 75 the line
-# capture registers spread over 80 ps, which their ports' hold budget cannot take.
 set clock_skew_limit 40
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_width {M4:M7 *2}
+set trunk_spacing {M4:M7 *2}
+# a BUFx4 adds about 25 ps at the slow corner, which sets the step of the balance between the
+# register trees and the tiles' mean leaf
+set chain_buffer BUFx4_ASAP7_75t_L
+set chain_limit 24
 set hold_margin 6
 
-# Every line and host port needs 50 to 60 ps of delay at the slow corner, because its budget counts
-# from the mean register, early derated, against a late derated capture. The delay cells, which the
-# pattern for weak cells above bars, take that in fewer cells than buffers, and the repair may add that many.
+# hold repair may use the kit's delay cells, which the pattern for weak cells above bars, because they
+# take a hold miss in fewer cells than buffers
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set hold_buffer_percent 60
 
