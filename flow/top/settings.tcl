@@ -10,9 +10,11 @@ set edge_fence_width 24.0
 # power grid
 set rail_layers {M1 M2}
 set bump_pitch 50.0
-set mesh_pitch 10.0
-set mesh_width 1.6
-set mesh_pair_spacing 2.4
+# M8 and M9 straps may be at most 2.0 um wide and need 1.0 um beside a long edge, so the mesh
+# doubles its straps rather than their width: 3.0 um of each net in every 10 um
+set mesh_pitch 5.0
+set mesh_width 1.5
+set mesh_pair_spacing 1.0
 
 # pins
 set horizontal_pin_layers {M4 M6}
