@@ -160,6 +160,9 @@ foreach clock $clocks {
     puts [format "clock: %s %d balance buffers for %s ps, %.1f ps left" $clock $added \
         [join [lmap need $needs { format %+.1f $need }] /] $worst]
 }
+
+# the chain sits beside its root, which may be a row edge, so the legalizer gets to move it
+foreach name $chain_cells { [$block findInst $name] setPlacementStatus PLACED }
 detailed_placement
 set_dont_touch [get_cells [concat $trunk_cells $chain_cells]]
 set_dont_touch [get_nets [concat $trunk_cells $chain_cells]]
