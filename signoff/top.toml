@@ -32,60 +32,86 @@ model = ["sim/fakeregfile_64x64.v"]
 # flow/top/power_grid.tcl writes them to build/top/bumps.toml, and they are copied here from there.
 [power]
 sources.VDD = [
-    ["M9", 34.941, 36.865], ["M9", 44.941, 36.865], ["M9", 34.941, 136.865], ["M9", 44.941, 136.865],
-    ["M9", 34.941, 236.865], ["M9", 44.941, 236.865], ["M9", 84.941, 86.865], ["M9", 94.941, 86.865],
-    ["M9", 84.941, 186.865], ["M9", 94.941, 186.865], ["M9", 84.941, 286.865], ["M9", 94.941, 286.865],
-    ["M9", 134.941, 36.865], ["M9", 144.941, 36.865], ["M9", 134.941, 136.865], ["M9", 144.941, 136.865],
-    ["M9", 134.941, 236.865], ["M9", 144.941, 236.865], ["M9", 184.941, 86.865], ["M9", 194.941, 86.865],
-    ["M9", 184.941, 186.865], ["M9", 194.941, 186.865], ["M9", 184.941, 286.865], ["M9", 194.941, 286.865],
-    ["M9", 234.941, 36.865], ["M9", 244.941, 36.865], ["M9", 234.941, 136.865], ["M9", 244.941, 136.865],
-    ["M9", 234.941, 236.865], ["M9", 244.941, 236.865], ["M9", 284.941, 86.865], ["M9", 294.941, 86.865],
-    ["M9", 284.941, 186.865], ["M9", 294.941, 186.865], ["M9", 284.941, 286.865], ["M9", 294.941, 286.865],
-    ["M9", 334.941, 36.865], ["M9", 344.941, 36.865], ["M9", 334.941, 136.865], ["M9", 344.941, 136.865],
-    ["M9", 334.941, 236.865], ["M9", 344.941, 236.865], ["M9", 384.941, 86.865], ["M9", 394.941, 86.865],
-    ["M9", 384.941, 186.865], ["M9", 394.941, 186.865], ["M9", 384.941, 286.865], ["M9", 394.941, 286.865],
-    ["M9", 434.941, 36.865], ["M9", 444.941, 36.865], ["M9", 434.941, 136.865], ["M9", 444.941, 136.865],
-    ["M9", 434.941, 236.865], ["M9", 444.941, 236.865], ["M9", 484.941, 86.865], ["M9", 494.941, 86.865],
-    ["M9", 484.941, 186.865], ["M9", 494.941, 186.865], ["M9", 484.941, 286.865], ["M9", 494.941, 286.865],
-    ["M9", 534.941, 36.865], ["M9", 544.941, 36.865], ["M9", 534.941, 136.865], ["M9", 544.941, 136.865],
-    ["M9", 534.941, 236.865], ["M9", 544.941, 236.865], ["M9", 584.941, 86.865], ["M9", 594.941, 86.865],
-    ["M9", 584.941, 186.865], ["M9", 594.941, 186.865], ["M9", 584.941, 286.865], ["M9", 594.941, 286.865],
-    ["M9", 634.941, 36.865], ["M9", 644.941, 36.865], ["M9", 634.941, 136.865], ["M9", 644.941, 136.865],
-    ["M9", 634.941, 236.865], ["M9", 644.941, 236.865], ["M9", 684.941, 86.865], ["M9", 694.941, 86.865],
-    ["M9", 684.941, 186.865], ["M9", 694.941, 186.865], ["M9", 684.941, 286.865], ["M9", 694.941, 286.865],
-    ["M9", 734.941, 36.865], ["M9", 744.941, 36.865], ["M9", 734.941, 136.865], ["M9", 744.941, 136.865],
-    ["M9", 734.941, 236.865], ["M9", 744.941, 236.865], ["M9", 784.941, 86.865], ["M9", 794.941, 86.865],
-    ["M9", 784.941, 186.865], ["M9", 794.941, 186.865], ["M9", 784.941, 286.865], ["M9", 794.941, 286.865],
-    ["M9", 834.941, 36.865], ["M9", 844.941, 36.865], ["M9", 834.941, 136.865], ["M9", 844.941, 136.865],
-    ["M9", 834.941, 236.865], ["M9", 844.941, 236.865],
+    ["M9", 30.691, 36.865], ["M9", 35.691, 36.865], ["M9", 40.691, 36.865], ["M9", 30.691, 136.865],
+    ["M9", 35.691, 136.865], ["M9", 40.691, 136.865], ["M9", 30.691, 236.865], ["M9", 35.691, 236.865],
+    ["M9", 40.691, 236.865], ["M9", 80.691, 86.865], ["M9", 85.691, 86.865], ["M9", 90.691, 86.865],
+    ["M9", 80.691, 186.865], ["M9", 85.691, 186.865], ["M9", 90.691, 186.865], ["M9", 80.691, 286.865],
+    ["M9", 85.691, 286.865], ["M9", 90.691, 286.865], ["M9", 130.691, 36.865], ["M9", 135.691, 36.865],
+    ["M9", 140.691, 36.865], ["M9", 130.691, 136.865], ["M9", 135.691, 136.865], ["M9", 140.691, 136.865],
+    ["M9", 130.691, 236.865], ["M9", 135.691, 236.865], ["M9", 140.691, 236.865], ["M9", 180.691, 86.865],
+    ["M9", 185.691, 86.865], ["M9", 190.691, 86.865], ["M9", 180.691, 186.865], ["M9", 185.691, 186.865],
+    ["M9", 190.691, 186.865], ["M9", 180.691, 286.865], ["M9", 185.691, 286.865], ["M9", 190.691, 286.865],
+    ["M9", 230.691, 36.865], ["M9", 235.691, 36.865], ["M9", 240.691, 36.865], ["M9", 230.691, 136.865],
+    ["M9", 235.691, 136.865], ["M9", 240.691, 136.865], ["M9", 230.691, 236.865], ["M9", 235.691, 236.865],
+    ["M9", 240.691, 236.865], ["M9", 280.691, 86.865], ["M9", 285.691, 86.865], ["M9", 290.691, 86.865],
+    ["M9", 280.691, 186.865], ["M9", 285.691, 186.865], ["M9", 290.691, 186.865], ["M9", 280.691, 286.865],
+    ["M9", 285.691, 286.865], ["M9", 290.691, 286.865], ["M9", 330.691, 36.865], ["M9", 335.691, 36.865],
+    ["M9", 340.691, 36.865], ["M9", 330.691, 136.865], ["M9", 335.691, 136.865], ["M9", 340.691, 136.865],
+    ["M9", 330.691, 236.865], ["M9", 335.691, 236.865], ["M9", 340.691, 236.865], ["M9", 380.691, 86.865],
+    ["M9", 385.691, 86.865], ["M9", 390.691, 86.865], ["M9", 380.691, 186.865], ["M9", 385.691, 186.865],
+    ["M9", 390.691, 186.865], ["M9", 380.691, 286.865], ["M9", 385.691, 286.865], ["M9", 390.691, 286.865],
+    ["M9", 430.691, 36.865], ["M9", 435.691, 36.865], ["M9", 440.691, 36.865], ["M9", 430.691, 136.865],
+    ["M9", 435.691, 136.865], ["M9", 440.691, 136.865], ["M9", 430.691, 236.865], ["M9", 435.691, 236.865],
+    ["M9", 440.691, 236.865], ["M9", 480.691, 86.865], ["M9", 485.691, 86.865], ["M9", 490.691, 86.865],
+    ["M9", 480.691, 186.865], ["M9", 485.691, 186.865], ["M9", 490.691, 186.865], ["M9", 480.691, 286.865],
+    ["M9", 485.691, 286.865], ["M9", 490.691, 286.865], ["M9", 530.691, 36.865], ["M9", 535.691, 36.865],
+    ["M9", 540.691, 36.865], ["M9", 530.691, 136.865], ["M9", 535.691, 136.865], ["M9", 540.691, 136.865],
+    ["M9", 530.691, 236.865], ["M9", 535.691, 236.865], ["M9", 540.691, 236.865], ["M9", 580.691, 86.865],
+    ["M9", 585.691, 86.865], ["M9", 590.691, 86.865], ["M9", 580.691, 186.865], ["M9", 585.691, 186.865],
+    ["M9", 590.691, 186.865], ["M9", 580.691, 286.865], ["M9", 585.691, 286.865], ["M9", 590.691, 286.865],
+    ["M9", 630.691, 36.865], ["M9", 635.691, 36.865], ["M9", 640.691, 36.865], ["M9", 630.691, 136.865],
+    ["M9", 635.691, 136.865], ["M9", 640.691, 136.865], ["M9", 630.691, 236.865], ["M9", 635.691, 236.865],
+    ["M9", 640.691, 236.865], ["M9", 680.691, 86.865], ["M9", 685.691, 86.865], ["M9", 690.691, 86.865],
+    ["M9", 680.691, 186.865], ["M9", 685.691, 186.865], ["M9", 690.691, 186.865], ["M9", 680.691, 286.865],
+    ["M9", 685.691, 286.865], ["M9", 690.691, 286.865], ["M9", 730.691, 36.865], ["M9", 735.691, 36.865],
+    ["M9", 740.691, 36.865], ["M9", 730.691, 136.865], ["M9", 735.691, 136.865], ["M9", 740.691, 136.865],
+    ["M9", 730.691, 236.865], ["M9", 735.691, 236.865], ["M9", 740.691, 236.865], ["M9", 780.691, 86.865],
+    ["M9", 785.691, 86.865], ["M9", 790.691, 86.865], ["M9", 780.691, 186.865], ["M9", 785.691, 186.865],
+    ["M9", 790.691, 186.865], ["M9", 780.691, 286.865], ["M9", 785.691, 286.865], ["M9", 790.691, 286.865],
+    ["M9", 830.691, 36.865], ["M9", 835.691, 36.865], ["M9", 840.691, 36.865], ["M9", 830.691, 136.865],
+    ["M9", 835.691, 136.865], ["M9", 840.691, 136.865], ["M9", 830.691, 236.865], ["M9", 835.691, 236.865],
+    ["M9", 840.691, 236.865],
 ]
 sources.VSS = [
-    ["M9", 28.941, 86.865], ["M9", 38.941, 86.865], ["M9", 28.941, 186.865], ["M9", 38.941, 186.865],
-    ["M9", 28.941, 286.865], ["M9", 38.941, 286.865], ["M9", 78.941, 36.865], ["M9", 88.941, 36.865],
-    ["M9", 78.941, 136.865], ["M9", 88.941, 136.865], ["M9", 78.941, 236.865], ["M9", 88.941, 236.865],
-    ["M9", 128.941, 86.865], ["M9", 138.941, 86.865], ["M9", 128.941, 186.865], ["M9", 138.941, 186.865],
-    ["M9", 128.941, 286.865], ["M9", 138.941, 286.865], ["M9", 178.941, 36.865], ["M9", 188.941, 36.865],
-    ["M9", 178.941, 136.865], ["M9", 188.941, 136.865], ["M9", 178.941, 236.865], ["M9", 188.941, 236.865],
-    ["M9", 228.941, 86.865], ["M9", 238.941, 86.865], ["M9", 228.941, 186.865], ["M9", 238.941, 186.865],
-    ["M9", 228.941, 286.865], ["M9", 238.941, 286.865], ["M9", 278.941, 36.865], ["M9", 288.941, 36.865],
-    ["M9", 278.941, 136.865], ["M9", 288.941, 136.865], ["M9", 278.941, 236.865], ["M9", 288.941, 236.865],
-    ["M9", 328.941, 86.865], ["M9", 338.941, 86.865], ["M9", 328.941, 186.865], ["M9", 338.941, 186.865],
-    ["M9", 328.941, 286.865], ["M9", 338.941, 286.865], ["M9", 378.941, 36.865], ["M9", 388.941, 36.865],
-    ["M9", 378.941, 136.865], ["M9", 388.941, 136.865], ["M9", 378.941, 236.865], ["M9", 388.941, 236.865],
-    ["M9", 428.941, 86.865], ["M9", 438.941, 86.865], ["M9", 428.941, 186.865], ["M9", 438.941, 186.865],
-    ["M9", 428.941, 286.865], ["M9", 438.941, 286.865], ["M9", 478.941, 36.865], ["M9", 488.941, 36.865],
-    ["M9", 478.941, 136.865], ["M9", 488.941, 136.865], ["M9", 478.941, 236.865], ["M9", 488.941, 236.865],
-    ["M9", 528.941, 86.865], ["M9", 538.941, 86.865], ["M9", 528.941, 186.865], ["M9", 538.941, 186.865],
-    ["M9", 528.941, 286.865], ["M9", 538.941, 286.865], ["M9", 578.941, 36.865], ["M9", 588.941, 36.865],
-    ["M9", 578.941, 136.865], ["M9", 588.941, 136.865], ["M9", 578.941, 236.865], ["M9", 588.941, 236.865],
-    ["M9", 628.941, 86.865], ["M9", 638.941, 86.865], ["M9", 628.941, 186.865], ["M9", 638.941, 186.865],
-    ["M9", 628.941, 286.865], ["M9", 638.941, 286.865], ["M9", 678.941, 36.865], ["M9", 688.941, 36.865],
-    ["M9", 678.941, 136.865], ["M9", 688.941, 136.865], ["M9", 678.941, 236.865], ["M9", 688.941, 236.865],
-    ["M9", 728.941, 86.865], ["M9", 738.941, 86.865], ["M9", 728.941, 186.865], ["M9", 738.941, 186.865],
-    ["M9", 728.941, 286.865], ["M9", 738.941, 286.865], ["M9", 778.941, 36.865], ["M9", 788.941, 36.865],
-    ["M9", 778.941, 136.865], ["M9", 788.941, 136.865], ["M9", 778.941, 236.865], ["M9", 788.941, 236.865],
-    ["M9", 828.941, 86.865], ["M9", 838.941, 86.865], ["M9", 828.941, 186.865], ["M9", 838.941, 186.865],
-    ["M9", 828.941, 286.865], ["M9", 838.941, 286.865],
+    ["M9", 33.191, 86.865], ["M9", 38.191, 86.865], ["M9", 43.191, 86.865], ["M9", 33.191, 186.865],
+    ["M9", 38.191, 186.865], ["M9", 43.191, 186.865], ["M9", 33.191, 286.865], ["M9", 38.191, 286.865],
+    ["M9", 43.191, 286.865], ["M9", 83.191, 36.865], ["M9", 88.191, 36.865], ["M9", 93.191, 36.865],
+    ["M9", 83.191, 136.865], ["M9", 88.191, 136.865], ["M9", 93.191, 136.865], ["M9", 83.191, 236.865],
+    ["M9", 88.191, 236.865], ["M9", 93.191, 236.865], ["M9", 133.191, 86.865], ["M9", 138.191, 86.865],
+    ["M9", 143.191, 86.865], ["M9", 133.191, 186.865], ["M9", 138.191, 186.865], ["M9", 143.191, 186.865],
+    ["M9", 133.191, 286.865], ["M9", 138.191, 286.865], ["M9", 143.191, 286.865], ["M9", 183.191, 36.865],
+    ["M9", 188.191, 36.865], ["M9", 193.191, 36.865], ["M9", 183.191, 136.865], ["M9", 188.191, 136.865],
+    ["M9", 193.191, 136.865], ["M9", 183.191, 236.865], ["M9", 188.191, 236.865], ["M9", 193.191, 236.865],
+    ["M9", 233.191, 86.865], ["M9", 238.191, 86.865], ["M9", 243.191, 86.865], ["M9", 233.191, 186.865],
+    ["M9", 238.191, 186.865], ["M9", 243.191, 186.865], ["M9", 233.191, 286.865], ["M9", 238.191, 286.865],
+    ["M9", 243.191, 286.865], ["M9", 283.191, 36.865], ["M9", 288.191, 36.865], ["M9", 293.191, 36.865],
+    ["M9", 283.191, 136.865], ["M9", 288.191, 136.865], ["M9", 293.191, 136.865], ["M9", 283.191, 236.865],
+    ["M9", 288.191, 236.865], ["M9", 293.191, 236.865], ["M9", 333.191, 86.865], ["M9", 338.191, 86.865],
+    ["M9", 343.191, 86.865], ["M9", 333.191, 186.865], ["M9", 338.191, 186.865], ["M9", 343.191, 186.865],
+    ["M9", 333.191, 286.865], ["M9", 338.191, 286.865], ["M9", 343.191, 286.865], ["M9", 383.191, 36.865],
+    ["M9", 388.191, 36.865], ["M9", 393.191, 36.865], ["M9", 383.191, 136.865], ["M9", 388.191, 136.865],
+    ["M9", 393.191, 136.865], ["M9", 383.191, 236.865], ["M9", 388.191, 236.865], ["M9", 393.191, 236.865],
+    ["M9", 433.191, 86.865], ["M9", 438.191, 86.865], ["M9", 443.191, 86.865], ["M9", 433.191, 186.865],
+    ["M9", 438.191, 186.865], ["M9", 443.191, 186.865], ["M9", 433.191, 286.865], ["M9", 438.191, 286.865],
+    ["M9", 443.191, 286.865], ["M9", 483.191, 36.865], ["M9", 488.191, 36.865], ["M9", 493.191, 36.865],
+    ["M9", 483.191, 136.865], ["M9", 488.191, 136.865], ["M9", 493.191, 136.865], ["M9", 483.191, 236.865],
+    ["M9", 488.191, 236.865], ["M9", 493.191, 236.865], ["M9", 533.191, 86.865], ["M9", 538.191, 86.865],
+    ["M9", 543.191, 86.865], ["M9", 533.191, 186.865], ["M9", 538.191, 186.865], ["M9", 543.191, 186.865],
+    ["M9", 533.191, 286.865], ["M9", 538.191, 286.865], ["M9", 543.191, 286.865], ["M9", 583.191, 36.865],
+    ["M9", 588.191, 36.865], ["M9", 593.191, 36.865], ["M9", 583.191, 136.865], ["M9", 588.191, 136.865],
+    ["M9", 593.191, 136.865], ["M9", 583.191, 236.865], ["M9", 588.191, 236.865], ["M9", 593.191, 236.865],
+    ["M9", 633.191, 86.865], ["M9", 638.191, 86.865], ["M9", 643.191, 86.865], ["M9", 633.191, 186.865],
+    ["M9", 638.191, 186.865], ["M9", 643.191, 186.865], ["M9", 633.191, 286.865], ["M9", 638.191, 286.865],
+    ["M9", 643.191, 286.865], ["M9", 683.191, 36.865], ["M9", 688.191, 36.865], ["M9", 693.191, 36.865],
+    ["M9", 683.191, 136.865], ["M9", 688.191, 136.865], ["M9", 693.191, 136.865], ["M9", 683.191, 236.865],
+    ["M9", 688.191, 236.865], ["M9", 693.191, 236.865], ["M9", 733.191, 86.865], ["M9", 738.191, 86.865],
+    ["M9", 743.191, 86.865], ["M9", 733.191, 186.865], ["M9", 738.191, 186.865], ["M9", 743.191, 186.865],
+    ["M9", 733.191, 286.865], ["M9", 738.191, 286.865], ["M9", 743.191, 286.865], ["M9", 783.191, 36.865],
+    ["M9", 788.191, 36.865], ["M9", 793.191, 36.865], ["M9", 783.191, 136.865], ["M9", 788.191, 136.865],
+    ["M9", 793.191, 136.865], ["M9", 783.191, 236.865], ["M9", 788.191, 236.865], ["M9", 793.191, 236.865],
+    ["M9", 833.191, 86.865], ["M9", 838.191, 86.865], ["M9", 843.191, 86.865], ["M9", 833.191, 186.865],
+    ["M9", 838.191, 186.865], ["M9", 843.191, 186.865], ["M9", 833.191, 286.865], ["M9", 838.191, 286.865],
+    ["M9", 843.191, 286.865],
 ]
 
 [[mode]]
