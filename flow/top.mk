@@ -11,7 +11,7 @@ TOP_HOOKS = $(wildcard $(FLOW_HOOKS)/top_*.tcl)
 
 TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_LIBS)
 
-.PHONY: top-synth top-flow top-place
+.PHONY: top-synth top-flow top-place top-die-picture
 
 top-synth: $(T)/synth.v
 top-place: $(T)/place.def $(T)/place.png
@@ -100,3 +100,9 @@ $(T)/%.png: $(T)/%.def flow/top/picture.tcl
 $(T)/final.gds: $(T)/final.def flow/top/gds.py
 	TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) IN=$< OUT=$@ $(PYTHON) flow/top/gds.py > $(T)/gds.log 2>&1
 	@grep "gds:" $(T)/gds.log
+
+# a picture of the whole die with the tiles' layouts, from the merged GDS
+top-die-picture: $(T)/die.png
+$(T)/die.png: $(T)/final.gds flow/die_picture.py
+	IN=$< OUT=$@ WIDTH=1600 $(PYTHON) flow/die_picture.py > $(T)/die.log 2>&1
+	@grep "picture:" $(T)/die.log
