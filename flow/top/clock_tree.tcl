@@ -5,7 +5,6 @@ read_db $::env(IN)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
-unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_rc_layer
 
@@ -172,6 +171,7 @@ estimate_parasitics -placement
 repair_design
 set_opt_config -close_reachable 1 -effort high
 repair_timing -setup -skip_pin_swap
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring

@@ -8,7 +8,6 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use
-unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports [file rootname $::env(OUT)]
 
@@ -39,6 +38,7 @@ estimate_parasitics -global_routing
 repair_design
 set_opt_config -close_reachable 1 -effort high
 repair_timing -setup -skip_pin_swap
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
