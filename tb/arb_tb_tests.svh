@@ -196,7 +196,7 @@ task automatic test_resets();
   rst_line_n = 1'b1;
   monitor_on = 1;
   wait_core(16);
-  settle_and_resync(8'h0F, 1, 300);
+  settle_and_resync(8'hFF, 1, 300);
   for (int f = 0; f < feed_total; f++)
     next[f] = feed_base(f);
 
@@ -222,7 +222,7 @@ task automatic test_resets();
     wait_core(8);
     for (int f = 0; f < feed_total; f++)
       next[f] = next[f] + 300;
-    settle_and_resync(8'h0F, core, 300);
+    settle_and_resync(8'hFF, core, 300);
 
     // a six-word packet per feed behind out_ready low, so that the packers queue words
     for (int f = 0; f < busy_feeds; f++) begin
