@@ -108,6 +108,29 @@ foreach entry $memory_clocks {
 }
 global_connect
 
+# The roots of the trees and the root gates draw the largest currents of the tile. At a row end beside
+# a memory the rails are fed from one side only, and the drop there broke the tile's share of 0.4%,
+# so each of these cells is moved at least two strap pitches into its row.
+set row_end_gap 5.4
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_0_* $name] && ![string match *_gate.u_icg $name]} continue
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] != [$box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
+        set gap [expr {round($row_end_gap * [$block getDbUnitsPerMicron])}]
+        set x [$box xMin]
+        if {$x - [$row_box xMin] < $gap} { set x [expr {[$row_box xMin] + $gap}] }
+        if {[$row_box xMax] - [$box xMax] < $gap} { set x [expr {[$row_box xMax] - $gap - [$box dx]}] }
+        if {$x != [$box xMin]} {
+            $inst setLocation $x [$box yMin]
+            puts "clock: $name moved [format %.2f [expr {($x - [$box xMin]) / double([$block getDbUnitsPerMicron])}]] um from a row end"
+        }
+        break
+    }
+}
+
 detailed_placement
 
 # port budgets now follow the built tree
