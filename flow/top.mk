@@ -85,6 +85,9 @@ $(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 	@grep "^route:" $(T)/route.log
 
 # last misses mended on the routed database, as for the tile
+# Sign-off read hold at the fast corner 15 ps worse than this stage's own extraction on the paths from
+# the tiles into the spine registers (P5: -6.9 ps where the stage read +7.8 ps), so hold aims past that.
+$(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 16
 $(T)/final.odb: $(T)/eco.hash | $(T)/route.odb
 	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1
 	@grep "^eco:" $(T)/eco.log
