@@ -123,9 +123,10 @@ foreach inst [$block getInsts] {
         set x [$box xMin]
         if {$x - [$row_box xMin] < $gap} { set x [expr {[$row_box xMin] + $gap}] }
         if {[$row_box xMax] - [$box xMax] < $gap} { set x [expr {[$row_box xMax] - $gap - [$box dx]}] }
-        if {$x != [$box xMin]} {
+        set shift [expr {($x - [$box xMin]) / double([$block getDbUnitsPerMicron])}]
+        if {$shift != 0} {
             $inst setLocation $x [$box yMin]
-            puts "clock: $name moved [format %.2f [expr {($x - [$box xMin]) / double([$block getDbUnitsPerMicron])}]] um from a row end"
+            puts "clock: $name moved [format %.2f $shift] um away from a row end"
         }
         break
     }
