@@ -43,10 +43,12 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 global_route -end_incremental
 
-# detailed route, then the routed trees evened out and timing repaired on extracted parasitics, each
-# with the changed nets routed again; the trees go first, since their rounds are judged by setup alone
+# detailed route, then the trunk sides trimmed, the routed trees evened out and timing repaired on
+# extracted parasitics, each with the changed nets routed again. The trees go before the timing
+# repair, since their rounds are judged by setup alone.
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
 detailed_route -output_drc $reports.drc.rpt -verbose 0
+source flow/top/clock_trim.tcl
 run_hook top_route_repair
 check_antennas -report_file $reports.antenna.rpt
 

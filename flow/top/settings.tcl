@@ -35,12 +35,20 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_rc_layer M6
 set clock_skew_limit 40
 set trunk_buffer BUFx24_ASAP7_75t_L
-set trunk_width {M4:M7 *2}
+# The width tables of M4 to M7 hold no double width (M6 and M7 go from 0.032 um to 0.16 um), and the
+# router draws a rule of another width at the least width and drops its spacing as well. The trunks
+# keep the least width so that the double spacing holds beside the merge logic.
+set trunk_width {M4:M7 *1}
 set trunk_spacing {M4:M7 *2}
 # a BUFx4 adds about 25 ps at the slow corner, which sets the step of the balance between the
 # register trees and the tiles' mean leaf
 set chain_buffer BUFx4_ASAP7_75t_L
 set chain_limit 24
+# delay cells that even out the routed trunk sides, tried in turn at both corners
+set trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set trim_tolerance 3.0
+set trim_rounds 3
 set hold_margin 6
 
 # hold repair may use the kit's delay cells, which the pattern for weak cells above bars, because they
