@@ -119,10 +119,16 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
             set_dont_touch [get_nets $feed]
         }
 
+        # a routed cell is only swapped for a clear gain, because two candidates within a picosecond
+        # of each other would take turns from round to round
         set inst [$block findInst ${clock}_trim_$side]
         set was [[$inst getMaster] getName]
+        set current [gap $clock]
         lassign [best_trim_cell $clock $side] cell score
-        if {$cell eq $was && $round > 1} continue
+        if {$round > 1 && ($cell eq $was || $score > $current - 1.0)} {
+            replace_cell [get_cells ${clock}_trim_$side] $was
+            continue
+        }
         puts [format "route: trim %s round %d, %s side %s, gap %.1f ps before routing" $clock $round $side $cell $score]
         lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
     }
