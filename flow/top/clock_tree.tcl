@@ -121,8 +121,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A chain of buffers delays each register tree until its mean sits at the tiles' mean leaf, and a
-# buffer is kept only while it brings the worse corner closer. Where the registers come later the
+# A chain of buffers delays each register tree until its mean sits at the tiles' mean leaf at the slow
+# corner, where insertion and skew bind, less the delay that routing adds to the register tree (P6:
+# 19 ps at the slow corner), and a buffer is kept only while it brings the slow corner closer. The
+# fast corner then lands earlier than the tiles, which costs no budget. Where the registers come later the
 # tiles are not delayed to meet them, because the routed tile pins already come close to their budget
 # and later tile pins cost hold buffers on the line capture paths into the tiles.
 set chain_cells {}
@@ -134,9 +136,11 @@ foreach clock $clocks {
     set probe [lindex $chain_pins 0]
     set start [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
     lassign [pin_centre [[$block findInst [file dirname $probe]] findITerm A]] x y
-    set worst [tcl::mathfunc::max {*}[lmap need $needs { expr {abs($need)} }]]
+    set slow [lsearch $corners slow]
+    set target [expr {[lindex $needs $slow] - $chain_routing_delay}]
+    set worst [expr {abs($target)}]
     set added 0
-    while {[tcl::mathop::+ {*}$needs] > 0 && $added < $chain_limit} {
+    while {$target > 0 && $added < $chain_limit} {
         set name ${clock}_balance$added
         set inst [insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $chain_pins] -load_pins_on_diff_nets \
             -location [list $x $y] -buffer_name $name -net_name $name]
@@ -146,18 +150,18 @@ foreach clock $clocks {
         fix_on_site $inst [expr {$x - 0.6 * ($added + 1)}] [expr {$y + 0.27}]
         estimate_parasitics -placement
         set now [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
-        set left [lmap need $needs before $start after $now { expr {abs($need - ($after - $before))} }]
-        if {[tcl::mathfunc::max {*}$left] >= $worst} {
+        set left [expr {abs($target - ([lindex $now $slow] - [lindex $start $slow]))}]
+        if {$left >= $worst} {
             remove_buffers [list $name]
             break
         }
-        set worst [tcl::mathfunc::max {*}$left]
+        set worst $left
         set chain_pins [list $name/A]
         lappend chain_cells $name
         incr added
     }
-    puts [format "clock: %s %d balance buffers for %s ps, %.1f ps left" $clock $added \
-        [join [lmap need $needs { format %+.1f $need }] /] $worst]
+    puts [format "clock: %s %d balance buffers for %s ps (slow aim %+.1f), %.1f ps left" $clock $added \
+        [join [lmap need $needs { format %+.1f $need }] /] $target $worst]
 }
 
 # the chain sits beside its root, which may be a row edge, so the legalizer gets to move it
