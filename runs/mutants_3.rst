@@ -2,7 +2,9 @@ Mutants, third round
 ====================
 
 The draw did not move since the later rounds: the same 30 and 20 mutants were taken at
-each level, on the current RTL, with the default seed. Every figure below comes from one of
+each level with the default seed. M1 read the top's RTL just before the output stage was
+changed to keep ``out_ready`` off clock-gate enables, and M3 read it after that change,
+which left the draw as it was. Every figure below comes from one of
 these runs of ``signoff run signoff/LEVEL.toml``, each with ``-j 2`` or ``-j 4`` and its own
 output folder:
 
