@@ -122,8 +122,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A chain of buffers delays each register tree until its mean sits at the tiles' mean leaf at the slow
-# corner, where insertion and skew bind, less the delay that routing adds to the register tree (P6:
-# 19 ps at the slow corner), and a buffer is kept only while it brings the slow corner closer. The
+# corner, where insertion and skew bind, less the delay that routing adds to the register tree against
+# the tiles (28 ps in P6, 63 ps in P7 at the slow corner), and a buffer is kept only while it brings the
+# slow corner closer. The
 # fast corner then lands earlier than the tiles, which costs no budget. Where the registers come later the
 # tiles are not delayed to meet them, because the routed tile pins already come close to their budget
 # and later tile pins cost hold buffers on the line capture paths into the tiles.

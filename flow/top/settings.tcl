@@ -44,7 +44,7 @@ set trunk_spacing {M4:M7 *2}
 # register trees and the tiles' mean leaf
 set chain_buffer BUFx4_ASAP7_75t_L
 set chain_limit 24
-set chain_routing_delay 20
+set chain_routing_delay 60
 # delay cells that even out the routed trunk sides, tried in turn at both corners
 set trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
     HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
