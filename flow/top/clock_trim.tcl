@@ -110,11 +110,12 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
             unset_dont_touch [get_nets $feed]
             lassign [$half getLocation] x y
             set x [expr {$x / double($dbu) + ($side eq "west" ? 3.0 : -3.0)}]
+            # the net must not share the cell's name, or a SPEF reader takes its inner nodes for pins of the cell
             set inst [insert_buffer -buffer_cell [lindex $trim_cells 0] -load_pins [get_pins ${clock}_trunk_$side/A] \
-                -location [list $x [expr {$y / double($dbu)}]] -buffer_name ${clock}_trim_$side -net_name ${clock}_trim_$side]
+                -location [list $x [expr {$y / double($dbu)}]] -buffer_name ${clock}_trim_$side -net_name ${clock}_trim_${side}_net]
             set inst [$block findInst [get_full_name $inst]]
             $inst rename ${clock}_trim_$side
-            [[$inst findITerm Y] getNet] rename ${clock}_trim_$side
+            [[$inst findITerm Y] getNet] rename ${clock}_trim_${side}_net
             set_dont_touch [get_cells ${clock}_trunk_$side]
             set_dont_touch [get_nets $feed]
         }
