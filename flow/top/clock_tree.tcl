@@ -50,14 +50,16 @@ proc fix_on_site {inst x y} {
 
 # the line trunk runs two rows above the core trunk, and repeaters four rows above the column buffers
 # that share their x
+# Each net is named apart from its cell, because a SPEF reader takes the inner nodes of a net named like
+# an instance for pins of that instance and drops the net's parasitics.
 proc trunk_buffer {clock name x y pins {lane 0}} {
     global trunk_buffer trunk_cells block
     set y [expr {$y + 0.54 * ($lane + ($clock eq "clk_line"))}]
     set inst [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $pins] -load_pins_on_diff_nets \
-        -location [list $x $y] -buffer_name ${clock}_trunk_$name -net_name ${clock}_trunk_$name]
+        -location [list $x $y] -buffer_name ${clock}_trunk_$name -net_name ${clock}_trunk_${name}_net]
     set inst [$block findInst [get_full_name $inst]]
     $inst rename ${clock}_trunk_$name
-    [[$inst findITerm Y] getNet] rename ${clock}_trunk_$name
+    [[$inst findITerm Y] getNet] rename ${clock}_trunk_${name}_net
     fix_on_site $inst $x $y
     lappend trunk_cells ${clock}_trunk_$name
     return ${clock}_trunk_$name
@@ -110,8 +112,8 @@ foreach clock $clocks {
 
 # wide and spaced trunk wires
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
-foreach net $trunk_cells {
-    assign_ndr -ndr clock_trunk -net $net
+foreach cell $trunk_cells {
+    assign_ndr -ndr clock_trunk -net ${cell}_net
 }
 detailed_placement
 puts "clock: [llength $trunk_cells] trunk buffers fixed"
@@ -144,10 +146,10 @@ foreach clock $clocks {
     while {$target > 0 && $added < $chain_limit} {
         set name ${clock}_balance$added
         set inst [insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $chain_pins] -load_pins_on_diff_nets \
-            -location [list $x $y] -buffer_name $name -net_name $name]
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net]
         set inst [$block findInst [get_full_name $inst]]
         $inst rename $name
-        [[$inst findITerm Y] getNet] rename $name
+        [[$inst findITerm Y] getNet] rename ${name}_net
         fix_on_site $inst [expr {$x - 0.6 * ($added + 1)}] [expr {$y + 0.27}]
         estimate_parasitics -placement
         set now [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
@@ -169,7 +171,7 @@ foreach clock $clocks {
 foreach name $chain_cells { [$block findInst $name] setPlacementStatus PLACED }
 detailed_placement
 set_dont_touch [get_cells [concat $trunk_cells $chain_cells]]
-set_dont_touch [get_nets [concat $trunk_cells $chain_cells]]
+set_dont_touch [get_nets [lmap cell [concat $trunk_cells $chain_cells] { string cat $cell _net }]]
 estimate_parasitics -placement
 
 # repair at both corners
