@@ -1,32 +1,203 @@
 Heeler-ARB integration
 ======================
 
-``arb_top`` is one hard block for the chip. It takes the 32 MAC receive interfaces on
-``clk_line``, a host configuration stream on ``clk_core``, and gives one 256-bit
-valid/ready stream to the book builder on ``clk_core``. It contains eight placed
-copies of the hardened ``arb_tile`` and is delivered as one set of views.
+``arb_top`` is one hard block for the chip. It takes the 32 MAC receive interfaces of
+eight feeds on ``clk_line`` and a host configuration stream on ``clk_core``, and gives
+one 256-bit valid/ready stream to the book builder on ``clk_core``. It contains eight
+placed copies of the hardened ``arb_tile``, one for each feed, and the top's own logic:
+a capture register for every line signal at the die edge, the merge onto ``out_``, the
+timestamp, the health vote and the configuration decoder. Port meanings, stream rules
+and register formats are given in the interface document.
+
+
+Outline and pins
+----------------
+
+The block is 873.882 by 323.730 um. Two rows of four tiles, each 210.384 by 140.940 um,
+sit about a horizontal spine of 29.97 um, with 10.03 um channels between the columns.
+The upper row (``u_tile0`` to ``u_tile3``, west to east) is placed R0 and the lower row
+(``u_tile4`` to ``u_tile7``) MX, so every tile has its line pins at the die edge.
+
+The block routes signals on M1 to M7 and carries its supply on M8 and M9. The abstract
+closes every layer from M1 to M9 over the whole outline, so chip wiring must not cross
+the block.
+
++--------------------------------+-------+-------+-------------------------------------------+
+| Ports                          | Edge  | Layer | Position (um)                             |
++================================+=======+=======+===========================================+
+| ``line_`` ports of feeds 0     | north | M5    | each bit straight across from its tile    |
+| to 3                           |       |       | pin, over its own feed's tile, x from     |
+|                                |       |       | 15.1 to 838.9                             |
++--------------------------------+-------+-------+-------------------------------------------+
+| ``line_`` ports of feeds 4     | south | M5    | as for feeds 0 to 3, under feeds 4 to 7   |
+| to 7                           |       |       |                                           |
++--------------------------------+-------+-------+-------------------------------------------+
+| ``clk_core``, ``clk_line``     | north | M7    | channel between columns 1 and 2, x about  |
+|                                |       |       | 436.3 and 437.6                           |
++--------------------------------+-------+-------+-------------------------------------------+
+| ``rst_core_n``, ``rst_line_n`` | north | M5    | same channel, x about 434.5 and 439.3     |
++--------------------------------+-------+-------+-------------------------------------------+
+| ``scan_en``, ``scan_in``,      | south | M5,   | same channel, x from 432.9 to 440.9       |
+| ``scan_out``                   |       | M7    |                                           |
++--------------------------------+-------+-------+-------------------------------------------+
+| ``out_``, ``host_``            | west  | M4,   | within the spine, y from 147.4 to 176.4   |
+|                                |       | M6    |                                           |
++--------------------------------+-------+-------+-------------------------------------------+
+| ``VDD``, ``VSS``               | face  | M9    | the vertical straps of the supply mesh    |
++--------------------------------+-------+-------+-------------------------------------------+
+
+Line ``l`` of feed ``f`` is line ``4f + l`` of the ``line_`` ports, and its capture
+registers sit in the edge strip next to its ports. The clock ports are in the middle of the north edge
+because both trees start from the channel between columns 1 and 2.
+
+
+Supply and bumps
+----------------
+
+The top's grid is a mesh of 1.5 um straps on M8 (horizontal) and M9 (vertical) at a
+5 um pitch, one strap of each net in every pitch, so each net has 3.0 um of metal in
+every 10 um. M7 straps at 10.8 um join it to the tiles' M6 supply pins.
+
+The mesh is sized for bumps over the block on a 50 um grid centred on the die: 17
+columns by 6 rows, the first at (36.941, 36.865), with VDD and VSS in a checkerboard and
+VDD at the south-west corner. Bumps of one net are then 70.7 um apart. Each bump feeds
+the three M9 straps of its own net under its footprint, which gives 153 feed points per
+net. Every static-drop figure below uses these feed points, which are listed in the
+``[power]`` section of ``signoff/top.toml``.
+
+The static-drop limit is 3% at 1.25 times full-load power, which is 2.4% at the
+full-load workload (all 32 lines at line rate with minimum frames). The top's grid has
+2.0% of it and the tile's grid 0.4%.
+
+Power at the workload comes from the power reports of runs T7 and P4 (``make
+power-reports``) on the routed netlists with extracted parasitics at the typical
+corner:
+
++------------------------------------------+---------+
+| Part                                     | mW      |
++==========================================+=========+
+| standard cells, eight tiles              | 144.7   |
++------------------------------------------+---------+
+| standard cells, top                      | 12.4    |
++------------------------------------------+---------+
+| SRAM, 72 macros at the per-macro         | 108.8   |
+| estimate                                 |         |
++------------------------------------------+---------+
+| Total                                    | 266.0   |
++------------------------------------------+---------+
+
+With no traffic the standard cells draw 7.6% of their full-load power, and with two
+feeds at line rate 30.4%.
+
++----------------------------------------+-----------+----------+----------+
+| Static drop at the workload            | Run       | VDD      | VSS      |
++========================================+===========+==========+==========+
+| top, sign-off's model with each tile's | P4        | 4.05%    | 2.70%    |
+| current on its centre line             |           |          |          |
++----------------------------------------+-----------+----------+----------+
+| top, own check (``make top-ir-own``)   | P4        | 2.39%    | 2.17%    |
+| with each tile's current over its M6   |           |          |          |
+| stripes                                |           |          |          |
++----------------------------------------+-----------+----------+----------+
+
+The tile's own worst drop was 0.28% in run T7. Run P4 had the earlier mesh, with 1.6 um
+of each net in every 10 um on M8 and M9, and the current mesh has not been through a
+drop run yet. The layer study on P4 put a mesh with half the M8, V8 and M9 resistance
+at 1.44% on VDD and 1.34% on VSS, but from scaled resistances and not from a layout.
+The drop runs take each tile at 47.64 mW, the figure of the tile's last sign-off drop
+run, which is above the 31.6 mW that the power report gives a tile.
 
 
 Clocks
 ------
 
-+--------------+-------------------+----------------------------------------+
-| Port         | Clock             | Requirement                            |
-+==============+===================+========================================+
-| ``clk_core`` | 1.171875 GHz      | functional mode, 26 ps setup and 8 ps  |
-|              | (853.3 ps)        | hold uncertainty                       |
-+--------------+-------------------+----------------------------------------+
-| ``clk_line`` | 390.625 MHz (2560 | the clock of all 32 MAC receive ports, |
-|              | ps)               | asynchronous to ``clk_core``, 77 ps    |
-|              |                   | setup and 8 ps hold uncertainty        |
-+--------------+-------------------+----------------------------------------+
-| both         | 100 MHz (10 ns)   | scan shift, with ``scan_en`` at 1      |
-+--------------+-------------------+----------------------------------------+
++--------------+--------------------------+--------------------+------------------------+
+| Port         | Functional mode          | Uncertainty, setup | Shift mode             |
+|              |                          | and hold           |                        |
++==============+==========================+====================+========================+
+| ``clk_core`` | 1.171875 GHz (853.3 ps)  | 26 ps, 8 ps        | 100 MHz (10 ns)        |
++--------------+--------------------------+--------------------+------------------------+
+| ``clk_line`` | 390.625 MHz (2,560 ps),  | 77 ps, 8 ps        | 100 MHz (10 ns)        |
+|              | asynchronous to          |                    |                        |
+|              | ``clk_core``             |                    |                        |
++--------------+--------------------------+--------------------+------------------------+
 
-The block's tree starts at the clock ports in the north channel between tile columns 1
-and 2 and reaches every register within 595 ps, with at most 100 ps of skew. Port
-budgets are given against the mean clock arrival at the registers. Every line port
-goes to a capture register at the die edge on the block's own ``clk_line`` tree.
+Each clock drives an H-tree of fixed BUFx24 cells from a port buffer in the north strip,
+down the channel on M7 to the spine centre and along the spine on M6 to the eight tile
+clock pins, so every tile pin sees the same buffers and the same wire. The top's
+own registers hang from the same port buffer on trees that a buffer chain delays to the
+tiles' mean leaf arrival at the slow corner. Every line port goes to a capture register
+at the die edge on the block's own ``clk_line`` tree.
+
+Insertion is counted from the block's clock port at the slow corner, as the midpoint of
+the early and late arrival. A leaf is every flip-flop, every enable register of a root
+gate and every memory clock pin in both levels. The figures below are from flat timing
+of both levels (run FLAT-RUN).
+
++------------------------------------------+------------+--------------+--------------+
+| At the slow corner                       | Budget     | ``clk_core`` | ``clk_line`` |
++==========================================+============+==============+==============+
+| insertion to the latest leaf             | 595 ps     | FLAT-RUN     | FLAT-RUN     |
++------------------------------------------+------------+--------------+--------------+
+| skew over every leaf                     | 100 ps     | FLAT-RUN     | FLAT-RUN     |
++------------------------------------------+------------+--------------+--------------+
+| mean arrival at the top's own registers, |            | FLAT-RUN     | FLAT-RUN     |
+| from which the port budgets count        |            |              |              |
++------------------------------------------+------------+--------------+--------------+
+
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the top's own registers on its
+clock, not from the clock port. The constraints take as reference the register whose
+arrival lies nearest that mean over all corners. At the chip level the block's ports
+must therefore be timed with its Liberty views, whose arcs include that arrival.
+
++--------------------------------+--------------+----------------+---------------+
+| Ports                          | Clock        | Latest (setup) | Earliest      |
+|                                |              |                | (hold)        |
++================================+==============+================+===============+
+| ``line_valid``, ``line_sop``,  | ``clk_line`` | 1,020 ps in    | 1,020 ps in   |
+| ``line_eop``, ``line_error``,  |              |                |               |
+| ``line_empty``, ``line_data``  |              |                |               |
++--------------------------------+--------------+----------------+---------------+
+| ``host_valid``, ``host_last``, | ``clk_core`` | 430 ps in      | 430 ps in     |
+| ``host_data``                  |              |                |               |
++--------------------------------+--------------+----------------+---------------+
+| ``out_ready``                  | ``clk_core`` | 380 ps in      | 380 ps in     |
++--------------------------------+--------------+----------------+---------------+
+| ``out_valid``, ``out_data``,   | ``clk_core`` | 380 ps out     | 0 ps out      |
+| ``out_words``, ``out_last``,   |              |                |               |
+| ``out_empty``, ``out_error``,  |              |                |               |
+| ``out_feed``, ``out_session``, |              |                |               |
+| ``out_reply``                  |              |                |               |
++--------------------------------+--------------+----------------+---------------+
+| ``scan_in``                    | chain's      | 400 ps in      | 0 ps in       |
+|                                | clock, shift |                |               |
++--------------------------------+--------------+----------------+---------------+
+| ``scan_out``                   | chain's      | 500 ps out     | 0 ps out      |
+|                                | clock, shift |                |               |
++--------------------------------+--------------+----------------+---------------+
+| ``rst_core_n``, ``rst_line_n`` | none         | asynchronous   |               |
++--------------------------------+--------------+----------------+---------------+
+
+An input interface has one delay for both checks, so its inputs are taken to change at
+that time after the reference edge, no later for setup and no earlier for hold. The
+shift mode keeps the functional budgets of the line, host and output ports. In the
+functional mode ``scan_en`` is held at 0 and the scan ports are not timed. Inside the
+block the resets reach the first synchronizer stages within one core period.
+
+Every input, the clocks included, is taken to be driven by ``BUFx8_ASAP7_75t_R`` (the
+strongest RVT buffer with a drive of 8 at most), and every output to carry 10 fF. The
+chip must not drive a port more weakly or load it more heavily than this.
+
+``host_`` has no ready, and the block takes one host word every cycle. ``out_valid`` and
+every other ``out_`` output come from registers, and ``out_ready`` reaches only register
+D pins, so the book builder may form ``out_ready`` from ``out_valid``. At full load with
+minimum frames ``out_`` carries 0.67 beats per core cycle. While ``out_ready`` is low the
+tiles' body buffers fill, and a tile then refuses copies that it has no room for, as the
+specification describes under Reserve rule.
 
 
 Resets
@@ -40,9 +211,10 @@ in the specification, section Resets.
 
 A core reset restarts the whole core side, including the output stream, so the book
 builder should be reset with it or must discard a packet cut off without ``out_last``.
-A line reset alone drops the frames in progress on all 32 lines, closes any packet
-being released from them with ``out_error``, and keeps the configuration, the counters
-and the sequence state.
+During a core reset ``out_valid`` and the other ``out_`` control outputs are 0, and they
+stay 0 until the first beat. ``out_data`` is not reset. A line reset alone drops the
+frames in progress on all 32 lines, closes any packet being released from them with
+``out_error``, and keeps the configuration, the counters and the sequence state.
 
 A start from power-up is:
 
@@ -70,94 +242,118 @@ Each write is answered on ``out_`` with ``out_reply`` high. The first arrival of
 session after its identifier write sets its expected sequence number, so the feed may
 be running already. Writing a session's identifier again restarts that session and
 discards the packets it holds. The host should keep at most four commands unanswered.
-Register and reply formats are in the interface document.
-
-
-Port budgets
-------------
-
-+--------------------------------+--------------+----------------+-------------------------------+
-| Ports                          | Clock        | Budget         | Note                          |
-+================================+==============+================+===============================+
-| ``line_valid``, ``line_sop``,  | ``clk_line`` | 1,020 ps input | MAC receive ports             |
-| ``line_eop``, ``line_error``,  |              | delay          |                               |
-| ``line_empty``, ``line_data``  |              |                |                               |
-+--------------------------------+--------------+----------------+-------------------------------+
-| ``host_valid``, ``host_last``, | ``clk_core`` | 430 ps input   |                               |
-| ``host_data``                  |              | delay          |                               |
-+--------------------------------+--------------+----------------+-------------------------------+
-| ``out_valid``, ``out_data``,   | ``clk_core`` | 380 ps output  |                               |
-| ``out_words``, ``out_last``,   |              | delay          |                               |
-| ``out_empty``, ``out_error``,  |              |                |                               |
-| ``out_feed``, ``out_session``, |              |                |                               |
-| ``out_reply``                  |              |                |                               |
-+--------------------------------+--------------+----------------+-------------------------------+
-| ``out_ready``                  | ``clk_core`` | 380 ps input   |                               |
-|                                |              | delay          |                               |
-+--------------------------------+--------------+----------------+-------------------------------+
-| ``scan_in``, ``scan_en``       | chain's      | 4.0 ns input   | shift mode only               |
-|                                | clock        | delay          |                               |
-+--------------------------------+--------------+----------------+-------------------------------+
-| ``scan_out``                   | chain's      | 4.0 ns output  | shift mode only               |
-|                                | clock        | delay          |                               |
-+--------------------------------+--------------+----------------+-------------------------------+
-| ``rst_core_n``, ``rst_line_n`` | none         | asynchronous   | first synchronizer stage only |
-+--------------------------------+--------------+----------------+-------------------------------+
-
-The specification chooses the drivers and loads at every port. Every input, the
-clocks included, is driven by ``BUFx8_ASAP7_75t_R`` from the kit's RVT INVBUF
-library, the strongest buffer with a drive of 8 at most. Every output carries a load of
-10 fF. The chip must not drive a port more weakly or load it more heavily than this.
-
-``host_`` has no ready. The block takes one host word every cycle, so the host may send
-back to back. ``out_`` carries at most 0.67 beats per core cycle at full load with
-minimum frames, so ``out_ready`` may be low for part of the time. While it is low, the
-tiles' buffers fill and the arbiter drops packets that it cannot store, as the
-specification describes under Reserve rule.
 
 
 Scan
 ----
 
-+---------------+--------------+----------------------+
-| Chain         | Clock        | Registers            |
-+===============+==============+======================+
-| ``2t`` (0 to  | ``clk_core`` | tile ``t`` core side |
-| 14 even)      |              |                      |
-+---------------+--------------+----------------------+
-| ``2t + 1`` (1 | ``clk_line`` | tile ``t`` line side |
-| to 15 odd)    |              |                      |
-+---------------+--------------+----------------------+
-| 16            | ``clk_core`` | top core side        |
-+---------------+--------------+----------------------+
-| 17            | ``clk_line`` | top line capture     |
-+---------------+--------------+----------------------+
+The block has full scan in 18 chains. Each chain runs within one clock and one level.
+Flop counts are those of the scan shift check on runs T7 and P4.
 
-``scan_en`` at 1 selects the scan inputs of every flip-flop and opens every clock gate.
-Shift runs both clocks at 100 MHz. Capture uses the functional clocks with ``scan_en``
-at 0. There is no test-mode pin, and the resets are not controlled during shift.
++------------+--------------+----------------------+--------+--------------------+
+| Chain      | Clock        | Registers            | Flops  | Data at            |
+|            |              |                      |        | ``scan_out``       |
++============+==============+======================+========+====================+
+| ``2t``     | ``clk_core`` | tile ``t`` core side | 11,133 | inverted           |
++------------+--------------+----------------------+--------+--------------------+
+| ``2t + 1`` | ``clk_line`` | tile ``t`` line side | 834    | as shifted in      |
++------------+--------------+----------------------+--------+--------------------+
+| 16         | ``clk_core`` | top core side        | 6,597  | inverted           |
++------------+--------------+----------------------+--------+--------------------+
+| 17         | ``clk_line`` | top line capture     | 2,275  | inverted           |
++------------+--------------+----------------------+--------+--------------------+
+
+``scan_en`` at 1 selects the scan input of every flip-flop and opens every clock gate.
+There is no test-mode pin. The reset ports have no effect during shift, because every
+synchronizer stage then takes its scan input. A load and unload runs as follows:
+
+1. Set ``scan_en`` to 1 while both clocks are stopped, or at least 10 ns before the next
+   edge of either clock.
+2. Run both clocks at 100 MHz in phase. Change ``scan_in`` and sample ``scan_out`` at the
+   falling edge, half a period from every capture.
+3. Shift 11,133 cycles, the length of the longest chain, to load or unload every chain.
+4. Set ``scan_en`` to 0 under the same rule as in step 1, and capture with the
+   functional clocks.
+
+The rule for ``scan_en`` is needed because it reaches about 1,700 gate test enables
+and every scan flip-flop of each tile, and neither mode times it. ``make scan-shift``
+shifts a pattern through all 18 chains of the routed netlists in simulation and
+compares every bit.
 
 
 Hand-off views
 --------------
 
-+---------+--------------------------------------------------------------+
-| View    | Contents                                                     |
-+=========+==============================================================+
-| GDS     | the block with its eight tiles merged                        |
-+---------+--------------------------------------------------------------+
-| LEF     | abstract of ``arb_top`` with pins on their die edges,        |
-|         | obstructions on M1 to M7, supply on M8 and M9                |
-+---------+--------------------------------------------------------------+
-| Liberty | timing of ``arb_top`` at the slow and fast corners, for each |
-|         | mode                                                         |
-+---------+--------------------------------------------------------------+
-| Netlist | the final Verilog netlist of ``arb_top`` and ``arb_tile``    |
-+---------+--------------------------------------------------------------+
-| SPEF    | parasitics of the top and of the tile                        |
-+---------+--------------------------------------------------------------+
-| SDC     | the functional and shift constraints of ``arb_top``          |
-+---------+--------------------------------------------------------------+
+``make views`` brings the tile and then the top up to date and writes the views of both
+levels into ``build/release/views/arb_top`` and ``build/release/views/arb_tile``. With
+``RELEASE_FROM`` set to another build folder it takes the layouts found there as they
+are. The views are written from each level's final layout, after the ECO stage that
+follows routing. None of them is committed to the repository.
 
-The Makefile builds every view from the checkout. Until the block signs off, the views
-come from the best routed database, and the README says so.
++---------+-----------------------------+------------------------------------------------+
+| View    | File                        | Contents                                       |
++=========+=============================+================================================+
+| GDS     | ``arb_top.gds``             | the block with the tiles' layouts merged       |
++---------+-----------------------------+------------------------------------------------+
+| LEF     | ``arb_top.lef``             | abstract with pins on their edges, supply pins |
+|         |                             | on M9 and every layer from M1 to M9 closed     |
++---------+-----------------------------+------------------------------------------------+
+| Liberty | ``arb_top_CORNER.lib``      | timing model of the functional mode at the     |
+|         | (slow, typical, fast)       | corner, written in a session of its own with   |
+|         |                             | no driving cell on the inputs, so that the     |
+|         |                             | chip's drivers are not counted twice           |
++---------+-----------------------------+------------------------------------------------+
+| Netlist | ``arb_top.v``               | the final netlist without fill cells, with     |
+|         |                             | ``arb_tile`` instances                         |
++---------+-----------------------------+------------------------------------------------+
+| SPEF    | ``arb_top_CORNER.spef``     | parasitics of the top                          |
+|         | (slow, typical, fast)       |                                                |
++---------+-----------------------------+------------------------------------------------+
+| SDC     | ``arb_top_MODE.sdc``        | the constraints of the mode as they resolve on |
+|         | (func, shift)               | the layout, with the port budgets' reference   |
+|         |                             | registers named                                |
++---------+-----------------------------+------------------------------------------------+
+
+The tile's folder holds the same set for ``arb_tile``, with the LEF, Liberty and netlist
+that the top was built with. The Liberty views cover the functional mode only, so shift
+timing must be taken from the shift SDC with the netlist and SPEF. The kit's extraction
+rules hold one model, so the three SPEF files of a level are the same extraction.
+
+``make views-check`` confirms that every view of both levels is present, not empty, and
+names its level's cell and no other. It does not check their contents. ``make
+views-check-bad`` shows it failing on a missing SPEF.
+
+
+Known limitations
+-----------------
+
+Neither level is signed off. The open items are:
+
+* A first copy that ends bad when no spare was taken reaches the book builder only
+  closed with ``out_error``. This happens when the other lines lag by more than one
+  frame, when the first copy released a run, and when the reserve rule left no room.
+  The book builder must then recover the number by other means.
+* Flat timing of runs T7 and P4 (F1) put ``clk_core`` insertion at 620.4 ps against
+  595 ps at the slow corner, with 98.3 ps of skew, and found two port paths at -48.9 ps
+  setup (``out_data[15]``) and -4.4 ps hold (``host_data[10]``) when budgets count from
+  the mean over every register of the chip. Every register path passed. The clock trees
+  have since been rebuilt as described under Clocks, and their flat figures are those
+  of run FLAT-RUN.
+* Sign-off's static-drop model puts each tile's whole current, 68.06 mA, on the one
+  vertical line through the tile's centre, which gives 4.05% on VDD and 2.70% on VSS in
+  P4. The project's own check stands in for it and spreads each tile's current over its
+  M6 stripes by the tile's power map. It gave 2.39% and 2.17% on the earlier mesh, over
+  the top's 2.0%. The current mesh is not yet measured.
+
+These figures are estimates:
+
+* SRAM power is the requirements' per-macro estimate (13.6 mW a tile, 108.8 mW in all),
+  in place of the placeholder memories' own Liberty power.
+* The memories have a typical timing view only, so the slow and fast corners time them
+  from it with 10% derates. The tile's Liberty views and every timing figure through a
+  memory rest on that.
+* The static drop rests on those SRAM powers.
+
+The memories are the kit's placeholder macros, whose layout cells are empty. The top's
+GDS draws their LEF supply pins on M4 in the top cell, so that the tile's M4 supply vias
+land on a pin. Real memories must replace both the cells and these shapes.
