@@ -179,8 +179,11 @@ Output stream
 
 A beat moves when ``out_valid`` and ``out_ready`` are both high at a clock edge. Once
 ``out_valid`` is high it stays high, with every ``out_`` output stable, until the beat
-moves. Words fill a beat from ``out_data[63:0]`` upwards, and words above
-``out_words`` carry no meaning.
+moves. Every ``out_`` output comes from a register and ``out_ready`` reaches only
+register inputs, so ``out_ready`` may be formed from ``out_valid``. From a core reset
+until the first beat, ``out_valid`` and the other control outputs are 0, and
+``out_data`` is not reset. Words fill a beat from ``out_data[63:0]`` upwards, and words
+above ``out_words`` carry no meaning.
 
 A beat carries words of one packet or one reply. The first beat of a packet holds its
 first word, and the beat with ``out_last`` holds its last. Every beat except the first
@@ -287,7 +290,7 @@ ignored on write. ``s`` is a session index below ``SESSIONS`` and ``l`` a line.
 | 0x021         | ``CONTROL``          | RW          | [3:0] line enables, reset 0xF. [31:16] UDP destination port, |
 |               |                      |             | reset 30000.                                                 |
 +---------------+----------------------+-------------+--------------------------------------------------------------+
-| 0x022         | ``STATUS``           | RO          | [3:0] ``vote_healthy``, [11:4] free blocks, [18:12] free     |
+| 0x022         | ``STATUS``           | RO          | [3:0] ``vote_healthy``, [10:4] free blocks, [18:12] free     |
 |               |                      |             | descriptors                                                  |
 +---------------+----------------------+-------------+--------------------------------------------------------------+
 | 0x040 + ``s`` | ``EXPECTED[s]``      | RO          | [63:0] the session's expected value                          |
