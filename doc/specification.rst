@@ -698,11 +698,12 @@ Top pipeline
 ~~~~~~~~~~~~
 
 The fixed path is 4 cycles: egress capture 1, packer 1, registered take 1 and output
-register 1. The take is a register so that ``out_ready`` steers only the output register
-and its one skid entry, which sit at the west end. The skid entry loads on every take,
-because a take always finds it free. The output register has no clock gate, so
-``out_ready`` reaches only the D pins of registers and never a gate enable, which is
-checked a clock tree stage earlier. All eight tiles can release word 6 in
+register 1. The take is a register, so that ``out_ready`` reaches only the output stage
+at the west end: the output register, the valid bit of its one skid entry, the take
+registers and the round-robin pointer. The skid entry loads on every take, because a
+take always finds it free, and the output register has no clock gate. ``out_ready``
+thus reaches only register D pins and never a gate enable, which is checked a clock
+tree stage ahead of its registers. All eight tiles can release word 6 in
 the same cycle because every line shares ``clk_line``, and the round robin then adds at
 most 7 cycles, which gives 11 against the bound of 14.
 
@@ -839,13 +840,18 @@ reaches the eight tile clock pins over equal paths.
 Clock structure
 ---------------
 
-Both clocks enter on the north die edge in the channel between columns 1 and 2 and run
-down that channel to the spine centre. From there each clock has a matched tree of its
-own along the spine to the eight tile clock pins, which sit at the middle of each tile's
-spine edge. The trunk is built on M7 with a non-default rule (double width and spacing)
-from strong buffers placed on the channel and the spine, and each tile pin sees the same
-number of buffers and the same wire length. The top's own registers hang from a tap of
-the same trunk, on a tree that is delayed to the mean arrival of the tiles' leaves.
+Both clocks enter on the north die edge in the channel between columns 1 and 2. Each
+clock has an H-tree of its own to the eight tile clock pins, which sit at the middle of
+each tile's spine edge. A port buffer in the north strip drives the channel on M7 down to
+the spine centre. From there the trunk runs along the spine on M6 through a centre
+buffer, and on each side a repeater and a half point, to a column buffer between the
+R0 and MX tile pins of each column. These are fixed BUFx24 cells, so each tile pin sees the same four buffers
+below the port buffer and the same wire. The trunk wires keep the least width with
+double spacing, because the width tables of M4 to M7 hold no double width. After
+detailed routing, a delay cell between the repeater and the half point of the earlier
+side evens out the routed sides, chosen at both corners on extracted parasitics. The
+top's own registers take their trees from the same channel net, each delayed by a chain
+of BUFx4 cells to the mean arrival of the tiles' leaves.
 
 Insertion is counted from the top's clock port at the slow corner, as the midpoint of
 the early and late arrival, so the 5% derates are taken out. Both clocks and both
@@ -876,8 +882,10 @@ timing run F1).
 The top's tree builder learns each tile's insertion from the tile's timing views, whose
 clock pins carry the tile's earliest and latest pin-to-leaf delay (``min_clock_tree_path``
 and ``max_clock_tree_path``). The tile pins are driven by the matched trunk, not
-balanced against the top's registers, and the delay of the top's registers' tree is set
-to the tile pins' arrival plus the mean of those two figures.
+balanced against the top's registers. The BUFx4 chain aims the mean of the top's
+registers at the tile pins' arrival plus the mean of those two figures at the slow
+corner, less 60 ps for the delay that routing adds to the register trees and not to the
+trunk. The fast corner then lands earlier than the tiles, which costs no budget.
 
 Inside the tile, each clock pin feeds a short ungated trunk to the root gates at the
 middle of the spine edge. The stack of gates on ``clk_core`` is the tile root, one line
@@ -886,7 +894,11 @@ sits behind at most three gates. The tree builder balances the gated branches ag
 the ungated one, which carries the synchronizers, the root-gate enable registers, the
 line activity flags and the hold counter.
 Memory clock pins take a buffer of their own from the net ahead of the nearest register
-leaf, so they arrive with the registers and not ahead of them.
+leaf, so they arrive with the registers and not ahead of them. The tile's tree is built
+of SLVT buffers (BUFx12, BUFx16f and BUFx24). Its roots and root gates are placed at
+least 5.4 um (two strap pitches) from a row end, because at a row end beside a memory
+the rails are fed from one side only and the drop under these cells broke the tile's
+0.4% share.
 
 Root-gate enables
 ~~~~~~~~~~~~~~~~~
@@ -974,8 +986,12 @@ are the bumps' footprints on the M9 straps.
 The static-drop limit is 3% at 1.25 times full-load power. Drop scales with current, so
 at the full-load workload (all 32 lines at line rate with minimum frames) the limit is
 3 / 1.25 = 2.4%. The drops of the two levels add, so the limit is split 2.0% to the top
-and 0.4% to the tile. The top's M8 and M9 mesh has wide M9 straps for the 70.7 um bump
-spacing, and an early IR run at estimated currents checks it.
+and 0.4% to the tile. The kit allows M8 and M9 straps of at most 2.0 um, so the top's
+mesh has more straps instead of wider ones. Its 1.5 um straps at a 5 um pitch give each
+net 3.0 um of metal in every 10 um, with three straps of each net under every bump's
+footprint. The project's own static drop check (``make top-ir-own``) draws each tile's
+current over its M6 supply stripes by the tile's power map, because sign-off's model
+puts the whole tile's current on the tile's centre line.
 
 SRAM power in power and IR reports is the requirements' estimate per macro: 2.5 mW per
 256x128, 1.6 mW per 256x64, 1.2 mW per 64x64 and 0.6 mW per 64x28. That is 13.6 mW per
