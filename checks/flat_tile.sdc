@@ -13,3 +13,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 # a synchronizer's first stage may take either value, so a crossing has no hold check
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_line]
+
+# resets
+# Each level bounds its own reset wires by one core period, the top from the port to a tile pin and the
+# tile from its pin to the first synchronizer stages, so a reset path through both levels has two. The
+# minimum reset length keeps 3.5 ns beyond what it counts, which covers them.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {rst_core_n rst_line_n}] \
+    -through [get_pins {u_tile*/rst_core_n u_tile*/rst_line_n}]

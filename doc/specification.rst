@@ -146,7 +146,10 @@ synchronizes ``rst_core_n`` into ``clk_core`` and ``rst_line_n`` into ``clk_line
 through three stages. ASAP7 has no scan flip-flop with an asynchronous reset, so the
 port reset enters only the D input of the first synchronizer stage and every other
 register is reset synchronously. Assertion therefore needs both clocks running, and every
-root clock gate is held open while a synchronized reset is asserted.
+root clock gate is held open while a synchronized reset is asserted. Each level bounds its
+own reset wires by one core period (853.3 ps), the top from the port to a tile pin and the
+tile from its pin to the first stages, so a reset reaches every first stage within two
+core periods, which the margin of the minimum length covers.
 
 While either reset is asserted, both halves of every clock crossing are held in
 reset: the FIFO write and read pointers, the capture stage, and the parse and CRC
