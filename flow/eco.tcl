@@ -13,7 +13,6 @@ set_dont_use $dont_use
 if {$::env(LEVEL) eq "top"} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_rc_layer
-    unset_dont_use [get_lib_cells $hold_cells]
     set hold_args [list -max_buffer_percent $hold_buffer_percent]
 } else {
     source flow/wire_rc.tcl
@@ -140,6 +139,7 @@ if {[dict get $before_counts setup] > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
 if {[dict get $before_counts hold] > 0} {
+    if {$::env(LEVEL) eq "top"} { unset_dont_use [get_lib_cells $hold_cells] }
     repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 }
 foreach object $held {

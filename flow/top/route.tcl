@@ -40,6 +40,7 @@ set_opt_config -close_reachable 1 -effort high
 repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental
 
