@@ -175,7 +175,15 @@ close $lef
 read_lef -library $lef_file
 
 # tiles out, sinks in
-foreach inst $tiles { odb::dbInst_destroy $inst }
+# the clock trunks into the tiles are held against edits, which would stop the tiles' removal
+foreach inst $tiles {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+}
 set sink_count 0
 foreach segment $segments {
     lassign $segment net name left bottom right top watts
