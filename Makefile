@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all ci function early-top-ci model bench flow signoff clean
+.PHONY: all ci function function-tile function-top early-top-ci model bench flow signoff clean
 
 all: bench
 
@@ -21,8 +21,11 @@ all: bench
 # continuous integration
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci
 
-function:
+# the two levels' checks are independent, so make -j runs them side by side
+function: function-tile function-top
+function-tile:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile-function
+function-top:
 	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top-function
 
 # every level from the RTL to GDS, the sign-off command at each level, then the project's own checks;
