@@ -90,7 +90,7 @@ $(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 # on the configuration read data from the tiles (P9: -3.0 ps where it read +1.7 ps), where flat timing
 # read an output port path 10 ps worse again, so both aim past zero.
 $(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 16
-$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 12
+$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 25
 $(T)/final.odb: $(T)/eco.hash | $(T)/route.odb
 	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1
 	@grep "^eco:" $(T)/eco.log
