@@ -66,10 +66,11 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | give 330 ps of skew against 100 ps, and port | insertion delay, about 300 ps left for | yet)                           |
 |     |          | registers far from the mean arrival.         | the enable path.                       |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| D11 | moderate | A VDD and VSS bump checkerboard at 50 um     | Split 2.0% top and 0.4% tile, M8 and   | early IR run at the top (not   |
-|     |          | puts same-rail bumps 70.7 um apart, and the  | M9 mesh with wide M9 straps.           | run yet)                       |
-|     |          | top's drop reaches 2.0 to 2.6% against a     |                                        |                                |
-|     |          | smaller share.                               |                                        |                                |
+| D11 | moderate | A VDD and VSS bump checkerboard at 50 um     | Split 2.0% top and 0.4% tile. The M8   | sign-off drop at the tile, the |
+|     |          | puts same-rail bumps 70.7 um apart, and the  | and M9 mesh runs at a 5 um pitch with  | project's own drop check at    |
+|     |          | top's drop reaches 2.0 to 2.6% against a     | 1.5 um straps (the kit bars straps     | the top (``make top-ir-own``)  |
+|     |          | smaller share.                               | over 2.0 um), three of each net under  |                                |
+|     |          |                                              | every bump.                            |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | R1  | serious  | Two sessions of one feed reach the output    | ``out_session`` on every packet beat,  | sessions, ``test_tile``        |
 |     |          | with the same sequence numbers and nothing   | from ``egr_session``.                  | session case                   |
