@@ -97,3 +97,30 @@ and up to 2.9 mV on the heaviest piece, under a memory. Neither level counts it,
 the tile's own run feeds its M6 pins as ideal sources. The tile's own drop (0.21% and
 0.28% in its last run, against its 0.4% share) is not added here. The top's cells take their
 power from sign-off's drop run of P4, and sign-off has not been run again.
+
+Denser mesh (P11)
+-----------------
+
+The kit bars M8 and M9 straps over 2.0 um wide, so the mesh doubled its straps instead
+of their width: a 5 um pitch with 1.5 um straps, 3.0 um of each net in every 10 um where
+there had been 1.6 um, and three straps of each net under every bump's footprint (153
+feed points a net where there had been 102). On the routed top of run P11, sign-off's
+drop check (``--only ir``) and the own check both pass:
+
++-----+--------------------------------+-------------------------------------+
+| Net | Sign-off, centre-line feed     | Own check, spread map               |
++=====+================================+=====================================+
+| VDD | pass, worst of both nets 0.53% | 1.69% (11.83 mV) at u_tile0, by the |
+|     | (3.72 mV)                      | die's north-west corner             |
++-----+--------------------------------+-------------------------------------+
+| VSS |                                | 1.80% (12.61 mV) at u_tile4, by the |
+|     |                                | die's south-west corner             |
++-----+--------------------------------+-------------------------------------+
+
+The two pending rows on the top's drop were removed, since nothing fails under them.
+The own check now reads higher than sign-off, because with the tiles' current where
+their cells draw it, the tiles' corners at the die's west end are the points farthest
+from a bump of their own net, while sign-off draws every tile's current at its centre,
+between bumps. The own check ran with the tile's power of its partial drop run on T9 and
+the top's power of the partial run on P11. ``top_ir_2.png`` is its drop map, on the
+same scale as ``top_ir_1.png``.
