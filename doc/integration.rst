@@ -132,16 +132,16 @@ at the die edge on the block's own ``clk_line`` tree.
 Insertion is counted from the block's clock port at the slow corner, as the midpoint of
 the early and late arrival. A leaf is every flip-flop, every enable register of a root
 gate and every memory clock pin in both levels. The figures below are from flat timing
-of both levels (run FLAT-RUN).
+of both levels (run F4, on the tile of T9 and the top of P11).
 
 +------------------------------------------+------------+--------------+--------------+
 | At the slow corner                       | Budget     | ``clk_core`` | ``clk_line`` |
 +==========================================+============+==============+==============+
-| insertion to the latest leaf             | 595 ps     | FLAT-RUN     | FLAT-RUN     |
+| insertion to the latest leaf             | 595 ps     | 500.6 ps     | 488.7 ps     |
 +------------------------------------------+------------+--------------+--------------+
-| skew over every leaf                     | 100 ps     | FLAT-RUN     | FLAT-RUN     |
+| skew over every leaf                     | 100 ps     | 43.6 ps      | 72.9 ps      |
 +------------------------------------------+------------+--------------+--------------+
-| mean arrival at the top's own registers, |            | FLAT-RUN     | FLAT-RUN     |
+| mean arrival at the top's own registers, |            | 470.6 ps     | 467.4 ps     |
 | from which the port budgets count        |            |              |              |
 +------------------------------------------+------------+--------------+--------------+
 
@@ -333,17 +333,14 @@ Neither level is signed off. The open items are:
   closed with ``out_error``. This happens when the other lines lag by more than one
   frame, when the first copy released a run, and when the reserve rule left no room.
   The book builder must then recover the number by other means.
-* Flat timing of runs T7 and P4 (F1) put ``clk_core`` insertion at 620.4 ps against
-  595 ps at the slow corner, with 98.3 ps of skew, and found two port paths at -48.9 ps
-  setup (``out_data[15]``) and -4.4 ps hold (``host_data[10]``) when budgets count from
-  the mean over every register of the chip. Every register path passed. The clock trees
-  have since been rebuilt as described under Clocks, and their flat figures are those
-  of run FLAT-RUN.
 * Sign-off's static-drop model puts each tile's whole current, 68.06 mA, on the one
-  vertical line through the tile's centre, which gives 4.05% on VDD and 2.70% on VSS in
-  P4. The project's own check stands in for it and spreads each tile's current over its
-  M6 stripes by the tile's power map. It gave 2.39% and 2.17% on the earlier mesh, over
-  the top's 2.0%. The current mesh is not yet measured.
+  vertical line through the tile's centre, which no tile draws. The project's own check
+  (``make top-ir-own``) spreads each tile's current over its M6 stripes by the tile's
+  power map. On the current mesh sign-off reads 0.53% and the own check 1.69% on VDD and
+  1.80% on VSS, both within the top's 2.0% (run P11).
+* ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
+  It must change only while both clocks are stopped, or at least one shift period before
+  the next edge.
 
 These figures are estimates:
 
