@@ -51,3 +51,7 @@ drop and power figures are estimates for that reason. The deck ran on 66 of the 
 reports. The flow's files changed after T9 was built only in the ECO stage's choice of
 delay cells (commit ``c35bcd0``), which passes this tile's database on unchanged, since
 nothing lies under its margins.
+
+Hold padding in T9: 2,985 hold buffers, of which 322 sit in the chains that end at a
+memory's input pins (counted by walking back from every memory input through the
+``hold*`` buffers that drive it) and the rest on register paths.

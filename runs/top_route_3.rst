@@ -38,7 +38,8 @@ worse than the top's own view (F3: -1.0 ps with setup aimed 12 ps past zero), wh
 +---------------------------------+----------+----------+----------+
 
 Of P11's hold buffers, about 2,700 come from the ECO stage's 16 ps aim, 383 ends under
-it at the fast corner. The delay cells of P4 and P5 include those that electrical repair
+it at the fast corner, and 714 sit in the chains that end at a tile's input pins (counted
+by walking back from every tile input through the ``hold*`` buffers that drive it). The delay cells of P4 and P5 include those that electrical repair
 took as buffers.
 
 Runs
