@@ -104,23 +104,29 @@ Denser mesh (P11)
 The kit bars M8 and M9 straps over 2.0 um wide, so the mesh doubled its straps instead
 of their width: a 5 um pitch with 1.5 um straps, 3.0 um of each net in every 10 um where
 there had been 1.6 um, and three straps of each net under every bump's footprint (153
-feed points a net where there had been 102). On the routed top of run P11, sign-off's
-drop check (``--only ir``) and the own check both pass:
+feed points a net where there had been 102). Since then the requirements' SRAM estimates
+count in each tile's power, 61.5 mW a tile (87.9 mA at 0.7 V) where it had been
+47.64 mW. On the routed top of run P11:
 
-+-----+--------------------------------+-------------------------------------+
-| Net | Sign-off, centre-line feed     | Own check, spread map               |
-+=====+================================+=====================================+
-| VDD | pass, worst of both nets 0.53% | 1.69% (11.83 mV) at u_tile0, by the |
-|     | (3.72 mV)                      | die's north-west corner             |
-+-----+--------------------------------+-------------------------------------+
-| VSS |                                | 1.80% (12.61 mV) at u_tile4, by the |
-|     |                                | die's south-west corner             |
-+-----+--------------------------------+-------------------------------------+
++-----+--------------------------------------+-------------------------------------+
+| Net | Sign-off, centre-line feed           | Own check, spread map               |
++=====+======================================+=====================================+
+| VDD | 2.97% (20.8 mV) at u_tile4 (106.296, | 1.69% (11.83 mV) at u_tile0, by the |
+|     | 76.053), the tile's centre           | die's north-west corner             |
++-----+--------------------------------------+-------------------------------------+
+| VSS | 2.43% (17.0 mV) at u_tile0 (106.312, | 1.80% (12.61 mV) at u_tile4, by the |
+|     | 247.293), the tile's centre          | die's south-west corner             |
++-----+--------------------------------------+-------------------------------------+
 
-The two pending rows on the top's drop were removed, since nothing fails under them.
-The own check now reads higher than sign-off, because with the tiles' current where
-their cells draw it, the tiles' corners at the die's west end are the points farthest
-from a bump of their own net, while sign-off draws every tile's current at its centre,
-between bumps. The own check ran with the tile's power of its partial drop run on T9 and
-the top's power of the partial run on P11. ``top_ir_2.png`` is its drop map, on the
-same scale as ``top_ir_1.png``.
+Sign-off's figures come from the top's first whole run on P11, which was stopped after
+this check. Its worst points lie at the tiles' centres again, where its model feeds each
+tile's whole current, so the two pending rows stay with the new figures and the own check
+stands in, as before. A partial run of the drop check alone (``--only ir``) had read
+0.53% on the same layout, but it gave every tile no power, because no tile run stood
+beside it at the time, and its figure is not used. The own check ran with the tile's
+power of its partial drop run on T9 (61.5 mW, the same as the tile's whole run) and the
+top's power of that partial run on P11. ``top_ir_2.png`` is its drop map, on the same
+scale as ``top_ir_1.png``.
+
+The grid was made denser because the own check failed on the first mesh (2.39% and
+2.17%), not to suit sign-off's model, which still fails.
