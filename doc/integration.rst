@@ -336,8 +336,9 @@ Neither level is signed off. The open items are:
 * Sign-off's static-drop model puts each tile's whole current, 68.06 mA, on the one
   vertical line through the tile's centre, which no tile draws. The project's own check
   (``make top-ir-own``) spreads each tile's current over its M6 stripes by the tile's
-  power map. On the current mesh sign-off reads 0.53% and the own check 1.69% on VDD and
-  1.80% on VSS, both within the top's 2.0% (run P11).
+  power map. On the current mesh the own check reads 1.69% on VDD and 1.80% on VSS,
+  within the top's 2.0%, while sign-off's model reads 2.97% and 2.43% at the tiles'
+  centres (run P11), an open row of ``signoff/pending``.
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
   It must change only while both clocks are stopped, or at least one shift period before
   the next edge.
