@@ -91,6 +91,34 @@ proc count_unrouted {} {
     return $unrouted
 }
 
+# Sinks of a clock gate that lie far from it, where the tree builder gave the gate's few sinks no
+# buffer. Sign-off holds a clock pin's slew at the typical corner to 60 ps, which a gate of the top
+# reaching over 150 um of wire broke by 40 ps (P11), so such sinks get a buffer of their own. The
+# tile's gates stay within reach of their sinks.
+set gate_reach [expr {$::env(LEVEL) eq "top" ? 40.0 : 1e9}]
+set gate_reach_buffer [lindex $clock_buffers 0]
+proc far_gate_sinks {} {
+    global gate_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] gate_x gate_y
+        set far {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            lassign [[$term getInst] getLocation] x y
+            if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) > $gate_reach} { lappend far $term }
+        }
+        if {[llength $far]} { lappend found [list $net $far] }
+    }
+    return $found
+}
+
 # routed parasitics
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach corner $corners {
@@ -100,6 +128,9 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
 set before_counts [summarize before]
+set far_gates [far_gate_sinks]
+puts "eco: [llength $far_gates] clock gates reach sinks over $gate_reach um away"
+dict set before_counts reach [llength $far_gates]
 
 if {[tcl::mathop::+ {*}[dict values $before_counts]] == 0} {
     set unrouted [count_unrouted]
@@ -144,6 +175,27 @@ if {[dict get $before_counts hold] > 0} {
 }
 foreach object $held {
     $object setDoNotTouch 0
+}
+
+# a buffer at the centre of each gate's far sinks
+set reach_count 0
+foreach entry $far_gates {
+    lassign $entry net terms
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        lassign [[$term getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    set pins [lmap term $terms { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    set name eco_clock_$reach_count
+    insert_buffer -buffer_cell $gate_reach_buffer -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    incr reach_count
 }
 
 # legalize around the unchanged cells
