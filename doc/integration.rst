@@ -132,16 +132,16 @@ at the die edge on the block's own ``clk_line`` tree.
 Insertion is counted from the block's clock port at the slow corner, as the midpoint of
 the early and late arrival. A leaf is every flip-flop, every enable register of a root
 gate and every memory clock pin in both levels. The figures below are from flat timing
-of both levels (run F4, on the tile of T9 and the top of P11).
+of both levels (run F5, on the tile of T9 and the top of P12).
 
 +------------------------------------------+------------+--------------+--------------+
 | At the slow corner                       | Budget     | ``clk_core`` | ``clk_line`` |
 +==========================================+============+==============+==============+
-| insertion to the latest leaf             | 595 ps     | 500.6 ps     | 488.7 ps     |
+| insertion to the latest leaf             | 595 ps     | 534.9 ps     | 489.2 ps     |
 +------------------------------------------+------------+--------------+--------------+
-| skew over every leaf                     | 100 ps     | 43.6 ps      | 72.9 ps      |
+| skew over every leaf                     | 100 ps     | 77.6 ps      | 72.2 ps      |
 +------------------------------------------+------------+--------------+--------------+
-| mean arrival at the top's own registers, |            | 470.6 ps     | 467.4 ps     |
+| mean arrival at the top's own registers, |            | 470.5 ps     | 468.1 ps     |
 | from which the port budgets count        |            |              |              |
 +------------------------------------------+------------+--------------+--------------+
 

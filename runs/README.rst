@@ -36,9 +36,50 @@ reached or the figure was not taken.
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F1  | both  | flat timing of T7 and P4  | -48.9     | \-   | -4.4     | \-       | \-        | \-                | flat_timing_1.rst      |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T8  | tile  | GDS, whole run stopped at | +34.8     | 0    | +8.3     | 0        | 0         | \-                | clock_tree_1.rst       |
+|     |       | the drop check            |           |      |          |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T9  | tile  | GDS, whole sign-off, PASS | +58.8     | 0    | +7.6     | 0        | 0         | 9,967 / 28,897    | tile_signoff_3.rst     |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P5  | top   | GDS, partial sign-off     | \-        | 0    | -6.9     | 0        | 0         | die 282,896       | top_route_3.rst        |
+|     |       |                           |           |      |          |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P6  | top   | GDS                       | +3.4      | 0    | +16.6    | 0        | 0         | die 282,896       | top_route_3.rst        |
+|     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P7  | top   | GDS                       | +3.3      | 0    | +16.1    | 0        | 0         | die 282,896       | top_route_3.rst        |
+|     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P8  | top   | GDS                       | +1.7      | 0    | +16.5    | 0        | 0         | die 282,896       | top_route_3.rst        |
+|     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P9  | top   | GDS, partial sign-off     | -3.0      | \-   | pass     | 0        | 0         | die 282,896       | top_route_3.rst        |
+|     |       |                           |           |      |          |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P10 | top   | GDS, partial sign-off     | pass      | 0    | pass     | 0        | 0         | die 282,896       | top_route_3.rst        |
+|     |       |                           |           |      |          |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P11 | top   | GDS, whole sign-off, FAIL | +22.5     | 0    | +10.6    | 0        | 462       | die 282,896       | top_signoff_3.rst      |
+|     |       | (clock slew, M4.S.2),     |           |      |          |          | (M4.S.2)  |                   |                        |
+|     |       | drop open                 |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P12 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 462, open | die 282,896       | top_signoff_3.rst      |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F2  | both  | flat timing of T9 and P9  | -65.6     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F3  | both  | flat timing of T9 and P10 | -1.0      | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F4  | both  | flat timing of T9 and P11 | +16.2     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F5  | both  | flat timing of T9 and P12 | +12.3     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
-T5 to T7, P3 and P4 slack and hold are sign-off's, on parasitics that it extracts (P3
-from a partial run). T1 to T4, P1 and P2 are the flow's own placed timing. F1 is the
-project's flat timing, whose slack figures are port paths (every register path passes).
-Mutant rounds are in mutants_1.rst and mutants_2.rst. Pictures: tile_route_1.png (T6),
-tile_route_2.png (T7), top_route_1.png (P3) and top_route_2.png (P4).
+T5 to T7, T9, P3, P4, P5 and P9 to P12 slack and hold are sign-off's, on parasitics that
+it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
+stage's own, on the flow's extraction. T1 to T4, P1 and P2 are the flow's own placed
+timing. F1 to F5 are the project's flat timing. Mutant rounds are in mutants_1.rst,
+mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
+top's static drop in top_ir_1.rst, its DRC in top_drc_1.rst and the ECO stage in
+eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
+top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
+die of P11 with T9 merged), and the drop maps top_ir_1.png (P4) and top_ir_2.png (P11).

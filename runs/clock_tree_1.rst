@@ -87,23 +87,25 @@ timed the trunks without wire, so every trunk and chain net is now named apart (
 Flat timing
 -----------
 
-``make flat-timing`` on the final layouts (F4: T9 and P11, one session for each corner
-and mode):
+``make flat-timing`` on the final layouts (F5: T9 and P12, one session for each corner
+and mode). F4 ran on P11, before the ECO stage gave eleven of the top's clock gates a
+buffer for their far sinks, which moved a few packer registers 34 ps later:
 
 +----------------------+--------------+--------------+--------------+--------------+
-| Figure (ps)          | F1, SS       | F4, SS       | F4, FF       | Limit        |
+| Figure (ps)          | F1, SS       | F5, SS       | F5, FF       | Limit        |
 +======================+==============+==============+==============+==============+
-| clk_core insertion   | 620.4        | 500.6        | 349.4        | 595          |
+| clk_core insertion   | 620.4        | 534.9        | 349.3        | 595          |
 +----------------------+--------------+--------------+--------------+--------------+
-| clk_core skew        | 98.3         | 43.6         | 64.2         | 100          |
+| clk_core skew        | 98.3         | 77.6         | 64.1         | 100          |
 +----------------------+--------------+--------------+--------------+--------------+
-| clk_line insertion   | 573.7        | 488.7        | 349.5        | 595          |
+| clk_line insertion   | 573.7        | 489.2        | 349.8        | 595          |
 +----------------------+--------------+--------------+--------------+--------------+
-| clk_line skew        | 79.6         | 72.9         | 63.1         | 100          |
+| clk_line skew        | 79.6         | 72.2         | 62.6         | 100          |
 +----------------------+--------------+--------------+--------------+--------------+
 
-Every setup and hold check of F4 passes at both corners in both modes (worst setup
-+16.2 ps at SS, worst hold +7.7 ps at FF). Memory clock pins count among the leaves
+Every setup and hold check of F5 passes at both corners in both modes (worst setup
++12.3 ps at SS, worst hold +7.7 ps at FF). On P11 (F4) clk_core read 500.6 ps and
+43.6 ps of skew. Memory clock pins count among the leaves
 since F2, and a reset path through both levels is bounded by two core periods, the sum
 of the levels' own bounds, since F3. The clk_line skew is set by the line
 capture registers at the die edges, which come 30 ps after the tiles' mean leaf at SS

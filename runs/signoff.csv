@@ -16,16 +16,16 @@ tile,timed_endpoints,53128
 tile,wire_length_um,479130
 top,bench_delivered_pct,100
 top,bench_offered_load_pct,100
-top,cell_area_um2,7015.14
+top,cell_area_um2,6773.65
 top,core_area_um2,280320
 top,die_area_um2,282902
 top,excepted_endpoints,108
 top,exceptions,6
-top,hold_slack_ns,0.005622
+top,hold_slack_ns,0.011346
 top,max_delays_ns,10.8533
 top,period_ns,0.8533
-top,power_mw,393.503
-top,setup_slack_ns,0.000217
-top,synth_cells,22767
-top,timed_endpoints,44408
-top,wire_length_um,854572
+top,power_mw,504.49
+top,setup_slack_ns,0.021452
+top,synth_cells,22972
+top,timed_endpoints,44316
+top,wire_length_um,846839
