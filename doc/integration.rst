@@ -327,13 +327,17 @@ views-check-bad`` shows it failing on a missing SPEF.
 Known limitations
 -----------------
 
-Neither level is signed off. The open items are:
+The tile is signed off (run T9). The top's run on P12 ends open, with 27 checks passed and
+two items in ``signoff/pending``. The open items are:
 
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one
   frame, when the first copy released a run, and when the reserve rule left no room.
   The book builder must then recover the number by other means.
-* Sign-off's static-drop model puts each tile's whole current, 68.06 mA, on the one
+* The top's M4.S.2 markers at the memories' edges inside the tiles, where the tile's
+  router ended M4 wires 24 nm from the memories' supply pin stripes, which the top's GDS
+  draws in the top cell. The fix belongs to the tile's routing.
+* Sign-off's static-drop model puts each tile's whole current, 87.9 mA, on the one
   vertical line through the tile's centre, which no tile draws. The project's own check
   (``make top-ir-own``) spreads each tile's current over its M6 stripes by the tile's
   power map. On the current mesh the own check reads 1.69% on VDD and 1.80% on VSS,
