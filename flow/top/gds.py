@@ -51,8 +51,17 @@ for flavour in ("R", "L", "SL"):
 # the M4 landings of the tile's memory grid vias stand alone and break M4.W.3. The tile's sign-off
 # adds the pins of its own black boxes, the top's does not reach two levels down, and the tile cell
 # must stay as its GDS draws it.
-def supply_pins(name):
-    rectangles = []
+#
+# The kit has no layout for the memories, so these shapes stand in for theirs. In the abstracts of
+# fakeram_256x128 and fakeram_256x64, a signal pin (x 0 to 0.024) shares its track with a supply pin
+# that starts 24 nm further in (x 0.048), and the wire that lands on the signal pin ends where the
+# pin does; M4.S.2 asks 40 nm between the two ends. The stand-in supply shape therefore starts
+# 40 nm from a signal pin on its track, inside the LEF pin. It still holds every via that the tile's
+# memory grid lands on it, which the deck and the drop analysis see.
+M4_END_SPACING = 0.040
+
+def memory_pins_of(name):
+    supplies, signals = [], []
     pin = None
     with open(os.path.join(platform, "lef", f"{name}.lef")) as lef:
         for line in lef:
@@ -65,13 +74,32 @@ def supply_pins(name):
                 supply = words[1] in ("POWER", "GROUND")
             elif pin and words[0] == "LAYER":
                 layer = words[1]
-            elif pin and words[0] == "RECT" and supply:
+            elif pin and words[0] == "RECT":
                 x0, y0, x1, y1 = map(float, words[1:5])
-                rectangles.append((layer, db.DBox(x0, y0, x1, y1)))
+                (supplies if supply else signals).append((layer, db.DBox(x0, y0, x1, y1)))
             elif pin and words[0] == "END" and words[1:2] == [pin]:
                 pin = None
+    return supplies, signals
+
+def supply_pins(name):
+    global shortened
+    supplies, signals = memory_pins_of(name)
+    rectangles = []
+    for layer, box in supplies:
+        left, right = box.left, box.right
+        for signal_layer, signal in signals:
+            if signal_layer != layer or signal.top <= box.bottom or signal.bottom >= box.top:
+                continue
+            if signal.right <= box.left and box.left - signal.right < M4_END_SPACING:
+                left = max(left, round(signal.right + M4_END_SPACING, 3))
+            if signal.left >= box.right and signal.left - box.right < M4_END_SPACING:
+                right = min(right, round(signal.left - M4_END_SPACING, 3))
+        if left != box.left or right != box.right:
+            shortened += 1
+        rectangles.append((layer, db.DBox(left, box.bottom, right, box.top)))
     return rectangles
 
+shortened = 0
 layer_numbers = {"M4": 40, "M5": 50, "M6": 60}
 memory_pins = {}
 drawn = 0
@@ -89,7 +117,8 @@ for tile in tiles:
         for layer, box in memory_pins[name]:
             top.shapes(layout.layer(layer_numbers[layer], 0)).insert(box.transformed(placement))
             drawn += 1
-print(f"gds: {drawn} supply pin shapes of the memories in {len(tiles)} tiles drawn in {top.name}")
+print(f"gds: {drawn} supply pin shapes of the memories in {len(tiles)} tiles drawn in {top.name}; "
+      f"{shortened} shapes of the memory abstracts start 40 nm from a signal pin on their track")
 
 empty = sorted(cell.name for cell in layout.each_cell()
                if cell.cell_index() != top.cell_index() and is_empty(cell) and not cell.name.startswith("fake"))
