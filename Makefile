@@ -1,6 +1,8 @@
 BUILD ?= build
 THREADS ?= 4
 SIGNOFF_JOBS ?= $(THREADS)
+# extra options for the whole sign-off runs of make signoff, such as --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci function function-tile function-top early-top-ci model bench flow signoff clean
 
@@ -34,8 +36,8 @@ signoff:
 	$(MAKE) flow tile-views THREADS=$(THREADS)
 	$(MAKE) top-flow THREADS=$(THREADS)
 	@failed=0; \
-	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile || failed=1; \
-	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top || failed=1; \
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile || failed=1; \
+	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top || failed=1; \
 	$(MAKE) targets THREADS=$(THREADS) || failed=1; \
 	$(MAKE) scan-shift four-state flat-timing THREADS=$(THREADS) || failed=1; \
 	exit $$failed
