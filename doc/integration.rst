@@ -327,22 +327,19 @@ views-check-bad`` shows it failing on a missing SPEF.
 Known limitations
 -----------------
 
-The tile is signed off (run T9). The top's run on P12 ends open, with 27 checks passed and
-two items in ``signoff/pending``. The open items are:
+The tile is signed off (run T9). The top's run on P13 ends open, with 28 checks passed and
+the static drop's two ``tool:`` rows in ``signoff/pending``. The open items are:
 
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one
   frame, when the first copy released a run, and when the reserve rule left no room.
   The book builder must then recover the number by other means.
-* The top's M4.S.2 markers at the memories' edges inside the tiles, where the tile's
-  router ended M4 wires 24 nm from the memories' supply pin stripes, which the top's GDS
-  draws in the top cell. The fix belongs to the tile's routing.
 * Sign-off's static-drop model puts each tile's whole current, 87.9 mA, on the one
   vertical line through the tile's centre, which no tile draws. The project's own check
   (``make top-ir-own``) spreads each tile's current over its M6 stripes by the tile's
   power map. On the current mesh the own check reads 1.69% on VDD and 1.80% on VSS,
   within the top's 2.0%, while sign-off's model reads 2.97% and 2.43% at the tiles'
-  centres (run P11), an open row of ``signoff/pending``.
+  centres (runs P11 to P13), an open row of ``signoff/pending``.
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
   It must change only while both clocks are stopped, or at least one shift period before
   the next edge.
@@ -358,4 +355,9 @@ These figures are estimates:
 
 The memories are the kit's placeholder macros, whose layout cells are empty. The top's
 GDS draws their LEF supply pins on M4 in the top cell, so that the tile's M4 supply vias
-land on a pin. Real memories must replace both the cells and these shapes.
+land on a pin. Real memories must replace both the cells and these shapes. In the
+abstracts of fakeram_256x128 and fakeram_256x64, 102 signal pins share an M4 track with a
+supply pin that starts 24 nm further in, against the 40 nm of M4.S.2; the stand-in
+shapes start 40 nm from such a pin, inside the LEF's pin. The tile's own sign-off draws
+the abstracts as they are, and passes M4.S.2 only because none of its windows covers
+such a pair (``runs/top_drc_2.rst``).

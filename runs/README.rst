@@ -65,6 +65,9 @@ reached or the figure was not taken.
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | P12 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 462, open | die 282,896       | top_signoff_3.rst      |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P13 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 0         | die 282,896       | top_drc_2.rst          |
+|     |       | (the drop's tool: rows)   |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F2  | both  | flat timing of T9 and P9  | -65.6     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F3  | both  | flat timing of T9 and P10 | -1.0      | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
@@ -74,12 +77,12 @@ reached or the figure was not taken.
 | F5  | both  | flat timing of T9 and P12 | +12.3     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
-T5 to T7, T9, P3, P4, P5 and P9 to P12 slack and hold are sign-off's, on parasitics that
+T5 to T7, T9, P3, P4, P5 and P9 to P13 slack and hold are sign-off's, on parasitics that
 it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
 stage's own, on the flow's extraction. T1 to T4, P1 and P2 are the flow's own placed
 timing. F1 to F5 are the project's flat timing. Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
-top's static drop in top_ir_1.rst, its DRC in top_drc_1.rst and the ECO stage in
+top's static drop in top_ir_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13) and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), and the drop maps top_ir_1.png (P4) and top_ir_2.png (P11).
