@@ -62,8 +62,8 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | delays the next in-order arrival past 16     | pass.                                  |                                |
 |     |          | cycles.                                      |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| D10 | serious  | Root-gate enable flops on an early branch    | Enable flops clocked at the leaves'    | flat clock report (not run     |
-|     |          | give 330 ps of skew against 100 ps, and port | insertion delay, about 300 ps left for | yet)                           |
+| D10 | serious  | Root-gate enable flops on an early branch    | Enable flops clocked at the leaves'    | flat timing, runs F1 to F5     |
+|     |          | give 330 ps of skew against 100 ps, and port | insertion delay, about 300 ps left for |                                |
 |     |          | registers far from the mean arrival.         | the enable path.                       |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | D11 | moderate | A VDD and VSS bump checkerboard at 50 um     | Split 2.0% top and 0.4% tile. The M8   | sign-off drop at the tile, the |

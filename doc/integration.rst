@@ -69,43 +69,48 @@ The static-drop limit is 3% at 1.25 times full-load power, which is 2.4% at the
 full-load workload (all 32 lines at line rate with minimum frames). The top's grid has
 2.0% of it and the tile's grid 0.4%.
 
-Power at the workload comes from the power reports of runs T7 and P4 (``make
+Power at the workload comes from the power reports of runs T9 and P11 (``make
 power-reports``) on the routed netlists with extracted parasitics at the typical
 corner:
 
 +------------------------------------------+---------+
 | Part                                     | mW      |
 +==========================================+=========+
-| standard cells, eight tiles              | 144.7   |
+| standard cells, eight tiles              | 145.1   |
 +------------------------------------------+---------+
-| standard cells, top                      | 12.4    |
+| standard cells, top                      | 12.8    |
 +------------------------------------------+---------+
 | SRAM, 72 macros at the per-macro         | 108.8   |
 | estimate                                 |         |
 +------------------------------------------+---------+
-| Total                                    | 266.0   |
+| Total                                    | 266.7   |
 +------------------------------------------+---------+
 
-With no traffic the standard cells draw 7.6% of their full-load power, and with two
-feeds at line rate 30.4%.
+With no traffic the standard cells draw 8.5% of their full-load power, and with two
+feeds at line rate 31.1%. The memories' own Liberty power (32.6 mW a tile) is listed
+beside the estimate in the reports and is not part of this total.
+
+Sign-off's power and drop runs count each memory at its Liberty power plus the
+estimate, which puts a tile at 61.5 mW (87.9 mA) in run T9. The top's drop runs take
+every tile at that figure, about twice what the power report gives a tile (18.1 mW of
+cells and 13.6 mW of SRAM estimate), so the drop figures below are pessimistic.
 
 +----------------------------------------+-----------+----------+----------+
 | Static drop at the workload            | Run       | VDD      | VSS      |
 +========================================+===========+==========+==========+
-| top, sign-off's model with each tile's | P4        | 4.05%    | 2.70%    |
-| current on its centre line             |           |          |          |
+| top, sign-off's model with each tile's | P11 to    | 2.97%    | 2.43%    |
+| current on its centre line             | P13       |          |          |
 +----------------------------------------+-----------+----------+----------+
-| top, own check (``make top-ir-own``)   | P4        | 2.39%    | 2.17%    |
+| top, own check (``make top-ir-own``)   | P11       | 1.69%    | 1.80%    |
 | with each tile's current over its M6   |           |          |          |
 | stripes                                |           |          |          |
 +----------------------------------------+-----------+----------+----------+
+| tile                                   | T9        | 0.25%    | 0.24%    |
++----------------------------------------+-----------+----------+----------+
 
-The tile's own worst drop was 0.28% in run T7. Run P4 had the earlier mesh, with 1.6 um
-of each net in every 10 um on M8 and M9, and the current mesh has not been through a
-drop run yet. The layer study on P4 put a mesh with half the M8, V8 and M9 resistance
-at 1.44% on VDD and 1.34% on VSS, but from scaled resistances and not from a layout.
-The drop runs take each tile at 47.64 mW, the figure of the tile's last sign-off drop
-run, which is above the 31.6 mW that the power report gives a tile.
+The first mesh (1.6 um of each net in every 10 um on M8 and M9) read 4.05% and 2.70% by
+sign-off's model and 2.39% and 2.17% by the own check in run P4, which set the current
+mesh.
 
 
 Clocks
@@ -248,7 +253,7 @@ Scan
 ----
 
 The block has full scan in 18 chains. Each chain runs within one clock and one level.
-Flop counts are those of the scan shift check on runs T7 and P4.
+Flop counts are those of the scan shift check on runs T9 and P11.
 
 +------------+--------------+----------------------+--------+--------------------+
 | Chain      | Clock        | Registers            | Flops  | Data at            |
@@ -275,8 +280,9 @@ synchronizer stage then takes its scan input. A load and unload runs as follows:
 4. Set ``scan_en`` to 0 under the same rule as in step 1, and capture with the
    functional clocks.
 
-The rule for ``scan_en`` is needed because it reaches about 1,700 gate test enables
-and every scan flip-flop of each tile, and neither mode times it. ``make scan-shift``
+The rule for ``scan_en`` is needed because it reaches the test enables of 1,732 clock
+gates in each tile (run T9) and 1,302 at the top (run P12), and every scan flip-flop,
+and neither mode times it. ``make scan-shift``
 shifts a pattern through all 18 chains of the routed netlists in simulation and
 compares every bit.
 
@@ -346,8 +352,9 @@ the static drop's two ``tool:`` rows in ``signoff/pending``. The open items are:
 
 These figures are estimates:
 
-* SRAM power is the requirements' per-macro estimate (13.6 mW a tile, 108.8 mW in all),
-  in place of the placeholder memories' own Liberty power.
+* SRAM power is the requirements' per-macro estimate (13.6 mW a tile, 108.8 mW in all)
+  in the power reports, and that estimate plus the placeholder memories' own Liberty
+  power in sign-off's power and drop runs.
 * The memories have a typical timing view only, so the slow and fast corners time them
   from it with 10% derates. The tile's Liberty views and every timing figure through a
   memory rest on that.
@@ -357,7 +364,7 @@ The memories are the kit's placeholder macros, whose layout cells are empty. The
 GDS draws their LEF supply pins on M4 in the top cell, so that the tile's M4 supply vias
 land on a pin. Real memories must replace both the cells and these shapes. In the
 abstracts of fakeram_256x128 and fakeram_256x64, 102 signal pins share an M4 track with a
-supply pin that starts 24 nm further in, against the 40 nm of M4.S.2; the stand-in
-shapes start 40 nm from such a pin, inside the LEF's pin. The tile's own sign-off draws
-the abstracts as they are, and passes M4.S.2 only because none of its windows covers
-such a pair (``runs/top_drc_2.rst``).
+supply pin that starts 24 nm further in, closer than the 40 nm of rule M4.S.2. The
+stand-in shapes start 40 nm from such a pin, inside the LEF's pin. The tile's own
+sign-off draws the abstracts as they are, and passes M4.S.2 only because none of its
+windows covers such a pair (run record of P13).

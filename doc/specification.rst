@@ -797,7 +797,7 @@ tree, hold buffers, repair and taps add about 11% to the cell area by the routed
 +-----------------------------+------------------------------+---------------------+
 | Item                        | Arithmetic                   | Area (um\ :sup:`2`) |
 +=============================+==============================+=====================+
-| synthesized cells           | 54,698 cells                 | 8,208               |
+| synthesized cells           | 54,689 cells (run T9)        | 8,208               |
 +-----------------------------+------------------------------+---------------------+
 | scan flops' extra area      |                              | 872                 |
 +-----------------------------+------------------------------+---------------------+
@@ -808,8 +808,8 @@ tree, hold buffers, repair and taps add about 11% to the cell area by the routed
 | Core at 53%                 | 15,317 / 0.53                | 28,900              |
 +-----------------------------+------------------------------+---------------------+
 
-A 3:2 core of 28,900 um\ :sup:`2` is 208.22 by 138.78 um. The routed tile fills it to
-52.9%.
+A 3:2 core of 28,900 um\ :sup:`2` is 208.22 by 138.78 um. The routed tile of run T9
+fills it to 52.98%.
 
 Inside the tile (R0, lines on the north edge, spine on the south edge):
 
@@ -935,10 +935,11 @@ that mean.
 
 In the ``shift`` mode ``scan_en`` opens every gate, and each chain runs within one
 clock and one level. Shift hold paths between neighbouring leaves see at most the tile's
-60 ps of spread, which is covered by the flow's hold repair in that mode. ``scan_en``
-must change only while both clocks are stopped, or at least one shift period (10 ns)
-before the next edge, because it reaches about 1,700 gate test enables and every scan
-flip-flop in each tile and neither mode times it. The fake SRAMs need about 50 ps of
+60 ps of spread. The flow repairs hold in that mode, and sign-off times it at every
+corner (hold in the shift mode passes in runs T9 and P13). ``scan_en`` must change only
+while both clocks are stopped, or at least one shift period (10 ns) before the next
+edge, because it reaches the test enables of 1,732 clock gates in each tile (run T9)
+and every scan flip-flop, and neither mode times it. The fake SRAMs need about 50 ps of
 hold on every input at every corner, so room is left for about five hold buffers per
 macro input. The project's own script measures insertion and skew on flat timing through
 both levels, with the memory clock pins among the leaves.
@@ -996,10 +997,11 @@ footprint. The project's own static drop check (``make top-ir-own``) draws each 
 current over its M6 supply stripes by the tile's power map, because sign-off's model
 puts the whole tile's current on the tile's centre line.
 
-SRAM power in power and IR reports is the requirements' estimate per macro: 2.5 mW per
+SRAM power in the power reports is the requirements' estimate per macro: 2.5 mW per
 256x128, 1.6 mW per 256x64, 1.2 mW per 64x64 and 0.6 mW per 64x28. That is 13.6 mW per
-tile and 108.8 mW for the block. Figures that rest on these values or on the
-typical-only SRAM views are estimates.
+tile and 108.8 mW for the block. Sign-off's power and drop runs add the estimate to the
+memories' own Liberty power (32.6 mW a tile), so their figures are higher. Figures that
+rest on these values or on the typical-only SRAM views are estimates.
 
 
 Scan
@@ -1018,8 +1020,8 @@ Verification
 The reference model in ``model/`` is written from this document. It gives the egress
 packets of a tile in release order with their error flags and session index, the
 per-line counters and the health vote, and it leaves the order between feeds free. The
-self-checking testbench is written from this document by someone other than the RTL's
-author and asserts both latency bounds in every run. Its runs are:
+self-checking testbench is written from this document, not from the RTL, and asserts
+both latency bounds in every run. Its runs are:
 
 +---------------+------------------------------------------+
 | Run           | Covers                                   |

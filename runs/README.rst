@@ -32,7 +32,7 @@ reached or the figure was not taken.
 |     |       |                           |           |      | (line    |          |           |                   |                        |
 |     |       |                           |           |      | ports)   |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P4  | top   | GDS, whole sign-off       | +0.2      | 0    | +5.6     | 0        | 22,800    | die 282,896       | top_route_2.rst        |
+| P4  | top   | GDS, whole sign-off       | +0.2      | 0    | +5.6     | 0        | 22,800    | die 282,902       | top_route_2.rst        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F1  | both  | flat timing of T7 and P4  | -48.9     | \-   | -4.4     | \-       | \-        | \-                | flat_timing_1.rst      |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
@@ -41,31 +41,31 @@ reached or the figure was not taken.
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | T9  | tile  | GDS, whole sign-off, PASS | +58.8     | 0    | +7.6     | 0        | 0         | 9,967 / 28,897    | tile_signoff_3.rst     |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P5  | top   | GDS, partial sign-off     | \-        | 0    | -6.9     | 0        | 0         | die 282,896       | top_route_3.rst        |
+| P5  | top   | GDS, partial sign-off     | \-        | 0    | -6.9     | 0        | 0         | die 282,902       | top_route_3.rst        |
 |     |       |                           |           |      |          |          | (router)  |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P6  | top   | GDS                       | +3.4      | 0    | +16.6    | 0        | 0         | die 282,896       | top_route_3.rst        |
+| P6  | top   | GDS                       | +3.4      | 0    | +16.6    | 0        | 0         | die 282,902       | top_route_3.rst        |
 |     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P7  | top   | GDS                       | +3.3      | 0    | +16.1    | 0        | 0         | die 282,896       | top_route_3.rst        |
+| P7  | top   | GDS                       | +3.3      | 0    | +16.1    | 0        | 0         | die 282,902       | top_route_3.rst        |
 |     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P8  | top   | GDS                       | +1.7      | 0    | +16.5    | 0        | 0         | die 282,896       | top_route_3.rst        |
+| P8  | top   | GDS                       | +1.7      | 0    | +16.5    | 0        | 0         | die 282,902       | top_route_3.rst        |
 |     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P9  | top   | GDS, partial sign-off     | -3.0      | \-   | pass     | 0        | 0         | die 282,896       | top_route_3.rst        |
+| P9  | top   | GDS, partial sign-off     | -3.0      | \-   | pass     | 0        | 0         | die 282,902       | top_route_3.rst        |
 |     |       |                           |           |      |          |          | (router)  |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P10 | top   | GDS, partial sign-off     | pass      | 0    | pass     | 0        | 0         | die 282,896       | top_route_3.rst        |
+| P10 | top   | GDS, partial sign-off     | pass      | 0    | pass     | 0        | 0         | die 282,902       | top_route_3.rst        |
 |     |       |                           |           |      |          |          | (router)  |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P11 | top   | GDS, whole sign-off, FAIL | +22.5     | 0    | +10.6    | 0        | 462       | die 282,896       | top_signoff_3.rst      |
+| P11 | top   | GDS, whole sign-off, FAIL | +22.5     | 0    | +10.6    | 0        | 462       | die 282,902       | top_signoff_3.rst      |
 |     |       | (clock slew, M4.S.2),     |           |      |          |          | (M4.S.2)  |                   |                        |
 |     |       | drop open                 |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P12 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 462, open | die 282,896       | top_signoff_3.rst      |
+| P12 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 462, open | die 282,902       | top_signoff_3.rst      |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P13 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 0         | die 282,896       | top_drc_2.rst          |
+| P13 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 0         | die 282,902       | top_drc_2.rst          |
 |     |       | (the drop's tool: rows)   |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F2  | both  | flat timing of T9 and P9  | -65.6     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |

@@ -1,7 +1,7 @@
 Top, M4.S.2 markers at the memories' pin edges
 ===============================================
 
-The whole sign-off runs of the top on P11 and P12 failed one judged rule::
+The whole sign-off run of the top on P11 failed one judged DRC rule, which P12 left open::
 
     rule/M4.S.2: 462 of 'Min. horizontal spacing between M4 : 40nm' at (680.10, 137.65)
     in arb_top, (680.13, 137.65) in arb_top, (680.10, 138.80) in arb_top and 459 more;

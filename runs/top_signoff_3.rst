@@ -37,8 +37,9 @@ signal wires 24 nm from the ends of those pin stripes, where the rule asks 40 nm
 (680.10, 137.65) a pin stripe ends at 680.104 um and a tile wire starts at 680.128 um on
 the same track). The tile's own run passes its sampled windows. The fix belongs to the
 tile's routing, a keep-out for M4 wires along the memories' pin ends, and needs a new
-tile and a new top, which this pass did not make. The item stands in
-``signoff/pending``.
+tile and a new top, which this pass did not make. The item stood in
+``signoff/pending`` until P13, when the cause was found in the memories' abstracts and
+the stand-in supply shapes were changed instead (top_drc_2.rst).
 
 P12
 ---
