@@ -69,7 +69,7 @@ The static-drop limit is 3% at 1.25 times full-load power, which is 2.4% at the
 full-load workload (all 32 lines at line rate with minimum frames). The top's grid has
 2.0% of it and the tile's grid 0.4%.
 
-Power at the workload comes from the power reports of runs T9 and P11 (``make
+Power at the workload comes from the power reports of runs T9 and P13 (``make
 power-reports``) on the routed netlists with extracted parasitics at the typical
 corner:
 

@@ -797,7 +797,7 @@ tree, hold buffers, repair and taps add about 11% to the cell area by the routed
 +-----------------------------+------------------------------+---------------------+
 | Item                        | Arithmetic                   | Area (um\ :sup:`2`) |
 +=============================+==============================+=====================+
-| synthesized cells           | 54,689 cells (run T9)        | 8,208               |
+| synthesized cells           | 54,689 cells, 9 macros (T9)  | 8,208               |
 +-----------------------------+------------------------------+---------------------+
 | scan flops' extra area      |                              | 872                 |
 +-----------------------------+------------------------------+---------------------+
