@@ -333,8 +333,10 @@ views-check-bad`` shows it failing on a missing SPEF.
 Known limitations
 -----------------
 
-The tile is signed off (run T9). The top's run on P13 ends open, with 28 checks passed and
-the static drop's two ``tool:`` rows in ``signoff/pending``. The open items are:
+Release 1.0 (commit ``8af8b04``) is signed off at the tile (runs T9 and release 1.0)
+and not at the top. The top's runs on P13 end open, with 28 checks passed and the static
+drop's two ``tool:`` rows in ``signoff/pending``, and its release run fails on the same
+rows. The open items are:
 
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one

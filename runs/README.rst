@@ -68,6 +68,11 @@ reached or the figure was not taken.
 | P13 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 0         | die 282,902       | top_drc_2.rst          |
 |     |       | (the drop's tool: rows)   |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| R1  | both  | release 1.0 at 8af8b04,   | +58.8,    | 0    | +7.6,    | 0        | 0         | as T9 and P13     | release_1.rst          |
+|     |       | clean make signoff and    | +21.5     |      | +11.3    |          |           |                   |                        |
+|     |       | --release: tile PASS, top |           |      |          |          |           |                   |                        |
+|     |       | OPEN and FAIL (drop)      |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F2  | both  | flat timing of T9 and P9  | -65.6     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F3  | both  | flat timing of T9 and P10 | -1.0      | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
@@ -82,7 +87,8 @@ it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the 
 stage's own, on the flow's extraction. T1 to T4, P1 and P2 are the flow's own placed
 timing. F1 to F5 are the project's flat timing. Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
-top's static drop in top_ir_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13) and the ECO stage in
+top's static drop in top_ir_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
+release_1.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), and the drop maps top_ir_1.png (P4) and top_ir_2.png (P11).
