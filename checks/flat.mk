@@ -5,9 +5,12 @@ FLAT_TILE_NETLIST = $(TILE_VIEWS)/arb_tile.v
 FLAT_TILE_SPEF = $(TILE_VIEWS)/arb_tile.spef
 
 # the clock tree's limits through both levels
-FLAT_LIMITS = INSERTION_LIMIT=595 SKEW_LIMIT=100
+FLAT_LIMITS = INSERTION_LIMIT=595 SKEW_LIMIT=100 SCAN_EN_LIMIT=$(SCAN_EN_LIMIT)
 
-.PHONY: flat-timing flat-timing-bad flat-views
+# scan_en changes at least one shift period (10 ns) before the next edge; 100 ps are kept for setup
+SCAN_EN_LIMIT ?= 9900
+
+.PHONY: flat-timing flat-timing-bad flat-scan-en-bad flat-views
 
 # Each level's layout is read where its own flow left it, never rebuilt from here, so that a flat run
 # cannot restart a level's flow; a missing input fails the run.
@@ -53,4 +56,15 @@ flat-timing-bad: flat-views
 	  echo "flat_tile_clock_resistance: caught: $$(grep -m1 "clk_core_skew" $(FLAT_BAD)/slow_func.txt)"; \
 	else \
 	  echo "flat_tile_clock_resistance: not caught"; exit 1; \
+	fi
+
+# the slow shift run again with scan_en allowed 50 ps must fail its arrival
+flat-scan-en-bad: SCAN_EN_LIMIT = 50
+flat-scan-en-bad: flat-views
+	@mkdir -p $(FLAT_BAD)
+	$(call flat_run,$(FLAT_BAD)/slow_shift,slow_shift,$(FLAT)/arb_top.spef)
+	@if grep -q "^flat: slow shift scan_en_arrival .* FAIL$$" $(FLAT_BAD)/slow_shift.txt; then \
+	  echo "flat scan_en limit: caught: $$(grep -m1 "scan_en_arrival" $(FLAT_BAD)/slow_shift.txt)"; \
+	else \
+	  echo "flat scan_en limit: not caught"; exit 1; \
 	fi

@@ -205,6 +205,40 @@ foreach clock {clk_core clk_line} {
     puts $report ""
 }
 
+# scan_en, which neither mode times: it must reach every test enable within the shift period
+# less a setup allowance. Its case value is taken off last, since that changes every path above.
+if {$mode eq "shift"} {
+    set scan_en_limit $::env(SCAN_EN_LIMIT)
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 -clock clk_core [get_ports scan_en]
+    set enables 0
+    set tied 0
+    set latest 0.0
+    set latest_pin ""
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ ICG*"] {
+        set pin [get_pins -quiet [get_full_name $cell]/SE]
+        if {$pin eq ""} { error "flat timing: [get_full_name $cell] has no SE pin" }
+        set net [get_nets -quiet -of_objects $pin]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+            incr tied
+            continue
+        }
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        if {![string is double -strict $arrival] || $arrival > 1e6 || $arrival < 0} {
+            error "flat timing: scan_en has no arrival at [get_full_name $pin]"
+        }
+        incr enables
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+    }
+    if {!$enables} { error "flat timing: scan_en reaches no test enable" }
+    puts $report "scan_en reaches $enables test enables of scan flops and clock gates ($tied tied off), latest at $latest_pin"
+    verdict scan_en_arrival $latest $scan_en_limit [expr {$latest <= $scan_en_limit}]
+}
+
 set line "flat: $corner $mode finished with $failures failures"
 puts $line
 puts $report $line
