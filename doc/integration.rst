@@ -282,7 +282,9 @@ synchronizer stage then takes its scan input. A load and unload runs as follows:
 
 The rule for ``scan_en`` is needed because it reaches the test enables of 1,732 clock
 gates in each tile (run T9) and 1,302 at the top (run P12), and every scan flip-flop,
-and neither mode times it. ``make scan-shift``
+and neither mode times it. Flat timing measures its latest arrival at all 119,766 test
+enables of the block: 2,609.5 ps at SS and 1,409.0 ps at FF (run F6), well inside the
+10 ns. ``make scan-shift``
 shifts a pattern through all 18 chains of the routed netlists in simulation and
 compares every bit.
 

@@ -939,7 +939,8 @@ clock and one level. Shift hold paths between neighbouring leaves see at most th
 corner (hold in the shift mode passes in runs T9 and P13). ``scan_en`` must change only
 while both clocks are stopped, or at least one shift period (10 ns) before the next
 edge, because it reaches the test enables of 1,732 clock gates in each tile (run T9)
-and every scan flip-flop, and neither mode times it. The fake SRAMs need about 50 ps of
+and every scan flip-flop, and neither mode times it. The project's flat timing checks
+its latest arrival at every test enable against that period less 100 ps for setup. The fake SRAMs need about 50 ps of
 hold on every input at every corner, so room is left for about five hold buffers per
 macro input. The project's own script measures insertion and skew on flat timing through
 both levels, with the memory clock pins among the leaves.

@@ -114,3 +114,21 @@ later ones).
 
 Not checked: the 280 ps and 15 ps budgets of the trunk are measured by the route stage's
 own extraction (``route: trim`` lines), not by a project check with a bad case.
+
+scan_en (F6)
+------------
+
+Neither of sign-off's modes times ``scan_en`` (design review row C5), so the flat
+runs of the shift mode now take its case value off after every other figure and read
+its latest arrival at each scan flip-flop's and clock gate's SE pin, with the port
+driven as the top's constraints drive every input. F6 is F5's layouts (T9 and P13) at
+commit ``4bc9753``::
+
+    scan_en reaches 119766 test enables of scan flops and clock gates (0 tied off), latest at u_tile3/u_ingress2.sequence_word[39]$_DFFE_PP_/SE
+    flat: slow shift scan_en_arrival 2609.5 ps limit 9900 pass
+    flat: fast shift scan_en_arrival 1409.0 ps limit 9900 pass
+
+The limit is the 10 ns shift period less 100 ps for setup, without the clock's insertion
+in its favour. ``make flat-scan-en-bad`` runs the slow shift case with 50 ps allowed and
+sees it fail. Hold on ``scan_en`` after an edge is not measured: the rule that it changes
+only with the clocks stopped or a whole period before the next edge stands for it.
