@@ -5,12 +5,14 @@ FLAT_TILE_NETLIST = $(TILE_VIEWS)/arb_tile.v
 FLAT_TILE_SPEF = $(TILE_VIEWS)/arb_tile.spef
 
 # the clock tree's limits through both levels
-FLAT_LIMITS = INSERTION_LIMIT=595 SKEW_LIMIT=100 SCAN_EN_LIMIT=$(SCAN_EN_LIMIT)
+FLAT_LIMITS = INSERTION_LIMIT=595 SKEW_LIMIT=100 SCAN_EN_LIMIT=$(SCAN_EN_LIMIT) SCAN_EN_AFTER=$(SCAN_EN_AFTER)
 
 # scan_en changes at least one shift period (10 ns) before the next edge; 100 ps are kept for setup
 SCAN_EN_LIMIT ?= 9900
+# and at least 300 ps after an edge, about twice what its hold needs at FF (152.7 ps in run F7)
+SCAN_EN_AFTER ?= 300
 
-.PHONY: flat-timing flat-timing-bad flat-scan-en-bad flat-views
+.PHONY: flat-timing flat-timing-bad flat-scan-en-bad flat-scan-en-hold-bad flat-views
 
 # Each level's layout is read where its own flow left it, never rebuilt from here, so that a flat run
 # cannot restart a level's flow; a missing input fails the run.
@@ -67,4 +69,15 @@ flat-scan-en-bad: flat-views
 	  echo "flat scan_en limit: caught: $$(grep -m1 "scan_en_arrival" $(FLAT_BAD)/slow_shift.txt)"; \
 	else \
 	  echo "flat scan_en limit: not caught"; exit 1; \
+	fi
+
+# the fast shift run again with scan_en changing at the edge must fail its hold
+flat-scan-en-hold-bad: SCAN_EN_AFTER = 0
+flat-scan-en-hold-bad: flat-views
+	@mkdir -p $(FLAT_BAD)
+	$(call flat_run,$(FLAT_BAD)/fast_shift,fast_shift,$(FLAT)/arb_top.spef)
+	@if grep -q "^flat: fast shift scan_en_hold_slack .* FAIL$$" $(FLAT_BAD)/fast_shift.txt; then \
+	  echo "flat scan_en hold: caught: $$(grep -m1 "scan_en_hold_slack" $(FLAT_BAD)/fast_shift.txt)"; \
+	else \
+	  echo "flat scan_en hold: not caught"; exit 1; \
 	fi

@@ -212,6 +212,7 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay 0 -clock clk_core [get_ports scan_en]
     set enables 0
+    set enable_pins {}
     set tied 0
     set latest 0.0
     set latest_pin ""
@@ -229,6 +230,7 @@ if {$mode eq "shift"} {
             error "flat timing: scan_en has no arrival at [get_full_name $pin]"
         }
         incr enables
+        lappend enable_pins $pin
         if {$arrival > $latest} {
             set latest $arrival
             set latest_pin [get_full_name $pin]
@@ -237,6 +239,62 @@ if {$mode eq "shift"} {
     if {!$enables} { error "flat timing: scan_en reaches no test enable" }
     puts $report "scan_en reaches $enables test enables of scan flops and clock gates ($tied tied off), latest at $latest_pin"
     verdict scan_en_arrival $latest $scan_en_limit [expr {$latest <= $scan_en_limit}]
+
+    # hold at the same pins
+    # A change comes SCAN_EN_AFTER after the edge at the clock ports. The port gets a minimum delay on
+    # both clocks, and the hold false paths between the clocks leave each pin checked against its own
+    # clock's edge only. Both clocks run in phase in the shift mode.
+    # The delay above is removed first, because a minimum delay set over it was seen to move its maximum
+    # instead, and the port's arrival is read back to make sure.
+    set scan_en_after $::env(SCAN_EN_AFTER)
+    unset_input_delay -clock clk_core [get_ports scan_en]
+    set_input_delay -min $scan_en_after -clock clk_core [get_ports scan_en]
+    set_input_delay -min $scan_en_after -clock clk_line -add_delay [get_ports scan_en]
+    foreach edge {rise fall} {
+        set arrival [get_property [get_ports scan_en] arrival_min_$edge]
+        if {![string is double -strict $arrival] || abs($arrival - $scan_en_after) > 0.1} {
+            error "flat timing: scan_en arrives at $arrival ps, not $scan_en_after ps"
+        }
+    }
+    set checked [dict create]
+    set worst [dict create]
+    set unchecked 0
+    foreach pin $enable_pins {
+        set cell [get_cells -of_objects $pin]
+        set clock_pin [get_pins [get_full_name $cell]/CLK]
+        set clocks [lmap clock [get_property $clock_pin clocks] { get_name $clock }]
+        set slack [get_property $pin slack_min]
+        if {[llength $clocks] != 1 || ![string is double -strict $slack] || $slack > 1e6} {
+            if {[incr unchecked] <= 20} { puts $report "scan_en has no hold check at [get_full_name $pin] (clocks: $clocks)" }
+            continue
+        }
+        set group "[lindex $clocks 0] [expr {[string match ICG* [get_property $cell ref_name]] ? "clock gates" : "scan flops"}]"
+        dict incr checked $group
+        if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
+            dict set worst $group [list $slack [get_full_name $pin]]
+        }
+    }
+    puts $report [format "scan_en changes %s ps after the edge of each pin's own clock at its port" $scan_en_after]
+    set worst_slack 1e30
+    foreach group [lsort [dict keys $worst]] {
+        lassign [dict get $worst $group] slack name
+        puts $report [format "%s: hold checked at %d test enables, worst %.1f ps at %s, earliest change %.1f ps" \
+            $group [dict get $checked $group] $slack $name [expr {$scan_en_after - $slack}]]
+        puts $report [output_of report_checks -path_delay min -from [get_ports scan_en] -to [get_pins $name] \
+            -format full_clock_expanded -digits 1]
+        set worst_slack [expr {min($worst_slack, $slack)}]
+    }
+    if {![dict size $worst]} { error "flat timing: scan_en has no hold check at any test enable" }
+    set line [format "flat: %s %s scan_en_hold_pins %d of %d test enables checked (%d tied off)" \
+        $corner $mode [expr {$enables - $unchecked}] $enables $tied]
+    puts $line
+    puts $report $line
+    set worst_pin [lindex [lsort -real -index 0 [dict values $worst]] 0 1]
+    set line [format "flat: %s %s scan_en_earliest_change %.1f ps after the edge, at %s" $corner $mode \
+        [expr {$scan_en_after - $worst_slack}] $worst_pin]
+    puts $line
+    puts $report $line
+    verdict scan_en_hold_slack $worst_slack 0 [expr {$worst_slack >= 0 && !$unchecked}]
 }
 
 set line "flat: $corner $mode finished with $failures failures"

@@ -197,10 +197,12 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | insertion, 322 ps at its extremes.           |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | C5  | moderate | Neither mode times ``scan_en`` into about    | ``scan_en`` changes only with both     | flat timing, shift runs: latest|
-|     |          | 1,700 gate test enables and every scan flip- | clocks stopped or one shift period     | arrival 2,609.5 ps at SS (run  |
-|     |          | flop of a tile, and the tile's and top's     | before the next edge, stated under     | F6) against 9,900 ps           |
-|     |          | flow constraints treat it differently.       | Clock structure. Flat timing measures  |                                |
-|     |          |                                              | its arrival at every test enable.      |                                |
+|     |          | 1,700 gate test enables and every scan flip- | clocks stopped, or from 300 ps after   | arrival 2,609.5 ps at SS (run  |
+|     |          | flop of a tile, and the tile's and top's     | an edge to one shift period before the | F6) against 9,900 ps, hold     |
+|     |          | flow constraints treat it differently.       | next, stated under Clock structure.    | +147.3 ps at FF for a change   |
+|     |          |                                              | Flat timing measures its latest        | 300 ps after the edge (run F7) |
+|     |          |                                              | arrival and its hold at every test     |                                |
+|     |          |                                              | enable.                                |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | C6  | moderate | Memory clock pins are leaves, but no check   | Flat timing counts memory clock pins   | flat timing                    |
 |     |          | judged them. F1 put the ``clk_core`` memory  | among the leaves for insertion and     |                                |

@@ -272,8 +272,9 @@ Flop counts are those of the scan shift check on runs T9 and P11.
 There is no test-mode pin. The reset ports have no effect during shift, because every
 synchronizer stage then takes its scan input. A load and unload runs as follows:
 
-1. Set ``scan_en`` to 1 while both clocks are stopped, or at least 10 ns before the next
-   edge of either clock.
+1. Set ``scan_en`` to 1 while both clocks are stopped, or at least 300 ps after the last
+   edge of either clock and at least 10 ns before the next. The two edges around the
+   change are then at least 10.3 ns apart.
 2. Run both clocks at 100 MHz in phase. Change ``scan_in`` and sample ``scan_out`` at the
    falling edge, half a period from every capture.
 3. Shift 11,133 cycles, the length of the longest chain, to load or unload every chain.
@@ -284,7 +285,10 @@ The rule for ``scan_en`` is needed because it reaches the test enables of 1,732 
 gates in each tile (run T9) and 1,302 at the top (run P12), and every scan flip-flop,
 and neither mode times it. Flat timing measures its latest arrival at all 119,766 test
 enables of the block: 2,609.5 ps at SS and 1,409.0 ps at FF (run F6), well inside the
-10 ns. ``make scan-shift``
+10 ns. It also checks the hold of every test enable for a change 300 ps after the edge
+of the pin's own clock, with 147.3 ps to spare at FF and 171.3 ps at SS (run F7). The
+least time after the edge is 152.7 ps at FF, set by the line-edge flip-flops of the top
+on ``clk_line``. ``make scan-shift``
 shifts a pattern through all 18 chains of the routed netlists in simulation and
 compares every bit.
 
@@ -351,8 +355,9 @@ rows. The open items are:
   within the top's 2.0%, while sign-off's model reads 2.97% and 2.43% at the tiles'
   centres (runs P11 to P13), an open row of ``signoff/pending``.
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
-  It must change only while both clocks are stopped, or at least one shift period before
-  the next edge.
+  It must change only while both clocks are stopped, or at least 300 ps after the last
+  edge and at least one shift period before the next edge. Only the project's flat
+  timing checks the two times (run F7).
 
 These figures are estimates:
 

@@ -937,10 +937,14 @@ In the ``shift`` mode ``scan_en`` opens every gate, and each chain runs within o
 clock and one level. Shift hold paths between neighbouring leaves see at most the tile's
 60 ps of spread. The flow repairs hold in that mode, and sign-off times it at every
 corner (hold in the shift mode passes in runs T9 and P13). ``scan_en`` must change only
-while both clocks are stopped, or at least one shift period (10 ns) before the next
-edge, because it reaches the test enables of 1,732 clock gates in each tile (run T9)
-and every scan flip-flop, and neither mode times it. The project's flat timing checks
-its latest arrival at every test enable against that period less 100 ps for setup. The fake SRAMs need about 50 ps of
+while both clocks are stopped, or at least 300 ps after the last edge and at least one
+shift period (10 ns) before the next edge, because it reaches the test enables of 1,732
+clock gates in each tile (run T9) and every scan flip-flop, and neither mode times it.
+The project's flat timing checks its latest arrival at every test enable against that
+period less 100 ps for setup, and its hold at every test enable for a change 300 ps
+after the edge of the pin's own clock at its port. The line-edge flip-flops of the top
+set the least time, 152.7 ps at FF (run F7), and 300 ps leaves about as much again for
+margin. The fake SRAMs need about 50 ps of
 hold on every input at every corner, so room is left for about five hold buffers per
 macro input. The project's own script measures insertion and skew on flat timing through
 both levels, with the memory clock pins among the leaves.

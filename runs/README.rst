@@ -84,12 +84,16 @@ reached or the figure was not taken.
 | F6  | both  | flat timing of T9 and P13 | +12.3     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
 |     |       | with scan_en's arrival    |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F7  | both  | flat timing of T9 and P13 | +12.3     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
+|     |       | with scan_en's hold       |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
 T5 to T7, T9, P3, P4, P5 and P9 to P13 slack and hold are sign-off's, on parasitics that
 it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
 stage's own, on the flow's extraction. T1 to T4, P1 and P2 are the flow's own placed
-timing. F1 to F6 are the project's flat timing. F6 adds scan_en's latest arrival at every test
-enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF). Mutant rounds are in mutants_1.rst,
+timing. F1 to F7 are the project's flat timing. F6 adds scan_en's latest arrival at every test
+enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold there for a
+change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
 top's static drop in top_ir_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
 release_1.rst, and the ECO stage in

@@ -130,5 +130,45 @@ commit ``4bc9753``::
 
 The limit is the 10 ns shift period less 100 ps for setup, without the clock's insertion
 in its favour. ``make flat-scan-en-bad`` runs the slow shift case with 50 ps allowed and
-sees it fail. Hold on ``scan_en`` after an edge is not measured: the rule that it changes
-only with the clocks stopped or a whole period before the next edge stands for it.
+sees it fail. F6 does not measure hold on ``scan_en`` after an edge, which F7 adds.
+
+scan_en hold (F7)
+-----------------
+
+F7 is F6's layouts with the shift runs also checking hold at the same SE pins. The port
+is given a minimum delay of ``SCAN_EN_AFTER`` (300 ps) from the edge at the clock ports
+on both clocks, and the hold false paths between the clocks leave each pin checked
+against its own clock only. The clock gates' test enables are judged by the gates' own
+hold checks. A pin with no hold check fails the run. The fast shift run reads::
+
+    scan_en changes 300 ps after the edge of each pin's own clock at its port
+    clk_core clock gates: hold checked at 14006 test enables, worst 402.6 ps at clockgate$_461/SE, earliest change -102.6 ps
+    clk_core scan flops: hold checked at 95661 test enables, worst 352.2 ps at u_arbiter.out_data[178]$_DFFE_PP_/SE, earliest change -52.2 ps
+    clk_line clock gates: hold checked at 1152 test enables, worst 169.8 ps at clockgate$_1248/SE, earliest change 130.2 ps
+    clk_line scan flops: hold checked at 8947 test enables, worst 147.3 ps at gen_edge[25].u_edge.word_empty[1]$_DFFE_PP_/SE, earliest change 152.7 ps
+    flat: fast shift scan_en_hold_pins 119766 of 119766 test enables checked (0 tied off)
+    flat: fast shift scan_en_earliest_change 152.7 ps after the edge, at gen_edge[25].u_edge.word_empty[1]$_DFFE_PP_/SE
+    flat: fast shift scan_en_hold_slack 147.3 ps limit 0 pass
+
+The line-edge flip-flops of the top bind. ``scan_en`` reaches them through 180 ps of
+buffers at FF, while their clock comes through two gates at 333 ps. The ``clk_core``
+pins would hold even with a change at the edge. The least time is 152.7 ps at FF and
+128.7 ps at SS, so 300 ps was taken, a round figure with about as much again in hand.
+
++--------------------------------------+-------------+------------------+
+| Figure                               | F6          | F7               |
++======================================+=============+==================+
+| ``scan_en`` latest arrival, SS       | 2,609.5 ps  | 2,609.5 ps       |
++--------------------------------------+-------------+------------------+
+| least change after the edge, FF / SS | not checked | 152.7 / 128.7 ps |
++--------------------------------------+-------------+------------------+
+| hold slack at 300 ps, FF / SS        | not checked | +147.3/+171.3 ps |
++--------------------------------------+-------------+------------------+
+
+Every other figure of F7 equals F6's. ``make flat-scan-en-hold-bad`` runs the fast shift
+case with the change at the edge and sees it fail::
+
+    flat scan_en hold: caught: flat: fast shift scan_en_hold_slack -152.7 ps limit 0 FAIL
+
+Not checked: the typical corner, and any skew between ``scan_en`` and the clock ports
+outside the block, which the 147.3 ps in hand must cover.
