@@ -21,19 +21,20 @@ all: bench
 -include checks/release.mk
 
 # continuous integration
-ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci
+ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci \
+  memory-views-check memory-views-check-bad
 
 # the two levels' checks are independent, so make -j runs them side by side
 function: function-tile function-top
-function-tile:
+function-tile: memory-views
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile-function
-function-top:
+function-top: memory-views
 	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top-function
 
 # every level from the RTL to GDS, the sign-off command at each level, then the project's own checks;
 # each step runs even when an earlier one fails, and the target fails if any did
 signoff:
-	$(MAKE) flow tile-views THREADS=$(THREADS)
+	$(MAKE) flow tile-views memory-views THREADS=$(THREADS)
 	$(MAKE) top-flow THREADS=$(THREADS)
 	@failed=0; \
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile || failed=1; \
@@ -50,7 +51,7 @@ $(CI_TOP)/synth.v: $(TOP_RTL) rtl/arb_tile.sv $(TOP_SDC) $(SYNTH_SCRIPT)
 	TOP=arb_top OUT=$(CI_TOP) THREADS=$(THREADS) DONT_USE='$(SYNTH_DONT_USE)' MACROS= BLACKBOXES=arb_tile \
 	RTL='$(TOP_RTL) rtl/arb_tile.sv' SDC=$(TOP_SDC) $(SYNTH) $(SYNTH_SCRIPT) > $(CI_TOP)/synth.log 2>&1
 
-early-top-ci: $(CI_TOP)/synth.v
+early-top-ci: $(CI_TOP)/synth.v memory-views
 	signoff run signoff/top.toml --early $< --out $(BUILD)/signoff/top.early-ci
 
 clean:

@@ -179,9 +179,9 @@ $(TILE_VIEWS)/arb_tile.v $(TILE_VIEWS)/arb_tile.spef $(TILE_VIEWS)/arb_tile.sdc 
 
 # constraints and taps of each level, the tile on the placement that continuous integration makes
 early: early-tile early-top
-early-tile: $(BUILD)/tile/scan_stitch.def
+early-tile: $(BUILD)/tile/scan_stitch.def memory-views
 	signoff run signoff/tile.toml --early $<
-early-top: $(BUILD)/top/synth.v
+early-top: $(BUILD)/top/synth.v memory-views
 	signoff run signoff/top.toml --early $<
 
 floorplan-check: $(B)/place.def
@@ -191,3 +191,28 @@ floorplan-check-bad:
 	! $(PYTHON) checks/floorplan_check.py --settings flow/tile.tcl --def tests/cases/floorplan_bad.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 FORCE:
+
+# memory views for sign-off: the kit's Liberty with its power groups removed
+MEMORY_VIEWS = $(BUILD)/memory_views
+MEMORY_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: memory-views memory-views-check memory-views-check-bad
+
+memory-views: $(foreach macro,$(MACROS),$(MEMORY_VIEWS)/$(macro).lib)
+
+$(MEMORY_VIEWS)/%.lib: flow/memory_liberty.py $(MEMORY_LIB_DIR)/%.lib
+	$(PYTHON) flow/memory_liberty.py --kit-dir $(MEMORY_LIB_DIR) --out-dir $(MEMORY_VIEWS) $*
+
+memory-views-check: memory-views
+	$(PYTHON) checks/memory_liberty_check.py --kit-dir $(MEMORY_LIB_DIR) --view-dir $(MEMORY_VIEWS) $(MACROS)
+
+# one timing value changed in a copy of one view must fail
+memory-views-check-bad: memory-views
+	rm -rf $(MEMORY_VIEWS)/bad && mkdir -p $(MEMORY_VIEWS)/bad
+	$(PYTHON) tests/cases/memory_liberty_timing.py $(MEMORY_VIEWS)/fakeram_256x64.lib $(MEMORY_VIEWS)/bad/fakeram_256x64.lib
+	@if $(PYTHON) checks/memory_liberty_check.py --kit-dir $(MEMORY_LIB_DIR) --view-dir $(MEMORY_VIEWS)/bad fakeram_256x64 \
+	  > $(MEMORY_VIEWS)/bad/report.txt; then \
+	  cat $(MEMORY_VIEWS)/bad/report.txt; echo "memory_liberty_timing: not caught"; exit 1; fi
+	@if grep -q "FAIL: .*cell_rise" $(MEMORY_VIEWS)/bad/report.txt; then \
+	  echo "memory_liberty_timing: caught: $$(cat $(MEMORY_VIEWS)/bad/report.txt)"; \
+	else cat $(MEMORY_VIEWS)/bad/report.txt; echo "memory_liberty_timing: failed for another reason"; exit 1; fi

@@ -6,26 +6,30 @@ synth = "build/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
-# the memories' power for the workload and the drop, by the requirements' estimate per macro, on top of
-# what their Liberty states
+# Each memory's power for the workload and the drop is the requirements' estimate per macro. Its
+# Liberty views are the kit's with the power groups removed (make memory-views), so none is counted twice.
 [power]
 macro_mw = { fakeram_256x128 = 2.5, fakeram_256x64 = 1.6, fakeregfile_64x64 = 1.2, fakeram7_64x28 = 0.6 }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+lib = { slow = "build/memory_views/fakeram_256x128.lib", typical = "build/memory_views/fakeram_256x128.lib", fast = "build/memory_views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+lib = { slow = "build/memory_views/fakeram_256x64.lib", typical = "build/memory_views/fakeram_256x64.lib", fast = "build/memory_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.v"]
+lib = { slow = "build/memory_views/fakeram7_64x28.lib", typical = "build/memory_views/fakeram7_64x28.lib", fast = "build/memory_views/fakeram7_64x28.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+lib = { slow = "build/memory_views/fakeregfile_64x64.lib", typical = "build/memory_views/fakeregfile_64x64.lib", fast = "build/memory_views/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"

@@ -15,18 +15,22 @@ lib = { slow = "build/tile/views/arb_tile_slow.lib", typical = "build/tile/views
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+lib = { slow = "build/memory_views/fakeram_256x128.lib", typical = "build/memory_views/fakeram_256x128.lib", fast = "build/memory_views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+lib = { slow = "build/memory_views/fakeram_256x64.lib", typical = "build/memory_views/fakeram_256x64.lib", fast = "build/memory_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.v"]
+lib = { slow = "build/memory_views/fakeram7_64x28.lib", typical = "build/memory_views/fakeram7_64x28.lib", fast = "build/memory_views/fakeram7_64x28.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+lib = { slow = "build/memory_views/fakeregfile_64x64.lib", typical = "build/memory_views/fakeregfile_64x64.lib", fast = "build/memory_views/fakeregfile_64x64.lib" }
 
 # Feed points are each bump's footprint on the M9 straps of its net, for the 873.882 x 323.730 um die.
 # flow/top/power_grid.tcl writes them to build/top/bumps.toml, and they are copied here from there.
