@@ -6,9 +6,6 @@ if {$::env(LEVEL) eq "top"} {
     source flow/$::env(LEVEL).tcl
 }
 read_db $::env(IN)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 if {$::env(LEVEL) eq "top"} {
     source $platform/setRC.tcl
@@ -127,6 +124,12 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 } else {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# constraints after the parasitics, so that the port budgets pick their reference registers on the wires
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+run_hook timer_inputs
 set before_counts [summarize before]
 set far_gates [far_gate_sinks]
 puts "eco: [llength $far_gates] clock gates reach sinks over $gate_reach um away"

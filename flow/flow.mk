@@ -52,7 +52,7 @@ $(B)/route.hash: $(B)/clock_tree.hash FORCE
 	$(call hash,$< flow/route.tcl $(VIEWS))
 $(B)/eco.hash: $(B)/route.hash FORCE
 	@mkdir -p $(@D) && echo '$(ECO_SETTINGS)' > $(B)/eco.settings
-	$(call hash,$< $(B)/eco.settings flow/eco.tcl $(VIEWS))
+	$(call hash,$< $(B)/eco.settings flow/eco.tcl $(VIEWS) $(wildcard $(FLOW_HOOKS)/timer_inputs.tcl))
 
 # synthesis
 $(B)/synth.v: $(B)/synth.hash

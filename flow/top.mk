@@ -7,7 +7,7 @@ TOP_SDC_FILES = $(sort $(wildcard constraints/top_*.sdc))
 TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/arb_tile_$(corner).lib)
 # steps that use the router's own commands, sourced by name from the layout scripts
 export FLOW_HOOKS = tools/hooks
-TOP_HOOKS = $(wildcard $(FLOW_HOOKS)/top_*.tcl)
+TOP_HOOKS = $(wildcard $(FLOW_HOOKS)/top_*.tcl $(FLOW_HOOKS)/timer_inputs.tcl)
 
 TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_LIBS)
 
@@ -39,10 +39,10 @@ $(T)/place.hash: $(T)/scan_stitch.hash FORCE
 $(T)/clock_tree.hash: $(T)/place.hash FORCE
 	$(call hash,$< flow/top/clock_tree.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
 $(T)/route.hash: $(T)/clock_tree.hash FORCE
-	$(call hash,$< flow/top/route.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
+	$(call hash,$< flow/top/route.tcl flow/top/clock_trim.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS) $(TOP_HOOKS))
 $(T)/eco.hash: $(T)/route.hash FORCE
 	@mkdir -p $(@D) && echo '$(ECO_SETTINGS)' > $(T)/eco.settings
-	$(call hash,$< $(T)/eco.settings flow/eco.tcl $(TOP_VIEWS))
+	$(call hash,$< $(T)/eco.settings flow/eco.tcl $(TOP_VIEWS) $(TOP_HOOKS))
 
 # the top's own logic, with each tile a cell of its slow-corner timing view
 $(T)/synth.v: $(T)/synth.hash
@@ -84,14 +84,20 @@ $(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 	$(TOP_REPAIR) IN=$(T)/clock_tree.odb OUT=$@ $(PNR) flow/top/route.tcl > $(T)/route.log 2>&1
 	@grep "^route:" $(T)/route.log
 
-# last misses mended on the routed database, as for the tile
+# last misses mended on the routed database, as for the tile, timed on sign-off's own parasitics of
+# route.def from a partial run
+ROUTE_SIGNOFF = $(BUILD)/signoff/top-route
+$(ROUTE_SIGNOFF)/parasitics/SS.spef: $(T)/route.def
+	signoff run signoff/top.toml -D layout=route --only parasitics -j $(SIGNOFF_JOBS) --out $(ROUTE_SIGNOFF) > $(T)/route.signoff.log 2>&1
+
 # Sign-off read hold at the fast corner 15 ps worse than this stage's own extraction on the paths from
 # the tiles into the spine registers (P5: -6.9 ps where the stage read +7.8 ps), and setup 5 ps worse
 # on the configuration read data from the tiles (P9: -3.0 ps where it read +1.7 ps), where flat timing
 # read an output port path 10 ps worse again, so both aim past zero.
 $(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 16
 $(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 25
-$(T)/final.odb: $(T)/eco.hash | $(T)/route.odb
+$(T)/eco.hash $(T)/final.odb: ECO_SPEF_DIR = $(ROUTE_SIGNOFF)/parasitics
+$(T)/final.odb: $(T)/eco.hash | $(T)/route.odb $(ROUTE_SIGNOFF)/parasitics/SS.spef
 	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1
 	@grep "^eco:" $(T)/eco.log
 

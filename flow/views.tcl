@@ -38,3 +38,17 @@ if {[info exists ::env(CORNERS)]} {
     set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
     read_corner_libraries $corner
 }
+
+# steps that need the router's own commands stand in the hooks folder, and a run without it skips them
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        puts "hook: $name skipped, no hooks folder"
+        return
+    }
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {![file exists $file]} {
+        puts "hook: $name skipped, no $file"
+        return
+    }
+    uplevel #0 [list source $file]
+}

@@ -1,9 +1,13 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
 
+# the ECO stage reads the parasitics of a partial run on the routed layout (-D layout=route)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/top/synth.v"
-def = "build/top/final.def"
+def = "build/top/$layout.def"
 gds = "build/top/final.gds"
 
 [[macro]]

@@ -5,6 +5,7 @@ read_db $::env(IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+run_hook timer_inputs
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use

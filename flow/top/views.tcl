@@ -9,17 +9,3 @@ if {[info exists corners]} {
 } else {
     read_liberty $::env(TILE_VIEWS)/arb_tile_$corner.lib
 }
-
-# steps that need the router's own commands stand in the hooks folder, and a run without it skips them
-proc run_hook {name} {
-    if {![info exists ::env(FLOW_HOOKS)]} {
-        puts "hook: $name skipped, no hooks folder"
-        return
-    }
-    set file [file join $::env(FLOW_HOOKS) $name.tcl]
-    if {![file exists $file]} {
-        puts "hook: $name skipped, no $file"
-        return
-    }
-    uplevel #0 [list source $file]
-}
