@@ -90,16 +90,21 @@ $(B)/route.odb: $(B)/route.hash | $(B)/clock_tree.odb
 	$(REPAIR) IN=$(B)/clock_tree.odb OUT=$@ $(PNR) flow/route.tcl > $(B)/route.log 2>&1
 	@grep "route:" $(B)/route.log
 
+# sign-off's own parasitics of a level's routed layout, from a partial run
+$(BUILD)/signoff/%-route/parasitics/SS.spef: $(BUILD)/%/route.def
+	signoff run signoff/$*.toml -D layout=route --only parasitics -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*-route \
+	  > $(BUILD)/$*/route.signoff.log 2>&1
+
 # last misses mended on the routed database, which passes unchanged when nothing misses
-# The sign-off SPEF, if given, must be extracted from route.odb itself. Its folder enters the hash,
-# not its content, so that a later sign-off run of final.odb starts no new round.
+# The stage times on sign-off's SPEF of route.odb itself. Its folder enters the hash, not its content,
+# so that a later sign-off run of final.odb starts no new round.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
-ECO_SPEF_DIR ?=
+ECO_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)-route/parasitics
 ECO_SETTINGS = setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN) spef $(ECO_SPEF_DIR)
 ECO = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
-$(B)/final.odb: $(B)/eco.hash | $(B)/route.odb
+$(B)/final.odb: $(B)/eco.hash | $(B)/route.odb $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef)
 	$(REPAIR) $(ECO) IN=$(B)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(B)/eco.log 2>&1
 	@grep "eco:" $(B)/eco.log
 

@@ -84,20 +84,15 @@ $(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 	$(TOP_REPAIR) IN=$(T)/clock_tree.odb OUT=$@ $(PNR) flow/top/route.tcl > $(T)/route.log 2>&1
 	@grep "^route:" $(T)/route.log
 
-# last misses mended on the routed database, as for the tile, timed on sign-off's own parasitics of
-# route.def from a partial run
-ROUTE_SIGNOFF = $(BUILD)/signoff/top-route
-$(ROUTE_SIGNOFF)/parasitics/SS.spef: $(T)/route.def
-	signoff run signoff/top.toml -D layout=route --only parasitics -j $(SIGNOFF_JOBS) --out $(ROUTE_SIGNOFF) > $(T)/route.signoff.log 2>&1
-
+# last misses mended on the routed database, as for the tile
 # Sign-off read hold at the fast corner 15 ps worse than this stage's own extraction on the paths from
 # the tiles into the spine registers (P5: -6.9 ps where the stage read +7.8 ps), and setup 5 ps worse
 # on the configuration read data from the tiles (P9: -3.0 ps where it read +1.7 ps), where flat timing
 # read an output port path 10 ps worse again, so both aim past zero.
 $(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 16
 $(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 25
-$(T)/eco.hash $(T)/final.odb: ECO_SPEF_DIR = $(ROUTE_SIGNOFF)/parasitics
-$(T)/final.odb: $(T)/eco.hash | $(T)/route.odb $(ROUTE_SIGNOFF)/parasitics/SS.spef
+$(T)/eco.hash $(T)/final.odb: ECO_SPEF_DIR = $(BUILD)/signoff/top-route/parasitics
+$(T)/final.odb: $(T)/eco.hash | $(T)/route.odb $(BUILD)/signoff/top-route/parasitics/SS.spef
 	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1
 	@grep "^eco:" $(T)/eco.log
 

@@ -1,9 +1,13 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# the ECO stage reads the parasitics of a partial run on the routed layout (-D layout=route)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tile/synth.v"
-def = "build/tile/final.def"
+def = "build/tile/$layout.def"
 gds = "build/tile/final.gds"
 
 # Each memory's power for the workload and the drop is the requirements' estimate per macro. Its
