@@ -7,6 +7,9 @@ set_clock_uncertainty -setup 26 [get_clocks clk_core]
 set_clock_uncertainty -setup 77 [get_clocks clk_line]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock edges at every pin of the trees
+set_max_transition 100 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
