@@ -30,7 +30,37 @@ foreach clock $clocks {
 # register trees from the ports
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-    -max_skew $clock_skew_limit -apply_ndr none
+    -max_skew $clock_skew_limit -distance_between_buffers $clock_buffer_distance -apply_ndr none
+
+# A repeater halves each run of the register trees along the spine or an edge strip that is longer than
+# the builder's distance, which it gives up on where the rowless channels between the tiles lie. The runs
+# across the channels stay whole.
+set repeaters 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [pin_centre $driver] driver_x driver_y
+    set sides {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [pin_centre $term] x y
+        if {abs($y - $driver_y) > $clock_run_band || abs($x - $driver_x) <= $clock_run_limit} continue
+        dict lappend sides [expr {$x > $driver_x ? "east" : "west"}] [list $term $x $y]
+    }
+    dict for {side sinks} $sides {
+        set pins [lmap sink $sinks { string cat [[[lindex $sink 0] getInst] getName] / [[[lindex $sink 0] getMTerm] getName] }]
+        set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]) / 2.0}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
+        insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [get_pins $pins] -location [list $x $y] \
+            -buffer_name clock_repeater_$repeaters -net_name clock_repeater_${repeaters}_net
+        incr repeaters
+    }
+}
+puts "clock: $repeaters repeaters on long runs of the register trees"
 
 # trunk cells are fixed on the nearest site and the other cells give way
 proc fix_on_site {inst x y} {
@@ -104,10 +134,17 @@ foreach clock $clocks {
     }
     trunk_buffer $clock centre $centre_x $spine_y [lmap repeater $repeaters { string cat $repeater /A }]
 
-    # the channel net feeds the trunk centre and the register tree alike
+    # The trunk centre and the register tree get a port buffer each, side by side. The channel has no
+    # rows for a repeater, and one buffer driving both across it broke 100 ps of clock slew (P13).
     set port_x [lindex [pin_centre [lindex [[$block findBTerm $clock] getBPins] 0]] 0]
-    set port_pins [lmap term [$port_net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
-    trunk_buffer $clock port $port_x $strip_y $port_pins
+    set centre_pin ${clock}_trunk_centre/A
+    set register_pins {}
+    foreach term [$port_net getITerms] {
+        set pin [string cat [[$term getInst] getName] / [[$term getMTerm] getName]]
+        if {$pin ne $centre_pin} { lappend register_pins $pin }
+    }
+    trunk_buffer $clock port $port_x $strip_y [list $centre_pin]
+    trunk_buffer $clock port_registers $port_x $strip_y $register_pins 2
 }
 
 # wide and spaced trunk wires
@@ -115,6 +152,28 @@ create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 foreach cell $trunk_cells {
     assign_ndr -ndr clock_trunk -net ${cell}_net
 }
+
+# The register trees' long nets get the trunk rule too. Their neighbours in the spine doubled the
+# capacitance that sign-off extracted on such a net, and its slew with it (P13).
+set spaced 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set driver {}
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [pin_centre $term] } else { lappend sinks [pin_centre $term] }
+    }
+    if {$driver eq ""} continue
+    set reach 0.0
+    foreach sink $sinks {
+        set reach [expr {max($reach, abs([lindex $sink 0] - [lindex $driver 0]) + abs([lindex $sink 1] - [lindex $driver 1]))}]
+    }
+    if {$reach > $clock_spacing_reach} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr spaced
+    }
+}
+puts "clock: $spaced register tree nets spaced"
 detailed_placement
 puts "clock: [llength $trunk_cells] trunk buffers fixed"
 
@@ -125,9 +184,9 @@ estimate_parasitics -placement
 
 # A chain of buffers delays each register tree until its mean sits at the tiles' mean leaf at the slow
 # corner, where insertion and skew bind, less the delay that routing adds to the register tree against
-# the tiles (28 ps in P6, 63 ps in P7 at the slow corner), and a buffer is kept only while it brings the
-# slow corner closer. The
-# fast corner then lands earlier than the tiles, which costs no budget. Where the registers come later the
+# the tiles (28 ps in P6, 63 ps in P7 at the slow corner, 9 ps once the trees' long nets were spaced),
+# and a buffer is kept only while it brings the slow corner closer. The fast corner then lands earlier
+# than the tiles, which costs no budget. Where the registers come later the
 # tiles are not delayed to meet them, because the routed tile pins already come close to their budget
 # and later tile pins cost hold buffers on the line capture paths into the tiles.
 set chain_cells {}

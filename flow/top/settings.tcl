@@ -34,6 +34,10 @@ set clock_layers M4-M7
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_rc_layer M6
 set clock_skew_limit 40
+set clock_buffer_distance 80
+set clock_spacing_reach 60
+set clock_run_limit 90
+set clock_run_band 20
 set trunk_buffer BUFx24_ASAP7_75t_L
 # The width tables of M4 to M7 hold no double width (M6 and M7 go from 0.032 um to 0.16 um), and the
 # router draws a rule of another width at the least width and drops its spacing as well. The trunks
@@ -44,7 +48,7 @@ set trunk_spacing {M4:M7 *2}
 # register trees and the tiles' mean leaf
 set chain_buffer BUFx4_ASAP7_75t_L
 set chain_limit 24
-set chain_routing_delay 60
+set chain_routing_delay 25
 # delay cells that even out the routed trunk sides, tried in turn at both corners
 set trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
     HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
