@@ -94,6 +94,7 @@ $(B)/route.odb: $(B)/route.hash | $(B)/clock_tree.odb
 $(BUILD)/signoff/%-route/parasitics/SS.spef: $(BUILD)/%/route.def
 	signoff run signoff/$*.toml -D layout=route --only parasitics -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*-route \
 	  > $(BUILD)/$*/route.signoff.log 2>&1
+.SECONDARY: $(B)/route.def
 
 # last misses mended on the routed database, which passes unchanged when nothing misses
 # The stage times on sign-off's SPEF of route.odb itself. Its folder enters the hash, not its content,

@@ -84,13 +84,12 @@ $(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 	$(TOP_REPAIR) IN=$(T)/clock_tree.odb OUT=$@ $(PNR) flow/top/route.tcl > $(T)/route.log 2>&1
 	@grep "^route:" $(T)/route.log
 
-# last misses mended on the routed database, as for the tile
-# Sign-off read hold at the fast corner 15 ps worse than this stage's own extraction on the paths from
-# the tiles into the spine registers (P5: -6.9 ps where the stage read +7.8 ps), and setup 5 ps worse
-# on the configuration read data from the tiles (P9: -3.0 ps where it read +1.7 ps), where flat timing
-# read an output port path 10 ps worse again, so both aim past zero.
-$(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 16
-$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 25
+# last misses mended on the routed database, as for the tile, on sign-off's parasitics of route.def
+.SECONDARY: $(T)/route.def
+# the stage reads the worst ends within 0.5 ps of sign-off, and port paths up to 2.2 ps worse, so the aims
+# only cover the nets that its own edits change, which it times on estimates until sign-off extracts them
+$(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 4
+$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 4
 $(T)/eco.hash $(T)/final.odb: ECO_SPEF_DIR = $(BUILD)/signoff/top-route/parasitics
 $(T)/final.odb: $(T)/eco.hash | $(T)/route.odb $(BUILD)/signoff/top-route/parasitics/SS.spef
 	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1
