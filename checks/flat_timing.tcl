@@ -5,15 +5,58 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier arb_top
 
-read_spef $::env(TOP_SPEF)
+# A name in either file that the netlists lack only warns, so every warning of read_spef fails the run.
+proc read_parasitics {args} {
+    with_output_to_variable text [list read_spef {*}$args]
+    puts -nonewline $text
+    if {[regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $text line]} {
+        error "flat timing: [lindex $args end] does not match the netlists: $line"
+    }
+}
+
+read_parasitics $::env(TOP_SPEF)
 foreach tile {0 1 2 3 4 5 6 7} {
-    read_spef -path u_tile$tile $::env(TILE_SPEF)
+    read_parasitics -path u_tile$tile $::env(TILE_SPEF)
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_sdc checks/flat_tile.sdc
 set_propagated_clock [all_clocks]
+
+# clock-path slew limits
+# They are read back from the session's own constraints, so a limit counts whichever file sets it.
+# CLOCK_SLEW_LIMIT replaces them for every clock.
+if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
+    set_max_transition $::env(CLOCK_SLEW_LIMIT) -clock_path [all_clocks]
+}
+set written [file rootname $::env(OUT)].sdc
+write_sdc $written
+set channel [open $written]
+set slew_limits [dict create]
+foreach line [split [read $channel] "\n"] {
+    if {![string match *set_max_transition* $line]} continue
+    if {![regexp {^set_max_transition( -clock_path| -data_path)?( -rise| -fall)? ([0-9.]+) (.+)$} $line \
+            -> path edge value objects]} {
+        error "flat timing: unparsed slew limit in $written: $line"
+    }
+    if {$path eq " -data_path" || ![string match {\[get_clocks*} $objects]} continue
+    if {![regexp {^\[get_clocks \{([^\}]+)\}\]$} $objects -> clocks]} {
+        error "flat timing: unparsed slew limit in $written: $line"
+    }
+    set edges [expr {$edge eq "" ? {rise fall} : [string trim $edge " -"]}]
+    foreach clock $clocks {
+        foreach edge $edges { dict set slew_limits $clock $edge [format %g $value] }
+    }
+}
+close $channel
+foreach clock {clk_core clk_line} {
+    foreach edge {rise fall} {
+        if {![dict exists $slew_limits $clock $edge]} {
+            error "flat timing: the constraints set no clock-path slew limit on the $edge edge of $clock"
+        }
+    }
+}
 
 set mode $::env(MODE)
 set report [open $::env(OUT) w]
@@ -46,7 +89,7 @@ foreach line [split [output_of report_parasitic_annotation -report_unannotated] 
     }
 }
 if {$missing} { error "flat timing: $missing loaded nets without parasitics" }
-puts $report "parasitics: every loaded net annotated, tiles u_tile0 to u_tile7 from [file tail $::env(TILE_SPEF)]\n"
+puts $report "parasitics: every loaded net annotated, the top from $::env(TOP_SPEF), tiles u_tile0 to u_tile7 from $::env(TILE_SPEF)\n"
 
 # worst setup and hold overall, between registers, and of the paths from one level into the other
 proc split_by_level {pins} {
@@ -89,17 +132,6 @@ foreach {delay item} {max setup min hold} {
     }
 }
 
-# a clock-path slew limit, where the mode's constraints set one
-set slew_limit ""
-set sdc_dir [file dirname $::env(SDC)]
-foreach file [list $::env(SDC) $sdc_dir/top_common.sdc] {
-    set text [read [set channel [open $file]]]
-    close $channel
-    foreach command [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*$} $text] {
-        regexp {\s([0-9.]+)(\s|$)} $command -> slew_limit
-    }
-}
-
 # insertion and skew of each clock through both levels, registers apart from memories
 # A clock pin's latency is taken midway between its early and late arrival, which leaves out the 5% derates.
 proc latency_range {clock kind pins} {
@@ -129,6 +161,31 @@ proc mean_latency {pins} {
     }
     expr {$sum / [llength $pins]}
 }
+
+# every clock input of a register, clock gate or memory, found by the cells and not by the clocks
+set clock_inputs [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set clock_inputs [get_full_name $pin] "register clock pins"
+}
+set memory_filter [join [lmap macro $macros { string cat "ref_name == " $macro }] " || "]
+foreach {filter kind} [list "ref_name =~ ICG*" "clock gate inputs" $memory_filter "memory clock pins"] {
+    set clock_ports [dict create]
+    foreach cell [get_cells -hierarchical -filter $filter] {
+        set ref [get_property $cell ref_name]
+        if {![dict exists $clock_ports $ref]} {
+            set ports [lmap port [get_lib_pins -quiet */$ref/*] {
+                if {[get_property $port direction] ne "input" || ![get_property $port is_clock]} continue
+                get_property $port name
+            }]
+            if {![llength $ports]} { error "flat timing: $ref has no clock input in its library" }
+            dict set clock_ports $ref [lsort -unique $ports]
+        }
+        foreach port [dict get $clock_ports $ref] {
+            dict set clock_inputs [get_full_name $cell]/$port $kind
+        }
+    }
+}
+set judged [dict create]
 
 set insertion_limit $::env(INSERTION_LIMIT)
 set skew_limit $::env(SKEW_LIMIT)
@@ -181,29 +238,74 @@ foreach clock {clk_core clk_line} {
             [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     }
 
-    # slew at every pin of the tree, from the port through buffers and gates to the clock pins
-    set worst 0.0
-    set worst_pin ""
-    set tree_pins 0
+    # slew at every pin of the tree, from the port through buffers and gates to the clock pins of
+    # registers, memories and tiles, each edge against its own limit
+    set tree_pins [get_pins u_tile*/$clock]
     foreach pin [get_fanout -from [get_ports $clock] -flat -trace_arcs all] {
-        if {![sta::is_clock $pin]} continue
-        incr tree_pins
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
+        if {[sta::is_clock $pin]} { lappend tree_pins $pin }
+    }
+    set kinds [dict create]
+    set tiles_reached [dict create]
+    set over 0
+    set least {}
+    foreach pin $tree_pins {
+        set name [get_full_name $pin]
+        dict set judged $name 1
+        set level top
+        if {[regexp {^u_tile([0-9])/.+/} $name -> tile]} {
+            set level tiles
+            dict set tiles_reached $tile 1
+        }
+        if {[get_property $pin is_hierarchical]} {
+            set kind "tile clock pins"
+        } elseif {[dict exists $clock_inputs $name]} {
+            set kind [dict get $clock_inputs $name]
+        } elseif {$name eq $clock} {
+            set kind port
+        } elseif {[set cell [get_cells -quiet -of_objects $pin]] eq ""} {
+            error "flat timing: $name on the tree of $clock belongs to no cell"
+        } elseif {[get_property $cell is_clock_gate]} {
+            set kind "clock gate outputs"
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            set kind "buffer and inverter pins"
+        } else {
+            set kind "pins of other cells"
+            puts $report "$clock tree pin of [get_property $cell ref_name]: $name"
+        }
+        dict incr kinds "$level $kind"
+        foreach edge {rise fall} {
+            set slew [get_property $pin slew_max_$edge]
+            if {![string is double -strict $slew] || $slew <= 0 || $slew > 1e6} {
+                error "flat timing: no $edge slew at $name on the tree of $clock"
+            }
+            set limit [dict get $slew_limits $clock $edge]
+            if {$slew > $limit && [incr over] <= 20} {
+                puts $report [format "%s over its clock-path slew limit: %s %s %.1f ps" $clock $name $edge $slew]
+            }
+            if {![llength $least] || $limit - $slew < [lindex $least 0]} {
+                set least [list [expr {$limit - $slew}] $slew $limit $edge $name]
+            }
         }
     }
-    puts $report "$clock clock slew at $tree_pins pins of the tree, worst at $worst_pin"
-    if {$slew_limit eq ""} {
-        set line [format "flat: %s %s %s_clock_slew %.1f ps limit none" $corner $mode $clock $worst]
-        puts $line
-        puts $report $line
-    } else {
-        verdict ${clock}_clock_slew $worst $slew_limit [expr {$worst <= $slew_limit}]
+    if {![llength $least]} { error "flat timing: $clock has no tree" }
+    foreach tile {0 1 2 3 4 5 6 7} {
+        if {![dict exists $tiles_reached $tile]} { error "flat timing: the tree of $clock reaches nothing inside u_tile$tile" }
     }
+    lassign $least margin slew limit edge name
+    puts $report [format "%s clock slew judged at %d pins of the tree, %d edges over the limit, nearest the limit %.1f ps (%s) at %s" \
+        $clock [llength $tree_pins] $over $slew $edge $name]
+    dict for {kind count} $kinds { puts $report "  $kind: $count" }
+    verdict ${clock}_clock_slew $slew $limit [expr {!$over}]
     puts $report ""
 }
+
+# a clock input that neither tree reaches would go unjudged
+set unreached 0
+foreach name [dict keys $clock_inputs] {
+    if {![dict exists $judged $name] && [incr unreached] <= 20} { puts $report "on no clock tree: $name" }
+}
+if {$unreached} { error "flat timing: $unreached clock inputs of registers, clock gates and memories lie on no clock tree" }
+puts $report "every one of [dict size $clock_inputs] clock inputs of registers, clock gates and memories lies on a judged tree\n"
 
 # scan_en, which neither mode times: it must reach every test enable within the shift period
 # less a setup allowance. Its case value is taken off last, since that changes every path above.

@@ -23,10 +23,13 @@ head, resistances = net.split("*RES\n")
 
 
 def scaled(match):
-    return f"{match.group(1)}{float(match.group(2)) * factor:.6g}"
+    return f"{match.group(1)}{float(match.group(2)) * factor:.6g}{match.group(3)}"
 
 
-resistances = re.sub(r"^(\d+ \S+ \S+ )(\S+)$", scaled, resistances, flags=re.MULTILINE)
+# sign-off's extraction ends each resistance line with a space
+resistances, count = re.subn(r"^(\d+ \S+ \S+ )(\S+)([ \t]*)$", scaled, resistances, flags=re.MULTILINE)
+if not count:
+    sys.exit(f"flat_tile_clock_resistance: no resistance on the net to {instance}/{pin} in {source}")
 target.parent.mkdir(parents=True, exist_ok=True)
 target.write_text(text[:start] + head + "*RES\n" + resistances + text[end:])
 print(f"flat_tile_clock_resistance: {target} with the wire to {instance}/{pin} {factor:g} times as resistive")
