@@ -90,27 +90,28 @@ With no traffic the standard cells draw 8.5% of their full-load power, and with 
 feeds at line rate 31.1%. The memories' own Liberty power (32.6 mW a tile) is listed
 beside the estimate in the reports and is not part of this total.
 
-Sign-off's power and drop runs count each memory at its Liberty power plus the
-estimate, which puts a tile at 61.5 mW (87.9 mA) in run T9. The top's drop runs take
-every tile at that figure, about twice what the power report gives a tile (18.1 mW of
-cells and 13.6 mW of SRAM estimate), so the drop figures below are pessimistic.
+Sign-off's power and drop runs count each memory once, at the same estimate, since they
+read the memories' timing from copies of the kit's views with the power groups removed.
+They put a tile at 29.9 mW (16.3 mW of cells and 13.6 mW of memories, run T10) and the
+block at 251.7 mW (run P14), and the top's drop runs take every tile at that figure.
 
 +----------------------------------------+-----------+----------+----------+
 | Static drop at the workload            | Run       | VDD      | VSS      |
 +========================================+===========+==========+==========+
-| top, sign-off's model with each tile's | P11 to    | 2.97%    | 2.43%    |
-| current on its centre line             | P13       |          |          |
+| top, sign-off's model with each tile's | P14       | 1.45%    | 1.18%    |
+| current on its centre line             |           |          |          |
 +----------------------------------------+-----------+----------+----------+
-| top, own check (``make top-ir-own``)   | P11       | 1.69%    | 1.80%    |
+| top, own check (``make top-ir-own``)   | P14       | 0.81%    | 0.81%    |
 | with each tile's current over its M6   |           |          |          |
 | stripes                                |           |          |          |
 +----------------------------------------+-----------+----------+----------+
-| tile                                   | T9        | 0.25%    | 0.24%    |
+| tile                                   | T10       | 0.18%    | 0.17%    |
 +----------------------------------------+-----------+----------+----------+
 
-The first mesh (1.6 um of each net in every 10 um on M8 and M9) read 4.05% and 2.70% by
-sign-off's model and 2.39% and 2.17% by the own check in run P4, which set the current
-mesh.
+Up to run P13 sign-off counted each memory at its Liberty power plus the estimate
+(61.5 mW a tile), and read 2.97% and 2.43% at the top. At that power the first mesh
+(1.6 um of each net in every 10 um on M8 and M9) read 4.05% and 2.70% by sign-off's
+model and 2.39% and 2.17% by the own check in run P4, which set the current mesh.
 
 
 Clocks
@@ -340,20 +341,22 @@ Known limitations
 -----------------
 
 Release 1.0 (commit ``8af8b04``) is signed off at the tile (runs T9 and release 1.0)
-and not at the top. The top's runs on P13 end open, with 28 checks passed and the static
-drop's two ``tool:`` rows in ``signoff/pending``, and its release run fails on the same
-rows. The open items are:
+and not at the top, whose static drop failed while sign-off counted each memory twice.
+With each memory counted once, runs T10 and P14 sign off both levels on the same
+layouts. The open items are:
 
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one
   frame, when the first copy released a run, and when the reserve rule left no room.
   The book builder must then recover the number by other means.
-* Sign-off's static-drop model puts each tile's whole current, 87.9 mA, on the one
-  vertical line through the tile's centre, which no tile draws. The project's own check
-  (``make top-ir-own``) spreads each tile's current over its M6 stripes by the tile's
-  power map. On the current mesh the own check reads 1.69% on VDD and 1.80% on VSS,
-  within the top's 2.0%, while sign-off's model reads 2.97% and 2.43% at the tiles'
-  centres (runs P11 to P13), an open row of ``signoff/pending``.
+* Sign-off's static-drop model puts each tile's whole current on the one vertical line
+  through the tile's centre, which no tile draws. It reads 1.45% on VDD at the top (run
+  P14), and the project's own check (``make top-ir-own``), which spreads each tile's
+  current over its M6 stripes by the tile's power map, reads 0.81%.
+* Flat timing on sign-off's own parasitics of both levels (probe F8) reads clk_line
+  skew of 101.3 ps at SS against 100 ps and clock-path slews up to 199.2 ps on the
+  top's clk_line tree. ``make flat-timing`` reads the router's extraction, which gives
+  72.2 ps and 157.7 ps on the same layouts.
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
   It must change only while both clocks are stopped, or at least 300 ps after the last
   edge and at least one shift period before the next edge. Only the project's flat
@@ -361,9 +364,8 @@ rows. The open items are:
 
 These figures are estimates:
 
-* SRAM power is the requirements' per-macro estimate (13.6 mW a tile, 108.8 mW in all)
-  in the power reports, and that estimate plus the placeholder memories' own Liberty
-  power in sign-off's power and drop runs.
+* SRAM power is the requirements' per-macro estimate (13.6 mW a tile, 108.8 mW in all),
+  in the power reports and in sign-off's power and drop runs.
 * The memories have a typical timing view only, so the slow and fast corners time them
   from it with 10% derates. The tile's Liberty views and every timing figure through a
   memory rest on that.

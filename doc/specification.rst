@@ -998,15 +998,16 @@ at the full-load workload (all 32 lines at line rate with minimum frames) the li
 and 0.4% to the tile. The kit allows M8 and M9 straps of at most 2.0 um, so the top's
 mesh has more straps instead of wider ones. Its 1.5 um straps at a 5 um pitch give each
 net 3.0 um of metal in every 10 um, with three straps of each net under every bump's
-footprint. The project's own static drop check (``make top-ir-own``) draws each tile's
-current over its M6 supply stripes by the tile's power map, because sign-off's model
-puts the whole tile's current on the tile's centre line.
+footprint. Sign-off's model puts each tile's whole current on the tile's centre line.
+The project's own static drop check (``make top-ir-own``) draws it over the tile's M6
+supply stripes by the tile's power map instead, as a second view of the same grid.
 
-SRAM power in the power reports is the requirements' estimate per macro: 2.5 mW per
-256x128, 1.6 mW per 256x64, 1.2 mW per 64x64 and 0.6 mW per 64x28. That is 13.6 mW per
-tile and 108.8 mW for the block. Sign-off's power and drop runs add the estimate to the
-memories' own Liberty power (32.6 mW a tile), so their figures are higher. Figures that
-rest on these values or on the typical-only SRAM views are estimates.
+SRAM power is the requirements' estimate per macro: 2.5 mW per 256x128, 1.6 mW per
+256x64, 1.2 mW per 64x64 and 0.6 mW per 64x28. That is 13.6 mW per tile and 108.8 mW for
+the block, in the power reports and in sign-off's power and drop runs alike. Sign-off
+reads the memories' timing from copies of the kit's Liberty views with the power groups
+removed (``make memory-views``), so it counts each memory once, at the estimate. Figures
+that rest on these values or on the typical-only SRAM views are estimates.
 
 
 Scan

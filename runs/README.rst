@@ -68,6 +68,13 @@ reached or the figure was not taken.
 | P13 | top   | GDS, whole sign-off, OPEN | +21.5     | 0    | +11.3    | 0        | 0         | die 282,902       | top_drc_2.rst          |
 |     |       | (the drop's tool: rows)   |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T10 | tile  | T9 judged again, each     | +58.8     | 0    | +7.6     | 0        | 0         | 9,967 / 28,897    | signoff_power_1.rst    |
+|     |       | memory counted once, PASS |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P14 | top   | P13 judged again, each    | +21.5     | 0    | +11.3    | 0        | 0         | die 282,902       | signoff_power_1.rst    |
+|     |       | memory counted once,      |           |      |          |          |           |                   |                        |
+|     |       | PASS                      |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | R1  | both  | release 1.0 at 8af8b04,   | +58.8,    | 0    | +7.6,    | 0        | 0         | as T9 and P13     | release_1.rst          |
 |     |       | clean make signoff and    | +21.5     |      | +11.3    |          |           |                   |                        |
 |     |       | --release: tile PASS, top |           |      |          |          |           |                   |                        |
@@ -87,16 +94,20 @@ reached or the figure was not taken.
 | F7  | both  | flat timing of T9 and P13 | +12.3     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
 |     |       | with scan_en's hold       |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F8  | both  | flat timing of T9 and P13 | +1.3      | \-   | +7.6     | \-       | \-        | \-                | README.rst, open items |
+|     |       | on sign-off's parasitics  |           |      |          |          |           |                   |                        |
+|     |       | (probe)                   |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
-T5 to T7, T9, P3, P4, P5 and P9 to P13 slack and hold are sign-off's, on parasitics that
+T5 to T7, T9, T10, P3, P4, P5 and P9 to P14 slack and hold are sign-off's, on parasitics that
 it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
 stage's own, on the flow's extraction. T1 to T4, P1 and P2 are the flow's own placed
-timing. F1 to F7 are the project's flat timing. F6 adds scan_en's latest arrival at every test
+timing. F1 to F7 are the project's flat timing, and F8 a probe of it on sign-off's own parasitics of both levels (clk_line skew 101.3 ps at SS, clock-path slew up to 199.2 ps). F6 adds scan_en's latest arrival at every test
 enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold there for a
 change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
-top's static drop in top_ir_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
+top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14), in signoff_power_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
 release_1.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
-die of P11 with T9 merged), and the drop maps top_ir_1.png (P4) and top_ir_2.png (P11).
+die of P11 with T9 merged), and the drop maps top_ir_1.png (P4), top_ir_2.png (P11) and top_ir_3.png (P14).

@@ -9,7 +9,7 @@ tile,exceptions,8
 tile,hold_slack_ns,0.007565
 tile,max_delays_ns,10.8533
 tile,period_ns,0.8533
-tile,power_mw,61.5009
+tile,power_mw,29.9062
 tile,setup_slack_ns,0.05877
 tile,synth_cells,54689
 tile,timed_endpoints,53128
@@ -24,7 +24,7 @@ top,exceptions,6
 top,hold_slack_ns,0.011346
 top,max_delays_ns,10.8533
 top,period_ns,0.8533
-top,power_mw,504.49
+top,power_mw,251.733
 top,setup_slack_ns,0.021452
 top,synth_cells,22972
 top,timed_endpoints,44316
