@@ -343,7 +343,8 @@ Known limitations
 Release 1.0 (commit ``8af8b04``) is signed off at the tile (runs T9 and release 1.0)
 and not at the top, whose static drop failed while sign-off counted each memory twice.
 With each memory counted once, runs T10 and P14 sign off both levels on the same
-layouts. The open items are:
+layouts, and release 1.1 (commit ``2d66c86``) is signed off at both levels. The open
+items are:
 
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one

@@ -80,6 +80,11 @@ reached or the figure was not taken.
 |     |       | --release: tile PASS, top |           |      |          |          |           |                   |                        |
 |     |       | OPEN and FAIL (drop)      |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| R2  | both  | release 1.1 at 2d66c86,   | +58.8,    | 0    | +7.6,    | 0        | 0         | as T9 and P13     | release_2.rst          |
+|     |       | clean make signoff with   | +21.5     |      | +11.3    |          |           |                   |                        |
+|     |       | --release: tile and top   |           |      |          |          |           |                   |                        |
+|     |       | PASS                      |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F2  | both  | flat timing of T9 and P9  | -65.6     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F3  | both  | flat timing of T9 and P10 | -1.0      | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
@@ -107,7 +112,7 @@ enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold t
 change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
 top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14), in signoff_power_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
-release_1.rst, and the ECO stage in
+release_1.rst, release 1.1 in release_2.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), and the drop maps top_ir_1.png (P4), top_ir_2.png (P11) and top_ir_3.png (P14).
