@@ -183,12 +183,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A chain of buffers delays each register tree until its mean sits at the tiles' mean leaf at the slow
-# corner, where insertion and skew bind, less the delay that routing adds to the register tree against
-# the tiles (28 ps in P6, 63 ps in P7 at the slow corner, 9 ps once the trees' long nets were spaced),
-# and a buffer is kept only while it brings the slow corner closer. The fast corner then lands earlier
-# than the tiles, which costs no budget. Where the registers come later the
-# tiles are not delayed to meet them, because the routed tile pins already come close to their budget
-# and later tile pins cost hold buffers on the line capture paths into the tiles.
+# corner, where insertion and skew bind, less the delay that routing adds to that register tree against
+# the tiles, and a buffer is kept only while it brings the slow corner closer. The fast corner then lands
+# earlier than the tiles, which costs no budget. Where the registers come later the tiles are not delayed
+# to meet them, because the routed tile pins already come close to their budget and later tile pins cost
+# hold buffers on the line capture paths into the tiles.
 set chain_cells {}
 foreach clock $clocks {
     set needs [lmap corner $corners {
@@ -199,7 +198,7 @@ foreach clock $clocks {
     set start [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
     lassign [pin_centre [[$block findInst [file dirname $probe]] findITerm A]] x y
     set slow [lsearch $corners slow]
-    set target [expr {[lindex $needs $slow] - $chain_routing_delay}]
+    set target [expr {[lindex $needs $slow] - [dict get $chain_routing_delay $clock]}]
     set worst [expr {abs($target)}]
     set added 0
     while {$target > 0 && $added < $chain_limit} {
