@@ -356,8 +356,11 @@ items are:
   current over its M6 stripes by the tile's power map, reads 0.81%.
 * Flat timing on sign-off's own parasitics of both levels (probe F8) reads clk_line
   skew of 101.3 ps at SS against 100 ps and clock-path slews up to 199.2 ps on the
-  top's clk_line tree. ``make flat-timing`` reads the router's extraction, which gives
-  72.2 ps and 157.7 ps on the same layouts.
+  top's clk_line tree of release 1.1. The release's flat timing read the router's
+  extraction, which gives 72.2 ps and 157.7 ps on the same layouts. The layouts built
+  since (T11 and P15) meet a 100 ps clock-path slew limit, and their flat timing (run
+  F9) fails clk_line skew at 140.0 ps and one output port path by 26.6 ps, so they are
+  not released.
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
   It must change only while both clocks are stopped, or at least 300 ps after the last
   edge and at least one shift period before the next edge. Only the project's flat

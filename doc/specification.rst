@@ -876,6 +876,12 @@ corners keep to these budgets:
 | skew over every register      | at most 100 ps     |                                |
 +-------------------------------+--------------------+--------------------------------+
 
+Every pin of both trees, buffers, gates and leaves at both levels, keeps its slew at or
+below 100 ps at every corner and in every mode. The constraints of both levels state it
+(``set_max_transition -clock_path``). The kit's clock buffers are characterized for
+input slews up to 320 ps, and 100 ps keeps each clock pin between the 80 ps and 160 ps
+points of their tables with room for the slow corner.
+
 A leaf is every flip-flop, every enable register of a root gate and every memory clock
 pin. The first routed pass did not hold the earlier split of 200 ps at the top and 350
 ps in the tile: the top took 303 to 327 ps to the tile pins and the tile 219 to 298 ps,
@@ -887,8 +893,13 @@ clock pins carry the tile's earliest and latest pin-to-leaf delay (``min_clock_t
 and ``max_clock_tree_path``). The tile pins are driven by the matched trunk, not
 balanced against the top's registers. The BUFx4 chain aims the mean of the top's
 registers at the tile pins' arrival plus the mean of those two figures at the slow
-corner, less 60 ps for the delay that routing adds to the register trees and not to the
-trunk. The fast corner then lands earlier than the tiles, which costs no budget.
+corner, corrected for the amount by which routing moves each register tree against the
+tiles (7 ps later on ``clk_core`` and 28 ps earlier on ``clk_line`` in run P15). The fast
+corner then lands earlier than the tiles, which costs no budget. The ``clk_line``
+register tree reaches the line-edge registers along the north and south edges from the
+die's centre and arrives about 80 ps after the tiles' mean leaf before any chain, so it
+gets none. Flat timing then reads 140 ps of ``clk_line`` skew through both levels at SS
+(run F9), which breaks the 100 ps budget and is open.
 
 Inside the tile, each clock pin feeds a short ungated trunk to the root gates at the
 middle of the spine edge. The stack of gates on ``clk_core`` is the tile root, one line

@@ -1,19 +1,19 @@
 name,figure,value
 tile,bench_delivered_pct,100
 tile,bench_offered_load_pct,100
-tile,cell_area_um2,9967.03
+tile,cell_area_um2,9878.42
 tile,core_area_um2,28897.3
 tile,die_area_um2,29651.5
 tile,excepted_endpoints,328
 tile,exceptions,8
-tile,hold_slack_ns,0.007565
+tile,hold_slack_ns,0.006988
 tile,max_delays_ns,10.8533
 tile,period_ns,0.8533
-tile,power_mw,29.9062
-tile,setup_slack_ns,0.05877
+tile,power_mw,29.8225
+tile,setup_slack_ns,0.020873
 tile,synth_cells,54689
 tile,timed_endpoints,53128
-tile,wire_length_um,479130
+tile,wire_length_um,482884
 top,bench_delivered_pct,100
 top,bench_offered_load_pct,100
 top,cell_area_um2,6773.65
