@@ -79,9 +79,8 @@ reached or the figure was not taken.
 |     |       | 100 ps clock slew, ECO on |           |      |          |          |           |                   |                        |
 |     |       | sign-off's parasitics     |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
-| P15 | top   | GDS, partial sign-off     | +2.8      | 0    | +8.5     | 0        | 0         | die 282,902       | eco_correlation_1.rst  |
-|     |       | passed, new trees, 4 ps   |           |      |          |          |           |                   |                        |
-|     |       | ECO aims                  |           |      |          |          |           |                   |                        |
+| P15 | top   | GDS, whole sign-off, PASS,| +2.8      | 0    | +8.5     | 0        | 0         | die 282,902       | eco_correlation_1.rst  |
+|     |       | new trees, 4 ps ECO aims  |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | R1  | both  | release 1.0 at 8af8b04,   | +58.8,    | 0    | +7.6,    | 0        | 0         | as T9 and P13     | release_1.rst          |
 |     |       | clean make signoff and    | +21.5     |      | +11.3    |          |           |                   |                        |

@@ -145,12 +145,11 @@ Results
 T11 is the tile rebuilt from synthesis with the new constraints and its ECO stage on
 sign-off's parasitics. P15 is the top rebuilt on T11 with the new trees and ECO aims,
 and its balance chain allowing, for each clock, what routing moves its register tree
-(7 ps later on clk_core, 28 ps earlier on clk_line). T11 was judged by a whole sign-off
-run with ``--record`` (SIGNOFF PASS, 28 checks). P15 was judged by a partial run of
-sign-off's slack, clocks, electrical and placement checks, which passed; its whole run
-stopped when the machine ran out of memory while another job ran, and was not repeated
-at this commit. Slack is setup / hold in ps, from sign-off. P15's cells and wire are
-counted from its DEF, in the way that gives P13's sign-off figures.
+(7 ps later on clk_core, 28 ps earlier on clk_line). Both were judged by whole sign-off
+runs with ``--record``: T11 SIGNOFF PASS with 28 checks and P15 SIGNOFF PASS with 29.
+P15's first whole run stopped when the machine ran out of memory while another job
+ran, and the second completed. Slack is setup / hold in ps, from sign-off. The cells
+are counted from the DEFs, without the eight tiles at the top.
 
 +------------------------------+------------------+------------------+------------------+------------------+
 | Figure                       | Tile T9          | Tile T11         | Top P13          | Top P15          |
@@ -169,7 +168,7 @@ counted from its DEF, in the way that gives P13's sign-off figures.
 +------------------------------+------------------+------------------+------------------+------------------+
 | func FF                      | +158.5 / +7.6    | +145.7 / +7.0    | +171.9 / +11.3   | +166.3 / +8.5    |
 +------------------------------+------------------+------------------+------------------+------------------+
-| sign-off power, workload     | 29.9 mW          | 29.8 mW          | 251.7 mW         | not run          |
+| sign-off power, workload     | 29.9 mW          | 29.8 mW          | 251.7 mW         | 250.8 mW         |
 +------------------------------+------------------+------------------+------------------+------------------+
 
 The shift mode keeps over 8 ns of setup at every corner and the same hold as the

@@ -16,16 +16,16 @@ tile,timed_endpoints,53128
 tile,wire_length_um,482884
 top,bench_delivered_pct,100
 top,bench_offered_load_pct,100
-top,cell_area_um2,6773.65
+top,cell_area_um2,6375.5
 top,core_area_um2,280320
 top,die_area_um2,282902
 top,excepted_endpoints,108
 top,exceptions,6
-top,hold_slack_ns,0.011346
+top,hold_slack_ns,0.008501
 top,max_delays_ns,10.8533
 top,period_ns,0.8533
-top,power_mw,251.733
-top,setup_slack_ns,0.021452
-top,synth_cells,22972
+top,power_mw,250.767
+top,setup_slack_ns,0.002825
+top,synth_cells,22916
 top,timed_endpoints,44316
-top,wire_length_um,846839
+top,wire_length_um,820826
