@@ -182,27 +182,41 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A chain of buffers delays each register tree until its mean sits at the tiles' mean leaf at the slow
-# corner, where insertion and skew bind, less the delay that routing adds to that register tree against
-# the tiles, and a buffer is kept only while it brings the slow corner closer. The fast corner then lands
-# earlier than the tiles, which costs no budget. Where the registers come later the tiles are not delayed
-# to meet them, because the routed tile pins already come close to their budget and later tile pins cost
-# hold buffers on the line capture paths into the tiles.
+# A chain of BUFx4 cells balances each register tree against the tiles' mean leaf at the slow corner,
+# where insertion and skew bind, less the delay that routing adds to that register tree against the
+# tiles, and a buffer is kept only while it brings the slow corner closer. Where the registers come
+# earlier, the chain delays the register tree, and the fast corner then lands earlier than the tiles,
+# which costs no budget. Where they come later, the chain delays the tiles' trunk at its port buffer
+# instead. That is clk_line: its register tree serves the line-edge registers in both edge strips, and
+# its depth sets it about 100 ps after the tiles' mean leaf. A tree for each strip from its own root,
+# tried at the placement estimate of P15, came no earlier (north 515 to 565 ps, south 475 to 570 ps,
+# against the single tree's 502 to 579 ps), so the tiles' leaves are moved into the registers' range.
+# The skew through both levels is then the register tree's own spread.
 set chain_cells {}
 foreach clock $clocks {
     set needs [lmap corner $corners {
         expr {[dict get [tile_clock_figures $clock $corner] leaf_mean] - [mean_clock_arrival $clock $corner]}
     }]
-    set chain_pins [dict get $register_roots $clock]
-    set probe [lindex $chain_pins 0]
-    set start [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
-    lassign [pin_centre [[$block findInst [file dirname $probe]] findITerm A]] x y
     set slow [lsearch $corners slow]
     set target [expr {[lindex $needs $slow] - [dict get $chain_routing_delay $clock]}]
-    set worst [expr {abs($target)}]
+    if {$target >= 0} {
+        set chain_pins [dict get $register_roots $clock]
+        set probe [lindex $chain_pins 0]
+        set chain_name ${clock}_balance
+        set delayed "register tree"
+    } else {
+        set chain_pins [list ${clock}_trunk_port/A]
+        set probe u_tile0/$clock
+        set chain_name ${clock}_trunk_delay
+        set delayed "tiles' trunk"
+    }
+    set aim [expr {abs($target)}]
+    set start [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
+    lassign [pin_centre [[$block findInst [file dirname [lindex $chain_pins 0]]] findITerm A]] x y
+    set worst $aim
     set added 0
-    while {$target > 0 && $added < $chain_limit} {
-        set name ${clock}_balance$added
+    while {$aim > 0 && $added < $chain_limit} {
+        set name $chain_name$added
         set inst [insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $chain_pins] -load_pins_on_diff_nets \
             -location [list $x $y] -buffer_name $name -net_name ${name}_net]
         set inst [$block findInst [get_full_name $inst]]
@@ -211,7 +225,7 @@ foreach clock $clocks {
         fix_on_site $inst [expr {$x - 0.6 * ($added + 1)}] [expr {$y + 0.27}]
         estimate_parasitics -placement
         set now [lmap corner $corners { clock_midpoint [get_pins $probe] $corner }]
-        set left [expr {abs($target - ([lindex $now $slow] - [lindex $start $slow]))}]
+        set left [expr {abs($aim - ([lindex $now $slow] - [lindex $start $slow]))}]
         if {$left >= $worst} {
             remove_buffers [list $name]
             break
@@ -221,8 +235,8 @@ foreach clock $clocks {
         lappend chain_cells $name
         incr added
     }
-    puts [format "clock: %s %d balance buffers for %s ps (slow aim %+.1f), %.1f ps left" $clock $added \
-        [join [lmap need $needs { format %+.1f $need }] /] $target $worst]
+    puts [format "clock: %s %d balance buffers on the %s for %s ps (slow aim %+.1f), %.1f ps left" $clock $added \
+        $delayed [join [lmap need $needs { format %+.1f $need }] /] $target $worst]
 }
 
 # the chain sits beside its root, which may be a row edge, so the legalizer gets to move it
