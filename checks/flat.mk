@@ -35,6 +35,7 @@ SCAN_EN_LIMIT ?= 9900
 SCAN_EN_AFTER ?= 300
 
 .PHONY: flat-timing flat-timing-bad flat-scan-en-bad flat-scan-en-hold-bad flat-clock-slew-bad flat-parasitics-bad \
+  flat-reference-bad \
   flat-views
 
 # Each level's layout is read where its own flow left it, never rebuilt from here, so that a flat run
@@ -55,15 +56,28 @@ flat-views:
 flat_corner = $(word 1,$(subst _, ,$(1)))
 flat_mode = $(word 2,$(subst _, ,$(1)))
 
+# The top's port budgets count from the register nearest the mean arrival at the top's own registers,
+# found for each corner and mode from the top alone, with the tiles as their timing views.
+define flat_reference
+	CORNER=$(call flat_corner,$(2)) SDC=constraints/top_$(call flat_mode,$(2)).sdc TILE_VIEWS=$(TILE_VIEWS) \
+	TOP_NETLIST=$(FLAT)/arb_top.v TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_corner,$(2))) \
+	OUT=$(1) $(PNR) checks/flat_reference.tcl > $(1:.txt=.log) 2>&1 \
+	  || { grep -m1 -i "error" $(1:.txt=.log); echo "flat: the reference registers of $(2) were not found"; exit 1; }
+endef
+
+$(foreach run,$(FLAT_RUNS),$(FLAT)/reference_$(run).txt): $(FLAT)/reference_%.txt: flat-views
+	$(call flat_reference,$@,$*)
+
 define flat_run
 	CORNER=$(call flat_corner,$(2)) MODE=$(call flat_mode,$(2)) SDC=constraints/top_$(call flat_mode,$(2)).sdc \
+	REFERENCE=$(or $(4),$(FLAT)/reference_$(2).txt) \
 	TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF_$(call flat_corner,$(2))) \
 	TOP_NETLIST=$(FLAT)/arb_top.v TOP_SPEF=$(3) \
 	$(FLAT_LIMITS) OUT=$(1).txt $(PNR) checks/flat_timing.tcl > $(1).log 2>&1 \
 	  || { grep -m1 -i "error" $(1).log; echo "flat: $(2) did not finish"; exit 1; }
 endef
 
-$(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt): $(FLAT)/%.txt: flat-views
+$(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt): $(FLAT)/%.txt: $(FLAT)/reference_%.txt
 	$(call flat_run,$(FLAT)/$*,$*,$(FLAT_TOP_SPEF_$(call flat_corner,$*)))
 
 # every figure of every run in one report, judged on its summary lines
@@ -83,7 +97,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
 # the top's parasitics with one tile's clock wire made far too resistive must fail the clock figures
 FLAT_BAD = $(FLAT)/bad
 
-flat-timing-bad: flat-views
+flat-timing-bad: $(FLAT)/reference_slow_func.txt
 	@mkdir -p $(FLAT_BAD)
 	$(PYTHON) tests/cases/flat_tile_clock_resistance.py $(FLAT_TOP_SPEF_slow) $(FLAT_BAD)/arb_top.spef
 	$(call flat_run,$(FLAT_BAD)/slow_func,slow_func,$(FLAT_BAD)/arb_top.spef)
@@ -95,7 +109,7 @@ flat-timing-bad: flat-views
 
 # the slow shift run again with scan_en allowed 50 ps must fail its arrival
 flat-scan-en-bad: SCAN_EN_LIMIT = 50
-flat-scan-en-bad: flat-views
+flat-scan-en-bad: $(FLAT)/reference_slow_shift.txt
 	@mkdir -p $(FLAT_BAD)
 	$(call flat_run,$(FLAT_BAD)/slow_shift,slow_shift,$(FLAT_TOP_SPEF_slow))
 	@if grep -q "^flat: slow shift scan_en_arrival .* FAIL$$" $(FLAT_BAD)/slow_shift.txt; then \
@@ -106,7 +120,7 @@ flat-scan-en-bad: flat-views
 
 # the fast shift run again with scan_en changing at the edge must fail its hold
 flat-scan-en-hold-bad: SCAN_EN_AFTER = 0
-flat-scan-en-hold-bad: flat-views
+flat-scan-en-hold-bad: $(FLAT)/reference_fast_shift.txt
 	@mkdir -p $(FLAT_BAD)
 	$(call flat_run,$(FLAT_BAD)/fast_shift,fast_shift,$(FLAT_TOP_SPEF_fast))
 	@if grep -q "^flat: fast shift scan_en_hold_slack .* FAIL$$" $(FLAT_BAD)/fast_shift.txt; then \
@@ -117,7 +131,7 @@ flat-scan-en-hold-bad: flat-views
 
 # the slow func run again with every clock tree allowed 50 ps must fail the slew of both
 flat-clock-slew-bad: CLOCK_SLEW_LIMIT = 50
-flat-clock-slew-bad: flat-views
+flat-clock-slew-bad: $(FLAT)/reference_slow_func.txt
 	@mkdir -p $(FLAT_BAD)
 	$(call flat_run,$(FLAT_BAD)/clock_slew,slow_func,$(FLAT_TOP_SPEF_slow))
 	@for clock in clk_core clk_line; do \
@@ -125,6 +139,15 @@ flat-clock-slew-bad: flat-views
 	    || { echo "flat clock slew limit: not caught on $$clock"; exit 1; }; \
 	  echo "flat clock slew limit: caught: $$(grep -m1 "$${clock}_clock_slew" $(FLAT_BAD)/clock_slew.txt)"; \
 	done
+
+# a reference register that the netlists lack must stop the flat run
+flat-reference-bad: $(FLAT)/reference_slow_func.txt
+	@mkdir -p $(FLAT_BAD)
+	sed 's/^clk_core .*/clk_core no_such_register\/CLK/' $< > $(FLAT_BAD)/reference.txt
+	@if ( $(call flat_run,$(FLAT_BAD)/reference,slow_func,$(FLAT_TOP_SPEF_slow),$(FLAT_BAD)/reference.txt) ); then \
+	  echo "flat reference register: not caught"; exit 1; \
+	fi
+	@echo "flat reference register: caught: $$(grep -m1 "reference register" $(FLAT_BAD)/reference.log)"
 
 # the tile's parasitics paired with a layout that differs in one placement must stop the flat runs
 flat-parasitics-bad:

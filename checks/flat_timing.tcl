@@ -19,6 +19,26 @@ foreach tile {0 1 2 3 4 5 6 7} {
     read_parasitics -path u_tile$tile $::env(TILE_SPEF)
 }
 
+# the registers that the top's port budgets count from, found from the top alone (checks/flat_reference.tcl)
+set ::flat_port_reference [dict create]
+set channel [open $::env(REFERENCE)]
+foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    if {[catch {llength $line} words] || $words != 2 || [lindex $line 0] ni {clk_core clk_line}} {
+        error "flat timing: unparsed line in $::env(REFERENCE): $line"
+    }
+    lassign $line clock name
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1 || [string match u_tile* $name]} {
+        error "flat timing: the reference register $name of $clock is no register of the top in the netlists"
+    }
+    dict set ::flat_port_reference $clock $pin
+}
+close $channel
+foreach clock {clk_core clk_line} {
+    if {![dict exists $::flat_port_reference $clock]} { error "flat timing: $::env(REFERENCE) names no reference register for $clock" }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_sdc checks/flat_tile.sdc
@@ -217,8 +237,8 @@ foreach clock {clk_core clk_line} {
     latency_range $clock "tile registers" $tile_registers
     if {[llength $memories]} { latency_range $clock memories $memories }
 
-    # The top's port budgets count from the mean of the whole chip here and from the mean of the
-    # top's own registers in the top's sign-off, so the offset between the two is reported.
+    # The top's port budgets count from the register nearest the mean of the top's own registers, as
+    # in the top's sign-off, and the offset of that mean from the whole chip's mean is reported.
     set top_mean [mean_latency $top_registers]
     set chip_mean [mean_latency [concat $top_registers $tile_registers]]
     set line [format "flat: %s %s %s_reference_offset %.1f ps (top registers' mean %.1f, chip mean %.1f)" \
@@ -226,10 +246,13 @@ foreach clock {clk_core clk_line} {
     puts $line
     puts $report $line
 
-    # the register that the port budgets count from
-    set reference [at_mean_arrival $clock]
-    if {"-reference_pin" ni $reference} { error "flat timing: the port budgets of $clock have no reference register" }
-    puts $report "$clock port budgets count from [get_full_name [lindex $reference end]]"
+    # the register that the port budgets count from, and the one nearest the chip's mean
+    set reference [dict get $::flat_port_reference $clock]
+    puts $report [format "%s port budgets count from %s, late %.1f ps, early %.1f ps" $clock [get_full_name $reference] \
+        [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
+    set chip_reference [at_mean_arrival $clock]
+    if {"-reference_pin" ni $chip_reference} { error "flat timing: $clock has no register nearest the chip's mean" }
+    puts $report "$clock register nearest the chip's mean: [get_full_name [lindex $chip_reference end]]"
 
     # the top's tree to each tile
     foreach tile {0 1 2 3 4 5 6 7} {

@@ -20,8 +20,17 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-set core [at_mean_arrival clk_core]
-set line [at_mean_arrival clk_line]
+# Port budgets count from the register nearest the mean clock arrival at the top's own registers. Flat
+# timing reads both levels as one netlist, in which that register would be sought among the tiles'
+# registers too, so it finds the top's register from the top alone, as the top's sign-off does, and
+# names it in flat_port_reference.
+if {[info exists ::flat_port_reference]} {
+    set core [list -clock clk_core -reference_pin [dict get $::flat_port_reference clk_core]]
+    set line [list -clock clk_line -reference_pin [dict get $::flat_port_reference clk_line]]
+} else {
+    set core [at_mean_arrival clk_core]
+    set line [at_mean_arrival clk_line]
+}
 
 # line interface
 # Each input interface has one delay, which holds for the hold check as for the setup check. A -min of 0
