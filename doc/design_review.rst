@@ -176,12 +176,14 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | ``out_ready`` into the skid gates' enable    | slack on ``cfg_req`` in T7).           |                                |
 |     |          | (+0.2 ps in P4).                             |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| C2  | moderate | Flat timing counts the top's port budgets    | The top's registers are balanced to    | flat timing (reference offset) |
-|     |          | from the whole chip's mean arrival, the      | the tiles' mean leaf, and flat timing  |                                |
-|     |          | top's sign-off from the mean of the top's    | reports the offset between the two     |                                |
-|     |          | own registers. They were 31 ps apart at SS   | references in every run.               |                                |
-|     |          | in F1, so ``out_`` and ``out_ready`` paths   |                                        |                                |
-|     |          | move in opposite directions between the two. |                                        |                                |
+| C2  | moderate | Flat timing counts the top's port budgets    | Flat timing takes the top's own        | flat timing (reference offset, |
+|     |          | from the whole chip's mean arrival, the      | reference register, found from the top | port paths), run F10           |
+|     |          | top's sign-off from the mean of the top's    | alone as sign-off finds it, and        |                                |
+|     |          | own registers. They were 31 ps apart at SS   | reports the offset of the top's mean   |                                |
+|     |          | in F1, so ``out_`` and ``out_ready`` paths   | from the chip's in every run. With the |                                |
+|     |          | move in opposite directions between the two, | chip's register, ``out_data[194]``     |                                |
+|     |          | and a tile register as reference shares only | read -26.6 ps in F9 and +43.1 ps in    |                                |
+|     |          | the clock port with the top's port paths.    | sign-off of P15.                       |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | C3  | moderate | The specification allowed the top's          | Registers on port paths lie within 5%  | sign-off port skew at both     |
 |     |          | registers anywhere within the tiles' 60 ps   | of the period of their level's mean    | levels                         |

@@ -131,23 +131,25 @@ Clocks
 Each clock drives an H-tree of fixed BUFx24 cells from a port buffer in the north strip,
 down the channel on M7 to the spine centre and along the spine on M6 to the eight tile
 clock pins, so every tile pin sees the same buffers and the same wire. The top's
-own registers hang from the same port buffer on trees that a buffer chain delays to the
-tiles' mean leaf arrival at the slow corner. Every line port goes to a capture register
-at the die edge on the block's own ``clk_line`` tree.
+own registers hang from the same port buffer on trees that a buffer chain balances
+against the tiles' mean leaf arrival at the slow corner. On ``clk_line`` the register
+tree is the later one, and the chain delays the tiles' trunk instead. Every line port
+goes to a capture register at the die edge on the block's own ``clk_line`` tree.
 
 Insertion is counted from the block's clock port at the slow corner, as the midpoint of
 the early and late arrival. A leaf is every flip-flop, every enable register of a root
 gate and every memory clock pin in both levels. The figures below are from flat timing
-of both levels (run F5, on the tile of T9 and the top of P12).
+of both levels on sign-off's parasitics (run F10, on the tile of T11 and the top of
+P16).
 
 +------------------------------------------+------------+--------------+--------------+
 | At the slow corner                       | Budget     | ``clk_core`` | ``clk_line`` |
 +==========================================+============+==============+==============+
-| insertion to the latest leaf             | 595 ps     | 534.9 ps     | 489.2 ps     |
+| insertion to the latest leaf             | 595 ps     | 517.9 ps     | 568.2 ps     |
 +------------------------------------------+------------+--------------+--------------+
-| skew over every leaf                     | 100 ps     | 77.6 ps      | 72.2 ps      |
+| skew over every leaf                     | 100 ps     | 61.4 ps      | 71.9 ps      |
 +------------------------------------------+------------+--------------+--------------+
-| mean arrival at the top's own registers, |            | 470.5 ps     | 468.1 ps     |
+| mean arrival at the top's own registers, |            | 474.1 ps     | 549.1 ps     |
 | from which the port budgets count        |            |              |              |
 +------------------------------------------+------------+--------------+--------------+
 
@@ -158,7 +160,10 @@ Port budgets
 Every port budget counts from the mean clock arrival at the top's own registers on its
 clock, not from the clock port. The constraints take as reference the register whose
 arrival lies nearest that mean over all corners. At the chip level the block's ports
-must therefore be timed with its Liberty views, whose arcs include that arrival.
+must therefore be timed with its Liberty views, whose arcs include that arrival. The
+project's flat timing takes the same register, found from the top alone, and reports
+how far the top's mean lies from the mean of every register of the chip (0.7 ps on
+``clk_core`` and 30.9 ps on ``clk_line`` at SS in run F10).
 
 +--------------------------------+--------------+----------------+---------------+
 | Ports                          | Clock        | Latest (setup) | Earliest      |
@@ -354,13 +359,12 @@ items are:
   through the tile's centre, which no tile draws. It reads 1.45% on VDD at the top (run
   P14), and the project's own check (``make top-ir-own``), which spreads each tile's
   current over its M6 stripes by the tile's power map, reads 0.81%.
-* Flat timing on sign-off's own parasitics of both levels (probe F8) reads clk_line
+* Flat timing on sign-off's own parasitics of both levels (probe F8) read clk_line
   skew of 101.3 ps at SS against 100 ps and clock-path slews up to 199.2 ps on the
-  top's clk_line tree of release 1.1. The release's flat timing read the router's
-  extraction, which gives 72.2 ps and 157.7 ps on the same layouts. The layouts built
-  since (T11 and P15) meet a 100 ps clock-path slew limit, and their flat timing (run
-  F9) fails clk_line skew at 140.0 ps and one output port path by 26.6 ps, so they are
-  not released.
+  top's clk_line tree of release 1.1, whose flat timing had read the router's
+  extraction (72.2 ps and 157.7 ps on the same layouts). Release 1.2's layouts (T11 and
+  P16) read 71.9 ps of clk_line skew and at most 79.6 ps of clock-path slew there (run
+  F10).
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
   It must change only while both clocks are stopped, or at least 300 ps after the last
   edge and at least one shift period before the next edge. Only the project's flat

@@ -853,8 +853,10 @@ below the port buffer and the same wire. The trunk wires keep the least width wi
 double spacing, because the width tables of M4 to M7 hold no double width. After
 detailed routing, a delay cell between the repeater and the half point of the earlier
 side evens out the routed sides, chosen at both corners on extracted parasitics. The
-top's own registers take their trees from the same channel net, each delayed by a chain
-of BUFx4 cells to the mean arrival of the tiles' leaves.
+top's own registers take their trees from the same channel net, and a chain of BUFx4
+cells balances each register tree against the mean arrival of the tiles' leaves: on the
+register tree where it comes earlier (``clk_core``), on the trunk at its port buffer
+where it comes later (``clk_line``).
 
 Insertion is counted from the top's clock port at the slow corner, as the midpoint of
 the early and late arrival, so the 5% derates are taken out. Both clocks and both
@@ -863,7 +865,9 @@ corners keep to these budgets:
 +-------------------------------+--------------------+--------------------------------+
 | Part                          | Budget             | Aim                            |
 +===============================+====================+================================+
-| top port to every tile pin    | at most 280 ps     | matched within 15 ps           |
+| top port to every tile pin    | at most 280 ps on  | matched within 15 ps           |
+|                               | ``clk_core``, 360  |                                |
+|                               | ps on ``clk_line`` |                                |
 +-------------------------------+--------------------+--------------------------------+
 | tile pin to every tile leaf   | at most 280 ps     | at most 60 ps between earliest |
 |                               |                    | and latest leaf                |
@@ -894,12 +898,23 @@ and ``max_clock_tree_path``). The tile pins are driven by the matched trunk, not
 balanced against the top's registers. The BUFx4 chain aims the mean of the top's
 registers at the tile pins' arrival plus the mean of those two figures at the slow
 corner, corrected for the amount by which routing moves each register tree against the
-tiles (7 ps later on ``clk_core`` and 28 ps earlier on ``clk_line`` in run P15). The fast
-corner then lands earlier than the tiles, which costs no budget. The ``clk_line``
-register tree reaches the line-edge registers along the north and south edges from the
-die's centre and arrives about 80 ps after the tiles' mean leaf before any chain, so it
-gets none. Flat timing then reads 140 ps of ``clk_line`` skew through both levels at SS
-(run F9), which breaks the 100 ps budget and is open.
+tiles (7 ps later on ``clk_core`` and 28 ps earlier on ``clk_line`` in run P15). On
+``clk_core`` the register tree comes earlier, the chain delays it, and the fast corner
+then lands earlier than the tiles, which costs no budget.
+
+The ``clk_line`` register tree serves the 2,275 line-edge registers in the north and
+south edge strips, two levels of clock gates deep, and arrives about 110 ps after the
+tiles' mean leaf at the placement estimate. A tree for each strip from its own root came
+no earlier (north 515 to 565 ps, south 475 to 570 ps, against 502 to 579 ps for the
+single tree). Its chain therefore delays the tiles' trunk instead, three BUFx4 cells
+after the port, and the tiles' leaves fall inside the registers' range: flat timing
+reads the tile pins at 340 to 352 ps, the tiles' leaves at 496 to 518 ps and the top's
+line registers at 505 to 568 ps at SS, 71.9 ps of skew (run F10). That is why the tile
+pins of ``clk_line`` have 360 ps and not 280. The insertion to the latest leaf stays
+within 595 ps (568.2 ps), and the skew through both levels is then the register tree's
+own spread. The root-gate enables that the tile's registers launch are launched and
+captured below the tile pin, so the later pin takes nothing from their cycle, and the
+line roots' enable from ``line_valid`` is captured later, which adds to its setup.
 
 Inside the tile, each clock pin feeds a short ungated trunk to the root gates at the
 middle of the spine edge. The stack of gates on ``clk_core`` is the tile root, one line

@@ -82,6 +82,10 @@ reached or the figure was not taken.
 | P15 | top   | GDS, whole sign-off, PASS,| +2.8      | 0    | +8.5     | 0        | 0         | die 282,902       | eco_correlation_1.rst  |
 |     |       | new trees, 4 ps ECO aims  |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P16 | top   | GDS, whole sign-off, PASS,| +5.5      | 0    | +7.9     | 0        | 0         | die 282,902       | eco_correlation_2.rst  |
+|     |       | clk_line chain on the     |           |      |          |          |           |                   |                        |
+|     |       | tiles' trunk              |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | R1  | both  | release 1.0 at 8af8b04,   | +58.8,    | 0    | +7.6,    | 0        | 0         | as T9 and P13     | release_1.rst          |
 |     |       | clean make signoff and    | +21.5     |      | +11.3    |          |           |                   |                        |
 |     |       | --release: tile PASS, top |           |      |          |          |           |                   |                        |
@@ -114,16 +118,24 @@ reached or the figure was not taken.
 |     |       | P15 on sign-off's         |           |      |          |          |           |                   |                        |
 |     |       | parasitics, FAIL          |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F9r | both  | F9's slow func session    | +7.4      | \-   | \-       | \-       | \-        | \-                | eco_correlation_2.rst  |
+|     |       | with the top's own port   |           |      |          |          |           |                   |                        |
+|     |       | reference                 |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F10 | both  | flat timing of T11 and    | +6.1      | \-   | +6.9     | \-       | \-        | \-                | eco_correlation_2.rst  |
+|     |       | P16 on sign-off's         |           |      |          |          |           |                   |                        |
+|     |       | parasitics, pass          |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
-T5 to T7, T9 to T11, P3, P4, P5 and P9 to P15 slack and hold are sign-off's, on parasitics that
+T5 to T7, T9 to T11, P3, P4, P5 and P9 to P16 slack and hold are sign-off's, on parasitics that
 it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
 stage's own, on the flow's extraction. T1 to T4, P1 and P2 are the flow's own placed
-timing. F1 to F7 are the project's flat timing on the router's extraction, F8 a probe of it on sign-off's own parasitics of both levels (clk_line skew 101.3 ps at SS, clock-path slew up to 199.2 ps), and F9 flat timing as it now runs, on sign-off's parasitics. F6 adds scan_en's latest arrival at every test
+timing. F1 to F7 are the project's flat timing on the router's extraction, F8 a probe of it on sign-off's own parasitics of both levels (clk_line skew 101.3 ps at SS, clock-path slew up to 199.2 ps), and F9 and F10 flat timing as it now runs, on sign-off's parasitics (F9r one session of F9 with the port reference of the top's own registers). F6 adds scan_en's latest arrival at every test
 enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold there for a
 change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
 top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14), in signoff_power_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
-release_1.rst, release 1.1 in release_2.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, and the ECO stage in
+release_1.rst, release 1.1 in release_2.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), and the drop maps top_ir_1.png (P4), top_ir_2.png (P11) and top_ir_3.png (P14).

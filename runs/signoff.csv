@@ -16,16 +16,16 @@ tile,timed_endpoints,53128
 tile,wire_length_um,482884
 top,bench_delivered_pct,100
 top,bench_offered_load_pct,100
-top,cell_area_um2,6375.5
+top,cell_area_um2,6756.59
 top,core_area_um2,280320
 top,die_area_um2,282902
 top,excepted_endpoints,108
 top,exceptions,6
-top,hold_slack_ns,0.008501
+top,hold_slack_ns,0.007938
 top,max_delays_ns,10.8533
 top,period_ns,0.8533
-top,power_mw,250.767
-top,setup_slack_ns,0.002825
+top,power_mw,251.219
+top,setup_slack_ns,0.005482
 top,synth_cells,22916
 top,timed_endpoints,44316
-top,wire_length_um,820826
+top,wire_length_um,823621
