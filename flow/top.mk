@@ -11,7 +11,7 @@ TOP_HOOKS = $(wildcard $(FLOW_HOOKS)/top_*.tcl $(FLOW_HOOKS)/timer_inputs.tcl)
 
 TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(TILE_LIBS)
 
-.PHONY: top-synth top-flow top-place top-die-picture
+.PHONY: top-synth top-flow top-place top-die-picture top-clock-picture
 
 top-synth: $(T)/synth.v
 top-place: $(T)/place.def $(T)/place.png
@@ -106,6 +106,12 @@ $(T)/%.png: $(T)/%.def flow/top/picture.tcl
 $(T)/final.gds: $(T)/final.def flow/top/gds.py
 	TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) IN=$< OUT=$@ $(PYTHON) flow/top/gds.py > $(T)/gds.log 2>&1
 	@grep "gds:" $(T)/gds.log
+
+# a picture of the routed top's clock nets
+top-clock-picture: $(T)/clock.png
+$(T)/clock.png: $(T)/final.def flow/top/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) IN=$< OUT=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/clock_picture.tcl > $(T)/clock.png.log 2>&1
 
 # a picture of the whole die with the tiles' layouts, from the merged GDS
 top-die-picture: $(T)/die.png

@@ -138,4 +138,5 @@ top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14),
 release_1.rst, release 1.1 in release_2.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
-die of P11 with T9 merged), and the drop maps top_ir_1.png (P4), top_ir_2.png (P11) and top_ir_3.png (P14).
+die of P11 with T9 merged), die_2.png (P16 with T11, ``make top-die-picture``),
+top_clock_1.png (P16's clock nets, ``make top-clock-picture``), and the drop maps top_ir_1.png (P4), top_ir_2.png (P11) and top_ir_3.png (P14).
