@@ -91,7 +91,8 @@ $(B)/route.odb: $(B)/route.hash | $(B)/clock_tree.odb
 	@grep "route:" $(B)/route.log
 
 # sign-off's own parasitics of a level's routed layout, from a partial run
-$(BUILD)/signoff/%-route/parasitics/SS.spef: $(BUILD)/%/route.def
+# The run reads the memories' views, which a clean checkout has not built yet at this point of the flow.
+$(BUILD)/signoff/%-route/parasitics/SS.spef: $(BUILD)/%/route.def | memory-views
 	signoff run signoff/$*.toml -D layout=route --only parasitics -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*-route \
 	  > $(BUILD)/$*/route.signoff.log 2>&1
 .SECONDARY: $(B)/route.def
