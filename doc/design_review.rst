@@ -199,10 +199,10 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | insertion, 322 ps at its extremes.           |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | C5  | moderate | Neither mode times ``scan_en`` into about    | ``scan_en`` changes only with both     | flat timing, shift runs: latest|
-|     |          | 1,700 gate test enables and every scan flip- | clocks stopped, or from 300 ps after   | arrival 2,609.5 ps at SS (run  |
-|     |          | flop of a tile, and the tile's and top's     | an edge to one shift period before the | F6) against 9,900 ps, hold     |
-|     |          | flow constraints treat it differently.       | next, stated under Clock structure.    | +147.3 ps at FF for a change   |
-|     |          |                                              | Flat timing measures its latest        | 300 ps after the edge (run F7) |
+|     |          | 1,700 gate test enables and every scan flip- | clocks stopped, or from 300 ps after   | arrival 2,923.7 ps at SS (run  |
+|     |          | flop of a tile, and the tile's and top's     | an edge to one shift period before the | F10) against 9,900 ps, hold    |
+|     |          | flow constraints treat it differently.       | next, stated under Clock structure.    | +132.1 ps at FF for a change   |
+|     |          |                                              | Flat timing measures its latest        | 300 ps after the edge (F10)    |
 |     |          |                                              | arrival and its hold at every test     |                                |
 |     |          |                                              | enable.                                |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+

@@ -69,43 +69,43 @@ The static-drop limit is 3% at 1.25 times full-load power, which is 2.4% at the
 full-load workload (all 32 lines at line rate with minimum frames). The top's grid has
 2.0% of it and the tile's grid 0.4%.
 
-Power at the workload comes from the power reports of runs T9 and P13 (``make
+Power at the workload comes from the power reports of runs T11 and P16 (``make
 power-reports``) on the routed netlists with extracted parasitics at the typical
 corner:
 
 +------------------------------------------+---------+
 | Part                                     | mW      |
 +==========================================+=========+
-| standard cells, eight tiles              | 145.1   |
+| standard cells, eight tiles              | 144.2   |
 +------------------------------------------+---------+
-| standard cells, top                      | 12.8    |
+| standard cells, top                      | 12.9    |
 +------------------------------------------+---------+
 | SRAM, 72 macros at the per-macro         | 108.8   |
 | estimate                                 |         |
 +------------------------------------------+---------+
-| Total                                    | 266.7   |
+| Total                                    | 265.9   |
 +------------------------------------------+---------+
 
-With no traffic the standard cells draw 8.5% of their full-load power, and with two
-feeds at line rate 31.1%. The memories' own Liberty power (32.6 mW a tile) is listed
+With no traffic the standard cells draw 8.4% of their full-load power, and with two
+feeds at line rate 31.0%. The memories' own Liberty power (32.6 mW a tile) is listed
 beside the estimate in the reports and is not part of this total.
 
 Sign-off's power and drop runs count each memory once, at the same estimate, since they
 read the memories' timing from copies of the kit's views with the power groups removed.
-They put a tile at 29.9 mW (16.3 mW of cells and 13.6 mW of memories, run T10) and the
-block at 251.7 mW (run P14), and the top's drop runs take every tile at that figure.
+They put a tile at 29.8 mW (run T11) and the block at 251.2 mW (run P16), and the
+top's drop runs take every tile at that figure.
 
 +----------------------------------------+-----------+----------+----------+
 | Static drop at the workload            | Run       | VDD      | VSS      |
 +========================================+===========+==========+==========+
-| top, sign-off's model with each tile's | P14       | 1.45%    | 1.18%    |
+| top, sign-off's model with each tile's | P16       | 1.45%    | 1.18%    |
 | current on its centre line             |           |          |          |
 +----------------------------------------+-----------+----------+----------+
 | top, own check (``make top-ir-own``)   | P14       | 0.81%    | 0.81%    |
 | with each tile's current over its M6   |           |          |          |
 | stripes                                |           |          |          |
 +----------------------------------------+-----------+----------+----------+
-| tile                                   | T10       | 0.18%    | 0.17%    |
+| tile                                   | T11       | 0.23%    | 0.39%    |
 +----------------------------------------+-----------+----------+----------+
 
 Up to run P13 sign-off counted each memory at its Liberty power plus the estimate
@@ -290,10 +290,10 @@ synchronizer stage then takes its scan input. A load and unload runs as follows:
 The rule for ``scan_en`` is needed because it reaches the test enables of 1,732 clock
 gates in each tile (run T9) and 1,302 at the top (run P12), and every scan flip-flop,
 and neither mode times it. Flat timing measures its latest arrival at all 119,766 test
-enables of the block: 2,609.5 ps at SS and 1,409.0 ps at FF (run F6), well inside the
+enables of the block: 2,923.7 ps at SS and 1,501.4 ps at FF (run F10), well inside the
 10 ns. It also checks the hold of every test enable for a change 300 ps after the edge
-of the pin's own clock, with 147.3 ps to spare at FF and 171.3 ps at SS (run F7). The
-least time after the edge is 152.7 ps at FF, set by the line-edge flip-flops of the top
+of the pin's own clock, with 132.1 ps to spare at FF and 147.7 ps at SS (run F10). The
+least time after the edge is 167.9 ps at FF, set by the line-edge flip-flops of the top
 on ``clk_line``. ``make scan-shift``
 shifts a pattern through all 18 chains of the routed netlists in simulation and
 compares every bit.
@@ -348,8 +348,9 @@ Known limitations
 Release 1.0 (commit ``8af8b04``) is signed off at the tile (runs T9 and release 1.0)
 and not at the top, whose static drop failed while sign-off counted each memory twice.
 With each memory counted once, runs T10 and P14 sign off both levels on the same
-layouts, and release 1.1 (commit ``2d66c86``) is signed off at both levels. The open
-items are:
+layouts, and release 1.1 (commit ``2d66c86``) is signed off at both levels. Release 1.2
+(commit ``ea47101``, layouts T11 and P16) is signed off at both levels and passes flat
+timing through both. The open items are:
 
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one
@@ -365,10 +366,12 @@ items are:
   extraction (72.2 ps and 157.7 ps on the same layouts). Release 1.2's layouts (T11 and
   P16) read 71.9 ps of clk_line skew and at most 79.6 ps of clock-path slew there (run
   F10).
+* The tile's static drop on VSS reads 0.39% against its 0.4% share (run T11), at one
+  clock buffer of the tile's ``clk_core`` tree.
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
   It must change only while both clocks are stopped, or at least 300 ps after the last
   edge and at least one shift period before the next edge. Only the project's flat
-  timing checks the two times (run F7).
+  timing checks the two times (run F10).
 
 These figures are estimates:
 

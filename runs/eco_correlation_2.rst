@@ -33,7 +33,7 @@ leaf, the chain of BUFx4 cells delays the tiles' trunk after its port buffer
     clock: clk_line 3 balance buffers on the tiles' trunk for -111.0/-59.0 ps (slow aim -83.0), 8.6 ps left
 
 The tiles' ``clk_line`` pins then arrive at 340 to 352 ps at SS in flat timing, over
-the 280 ps that the clock budget gave the top's part; the specification now gives
+the 280 ps that the clock budget gave the top's part. The specification now gives
 ``clk_line`` 360 ps there, with the reason. Insertion to the latest leaf stays within
 595 ps.
 
@@ -184,16 +184,16 @@ at port ends, where the flow reads worse than sign-off:
   timer credits no clock reconvergence between the launch register and the output's
   reference pin where sign-off's does. The worst output at the top has 94.1 ps of setup
   at SS in sign-off and 60.3 ps in the flow (``out_data[7]``), and 109.8 ps of hold at FF
-  in sign-off and 94.0 ps in the flow (``out_data[21]``); in the tile they fill the worst
+  in sign-off and 94.0 ps in the flow (``out_data[21]``). In the tile they fill the worst
   100 at FF setup, over 140 ps. The ECO stage's 4 ps aim touches none of them.
 
-The comparison scripts are not part of the project; the figures above are from their
+The comparison scripts are not part of the project. The figures above are from their
 runs on the layouts named.
 
 Not done
 --------
 
 * The tile's setup at SS fell from +58.8 ps (T9) to +20.9 ps (T11) with the new
-  constraints; the cause was not traced beyond global placement, which already differs.
-* The line-edge registers' own tree spreads over 64 ps at SS; a shallower tree along
+  constraints. The cause was not traced beyond global placement, which already differs.
+* The line-edge registers' own tree spreads over 64 ps at SS. A shallower tree along
   the strips was not built.
