@@ -101,7 +101,7 @@ top's drop runs take every tile at that figure.
 | top, sign-off's model with each tile's | P16       | 1.45%    | 1.18%    |
 | current on its centre line             |           |          |          |
 +----------------------------------------+-----------+----------+----------+
-| top, own check (``make top-ir-own``)   | P14       | 0.81%    | 0.81%    |
+| top, own check (``make top-ir-own``)   | P16       | 0.86%    | 0.88%    |
 | with each tile's current over its M6   |           |          |          |
 | stripes                                |           |          |          |
 +----------------------------------------+-----------+----------+----------+
@@ -358,8 +358,8 @@ timing through both. The open items are:
   The book builder must then recover the number by other means.
 * Sign-off's static-drop model puts each tile's whole current on the one vertical line
   through the tile's centre, which no tile draws. It reads 1.45% on VDD at the top (run
-  P14), and the project's own check (``make top-ir-own``), which spreads each tile's
-  current over its M6 stripes by the tile's power map, reads 0.81%.
+  P16), and the project's own check (``make top-ir-own``), which spreads each tile's
+  current over its M6 stripes by the tile's power map, reads 0.86% (release 1.2).
 * Flat timing on sign-off's own parasitics of both levels (probe F8) read clk_line
   skew of 101.3 ps at SS against 100 ps and clock-path slews up to 199.2 ps on the
   top's clk_line tree of release 1.1, whose flat timing had read the router's

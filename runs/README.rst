@@ -144,4 +144,4 @@ release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, the t
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), die_2.png (P16 with T11, ``make top-die-picture``),
-top_clock_1.png (P16's clock nets, ``make top-clock-picture``), and the drop maps top_ir_1.png (P4), top_ir_2.png (P11) and top_ir_3.png (P14).
+top_clock_1.png (P16's clock nets, ``make top-clock-picture``), and the drop maps top_ir_1.png (P4), top_ir_2.png (P11), top_ir_3.png (P14) and top_ir_4.png (P16, the own check of release 1.2).

@@ -91,7 +91,8 @@ The project's own checks
 Flat timing in this release reads sign-off's own parasitics of both levels from the
 release runs, and its figures equal those of run F10.
 
-Not run from the clean folder: ``make views``, ``make power-reports`` and ``make
-top-ir-own``. The power reports in ``runs/power_*.txt`` were made on the same layouts
-at ``f5d00a0``, and the own drop check was last run on P14. Sign-off's DRC on other
-windows (``--seed``) was not run either.
+``make top-ir-own`` ran afterwards in the same folder and passed at 0.86% on VDD and
+0.88% on VSS, against 2.0%. Not run from the clean folder: ``make views`` and ``make
+power-reports``. The power reports in ``runs/power_*.txt`` were made on the same
+layouts at ``f5d00a0``. Sign-off's DRC on other windows (``--seed``) was not run
+either.
