@@ -855,7 +855,7 @@ detailed routing, a delay cell between the repeater and the half point of the ea
 side evens out the routed sides, chosen at both corners on extracted parasitics. The
 top's own registers take their trees from the same channel net, and a chain of BUFx4
 cells balances each register tree against the mean arrival of the tiles' leaves: on the
-register tree where it comes earlier (``clk_core``), on the trunk at its port buffer
+register tree where it comes earlier (``clk_core``), on the trunk ahead of its port buffer
 where it comes later (``clk_line``).
 
 Insertion is counted from the top's clock port at the slow corner, as the midpoint of
@@ -907,8 +907,8 @@ south edge strips, two levels of clock gates deep, and arrives about 110 ps afte
 tiles' mean leaf at the placement estimate. A tree for each strip from its own root came
 no earlier (north 515 to 565 ps, south 475 to 570 ps, against 502 to 579 ps for the
 single tree). Its chain therefore delays the tiles' trunk instead, three BUFx4 cells
-after the port, and the tiles' leaves fall inside the registers' range: flat timing
-reads the tile pins at 340 to 352 ps, the tiles' leaves at 496 to 518 ps and the top's
+between the port and the trunk's port buffer, and the tiles' leaves fall inside the
+registers' range. Flat timing reads the tile pins at 340 to 352 ps, the tiles' leaves at 496 to 518 ps and the top's
 line registers at 505 to 568 ps at SS, 71.9 ps of skew (run F10). That is why the tile
 pins of ``clk_line`` have 360 ps and not 280. The insertion to the latest leaf stays
 within 595 ps (568.2 ps), and the skew through both levels is then the register tree's

@@ -26,7 +26,7 @@ nets instead, the builder left the gated nets below the roots unbuffered (113.4 
 clock slew at a register), so that form was not used either.
 
 The fix balances the other way. Where a register tree comes later than the tiles' mean
-leaf, the chain of BUFx4 cells delays the tiles' trunk after its port buffer
+leaf, the chain of BUFx4 cells delays the tiles' trunk ahead of its port buffer
 (``flow/top/clock_tree.tcl``). The clock-tree stage of P16 prints::
 
     clock: clk_core 6 balance buffers on the register tree for +159.9/+122.8 ps (slow aim +152.9), 4.7 ps left
