@@ -16,6 +16,7 @@ all: bench
 -include checks/sim.mk
 -include checks/checks.mk
 -include checks/flat.mk
+-include checks/timers.mk
 -include checks/ir.mk
 -include checks/units.mk
 -include checks/release.mk
