@@ -187,8 +187,44 @@ at port ends, where the flow reads worse than sign-off:
   in sign-off and 94.0 ps in the flow (``out_data[21]``). In the tile they fill the worst
   100 at FF setup, over 140 ps. The ECO stage's 4 ps aim touches none of them.
 
-The comparison scripts are not part of the project. The figures above are from their
-runs on the layouts named.
+``make timer-compare`` makes this table (``checks/timers.mk``). For each level it runs the
+stage's set-up on the level's ``final.odb`` with the parasitics of its whole sign-off run,
+lists every end's worst slack at each corner, and compares sign-off's worst 100 ends of
+each check with ``timing/MODE/CORNER/sta.tsv`` of the same run. Run on T11 and P16 (the
+layouts, views and sign-off runs of release 1.2, given by ``TIMER_INPUT``), it took about 20 s
+for both levels and printed the figures of the table above to the hundredth of a ps::
+
+    Level Mode   Check  Corner   Ends  Within 2 ps  Flow minus sign-off (ps)  Verdict
+    tile  func   setup  SS        100           89  -2.22 .. +0.06            pass
+    tile  func   hold   FF        100          100  -0.07 .. +0.22            pass
+    tile  func   hold   SS        100           95  -2.30 .. +0.06            pass
+    tile  func   setup  FF        100           67  -15.99 .. +1.19           pass
+    tile  shift  hold   FF        100          100  -0.07 .. +0.22            pass
+    tile  shift  hold   SS        100           95  -2.30 .. +0.06            pass
+    top   func   setup  SS        100          100  -0.65 .. +0.02            pass
+    top   func   hold   FF        100          100  -0.07 .. +0.03            pass
+    top   func   hold   SS        100          100  -0.02 .. +0.10            pass
+    top   func   setup  FF        100          100  -0.39 .. -0.22            pass
+    top   shift  hold   FF        100          100  -0.07 .. +0.03            pass
+    top   shift  hold   SS        100          100  -0.02 .. +0.10            pass
+
+The shift mode's hold agrees as closely as the functional mode's. Shift setup is not
+compared, because the flow's constraints time the scan paths at the functional period
+and drop the scan ports' setup, while sign-off's shift mode times them at 10 ns.
+
+A level fails where one of sign-off's worst 100 ends of a check is missing from the
+flow's reports, or where the flow reads it more optimistic than sign-off by more than
+the level's allowance. The top's allowance is its stage's aim of 4 ps, so that an end
+which the stage leaves at its aim cannot miss in sign-off. The tile's stage aims at
+zero, and the tile is allowed the 2 ps within which the timers are said to agree. The
+flow's excess over sign-off was at most 0.10 ps at the top and 1.19 ps in the tile. A
+report that is missing or has a line that cannot be read fails too.
+``make timer-compare-bad`` shows both failures on the tile, first with the flow's report
+at SS lacking sign-off's worst setup end, then with that end 10 ps worse in a copy of
+sign-off's report::
+
+    timers_missing_end: caught: timers: tile func setup SS: FAIL, u_body.u_alloc.next_block[0]$_SDFFE_PP0P_/D (20.87 ps in sign-off) is missing from the flow's reports
+    timers_optimistic_end: caught: timers: tile func setup SS: FAIL, u_body.u_alloc.next_block[0]$_SDFFE_PP0P_/D reads 9.95 ps more optimistic in the flow than in sign-off (20.83 against 10.87 ps), over the allowance of 2 ps
 
 Not done
 --------
@@ -197,3 +233,7 @@ Not done
   constraints. The cause was not traced beyond global placement, which already differs.
 * The line-edge registers' own tree spreads over 64 ps at SS. A shallower tree along
   the strips was not built.
+* The tile's stage aims at zero, so its allowance of 2 ps in ``make timer-compare``
+  does not guarantee that an end which the stage leaves at its aim passes sign-off. On
+  T11 the stage read setup +20.8 ps and hold +6.9 ps at worst and passed the routed
+  layout on unchanged.
