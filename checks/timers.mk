@@ -37,7 +37,8 @@ $(foreach level,$(TIMER_LEVELS),$(TIMERS)/$(level)/session.hash): $(TIMERS)/%/se
 	done
 	@test "$(call flat_layout,$(TIMER_INPUT)/$*/final.def)" = "$(call flat_layout,$(TIMER_INPUT)/signoff/$*/layout/final.def)" \
 	  || { echo "timers: sign-off's parasitics of $* come from another layout than $(TIMER_INPUT)/$*/final.def"; exit 1; }
-	$(call hash,$(call timer_layout,$*) $(timer_views_$*) $(call timer_spefs,$*) $(timer_scripts))
+	$(call hash,$(call timer_layout,$*) $(timer_views_$*) $(call timer_spefs,$*) $(timer_scripts) \
+	  constraints/$*_flow.sdc constraints/$*_common.sdc)
 
 # The stage's margins and output database enter its set-up, but nothing in it before its first summary
 # reads the margins or writes the database.
