@@ -106,6 +106,11 @@ ECO_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)-route/parasitics
 ECO_SETTINGS = setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN) spef $(ECO_SPEF_DIR)
 ECO = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
+# The tile's stage aims 2 ps above zero, the most by which its timer may read an end more optimistic
+# than sign-off (make timer-compare).
+$(BUILD)/tile/eco.hash $(BUILD)/tile/final.odb: ECO_SETUP_MARGIN = 2
+$(BUILD)/tile/eco.hash $(BUILD)/tile/final.odb: ECO_HOLD_MARGIN = 2
+
 $(B)/final.odb: $(B)/eco.hash | $(B)/route.odb $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef)
 	$(REPAIR) $(ECO) IN=$(B)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(B)/eco.log 2>&1
 	@grep "eco:" $(B)/eco.log

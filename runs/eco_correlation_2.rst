@@ -215,8 +215,10 @@ and drop the scan ports' setup, while sign-off's shift mode times them at 10 ns.
 A level fails where one of sign-off's worst 100 ends of a check is missing from the
 flow's reports, or where the flow reads it more optimistic than sign-off by more than
 the level's allowance. The top's allowance is its stage's aim of 4 ps, so that an end
-which the stage leaves at its aim cannot miss in sign-off. The tile's stage aims at
-zero, and the tile is allowed the 2 ps within which the timers are said to agree. The
+which the stage leaves at its aim cannot miss in sign-off. The tile is allowed the 2 ps
+within which the timers are said to agree, and its stage aims at 2 ps from the layouts
+after T11 on (it aimed at zero before, and read setup +20.8 ps and hold +6.9 ps at worst
+on T11, so it passed that layout on unchanged). The
 flow's excess over sign-off was at most 0.10 ps at the top and 1.19 ps in the tile. A
 report that is missing or has a line that cannot be read fails too.
 ``make timer-compare-bad`` shows both failures on the tile, first with the flow's report
@@ -233,7 +235,3 @@ Not done
   constraints. The cause was not traced beyond global placement, which already differs.
 * The line-edge registers' own tree spreads over 64 ps at SS. A shallower tree along
   the strips was not built.
-* The tile's stage aims at zero, so its allowance of 2 ps in ``make timer-compare``
-  does not guarantee that an end which the stage leaves at its aim passes sign-off. On
-  T11 the stage read setup +20.8 ps and hold +6.9 ps at worst and passed the routed
-  layout on unchanged.
