@@ -143,7 +143,7 @@ estimate_parasitics -placement
 # repair at both corners
 repair_design
 set_opt_config -close_reachable 1 -effort high
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

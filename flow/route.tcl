@@ -14,7 +14,7 @@ set reports [file rootname $::env(OUT)]
 global_route -congestion_iterations 50 -verbose -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

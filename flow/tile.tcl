@@ -39,6 +39,10 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_skew_limit 40
 set clock_slew_limit 40
 set hold_margin 6
+# Setup repair ahead of detailed routing keeps 30 ps in hand. Aimed at zero, the tile's margin at
+# sign-off followed how far the scan enable's at-speed paths, which only the flow times, missed
+# after placement, since their repair resizes cells across the whole die.
+set setup_margin 30
 
 # routing and fill
 set route_time_limit 1800
