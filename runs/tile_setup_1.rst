@@ -76,8 +76,9 @@ more design area, and was not taken through sign-off.
 Results
 -------
 
-The rebuilt tile was judged by a partial sign-off run (``--only parasitics,timing``).
-Slack is sign-off's, in ps.
+The rebuilt tile was judged by a partial sign-off run (``--only parasitics,timing``), in
+which parasitics, slack, electrical (the 100 ps clock-path limit included), corners,
+clocks, sdc, constrained and exceptions passed. Slack is sign-off's, in ps.
 
 +-------------------------------+---------------+---------------+---------------+
 | Figure                        | T9            | T11           | Rebuilt       |
@@ -96,6 +97,8 @@ Slack is sign-off's, in ps.
 | design area, router (um2)     | 15,309 (53%)  | 15,221 (53%)  | 15,294 (53%)  |
 +-------------------------------+---------------+---------------+---------------+
 | SLVT share of cells           | 11.4%         | 8.6%          | 11.9%         |
++-------------------------------+---------------+---------------+---------------+
+| clk_core latency / skew, SS   | 219.4 / 33.4  | 210.3 / 29.8  | 209.7 / 33.6  |
 +-------------------------------+---------------+---------------+---------------+
 
 The worst ends are now the timestamp inputs (``ts_value[6]`` into ``u_ingress0.stamp[6]``
