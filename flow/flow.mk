@@ -44,7 +44,9 @@ $(B)/global_place.hash: $(B)/scan_swap.hash FORCE
 	$(call hash,$< flow/global_place.tcl $(VIEWS))
 $(B)/scan_stitch.hash: $(B)/global_place.hash FORCE
 	$(call hash,$< flow/scan_stitch.tcl $(VIEWS))
-$(B)/place.hash: $(B)/scan_stitch.hash FORCE
+$(B)/spares.hash: $(B)/scan_stitch.hash FORCE
+	$(call hash,$< flow/spares.tcl flow/spare_group.txt $(VIEWS))
+$(B)/place.hash: $(B)/spares.hash FORCE
 	$(call hash,$< flow/place.tcl $(VIEWS))
 $(B)/clock_tree.hash: $(B)/place.hash FORCE
 	$(call hash,$< flow/clock_tree.tcl $(VIEWS))
@@ -74,8 +76,11 @@ $(B)/global_place.odb: $(B)/global_place.hash | $(B)/scan_swap.odb
 $(B)/scan_stitch.odb: $(B)/scan_stitch.hash | $(B)/global_place.odb
 	$(STAGE) IN=$(B)/global_place.odb OUT=$@ $(PNR) flow/scan_stitch.tcl > $(B)/scan_stitch.log 2>&1
 	@grep "scan:" $(B)/scan_stitch.log
-$(B)/place.odb: $(B)/place.hash | $(B)/scan_stitch.odb
-	$(STAGE) IN=$(B)/scan_stitch.odb OUT=$@ $(PNR) flow/place.tcl > $(B)/place.log 2>&1
+$(B)/spares.odb: $(B)/spares.hash | $(B)/scan_stitch.odb
+	$(STAGE) IN=$(B)/scan_stitch.odb OUT=$@ $(PNR) flow/spares.tcl > $(B)/spares.log 2>&1
+	@grep "spares:" $(B)/spares.log
+$(B)/place.odb: $(B)/place.hash | $(B)/spares.odb
+	$(STAGE) IN=$(B)/spares.odb OUT=$@ $(PNR) flow/place.tcl > $(B)/place.log 2>&1
 	@grep "place:" $(B)/place.log
 
 # clock tree and routing repair setup and hold at the slow and fast corners together

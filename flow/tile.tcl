@@ -27,6 +27,12 @@ set clock_layers M4-M6
 set signal_rc_layers {M3 M4}
 set clock_rc_layer M5
 
+# spare cells
+# Every logic cell lies within reach of a group. The grid's pitch equals the reach, so a slot's corner
+# lies 21 um from its centre, which leaves room for moving each group onto the logic and off the memories.
+set spare_reach 30.0
+set spare_pitch 30.0
+
 # placement
 set place_density 0.62
 set scan_flop_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

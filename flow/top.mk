@@ -34,7 +34,9 @@ $(T)/global_place.hash: $(T)/scan_swap.hash FORCE
 	$(call hash,$< flow/top/global_place.tcl $(TOP_VIEWS))
 $(T)/scan_stitch.hash: $(T)/global_place.hash FORCE
 	$(call hash,$< flow/top/scan_stitch.tcl $(TOP_VIEWS))
-$(T)/place.hash: $(T)/scan_stitch.hash FORCE
+$(T)/spares.hash: $(T)/scan_stitch.hash FORCE
+	$(call hash,$< flow/spares.tcl flow/spare_group.txt $(TOP_VIEWS))
+$(T)/place.hash: $(T)/spares.hash FORCE
 	$(call hash,$< flow/top/place.tcl $(TOP_VIEWS) $(TOP_HOOKS))
 $(T)/clock_tree.hash: $(T)/place.hash FORCE
 	$(call hash,$< flow/top/clock_tree.tcl flow/top/tile_clocks.tcl $(TOP_VIEWS))
@@ -70,8 +72,11 @@ $(T)/global_place.odb: $(T)/global_place.hash | $(T)/scan_swap.odb
 $(T)/scan_stitch.odb: $(T)/scan_stitch.hash | $(T)/global_place.odb
 	$(TOP_STAGE) IN=$(T)/global_place.odb OUT=$@ $(PNR) flow/top/scan_stitch.tcl > $(T)/scan_stitch.log 2>&1
 	@grep "scan:" $(T)/scan_stitch.log
-$(T)/place.odb: $(T)/place.hash | $(T)/scan_stitch.odb
-	$(TOP_STAGE) IN=$(T)/scan_stitch.odb OUT=$@ $(PNR) flow/top/place.tcl > $(T)/place.log 2>&1
+$(T)/spares.odb: $(T)/spares.hash | $(T)/scan_stitch.odb
+	$(TOP_STAGE) LEVEL=top IN=$(T)/scan_stitch.odb OUT=$@ $(PNR) flow/spares.tcl > $(T)/spares.log 2>&1
+	@grep "spares:" $(T)/spares.log
+$(T)/place.odb: $(T)/place.hash | $(T)/spares.odb
+	$(TOP_STAGE) IN=$(T)/spares.odb OUT=$@ $(PNR) flow/top/place.tcl > $(T)/place.log 2>&1
 	@grep -E "place:|GRT-904" $(T)/place.log | cut -c 1-300
 
 # clock tree and routing repair at the slow and fast corners together

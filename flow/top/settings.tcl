@@ -24,6 +24,14 @@ set line_pin_layer M5
 # scan, the top's own chains on clk_core and clk_line
 set top_chains {clk_core 16 clk_line 17}
 
+# spare cells
+# groups along the spine and both edge strips, whose line-edge registers they serve, with a slot's
+# corner 43 um from its centre in the spine (half of 80 um along it and half its height), and one more
+# beside each named unit
+set spare_reach 45.0
+set spare_pitch 80.0
+set spare_units {merge u_arbiter.* vote u_vote.* decoder u_host.*}
+
 # placement
 set place_density 0.55
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
