@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from spare_cells import REASON, idle_spare
+
 
 def read_settings(path):
     settings = {}
@@ -139,6 +141,19 @@ def main():
             if pin == "SI":
                 joined.add(inst)
     flops = [m.group(1) for m in re.finditer(r"^-\s+(\S+)\s+SDFH\w+", "\n".join(sections(text, "COMPONENTS")), re.M)]
+    placed = {}
+    for item in sections(text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)", item)
+        if match:
+            placed[match.group(1)] = match.group(2)
+    clock_pins = {}
+    for net in nets:
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net)
+        for inst, pin in pins:
+            if pin == "CLK":
+                clock_pins[inst] = pins
+    spares = [f for f in flops if idle_spare(f, clock_pins.get(f, []), placed)]
+    flops = [f for f in flops if f not in spares]
     loose = [f for f in flops if f not in joined]
     if not flops:
         failures.append("no scan flops")
@@ -175,6 +190,8 @@ def main():
                 failures.append("%s has a shape on M%s" % (section.lower(), layer))
                 break
 
+    if spares:
+        print("floorplan: %d spare scan flops left out (%s)" % (len(spares), REASON))
     for failure in failures:
         print("floorplan: FAIL " + failure)
     print("floorplan: core %.2f x %.2f um, utilization %.3f, %d macros, %d scan flops, %d failures"

@@ -3,6 +3,7 @@ import re
 import sys
 
 from floorplan_check import sections
+from spare_cells import REASON, idle_spare
 
 PASS_THROUGH = ("BUF", "HB", "INV")
 
@@ -43,6 +44,8 @@ def main():
             for pin in pins:
                 net_of[pin] = match.group(1)
         flops = [name for name, master in masters.items() if master.startswith(("DFF", "SDF", "ASYNC_DFF"))]
+        spares = {name for name in flops if idle_spare(name, pins_of.get(net_of.get((name, "CLK")), []), masters)}
+        flops = [name for name in flops if name not in spares]
         if not flops or not net_of:
             failures.append("%s: no flip-flops or no nets" % path)
             continue
@@ -76,6 +79,8 @@ def main():
                                                        " x %d" % copies if copies > 1 else ""))
         if ungated:
             figures[-1] += ", such as not %s" % ungated[0].replace("\\", "")
+        if spares:
+            figures[-1] += ", %d spare flops left out (%s)" % (len(spares), REASON)
 
     # the limit holds for the whole design
     share = 100.0 * total[0] / total[1] if total[1] else 0.0

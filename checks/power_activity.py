@@ -3,6 +3,7 @@ import re
 import sys
 
 from floorplan_check import sections
+from spare_cells import REASON, idle_spare
 
 
 def read_activity(path):
@@ -41,9 +42,23 @@ def main():
         print("power activity: FAIL %s has no components or pins" % args.def_file)
         return 1
 
+    # clock nets of the idle spare flops, which the runs cannot reach
+    masters = {}
+    for item in components:
+        match = re.match(r"-\s+(\S+)\s+(\S+)", item)
+        if match:
+            masters[match.group(1)] = match.group(2)
+    clock_pins = {}
+    for net in sections(text, "NETS"):
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net)
+        for inst, pin in pins:
+            if pin == "CLK":
+                clock_pins[inst] = pins
+
     # register outputs by the register's name, gate outputs by the wrapper's clock
     rows = []
     flops = 0
+    spares = 0
     missing = []
     for item in components:
         match = re.match(r"-\s+(\S+)\s+(\S+)", item)
@@ -51,7 +66,9 @@ def main():
             continue
         name, master = match.groups()
         plain = name.replace("\\", "")
-        if master.startswith(("DFF", "SDF", "ASYNC_DFF")):
+        if master.startswith(("DFF", "SDF", "ASYNC_DFF")) and idle_spare(name, clock_pins.get(name, []), masters):
+            spares += 1
+        elif master.startswith(("DFF", "SDF", "ASYNC_DFF")):
             flops += 1
             signal = re.sub(r"\$_\w+_$", "", plain)
             found = nets.get(prefix + signal)
@@ -83,8 +100,9 @@ def main():
     with open(args.out, "w") as out:
         for kind, name, duty, density in rows:
             out.write("%s %s %.6f %.6g\n" % (kind, name, duty, density))
-    print("power activity: %s %d of %d registers and %d input ports annotated"
-          % (args.scope or "top", flops - len(missing), flops, ports))
+    print("power activity: %s %d of %d registers and %d input ports annotated%s"
+          % (args.scope or "top", flops - len(missing), flops, ports,
+             ", %d spare flops left out (%s)" % (spares, REASON) if spares else ""))
     return 0
 
 

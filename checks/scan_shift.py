@@ -9,6 +9,8 @@ import sys
 import time
 from pathlib import Path
 
+from spare_cells import REASON, idle_spare
+
 OUTPUT_PINS = {"QN", "Q", "Y", "GCLK", "CON", "SN", "H", "L"}
 VT_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
 
@@ -300,14 +302,29 @@ def trace_all(modules, top):
 
 def unchained_flops(modules, chains_of):
     found = []
+    spares = []
     for name in chains_of:
         on_chain = {flop for chain in chains_of[name] for flop in chain.flops}
-        for cell, instance, _ in modules[name].instances:
-            if cell_kind(cell) == "scan" and instance not in on_chain:
+        masters = {instance: cell for cell, instance, _ in modules[name].instances}
+        pins_of = {}
+        for cell, instance, pins in modules[name].instances:
+            for pin, bits in pins.items():
+                for bit in bits:
+                    pins_of.setdefault(bit, []).append((instance, pin))
+        for cell, instance, pins in modules[name].instances:
+            plain = cell.split("_ASAP7")[0]
+            if cell_kind(cell) != "scan" and not plain.startswith("DFF"):
+                continue
+            if instance in on_chain:
+                continue
+            clock_pins = [entry for bit in pins.get("CLK", []) for entry in pins_of.get(bit, [])]
+            if idle_spare(instance, clock_pins, masters):
+                spares.append(f"{name}/{instance}")
+            elif cell_kind(cell) == "scan":
                 found.append(f"{name}/{instance}")
-            elif cell.split("_ASAP7")[0].startswith("DFF"):
+            else:
                 found.append(f"{name}/{instance} ({cell}, no scan input)")
-    return found
+    return found, spares
 
 
 # cell models for the simulator, written at run time from the kit's files
@@ -406,7 +423,7 @@ def main():
     if args.top not in chains_of:
         raise CheckError(f"{args.top} has no scan_out port")
     chains = chains_of[args.top]
-    stray = unchained_flops(modules, chains_of)
+    stray, spares = unchained_flops(modules, chains_of)
 
     longest = max(chain.length for chain in chains)
     cycles = longest + args.margin
@@ -442,6 +459,8 @@ def main():
     for chain in chains:
         print(f"{chain.index:>5} {chain.length:>6} {chain.inversions:>10}  {outcome[chain.index]}")
     failed = [index for index, text in outcome.items() if not text.startswith("pass")]
+    if spares:
+        print(f"scan shift: {len(spares)} spare flops on no chain, left out ({REASON}), first {spares[0]}")
     if stray:
         print(f"scan shift: {len(stray)} flops on no chain, first {stray[0]}")
     if failed or stray:
