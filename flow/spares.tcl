@@ -187,7 +187,21 @@ set logic [lmap cell $logic {
     set nearest
 }]
 
-# a point in each slot that holds at least as many logic cells as a group, at their centroid
+# Repair and the clock tree add cells after this stage, anywhere in the rows, so the rows themselves
+# are sampled too, every 2 um along them and every fourth row.
+set samples {}
+dict for {index pieces} $row_pieces {
+    if {$index % 4} continue
+    set y [expr {$row_base + ($index + 0.5) * $row_height}]
+    foreach piece $pieces {
+        lassign $piece x0 x1
+        for {set x [expr {$x0 + 1.0}]} {$x < $x1} {set x [expr {$x + 2.0}]} { lappend samples [list $x $y row] }
+    }
+}
+
+# A point in each slot. A band of one row of slots (the top's spine and strips) keeps its points evenly
+# spaced at its middle height. In a taller band (the tile's core) a point goes to the centroid of its
+# slot's logic where the slot holds at least as many logic cells as a group, else to the centroid of its rows.
 set targets {}
 foreach band $bands {
     lassign $band bx0 by0 bx1 by1
@@ -196,21 +210,29 @@ foreach band $bands {
     set slot_width [expr {($bx1 - $bx0) / $columns}]
     set slot_height [expr {($by1 - $by0) / $rows}]
     set slots {}
-    foreach cell $logic {
-        lassign $cell x y
+    foreach point [concat $logic $samples] {
+        lassign $point x y name
         if {$x < $bx0 || $x > $bx1 || $y < $by0 || $y > $by1} continue
         set column [expr {min($columns - 1, int(($x - $bx0) / $slot_width))}]
         set row [expr {min($rows - 1, int(($y - $by0) / $slot_height))}]
-        dict lappend slots [list $row $column] $cell
+        dict lappend slots [list $row $column [expr {$name eq "row"}]] $point
     }
     foreach key [lsort -dictionary [dict keys $slots]] {
-        set cells [dict get $slots $key]
-        if {[llength $cells] < [dict size $roles]} continue
-        lappend targets [list {*}[centroid $cells] {}]
+        lassign $key row column sampled
+        set points [dict get $slots $key]
+        if {$rows == 1} {
+            if {$sampled} { lappend targets [list [expr {$bx0 + ($column + 0.5) * $slot_width}] [expr {($by0 + $by1) / 2.0}] {}] }
+        } elseif {!$sampled && [llength $points] >= [dict size $roles]} {
+            lappend targets [list {*}[centroid $points] {}]
+        } elseif {$sampled && (![dict exists $slots [list $row $column 0]] ||
+                [llength [dict get $slots [list $row $column 0]]] < [dict size $roles])} {
+            lappend targets [list {*}[centroid $points] {}]
+        }
     }
 }
 
-# one more point at the centroid of each named unit in every band that holds a tenth of its cells
+# each named unit, in every band that holds a tenth of its cells, is served by a point within a quarter
+# pitch of its centroid there, or else gets one more point at that centroid
 if {[info exists spare_units]} {
     foreach {unit pattern} $spare_units {
         set members [lmap cell $logic { if {![string match $pattern [lindex $cell 2]]} continue; set cell }]
@@ -223,7 +245,21 @@ if {[info exists spare_units]} {
                 set cell
             }]
             if {[llength $inside] < 0.1 * [llength $members]} continue
-            lappend targets [list {*}[centroid $inside] $unit]
+            lassign [centroid $inside] ux uy
+            set nearest -1
+            set distance 1e9
+            for {set index 0} {$index < [llength $targets]} {incr index} {
+                lassign [lindex $targets $index] tx ty
+                if {hypot($tx - $ux, $ty - $uy) < $distance} {
+                    set distance [expr {hypot($tx - $ux, $ty - $uy)}]
+                    set nearest $index
+                }
+            }
+            if {$distance <= $spare_pitch / 4.0} {
+                lset targets $nearest 2 [string trim "[lindex $targets $nearest 2] $unit"]
+            } else {
+                lappend targets [list $ux $uy $unit]
+            }
         }
     }
 }
@@ -237,7 +273,7 @@ foreach target $targets {
     lappend placed [list {*}$spot $unit]
 }
 
-# logic beyond reach gets a group at the centroid of the uncovered cells around the farthest one
+# logic or rows beyond reach get a group at the centroid of the uncovered points around the farthest one
 proc nearest_distances {cells points} {
     set result {}
     foreach cell $cells {
@@ -253,7 +289,7 @@ proc nearest_distances {cells points} {
 }
 set added 0
 while 1 {
-    set distances [nearest_distances $logic $placed]
+    set distances [nearest_distances [concat $logic $samples] $placed]
     lassign [lindex $distances 0] worst wx wy wname
     if {$worst <= $spare_reach} break
     set near [lmap entry $distances {
@@ -262,9 +298,12 @@ while 1 {
         list $x $y
     }]
     set spot [free_spot {*}[centroid $near] $spare_reach]
-    if {$spot eq "" || [incr added] > 20} { error "spares: $wname stays [format %.1f $worst] um from every group" }
+    if {$spot eq "" || [incr added] > 20} {
+        error "spares: [format "%s at %.1f %.1f um" $wname $wx $wy] stays [format %.1f $worst] um from every group"
+    }
     lappend placed [list {*}$spot ""]
-    puts [format "spare group added at %.2f %.2f um for %d cells beyond reach around %s" {*}$spot [llength $near] $wname]
+    puts [format "spare group added at %.2f %.2f um for %d points beyond reach around %s at %.2f %.2f um" {*}$spot \
+        [llength $near] $wname $wx $wy]
 }
 if {[llength $placed] > 100} { error "spares: [llength $placed] groups, more than two digits can number" }
 
@@ -354,6 +393,22 @@ foreach entry $placed {
     $low setDoNotTouch 1
     $high setDoNotTouch 1
 
+    # Legalization keeps cells outside a fence's group out of the fence, so a group whose centre falls in
+    # one joins it.
+    set fence ""
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {[microns [$box xMin]] <= $x && $x <= [microns [$box xMax]] && [microns [$box yMin]] <= $y && $y <= [microns [$box yMax]]} {
+                set fence [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    if {$fence ne ""} {
+        foreach inst [$block getInsts] {
+            if {[string match ${prefix}_* [$inst getName]]} { $fence addInst $inst }
+        }
+    }
+
     # the unit with the most cells around the group
     set count 0
     set owners {}
@@ -367,9 +422,11 @@ foreach entry $placed {
     if {[dict size $owners]} {
         set owner [lindex [lsort -stride 2 -index 1 -integer -decreasing $owners] 0]
     }
-    if {$unit ne ""} { set owner "$unit ($owner)" }
-    puts [format "spare group %s at %.2f %.2f um, %d logic cells within %.1f um, mostly %s" \
+    set line [format "spare group %s at %.2f %.2f um, %d logic cells within %.1f um, mostly of %s" \
         $prefix $x $y $count [expr {$spare_pitch / 2.0}] $owner]
+    if {$unit ne ""} { append line ", for $unit" }
+    if {$fence ne ""} { append line ", in fence [$fence getName]" }
+    puts $line
     incr number
 }
 global_connect
@@ -387,7 +444,7 @@ foreach inst [$block getInsts] {
 lassign [lindex [nearest_distances $logic $placed] 0] worst wx wy wname
 set cells [expr {[llength $logic] + $spare_cells}]
 set area [expr {$logic_area + $number * $group_area}]
-puts [format "spares: %d groups of %d cells (%d for cells beyond reach), %d cells with %d flip-flops, %.1f%% of %d cells\
+puts [format "spares: %d groups of %d cells (%d for points beyond reach), %d cells with %d flip-flops, %.1f%% of %d cells\
  and %.1f%% of %.0f um2; worst logic cell %.1f um from a group (reach %.0f um), %s" $number [dict size $roles] $added \
     $spare_cells $spare_flops [expr {100.0 * $spare_cells / $cells}] $cells [expr {100.0 * $number * $group_area / $area}] \
     $area $worst $spare_reach $wname]

@@ -25,9 +25,9 @@ set line_pin_layer M5
 set top_chains {clk_core 16 clk_line 17}
 
 # spare cells
-# groups along the spine and both edge strips, whose line-edge registers they serve, with a slot's
-# corner 43 um from its centre in the spine (half of 80 um along it and half its height), and one more
-# beside each named unit
+# groups evenly along the spine and both edge strips, whose line-edge registers they serve, with a slot's
+# corner 42 um from its centre in the spine (half of 79 um along it and half its height); a named unit
+# takes the group within a quarter pitch of its centroid, or one more there
 set spare_reach 45.0
 set spare_pitch 80.0
 set spare_units {merge u_arbiter.* vote u_vote.* decoder u_host.*}
