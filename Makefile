@@ -15,6 +15,7 @@ all: bench
 -include model/model.mk
 -include checks/sim.mk
 -include checks/checks.mk
+-include checks/spares.mk
 -include checks/flat.mk
 -include checks/timers.mk
 -include checks/ir.mk

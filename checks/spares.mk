@@ -1,0 +1,27 @@
+# spare groups of both levels, read from the final layouts in BUILD, which stay as they are
+# Every output goes to SPARES_OUT, so that a layout of another folder can be checked where it lies.
+SPARES_OUT ?= $(BUILD)
+SPARE_GROUP ?= flow/spare_group.txt
+SPARES_TILE_LIMIT ?= 30
+SPARES_TOP_LIMIT ?= 60
+SPARES_TILE_NETLIST ?= $(BUILD)/tile/views/arb_tile.v
+SPARES_TOP_NETLIST = $(SPARES_OUT)/top/spares.v
+
+spares_check = $(PYTHON) checks/spares_check.py --groups $(SPARE_GROUP) --lef-dir $(ASAP7_LEF)
+SPARES_TILE = --level tile --def $(BUILD)/tile/final.def --netlist $(SPARES_TILE_NETLIST) --limit $(SPARES_TILE_LIMIT)
+SPARES_TOP = --level top --def $(BUILD)/top/final.def --netlist $(SPARES_TOP_NETLIST) --limit $(SPARES_TOP_LIMIT) \
+	--lef $(BUILD)/tile/views/arb_tile.lef
+
+.PHONY: spares-check
+
+# The top's flow keeps no netlist, so the top's is written here from its final database, as for hand-off.
+# Both levels are checked even when one fails.
+spares-check:
+	@mkdir -p $(SPARES_OUT)/tile $(SPARES_OUT)/top
+	@rm -f $(SPARES_TOP_NETLIST)
+	-LEVEL=top TOP=arb_top TILE_VIEWS=$(BUILD)/tile/views IN=$(BUILD)/top/final.odb OUT=$(SPARES_TOP_NETLIST) \
+	  $(PNR) flow/views_netlist.tcl > $(SPARES_OUT)/top/spares.v.log 2>&1
+	@failed=0; \
+	$(spares_check) $(SPARES_TILE) > $(SPARES_OUT)/tile/spares.txt 2>&1 || failed=1; \
+	$(spares_check) $(SPARES_TOP) > $(SPARES_OUT)/top/spares.txt 2>&1 || failed=1; \
+	cat $(SPARES_OUT)/tile/spares.txt $(SPARES_OUT)/top/spares.txt; exit $$failed
