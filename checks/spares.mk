@@ -6,13 +6,14 @@ SPARES_TILE_LIMIT ?= 30
 SPARES_TOP_LIMIT ?= 60
 SPARES_TILE_NETLIST ?= $(BUILD)/tile/views/arb_tile.v
 SPARES_TOP_NETLIST = $(SPARES_OUT)/top/spares.v
+SPARES_BAD = $(SPARES_OUT)/spares_bad
 
 spares_check = $(PYTHON) checks/spares_check.py --groups $(SPARE_GROUP) --lef-dir $(ASAP7_LEF)
 SPARES_TILE = --level tile --def $(BUILD)/tile/final.def --netlist $(SPARES_TILE_NETLIST) --limit $(SPARES_TILE_LIMIT)
 SPARES_TOP = --level top --def $(BUILD)/top/final.def --netlist $(SPARES_TOP_NETLIST) --limit $(SPARES_TOP_LIMIT) \
 	--lef $(BUILD)/tile/views/arb_tile.lef
 
-.PHONY: spares-check
+.PHONY: spares-check spares-check-bad
 
 # The top's flow keeps no netlist, so the top's is written here from its final database, as for hand-off.
 # Both levels are checked even when one fails.
@@ -25,3 +26,11 @@ spares-check:
 	$(spares_check) $(SPARES_TILE) > $(SPARES_OUT)/tile/spares.txt 2>&1 || failed=1; \
 	$(spares_check) $(SPARES_TOP) > $(SPARES_OUT)/top/spares.txt 2>&1 || failed=1; \
 	cat $(SPARES_OUT)/tile/spares.txt $(SPARES_OUT)/top/spares.txt; exit $$failed
+
+# copies of the tile's final DEF, one without a spare gate and one with a gate's input off its tie net
+spares-check-bad: BAD = $(SPARES_BAD)
+spares-check-bad:
+	@mkdir -p $(SPARES_BAD)
+	$(PYTHON) tests/cases/spares_bad.py $(BUILD)/tile/final.def $(SPARES_BAD)
+	$(call caught_on_bad_input,spare_removed,$(spares_check) $(subst $(BUILD)/tile/final.def,$(SPARES_BAD)/spare_removed.def,$(SPARES_TILE)),.*missing from the DEF)
+	$(call caught_on_bad_input,input_open,$(spares_check) $(subst $(BUILD)/tile/final.def,$(SPARES_BAD)/input_open.def,$(SPARES_TILE)),.*input .* open)
