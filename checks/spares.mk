@@ -13,7 +13,7 @@ SPARES_TILE = --level tile --def $(BUILD)/tile/final.def --netlist $(SPARES_TILE
 SPARES_TOP = --level top --def $(BUILD)/top/final.def --netlist $(SPARES_TOP_NETLIST) --limit $(SPARES_TOP_LIMIT) \
 	--lef $(BUILD)/tile/views/arb_tile.lef
 
-.PHONY: spares-check spares-check-bad
+.PHONY: spares-check spares-check-bad spares-picture
 
 # The top's flow keeps no netlist, so the top's is written here from its final database, as for hand-off.
 # Both levels are checked even when one fails.
@@ -34,3 +34,11 @@ spares-check-bad:
 	$(PYTHON) tests/cases/spares_bad.py $(BUILD)/tile/final.def $(SPARES_BAD)
 	$(call caught_on_bad_input,spare_removed,$(spares_check) $(subst $(BUILD)/tile/final.def,$(SPARES_BAD)/spare_removed.def,$(SPARES_TILE)),.*missing from the DEF)
 	$(call caught_on_bad_input,input_open,$(spares_check) $(subst $(BUILD)/tile/final.def,$(SPARES_BAD)/input_open.def,$(SPARES_TILE)),.*input .* open)
+
+# each level with its groups, their reach and the logic beyond it
+spares-picture:
+	@mkdir -p $(SPARES_OUT)/tile $(SPARES_OUT)/top
+	$(PYTHON) checks/spares_picture.py --def $(BUILD)/tile/final.def --lef-dir $(ASAP7_LEF) \
+	  --limit $(SPARES_TILE_LIMIT) --out $(SPARES_OUT)/tile/spares.png
+	$(PYTHON) checks/spares_picture.py --def $(BUILD)/top/final.def --lef-dir $(ASAP7_LEF) --lef $(BUILD)/tile/views/arb_tile.lef \
+	  --limit $(SPARES_TOP_LIMIT) --out $(SPARES_OUT)/top/spares.png
