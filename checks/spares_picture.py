@@ -111,7 +111,7 @@ def main():
     height = int(args.width * frame.height() / frame.width())
     view.save_image(args.out, args.width, height)
     print(f"spares picture: {layout['design']} {width_um:.1f} um wide, {len(boxes)} groups with a reach of "
-          f"{args.limit:g} um, {beyond} logic cells beyond every reach, drawn to {args.out} ({args.width} x {height})")
+          f"{args.limit:g} um, {beyond} logic cell{'s' if beyond != 1 else ''} beyond every reach, drawn to {args.out} ({args.width} x {height})")
 
 
 if __name__ == "__main__":
