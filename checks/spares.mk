@@ -5,12 +5,11 @@ SPARE_GROUP ?= flow/spare_group.txt
 SPARES_TILE_LIMIT ?= 30
 SPARES_TOP_LIMIT ?= 60
 SPARES_TILE_NETLIST ?= $(BUILD)/tile/views/arb_tile.v
-SPARES_TOP_NETLIST = $(SPARES_OUT)/top/spares.v
 SPARES_BAD = $(SPARES_OUT)/spares_bad
 
 spares_check = $(PYTHON) checks/spares_check.py --groups $(SPARE_GROUP) --lef-dir $(ASAP7_LEF)
-SPARES_TILE = --level tile --def $(BUILD)/tile/final.def --netlist $(SPARES_TILE_NETLIST) --limit $(SPARES_TILE_LIMIT)
-SPARES_TOP = --level top --def $(BUILD)/top/final.def --netlist $(SPARES_TOP_NETLIST) --limit $(SPARES_TOP_LIMIT) \
+spares_tile = --level tile --def $(1) --netlist $(SPARES_TILE_NETLIST) --limit $(SPARES_TILE_LIMIT)
+SPARES_TOP = --level top --def $(BUILD)/top/final.def --netlist $(SPARES_OUT)/top/spares.v --limit $(SPARES_TOP_LIMIT) \
 	--lef $(BUILD)/tile/views/arb_tile.lef
 
 .PHONY: spares-check spares-check-bad spares-picture
@@ -19,11 +18,11 @@ SPARES_TOP = --level top --def $(BUILD)/top/final.def --netlist $(SPARES_TOP_NET
 # Both levels are checked even when one fails.
 spares-check:
 	@mkdir -p $(SPARES_OUT)/tile $(SPARES_OUT)/top
-	@rm -f $(SPARES_TOP_NETLIST)
-	-LEVEL=top TOP=arb_top TILE_VIEWS=$(BUILD)/tile/views IN=$(BUILD)/top/final.odb OUT=$(SPARES_TOP_NETLIST) \
+	@rm -f $(SPARES_OUT)/top/spares.v
+	-LEVEL=top TOP=arb_top TILE_VIEWS=$(BUILD)/tile/views IN=$(BUILD)/top/final.odb OUT=$(SPARES_OUT)/top/spares.v \
 	  $(PNR) flow/views_netlist.tcl > $(SPARES_OUT)/top/spares.v.log 2>&1
 	@failed=0; \
-	$(spares_check) $(SPARES_TILE) > $(SPARES_OUT)/tile/spares.txt 2>&1 || failed=1; \
+	$(spares_check) $(call spares_tile,$(BUILD)/tile/final.def) > $(SPARES_OUT)/tile/spares.txt 2>&1 || failed=1; \
 	$(spares_check) $(SPARES_TOP) > $(SPARES_OUT)/top/spares.txt 2>&1 || failed=1; \
 	cat $(SPARES_OUT)/tile/spares.txt $(SPARES_OUT)/top/spares.txt; exit $$failed
 
@@ -32,8 +31,8 @@ spares-check-bad: BAD = $(SPARES_BAD)
 spares-check-bad:
 	@mkdir -p $(SPARES_BAD)
 	$(PYTHON) tests/cases/spares_bad.py $(BUILD)/tile/final.def $(SPARES_BAD)
-	$(call caught_on_bad_input,spare_removed,$(spares_check) $(subst $(BUILD)/tile/final.def,$(SPARES_BAD)/spare_removed.def,$(SPARES_TILE)),.*missing from the DEF)
-	$(call caught_on_bad_input,input_open,$(spares_check) $(subst $(BUILD)/tile/final.def,$(SPARES_BAD)/input_open.def,$(SPARES_TILE)),.*input .* open)
+	$(call caught_on_bad_input,spare_removed,$(spares_check) $(call spares_tile,$(SPARES_BAD)/spare_removed.def),.*missing from the DEF)
+	$(call caught_on_bad_input,input_open,$(spares_check) $(call spares_tile,$(SPARES_BAD)/input_open.def),.*input .* open)
 
 # each level with its groups, their reach and the logic beyond it
 spares-picture:
