@@ -62,6 +62,40 @@ foreach net [$block getNets] {
 }
 puts "clock: $repeaters repeaters on long runs of the register trees"
 
+# The builder leaves a clock gate with few sinks unbuffered, and gates of the top drive sinks across
+# the spine, whose clock pins then broke sign-off's 60 ps slew limit at TT (P11). The ECO stage once
+# buffered them after its hold repair, and such a buffer cost three scan paths 12 ps of hold at FF.
+# Sinks beyond the reach now get a buffer on each side here, ahead of balancing and repair, placed
+# towards them but near enough to the gate that its own net stays within the reach.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [pin_centre $output] gate_x gate_y
+    set sides {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [pin_centre $term] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) <= $clock_gate_reach} continue
+        dict lappend sides [expr {$x > $gate_x ? "east" : "west"}] [list $term $x $y]
+    }
+    dict for {side sinks} $sides {
+        set pins [lmap sink $sinks { string cat [[[lindex $sink 0] getInst] getName] / [[[lindex $sink 0] getMTerm] getName] }]
+        set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+        set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
+        set distance [expr {abs($mean_x - $gate_x) + abs($mean_y - $gate_y)}]
+        set share [expr {min(1.0, $clock_gate_buffer_reach / $distance)}]
+        set x [expr {$gate_x + ($mean_x - $gate_x) * $share}]
+        set y [expr {$gate_y + ($mean_y - $gate_y) * $share}]
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $pins] -location [list $x $y] \
+            -buffer_name gate_repeater_$gate_buffers -net_name gate_repeater_${gate_buffers}_net
+        incr gate_buffers
+    }
+}
+puts "clock: $gate_buffers buffers for clock gates' sinks beyond $clock_gate_reach um"
+
 # trunk cells are fixed on the nearest site and the other cells give way
 proc fix_on_site {inst x y} {
     global block dbu

@@ -34,6 +34,9 @@ set spare_units {merge u_arbiter.* vote u_vote.* decoder u_host.*}
 
 # placement
 set place_density 0.55
+# registers of a counter kept in one box, and the share of that box that they and their carry logic fill
+set counters {reply_drops u_host.reply_drops*}
+set counter_fill 0.15
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -46,6 +49,10 @@ set clock_buffer_distance 80
 set clock_spacing_reach 60
 set clock_run_limit 90
 set clock_run_band 20
+# distance from a clock gate beyond which its sinks get a buffer of their own, and how far from the
+# gate that buffer stands at most
+set clock_gate_reach 40.0
+set clock_gate_buffer_reach 20.0
 set trunk_buffer BUFx24_ASAP7_75t_L
 # The width tables of M4 to M7 hold no double width (M6 and M7 go from 0.032 um to 0.16 um), and the
 # router draws a rule of another width at the least width and drops its spacing as well. The trunks
