@@ -182,10 +182,25 @@ proc mean_latency {pins} {
     expr {$sum / [llength $pins]}
 }
 
+# Idle spare cells (spare_gNN_ROLE) hold their clock pins on their group's tie net. They take no
+# clock, so their clock inputs are counted apart.
+proc idle_spare_pin {name} {
+    if {![string match spare_g* [lindex [split $name /] end-1]]} { return 0 }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    expr {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]}
+}
+
 # every clock input of a register, clock gate or memory, found by the cells and not by the clocks
 set clock_inputs [dict create]
+set spare_inputs 0
 foreach pin [all_registers -clock_pins] {
-    dict set clock_inputs [get_full_name $pin] "register clock pins"
+    set name [get_full_name $pin]
+    if {[idle_spare_pin $name]} {
+        incr spare_inputs
+        continue
+    }
+    dict set clock_inputs $name "register clock pins"
 }
 set memory_filter [join [lmap macro $macros { string cat "ref_name == " $macro }] " || "]
 foreach {filter kind} [list "ref_name =~ ICG*" "clock gate inputs" $memory_filter "memory clock pins"] {
@@ -201,7 +216,12 @@ foreach {filter kind} [list "ref_name =~ ICG*" "clock gate inputs" $memory_filte
             dict set clock_ports $ref [lsort -unique $ports]
         }
         foreach port [dict get $clock_ports $ref] {
-            dict set clock_inputs [get_full_name $cell]/$port $kind
+            set name [get_full_name $cell]/$port
+            if {[idle_spare_pin $name]} {
+                incr spare_inputs
+                continue
+            }
+            dict set clock_inputs $name $kind
         }
     }
 }
@@ -328,7 +348,8 @@ foreach name [dict keys $clock_inputs] {
     if {![dict exists $judged $name] && [incr unreached] <= 20} { puts $report "on no clock tree: $name" }
 }
 if {$unreached} { error "flat timing: $unreached clock inputs of registers, clock gates and memories lie on no clock tree" }
-puts $report "every one of [dict size $clock_inputs] clock inputs of registers, clock gates and memories lies on a judged tree\n"
+puts $report "every one of [dict size $clock_inputs] clock inputs of registers, clock gates and memories lies on a judged tree"
+puts $report "$spare_inputs clock inputs of idle spares left out (spare, no clock, in no chain)\n"
 
 # scan_en, which neither mode times: it must reach every test enable within the shift period
 # less a setup allowance. Its case value is taken off last, since that changes every path above.
