@@ -1043,7 +1043,127 @@ The design has full scan with 18 chains. Tile ``t`` has chain ``2t`` on ``clk_co
 and chain ``2t + 1`` on ``clk_line``. The top's own registers form chain 16 on
 ``clk_core`` and chain 17 on ``clk_line``, which holds the line capture registers.
 ``scan_en`` is shared. The RTL ties every ``scan_out`` to 0, and the chains are
-stitched by placement after the first global placement.
+stitched by placement after the first global placement. Spare flip-flops are in no
+chain.
+
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later change can be made in the
+metal layers alone. Every group holds the same 21 cells with tie cells of its own, and
+takes 2.92 um\ :sup:`2`. The cells are RVT unless the table names another flavour.
+
++--------------------------+-----------------------------+-------+------------------------------------------+
+| Roles                    | Cell                        | Cells | Use                                      |
++==========================+=============================+=======+==========================================+
+| ``tielo``, ``tiehi``     | ``TIELOx1``, ``TIEHIx1``,   | 2     | the group's constants, in the flavour of |
+|                          | LVT                         |       | the design's own ties                    |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``inv0``, ``inv1``,      | ``INVx1`` (2), ``INVx2``    | 3     | inversion                                |
+| ``inv2``                 |                             |       |                                          |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``buf0``, ``buf1``,      | ``BUFx2`` (2), ``BUFx4``    | 3     | buffering and delay                      |
+| ``buf2``                 |                             |       |                                          |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``nand2``, ``nor2``,     | ``NAND2x1``, ``NOR2x1``,    | 4     | two-input functions                      |
+| ``and2``, ``or2``        | ``AND2x2``, ``OR2x2``       |       |                                          |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``aoi22``, ``oai22``     | ``AOI22x1``, ``OAI22x1``    | 2     | four-input and-or functions              |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``xor2``                 | ``XOR2x2``                  | 1     | parity and comparison                    |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``ao22``                 | ``AO22x1``                  | 1     | with an inverter, the 2:1 multiplexer    |
+|                          |                             |       | that the kit lacks                       |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``ao32``                 | ``AO32x1``                  | 1     | the design's most used complex gate      |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``dff0``, ``dff1``       | ``SDFHx1``                  | 2     | the design's flip-flop, a plain one with |
+|                          |                             |       | ``SE`` and ``SI`` low                    |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``dffr``                 | ``DFFASRHQNx1``             | 1     | the kit's flip-flop with asynchronous    |
+|                          |                             |       | set and reset                            |
++--------------------------+-----------------------------+-------+------------------------------------------+
+| ``icg``                  | ``ICGx2``, LVT              | 1     | the design's clock gate                  |
++--------------------------+-----------------------------+-------+------------------------------------------+
+
+A spare is named ``spare_gNN_ROLE``, where ``NN`` numbers the groups of a level from
+``00``, by rows of slots from the south and from the west within a row. Its pins are
+connected as follows:
+
++------------------------------------------+------------------------------------------------+
+| Pins                                     | Net                                            |
++==========================================+================================================+
+| every input, clock pins included         | ``spare_gNN_lo``, driven by                    |
+|                                          | ``spare_gNN_tielo``                            |
++------------------------------------------+------------------------------------------------+
+| ``SETN`` and ``RESETN`` of ``dffr``      | ``spare_gNN_hi``, driven by                    |
+|                                          | ``spare_gNN_tiehi``                            |
++------------------------------------------+------------------------------------------------+
+| every output but those of the tie cells  | none                                           |
++------------------------------------------+------------------------------------------------+
+
+No spare output is loaded, so no spare switches and no path through a spare is timed.
+The gates, the tie cells and both tie nets are dont_touch, so that repair neither
+buffers a tie net nor resizes or removes a spare. The three flip-flops are left free,
+because the tree builder stops on a dont_touch flip-flop. Spares take no clock and are
+in no scan chain.
+
+The flow places the groups in a stage of its own between the scan stitch and placement.
+Each group goes as a cluster of four rows, about 3 by 1.1 um, to a point on free
+standard-cell area, clear of memories, tiles, their halos and placement blockages, and
+placement's legalization fits its cells into the rows. The points are chosen as follows:
+
+* Each band of rows is cut into slots at about the level's pitch. In the tile's core a
+  point goes to the centroid of its slot's logic, or to the centroid of the slot's rows
+  where the slot holds fewer logic cells than a group. Along the top's spine and edge
+  strips the points stand evenly spaced at the band's middle height, so the strip
+  groups lie among the line-edge registers.
+* At the top, the merge arbiter (``u_arbiter``), the vote (``u_vote``) and the
+  configuration decoder (``u_host``) each take the point within a quarter pitch of
+  their cells' centroid, or one more point there.
+* A group whose centre falls in a fence (the top's line-edge capture stages and the
+  timestamp box) joins the fence, so that legalization keeps it there.
+* Every logic cell, and every fourth row sampled each 2 um, must lie within the level's
+  reach of a point, and a point is added where they do not. The rows count as well as
+  the logic because repair and the clock tree add cells after this stage.
+
+The tile's pitch equals its reach, so a slot's corner lies 21 um from the slot's centre
+and the rest of the reach covers the move onto the logic and off the memories. The
+top's slots are 79.3 um long in the 30 um spine, so a corner lies 42 um from the slot's
+centre.
+
++-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
+| Level | Reach | Pitch | Groups | Spare cells           | Spare area (um\ :sup:`2`)  | Farthest   | Run |
+|       |       |       |        |                       |                            | logic cell |     |
++=======+=======+=======+========+=======================+============================+============+=====+
+| Tile  | 30 um | 30 um | 35     | 735 of 63,966 (1.15%) | 102.1 of 10,051 (1.02%)    | 25.6 um    | T12 |
++-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
+| Top   | 45 um | 80 um | 34     | 714 of 41,985 (1.70%) | 99.1 of 6,698 (1.48%)      | 42.1 um    | P17 |
++-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
+
+Cells and area are those of the level's standard cells less taps, fillers and decaps,
+spares included. The farthest logic cell is measured in the final layout, in a straight
+line from a cell's centre to the centre of the nearest group. Legalization moved no
+spare more than 2.4 um in the tile. At the top it moved the two groups at the middle
+of the edge strips by up to 7.9 um, where the clock ports' fixed buffers (north) and
+repair's large buffers (south) crowd the rows, and the others by at most 2.2 um.
+
+The project's checks that count flip-flops or clock inputs (gated flops, scan shift,
+the floorplan check, the activity annotation of the power reports and flat timing)
+take a cell named ``spare_gNN_ROLE`` whose clock pin lies on a tie net for an idle
+spare. They leave it out, print how many they left out with the reason (spare, no
+clock, in no chain), and judge the rest as before, so the share of flip-flops behind
+clock gates excludes the idle spares. A spare that a change has clocked counts as
+logic again. On T12 and P17 gated flops left out 105 spare flip-flops a tile and 102 at
+the top, and flat timing left out 1,256 clock inputs.
+
+Sign-off needs no entry for the spares. Its structure, equiv, rtl, crossings,
+placement, grid, routing, lvs, parasitics, slack, clocks, electrical and constrained
+checks passed on the tile of run T12 and the top of run P17, with the same timed
+endpoints as before the spares (53,128 and 44,316), and the clocks check counted the
+top's 8,872 register clock pins without the spares. The other checks were not run on
+these layouts.
 
 
 Verification
