@@ -56,5 +56,23 @@ foreach file $::env(ACTIVITY) {
     puts $stream "annotated $annotated not found $missing"
     puts $stream "parasitics $parasitics"
     puts $stream "nets $net_count"
+
+    # spare cells, also listed one by one
+    # Their open outputs have no wire, so they count among the drivers without parasitics.
+    set spares [get_cells -quiet spare_*]
+    set spare_area 0.0
+    set open_outputs 0
+    foreach cell $spares {
+        set spare_area [expr {$spare_area + [get_property [get_property $cell liberty_cell] area]}]
+        foreach term [[[ord::get_db_block] findInst [get_full_name $cell]] getITerms] {
+            if {![$term isOutputSignal]} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} { incr open_outputs }
+        }
+    }
+    puts $stream [format "spare cells %d area %.4f open outputs %d" [llength $spares] $spare_area $open_outputs]
     close $stream
+    if {[llength $spares] > 0} {
+        report_power -instances $spares -digits 6 >> $report
+    }
 }

@@ -36,6 +36,8 @@ def read_power(path, spef):
     parasitics = None
     drivers = {}
     nets = None
+    spares = None
+    spare_rows = []
     for line in lines:
         words = line.split()
         if not words or re.fullmatch(r"-+", line.strip()):
@@ -62,6 +64,16 @@ def read_power(path, spef):
         if match:
             nets = int(match.group(1))
             continue
+        match = re.fullmatch(r"spare cells (\d+) area (\d+\.\d+) open outputs (\d+)", line.strip())
+        if match:
+            spares = (int(match.group(1)), float(match.group(2)), int(match.group(3)))
+            continue
+        if spares is not None and re.fullmatch(r"Internal\s+Switching\s+Leakage\s+Total", line.strip()):
+            continue
+        match = re.fullmatch(r"(%s)\s+(%s)\s+(%s)\s+(%s)\s+(spare_\S+)" % ((NUMBER,) * 4), line.strip())
+        if spares is not None and match:
+            spare_rows.append([float(value) * 1e3 for value in match.groups()[:4]])
+            continue
         raise InputError("%s: unparsed line: %s" % (path, line.strip()))
 
     for group in GROUPS:
@@ -74,13 +86,16 @@ def read_power(path, spef):
     if parasitics != spef:
         raise InputError("%s: parasitics from %s, not %s" % (path, parasitics, spef))
 
-    # Outputs that drive nothing, such as a full adder's unused CON, have no wire and so no parasitics.
-    # A file from another layout leaves far more drivers bare.
+    # Outputs that drive nothing, such as a full adder's unused CON or a spare cell's, have no wire and
+    # so no parasitics. A file from another layout leaves far more drivers bare.
     if set(drivers) != {"none", "partial"} or not nets:
         raise InputError("%s: no parasitic annotation counts" % path)
-    if drivers["partial"] > 0 or drivers["none"] > 0.02 * nets:
-        raise InputError("%s: %d drivers without parasitics and %d in part, of %d nets"
-                         % (path, drivers["none"], drivers["partial"], nets))
+    if spares is None or spares[2] > drivers["none"]:
+        raise InputError("%s: %s open spare outputs against %d drivers without parasitics"
+                         % (path, spares[2] if spares else "no count of", drivers["none"]))
+    if drivers["partial"] > 0 or drivers["none"] - spares[2] > 0.02 * nets:
+        raise InputError("%s: %d drivers without parasitics (%d of them open spare outputs) and %d in part, of %d nets"
+                         % (path, drivers["none"], spares[2], drivers["partial"], nets))
 
     figures = {
         "clock": sum(groups["Clock"][:2]),
@@ -89,6 +104,13 @@ def read_power(path, spef):
         "leakage": sum(groups[group][2] for group in ("Clock", "Sequential", "Combinational")),
         "macro": groups["Macro"][3],
     }
+    if spares is None or len(spare_rows) != spares[0]:
+        raise InputError("%s: %d rows of spare-cell power, not the %s that the report counts"
+                         % (path, len(spare_rows), spares[0] if spares else "line"))
+    figures["spare_cells"] = spares[0]
+    figures["spare_area"] = spares[1]
+    figures["spare_leakage"] = sum(row[2] for row in spare_rows)
+    figures["spare_power"] = sum(row[3] for row in spare_rows)
     figures["cells"] = sum(figures[key] for key in ("clock", "sequential", "combinational", "leakage"))
     expected = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
     if abs(figures["cells"] - expected) > 1e-3 + 1e-4 * abs(expected):
@@ -268,6 +290,21 @@ def main():
         rows.append(["top"] + ["%.3f" % levels["top"][key] for key in keys])
         rows.append(["design"] + ["%.3f" % (tiles[key] + levels["top"][key]) for key in keys])
         lines += table(["level", "clock_tree", "sequential", "combinational", "leakage", "total"], rows)
+
+        lines += ["", "Spare cells, counted in the rows above (mW)"]
+        spare_keys = ("spare_cells", "spare_area", "spare_leakage", "spare_power")
+        rows = [[tile, "%d" % levels[tile]["spare_cells"], "%.3f" % levels[tile]["spare_area"],
+                 "%.6f" % levels[tile]["spare_leakage"], "%.6f" % levels[tile]["spare_power"]] for tile in TILES]
+        spare_sums = {key: sum(levels[tile][key] for tile in TILES) for key in spare_keys}
+        rows.append(["tiles", "%d" % spare_sums["spare_cells"], "%.3f" % spare_sums["spare_area"],
+                     "%.6f" % spare_sums["spare_leakage"], "%.6f" % spare_sums["spare_power"]])
+        rows.append(["top", "%d" % levels["top"]["spare_cells"], "%.3f" % levels["top"]["spare_area"],
+                     "%.6f" % levels["top"]["spare_leakage"], "%.6f" % levels["top"]["spare_power"]])
+        rows.append(["design", "%d" % (spare_sums["spare_cells"] + levels["top"]["spare_cells"]),
+                     "%.3f" % (spare_sums["spare_area"] + levels["top"]["spare_area"]),
+                     "%.6f" % (spare_sums["spare_leakage"] + levels["top"]["spare_leakage"]),
+                     "%.6f" % (spare_sums["spare_power"] + levels["top"]["spare_power"])])
+        lines += table(["level", "cells", "area_um2", "leakage", "total"], rows)
 
         lines += ["", "SRAM (mW)"]
         rows = [[tile, "%d" % len(masters), "%.3f" % levels[tile]["sram_full"], "%.3f" % levels[tile]["sram_active"],
