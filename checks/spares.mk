@@ -3,7 +3,7 @@
 SPARES_OUT ?= $(BUILD)
 SPARE_GROUP ?= flow/spare_group.txt
 SPARES_TILE_LIMIT ?= 30
-SPARES_TOP_LIMIT ?= 60
+SPARES_TOP_LIMIT ?= 45
 SPARES_TILE_NETLIST ?= $(BUILD)/tile/views/arb_tile.v
 SPARES_BAD = $(SPARES_OUT)/spares_bad
 
