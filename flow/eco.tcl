@@ -116,6 +116,32 @@ proc far_gate_sinks {} {
     return $found
 }
 
+# Register clock pins over the slew that sign-off allows at TT, 60 ps, a corner that this stage does
+# not load. A leaf of the top's register tree read 71.4 ps at SS and 61.8 ps at TT (first run of P17),
+# so a clock buffer whose flip-flops or clock gates pass 65 ps at SS is swapped for the next larger
+# one. Buffers, memories and tiles on the net are not counted.
+set clock_pin_slew 65.0
+proc slow_clock_drivers {} {
+    global clock_pin_slew
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0.0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+                continue
+            }
+            if {[[$term getMTerm] getName] ne "CLK" || [[[$term getInst] getMaster] isBlock]} continue
+            set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$driver ne "" && $worst > $clock_pin_slew} { lappend found [list $driver $worst] }
+    }
+    return $found
+}
+
 # routed parasitics
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach corner $corners {
@@ -134,6 +160,9 @@ set before_counts [summarize before]
 set far_gates [far_gate_sinks]
 puts "eco: [llength $far_gates] clock gates reach sinks over $gate_reach um away"
 dict set before_counts reach [llength $far_gates]
+set slow_clocks [slow_clock_drivers]
+puts "eco: [llength $slow_clocks] clock drivers with sinks over $clock_pin_slew ps of slew"
+dict set before_counts clock_slew [llength $slow_clocks]
 
 if {[tcl::mathop::+ {*}[dict values $before_counts]] == 0} {
     set unrouted [count_unrouted]
@@ -166,13 +195,31 @@ foreach net [$block getNets] {
 remove_fillers
 set before [inventory]
 global_route -start_incremental
+
+# the next larger clock buffer for each slow clock net, or a note where there is none
+set resized_clocks 0
+foreach entry $slow_clocks {
+    lassign $entry driver worst
+    set master [[$driver getMaster] getName]
+    set next [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $master] + 1}]]
+    if {[lsearch -exact $clock_buffers $master] < 0 || $next eq ""} {
+        puts [format "eco: %s (%s) drives %.1f ps of clock slew and has no larger clock buffer" [$driver getName] $master $worst]
+        continue
+    }
+    set held_driver [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver swapMaster [[ord::get_db] findMaster $next]
+    $driver setDoNotTouch $held_driver
+    puts [format "eco: %s from %s to %s for %.1f ps of clock slew" [$driver getName] $master $next $worst]
+    incr resized_clocks
+}
 if {[dict get $before_counts slew] + [dict get $before_counts capacitance] > 0} {
     repair_design
 }
-if {[dict get $before_counts setup] > 0} {
+if {[dict get $before_counts setup] > 0 || $resized_clocks > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
-if {[dict get $before_counts hold] > 0} {
+if {[dict get $before_counts hold] > 0 || $resized_clocks > 0} {
     if {$::env(LEVEL) eq "top"} { unset_dont_use [get_lib_cells $hold_cells] }
     repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 }
@@ -312,6 +359,7 @@ write_db $::env(OUT)
 # timing afresh, after the database is written, since extraction drops the router's patches
 extract_parasitics -for_timing -ext_model_file $rules
 summarize after
+puts "eco: after, [llength [slow_clock_drivers]] clock drivers with sinks over $clock_pin_slew ps of slew"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports.paths.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $reports.paths.txt
 report_design_area
