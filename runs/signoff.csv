@@ -1,31 +1,31 @@
 name,figure,value
 tile,bench_delivered_pct,100
 tile,bench_offered_load_pct,100
-tile,cell_area_um2,9878.42
+tile,cell_area_um2,10091.1
 tile,core_area_um2,28897.3
 tile,die_area_um2,29651.5
 tile,excepted_endpoints,328
 tile,exceptions,8
-tile,hold_slack_ns,0.006988
+tile,hold_slack_ns,0.006926
 tile,max_delays_ns,10.8533
 tile,period_ns,0.8533
-tile,power_mw,29.8225
-tile,setup_slack_ns,0.020873
+tile,power_mw,30.0906
+tile,setup_slack_ns,0.049232
 tile,synth_cells,54689
 tile,timed_endpoints,53128
-tile,wire_length_um,482884
+tile,wire_length_um,479571
 top,bench_delivered_pct,100
 top,bench_offered_load_pct,100
-top,cell_area_um2,6756.59
+top,cell_area_um2,6562.27
 top,core_area_um2,280320
 top,die_area_um2,282902
 top,excepted_endpoints,108
 top,exceptions,6
-top,hold_slack_ns,0.007938
+top,hold_slack_ns,0.004635
 top,max_delays_ns,10.8533
 top,period_ns,0.8533
-top,power_mw,251.219
-top,setup_slack_ns,0.005482
-top,synth_cells,22916
+top,power_mw,252.757
+top,setup_slack_ns,0.005502
+top,synth_cells,22870
 top,timed_endpoints,44316
-top,wire_length_um,823621
+top,wire_length_um,842836
