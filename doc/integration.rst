@@ -299,6 +299,21 @@ shifts a pattern through all 18 chains of the routed netlists in simulation and
 compares every bit.
 
 
+Spare cells
+-----------
+
+Both levels hold groups of 21 spare cells for changes in the metal layers alone: 35
+groups in each tile and 33 at the top, 6,573 cells in the block (runs T12 and P17). The
+specification lists a group's cells and where the groups stand. Every spare is named
+``spare_gNN_ROLE``, its inputs lie on its group's tie nets ``spare_gNN_lo`` and
+``spare_gNN_hi``, and its outputs are open. The gates, tie cells and tie nets are
+dont_touch, so a later change must lift that on the cells that it wires in. The spare
+flip-flops take no clock and sit in no scan chain, so a change that clocks one also
+decides whether it joins a chain. ``make spares-check`` lists each group's cells, ties
+and the farthest logic cell from a group, and ``runs/tile_spares_1.png`` and
+``runs/top_spares_1.png`` show where the groups stand.
+
+
 Hand-off views
 --------------
 

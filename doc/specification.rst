@@ -839,6 +839,14 @@ edge at the spine. ``clk_core``, ``clk_line`` and both resets enter on the north
 the channel between columns 1 and 2, so the top's tree starts at the die centre and
 reaches the eight tile clock pins over equal paths.
 
+The spine's logic stands in boxes where a placement left alone could stretch one path.
+The timestamp counter has a 20 um box at the spine centre, so that its fan-out reaches
+every tile equally. The configuration decoder's ``reply_drops`` counter has a box at the
+mean place of its 32 registers after a first global placement, sized so that the
+registers fill 15% of it, and placement then runs again. Its reads pull each bit toward
+the reply word that carries it, and in one placement the counter spread over 140 um of
+the spine and its increment missed setup by 100 ps.
+
 
 Clock structure
 ---------------
@@ -915,6 +923,13 @@ within 595 ps (568.2 ps), and the skew through both levels is then the register 
 own spread. The root-gate enables that the tile's registers launch are launched and
 captured below the tile pin, so the later pin takes nothing from their cycle, and the
 line roots' enable from ``line_valid`` is captured later, which adds to its setup.
+
+The tree builder leaves a clock gate with few sinks unbuffered, and some of the top's
+gates drive registers spread along the spine. Sinks more than 40 um from their gate
+therefore get a BUFx12 of their own on each side, placed toward them but within 20 um
+of the gate, in the clock-tree stage before balancing and hold repair (14 buffers on
+run P17). The ECO stage still buffers any sink that is beyond that reach on the routed
+layout, but then after its own repair.
 
 Inside the tile, each clock pin feeds a short ungated trunk to the root gates at the
 middle of the spine edge. The stack of gates on ``clk_core`` is the tile root, one line
@@ -1017,6 +1032,14 @@ their supply pins on M6. The top routes signals up to M7, joins the tiles' M6 pi
 M7 straps, and carries power on M8 and M9. Bumps sit on M9 on a 50 um grid with VDD and
 VSS in a checkerboard, so bumps of one rail are 70.7 um apart. The top's supply sources
 are the bumps' footprints on the M9 straps.
+
+The tile's M5 and M6 straps run at a 2.7 um pitch. Where a row ends at a memory's halo or
+at the core's edge, its M1 and M2 rails can run up to a pitch past the last strap of one
+net, and where a strap pair straddles the halo's edge only the strap outside it is kept.
+A large cell at such a row end then draws its current along the 18 nm rails from one
+side. Every row end therefore gets an M5 strap of each net within 1.08 um, 23 in all
+(``runs/tile_ir_1.rst``). On run T12 the tile's drop is 0.18% on VDD and 0.17% on VSS,
+under a third of its 0.4% share (T11: 0.23% and 0.39%).
 
 The static-drop limit is 3% at 1.25 times full-load power. Drop scales with current, so
 at the full-load workload (all 32 lines at line rate with minimum frames) the limit is
@@ -1137,17 +1160,18 @@ centre.
 | Level | Reach | Pitch | Groups | Spare cells           | Spare area (um\ :sup:`2`)  | Farthest   | Run |
 |       |       |       |        |                       |                            | logic cell |     |
 +=======+=======+=======+========+=======================+============================+============+=====+
-| Tile  | 30 um | 30 um | 35     | 735 of 63,966 (1.15%) | 102.1 of 10,051 (1.02%)    | 25.6 um    | T12 |
+| Tile  | 30 um | 30 um | 35     | 735 of 64,375 (1.14%) | 102.1 of 10,091 (1.01%)    | 25.5 um    | T12 |
 +-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
-| Top   | 45 um | 80 um | 34     | 714 of 41,985 (1.70%) | 99.1 of 6,698 (1.48%)      | 42.1 um    | P17 |
+| Top   | 45 um | 80 um | 33     | 693 of 40,073 (1.73%) | 96.2 of 6,552 (1.47%)      | 42.0 um    | P17 |
 +-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
 
 Cells and area are those of the level's standard cells less taps, fillers and decaps,
 spares included. The farthest logic cell is measured in the final layout, in a straight
-line from a cell's centre to the centre of the nearest group. Legalization moved no
-spare more than 2.4 um in the tile. At the top it moved the two groups at the middle
-of the edge strips by up to 7.9 um, where the clock ports' fixed buffers (north) and
-repair's large buffers (south) crowd the rows, and the others by at most 2.2 um.
+line from a cell's centre to the centre of the nearest group (``make spares-check``).
+Between the spare stage and the final layout no spare moved more than 3.6 um in the
+tile (Manhattan distance). At the top the groups at the middle of the two edge strips
+moved by up to 8.9 um, where the clock ports' fixed buffers and repair's large buffers
+crowd the rows, and the others by at most 2.3 um.
 
 The project's checks that count flip-flops or clock inputs (gated flops, scan shift,
 the floorplan check, the activity annotation of the power reports and flat timing)
@@ -1155,8 +1179,8 @@ take a cell named ``spare_gNN_ROLE`` whose clock pin lies on a tie net for an id
 spare. They leave it out, print how many they left out with the reason (spare, no
 clock, in no chain), and judge the rest as before, so the share of flip-flops behind
 clock gates excludes the idle spares. A spare that a change has clocked counts as
-logic again. On T12 and P17 gated flops left out 105 spare flip-flops a tile and 102 at
-the top, and flat timing left out 1,256 clock inputs.
+logic again. On T12 and P17 gated flops left out 105 spare flip-flops a tile and 99 at
+the top, and flat timing (run F11) left out 1,252 clock inputs.
 
 Sign-off needs no entry for the spares. Its structure, equiv, rtl, crossings,
 placement, grid, routing, lvs, parasitics, slack, clocks, electrical and constrained

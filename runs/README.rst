@@ -86,6 +86,33 @@ reached or the figure was not taken.
 |     |       | clk_line chain on the     |           |      |          |          |           |                   |                        |
 |     |       | tiles' trunk              |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T12a| tile  | placement and tree of T11,| +41.4     | 0    | +7.0     | 0        | \-        | 15,294 design     | tile_setup_1.rst       |
+|     |       | 30 ps setup margin,       |           |      |          |          |           |                   |                        |
+|     |       | partial sign-off          |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T12b| tile  | rail-end straps, partial  | +26.6     | 0    | +8.2     | 0        | 0         | \-                | tile_ir_1.rst          |
+|     |       | sign-off                  |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T12 | tile  | GDS, whole sign-off, PASS,| +49.2     | 0    | +6.9     | 0        | 0         | 10,091 / 28,897   | base_1.rst             |
+|     |       | spares, setup margin,     |           |      |          |          |           |                   |                        |
+|     |       | rail-end straps           |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P17a| top   | GDS on T12 with spares,   | -100.1    | \-   | -3.8     | 0        | 0 (router)| \-                | base_1.rst             |
+|     |       | counter spread, FAIL in   |           |      |          |          |           |                   |                        |
+|     |       | the ECO stage (flow)      |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P17b| top   | counter box, ECO's gate   | -2.9      | \-   | -12.1    | 0        | 0 (router)| \-                | base_1.rst             |
+|     |       | buffer after its repair,  |           |      |          |          |           |                   |                        |
+|     |       | FAIL (flow)               |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P17c| top   | gate buffers in the tree  | +2.2 flow | \-   | +5.3 flow| 0        | \-        | die 282,902       | base_1.rst             |
+|     |       | stage, sign-off FAIL      |           |      |          |          |           |                   |                        |
+|     |       | clocks (61.8 ps at TT),   |           |      |          |          |           |                   |                        |
+|     |       | stopped before DRC        |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P17 | top   | GDS, whole sign-off, PASS,| +5.5      | 0    | +4.6     | 0        | 0         | die 282,902       | base_1.rst             |
+|     |       | spares, ECO clock slew    |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | R1  | both  | release 1.0 at 8af8b04,   | +58.8,    | 0    | +7.6,    | 0        | 0         | as T9 and P13     | release_1.rst          |
 |     |       | clean make signoff and    | +21.5     |      | +11.3    |          |           |                   |                        |
 |     |       | --release: tile PASS, top |           |      |          |          |           |                   |                        |
@@ -131,8 +158,12 @@ reached or the figure was not taken.
 |     |       | P16 on sign-off's         |           |      |          |          |           |                   |                        |
 |     |       | parasitics, pass          |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F11 | both  | flat timing of T12 and    | +3.7      | \-   | +4.7     | \-       | \-        | \-                | base_1.rst             |
+|     |       | P17 on sign-off's         |           |      |          |          |           |                   |                        |
+|     |       | parasitics, pass          |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
-T5 to T7, T9 to T11, P3, P4, P5 and P9 to P16 slack and hold are sign-off's, on parasitics that
+T5 to T7, T9 to T12, P3, P4, P5, P9 to P16 and P17 slack and hold are sign-off's, on parasitics that
 it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
 stage's own, on the flow's extraction. T1 to T4, P1 and P2 are the flow's own placed
 timing. F1 to F7 are the project's flat timing on the router's extraction, F8 a probe of it on sign-off's own parasitics of both levels (clk_line skew 101.3 ps at SS, clock-path slew up to 199.2 ps), and F9 and F10 flat timing as it now runs, on sign-off's parasitics (F9r one session of F9 with the port reference of the top's own registers). F6 adds scan_en's latest arrival at every test
@@ -140,8 +171,8 @@ enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold t
 change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
 top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14), in signoff_power_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
-release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, and the ECO stage in
+release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17 and F11 with the spare cells in base_1.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), die_2.png (P16 with T11, ``make top-die-picture``),
-top_clock_1.png (P16's clock nets, ``make top-clock-picture``), and the drop maps top_ir_1.png (P4), top_ir_2.png (P11), top_ir_3.png (P14) and top_ir_4.png (P16, the own check of release 1.2).
+top_clock_1.png (P16's clock nets, ``make top-clock-picture``), the drop maps top_ir_1.png (P4), top_ir_2.png (P11), top_ir_3.png (P14) and top_ir_4.png (P16, the own check of release 1.2), the tile's drop maps tile_ir_1.png (T11) and tile_ir_2.png (T12b), and the spare groups tile_spares_1.png (T12) and top_spares_1.png (P17, ``make spares-picture``).

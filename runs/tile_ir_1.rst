@@ -71,7 +71,7 @@ the cut pitches given for V6 and V8 do not apply here.
 Results
 -------
 
-The tile was rebuilt from commit ``bd618ba`` with ``make memory-views flow THREADS=8``
+The tile was rebuilt (run T12b) from commit ``05cf5cc`` with ``make memory-views flow THREADS=8``
 and judged by sign-off's drop check alone (``--only ir``, a partial run)::
 
     PASS  ir           2 of 2 items passed, 1413 s
@@ -79,7 +79,7 @@ and judged by sign-off's drop check alone (``--only ir``, a partial run)::
     drop/VSS 0.198 % (at most 0.4), 1.39 mV at clkbuf_leaf_80__012636_ (159.354, 24.3)
 
 +-----+------------------------------------------+------------------------------------------+
-| Net | T11                                      | Rebuilt with rail-end straps             |
+| Net | T11                                      | T12b, with rail-end straps               |
 +=====+==========================================+==========================================+
 | VDD | 0.234% (1.64 mV) at memory_clock_buffer_8| 0.180% (1.26 mV) at clkbuf_leaf_80       |
 +-----+------------------------------------------+------------------------------------------+
@@ -104,7 +104,7 @@ Sign-off's grid, routing, DRC and slack checks passed on the rebuilt tile in a s
 partial run (``--only grid,routing,drc,slack``). Worst slack at each stage:
 
 +---------------------------------------------+----------------+----------------+
-| Stage (worst of both clocks)                | T11            | Rebuilt        |
+| Stage (worst of both clocks)                | T11            | T12b           |
 +=============================================+================+================+
 | clock tree, setup / hold (flow)             | 16.3 / 5.9 ps  | 2.2 / 6.1 ps   |
 +---------------------------------------------+----------------+----------------+

@@ -76,12 +76,12 @@ more design area, and was not taken through sign-off.
 Results
 -------
 
-The rebuilt tile was judged by a partial sign-off run (``--only parasitics,timing``), in
+The rebuilt tile (run T12a) was judged by a partial sign-off run (``--only parasitics,timing``), in
 which parasitics, slack, electrical (the 100 ps clock-path limit included), corners,
 clocks, sdc, constrained and exceptions passed. Slack is sign-off's, in ps.
 
 +-------------------------------+---------------+---------------+---------------+
-| Figure                        | T9            | T11           | Rebuilt       |
+| Figure                        | T9            | T11           | T12a          |
 +===============================+===============+===============+===============+
 | setup / hold, func SS         | +58.8 / +21.4 | +20.9 / +26.8 | +41.4 / +21.9 |
 +-------------------------------+---------------+---------------+---------------+
@@ -113,5 +113,6 @@ Not checked
 
 Only parasitics and the timing group were run. The drop (T11 0.39% against 0.4%), power,
 placement and utilization as sign-off counts them, routing, DRC, LVS and equivalence were
-not run on the rebuilt tile, nor the top on it. The cause of the placement's sensitivity to
+not run on T12a, nor the top on it. Run T12 carries this fix with the spare cells and
+the rail-end straps and was signed off whole (``base_1.rst``). The cause of the placement's sensitivity to
 the clock-path limit inside the placer was not traced further.
