@@ -174,5 +174,5 @@ top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14),
 release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17 and F11 with the spare cells in base_1.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
-die of P11 with T9 merged), die_2.png (P16 with T11, ``make top-die-picture``),
+die of P11 with T9 merged), die_2.png (P16 with T11), die_3.png (P17 with T12, ``make top-die-picture``),
 top_clock_1.png (P16's clock nets, ``make top-clock-picture``), the drop maps top_ir_1.png (P4), top_ir_2.png (P11), top_ir_3.png (P14) and top_ir_4.png (P16, the own check of release 1.2), the tile's drop maps tile_ir_1.png (T11) and tile_ir_2.png (T12b), and the spare groups tile_spares_1.png (T12) and top_spares_1.png (P17, ``make spares-picture``).

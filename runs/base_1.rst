@@ -130,10 +130,12 @@ routed netlists (``power_*.txt``).
 +---------------------------------------+-------------------------+-------------------------+
 | flat skew SS, clk_core / clk_line     | 61.4 ps / 71.9 ps       | 82.3 ps / 58.2 ps       |
 +---------------------------------------+-------------------------+-------------------------+
-| standard cells at full load           | 157.1 mW                | see power_workload.txt  |
+| standard cells at full load, TT       | 157.1 mW                | 153.8 mW                |
 +---------------------------------------+-------------------------+-------------------------+
-| idle and partial, of full load        | 8.4%, 31.0%             | see power_idle.txt and  |
-|                                       |                         | power_partial.txt       |
+| idle and partial, of full load        | 8.4%, 31.0%             | 8.5%, 31.1%             |
++---------------------------------------+-------------------------+-------------------------+
+| spare cells, area and leakage at TT   | none                    | 6,573 cells, 913 um2,   |
+|                                       |                         | 0.002 mW                |
 +---------------------------------------+-------------------------+-------------------------+
 
 Figures that fell, with their causes:
@@ -152,6 +154,10 @@ Figures that fell, with their causes:
 * Tile power, 29.8 to 30.1 mW, and tile leakage, 0.128 to 0.167 mW. The 30 ps setup
   margin took the tile's SLVT share from 8.56% to 12.88%. The top's sign-off power and
   drop follow the tiles' (251.2 to 252.8 mW, drop up by 0.01 points).
+* Idle and partial, 8.4% and 31.0% to 8.5% and 31.1% of full load. Full load fell more
+  (157.1 to 153.8 mW) than the idle and partial runs did, mostly in the top's own clock
+  tree and sequential cells, so the ratios rose by 0.1 points. The split of that change
+  was not traced further.
 * Tile hold at SS and TT, by 4 ps each, with more setup repair ahead of it. Hold at FF,
   the binding corner, stays at +6.9 ps.
 
