@@ -62,4 +62,7 @@ for cell in list(layout.top_cells()):
 
 empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]
 print(f"gds: {replaced} cell layouts merged, {len(empty)} empty cells {' '.join(sorted(empty))}")
-layout.write(gds_file)
+# no write time in the library and cell headers, so that a rebuild gives the same file byte for byte
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)

@@ -125,5 +125,8 @@ empty = sorted(cell.name for cell in layout.each_cell()
 if empty:
     sys.exit("gds: cells without layout: " + " ".join(empty))
 
-layout.write(os.environ["OUT"])
+# no write time in the library and cell headers, so that a rebuild gives the same file byte for byte
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["OUT"], options)
 print(f"gds: {top.name} written to {os.environ['OUT']} with {layout.cells()} cells")
