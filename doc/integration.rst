@@ -139,17 +139,17 @@ goes to a capture register at the die edge on the block's own ``clk_line`` tree.
 Insertion is counted from the block's clock port at the slow corner, as the midpoint of
 the early and late arrival. A leaf is every flip-flop, every enable register of a root
 gate and every memory clock pin in both levels. The figures below are from flat timing
-of both levels on sign-off's parasitics (run F10, on the tile of T11 and the top of
-P16).
+of both levels on sign-off's parasitics (run F11, on the tile of T12 and the top of
+P17).
 
 +------------------------------------------+------------+--------------+--------------+
 | At the slow corner                       | Budget     | ``clk_core`` | ``clk_line`` |
 +==========================================+============+==============+==============+
-| insertion to the latest leaf             | 595 ps     | 517.9 ps     | 568.2 ps     |
+| insertion to the latest leaf             | 595 ps     | 542.0 ps     | 553.4 ps     |
 +------------------------------------------+------------+--------------+--------------+
-| skew over every leaf                     | 100 ps     | 61.4 ps      | 71.9 ps      |
+| skew over every leaf                     | 100 ps     | 82.3 ps      | 58.2 ps      |
 +------------------------------------------+------------+--------------+--------------+
-| mean arrival at the top's own registers, |            | 474.1 ps     | 549.1 ps     |
+| mean arrival at the top's own registers, |            | 490.5 ps     | 533.8 ps     |
 | from which the port budgets count        |            |              |              |
 +------------------------------------------+------------+--------------+--------------+
 
@@ -162,8 +162,8 @@ clock, not from the clock port. The constraints take as reference the register w
 arrival lies nearest that mean over all corners. At the chip level the block's ports
 must therefore be timed with its Liberty views, whose arcs include that arrival. The
 project's flat timing takes the same register, found from the top alone, and reports
-how far the top's mean lies from the mean of every register of the chip (0.7 ps on
-``clk_core`` and 30.9 ps on ``clk_line`` at SS in run F10).
+how far the top's mean lies from the mean of every register of the chip (7.2 ps on
+``clk_core`` and 10.6 ps on ``clk_line`` at SS in run F11).
 
 +--------------------------------+--------------+----------------+---------------+
 | Ports                          | Clock        | Latest (setup) | Earliest      |
@@ -290,10 +290,10 @@ synchronizer stage then takes its scan input. A load and unload runs as follows:
 The rule for ``scan_en`` is needed because it reaches the test enables of 1,732 clock
 gates in each tile (run T9) and 1,302 at the top (run P12), and every scan flip-flop,
 and neither mode times it. Flat timing measures its latest arrival at all 119,766 test
-enables of the block: 2,923.7 ps at SS and 1,501.4 ps at FF (run F10), well inside the
+enables of the block: 3,107.5 ps at SS and 1,693.8 ps at FF (run F11), well inside the
 10 ns. It also checks the hold of every test enable for a change 300 ps after the edge
-of the pin's own clock, with 132.1 ps to spare at FF and 147.7 ps at SS (run F10). The
-least time after the edge is 167.9 ps at FF, set by the line-edge flip-flops of the top
+of the pin's own clock, with 135.4 ps to spare at FF and 140.8 ps at SS (run F11). The
+least time after the edge is 164.6 ps at FF, set by the line-edge flip-flops of the top
 on ``clk_line``. ``make scan-shift``
 shifts a pattern through all 18 chains of the routed netlists in simulation and
 compares every bit.
@@ -365,7 +365,9 @@ and not at the top, whose static drop failed while sign-off counted each memory 
 With each memory counted once, runs T10 and P14 sign off both levels on the same
 layouts, and release 1.1 (commit ``2d66c86``) is signed off at both levels. Release 1.2
 (commit ``ea47101``, layouts T11 and P16) is signed off at both levels and passes flat
-timing through both. The open items are:
+timing through both. Release 1.3 (commit ``6778ab7``, layouts T12 and P17) adds the spare
+cells and is signed off at both levels, with flat timing passing (run F11). The open
+items are:
 
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one
@@ -380,13 +382,17 @@ timing through both. The open items are:
   top's clk_line tree of release 1.1, whose flat timing had read the router's
   extraction (72.2 ps and 157.7 ps on the same layouts). Release 1.2's layouts (T11 and
   P16) read 71.9 ps of clk_line skew and at most 79.6 ps of clock-path slew there (run
-  F10).
-* The tile's static drop on VSS reads 0.39% against its 0.4% share (run T11), at one
-  clock buffer of the tile's ``clk_core`` tree.
+  F10), and release 1.3's (T12 and P17) 58.2 ps and 82.3 ps (run F11).
+* The top keeps setup +5.5 ps at SS and hold +4.6 ps at FF (run P17), and flat timing
+  +3.7 ps and +4.7 ps (run F11). A change in the metal layers has that much to spend at
+  the top.
+* The tile passes DRC rule M4.S.2 only because none of sign-off's sampled windows covers
+  a memory's signal pin beside a supply pin of its own abstract. A real memory's layout
+  replaces the abstract there.
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
   It must change only while both clocks are stopped, or at least 300 ps after the last
   edge and at least one shift period before the next edge. Only the project's flat
-  timing checks the two times (run F10).
+  timing checks the two times (run F11).
 
 These figures are estimates:
 

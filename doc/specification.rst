@@ -984,7 +984,7 @@ clock gates in each tile (run T9) and every scan flip-flop, and neither mode tim
 The project's flat timing checks its latest arrival at every test enable against that
 period less 100 ps for setup, and its hold at every test enable for a change 300 ps
 after the edge of the pin's own clock at its port. The line-edge flip-flops of the top
-set the least time, 167.9 ps at FF (run F10), and 300 ps leaves 132 ps of it for
+set the least time, 164.6 ps at FF (run F11), and 300 ps leaves 135 ps of it for
 margin. The fake SRAMs need about 50 ps of
 hold on every input at every corner, so room is left for about five hold buffers per
 macro input. The project's own script measures insertion and skew on flat timing through
