@@ -30,8 +30,9 @@ are longer than release 1.2's:
 +---------------------------------------------+-----------+-------------------------------+
 | scan shift, tile                            | 7 min     | PASS                          |
 +---------------------------------------------+-----------+-------------------------------+
-| scan shift, top, four-state, flat timing    | \-        | not finished when this record |
-|                                             |           | was written                   |
+| scan shift, top, four-state, flat timing    | \-        | the top's scan shift had not  |
+|                                             |           | finished when this record was |
+|                                             |           | written                       |
 +---------------------------------------------+-----------+-------------------------------+
 
 The simulator took 7 minutes for the tile's scan shift, where release 1.2's took 3 s, and
@@ -79,6 +80,9 @@ SS +49.2 ps and +5.5 ps, hold at FF +6.9 ps and +4.6 ps, drop 0.18% and 0.17% in
 tile and 1.46% and 1.19% at the top. CI passed in 677 s from a clean checkout of
 ``3500d2b`` with an empty HOME.
 
-Not run from the clean folder: ``make views``, ``make power-reports``, ``make
+In the working folder, on the same layouts, four-state passed on the RTL and the netlist
+(6 s), and flat timing passed (run F11). The top's scan shift did not finish there
+either, since its make call was stopped by a time limit of 50 minutes while the release
+ran beside it. Not run from the clean folder: ``make views``, ``make power-reports``, ``make
 spares-check``, ``make timer-compare`` and ``make top-ir-own``. They ran in the working
 folder on the same layouts (``base_1.rst``, ``power_*.txt``).
