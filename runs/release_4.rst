@@ -12,6 +12,11 @@ both levels and judged them with the release bars::
 
     make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release
 
+It exited 2 after 10,679 s. Both sign-off runs passed, and the project's scan shift of
+the top failed on its time limit::
+
+    scan shift: FAIL, the simulation took over 3600 s, see build/simchecks/scan_top/sim.log
+
 The clean run started at 20:35 and used the machine alongside other work, so its times
 are longer than release 1.2's:
 
@@ -30,15 +35,21 @@ are longer than release 1.2's:
 +---------------------------------------------+-----------+-------------------------------+
 | scan shift, tile                            | 7 min     | PASS                          |
 +---------------------------------------------+-----------+-------------------------------+
-| scan shift, top, four-state, flat timing    | \-        | the top's scan shift had not  |
-|                                             |           | finished when this record was |
+| scan shift, top                             | 60 min    | FAIL on the check's 3600 s    |
+|                                             |           | limit, with 186,390 of        |
+|                                             |           | 216,391 bytes of the result   |
 |                                             |           | written                       |
++---------------------------------------------+-----------+-------------------------------+
+| four-state, flat timing                     | \-        | not run, since make stopped   |
+|                                             |           | at the failed scan shift      |
 +---------------------------------------------+-----------+-------------------------------+
 
 The simulator took 7 minutes for the tile's scan shift, where release 1.2's took 3 s, and
-about half an hour for the top's (7 s). The netlists differ from release 1.2's by the
-spare cells, among them a flip-flop with asynchronous set and reset in every group,
-which the design had not used before. Why the simulator slowed down was not traced.
+over an hour for the top's (7 s), which the check stops at 3600 s. The netlists differ
+from release 1.2's by the spare cells, among them a flip-flop with asynchronous set and
+reset in every group, which the design had not used before. Why the simulator slowed
+down was not traced, so release 1.3 has no scan shift result for the top's 18 chains.
+This is open.
 
 The verdict lines::
 
@@ -82,7 +93,6 @@ tile and 1.46% and 1.19% at the top. CI passed in 677 s from a clean checkout of
 
 In the working folder, on the same layouts, four-state passed on the RTL and the netlist
 (6 s), and flat timing passed (run F11). The top's scan shift did not finish there
-either, since its make call was stopped by a time limit of 50 minutes while the release
-ran beside it. Not run from the clean folder: ``make views``, ``make power-reports``, ``make
+either: its make call was stopped by a time limit of 50 minutes. Not run from the clean folder: ``make views``, ``make power-reports``, ``make
 spares-check``, ``make timer-compare`` and ``make top-ir-own``. They ran in the working
 folder on the same layouts (``base_1.rst``, ``power_*.txt``).
