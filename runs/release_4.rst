@@ -45,11 +45,13 @@ are longer than release 1.2's:
 +---------------------------------------------+-----------+-------------------------------+
 
 The simulator took 7 minutes for the tile's scan shift, where release 1.2's took 3 s, and
-over an hour for the top's (7 s), which the check stops at 3600 s. The netlists differ
-from release 1.2's by the spare cells, among them a flip-flop with asynchronous set and
-reset in every group, which the design had not used before. Why the simulator slowed
-down was not traced, so release 1.3 has no scan shift result for the top's 18 chains.
-This is open.
+over an hour for the top's (7 s), which the check stops at 3600 s. Afterwards, with the
+same harness, pattern and command, T11's tile netlist shifted in 3 s on the same
+machine, while T12's ran as slowly with its 735 spare instances taken out (about 6
+minutes) and with its two ICGx5 clock gates, the one clock-gate type new in T12, swapped
+for ICGx4 (still running after 200 s). So the spares are not the cause, and the cause
+was not found. Release 1.3 has no scan shift result for the top's 18 chains. This is
+open.
 
 The verdict lines::
 
