@@ -7,6 +7,10 @@ PNR = laypnr -threads $(THREADS) -exit
 
 POPPY = poppy
 SIM = poppy sim
+# path delays and timing checks off, for zero-delay runs of a routed netlist: the kit's cell models
+# hold only zero delays and zero limits, and with them on, two of the tile's line clock gates
+# (ICGx2 and ICGx8DC on T12) made each scan shift take about 15 ms in place of 0.3 ms
+SIM_NO_SPECIFY = -nospecify
 VERILATOR = poppy verilate
 
 EQUIV = eqcheck
