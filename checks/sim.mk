@@ -33,8 +33,8 @@ $(SIMCHECK_TILE_NETLIST):
 $(SIMCHECK_TOP_NETLIST):
 	$(call write_netlist,top,$(SIMCHECK_TOP_DB))
 
-# scan shift through every chain
-SCAN_SHIFT_SIM = $(SIM) --threads $(THREADS) --top-module scan_shift_tb --timescale 1ns/1ps \
+# scan shift through every chain, in zero delay with the cell models' specify blocks off (tools/)
+SCAN_SHIFT_SIM = $(SIM) $(SIM_NO_SPECIFY) --threads $(THREADS) --top-module scan_shift_tb --timescale 1ns/1ps \
   -f {files} {parameters} +pattern={pattern} +result={result}
 
 define scan_shift
