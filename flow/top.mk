@@ -92,10 +92,9 @@ $(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 # last misses mended on the routed database, as for the tile, on sign-off's parasitics of route.def
 .SECONDARY: $(T)/route.def
 # the stage reads the worst ends within 0.5 ps of sign-off, and port paths up to 2.2 ps worse, so the aims
-# cover the nets that its own edits change, which it times on estimates until sign-off extracts them, and
-# leave 8 ps at each check for a later change in metal alone
-$(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 8
-$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 8
+# only cover the nets that its own edits change, which it times on estimates until sign-off extracts them
+$(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 4
+$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 4
 $(T)/eco.hash $(T)/final.odb: ECO_SPEF_DIR = $(BUILD)/signoff/top-route/parasitics
 $(T)/final.odb: $(T)/eco.hash | $(T)/route.odb $(BUILD)/signoff/top-route/parasitics/SS.spef
 	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1

@@ -283,7 +283,7 @@ estimate_parasitics -placement
 # repair at both corners
 repair_design
 set_opt_config -close_reachable 1 -effort high
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -38,7 +38,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 set_opt_config -close_reachable 1 -effort high
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_cells]

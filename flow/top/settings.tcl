@@ -34,10 +34,8 @@ set spare_units {merge u_arbiter.* vote u_vote.* decoder u_host.*}
 
 # placement
 set place_density 0.55
-# registers of a counter kept in one box, and the share of that box that they and their carry logic fill.
-# On P17 the vote's 24-bit window counter lay over 54 by 16 um of the spine, and its increment and
-# compare were the top's three worst setup ends at SS (+5.5 ps to +9.9 ps in sign-off).
-set counters {reply_drops u_host.reply_drops* window_count u_vote.window_count*}
+# registers of a counter kept in one box, and the share of that box that they and their carry logic fill
+set counters {reply_drops u_host.reply_drops*}
 set counter_fill 0.15
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
 set signal_layers M2-M7
@@ -75,9 +73,6 @@ set trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_AS
 set trim_tolerance 3.0
 set trim_rounds 3
 set hold_margin 6
-# setup slack that the repairs of the tree and routing stages keep in hand, so that a later change in
-# metal alone has room: P17's repairs aimed at zero and sign-off read +5.5 ps
-set setup_margin 15
 
 # hold repair may use the kit's delay cells, which the pattern for weak cells above bars, because they
 # take a hold miss in fewer cells than buffers
