@@ -148,9 +148,10 @@ Figures that fell, with their causes:
   sits on that upsized leaf, and the latest, ``u_arbiter.skid_data[27]``, behind one of
   the tree stage's new gate buffers. Flat setup and hold fell with it, to +3.7 ps and
   +4.7 ps.
-* Top wire, up 2.3%, mostly on M6 (+12,353 um) and M7 (+6,940 um). The top's placement
-  differs throughout after the counter box's second pass. Which nets grew was not
-  traced.
+* Top wire, up 2.3%, mostly on M6 (+12,353 um) and M7 (+6,940 um). Traced afterwards in
+  the section Top wire below: the top's logic sits further east in the spine, so the
+  repair's slew buffers strung from the west tiles' pins and the west edge's ports have
+  longer segments, which the router lays on M6 and M7.
 * Tile power, 29.8 to 30.1 mW, and tile leakage, 0.128 to 0.167 mW. The 30 ps setup
   margin took the tile's SLVT share from 8.56% to 12.88%. The top's sign-off power and
   drop follow the tiles' (251.2 to 252.8 mW, drop up by 0.01 points).
@@ -194,6 +195,30 @@ sign-off's timing of the same layouts:
 Both levels pass: no end of sign-off's worst 100 is missing in the flow or read more
 optimistic than the level's allowance.
 
+Top wire
+--------
+
+P16 and P17 were compared from their global-placement and final DEFs: placement
+wirelength from the router's log, register places by module, and each net's span over its
+cells' places, nets on a tile's pins left out (a tile's origin is no pin place).
+
+* The top's netlist is not the same. Synthesis maps the top against the tile's slow view,
+  and on T12's view it gave 22,870 cells against 22,916 on T11's, with other gate names.
+* Global placement's wirelength rose from 638,859 um (P16) to 644,647 um in P17's first
+  pass (+0.9%) and 646,650 um after the counter box's second pass (+1.2% in all).
+* The top's registers sit further east: the configuration decoder's (``u_host``) first
+  register at x 213 um against 110 um (159 um after the first pass), the merges' last at
+  549 um against 540 um. The host and output ports stand on the west edge of the spine.
+* In the final layouts, the standard-cell nets that span 80 to 130 um went from 226 to
+  786, all horizontal and all in the spine (y 140 to 180 um), 470 of them west of x 200 um
+  against 108. Most are segments between the repair's slew buffers (``load_slew*``, 96 to
+  538), which are fewer (17,653 to 16,729 buffers) and further apart. Nets that long go
+  to M6 and M7, and M4 carries less (-4,514 um in the final DEF's segments).
+
+So the growth follows the placement of the rebuilt netlist and the counter box, not the
+spares: the 66 spare tie nets hold 227 um in all, none over 16 um or above M4. It costs
+no target; no fix was made for it.
+
 Not done
 --------
 
@@ -201,4 +226,3 @@ Not done
   +3.7 ps and +4.7 ps. A metal-only change has that much to spend at the top.
 * The ECO stage still buffers a gate's far sinks after its own repair where the tree
   stage left any (two on P17, with no hold miss).
-* Why the top's wire grew on M6 and M7 was not traced.
