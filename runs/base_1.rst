@@ -223,6 +223,18 @@ Not done
 --------
 
 * The top's setup at SS is +5.5 ps and its hold at FF +4.6 ps, and flat timing reads
-  +3.7 ps and +4.7 ps. A metal-only change has that much to spend at the top.
+  +3.7 ps and +4.7 ps. A metal-only change has that much to spend at the top. Trial
+  P18a (commit ``9f7c7a8``, reverted) gave the vote's window counter a box like
+  reply_drops', let the tree and routing repairs keep 15 ps of setup in hand and set the
+  ECO stage's aims to 8 ps. The counter left the worst ends, and the tree stage read
+  +5.9 ps (P17 -9.6 ps), but routing ended at -3.3 ps, the ECO stage started from
+  -28.9 ps with 127 ends under its aim and added 666 cells (P17 169), and sign-off's
+  partial run (slack and electrical passed; clocks stopped unfinished) read setup
+  +1.8 ps at SS and hold +6.5 ps at FF. The worst ends were then the tiles'
+  ``cfg_ack`` and ``cfg_rdata`` into the decoder's ``entry_data`` registers: the tile
+  gives them 360 to 412 ps after its clock pin, and the wire from the east tiles across
+  the spine takes about 560 ps more. The ECO stage had timed them at +10.2 ps on its
+  estimates of the nets that it changed. Release 1.3 keeps P17; more setup at the top
+  needs those paths shorter, in the decoder's place or in the tile's output timing.
 * The ECO stage still buffers a gate's far sinks after its own repair where the tree
   stage left any (two on P17, with no hold miss).
