@@ -365,7 +365,7 @@ and not at the top, whose static drop failed while sign-off counted each memory 
 With each memory counted once, runs T10 and P14 sign off both levels on the same
 layouts, and release 1.1 (commit ``2d66c86``) is signed off at both levels. Release 1.2
 (commit ``ea47101``, layouts T11 and P16) is signed off at both levels and passes flat
-timing through both. Release 1.3 (commit ``6778ab7``, layouts T12 and P17) adds the spare
+timing through both. Release 1.3 (commit ``28d7edb``, layouts T12 and P17) adds the spare
 cells and is signed off at both levels, with flat timing passing (run F11). The open
 items are:
 

@@ -136,7 +136,14 @@ reached or the figure was not taken.
 | R4  | both  | release 1.3 at 6778ab7,   | +49.2,    | 0    | +6.9,    | 0        | 0         | as T12 and P17    | release_4.rst          |
 |     |       | clean make signoff with   | +5.5      |      | +4.6     |          |           |                   |                        |
 |     |       | --release: tile and top   |           |      |          |          |           |                   |                        |
-|     |       | PASS                      |           |      |          |          |           |                   |                        |
+|     |       | PASS, make exit 2 (top's  |           |      |          |          |           |                   |                        |
+|     |       | scan shift time limit)    |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| R5  | both  | release 1.3 at 28d7edb,   | +49.2,    | 0    | +6.9,    | 0        | 0         | as T12 and P17    | release_5.rst          |
+|     |       | clean make signoff with   | +5.5      |      | +4.6     |          |           |                   |                        |
+|     |       | --release: tile and top   |           |      |          |          |           |                   |                        |
+|     |       | PASS, every project check |           |      |          |          |           |                   |                        |
+|     |       | passed, exit 0            |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | F2  | both  | flat timing of T9 and P9  | -65.6     | \-   | +7.7     | \-       | \-        | \-                | clock_tree_1.rst       |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
@@ -181,7 +188,7 @@ enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold t
 change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
 top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14), in signoff_power_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
-release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, release 1.3 in release_4.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17, F11 and P18a with the spare cells in base_1.rst, and the ECO stage in
+release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, release 1.3 in release_4.rst (first clean run) and release_5.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17, F11 and P18a with the spare cells in base_1.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), die_2.png (P16 with T11), die_3.png (P17 with T12, ``make top-die-picture``),

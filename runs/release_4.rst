@@ -51,7 +51,9 @@ machine, while T12's ran as slowly with its 735 spare instances taken out (about
 minutes) and with its two ICGx5 clock gates, the one clock-gate type new in T12, swapped
 for ICGx4 (still running after 200 s). So the spares are not the cause, and the cause
 was not found. Release 1.3 has no scan shift result for the top's 18 chains. This is
-open.
+open. (Later found: the cell models' zero-delay specify blocks, with those of two
+line clock gates enough alone; the check now runs without them, and the second clean run
+in ``release_5.rst`` passed both levels' shift in 3 s and 7 s.)
 
 The verdict lines::
 
