@@ -1485,6 +1485,9 @@ endtask
 
 `include "corrupt_first.svh"
 
+`include "review_fixed.svh"
+`include "review_open.svh"
+
 task automatic run_test();
   case (test_name)
     "workload": test_workload();
@@ -1499,6 +1502,13 @@ task automatic run_test();
     "vote": test_vote();
     "sessions": test_sessions();
     "corrupt_first": test_corrupt_first();
-    default: fail($sformatf("no run named %s", test_name));
+    default: begin
+      bit found;
+      review_fixed_test(test_name, found);
+      if (!found)
+        review_open_test(test_name, found);
+      if (!found)
+        fail($sformatf("no run named %s", test_name));
+    end
   endcase
 endtask
