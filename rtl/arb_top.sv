@@ -67,7 +67,6 @@ module arb_top import arb_pkg::*; (
   logic [FEEDS-1:0] stat_active;
   logic [LINES-1:0] vote_healthy;
   logic [23:0] vote_window;
-  logic window_write;
   logic [15:0] vote_threshold;
 
   logic [FEEDS-1:0] word_valid;
@@ -428,7 +427,6 @@ module arb_top import arb_pkg::*; (
     .stat_mismatch(stat_mismatch),
     .stat_active(stat_active),
     .window(vote_window),
-    .window_write(window_write),
     .threshold(vote_threshold),
     .healthy(vote_healthy)
   );
@@ -449,7 +447,6 @@ module arb_top import arb_pkg::*; (
     .timestamp(ts_value),
     .vote_result(vote_healthy),
     .vote_window(vote_window),
-    .window_write(window_write),
     .vote_threshold(vote_threshold),
     .reply_valid(reply_valid),
     .reply_more(reply_more),

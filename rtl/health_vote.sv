@@ -7,7 +7,6 @@ module health_vote import arb_pkg::*; (
   input  logic [FEEDS-1:0] stat_active,
 
   input  logic [23:0] window,
-  input  logic window_write,
   input  logic [15:0] threshold,
   output logic [LINES-1:0] healthy
 );
@@ -35,15 +34,15 @@ module health_vote import arb_pkg::*; (
     end
   end
 
-  // the first window opens with reset, so that the counts load the threshold.
-  // a new window length discards the open window without a vote.
+  // The first window opens with reset, so that the counts load the threshold. A new
+  // window length is taken at the next reload, so the open window still closes with its vote.
   always_ff @(posedge clk) begin
     if (rst) begin
       window_count <= VOTE_WINDOW_RESET - 24'd1;
       window_start <= 1'b1;
     end else begin
       window_start <= window_count == '0;
-      if (window_write | (window_count == '0)) begin
+      if (window_count == '0) begin
         window_count <= window - 24'd1;
       end else begin
         window_count <= window_count - 24'd1;
@@ -51,7 +50,7 @@ module health_vote import arb_pkg::*; (
     end
   end
 
-  assign fresh = window_start | window_write;
+  assign fresh = window_start;
 
   // a tile votes only if it accepted a packet in the window
   always_ff @(posedge clk) begin
@@ -94,7 +93,7 @@ module health_vote import arb_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       healthy <= '1;
-    end else if (window_start & !window_write & (active != '0)) begin
+    end else if (window_start & (active != '0)) begin
       for (int line = 0; line < LINES; line++) begin
         healthy[line] <= good_votes(line) > bad_votes(line);
       end

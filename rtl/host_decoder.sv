@@ -17,7 +17,6 @@ module host_decoder import arb_pkg::*; (
   input  logic [63:0] timestamp,
   input  logic [LINES-1:0] vote_result,
   output logic [23:0] vote_window,
-  output logic window_write,
   output logic [15:0] vote_threshold,
 
   output logic reply_valid,
@@ -245,14 +244,6 @@ module host_decoder import arb_pkg::*; (
       12'h004: top_read_data = timestamp;
       default: top_read_data = '0;
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      window_write <= 1'b0;
-    end else begin
-      window_write <= to_top & command_write & (command_address == 12'h000);
-    end
   end
 
   always_ff @(posedge clk) begin

@@ -205,6 +205,10 @@ module line_stats import arb_pkg::*; (
         read_pending <= 1'b0;
         read_done <= 1'b1;
         read_value <= slot_value[48*read_target[4:3] +: 48];
+
+        // the event counters are 32 bits wide, so a pending event at the wrap carries out of the field
+        if (read_target[2:0] != 3'd6)
+          read_value[32] <= 1'b0;
       end
     end
   end

@@ -49,6 +49,9 @@ module seq_table import arb_pkg::*; (
   localparam int TAG_LOW = 39;
   localparam int TIME_LOW = 49;
 
+  // done queue fields
+  localparam int DONE_FIRST = 16;
+
   // request queues
   logic init_valid;
   logic [INIT_WIDTH-1:0] init_data;
@@ -119,7 +122,8 @@ module seq_table import arb_pkg::*; (
   // issue: a bank that writes this cycle takes no read, which also orders operations on one slot
   logic [LINES-1:0] line_ready;
   logic init_ready;
-  logic [1:0] rotate_q;
+  logic [LINES-1:0] line_first;
+  logic [LINES-1:0] line_pick;
   logic [LINES-1:0] line_grant;
   logic issue_valid;
   logic issue_bank;
@@ -131,11 +135,16 @@ module seq_table import arb_pkg::*; (
     for (int l = 0; l < LINES; l++)
       line_ready[l] = done_head_valid[l] && !(access_valid && access_bank == head_number[l][0]);
 
+    // end reports: the first copy's first, then the lowest line
+    for (int l = 0; l < LINES; l++)
+      line_first[l] = line_ready[l] && done_head[l][DONE_FIRST];
+    line_pick = line_first != '0 ? line_first : line_ready;
+
     line_grant = '0;
     if (!init_ready)
-      for (int i = LINES - 1; i >= 0; i--)
-        if (line_ready[(int'(rotate_q) + i) % LINES])
-          line_grant = LINES'(1) << ((int'(rotate_q) + i) % LINES);
+      for (int l = LINES - 1; l >= 0; l--)
+        if (line_pick[l])
+          line_grant = LINES'(1) << l;
 
     init_pop = init_ready;
     done_pop = line_grant;
@@ -160,13 +169,8 @@ module seq_table import arb_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
-      rotate_q <= '0;
     end else begin
       access_valid <= issue_valid;
-      if (|line_grant)
-        for (int l = 0; l < LINES; l++)
-          if (line_grant[l])
-            rotate_q <= 2'(l + 1);
     end
 
     if (issue_valid) begin
