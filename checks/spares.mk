@@ -7,10 +7,18 @@ SPARES_TOP_LIMIT ?= 45
 SPARES_TILE_NETLIST ?= $(BUILD)/tile/views/arb_tile.v
 SPARES_BAD = $(SPARES_OUT)/spares_bad
 
+# The change stage lists the spares it takes as logic, and a level's check needs that table.
+# A layout made without that stage (release 1.3) is checked with the variable set empty.
+SPARES_TILE_TAKEN ?= $(BUILD)/tile/change.spares.tsv
+SPARES_TOP_TAKEN ?= $(BUILD)/top/change.spares.tsv
+
 spares_check = $(PYTHON) checks/spares_check.py --groups $(SPARE_GROUP) --lef-dir $(ASAP7_LEF)
 spares_tile = --level tile --def $(1) --netlist $(SPARES_TILE_NETLIST) --limit $(SPARES_TILE_LIMIT)
 SPARES_TOP = --level top --def $(BUILD)/top/final.def --netlist $(SPARES_OUT)/top/spares.v --limit $(SPARES_TOP_LIMIT) \
 	--lef $(BUILD)/tile/views/arb_tile.lef
+spares_taken = $(if $(1),--taken $(1))
+spares_no_table = $(if $($(2)),$(if $(wildcard $($(2))),,echo "spares: $(1) FAIL no table of spares taken $($(2)); \
+	a layout made without the change stage is checked with $(2)=";))
 
 .PHONY: spares-check spares-check-bad spares-picture
 
@@ -22,17 +30,25 @@ spares-check:
 	-LEVEL=top TOP=arb_top TILE_VIEWS=$(BUILD)/tile/views IN=$(BUILD)/top/final.odb OUT=$(SPARES_OUT)/top/spares.v \
 	  $(PNR) flow/views_netlist.tcl > $(SPARES_OUT)/top/spares.v.log 2>&1
 	@failed=0; \
-	$(spares_check) $(call spares_tile,$(BUILD)/tile/final.def) > $(SPARES_OUT)/tile/spares.txt 2>&1 || failed=1; \
-	$(spares_check) $(SPARES_TOP) > $(SPARES_OUT)/top/spares.txt 2>&1 || failed=1; \
-	cat $(SPARES_OUT)/tile/spares.txt $(SPARES_OUT)/top/spares.txt; exit $$failed
+	$(spares_check) $(call spares_tile,$(BUILD)/tile/final.def) $(call spares_taken,$(SPARES_TILE_TAKEN)) \
+	  > $(SPARES_OUT)/tile/spares.txt 2>&1 || failed=1; \
+	$(spares_check) $(SPARES_TOP) $(call spares_taken,$(SPARES_TOP_TAKEN)) > $(SPARES_OUT)/top/spares.txt 2>&1 || failed=1; \
+	cat $(SPARES_OUT)/tile/spares.txt $(SPARES_OUT)/top/spares.txt; \
+	$(call spares_no_table,tile,SPARES_TILE_TAKEN) $(call spares_no_table,top,SPARES_TOP_TAKEN) exit $$failed
 
-# copies of the tile's final DEF, one without a spare gate and one with a gate's input off its tie net
+# copies of the tile's final DEF, one without a spare gate and one with a gate's input off its tie net,
+# both with the tile's table of spares taken, and the tile's own DEF with a table that takes a gate
+# still tied
 spares-check-bad: BAD = $(SPARES_BAD)
 spares-check-bad:
 	@mkdir -p $(SPARES_BAD)
-	$(PYTHON) tests/cases/spares_bad.py $(BUILD)/tile/final.def $(SPARES_BAD)
-	$(call caught_on_bad_input,spare_removed,$(spares_check) $(call spares_tile,$(SPARES_BAD)/spare_removed.def),.*missing from the DEF)
-	$(call caught_on_bad_input,input_open,$(spares_check) $(call spares_tile,$(SPARES_BAD)/input_open.def),.*input .* open)
+	$(PYTHON) tests/cases/spares_bad.py $(BUILD)/tile/final.def $(SPARES_BAD) --lef-dir $(ASAP7_LEF) $(call spares_taken,$(SPARES_TILE_TAKEN))
+	$(call caught_on_bad_input,spare_removed,$(spares_check) $(call spares_tile,$(SPARES_BAD)/spare_removed.def) \
+	  $(call spares_taken,$(SPARES_TILE_TAKEN)),.*missing from the DEF)
+	$(call caught_on_bad_input,input_open,$(spares_check) $(call spares_tile,$(SPARES_BAD)/input_open.def) \
+	  $(call spares_taken,$(SPARES_TILE_TAKEN)),.*input .* open)
+	$(call caught_on_bad_input,taken_tied,$(spares_check) $(call spares_tile,$(BUILD)/tile/final.def) \
+	  --taken $(SPARES_BAD)/taken_tied.tsv,.*taken in the table. but its inputs are still tied)
 
 # each level with its groups, their reach and the logic beyond it
 spares-picture:

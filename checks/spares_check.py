@@ -12,6 +12,7 @@ ACTIVE_LOW = ("SETN", "RESETN")
 NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
 PLACED = ("PLACED", "FIXED", "FIRM")
 SUPPLY = ("POWER", "GROUND")
+TAKEN_FIELDS = ("instance", "group", "role", "master", "pin", "net")
 
 
 class Unreadable(Exception):
@@ -41,6 +42,40 @@ def read_table(path):
     if twice:
         raise Unreadable(f"{path}: role {twice[0]} given twice")
     return dict(roles)
+
+
+def read_taken(path, table):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"table of spares taken {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != list(TAKEN_FIELDS):
+        raise Unreadable(f"{path}:1: header is not '{' '.join(TAKEN_FIELDS)}' (tab-separated)")
+
+    rows = {}
+    errors = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        where = f"{path}:{number}"
+        if len(fields) != len(TAKEN_FIELDS) or not all(re.match(r"\S+$", field) for field in fields):
+            errors.append(f"{where}: {len(fields)} fields, not {len(TAKEN_FIELDS)} names: {line.strip()[:80]}")
+            continue
+        instance, group, role, master, pin, net = fields
+        kind = TIE_ROLE.match(role)
+        match = SPARE.match(instance)
+        if role not in table and not kind:
+            errors.append(f"{where}: role {role} is in no group")
+        elif master != table.get(role, master) or (kind and not master.startswith("TIE" + kind.group(1).upper())):
+            errors.append(f"{where}: {role} is {table.get(role) or 'TIE' + kind.group(1).upper()}, not {master}")
+        elif not match or not group.isdigit() or int(group) != int(match.group(1)) or role != match.group(2):
+            errors.append(f"{where}: {instance} is not a spare of group {group} with role {role}")
+        elif pin in rows.get(instance, {}):
+            errors.append(f"{where}: {instance} pin {pin} given twice")
+        else:
+            rows.setdefault(instance, {})[pin] = net
+    return rows, errors
 
 
 def read_lefs(paths):
@@ -195,7 +230,7 @@ def read_netlist(path, module):
     return instances, uses
 
 
-def check_group(index, table, macros, layout, pin_net, listed, uses, found):
+def check_group(index, table, macros, layout, pin_net, listed, uses, found, rows):
     components = layout["components"]
     nets = layout["nets"]
     units = layout["units"]
@@ -236,7 +271,16 @@ def check_group(index, table, macros, layout, pin_net, listed, uses, found):
         area += width * height
         boxes.append((x / units, y / units, x / units + width, y / units + height))
 
-    # tie cells, each alone on a tie net of its own kind that stays in the group
+    # cells of the group taken as logic, each pin where the table has it
+    taken = {name for name in members.values() if name in rows and not TIE_ROLE.match(SPARE.match(name).group(2))}
+    for name in sorted(set(members.values()) & set(rows)):
+        for pin, net in sorted(rows[name].items()):
+            in_def = pin_net.get((name, pin))
+            if plain(in_def or "") != net:
+                problems.append(f"{name} pin {pin} on {in_def or 'nothing'}, the table gives {net}")
+
+    # tie cells, each alone on a tie net of its own kind that stays in the group, unless the table
+    # lists the tie as feeding logic
     tie_nets = {"lo": set(), "hi": set()}
     for role, name in sorted(members.items()):
         kind = TIE_ROLE.match(role)
@@ -254,16 +298,31 @@ def check_group(index, table, macros, layout, pin_net, listed, uses, found):
             if drivers != [(name, pin)]:
                 problems.append(f"tie net {net} driven by " + " ".join(f"{plain(i)}/{p}" for i, p in drivers))
             outside = [(instance, other) for instance, other in nets[net] if instance not in members.values()]
-            if outside:
+            if name in rows:
+                logic = [(instance, other) for instance, other in nets[net]
+                         if instance not in members.values() or instance in taken]
+                if not logic:
+                    problems.append(f"{name} listed as feeding logic, but {net} reaches no logic pin")
+            elif outside:
                 problems.append(f"tie net {net} reaches " + " ".join(f"{plain(i)}/{p}" for i, p in outside[:3])
                                 + " outside the group")
             tie_nets[kind.group(1)].add(net)
 
-    # every input on the group's own tie net, every output unloaded
+    # every input on the group's own tie net, every output unloaded, but for the cells taken,
+    # whose output must drive logic
     for role, name in sorted(members.items()):
         if TIE_ROLE.match(role):
             continue
         master = components[name][0]
+        if name in taken:
+            inputs = [pin_net.get((name, pin)) for pin in pins_of(macros, master, ("INPUT", "INOUT"))]
+            driven = [net for net in (pin_net.get((name, pin)) for pin in pins_of(macros, master, ("OUTPUT",)))
+                      if net and len(nets[net]) > 1]
+            if not driven and all(net in tie_nets["lo"] | tie_nets["hi"] for net in inputs):
+                problems.append(f"{name} taken in the table, but its inputs are still tied and its output open")
+            elif not driven:
+                problems.append(f"{name} taken in the table, but its output drives nothing")
+            continue
         for pin in pins_of(macros, master, ("INPUT", "INOUT")):
             kind = "hi" if pin in ACTIVE_LOW else "lo"
             net = pin_net.get((name, pin))
@@ -277,7 +336,7 @@ def check_group(index, table, macros, layout, pin_net, listed, uses, found):
             if loads:
                 problems.append(f"{name} output {pin} loaded on {net} (" + " ".join(f"{plain(i)}/{p}" for i, p in loads[:3]) + ")")
 
-    # the netlist holds the same cells with the same ties
+    # the netlist holds the same cells with the same ties, and the cells taken with the same nets
     for role, name in sorted(members.items()):
         master = components[name][0]
         if name not in listed:
@@ -290,7 +349,13 @@ def check_group(index, table, macros, layout, pin_net, listed, uses, found):
         for pin in pins_of(macros, master, ("INPUT", "INOUT")) + outputs:
             in_def = pin_net.get((name, pin))
             in_netlist = connections.get(pin)
-            if pin in outputs and not TIE_ROLE.match(role):
+            if name in taken:
+                if plain(in_def or "") != (in_netlist or ""):
+                    problems.append(f"{name} pin {pin} on {in_netlist or 'nothing'} in the netlist, "
+                                    f"{in_def or 'nothing'} in the DEF")
+                elif pin in outputs and in_netlist and uses[in_netlist] < 2:
+                    problems.append(f"{name} output {pin} drives nothing in the netlist")
+            elif pin in outputs and not TIE_ROLE.match(role):
                 if in_netlist and uses[in_netlist] > 1:
                     problems.append(f"{name} output {pin} loaded on {in_netlist} in the netlist")
             elif in_def != in_netlist:
@@ -299,7 +364,7 @@ def check_group(index, table, macros, layout, pin_net, listed, uses, found):
     box = None
     if boxes:
         box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
-    return members, box, area, problems
+    return members, taken, box, area, problems
 
 
 def main():
@@ -311,6 +376,7 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="the kit's LEF folder")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a tile abstract")
     parser.add_argument("--limit", type=float, required=True, help="um from any logic cell to a group centre")
+    parser.add_argument("--taken", help="the spares taken as logic, one pin a row: " + " ".join(TAKEN_FIELDS))
     args = parser.parse_args()
     tag = f"spares: {args.level}"
 
@@ -332,6 +398,28 @@ def main():
             kind = TIE_ROLE.match(role)
             if kind and not master.startswith("TIE" + kind.group(1).upper()):
                 failures.append(f"group table: {role} is {master}, not a tie cell of its kind")
+
+        # the table of spares taken against the DEF and the cells' pins
+        rows = {}
+        if args.taken is not None:
+            rows, errors = read_taken(args.taken, table)
+            failures += errors
+            for name, pins in sorted(rows.items()):
+                master = components.get(name, (None,))[0]
+                if master is None:
+                    failures.append(f"{args.taken}: {name} not in the DEF")
+                    continue
+                if master not in macros:
+                    continue
+                outputs = pins_of(macros, master, ("OUTPUT",))
+                signals = outputs if TIE_ROLE.match(SPARE.match(name).group(2)) else \
+                    pins_of(macros, master, ("INPUT", "INOUT")) + outputs
+                unknown = sorted(set(pins) - set(signals))
+                if unknown:
+                    sort = "output pin" if signals == outputs else "pin"
+                    failures.append(f"{args.taken}: {name} has no {sort} {unknown[0]}")
+                elif signals != outputs and set(pins) != set(signals):
+                    failures.append(f"{args.taken}: {name} pin {sorted(set(signals) - set(pins))[0]} not given")
     except (Unreadable, ValueError) as error:
         failures.append(str(error))
     if failures:
@@ -359,12 +447,17 @@ def main():
             failures.append(f"group g{index:02d} missing, the groups run to g{max(groups):02d}")
 
     results = {}
+    taken_roles = Counter()
+    left = {}
     spares = set()
     spare_area = 0.0
     for index in sorted(groups):
-        members, box, area, problems = check_group(index, table, macros, layout, pin_net, listed, uses, groups[index])
+        members, taken, box, area, problems = check_group(index, table, macros, layout, pin_net, listed, uses,
+                                                          groups[index], rows)
         results[f"g{index:02d}"] = (members, box, problems)
         spares.update(members.values())
+        taken_roles.update(SPARE.match(name).group(2) for name in taken)
+        left[f"g{index:02d}"] = len(members) - len(taken)
         spare_area += area
 
     # distance from every logic cell to the nearest group centre
@@ -415,7 +508,8 @@ def main():
                      f"box {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um")
         nearest = f"nearest to {reach['cells']:,} logic cells, up to {reach['distance']:.2f} um" if reach else "no centre"
         verdict = f"FAIL ({len(problems)})" if problems else "PASS"
-        print(f"{tag} {group} {len(members)} cells, {where}, {nearest}, {verdict}")
+        cells_left = f" ({len(members) - left[group]} taken as logic, {left[group]} left)" if args.taken else ""
+        print(f"{tag} {group} {len(members)} cells{cells_left}, {where}, {nearest}, {verdict}")
         for problem in problems:
             print(f"{tag} FAIL {group}: {problem}")
     for failure in failures:
@@ -431,6 +525,14 @@ def main():
     print(f"{tag} distance: from each of {kinds['logic']:,} logic cells (every standard cell less the spares, "
           f"{kinds['TAPCELL']:,} taps, {kinds['FILLER']:,} fillers and {kinds['DECAP']:,} decaps; the design's own "
           f"tie cells count, its {kinds['block']} blocks do not) to the nearest centre of a group's box, in a straight line")
+    if args.taken:
+        by_role = ", ".join(f"{count} {role}" for role, count in sorted(taken_roles.items())) or "none"
+        count = sum(taken_roles.values())
+        ties = sum(1 for name in rows if TIE_ROLE.match(SPARE.match(name).group(2)))
+        print(f"{tag} taken: {count} spare cell{'s' if count != 1 else ''} taken as logic ({by_role}) and "
+              f"{ties} tie cell{'s' if ties != 1 else ''} feeding logic, from {args.taken}; "
+              f"{sum(left.values()):,} cells left in the groups, "
+              f"{min(left.values(), default=0)} to {max(left.values(), default=0)} a group")
     worst = "no distance"
     if any(reach["cell"] for reach in served.values()):
         group = max(served, key=lambda group: served[group]["distance"])
