@@ -24,7 +24,7 @@ all: bench
 
 # continuous integration
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci \
-  memory-views-check memory-views-check-bad
+  memory-views-check memory-views-check-bad bench-misses bench-misses-bad
 
 # the two levels' checks are independent, so make -j runs them side by side
 function: function-tile function-top

@@ -5,6 +5,7 @@ PYTHON ?= python3
 BENCH_DIR = $(BUILD)/bench
 BENCH_TOP = arb_tb
 BENCH_RUNS = tb/runs.txt
+BENCH_MISSES = tb/misses.txt
 BENCH_PERIOD = +period_ns=0.8533
 BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS = $(wildcard sim/*.v) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -12,7 +13,7 @@ BENCH_SOURCES = tb/arb_tb_pkg.sv tb/arb_tb.sv
 BENCH_INCLUDES = $(wildcard tb/*.svh)
 BENCH_BINARY = $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-4state
+.PHONY: bench bench-build bench-4state bench-misses bench-misses-bad
 
 $(BENCH_DIR)/files.f: design.json $(BENCH_SOURCES) $(BENCH_INCLUDES) | $(BENCH_DIR)
 	printf '%s\n' +incdir+tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $@
@@ -60,3 +61,36 @@ bench-4state: $(BENCH_DIR)/files.f
 	  printf '%-28s %s\n' "$$name" $$verdict; \
 	done < $(BENCH_RUNS); \
 	exit $$failed
+
+# every run listed in tb/misses.txt must still fail, judged as in bench; text after # is a comment
+bench-misses: $(BENCH_BINARY)
+	@[ -f $(BENCH_MISSES) ] || { echo "bench-misses: no file $(BENCH_MISSES)"; exit 1; }
+	@failed=0; \
+	while read -r line; do \
+	  args=$$(echo $${line%%#*}); \
+	  [ -z "$$args" ] && continue; \
+	  name=$$(echo $$args | sed 's/+test=//; s/ +/,/g; s/+//g'); \
+	  log=$(BENCH_DIR)/$$name.miss.log; \
+	  $(BENCH_BINARY) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  first=$$(grep -m1 -iE 'BENCH FAIL|%Error|^ERROR|assertion failed' $$log); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && [ -z "$$first" ]; then \
+	    echo "$$name: passes, remove it from the misses"; failed=1; \
+	  elif [ -z "$$first" ]; then \
+	    echo "$$name: exit status $$status with no failure line"; failed=1; \
+	  elif echo "$$first" | grep -qE 'no run named|watchdog'; then \
+	    echo "$$name: does not run: $$first"; failed=1; \
+	  else \
+	    printf '%-28s fails: %s\n' "$$name" "$$first"; \
+	  fi; \
+	done < $(BENCH_MISSES); \
+	exit $$failed
+
+# a misses list that names a passing run must fail the target
+bench-misses-bad: $(BENCH_BINARY)
+	@printf '%s\n' '+test=errors # passes' > $(BENCH_DIR)/misses_bad.txt
+	@if $(MAKE) --no-print-directory bench-misses BENCH_MISSES=$(BENCH_DIR)/misses_bad.txt > $(BENCH_DIR)/misses_bad.log 2>&1; then \
+	  cat $(BENCH_DIR)/misses_bad.log; echo "bench-misses: not caught"; exit 1; fi
+	@if grep -q ": passes, remove it from the misses" $(BENCH_DIR)/misses_bad.log; then \
+	  echo "bench-misses: caught: $$(grep -m1 ': passes, remove it' $(BENCH_DIR)/misses_bad.log)"; \
+	else cat $(BENCH_DIR)/misses_bad.log; echo "bench-misses: failed for another reason"; exit 1; fi

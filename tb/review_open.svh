@@ -1,6 +1,678 @@
+// tile 0 loss pulses, counted per core cycle high
+bit open_loss_watch;
+int open_loss_pulses[LINES];
+longint unsigned open_loss_pulse_cycles[LINES][$];
+
+always @(posedge clk_core)
+  if (open_loss_watch)
+    for (int l = 0; l < line_total; l++)
+      if (dut.u_tile0.stat_loss[l] === 1'b1) begin
+        open_loss_pulses[l]++;
+        open_loss_pulse_cycles[l].push_back(core_cycle);
+      end
+
+function automatic void open_loss_watch_start();
+  for (int l = 0; l < line_total; l++) begin
+    open_loss_pulses[l] = 0;
+    open_loss_pulse_cycles[l].delete();
+  end
+  open_loss_watch = 1;
+endfunction
+
+// packets of one session of feed 0 on out_
+bit open_session_watch;
+int open_session_watched;
+bit open_session_watch_open;
+longint unsigned open_session_watch_number;
+longint unsigned open_watched_numbers[$];
+bit open_watched_errors[$];
+
+always @(posedge clk_core)
+  if (open_session_watch && rst_core_n && out_valid === 1'b1 && out_ready && !out_reply && out_feed == 3'd0
+      && int'(out_session) == open_session_watched) begin
+    if (!open_session_watch_open)
+      open_session_watch_number = word_sequence(out_data[63:0]);
+    open_session_watch_open = !out_last;
+    if (out_last) begin
+      open_watched_numbers.push_back(open_session_watch_number);
+      open_watched_errors.push_back(out_error);
+    end
+  end
+
+function automatic void open_session_watch_start(int session);
+  open_session_watched = session;
+  open_session_watch_open = 0;
+  open_watched_numbers.delete();
+  open_watched_errors.delete();
+  open_session_watch = 1;
+endfunction
+
+function automatic string open_watched_list();
+  string text;
+  text = "";
+  foreach (open_watched_numbers[i]) begin
+    if (i != 0)
+      text = {text, ", "};
+    text = {text, $sformatf("%0d", open_watched_numbers[i])};
+    if (open_watched_errors[i])
+      text = {text, " with out_error"};
+  end
+  if (text == "")
+    text = "nothing";
+  return text;
+endfunction
+
+task automatic open_wait_arrival(int feed, int session, longint unsigned number);
+  longint unsigned key;
+  key = sequence_key(feed, session, number);
+  while (!copy_by_key.exists(key) || !copies[copy_by_key[key]].arrived)
+    @(posedge clk_line);
+endtask
+
+// two loss events on one line in one cycle
+// Session 1 takes every slot on line 0 alone, so each of its next numbers gives lines 1 to 3 a
+// loss event when it takes its slot. Session 0 holds a number behind a gap, and GAP_LIMIT moves
+// the expiry one core cycle per step across that slot reuse, while lines 1 to 3 end copies of
+// another session one to three line cycles before the reusing copy's word 6. The interface
+// (Tile ports) asks for one stat_loss pulse per event, so in every step the pulses must match
+// the counter, which must read one loss on line 0 and two on lines 1 to 3.
+task automatic test_double_loss();
+  int steps = 16;
+  int lead = 40;
+  int limit;
+  int want;
+  int together;
+  int ahead;
+  longint unsigned session0;
+  longint unsigned session1;
+  longint unsigned others[3];
+  longint unsigned losses_before[LINES];
+  longint unsigned losses_after[LINES];
+  longint unsigned change;
+
+  power_on();
+  configure_feeds(8'h01, 5);
+  wait_core(32);
+
+  // slots of session 1 with line 0 alone
+  session1 = 64'd20_000;
+  queue_line(0, 0, 1, session1, WINDOW, MIN_UDP_LENGTH, 0);
+  session0 = 64'd10_000;
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 0, session0, MIN_UDP_LENGTH);
+  session0++;
+  for (int i = 0; i < 3; i++)
+    others[i] = 64'd30_000 + 64'd1000 * i;
+  drain();
+
+  together = 0;
+  for (int group = 0; group < 3; group++)
+    for (int step = 0; step < steps; step++) begin
+      ahead = 3 - group;
+      limit = 3 * lead - 10 + step;
+      cfg_write(0, GAP_LIMIT_ADDRESS, limit);
+      read_line_counts(0, COUNT_LOSS, losses_before);
+      open_loss_watch_start();
+
+      // number session0 + 1 is missing, so session0 + 2 is held and starts the timer
+      @(posedge clk_line);
+      for (int l = 0; l < line_total; l++) begin
+        add_frame(0, l, 0, session0, MIN_UDP_LENGTH);
+        add_frame(0, l, 0, session0 + 2, MIN_UDP_LENGTH);
+      end
+      add_idle(0, 0, lead - MIN_FRAME_WORDS);
+      add_frame(0, 0, 1, session1 + WINDOW + steps * group + step, MIN_UDP_LENGTH);
+      for (int l = 1; l < line_total; l++) begin
+        add_idle(0, l, lead - MIN_FRAME_WORDS - 1 - ahead);
+        add_frame(0, l, 2 + group, others[group], MIN_UDP_LENGTH);
+      end
+      others[group]++;
+      open_wait_arrival(0, 0, session0 + 2);
+      reference_gap_expiry(0, 0);
+      drain();
+      wait_core(16);
+      open_loss_watch = 0;
+
+      read_line_counts(0, COUNT_LOSS, losses_after);
+      if (open_loss_pulses[0] == 1 && open_loss_pulses[3] == 1 && open_loss_pulse_cycles[3][0] == open_loss_pulse_cycles[0][0])
+        together++;
+      if (verbose)
+        $display("GAP_LIMIT %0d, copies ending %0d line cycles ahead: line 0 pulses at %p, line 3 pulses at %p",
+                 limit, ahead, open_loss_pulse_cycles[0], open_loss_pulse_cycles[3]);
+      for (int l = 0; l < line_total; l++) begin
+        change = losses_after[l] - losses_before[l];
+        want = (l == 0) ? 1 : 2;
+        if (change != longint'(open_loss_pulses[l]))
+          fail($sformatf("GAP_LIMIT %0d, copies ending %0d line cycles ahead: line %0d counted %0d loss events, stat_loss pulsed %0d times",
+                         limit, ahead, l, change, open_loss_pulses[l]));
+        if (change != want)
+          fail($sformatf("GAP_LIMIT %0d, copies ending %0d line cycles ahead: line %0d counted %0d loss events, expected %0d",
+                         limit, ahead, l, change, want));
+      end
+      session0 += 3;
+    end
+  $display("double_loss: the expiry and the slot reuse pulsed stat_loss once together in %0d of %0d steps", together,
+           3 * steps);
+endtask
+
+// one count per request answered DROP
+// Four copies of one number, aligned or a few line cycles apart, each answered DROP beyond
+// the window and then for lack of space. The specification (Statistics) counts a refusal per
+// request and a beyond-window arrival per arrival, so each case adds 4 however the engine
+// groups the copies.
+task automatic test_drop_count();
+  int skews[4] = '{0, 1, 2, 4};
+  int refused_words = 90;
+  longint unsigned n;
+  longint unsigned m;
+  logic [63:0] tile_before;
+  logic [63:0] tile_after;
+  logic [15:0] refused;
+  logic [15:0] beyond;
+  logic [15:0] expiries;
+
+  power_on();
+  configure_feeds(8'h01, 2);
+  cfg_write(0, GAP_LIMIT_ADDRESS, 300);
+  wait_core(32);
+
+  // beyond the window, then an empty expiry and a new adoption
+  n = 64'd50_000;
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 0, n, MIN_UDP_LENGTH);
+  drain();
+  for (int i = 0; i < 4; i++) begin
+    cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
+    @(posedge clk_line);
+    for (int l = 0; l < line_total; l++) begin
+      add_idle(0, l, l * skews[i]);
+      add_frame(0, l, 0, n + 1 + WINDOW + 8, MIN_UDP_LENGTH);
+    end
+    wait_lines_idle();
+    wait_core(300 + 200);
+    reference_gap_expiry(0, 0);
+    cfg_read(0, TILE_COUNT_ADDRESS, tile_after);
+    refused = tile_after[15:0] - tile_before[15:0];
+    beyond = tile_after[31:16] - tile_before[31:16];
+    expiries = tile_after[47:32] - tile_before[47:32];
+    if (beyond != 4)
+      fail($sformatf("copies %0d line cycles apart: beyond-window count rose by %0d for 4 arrivals above the window",
+                     skews[i], beyond));
+    if (refused != 0 || expiries != 1)
+      fail($sformatf("copies %0d line cycles apart: refused count rose by %0d and gap expiries by %0d, expected 0 and 1",
+                     skews[i], refused, expiries));
+    n++;
+    for (int l = 0; l < line_total; l++)
+      add_frame(0, l, 0, n, MIN_UDP_LENGTH);
+    drain();
+  end
+
+  // refused: four held maximum frames leave 16 blocks, below the 6 + 12 that a held
+  // 84-word body needs, and the gap is filled once the refused copies have gone
+  cfg_write(0, GAP_LIMIT_ADDRESS, 20000);
+  m = 64'd60_000;
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 1, m, MIN_UDP_LENGTH);
+  drain();
+  for (int i = 0; i < 4; i++) begin
+    cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
+    @(posedge clk_line);
+    for (int l = 0; l < line_total; l++) begin
+      add_frame(0, l, 1, m + 2 + l, MAX_UDP_LENGTH);
+      add_idle(0, l, l * skews[i]);
+      add_frame(0, l, 1, m + 6, udp_for_words(refused_words));
+    end
+    wait_lines_idle();
+    wait_core(60);
+    cfg_read(0, TILE_COUNT_ADDRESS, tile_after);
+    refused = tile_after[15:0] - tile_before[15:0];
+    beyond = tile_after[31:16] - tile_before[31:16];
+    if (refused != 4)
+      fail($sformatf("copies %0d line cycles apart: refused count rose by %0d for 4 requests refused for lack of space",
+                     skews[i], refused));
+    if (beyond != 0)
+      fail($sformatf("copies %0d line cycles apart: beyond-window count rose by %0d, expected 0", skews[i], beyond));
+    for (int l = 0; l < line_total; l++) begin
+      add_frame(0, l, 1, m + 1, MIN_UDP_LENGTH);
+      add_frame(0, l, 1, m + 6, udp_for_words(refused_words));
+    end
+    drain();
+    m += 6;
+  end
+  expect_free_space(0, BLOCKS, DESCRIPTORS, "STATUS after the refused copies");
+endtask
+
+// latency of copies merged in one pass
+// Line 1 brings a held number of session 0 a line cycle or two before line 0 does, while
+// lines 2 and 3 bring in-order numbers of sessions 1 and 2 that the engine serves first, so
+// the two copies can meet in one pass with FIRST to line 0. The specification (Statistics)
+// takes a copy's latency as its word-6 time minus the first copy's, modulo 2^15. A host reads
+// it as the time since the number first arrived, so every copy here must read at most the
+// line lag in core cycles and never a wrapped difference.
+task automatic test_merged_latency();
+  int lags[2] = '{1, 2};
+  int base = 4;
+  int rounds;
+  int merged;
+  int bound;
+  longint unsigned e;
+  longint unsigned other1;
+  longint unsigned other2;
+  logic [63:0] data;
+  longint unsigned first_before;
+  longint unsigned first_after;
+
+  power_on();
+  configure_feeds(8'h01, 3);
+  wait_core(32);
+  e = 64'd80_000;
+  other1 = 64'd81_000;
+  other2 = 64'd82_000;
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 0, e, MIN_UDP_LENGTH);
+  add_frame(0, 2, 1, other1, MIN_UDP_LENGTH);
+  add_frame(0, 3, 2, other2, MIN_UDP_LENGTH);
+  e++;
+  other1++;
+  other2++;
+  drain();
+
+  rounds = 0;
+  merged = 0;
+  foreach (lags[j])
+    for (int offset2 = -2; offset2 <= 1; offset2++)
+      for (int offset3 = -2; offset3 <= 1; offset3++) begin
+        for (int l = 0; l < 2; l++) begin
+          cfg_write(0, line_count_address(l, COUNT_LATENCY_SUM), 64'd0);
+          cfg_write(0, line_count_address(l, COUNT_LATENCY_MAX), 64'd0);
+        end
+        read_count(0, 0, COUNT_FIRST, first_before);
+
+        // number e + 1 is held on lines 1 and 0, then e fills the gap
+        @(posedge clk_line);
+        add_idle(0, 1, base);
+        add_frame(0, 1, 0, e + 1, MIN_UDP_LENGTH);
+        add_idle(0, 0, base + lags[j]);
+        add_frame(0, 0, 0, e + 1, MIN_UDP_LENGTH);
+        add_idle(0, 0, 2 * MIN_FRAME_WORDS);
+        add_frame(0, 0, 0, e, MIN_UDP_LENGTH);
+        add_idle(0, 2, base + offset2);
+        add_frame(0, 2, 1, other1, MIN_UDP_LENGTH);
+        add_idle(0, 3, base + offset3);
+        add_frame(0, 3, 2, other2, MIN_UDP_LENGTH);
+        drain();
+
+        read_count(0, 0, COUNT_FIRST, first_after);
+        if (first_after - first_before == 2)
+          merged++;
+        if (verbose)
+          $display("lag %0d offsets %0d %0d: line 0 first copies %0d", lags[j], offset2, offset3, first_after - first_before);
+        rounds++;
+        bound = 3 * lags[j] + 1;
+        for (int l = 0; l < 2; l++) begin
+          cfg_read(0, line_count_address(l, COUNT_LATENCY_MAX), data);
+          if (data > bound)
+            fail($sformatf("line 1 ahead of line 0 by %0d line cycles, lines 2 and 3 %0d and %0d line cycles from line 1: line %0d latency maximum %0d, at most %0d expected",
+                           lags[j], offset2, offset3, l, data, bound));
+          cfg_read(0, line_count_address(l, COUNT_LATENCY_SUM), data);
+          if (data > bound)
+            fail($sformatf("line 1 ahead of line 0 by %0d line cycles, lines 2 and 3 %0d and %0d line cycles from line 1: line %0d latency sum %0d for one copy, at most %0d expected",
+                           lags[j], offset2, offset3, l, data, bound));
+        end
+        e += 2;
+        other1++;
+        other2++;
+      end
+  $display("merged_latency: line 0 took FIRST after line 1 had arrived in %0d of %0d rounds", merged, rounds);
+endtask
+
+// in-order arrival against a gap expiry
+// Number b + 1 comes in order while a held number waits behind it, and GAP_LIMIT moves the
+// expiry one core cycle per step across that arrival. By the specification (Gap timer) either
+// the arrival is first and releases b + 1, or the expiry is first, declares b + 1 lost (one
+// loss event on every line) and the arrival is late. With b + 3 held, a second gap (b + 2)
+// always ends in one expiry. With b + 2 held the arrival can release the whole run, and b + 4
+// then goes past the missing b + 3: the session must still be adopted, so b + 4 is held until
+// an expiry declares b + 3 lost.
+localparam int EXPIRY_ALIGNED = 0;
+localparam int EXPIRY_SPREAD = 1;
+localparam int EXPIRY_RUN = 2;
+localparam int EXPIRY_BESIDE = 3;
+
+longint unsigned expiry_next;
+longint unsigned expiry_beside;
+
+task automatic expiry_start();
+  power_on();
+  configure_feeds(8'h01, 2);
+  wait_core(32);
+  expiry_next = 64'd40_000;
+  expiry_beside = 64'd45_000;
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 0, expiry_next, MIN_UDP_LENGTH);
+  drain();
+  expiry_next++;
+  reference_loose_session(0, 0);
+endtask
+
+task automatic expiry_sweep(int kind, output int arrival_wins);
+  int steps = 16;
+  int lead = 40;
+  int limit;
+  int held;
+  int want_expiries;
+  bit arrival_first;
+  longint unsigned b;
+  longint unsigned next;
+  longint unsigned losses_before[LINES];
+  longint unsigned losses_after[LINES];
+  logic [63:0] tile_before;
+  logic [63:0] tile_after;
+  logic [63:0] data;
+  logic [15:0] expiries;
+  string want_won;
+  string want_lost;
+  string round;
+  string pattern;
+
+  held = (kind == EXPIRY_RUN) ? 2 : 3;
+  pattern = "";
+  arrival_wins = 0;
+  b = expiry_next;
+  for (int step = 0; step < steps; step++) begin
+    limit = 3 * lead - 5 - steps / 2 + step;
+    cfg_write(0, GAP_LIMIT_ADDRESS, limit);
+    read_line_counts(0, COUNT_LOSS, losses_before);
+    cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
+    open_session_watch_start(0);
+
+    // line 0 alone brings the arrival on time in the spread sweep, and line 3 brings an
+    // in-order number of session 1 beside it in the last sweep
+    @(posedge clk_line);
+    for (int l = 0; l < line_total; l++) begin
+      add_frame(0, l, 0, b, MIN_UDP_LENGTH);
+      add_frame(0, l, 0, b + held, MIN_UDP_LENGTH);
+      add_idle(0, l, lead - MIN_FRAME_WORDS + ((kind == EXPIRY_SPREAD && l != 0) ? 20 : 0));
+      if (kind == EXPIRY_BESIDE && l == 3) begin
+        add_frame(0, l, 1, expiry_beside, MIN_UDP_LENGTH);
+        expiry_beside++;
+      end
+      add_frame(0, l, 0, b + 1, MIN_UDP_LENGTH);
+    end
+    wait_lines_idle();
+    wait_core(2 * limit + 40);
+    next = b + 4;
+    if (kind == EXPIRY_RUN) begin
+      drain();
+      for (int l = 0; l < line_total; l++)
+        add_frame(0, l, 0, b + 4, MIN_UDP_LENGTH);
+      wait_lines_idle();
+      wait_core(limit + 40);
+      next = b + 5;
+    end
+    drain();
+    open_session_watch = 0;
+
+    read_line_counts(0, COUNT_LOSS, losses_after);
+    cfg_read(0, TILE_COUNT_ADDRESS, tile_after);
+    expiries = tile_after[47:32] - tile_before[47:32];
+    round = $sformatf("GAP_LIMIT %0d", limit);
+    if (kind == EXPIRY_SPREAD)
+      round = {round, ", the arrival on line 0 first"};
+    if (kind == EXPIRY_BESIDE)
+      round = {round, ", session 1 beside the arrival"};
+    if (kind == EXPIRY_RUN) begin
+      round = {round, $sformatf(", %0d held", b + held)};
+      want_won = $sformatf("%0d, %0d, %0d, %0d", b, b + 1, b + 2, b + 4);
+      want_lost = $sformatf("%0d, %0d, %0d", b, b + 2, b + 4);
+    end else begin
+      want_won = $sformatf("%0d, %0d, %0d", b, b + 1, b + 3);
+      want_lost = $sformatf("%0d, %0d", b, b + 3);
+    end
+    arrival_first = open_watched_list() == want_won;
+    pattern = {pattern, arrival_first ? "a" : "e"};
+    if (arrival_first)
+      arrival_wins++;
+    else if (open_watched_list() != want_lost)
+      fail($sformatf("%s: session 0 delivered %s, expected %s or %s", round, open_watched_list(), want_won, want_lost));
+    want_expiries = (kind == EXPIRY_RUN && !arrival_first) ? 2 : 1;
+    if (expiries != want_expiries)
+      fail($sformatf("%s: %0d gap expiries counted for a round that delivered %s, %0d expected", round, expiries,
+                     open_watched_list(), want_expiries));
+    for (int l = 0; l < line_total; l++)
+      if (losses_after[l] - losses_before[l] != want_expiries)
+        fail($sformatf("%s: line %0d counted %0d loss events for a round that delivered %s, %0d expected", round, l,
+                       losses_after[l] - losses_before[l], open_watched_list(), want_expiries));
+    cfg_read(0, 12'h040, data);
+    if (data != next)
+      fail($sformatf("%s: EXPECTED %0d after the round, %0d expected", round, data, next));
+    b = next;
+  end
+  expiry_next = b;
+  $display("expiry sweep %0d, GAP_LIMIT %0d to %0d, a for the arrival first, e for the expiry first: %s",
+           kind, limit - steps + 1, limit, pattern);
+endtask
+
+task automatic test_expiry_race();
+  int wins;
+  int total;
+  expiry_start();
+  total = 0;
+  expiry_sweep(EXPIRY_ALIGNED, wins);
+  total += wins;
+  expiry_sweep(EXPIRY_SPREAD, wins);
+  total += wins;
+  expiry_sweep(EXPIRY_RUN, wins);
+  total += wins;
+  $display("expiry_race: the in-order arrival came before the expiry in %0d of 48 rounds", total);
+endtask
+
+// tile latency bound beside a gap expiry
+// The in-order number of session 1 reaches the engine in the cycle of session 0's racing
+// arrival. The specification (Latency bounds) gives it 16 core cycles from word 6 readable to
+// egr_first once every packet released before it has left. Readable is taken as the latest the
+// crossing allows (2 line and 3 core cycles after the port samples word 6), so a miss here is
+// a miss of the bound.
+bit bound_watch;
+int bound_session;
+int bound_packets;
+int bound_misses;
+real bound_worst;
+real bound_free_ns;
+
+always @(posedge clk_core)
+  if (bound_watch && dut.u_tile0.egr_valid === 1'b1 && dut.u_tile0.egr_ready === 1'b1) begin
+    if (dut.u_tile0.egr_first && int'(dut.u_tile0.egr_session) == bound_session)
+      bound_check(word_sequence(dut.u_tile0.egr_data));
+    if (dut.u_tile0.egr_last)
+      bound_free_ns = $realtime;
+  end
+
+function automatic void bound_check(longint unsigned number);
+  longint unsigned key;
+  real start_ns;
+  real latency;
+  key = sequence_key(0, bound_session, number);
+  if (!copy_by_key.exists(key))
+    return;
+  start_ns = copies[copy_by_key[key]].sample6_ns + 2.0 * LINE_PERIOD_NS + 3.0 * core_period_ns;
+  if (bound_free_ns > start_ns)
+    start_ns = bound_free_ns;
+  // the word has been valid since the edge before the one that samples it here
+  latency = ($realtime - core_period_ns - start_ns) / core_period_ns;
+  bound_packets++;
+  if (latency > bound_worst)
+    bound_worst = latency;
+  if (latency > 16.01) begin
+    bound_misses++;
+    fail($sformatf("session %0d number %0d on egr_ %0.2f core cycles after word 6 was readable at the latest, bound 16",
+                   bound_session, number, latency));
+  end
+endfunction
+
+task automatic test_expiry_bound();
+  int wins;
+  expiry_start();
+  bound_session = 1;
+  bound_free_ns = 0.0;
+  bound_watch = 1;
+  expiry_sweep(EXPIRY_BESIDE, wins);
+  bound_watch = 0;
+  $display("expiry_bound: %0d packets of session 1 timed at egr_, worst %0.2f core cycles, %0d over 16", bound_packets,
+           bound_worst, bound_misses);
+endtask
+
+// line reset across a copy
+// Line 0 brings a 40-word first copy, line 1 the same number two line cycles later (the spare)
+// and line 2 three cycles later (late). The line reset moves by one core cycle per step from
+// word 4 of line 0 to past the last eop. By the specification (Resets, Statistics) a copy that
+// was answered and whose eop never reached the ports ends bad and counts one bad end, and the
+// first copy's packet is then closed with out_error or not sent. A first copy whose eop was
+// sampled either ends clean, with a clean packet and no bad end, or counts as cut.
+task automatic test_line_reset_end();
+  int words = 40;
+  int lags[3] = '{0, 2, 3};
+  int first_position = 4;
+  int last_position = 44;
+  int position;
+  int phase;
+  int copy_index[3];
+  int cut_answered[3];
+  int cut_missed[3];
+  int ended_answered[3];
+  int ended_bad[3];
+  bit answered;
+  bit cut;
+  bit clean_packet;
+  bit reported;
+  bit first_answered;
+  bit first_bad;
+  int packet_disagrees;
+  longint unsigned n;
+  longint unsigned answers[3];
+  longint unsigned bad[3];
+  longint unsigned answers_after[3];
+  longint unsigned bad_after[3];
+  longint unsigned change;
+  logic [63:0] data;
+  string where;
+  string missed[3];
+
+  power_on();
+  configure_feeds(8'h01, 1);
+  wait_core(32);
+  n = 64'd70_000;
+  for (int l = 0; l < 3; l++) begin
+    read_count(0, l, COUNT_FIRST, answers[l]);
+    read_count(0, l, COUNT_LATE, data);
+    answers[l] += data;
+    read_count(0, l, COUNT_BAD_END, bad[l]);
+    cut_answered[l] = 0;
+    cut_missed[l] = 0;
+    ended_answered[l] = 0;
+    ended_bad[l] = 0;
+    missed[l] = "";
+  end
+  reported = 0;
+  packet_disagrees = 0;
+
+  for (position = first_position; position <= last_position; position++)
+    for (phase = 0; phase < 3; phase++) begin
+      write_session(0, 0, 1'b1);
+      have_last[slot_of(0, 0)] = 0;
+      open_session_watch_start(0);
+
+      @(posedge clk_line);
+      for (int l = 0; l < 3; l++) begin
+        add_idle(0, l, lags[l]);
+        copy_index[l] = copies.size() + l;
+        add_frame(0, l, 0, n, udp_for_words(words));
+      end
+      wait_line(position);
+      #(LINE_DRIVE_NS + 0.1 + phase * core_period_ns);
+      assert_resets(0, 1);
+      for (int i = 0; i < top_line_total; i++)
+        line_queue[i].delete();
+      #(RESET_MIN_NS);
+      rst_line_n = 1'b1;
+      drain();
+      open_session_watch = 0;
+
+      where = $sformatf("reset %0d line and %0d core cycles after line 0's sop", position, phase);
+      for (int l = 0; l < 3; l++) begin
+        read_count(0, l, COUNT_FIRST, answers_after[l]);
+        read_count(0, l, COUNT_LATE, data);
+        answers_after[l] += data;
+        read_count(0, l, COUNT_BAD_END, bad_after[l]);
+        answered = answers_after[l] != answers[l];
+        cut = copies[copy_index[l]].last_ns == 0.0;
+        change = bad_after[l] - bad[l];
+        if (verbose)
+          $display("%s: line %0d answered %0d, eop sent %0d, bad ends %0d, out_ %s", where, l, answered, !cut, change,
+                   open_watched_list());
+        if (answers_after[l] - answers[l] > 1)
+          fail($sformatf("%s: line %0d answered %0d times for one copy", where, l, answers_after[l] - answers[l]));
+        if (!answered && change != 0)
+          fail($sformatf("%s: line %0d counted %0d bad ends for a copy never answered", where, l, change));
+        else if (change > 1)
+          fail($sformatf("%s: line %0d counted %0d bad ends for one copy", where, l, change));
+        else if (answered && cut) begin
+          cut_answered[l]++;
+          if (change == 0) begin
+            cut_missed[l]++;
+            missed[l] = {missed[l], $sformatf(" %0d.%0d", position, phase)};
+            if (!reported)
+              fail($sformatf("%s: line %0d copy answered and cut before its eop, no bad end counted", where, l));
+            reported = 1;
+          end
+        end else if (answered) begin
+          ended_answered[l]++;
+          ended_bad[l] += int'(change);
+        end
+        if (l == 0) begin
+          first_answered = answered;
+          first_bad = change != 0;
+        end
+        answers[l] = answers_after[l];
+        bad[l] = bad_after[l];
+      end
+
+      // the first copy's packet agrees with its bad end
+      if (first_answered && copies[copy_index[0]].last_ns != 0.0) begin
+        clean_packet = open_watched_numbers.size() != 0 && open_watched_numbers[0] == n && !open_watched_errors[0];
+        if (clean_packet == first_bad) begin
+          packet_disagrees++;
+          if (!reported)
+            fail($sformatf("%s: line 0 sent its eop and counted %0d bad ends, out_ delivered %s", where, first_bad,
+                           open_watched_list()));
+          reported = 1;
+        end
+      end
+      n++;
+    end
+
+  for (int l = 0; l < 3; l++) begin
+    $display("line_reset_end: line %0d, %0d answered copies cut before their eop, %0d without a bad end; %0d answered copies with the eop sent, %0d counted bad",
+             l, cut_answered[l], cut_missed[l], ended_answered[l], ended_bad[l]);
+    if (cut_missed[l] != 0)
+      fail($sformatf("line %0d: %0d of %0d answered copies cut by a line reset counted no bad end (line and core cycles:%s)",
+                     l, cut_missed[l], cut_answered[l], missed[l]));
+  end
+  if (packet_disagrees != 0)
+    fail($sformatf("line 0: %0d first copies with the eop sent disagree between out_error and the bad end count",
+                   packet_disagrees));
+  expect_free_space(0, BLOCKS, DESCRIPTORS, "STATUS after the line reset sweep");
+endtask
+
 task automatic review_open_test(input string name, output bit found);
   found = 1'b1;
   case (name)
+    "double_loss": test_double_loss();
+    "drop_count": test_drop_count();
+    "merged_latency": test_merged_latency();
+    "expiry_race": test_expiry_race();
+    "expiry_bound": test_expiry_bound();
+    "line_reset_end": test_line_reset_end();
     default: found = 1'b0;
   endcase
 endtask
