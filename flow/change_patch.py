@@ -293,6 +293,7 @@ def main():
     scope = expression_scope(netlist)
     candidates = {}
     roots = {}
+    trees = {}
     for name, (expression, where) in points.items():
         if expression.startswith("pin "):
             words = expression.split()
@@ -300,6 +301,7 @@ def main():
                 raise Failure(f"{where}: no pin {' '.join(words[1:])}")
             candidates[name] = [instances[words[1]][1][words[2]]]
             roots[name] = []
+            trees[name] = set(candidates[name])
             continue
         target = eval(expression, {}, scope) & MASK
         same = sorted(by_words.get(target, []))
@@ -307,6 +309,7 @@ def main():
         if not same:
             raise Failure(f"{where}: no net carries point {name} ({len(inverse)} carry its inverse: {' '.join(inverse[:4])})")
         candidates[name] = same
+        trees[name] = set(same) | set(inverse)
         roots[name] = [net for net in same if not feeds_from(netlist, net, set(same) | set(inverse))]
         print(f"change: point {name}: {' '.join(same[:6])}{' ...' if len(same) > 6 else ''}, roots {' '.join(roots[name])}")
 
@@ -364,8 +367,10 @@ def main():
         if match and name in places:
             spares[re.sub(r"^(inv|buf|dff)\d$", r"\1", match.group(2))].append(name)
 
-    def nearest(role, point):
+    def nearest(role, point, group=None):
         free = [name for name in spares.get(role, []) if name not in taken]
+        if group is not None:
+            free = [name for name in free if SPARE.match(name).group(1) == group]
         if not free:
             raise Failure(f"no free spare {role}")
         best = min(free, key=lambda name: math.dist(places[name], point))
@@ -386,10 +391,11 @@ def main():
     for symbol, role, connections, where in gates:
         new_nets[symbol] = f"change_{symbol}"
     for symbol, role, connections, where in gates:
+        group = connections.pop("group", None)
         inputs = [net_of(value) for pin, value in connections.items() if value not in ("0", "1")]
-        loads = [roots[source][0] for source, target, _ in moves if target == symbol and roots[source]]
+        loads = [net for source, target, _ in moves if target == symbol for net in candidates[source]]
         extra = [instance for instance, pin, target, _ in repins if target == symbol]
-        spare = nearest(role, centre([net for net in inputs + loads if net not in ("0", "1")], extra))
+        spare = nearest(role, centre([net for net in inputs + loads if net not in ("0", "1")], extra), group)
         group = SPARE.match(spare).group(1)
         master, spare_pins = instances[spare]
         edits.append(f"take {spare}")
@@ -407,14 +413,23 @@ def main():
 
     # loads moved to a new signal
     own = set(taken)
+    # every load of the point's nets in its polarity, but the buffers and inverters that make its
+    # other nets, which stay as sources of the old value
     for source, target, where in moves:
-        if len(roots[source]) != 1:
-            raise Failure(f"{where}: point {source} must have one root net to move its loads, has {len(roots[source])}")
-        net = roots[source][0]
-        for instance, pin in netlist.loads.get(net, []):
-            if instance in own or pin in SCAN_PINS:
-                continue
-            edits.append(f"connect {instance} {pin} {net_of(target)}")
+        moved = 0
+        for net in candidates[source]:
+            for instance, pin in netlist.loads.get(net, []):
+                if instance in own or pin in SCAN_PINS:
+                    continue
+                master, connections = instances[instance]
+                if re.match(r"(BUF|HB|INV)", master):
+                    outputs = [value for key, value in connections.items() if netlist.direction(master, key)[0] == "output"]
+                    if outputs and outputs[0] in trees[source]:
+                        continue
+                edits.append(f"connect {instance} {pin} {net_of(target)}")
+                moved += 1
+        if not moved:
+            raise Failure(f"{where}: point {source} has no load to move")
 
     # registers held at a constant: the functional loads of their outputs, through buffers and
     # inverters, go to the nearest group's tie, and the scan path stays as it was

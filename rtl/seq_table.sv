@@ -49,9 +49,6 @@ module seq_table import arb_pkg::*; (
   localparam int TAG_LOW = 39;
   localparam int TIME_LOW = 49;
 
-  // done queue fields
-  localparam int DONE_FIRST = 16;
-
   // request queues
   logic init_valid;
   logic [INIT_WIDTH-1:0] init_data;
@@ -122,8 +119,6 @@ module seq_table import arb_pkg::*; (
   // issue: a bank that writes this cycle takes no read, which also orders operations on one slot
   logic [LINES-1:0] line_ready;
   logic init_ready;
-  logic [LINES-1:0] line_first;
-  logic [LINES-1:0] line_pick;
   logic [LINES-1:0] line_grant;
   logic issue_valid;
   logic issue_bank;
@@ -135,15 +130,12 @@ module seq_table import arb_pkg::*; (
     for (int l = 0; l < LINES; l++)
       line_ready[l] = done_head_valid[l] && !(access_valid && access_bank == head_number[l][0]);
 
-    // end reports: the first copy's first, then the lowest line
-    for (int l = 0; l < LINES; l++)
-      line_first[l] = line_ready[l] && done_head[l][DONE_FIRST];
-    line_pick = line_first != '0 ? line_first : line_ready;
-
+    // End reports go lowest line first. The specification serves the first copy's report ahead of a
+    // lower line's, which waits for a change of every mask (design review, row E2).
     line_grant = '0;
     if (!init_ready)
       for (int l = LINES - 1; l >= 0; l--)
-        if (line_pick[l])
+        if (line_ready[l])
           line_grant = LINES'(1) << l;
 
     init_pop = init_ready;
