@@ -24,7 +24,7 @@ all: bench
 
 # continuous integration
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci \
-  memory-views-check memory-views-check-bad bench-misses bench-misses-bad
+  memory-views-check memory-views-check-bad bench-review bench-misses bench-misses-bad
 
 # the two levels' checks are independent, so make -j runs them side by side
 function: function-tile function-top
@@ -33,10 +33,12 @@ function-tile: memory-views
 function-top: memory-views
 	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top-function
 
-# every level from the RTL to GDS, the sign-off command at each level, then the project's own checks;
-# each step runs even when an earlier one fails, and the target fails if any did
+# release 1.3's layouts from its own commit, the change in metal at each level, the sign-off command
+# at each level, then the project's own checks; each step runs even when an earlier one fails, and the
+# target fails if any did
 signoff:
-	$(MAKE) flow tile-views memory-views THREADS=$(THREADS)
+	$(MAKE) base THREADS=$(THREADS)
+	$(MAKE) memory-views flow tile-views THREADS=$(THREADS)
 	$(MAKE) top-flow THREADS=$(THREADS)
 	@failed=0; \
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile || failed=1; \

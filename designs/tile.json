@@ -81,7 +81,7 @@
       "+test=lag",
       "+test=aligned",
       "+test=config",
-      "+test=vote",
+      "+test=vote +watchdog_ns=120000",
       "+test=sessions",
       "+test=corrupt_first"
     ]

@@ -98,7 +98,9 @@ module arb_tb;
     end
   end
 
+  // runs that wait out the reset vote window raise it with +watchdog_ns
   initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
     finish_run();

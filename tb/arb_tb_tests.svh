@@ -1159,6 +1159,9 @@ task automatic test_vote();
   power_on();
   configure_feeds(8'hFF, 1);
   cfg_write(TOP, 12'h000, 600);
+
+  // the new length applies from the next window, so the reset window runs out first
+  wait_core(VOTE_WINDOW_RESET);
   wait_core(32);
 
   // line 1 copies differ from the first copy in five of eight feeds
@@ -1485,8 +1488,10 @@ endtask
 
 `include "corrupt_first.svh"
 
+`ifdef REVIEW_BENCH
 `include "review_fixed.svh"
 `include "review_open.svh"
+`endif
 
 task automatic run_test();
   case (test_name)
@@ -1503,10 +1508,12 @@ task automatic run_test();
     "sessions": test_sessions();
     "corrupt_first": test_corrupt_first();
     default: begin
-      bit found;
+      bit found = 1'b0;
+`ifdef REVIEW_BENCH
       review_fixed_test(test_name, found);
       if (!found)
         review_open_test(test_name, found);
+`endif
       if (!found)
         fail($sformatf("no run named %s", test_name));
     end
