@@ -1,6 +1,0 @@
-task automatic review_fixed_test(input string name, output bit found);
-  found = 1'b1;
-  case (name)
-    default: found = 1'b0;
-  endcase
-endtask
