@@ -10,6 +10,11 @@ synth = "build/top/synth.v"
 def = "build/top/$layout.def"
 gds = "build/top/final.gds"
 
+# release 1.4 is release 1.3 with spare cells rewired in metal
+[frozen]
+start = "build/base/top/final.def"
+keep = ["base_layers", "pins", "outline"]
+
 [[macro]]
 name = "arb_tile"
 lef = "build/tile/views/arb_tile.lef"
