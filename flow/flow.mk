@@ -23,7 +23,7 @@ VIEWS = flow/views.tcl flow/wire_rc.tcl flow/$(LEVEL).tcl
 
 .PHONY: flow flow-ci flow-ci-bad eco-bad equiv-ci early early-tile early-top floorplan-check floorplan-check-bad tile-views FORCE
 
-flow: $(B)/final.def $(B)/final.gds $(B)/final.png
+flow: $(B)/synth.v $(B)/final.def $(B)/final.gds $(B)/final.png
 
 # content hashes: a stage's hash file changes only when its inputs' content does
 define hash
@@ -146,7 +146,8 @@ base:
 	$(MAKE) -C $(BASE)/src top-flow THREADS=$(BASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
 # The change in metal: the base's routed database with spare cells and ties rewired by the level's
-# change description, and only the nets that change routed again.
+# change description, and only the nets that change routed again. The level's synthesis of the new
+# RTL (synth.v) is what sign-off proves the changed layout equal to.
 CHANGE_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*)) \
 	$(foreach macro,$(MACROS),$(MEMORY_VIEWS)/$(macro).lib)
 CHANGE_LIBERTY_top = $(TILE_VIEWS)/arb_tile_typical.lib

@@ -15,7 +15,7 @@ TOP_VIEWS = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS
 
 top-synth: $(T)/synth.v
 top-place: $(T)/place.def $(T)/place.png
-top-flow: $(T)/final.def $(T)/final.gds $(T)/final.png
+top-flow: $(T)/synth.v $(T)/final.def $(T)/final.gds $(T)/final.png
 
 # content hashes, as for the tile
 # The tile's views and layout are inputs here and enter only the hashes, never as prerequisites, so a
