@@ -14,6 +14,8 @@ gds = "build/top/final.gds"
 [frozen]
 start = "build/base/top/final.def"
 keep = ["base_layers", "pins", "outline"]
+# the layers above the rerouted nets stay as they were; M1 to M7 and their vias change
+layers = ["V7", "M8", "V8", "M9"]
 
 [[macro]]
 name = "arb_tile"
