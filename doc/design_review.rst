@@ -221,5 +221,72 @@ Verification, and model tests are in ``model/``. No requirement was eased.
 |     |          | the hold counter also run on ungated clocks. |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 
+Reading review of the release 1.3 RTL
+-------------------------------------
+
+After release 1.3 the RTL of both levels was read against the interface and the
+specification, ordinary traffic and register accesses first, then limits, errors and mode
+changes. It found E1 to E8. The directed runs written for E7 found E9. Each finding has a
+directed run that was run on release 1.3's RTL before any change (``tests/review``,
+``make bench-review`` for those that pass and ``make bench-misses`` for the listed misses,
+which must keep failing). Release 1.4 fixes what the spare cells of release 1.3 can carry
+in the metal layers alone, and the rest waits for a change of every mask.
+
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| Id  | Severity | Failing case                                 | Fix                                    | Covered by                     |
++=====+==========+==============================================+========================================+================================+
+| E1  | moderate | A ``VOTE_WINDOW`` write discarded the open   | The write is taken at the next reload, | window_write, window_twice,    |
+|     |          | window without a vote, so a host writing     | so the open window still votes. Metal: | window_edge, window_often      |
+|     |          | more often than the window never got one,    | the window-write register's loads tied |                                |
+|     |          | and a write in the window's last cycle had   | low at the top (release 1.4).          |                                |
+|     |          | the next cycle vote on one cycle of events.  |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| E2  | serious  | End reports of one cycle were granted round  | Lowest line first: the round-robin     | first_copy_order; the first    |
+|     |          | robin, so with aligned lines one corrupting  | pointer's loads tied low in the tile   | copy's preference by           |
+|     |          | line could make the three good paths count   | (release 1.4). A first copy on a       | first_copy_preference, a       |
+|     |          | the mismatches and be voted bad.             | higher line is still served after a    | listed miss                    |
+|     |          |                                              | lower line of the same cycle. That     |                                |
+|     |          |                                              | needs three gate levels ahead of the   |                                |
+|     |          |                                              | grant, which had 80 to 97 ps of setup  |                                |
+|     |          |                                              | slack, and waits for a change of every |                                |
+|     |          |                                              | mask.                                  |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| E3  | minor    | A read of ``LINE_COUNT[l][k]``, k 0 to 5, at | Bit 32 of the read value is cleared    | counter_wrap                   |
+|     |          | 0xFFFF_FFFF with one event pending returned  | unless k is 6. Metal: one spare AND    |                                |
+|     |          | 0x1_0000_0000.                               | gate beside the read register          |                                |
+|     |          |                                              | (release 1.4).                         |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| E4  | minor    | A slot-reuse loss and a gap-expiry loss on   | Listed. One carry flip-flop a line     | double_loss, a listed miss     |
+|     |          | one line in one cycle add 2 to the counter   | still drops an event when another      |                                |
+|     |          | and pulse ``stat_loss`` once.                | follows in the next cycle, and an      |                                |
+|     |          |                                              | exact count needs a pending count a    |                                |
+|     |          |                                              | line, more than a metal change should  |                                |
+|     |          |                                              | carry.                                 |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| E5  | minor    | Copies merged into one engine pass and       | Listed. The interface states the count | drop_count, a listed miss      |
+|     |          | answered DROP add one refused or one         | as it stands. Counting each request    |                                |
+|     |          | beyond-window arrival, not one a request.    | waits for a change of every mask.      |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| E6  | moderate | A higher line's word 6 stamped a few cycles  | Listed, and stated in the interface.   | merged_latency, a listed miss  |
+|     |          | before a lower line's, both in one pass:     | The first arrival's stamp should be    |                                |
+|     |          | FIRST goes to the lower line, and the        | the slot's.                            |                                |
+|     |          | earlier line records 2^15 minus the lag      |                                        |                                |
+|     |          | (32,765 for a lag of 3).                     |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| E7  | none     | An in-order arrival between the two steps of | No fault. Both orders that the         | expiry_race                    |
+|     |          | a gap expiry was suspected of skipping       | specification allows were seen, with   |                                |
+|     |          | numbers without a loss or an expiry count.   | the crossing hit cycle by cycle in     |                                |
+|     |          |                                              | three setups.                          |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| E8  | moderate | A line reset in the middle of a copy drops   | Listed, and stated in the interface.   | line_reset_end, a listed miss  |
+|     |          | the copy's end report, so no bad end is      | The packet is still closed with        |                                |
+|     |          | counted for any copy that it cuts.           | ``out_error``.                         |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| E9  | minor    | An in-order arrival behind an expiry pass    | Listed. The expiry's extra engine pass | expiry_bound, a listed miss    |
+|     |          | that wins the race leaves the tile up to     | is not in the latency budget of the    |                                |
+|     |          | 16.7 core cycles after word 6, against a     | specification.                         |                                |
+|     |          | bound of 16.                                 |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+
 Noted, not a fault: hold repair on the fake SRAMs' inputs (about 50 ps at every corner)
 adds several thousand buffers per tile, which count among the placed cells.

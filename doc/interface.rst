@@ -333,7 +333,9 @@ Top registers
 | Address | Name               | Access | Fields                                                     |
 +=========+====================+========+============================================================+
 | 0x00    | ``VOTE_WINDOW``    | RW     | [23:0] window in core cycles, reset 65536. A write takes   |
-|         |                    |        | effect from the next window.                               |
+|         |                    |        | effect from the next window, so the open window closes     |
+|         |                    |        | with its vote. A write that arrives in a window's last     |
+|         |                    |        | cycle takes effect one window later. 0 counts as 2^24.     |
 +---------+--------------------+--------+------------------------------------------------------------+
 | 0x01    | ``VOTE_THRESHOLD`` | RW     | [15:0], reset 0. A tile calls a line bad when its loss and |
 |         |                    |        | mismatch events in the window exceed this.                 |
@@ -392,3 +394,35 @@ Contention
 | a ``line_sop`` inside an open  | the open copy ends bad and the new frame starts              |
 | frame                          |                                                              |
 +--------------------------------+--------------------------------------------------------------+
+
+
+Known limitations
+-----------------
+
+Release 1.4 differs from the rules above in these cases, each listed in the design review
+with a directed run that fails until it is fixed in a change of every mask.
+
++-----+--------------------------------------+-----------------------------------------+---------------------------------------+
+| Id  | Case                                 | Release 1.4                             | Rule                                  |
++=====+======================================+=========================================+=======================================+
+| E2  | end reports of one slot in one       | increasing line order, so a first copy  | the first copy's report first, then   |
+|     | cycle, the first copy on a higher    | on a higher line is compared with the   | increasing line order                 |
+|     | line                                 | hash of a lower line                    |                                       |
++-----+--------------------------------------+-----------------------------------------+---------------------------------------+
+| E4  | a slot-reuse loss and a gap-expiry   | the counter adds 2, ``stat_loss``       | one pulse for each event              |
+|     | loss on one line in one cycle        | pulses once                             |                                       |
++-----+--------------------------------------+-----------------------------------------+---------------------------------------+
+| E5  | copies of one number merged into one | ``TILE_COUNT`` adds one refused or one  | one for each request answered DROP    |
+|     | engine pass and answered DROP        | beyond-window arrival for the pass      |                                       |
++-----+--------------------------------------+-----------------------------------------+---------------------------------------+
+| E6  | a higher line's word 6 stamped a few | the earlier copy, answered LATE,        | a latency measured from the first     |
+|     | cycles before a lower line's, both   | records 2^15 minus the lag as its       | arrival on any line                   |
+|     | in one engine pass                   | latency and adds it to the sum          |                                       |
++-----+--------------------------------------+-----------------------------------------+---------------------------------------+
+| E8  | a line reset in the middle of an     | the packet is closed with ``out_error`` | every open copy ends bad and counts   |
+|     | answered copy                        | and no bad end is counted               | a bad end                             |
++-----+--------------------------------------+-----------------------------------------+---------------------------------------+
+| E9  | an in-order arrival behind a gap     | word 6 can leave the tile up to 16.7    | 16 core cycles                        |
+|     | expiry that wins the race at the     | core cycles after it is readable        |                                       |
+|     | engine                               |                                         |                                       |
++-----+--------------------------------------+-----------------------------------------+---------------------------------------+
