@@ -1245,3 +1245,9 @@ both latency bounds in every run. Its runs are:
 | sessions      | interleaved sessions, ``out_session``,   |
 |               | adoption and identifier writes           |
 +---------------+------------------------------------------+
+
+The findings of the design review's reading of release 1.3 have directed runs of their
+own in ``tests/review``, built with the same testbench and drivers. They watch the
+tiles' ports and preload counters, which the main runs do not, and they also run on the
+final netlists of both levels. A run that shows a fault not yet fixed is listed as a
+miss and must keep failing until the fix.
