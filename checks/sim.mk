@@ -87,3 +87,69 @@ four-state-bad:
 	@$(call four_state,$(patsubst rtl/%,$(FOUR_STATE_BAD)/rtl/%,$(SIMCHECK_RTL)),$(FOUR_STATE_BAD)/run); \
 	  test $$status -ne 0 && grep -q "four state: out_valid unknown" $(FOUR_STATE_BAD)/run.txt \
 	  && echo "four-state-bad: caught" || { echo "four-state-bad: not caught"; exit 1; }
+
+# runs of the main testbench on both levels' netlists, each tile instance the tile's netlist
+.PHONY: netlist-bench netlist-bench-rtl netlist-bench-deposit netlist-bench-bad
+
+NETBENCH_DIR ?= $(BUILD)/netbench
+NETBENCH_RUNS ?= tests/review/runs.txt
+NETBENCH_TILE_DB ?= $(SIMCHECK_TILE_DB)
+NETBENCH_TOP_DB ?= $(SIMCHECK_TOP_DB)
+NETBENCH_TIMEOUT ?= 1800
+NETBENCH_TILE_NETLIST = $(NETBENCH_DIR)/netlists/arb_tile.v
+NETBENCH_TOP_NETLIST = $(NETBENCH_DIR)/netlists/arb_top.v
+
+.PHONY: $(NETBENCH_TILE_NETLIST) $(NETBENCH_TOP_NETLIST)
+
+$(NETBENCH_TILE_NETLIST):
+	$(call write_netlist,tile,$(NETBENCH_TILE_DB))
+$(NETBENCH_TOP_NETLIST):
+	$(call write_netlist,top,$(NETBENCH_TOP_DB))
+
+# zero delay with the cell models' specify blocks off, as in the scan shift
+NETBENCH_SIM = $(SIM) $(SIM_NO_SPECIFY) --threads $(THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps $(BENCH_PERIOD)
+NETBENCH_RTL_SIM = $(SIM) --threads $(THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps $(BENCH_PERIOD)
+# the directed runs of the design review build with the bench, as in bench-review
+NETBENCH_SOURCES ?= $(BENCH_SOURCES)
+NETBENCH_INCDIRS ?= tb tests/review checks
+NETBENCH_DEFINES ?= REVIEW_BENCH
+NETBENCH_BENCH = --bench $(NETBENCH_SOURCES) --incdir $(NETBENCH_INCDIRS) $(addprefix --define ,$(NETBENCH_DEFINES)) \
+  --timeout $(NETBENCH_TIMEOUT)
+NETBENCH_NETLISTS = --netlist --design rtl/arb_pkg.sv $(NETBENCH_TOP_NETLIST) $(NETBENCH_TILE_NETLIST) \
+  --models $(SIMCHECK_SRAMS) --kit-models $(SIMCHECK_KIT) $(NETBENCH_BENCH)
+NETBENCH_RTL = --design $(BENCH_RTL) --models $(BENCH_MODELS) --define RTL_DEPOSIT $(NETBENCH_BENCH)
+
+netlist-bench: $(NETBENCH_TOP_NETLIST) $(NETBENCH_TILE_NETLIST)
+	@$(PYTHON) checks/netlist_bench.py $(NETBENCH_NETLISTS) --runs $(NETBENCH_RUNS) --work $(NETBENCH_DIR)/runs \
+	  --sim '$(NETBENCH_SIM)'
+
+# the same runs on the RTL in the four-state simulator, for comparison
+netlist-bench-rtl:
+	@$(PYTHON) checks/netlist_bench.py $(NETBENCH_RTL) --runs $(NETBENCH_RUNS) --work $(NETBENCH_DIR)/runs_rtl \
+	  --sim '$(NETBENCH_RTL_SIM)'
+
+# register deposits beside the idle run, in the RTL in both simulators and in the netlists
+NETBENCH_DEMO = --extra checks/netlist_bench_demo.sv --run +test=idle --require 'deposit demo: done'
+NETBENCH_VERILATOR = $(VERILATOR) --binary --timing --top-module $(BENCH_TOP) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+  -Wno-style -j $(THREADS) --Mdir $(NETBENCH_DIR)/deposit_verilator/obj -o $(BENCH_TOP)
+
+netlist-bench-deposit: $(NETBENCH_TOP_NETLIST) $(NETBENCH_TILE_NETLIST)
+	@failed=0; \
+	$(PYTHON) checks/netlist_bench.py $(NETBENCH_RTL) $(NETBENCH_DEMO) --work $(NETBENCH_DIR)/deposit_rtl \
+	  --sim '$(NETBENCH_RTL_SIM)' || failed=1; \
+	$(PYTHON) checks/netlist_bench.py $(NETBENCH_RTL) $(NETBENCH_DEMO) --work $(NETBENCH_DIR)/deposit_verilator \
+	  --build '$(NETBENCH_VERILATOR)' --sim '$(NETBENCH_DIR)/deposit_verilator/obj/$(BENCH_TOP) $(BENCH_PERIOD)' || failed=1; \
+	$(PYTHON) checks/netlist_bench.py $(NETBENCH_NETLISTS) $(NETBENCH_DEMO) --work $(NETBENCH_DIR)/deposit_netlist \
+	  --sim '$(NETBENCH_SIM)' || failed=1; \
+	exit $$failed
+
+# a tile netlist whose egr_data[0] is tied low, under the config run
+NETBENCH_BAD = $(NETBENCH_DIR)/bad
+
+netlist-bench-bad: $(NETBENCH_TOP_NETLIST) $(NETBENCH_TILE_NETLIST)
+	@$(PYTHON) tests/cases/netlist_bench_bad.py $(NETBENCH_TILE_NETLIST) $(NETBENCH_BAD)/arb_tile.v --port 'egr_data[0]'
+	@$(PYTHON) checks/netlist_bench.py $(subst $(NETBENCH_TILE_NETLIST),$(NETBENCH_BAD)/arb_tile.v,$(NETBENCH_NETLISTS)) \
+	  --run +test=config --work $(NETBENCH_BAD)/runs --sim '$(NETBENCH_SIM)' > $(NETBENCH_BAD)/runs.txt 2>&1; \
+	  status=$$?; cat $(NETBENCH_BAD)/runs.txt; \
+	  test $$status -ne 0 && grep -q "^test=config  *FAIL" $(NETBENCH_BAD)/runs.txt \
+	  && echo "netlist-bench-bad: caught" || { echo "netlist-bench-bad: not caught"; exit 1; }
