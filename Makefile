@@ -44,7 +44,7 @@ signoff:
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile || failed=1; \
 	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top || failed=1; \
 	$(MAKE) targets THREADS=$(THREADS) || failed=1; \
-	$(MAKE) scan-shift four-state flat-timing THREADS=$(THREADS) || failed=1; \
+	$(MAKE) scan-shift four-state flat-timing netlist-bench spares-check THREADS=$(THREADS) || failed=1; \
 	exit $$failed
 
 # the top's early run in CI reads a netlist with the tiles as black boxes, so that it needs no tile layout
