@@ -6,14 +6,14 @@ tile,core_area_um2,28897.3
 tile,die_area_um2,29651.5
 tile,excepted_endpoints,328
 tile,exceptions,8
-tile,hold_slack_ns,0.006926
+tile,hold_slack_ns,0.005632
 tile,max_delays_ns,10.8533
 tile,period_ns,0.8533
-tile,power_mw,30.0906
+tile,power_mw,30.0908
 tile,setup_slack_ns,0.049232
-tile,synth_cells,54689
+tile,synth_cells,54434
 tile,timed_endpoints,53128
-tile,wire_length_um,479571
+tile,wire_length_um,479636
 top,bench_delivered_pct,100
 top,bench_offered_load_pct,100
 top,cell_area_um2,6562.27
