@@ -170,6 +170,15 @@ $(BUILD)/tile/final.odb $(BUILD)/top/final.odb: $(BUILD)/%/final.odb: $(BUILD)/%
 	$(CHANGE_STAGE_$*) IN=$(BASE)/$*/final.odb PATCH=$< OUT=$@ $(PNR) flow/change.tcl > $(BUILD)/$*/change.log 2>&1
 	@grep "^change:" $(BUILD)/$*/change.log
 
+# pictures of the change: the rewired nets highlighted over the cells around them
+CHANGE_AREA_tile = 50 10 110 50
+CHANGE_AREA_top = 410 140 530 170
+.PHONY: change-picture
+change-picture: $(BUILD)/tile/change.png $(BUILD)/top/change.png
+$(BUILD)/tile/change.png $(BUILD)/top/change.png: $(BUILD)/%/change.png: $(BUILD)/%/final.def flow/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* TILE_VIEWS=$(TILE_VIEWS) IN=$< NETS=$(BUILD)/$*/change.nets.tsv AREA='$(CHANGE_AREA_$*)' \
+	  OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/change_picture.tcl > $@.log 2>&1
+
 # the kit's cell layouts merged into the routed DEF, the memories left as empty cells
 $(B)/final.gds: $(B)/final.def flow/gds.py
 	IN=$< OUT=$@ TOP=$(TOP) MACROS='$(MACROS)' $(PYTHON) flow/gds.py > $(B)/gds.log 2>&1
