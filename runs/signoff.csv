@@ -24,8 +24,8 @@ top,exceptions,6
 top,hold_slack_ns,0.004635
 top,max_delays_ns,10.8533
 top,period_ns,0.8533
-top,power_mw,252.757
-top,setup_slack_ns,0.005502
-top,synth_cells,22870
+top,power_mw,252.759
+top,setup_slack_ns,0.005999
+top,synth_cells,22901
 top,timed_endpoints,44316
-top,wire_length_um,842836
+top,wire_length_um,842811
