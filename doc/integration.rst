@@ -366,8 +366,17 @@ With each memory counted once, runs T10 and P14 sign off both levels on the same
 layouts, and release 1.1 (commit ``2d66c86``) is signed off at both levels. Release 1.2
 (commit ``ea47101``, layouts T11 and P16) is signed off at both levels and passes flat
 timing through both. Release 1.3 (commit ``28d7edb``, layouts T12 and P17) adds the spare
-cells and is signed off at both levels, with flat timing passing (run F11). The open
-items are:
+cells and is signed off at both levels, with flat timing passing (run F11). Release 1.4
+is release 1.3 with E1, E2's order and E3 of the design review fixed in the metal layers
+alone (runs T13 and P18), every cell and its place unchanged. The open items are:
+
+* The cases where release 1.4 still differs from the interface's rules are listed in the
+  interface, section Known limitations, and in the design review (E2's first-copy
+  preference, E4, E5, E6, E8 and E9). Each has a directed run that keeps failing until it
+  is fixed in a change of every mask.
+* A ``VOTE_WINDOW`` write is taken at the next reload, one window later when it arrives in
+  a window's last cycle. A host that needs a vote at once after a length change must wait
+  out the open window, up to 2^24 cycles.
 
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one
@@ -384,8 +393,8 @@ items are:
   P16) read 71.9 ps of clk_line skew and at most 79.6 ps of clock-path slew there (run
   F10), and release 1.3's (T12 and P17) 58.2 ps and 82.3 ps (run F11).
 * The top keeps setup +5.5 ps at SS and hold +4.6 ps at FF (run P17), and flat timing
-  +3.7 ps and +4.7 ps (run F11). A change in the metal layers has that much to spend at
-  the top.
+  +3.7 ps and +4.7 ps (run F11). Release 1.4's change at the top reads +6.0 ps and +4.6 ps
+  (run P18). A further change in the metal layers has that much to spend at the top.
 * The tile passes DRC rule M4.S.2 only because none of sign-off's sampled windows covers
   a memory's signal pin beside a supply pin of its own abstract. A real memory's layout
   replaces the abstract there.

@@ -118,6 +118,18 @@ reached or the figure was not taken.
 |     |       | 8 ps; partial sign-off,   |           |      |          |          |           |                   |                        |
 |     |       | reverted                  |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T13a| tile  | E2 in full on 14 spares,  | -258.4    | 33.6 | \-       | 0        | 0 (router)| \-                | change_1.rst           |
+|     |       | partial sign-off,         |           | ns   |          |          |           |                   |                        |
+|     |       | reverted                  |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T13 | tile  | release 1.3 changed in    | +49.2     | 0    | +5.6     | 0        | 0         | 10,091 / 28,897   | change_1.rst           |
+|     |       | metal (E2 order, E3),     |           |      |          |          |           |                   |                        |
+|     |       | whole sign-off, PASS      |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P18 | top   | release 1.3 changed in    | +6.0      | 0    | +4.6     | 0        | 0         | die 282,902       | change_1.rst           |
+|     |       | metal (E1) on T13,        |           |      |          |          |           |                   |                        |
+|     |       | partial sign-off          |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | R1  | both  | release 1.0 at 8af8b04,   | +58.8,    | 0    | +7.6,    | 0        | 0         | as T9 and P13     | release_1.rst          |
 |     |       | clean make signoff and    | +21.5     |      | +11.3    |          |           |                   |                        |
 |     |       | --release: tile PASS, top |           |      |          |          |           |                   |                        |
@@ -179,6 +191,10 @@ reached or the figure was not taken.
 |     |       | P17 on sign-off's         |           |      |          |          |           |                   |                        |
 |     |       | parasitics, pass          |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F12 | both  | flat timing of T13 and    | +3.7      | \-   | +4.7     | \-       | \-        | \-                | change_1.rst           |
+|     |       | P18 on sign-off's         |           |      |          |          |           |                   |                        |
+|     |       | parasitics, pass          |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
 T5 to T7, T9 to T12, P3, P4, P5, P9 to P16 and P17 slack and hold are sign-off's, on parasitics that
 it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
@@ -188,7 +204,7 @@ enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold t
 change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
 top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14), in signoff_power_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
-release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, release 1.3 in release_4.rst (first clean run) and release_5.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17, F11 and P18a with the spare cells in base_1.rst, and the ECO stage in
+release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, release 1.3 in release_4.rst (first clean run) and release_5.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17, F11 and P18a with the spare cells in base_1.rst, release 1.4's change in metal (T13a, T13, P18, F12) in change_1.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), die_2.png (P16 with T11), die_3.png (P17 with T12, ``make top-die-picture``),
