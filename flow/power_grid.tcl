@@ -74,6 +74,12 @@ foreach end [lsort -unique $ends] {
             set edge [expr {$track * floor(($x - $strap_width) / $track + 1e-6)}]
         }
         set centre [free_strap $edge [expr {$direction * $track}]]
+
+        # a row piece at the core's edge may leave no room inside the core for a strap
+        if {$centre < $core_x0 || $centre + $strap_width > [$core xMax] / $dbu} {
+            puts [format "grid: no room in the core for a %s strap at the rail end at %.3f um" $net $x]
+            continue
+        }
         dict lappend straps $net $centre
         add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch \
             -offset [format %.3f [expr {$centre - $core_x0}]] -number_of_straps 1 -nets $net
