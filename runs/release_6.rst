@@ -202,8 +202,9 @@ Not done
 - The continuous-integration run of ``bd77c30`` failed: the tile's flow from the new RTL (``make
   flow-ci``) stopped in the power grid with PDN-0185, because the new netlist's floorplan has a
   row piece starting at the core's right edge, where a rail-end strap has no room. The grid
-  script now skips such an end with a message (``3b48a84``). Release 1.4's layouts do not use
-  that script, since they come from release 1.3's files.
+  script now skips such an end with a message (``3b48a84``), and ``.ci/run`` on a clean
+  checkout of ``3b48a84`` passed in 843 s. Release 1.4's layouts do not use that script, since
+  they come from release 1.3's files.
 - E2's first-copy preference, E4, E5, E6, E8 and E9 stay open (design review); their runs are
   listed misses.
 - The flow part and ``make signoff`` ran as two commands in the same clone, the first while the
