@@ -33,11 +33,9 @@ function-tile: memory-views
 function-top: memory-views
 	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top-function
 
-# release 1.3's layouts from its own commit, the change in metal at each level, the sign-off command
-# at each level, then the project's own checks; each step runs even when an earlier one fails, and the
-# target fails if any did
+# both levels from RTL to GDS, the sign-off command at each level, then the project's own checks; each
+# check runs even when an earlier one fails, and the target fails if any did
 signoff:
-	$(MAKE) base THREADS=$(THREADS)
 	$(MAKE) memory-views flow tile-views THREADS=$(THREADS)
 	$(MAKE) top-flow THREADS=$(THREADS)
 	@failed=0; \

@@ -7,10 +7,10 @@ SPARES_TOP_LIMIT ?= 45
 SPARES_TILE_NETLIST ?= $(BUILD)/tile/views/arb_tile.v
 SPARES_BAD = $(SPARES_OUT)/spares_bad
 
-# The change stage lists the spares it takes as logic, and a level's check needs that table.
-# A layout made without that stage (release 1.3) is checked with the variable set empty.
-SPARES_TILE_TAKEN ?= $(BUILD)/tile/change.spares.tsv
-SPARES_TOP_TAKEN ?= $(BUILD)/top/change.spares.tsv
+# A layout changed in metal lists the spares that it took as logic (release 1.4's change stage
+# writes change.spares.tsv), and its check is given that table here.
+SPARES_TILE_TAKEN ?=
+SPARES_TOP_TAKEN ?=
 
 spares_check = $(PYTHON) checks/spares_check.py --groups $(SPARE_GROUP) --lef-dir $(ASAP7_LEF)
 spares_tile = --level tile --def $(1) --netlist $(SPARES_TILE_NETLIST) --limit $(SPARES_TILE_LIMIT)

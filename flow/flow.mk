@@ -90,7 +90,7 @@ ROUTE_THREADS ?= $(THREADS)
 $(B)/clock_tree.odb: $(B)/clock_tree.hash | $(B)/place.odb
 	$(REPAIR) IN=$(B)/place.odb OUT=$@ $(PNR) flow/clock_tree.tcl > $(B)/clock_tree.log 2>&1
 	@grep "clock:" $(B)/clock_tree.log
-$(B)/route.odb $(B)/eco.odb $(B)/final.odb: THREADS = $(ROUTE_THREADS)
+$(B)/route.odb $(B)/final.odb: THREADS = $(ROUTE_THREADS)
 $(B)/route.odb: $(B)/route.hash | $(B)/clock_tree.odb
 	$(REPAIR) IN=$(B)/clock_tree.odb OUT=$@ $(PNR) flow/route.tcl > $(B)/route.log 2>&1
 	@grep "route:" $(B)/route.log
@@ -104,8 +104,7 @@ $(BUILD)/signoff/%-route/parasitics/SS.spef: $(BUILD)/%/route.def | memory-views
 
 # last misses mended on the routed database, which passes unchanged when nothing misses
 # The stage times on sign-off's SPEF of route.odb itself. Its folder enters the hash, not its content,
-# so that a later sign-off run of the layout starts no new round. Since release 1.3 the stage's output
-# is eco.odb, and final.odb comes from the change in metal below.
+# so that a later sign-off run of final.odb starts no new round.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 ECO_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)-route/parasitics
@@ -114,70 +113,22 @@ ECO = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) EC
 
 # The tile's stage aims 2 ps above zero, the most by which its timer may read an end more optimistic
 # than sign-off (make timer-compare).
-$(BUILD)/tile/eco.hash $(BUILD)/tile/eco.odb: ECO_SETUP_MARGIN = 2
-$(BUILD)/tile/eco.hash $(BUILD)/tile/eco.odb: ECO_HOLD_MARGIN = 2
+$(BUILD)/tile/eco.hash $(BUILD)/tile/final.odb: ECO_SETUP_MARGIN = 2
+$(BUILD)/tile/eco.hash $(BUILD)/tile/final.odb: ECO_HOLD_MARGIN = 2
 
-$(B)/eco.odb: $(B)/eco.hash | $(B)/route.odb $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef)
+$(B)/final.odb: $(B)/eco.hash | $(B)/route.odb $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef)
 	$(REPAIR) $(ECO) IN=$(B)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(B)/eco.log 2>&1
 	@grep "eco:" $(B)/eco.log
 
 # a routed database with one net's wire taken away must stop the stage
 # Margins far below any slack keep the stage on the path that passes the database on, where only
-# this check stands between an open net and the stage's output.
+# this check stands between an open net and final.odb.
 eco-bad: $(B)/route.odb tests/cases/eco_open_net.tcl
 	@mkdir -p $(CASES)
 	$(STAGE) IN=$(B)/route.odb OUT=$(CASES)/eco_open_net.odb $(PNR) tests/cases/eco_open_net.tcl > $(CASES)/eco_open_net.edit.log 2>&1
 	! $(REPAIR) ECO_SETUP_MARGIN=-1000 ECO_HOLD_MARGIN=-1000 IN=$(CASES)/eco_open_net.odb OUT=$(CASES)/eco_open_net.final.odb $(PNR) flow/eco.tcl \
 	  > $(CASES)/eco_open_net.log 2>&1
 	@grep -m1 "the routed database has .* unrouted nets" $(CASES)/eco_open_net.log
-
-# Release 1.3, the base of the change in metal, rebuilt from its own commit's files. Its flow ran
-# at eight threads, and its databases only come out the same byte for byte at that count.
-BASE = $(BUILD)/base
-BASE_COMMIT = 28d7edb4031605b1640df8ead339ea33620b6e76
-BASE_THREADS = 8
-
-.PHONY: base
-base:
-	@if [ ! -f $(BASE)/src/Makefile ]; then \
-	  mkdir -p $(BASE)/src && git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src && ln -sfn .. $(BASE)/src/build; \
-	fi
-	$(MAKE) -C $(BASE)/src flow tile-views memory-views THREADS=$(BASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
-	$(MAKE) -C $(BASE)/src top-flow THREADS=$(BASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
-
-# The change in metal: the base's routed database with spare cells and ties rewired by the level's
-# change description, and only the nets that change routed again. The level's synthesis of the new
-# RTL (synth.v) is what sign-off proves the changed layout equal to.
-CHANGE_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*)) \
-	$(foreach macro,$(MACROS),$(MEMORY_VIEWS)/$(macro).lib)
-CHANGE_LIBERTY_top = $(TILE_VIEWS)/arb_tile_typical.lib
-CHANGE_INPUTS_tile = flow/views.tcl flow/wire_rc.tcl flow/tile.tcl
-CHANGE_INPUTS_top = flow/views.tcl flow/top/views.tcl flow/top/settings.tcl $(TILE_VIEWS)/arb_tile.lef $(CHANGE_LIBERTY_top)
-CHANGE_STAGE_tile = LEVEL=tile TOP=arb_tile SDC=constraints/tile_flow.sdc
-CHANGE_STAGE_top = TILE_VIEWS=$(TILE_VIEWS) SDC=constraints/top_flow.sdc LEVEL=top TOP=arb_top
-
-$(BUILD)/%/change.hash: FORCE
-	@test -s $(BASE)/$*/final.odb || { echo "change: no base layout $(BASE)/$*/final.odb (make base)"; exit 1; }
-	$(call hash,$(BASE)/$*/final.odb flow/change/$*.txt flow/change_patch.py flow/change.tcl $(CHANGE_INPUTS_$*))
-$(BUILD)/%/change.v: $(BUILD)/%/change.hash
-	IN=$(BASE)/$*/final.odb OUT=$@ REMOVE_PORTS= $(PNR) flow/equiv_netlist.tcl > $@.log 2>&1
-$(BUILD)/%/change.patch: $(BUILD)/%/change.v
-	$(PYTHON) flow/change_patch.py --change flow/change/$*.txt --netlist $< --def $(BASE)/$*/final.def \
-	  --liberty $(CHANGE_LIBERTY) $(CHANGE_LIBERTY_$*) --out $@ > $@.log 2>&1 || { tail -3 $@.log; exit 1; }
-	@grep "spares taken" $@.log
-.SECONDARY: $(foreach level,tile top,$(BUILD)/$(level)/change.hash $(BUILD)/$(level)/change.v $(BUILD)/$(level)/change.patch)
-$(BUILD)/tile/final.odb $(BUILD)/top/final.odb: $(BUILD)/%/final.odb: $(BUILD)/%/change.patch
-	$(CHANGE_STAGE_$*) IN=$(BASE)/$*/final.odb PATCH=$< OUT=$@ $(PNR) flow/change.tcl > $(BUILD)/$*/change.log 2>&1
-	@grep "^change:" $(BUILD)/$*/change.log
-
-# pictures of the change: the rewired nets highlighted over the cells around them
-CHANGE_AREA_tile = 50 10 110 50
-CHANGE_AREA_top = 410 140 530 170
-.PHONY: change-picture
-change-picture: $(BUILD)/tile/change.png $(BUILD)/top/change.png
-$(BUILD)/tile/change.png $(BUILD)/top/change.png: $(BUILD)/%/change.png: $(BUILD)/%/final.def flow/change_picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=$* TILE_VIEWS=$(TILE_VIEWS) IN=$< NETS=$(BUILD)/$*/change.nets.tsv AREA='$(CHANGE_AREA_$*)' \
-	  OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/change_picture.tcl > $@.log 2>&1
 
 # the kit's cell layouts merged into the routed DEF, the memories left as empty cells
 $(B)/final.gds: $(B)/final.def flow/gds.py

@@ -93,10 +93,10 @@ $(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 .SECONDARY: $(T)/route.def
 # the stage reads the worst ends within 0.5 ps of sign-off, and port paths up to 2.2 ps worse, so the aims
 # only cover the nets that its own edits change, which it times on estimates until sign-off extracts them
-$(T)/eco.hash $(T)/eco.odb: ECO_HOLD_MARGIN = 4
-$(T)/eco.hash $(T)/eco.odb: ECO_SETUP_MARGIN = 4
-$(T)/eco.hash $(T)/eco.odb: ECO_SPEF_DIR = $(BUILD)/signoff/top-route/parasitics
-$(T)/eco.odb: $(T)/eco.hash | $(T)/route.odb $(BUILD)/signoff/top-route/parasitics/SS.spef
+$(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 4
+$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 4
+$(T)/eco.hash $(T)/final.odb: ECO_SPEF_DIR = $(BUILD)/signoff/top-route/parasitics
+$(T)/final.odb: $(T)/eco.hash | $(T)/route.odb $(BUILD)/signoff/top-route/parasitics/SS.spef
 	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1
 	@grep "^eco:" $(T)/eco.log
 

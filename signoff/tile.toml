@@ -10,13 +10,6 @@ synth = "build/tile/synth.v"
 def = "build/tile/$layout.def"
 gds = "build/tile/final.gds"
 
-# release 1.4 is release 1.3 with spare cells rewired in metal
-[frozen]
-start = "build/base/tile/final.def"
-keep = ["base_layers", "pins", "outline"]
-# the layers above the rerouted nets stay as they were; M1 to M6 and their vias change
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-
 # Each memory's power for the workload and the drop is the requirements' estimate per macro. Its
 # Liberty views are the kit's with the power groups removed (make memory-views), so none is counted twice.
 [power]

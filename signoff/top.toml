@@ -10,13 +10,6 @@ synth = "build/top/synth.v"
 def = "build/top/$layout.def"
 gds = "build/top/final.gds"
 
-# release 1.4 is release 1.3 with spare cells rewired in metal
-[frozen]
-start = "build/base/top/final.def"
-keep = ["base_layers", "pins", "outline"]
-# the layers above the rerouted nets stay as they were; M1 to M7 and their vias change
-layers = ["V7", "M8", "V8", "M9"]
-
 [[macro]]
 name = "arb_tile"
 lef = "build/tile/views/arb_tile.lef"
