@@ -26,7 +26,8 @@ set_load 10 [all_outputs]
 set core [at_mean_arrival clk_core]
 set line [at_mean_arrival clk_line]
 
-# line interface: the top's 1020 ps at the die edge, plus 60 ps for its edge buffer and wire
+# line interface: clock-to-output of the top's capture register at the die edge and the wire to the
+# tile, held at the top ports' 1020 ps plus 60 ps (specification, Tile port budgets)
 set line_inputs [get_ports {line_valid* line_sop* line_eop* line_error* line_empty* line_data*}]
 set_input_delay {*}$line -max 1080 $line_inputs
 set_input_delay {*}$line -min 0 $line_inputs

@@ -186,7 +186,7 @@ reason = "each tile takes the port resets raw and synchronizes them itself, thre
 scheme = "reset"
 from = ["rst_core_n", "rst_line_n"]
 modes = ["func"]
-reason = "each port reset passes a three-stage synchronizer in each clock domain"
+reason = "at the top, rst_core_n passes a three-stage synchronizer into clk_core and rst_line_n one into clk_line, and the tiles synchronize both port resets into both domains themselves"
 
 [[crossing]]
 scheme = "other"
