@@ -154,7 +154,7 @@ Line interface
 A frame is a run of words with ``line_valid`` high, from the word with ``line_sop`` to
 the word with ``line_eop``. ``line_valid`` may be low between words of a frame. There
 is no ready, so every valid word must be taken. Words with ``line_valid`` high outside
-a frame are dropped. The frame format, header checks and end conditions are given in
+a frame are dropped. While ``line_valid`` is low the other line inputs carry no meaning. The frame format, header checks and end conditions are given in
 the specification, section Packet format.
 
 
@@ -248,7 +248,7 @@ A read is one word. A write is two words, the second being the data.
 | 0      | done                                                     |
 +--------+----------------------------------------------------------+
 | 1      | opcode other than 0x01 or 0x02, or a packet of the wrong |
-|        | length                                                   |
+|        | length, whatever the target and address                  |
 +--------+----------------------------------------------------------+
 | 2      | no register at that address, or a target above 8         |
 +--------+----------------------------------------------------------+
@@ -256,7 +256,9 @@ A read is one word. A write is two words, the second being the data.
 Commands are carried out one at a time in the order received, and replies leave in
 the same order. A command takes an entry of the four-entry reply queue when its last
 word arrives. When all four entries are taken, the command is neither carried out nor
-answered and ``REPLY_DROPS`` counts it. The host should therefore keep at most four
+answered and ``REPLY_DROPS`` counts it. An entry is free again when its reply moves to the
+output stage, which holds two beats, so with ``out_`` stalled up to six commands are carried
+out and answered. The host should therefore keep at most four
 commands unanswered. A write to a read-only register is done with status 0 and
 changes nothing, except for the counters that a write clears.
 
@@ -285,7 +287,8 @@ ignored on write. ``s`` is a session index below ``SESSIONS`` and ``l`` a line.
 | 0x000 + ``s`` | ``SESSION_ID[s]``    | RW          | [31:0] identifier, [32] enable, reset 0. A write makes the   |
 |               |                      |             | session not adopted.                                         |
 +---------------+----------------------+-------------+--------------------------------------------------------------+
-| 0x020         | ``GAP_LIMIT``        | RW          | [19:0] gap timer limit in core cycles, reset 4096 (3.5 us)   |
+| 0x020         | ``GAP_LIMIT``        | RW          | [19:0] gap timer limit in core cycles, reset 4096 (3.5 us).  |
+|               |                      |             | 0 expires the timer at once.                                 |
 +---------------+----------------------+-------------+--------------------------------------------------------------+
 | 0x021         | ``CONTROL``          | RW          | [3:0] line enables, reset 0xF. [31:16] UDP destination port, |
 |               |                      |             | reset 30000.                                                 |
@@ -338,7 +341,8 @@ Top registers
 |         |                    |        | cycle takes effect one window later. 0 counts as 2^24.     |
 +---------+--------------------+--------+------------------------------------------------------------+
 | 0x01    | ``VOTE_THRESHOLD`` | RW     | [15:0], reset 0. A tile calls a line bad when its loss and |
-|         |                    |        | mismatch events in the window exceed this.                 |
+|         |                    |        | mismatch events in the window exceed this. A write takes   |
+|         |                    |        | effect from the next window.                               |
 +---------+--------------------+--------+------------------------------------------------------------+
 | 0x02    | ``VOTE_RESULT``    | RO     | [3:0] healthy paths, reset 0xF                             |
 +---------+--------------------+--------+------------------------------------------------------------+

@@ -235,7 +235,8 @@ No port accepts a transfer while the logic behind it is in reset.
 |            | reset rises is dropped whole, and one    |
 |            | whose ``line_sop`` comes from the fifth  |
 |            | line cycle on is taken. The fourth cycle |
-|            | may go either way.                       |
+|            | may go either way, and so may the third  |
+|            | when ``rst_core_n`` rises last.          |
 +------------+------------------------------------------+
 | ``host_``  | Words are ignored during a core reset    |
 |            | and in the first three core cycles after |
@@ -288,7 +289,9 @@ highest lanes. Multi-byte header fields are big-endian in the frame.
 +-------+-------------+------------------------------+-----------------------------+
 | 46-47 | 5, 6-7      | message count                | ignored                     |
 +-------+-------------+------------------------------+-----------------------------+
-| 48-55 | 6           | sequence number, 64 bits     | none                        |
+| 48-55 | 6           | sequence number, 64 bits     | none; a session's numbers   |
+|       |             |                              | must stay below             |
+|       |             |                              | 2\ :sup:`64` - 1            |
 +-------+-------------+------------------------------+-----------------------------+
 
 The frame holds ``34 + U`` bytes. The body is frame bytes 48 to ``33 + U``, which is
@@ -356,8 +359,9 @@ the frame is discarded and the line's arrival is not recorded).
 +-----------------------------------------+-----------------------------------------+
 
 A held FIRST, a held request refused by the reserve rule and a beyond-window DROP
-start the gap timer if it is not running. After a release, the timer restarts if held
-bits remain and stops if none do.
+start the gap timer if it is not running. After an in-order FIRST or an expiry, the timer
+restarts if held bits remain, or after an expiry if an arrival beyond the window was seen,
+and stops otherwise. A SPARE answer leaves it as it is.
 
 The expected value never decreases except when a core reset or an identifier write
 sets it to 0. Each ingress compares ``n`` with the session's expected value when word 6
@@ -455,10 +459,12 @@ Error closing
 ~~~~~~~~~~~~~
 
 A first copy that ends bad after part of it has left is closed with ``egr_error`` on
-its last word. The egress holds back the most recent word of an open copy until the
-next word or the end arrives, so the error always sits on a real word. The packet then
-carries the words written before the bad end. A copy that ends bad before any of its
-words is written sends nothing. A bad end counts on the copy's line as a bad end, never
+its last word. It carries every body word that arrived up to the word with ``line_eop``
+(the last body word on a late ``line_eop``), or up to the last word before the
+``line_sop`` that cut it. The egress holds back the most recent word of an open copy
+until the next word or the end arrives, so the error always sits on a real word. Word 6
+of a copy answered FIRST is always written, so only a line reset can close a first copy
+with nothing sent. A bad end counts on the copy's line as a bad end, never
 as a mismatch, and the session's hash for that number is taken from the next copy that
 ends clean.
 
@@ -601,7 +607,9 @@ or of the top. The decoder accepts one host word every cycle. Commands are carri
 one at a time in the order received, and each reply carries the command's header word
 with a status. A command takes an entry of the four-entry reply queue when its last
 word arrives. When all four are taken, the command is neither carried out nor answered,
-and ``REPLY_DROPS`` counts it. The top reaches a tile over the ``cfg_`` bus and holds
+and ``REPLY_DROPS`` counts it. An entry is free again when its reply moves to the output
+stage, which holds two beats, so with ``out_`` stalled up to six commands are carried out
+and answered. The top reaches a tile over the ``cfg_`` bus and holds
 ``cfg_req`` until the tile acknowledges. Packet, reply and register formats are in the
 interface document.
 
@@ -644,6 +652,8 @@ Latency bounds
 
 The tile bound holds for an in-order first arrival with ``egr_ready`` high once every
 packet released before it has left the tile, spares included, whether sent or dropped.
+Word 6 is readable at most two line cycles and three core cycles after the line edge at
+which the top's ports sample it.
 The top bound holds with ``out_ready`` high once every earlier beat of the same feed has
 left.
 
@@ -652,7 +662,8 @@ the rest of a packet, both with ``out_ready`` high:
 
 * The last word of a released packet whose copy has ended reaches ``out_`` within 64
   core cycles of the line cycle in which its ``line_eop`` is sampled at the ports,
-  whatever the feed's next packet does. The pipeline needs about 33 cycles at full load
+  whatever the feed's next packet does, once the feed's earlier packets have left
+  ``out_`` when its word 6 becomes readable. The pipeline needs about 33 cycles at full load
   on all 32 lines and 47 in the errors run, so 64 leaves margin for contention.
 * Words that are already in the body buffer when a packet starts on the egress (a held
   packet released with its run, or a spare) leave the tile at one word per core cycle
