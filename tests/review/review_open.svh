@@ -664,6 +664,301 @@ task automatic test_line_reset_end();
   expect_free_space(0, BLOCKS, DESCRIPTORS, "STATUS after the line reset sweep");
 endtask
 
+// word 6 of tile 0 from its line's FIFO to the tile's egress
+// The specification (Latency bounds) gives an in-order first arrival 16 core cycles from the
+// cycle in which the synchronized write pointer covers word 6 to the cycle in which it is valid
+// on egr_ with egr_first, once every packet released before it has left. On the RTL the
+// pointers give that cycle exactly. The netlist bench has no such signal, so it takes the
+// latest cycle that the crossing allows, 2 line and 3 core cycles after the port samples
+// word 6, which can hide a miss of a cycle or two.
+bit latency_watch;
+bit latency_holding;
+string latency_case;
+bit latency_timed[longint unsigned];
+real latency_readable_ns[int];
+real latency_free_ns;
+real latency_ready_low_ns;
+real latency_edge_ns;
+real latency_period_ns;
+int latency_packets;
+int latency_skipped;
+real latency_worst;
+real latency_port_worst;
+real latency_alone;
+
+`ifndef NETLIST_BENCH
+wire [LINES-1:0] probe_push = {dut.u_tile0.u_ingress3.u_fifo.push, dut.u_tile0.u_ingress2.u_fifo.push,
+                               dut.u_tile0.u_ingress1.u_fifo.push, dut.u_tile0.u_ingress0.u_fifo.push};
+wire [LINES-1:0] probe_control = {dut.u_tile0.u_ingress3.u_fifo.push_control,
+                                  dut.u_tile0.u_ingress2.u_fifo.push_control,
+                                  dut.u_tile0.u_ingress1.u_fifo.push_control,
+                                  dut.u_tile0.u_ingress0.u_fifo.push_control};
+wire [64*LINES-1:0] probe_data = {dut.u_tile0.u_ingress3.u_fifo.push_data, dut.u_tile0.u_ingress2.u_fifo.push_data,
+                                  dut.u_tile0.u_ingress1.u_fifo.push_data, dut.u_tile0.u_ingress0.u_fifo.push_data};
+wire [7*LINES-1:0] probe_pointer = {dut.u_tile0.u_ingress3.u_fifo.write_pointer,
+                                    dut.u_tile0.u_ingress2.u_fifo.write_pointer,
+                                    dut.u_tile0.u_ingress1.u_fifo.write_pointer,
+                                    dut.u_tile0.u_ingress0.u_fifo.write_pointer};
+wire [7*LINES-1:0] probe_synced = {dut.u_tile0.u_ingress3.u_fifo.write_gray_synced,
+                                   dut.u_tile0.u_ingress2.u_fifo.write_gray_synced,
+                                   dut.u_tile0.u_ingress1.u_fifo.write_gray_synced,
+                                   dut.u_tile0.u_ingress0.u_fifo.write_gray_synced};
+bit probe_after_header[LINES];
+int probe_entries[LINES][$];
+int probe_copies[LINES][$];
+
+function automatic int probe_copy(int line, longint unsigned number);
+  for (int i = copies.size() - 1; i >= 0; i--)
+    if (copies[i].feed == 0 && copies[i].line == line && copies[i].seq == number)
+      return i;
+  return -1;
+endfunction
+
+// the first body word after a header record is word 6
+always @(posedge clk_line)
+  for (int l = 0; l < line_total; l++)
+    if (probe_push[l] === 1'b1) begin
+      if (!probe_control[l] && probe_after_header[l]) begin
+        probe_entries[l].push_back(int'(probe_pointer[7 * l +: 7]));
+        probe_copies[l].push_back(probe_copy(l, word_sequence(probe_data[64 * l +: 64])));
+      end
+      probe_after_header[l] = probe_control[l] && probe_data[64 * l + 63];
+    end
+
+function automatic int gray_to_binary(logic [6:0] gray);
+  logic [6:0] value;
+  value[6] = gray[6];
+  for (int i = 5; i >= 0; i--)
+    value[i] = value[i + 1] ^ gray[i];
+  return int'(value);
+endfunction
+
+always @(posedge clk_core)
+  for (int l = 0; l < line_total; l++)
+    while (probe_entries[l].size() != 0
+           && ((gray_to_binary(probe_synced[7 * l +: 7]) - probe_entries[l][0]) & 127) inside {[1:64]}) begin
+      if (probe_copies[l][0] >= 0)
+        latency_readable_ns[probe_copies[l][0]] = $realtime - latency_period_ns;
+      void'(probe_entries[l].pop_front());
+      void'(probe_copies[l].pop_front());
+    end
+`endif
+
+// the period as simulated, since the clock's half period is rounded to the time precision
+always @(posedge clk_core) begin
+  if (latency_edge_ns != 0.0)
+    latency_period_ns = $realtime - latency_edge_ns;
+  latency_edge_ns = $realtime;
+end
+
+always @(posedge clk_core)
+  if (latency_watch && rst_core_n) begin
+    if (dut.u_tile0.egr_valid === 1'b1 && dut.u_tile0.egr_first === 1'b1 && !latency_holding)
+      latency_check(int'(dut.u_tile0.egr_session), word_sequence(dut.u_tile0.egr_data));
+    latency_holding = dut.u_tile0.egr_valid === 1'b1 && dut.u_tile0.egr_ready !== 1'b1;
+    if (dut.u_tile0.egr_ready !== 1'b1)
+      latency_ready_low_ns = $realtime;
+    if (dut.u_tile0.egr_valid === 1'b1 && dut.u_tile0.egr_ready === 1'b1 && dut.u_tile0.egr_last === 1'b1)
+      latency_free_ns = $realtime;
+  end
+
+function automatic void latency_check(int session, longint unsigned number);
+  longint unsigned key;
+  int index;
+  real start_ns;
+  real port_ns;
+  real latency;
+  real port_latency;
+
+  key = sequence_key(0, session, number);
+  if (!latency_timed.exists(key))
+    return;
+  latency_timed.delete(key);
+  index = copy_by_key[key];
+  port_ns = copies[index].sample6_ns + 2.0 * LINE_PERIOD_NS + 3.0 * latency_period_ns;
+`ifdef NETLIST_BENCH
+  start_ns = port_ns;
+`else
+  if (!latency_readable_ns.exists(index)) begin
+    fail($sformatf("%s: session %0d number %0d on egr_ with no word 6 seen in line %0d's FIFO", latency_case, session,
+                   number, copies[index].line));
+    return;
+  end
+  start_ns = latency_readable_ns[index];
+`endif
+  if (latency_free_ns > start_ns)
+    start_ns = latency_free_ns;
+  if (latency_free_ns > port_ns)
+    port_ns = latency_free_ns;
+  if (latency_ready_low_ns > start_ns) begin
+    latency_skipped++;
+    return;
+  end
+
+  // the word has been valid since the edge before the one that samples it here
+  latency = ($realtime - latency_period_ns - start_ns) / latency_period_ns;
+  port_latency = ($realtime - latency_period_ns - port_ns) / latency_period_ns;
+`ifndef NETLIST_BENCH
+  latency = $floor(latency + 0.5);
+`endif
+  latency_packets++;
+  if (latency > latency_worst)
+    latency_worst = latency;
+  if (port_latency > latency_port_worst)
+    latency_port_worst = port_latency;
+  if (verbose)
+    $display("- %s: session %0d number %0d from line %0d, %0.1f core cycles (%0.1f from the ports' bound)", latency_case,
+             session, number, copies[index].line, latency, port_latency);
+  if (latency_case == "alone")
+    latency_alone = latency;
+  if (latency > 16.01)
+    fail($sformatf("%s: session %0d number %0d from line %0d valid on egr_ %0.1f core cycles after word 6 became readable, bound 16",
+                   latency_case, session, number, copies[index].line, latency));
+endfunction
+
+function automatic void latency_expect(int session, longint unsigned number);
+  latency_timed[sequence_key(0, session, number)] = 1;
+endfunction
+
+// every timed number must have reached egr_ with egr_ready high throughout
+task automatic latency_settle();
+  drain();
+  foreach (latency_timed[key])
+    fail($sformatf("%s: session %0d number %0d never valid on egr_ with egr_first", latency_case, (key >> 56) & 15,
+                   key & 64'h00FF_FFFF_FFFF_FFFF));
+  latency_timed.delete();
+  if (latency_skipped != 0)
+    fail($sformatf("%s: %0d packets met egr_ready low and went untimed", latency_case, latency_skipped));
+  latency_skipped = 0;
+endtask
+
+// Tile 0 with CONTROL 0xF and its port, the first sessions adopted at base + 1000 * s on
+// line 0, and one in-order minimum frame of session 0 alone as the reference.
+task automatic latency_begin(int sessions, int adopted, int limit, longint unsigned base);
+  power_on();
+  configure_feeds(8'h01, sessions);
+  write_control(0, 4'hF, UDP_PORT_RESET);
+  cfg_write(0, GAP_LIMIT_ADDRESS, limit);
+  wait_core(32);
+  latency_watch = 1;
+  for (int s = 0; s < adopted; s++)
+    add_frame(0, 0, s, base + 1000 * s, MIN_UDP_LENGTH);
+  drain();
+  latency_case = "alone";
+  latency_expect(0, base + 1);
+  add_frame(0, 0, 0, base + 1, MIN_UDP_LENGTH);
+  latency_settle();
+endtask
+
+task automatic latency_finish(string name);
+  latency_watch = 0;
+  $display("%s: %0d packets timed, worst %0.1f core cycles from word 6 readable to egr_first (bound 16), %0.1f for a frame alone",
+           name, latency_packets, latency_worst, latency_alone);
+`ifndef NETLIST_BENCH
+  $display("%s: the same packets give at most %0.1f core cycles from the latest readable time that the ports allow",
+           name, latency_port_worst);
+`endif
+endtask
+
+// The filler e on path 0 starts one line cycle after e + 1 on path 1 and e + 2 on path 2, which
+// are held, so its pass waits behind that of e + 2. Frames run back to back, three numbers a round.
+task automatic test_latency_filler();
+  int rounds = 8;
+  longint unsigned e;
+  latency_begin(1, 1, 3000, 64'd10_000);
+  e = 64'd10_002;
+  latency_case = "filler one line cycle behind two held numbers";
+  @(posedge clk_line);
+  add_idle(0, 0, 1);
+  for (int k = 0; k < rounds; k++) begin
+    add_frame(0, 1, 0, e + 3 * k + 1, MIN_UDP_LENGTH);
+    add_frame(0, 2, 0, e + 3 * k + 2, MIN_UDP_LENGTH);
+    add_frame(0, 0, 0, e + 3 * k, MIN_UDP_LENGTH);
+    latency_expect(0, e + 3 * k);
+  end
+  latency_settle();
+  latency_finish("latency_filler");
+endtask
+
+// Session 0 holds a number on path 0 behind the missing 502 while path 1 brings the first
+// frame of another session in the same line cycle.
+task automatic test_latency_adoption();
+  int rounds = 6;
+  longint unsigned missing;
+  longint unsigned first;
+  latency_begin(rounds + 1, 1, 3000, 64'd500);
+  missing = 64'd502;
+  latency_case = "adoption beside a held number on a lower line";
+  for (int r = 1; r <= rounds; r++) begin
+    first = 64'd20_000 + 64'd100 * r;
+    @(posedge clk_line);
+    add_frame(0, 0, 0, missing + r, MIN_UDP_LENGTH);
+    add_frame(0, 1, r, first, MIN_UDP_LENGTH);
+    latency_expect(r, first);
+    wait_lines_idle();
+    wait_line(16);
+  end
+  add_frame(0, 0, 0, missing, MIN_UDP_LENGTH);
+  latency_settle();
+  latency_finish("latency_adoption");
+endtask
+
+// Path 0 sends first copies of 21 and 22 body words in sessions 0 and 1, and once they have
+// left, paths 1 and 2 bring their spares while path 3 brings an in-order minimum frame of
+// session 2. The minimum frame ends from four line cycles before path 2's spare to three after
+// it, a line cycle later each round, so that its one pair of words meets the spares' last
+// writes at the banks.
+task automatic test_latency_banks();
+  int rounds = 8;
+  int spare_lead = 60;
+  longint unsigned a;
+  longint unsigned b;
+  longint unsigned c;
+  latency_begin(3, 3, 3000, 64'd30_000);
+  a = 64'd30_002;
+  b = 64'd31_001;
+  c = 64'd32_001;
+  latency_case = "in-order frame beside two spares being stored";
+  for (int r = 0; r < rounds; r++) begin
+    @(posedge clk_line);
+    add_frame(0, 0, 0, a, udp_for_words(27));
+    add_frame(0, 0, 1, b, udp_for_words(28));
+    add_idle(0, 1, spare_lead);
+    add_frame(0, 1, 0, a, udp_for_words(27));
+    add_idle(0, 2, spare_lead);
+    add_frame(0, 2, 1, b, udp_for_words(28));
+    add_idle(0, 3, spare_lead + 28 - MIN_FRAME_WORDS - 4 + r);
+    add_frame(0, 3, 2, c, MIN_UDP_LENGTH);
+    latency_expect(2, c);
+    latency_settle();
+    a++;
+    b++;
+    c++;
+  end
+  latency_finish("latency_banks");
+endtask
+
+// line_valid low for 1, 3 or 5 line cycles between words 6 and 7 of an in-order frame
+task automatic test_latency_pause();
+  int lengths[5] = '{26, 27, 60, 150, 300};
+  int pauses[3] = '{1, 3, 5};
+  int line;
+  longint unsigned n;
+  latency_begin(1, 1, 3000, 64'd40_000);
+  n = 64'd40_002;
+  line = 0;
+  foreach (pauses[p])
+    foreach (lengths[u]) begin
+      latency_case = $sformatf("U %0d with line_valid low %0d line cycles after word 6", lengths[u], pauses[p]);
+      latency_expect(0, n);
+      add_frame(0, line, 0, n, lengths[u], END_CLEAN, 0, FAULT_NONE, 7, pauses[p]);
+      latency_settle();
+      n++;
+      line = (line + 1) % LINES;
+    end
+  latency_finish("latency_pause");
+endtask
+
 task automatic review_open_test(input string name, output bit found);
   found = 1'b1;
   case (name)
@@ -673,6 +968,10 @@ task automatic review_open_test(input string name, output bit found);
     "expiry_race": test_expiry_race();
     "expiry_bound": test_expiry_bound();
     "line_reset_end": test_line_reset_end();
+    "latency_filler": test_latency_filler();
+    "latency_adoption": test_latency_adoption();
+    "latency_banks": test_latency_banks();
+    "latency_pause": test_latency_pause();
     default: found = 1'b0;
   endcase
 endtask
