@@ -959,6 +959,93 @@ task automatic test_latency_pause();
   latency_finish("latency_pause");
 endtask
 
+// end reports of a spare and other copies that end in one line cycle
+// By the specification (Sequence table) reports of one slot in one cycle go first line first and
+// then in increasing line order, and the lowest clean line writes the hash when the first copy
+// ends bad. Each round must therefore add one mismatch on the line with the changed body and
+// none elsewhere, in LINE_COUNT and in the stat_mismatch pulses alike.
+longint unsigned report_next;
+longint unsigned report_counts[LINES];
+int report_pulses[LINES];
+int report_wrong;
+
+task automatic report_begin();
+  power_on();
+  configure_feeds(8'h01, 1);
+  wait_core(32);
+  report_next = 64'd60_000;
+  for (int l = 0; l < line_total; l++)
+    add_frame(0, l, 0, report_next, MIN_UDP_LENGTH);
+  report_next++;
+  drain();
+  read_line_counts(0, COUNT_MISMATCH, report_counts);
+  for (int l = 0; l < line_total; l++)
+    report_pulses[l] = tap_mismatch_count[0][l];
+  report_wrong = 0;
+endtask
+
+task automatic report_check(string name, int odd_line);
+  longint unsigned counts[LINES];
+  string seen;
+  bit wrong;
+  drain();
+  read_line_counts(0, COUNT_MISMATCH, counts);
+  seen = "";
+  wrong = 0;
+  for (int l = 0; l < line_total; l++) begin
+    seen = {seen, $sformatf(" %0d/%0d", counts[l] - report_counts[l], tap_mismatch_count[0][l] - report_pulses[l])};
+    if (counts[l] - report_counts[l] != ((l == odd_line) ? 1 : 0)
+        || tap_mismatch_count[0][l] - report_pulses[l] != ((l == odd_line) ? 1 : 0))
+      wrong = 1;
+    report_counts[l] = counts[l];
+    report_pulses[l] = tap_mismatch_count[0][l];
+  end
+  if (wrong) begin
+    report_wrong++;
+    fail($sformatf("%s: mismatches counted/pulsed on lines 0 to 3:%s, expected one on line %0d alone", name, seen,
+                   odd_line));
+  end
+endtask
+
+// Paths 0, 1 and 2 start number n in one line cycle with frames of 8 or 9 words. Path 0's copy,
+// the first, ends with line_error, path 1's is clean and taken as the spare, and path 2's body
+// differs, so path 1 writes the hash and path 2 alone counts a mismatch.
+task automatic test_report_order_bad_first();
+  int lengths[8] = '{26, 31, 30, 38, 27, 34, 29, 36};
+  report_begin();
+  foreach (lengths[i]) begin
+    @(posedge clk_line);
+    add_frame(0, 0, 0, report_next, lengths[i], END_MAC_ERROR);
+    add_frame(0, 1, 0, report_next, lengths[i]);
+    add_frame(0, 2, 0, report_next, lengths[i], END_CLEAN, 7);
+    report_check($sformatf("%0d-word copies on paths 0 to 2, path 0 first ending bad, path 2 differing",
+                           frame_words(lengths[i])), 2);
+    report_next++;
+  end
+  $display("report_order_bad_first: %0d of %0d rounds counted the mismatch on a line other than path 2", report_wrong,
+           $size(lengths));
+endtask
+
+// Paths 0, 1 and 3 start number n in one line cycle with frames of 9 or 10 words, path 0 with
+// line_valid low for four line cycles after word 7 so that its first copy ends last, and path 3
+// with a different body. Path 1, the spare, writes the hash, path 3 counts one mismatch and
+// path 0 matches.
+task automatic test_report_order_late_first();
+  int lengths[8] = '{31, 42, 38, 46, 34, 40, 36, 44};
+  report_begin();
+  foreach (lengths[i]) begin
+    @(posedge clk_line);
+    add_frame(0, 0, 0, report_next, lengths[i], END_CLEAN, 0, FAULT_NONE, 8, 4);
+    add_frame(0, 1, 0, report_next, lengths[i]);
+    add_frame(0, 3, 0, report_next, lengths[i], END_CLEAN, 7);
+    report_check($sformatf("%0d-word copies on paths 0, 1 and 3, path 0 first ending last, path 3 differing",
+                           frame_words(lengths[i])), 3);
+    report_next++;
+  end
+  $display("report_order_late_first: %0d of %0d rounds counted the mismatch on a line other than path 3", report_wrong,
+           $size(lengths));
+endtask
+
 task automatic review_open_test(input string name, output bit found);
   found = 1'b1;
   case (name)
@@ -972,6 +1059,8 @@ task automatic review_open_test(input string name, output bit found);
     "latency_adoption": test_latency_adoption();
     "latency_banks": test_latency_banks();
     "latency_pause": test_latency_pause();
+    "report_order_bad_first": test_report_order_bad_first();
+    "report_order_late_first": test_report_order_late_first();
     default: found = 1'b0;
   endcase
 endtask
