@@ -1046,6 +1046,83 @@ task automatic test_report_order_late_first();
            $size(lengths));
 endtask
 
+// identifier write across a filler's pass
+// Number e + 1 is held on path 1 and path 2 brings e thirty line cycles later. A write of the same
+// SESSION_ID value is aimed one core cycle later each step, its last host word sampled from 3 to
+// 23 core cycles after the edge at which the ports sample the filler's word 6. By the
+// specification (Engine priority) the write is served before any request not yet answered, so
+// either the filler comes first (e and e + 1 on out_, then EXPECTED 0) or the write does (e alone,
+// then EXPECTED e + 1). A run that the engine has released must never be lost.
+real id_write_last_ns;
+
+always @(posedge clk_core)
+  if (host_valid && host_last)
+    id_write_last_ns = $realtime;
+
+task automatic test_id_write_run();
+  int first_offset = 3;
+  int last_offset = 23;
+  int offset;
+  real sample_ns;
+  longint unsigned b;
+  longint unsigned e;
+  logic [63:0] data;
+  string outcomes;
+  string round;
+
+  power_on();
+  configure_feeds(8'h01, 1);
+  cfg_write(0, GAP_LIMIT_ADDRESS, 2000);
+  wait_core(32);
+  reference_loose_session(0, 0);
+  b = 64'd70_000;
+  outcomes = "";
+  for (int aim = first_offset; aim <= last_offset; aim++) begin
+    write_session(0, 0, 1'b1);
+    add_frame(0, 0, 0, b, MIN_UDP_LENGTH);
+    drain();
+    e = b + 1;
+    open_session_watch_start(0);
+
+    @(posedge clk_line);
+    add_frame(0, 1, 0, e + 1, MIN_UDP_LENGTH);
+    add_idle(0, 2, 30);
+    add_frame(0, 2, 0, e, MIN_UDP_LENGTH);
+    do
+      @(posedge clk_core);
+    while (!copy_by_key.exists(sequence_key(0, 0, e)) || copies[copy_by_key[sequence_key(0, 0, e)]].sample6_ns == 0.0);
+    sample_ns = copies[copy_by_key[sequence_key(0, 0, e)]].sample6_ns;
+
+    // the command goes out at the next core edge and its second word is sampled two edges later
+    while ($realtime <= sample_ns - latency_period_ns)
+      @(posedge clk_core);
+    repeat (aim - 3)
+      @(posedge clk_core);
+    #(0.1);
+    cfg_write(0, 12'h000, {31'd0, 1'b1, session_ident(0, 0)});
+    offset = int'($ceil((id_write_last_ns - sample_ns) / latency_period_ns));
+    if (offset != aim)
+      fail($sformatf("stimulus: SESSION_ID write aimed %0d core cycles after word 6, sampled after %0d", aim, offset));
+    drain();
+    open_session_watch = 0;
+    cfg_read(0, 12'h040, data);
+
+    round = $sformatf("write sampled %0d core cycles after the filler's word 6", offset);
+    if (open_watched_list() == $sformatf("%0d, %0d", e, e + 1) && data == 64'd0) begin
+      outcomes = {outcomes, "f"};
+    end else if (open_watched_list() == $sformatf("%0d", e) && data == e + 1) begin
+      outcomes = {outcomes, "w"};
+    end else begin
+      outcomes = {outcomes, "x"};
+      fail($sformatf("%s: session 0 delivered %s with EXPECTED %0d after it, expected %0d, %0d then 0, or %0d then %0d",
+                     round, open_watched_list(), data, e, e + 1, e, e + 1));
+    end
+    b = b + 10;
+  end
+  $display("id_write_run: writes %0d to %0d core cycles after word 6, f for the filler first, w for the write first, x for neither: %s",
+           first_offset, last_offset, outcomes);
+endtask
+
 task automatic review_open_test(input string name, output bit found);
   found = 1'b1;
   case (name)
@@ -1061,6 +1138,7 @@ task automatic review_open_test(input string name, output bit found);
     "latency_pause": test_latency_pause();
     "report_order_bad_first": test_report_order_bad_first();
     "report_order_late_first": test_report_order_late_first();
+    "id_write_run": test_id_write_run();
     default: found = 1'b0;
   endcase
 endtask
