@@ -1123,6 +1123,117 @@ task automatic test_id_write_run();
            first_offset, last_offset, outcomes);
 endtask
 
+// gap timer against a stream beyond the window
+// One session is adopted, then every path sends numbers far beyond the window, each path its
+// own numbers so that every arrival takes an engine pass. The first arrival starts the timer,
+// which by the specification (Gap timer, Adoption) expires GAP_LIMIT core cycles later with
+// nothing held, and the next arrival is adopted. The first packet of the stream must therefore
+// be valid on egr_ from GAP_LIMIT to GAP_LIMIT + 200 core cycles after the ports sample the
+// first arrival's word 6.
+bit gap_streaming;
+longint unsigned gap_highest;
+longint unsigned gap_cutoff;
+bit gap_watch;
+bit gap_late;
+int gap_session;
+int gap_limit;
+string gap_name;
+real gap_start_ns;
+real gap_delay;
+
+// judged at the edge, so that a late adoption is reported before the tile's own latency
+// assertion can stop the run at the adopted packet
+always @(posedge clk_core)
+  if (gap_watch && gap_delay < 0.0 && gap_start_ns != 0.0) begin
+    if (dut.u_tile0.egr_valid === 1'b1 && dut.u_tile0.egr_first === 1'b1
+        && int'(dut.u_tile0.egr_session) == gap_session) begin
+      gap_delay = ($realtime - latency_period_ns - gap_start_ns) / latency_period_ns;
+      if (gap_delay < gap_limit)
+        fail($sformatf("%s: the stream was adopted again %0.1f core cycles after its first arrival, before the limit",
+                       gap_name, gap_delay));
+    end else if (!gap_late && $realtime - latency_period_ns - gap_start_ns > (gap_limit + 200) * latency_period_ns) begin
+      gap_late = 1;
+      fail($sformatf("%s: the stream was not adopted again within %0d core cycles of its first arrival (GAP_LIMIT + 200)",
+                     gap_name, gap_limit + 200));
+    end
+  end
+
+// Path l sends numbers first + l, first + 4 + l and so on, after lead idle cycles and with space
+// idle cycles between frames. Once the stream stops, every path sends on up to the highest
+// number sent, so that no gap is left behind.
+task automatic gap_stream(int line, int session, longint unsigned first, int lead, int space);
+  longint unsigned n;
+  n = first + line;
+  add_idle(0, line, lead);
+  while (gap_streaming || n < gap_cutoff) begin
+    if (line_queue[line].size() < 2 * MIN_FRAME_WORDS) begin
+      add_frame(0, line, session, n, MIN_UDP_LENGTH);
+      add_idle(0, line, space);
+      if (n > gap_highest)
+        gap_highest = n;
+      n += LINES;
+    end
+    @(posedge clk_line);
+  end
+endtask
+
+task automatic gap_case(int session, int limit, int space);
+  longint unsigned base;
+  longint unsigned first;
+
+  gap_name = $sformatf("GAP_LIMIT %0d, each path a frame every %0d line cycles", limit, MIN_FRAME_WORDS + space);
+  cfg_write(0, GAP_LIMIT_ADDRESS, limit);
+  base = 64'd100_000 * (session + 1);
+  add_frame(0, 0, session, base, MIN_UDP_LENGTH);
+  drain();
+  reference_loose_session(0, session);
+
+  first = base + 1000;
+  gap_session = session;
+  gap_limit = limit;
+  gap_start_ns = 0.0;
+  gap_delay = -1.0;
+  gap_late = 0;
+  gap_watch = 1;
+  gap_streaming = 1;
+  gap_highest = 0;
+  gap_cutoff = 0;
+  @(posedge clk_line);
+  for (int l = 0; l < line_total; l++) begin
+    automatic int line = l;
+    fork
+      gap_stream(line, session, first, (space == 0) ? 2 * line : line * (MIN_FRAME_WORDS + space) / LINES, space);
+    join_none
+  end
+  do
+    @(posedge clk_core);
+  while (!copy_by_key.exists(sequence_key(0, session, first))
+         || copies[copy_by_key[sequence_key(0, session, first)]].sample6_ns == 0.0);
+  gap_start_ns = copies[copy_by_key[sequence_key(0, session, first)]].sample6_ns;
+  while (gap_delay < 0.0 && $realtime < gap_start_ns + (2 * limit + 1000) * core_period_ns)
+    @(posedge clk_core);
+  gap_cutoff = gap_highest + 1;
+  gap_streaming = 0;
+  gap_watch = 0;
+  wait_line(2 * MIN_FRAME_WORDS + space);
+  drain();
+  if (gap_delay < 0.0)
+    $display("gap_timer_exact: %s, not adopted again after %0d core cycles", gap_name, 2 * limit + 1000);
+  else
+    $display("gap_timer_exact: %s, adopted again %0.1f core cycles after the first arrival, %0.3f times the limit",
+             gap_name, gap_delay, gap_delay / limit);
+endtask
+
+task automatic test_gap_timer_exact();
+  power_on();
+  configure_feeds(8'h01, 4);
+  wait_core(32);
+  gap_case(0, 4559, 0);
+  gap_case(1, 1000, 0);
+  gap_case(2, 9000, 0);
+  gap_case(3, 4559, 30);
+endtask
+
 task automatic review_open_test(input string name, output bit found);
   found = 1'b1;
   case (name)
@@ -1139,6 +1250,7 @@ task automatic review_open_test(input string name, output bit found);
     "report_order_bad_first": test_report_order_bad_first();
     "report_order_late_first": test_report_order_late_first();
     "id_write_run": test_id_write_run();
+    "gap_timer_exact": test_gap_timer_exact();
     default: found = 1'b0;
   endcase
 endtask
