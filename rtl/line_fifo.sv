@@ -4,6 +4,7 @@ module line_fifo (
   input  logic rst_write,
   input  logic push,
   input  logic push_control,
+  input  logic push_end,
   input  logic [63:0] push_data,
   output logic full,
   input  logic clk_read,
@@ -12,6 +13,7 @@ module line_fifo (
   input  logic pop,
   output logic empty,
   output logic head_control,
+  output logic arrival_end,
   output logic pop_control,
   output logic [63:0] pop_data
 );
@@ -40,13 +42,14 @@ module line_fifo (
 
   assign full = (write_gray == {~read_gray_synced[6:5], read_gray_synced[4:0]});
 
-  // Control words cannot be marked inside the 64-bit entry, so one flag per entry is kept in
-  // flops next to the macro. The pointers protect it exactly as they protect the macro.
-  logic [63:0] control_flag;
+  // Control words cannot be marked inside the 64-bit entry, so two flags per entry (end record,
+  // control word) are kept in flops next to the macro. The pointers protect them exactly as they
+  // protect the macro.
+  logic [63:0][1:0] control_flag;
 
   always_ff @(posedge clk_write_gated) begin
     if (push) begin
-      control_flag[write_pointer[5:0]] <= push_control;
+      control_flag[write_pointer[5:0]] <= {push_end, push_control};
     end
   end
 
@@ -76,7 +79,27 @@ module line_fifo (
   end
 
   assign empty = (read_gray == write_gray_synced);
-  assign head_control = control_flag[read_pointer[5:0]];
+  assign head_control = control_flag[read_pointer[5:0]][0];
+
+  // The synchronized write pointer moves by at most one entry a core cycle, because the line side
+  // writes at most once a line cycle. Each step makes one entry readable, and an end record among
+  // them is flagged in the cycle in which it can first be read.
+  logic [6:0] seen_gray;
+  logic [5:0] seen_index;
+  logic arrival;
+
+  assign arrival = write_gray_synced != seen_gray;
+  assign arrival_end = arrival && control_flag[seen_index][1];
+
+  always_ff @(posedge clk_read_gated) begin
+    if (rst_read) begin
+      seen_gray <= 7'd0;
+      seen_index <= 6'd0;
+    end else if (arrival) begin
+      seen_gray <= write_gray_synced;
+      seen_index <= seen_index + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk_read_gated) begin
     if (pop) begin

@@ -10,6 +10,7 @@ module line_framer import arb_pkg::*; (
   input  logic fifo_full,
   output logic push,
   output logic push_control,
+  output logic push_end,
   output logic [63:0] push_data,
   output logic record_pending
 );
@@ -121,6 +122,7 @@ module line_framer import arb_pkg::*; (
 
   assign push = write_record || (want_push && !lost);
   assign push_control = write_record || header_wanted;
+  assign push_end = write_record && record_end;
   assign push_data = write_record ? record_word : (header_wanted ? header_word : body_data);
 
   // record accumulation
