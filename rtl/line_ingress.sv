@@ -7,6 +7,7 @@ module line_ingress import arb_pkg::*; #(
   input  logic clk_core_gated,
   input  logic rst_line_side,
   input  logic rst_core_side,
+  input  logic core_reset,
   input  logic line_valid,
   input  logic line_sop,
   input  logic line_eop,
@@ -60,6 +61,7 @@ module line_ingress import arb_pkg::*; #(
   logic fifo_full;
   logic push;
   logic push_control;
+  logic push_end;
   logic [63:0] push_data;
   logic record_pending;
 
@@ -92,6 +94,7 @@ module line_ingress import arb_pkg::*; #(
     .fifo_full(fifo_full),
     .push(push),
     .push_control(push_control),
+    .push_end(push_end),
     .push_data(push_data),
     .record_pending(record_pending)
   );
@@ -101,6 +104,7 @@ module line_ingress import arb_pkg::*; #(
   // clock crossing
   logic fifo_empty;
   logic head_control;
+  logic arrival_end;
   logic pop;
   logic pop_control;
   logic [63:0] pop_data;
@@ -111,6 +115,7 @@ module line_ingress import arb_pkg::*; #(
     .rst_write(rst_line_side),
     .push(push),
     .push_control(push_control),
+    .push_end(push_end),
     .push_data(push_data),
     .full(fifo_full),
     .clk_read(clk_core),
@@ -119,6 +124,7 @@ module line_ingress import arb_pkg::*; #(
     .pop(pop),
     .empty(fifo_empty),
     .head_control(head_control),
+    .arrival_end(arrival_end),
     .pop_control(pop_control),
     .pop_data(pop_data)
   );
@@ -147,7 +153,7 @@ module line_ingress import arb_pkg::*; #(
   logic fetch_free;
   logic output_free;
   logic first_copy;
-  logic spare_copy;
+  logic report_ready;
 
   assign entry_header = entry_valid && entry_control && entry_word[63];
   assign entry_record = entry_valid && entry_control && !entry_word[63];
@@ -156,7 +162,8 @@ module line_ingress import arb_pkg::*; #(
 
   always_comb begin
     case (state)
-      S_IDLE, S_WAIT6, S_FINISH, S_SKIP: entry_take = entry_valid;
+      S_IDLE, S_WAIT6, S_SKIP: entry_take = entry_valid;
+      S_FINISH: entry_take = entry_valid && !report_ready;
       S_BODY: entry_take = entry_valid && (output_free || !first_copy);
       default: entry_take = 1'b0;
     endcase
@@ -242,7 +249,7 @@ module line_ingress import arb_pkg::*; #(
     .body_empty(header_empty)
   );
 
-  assign header_take = ((state == S_IDLE) || (state == S_FINISH)) && entry_header;
+  assign header_take = ((state == S_IDLE) || ((state == S_FINISH) && !report_ready)) && entry_header;
 
   logic [SESSION_BITS-1:0] session_index;
   logic [7:0] body_words;
@@ -339,11 +346,8 @@ module line_ingress import arb_pkg::*; #(
       state <= S_IDLE;
       req_valid <= 1'b0;
       wr_valid <= 1'b0;
-      done_valid <= 1'b0;
       first_copy <= 1'b0;
-      spare_copy <= 1'b0;
     end else begin
-      done_valid <= 1'b0;
       if (wr_valid && wr_ready) begin
         wr_valid <= 1'b0;
       end
@@ -377,7 +381,6 @@ module line_ingress import arb_pkg::*; #(
             case (ans_kind)
               ANS_FIRST, ANS_SPARE: begin
                 first_copy <= 1'b1;
-                spare_copy <= ans_kind == ANS_SPARE;
                 wr_valid <= 1'b1;
                 wr_data <= sequence_word;
                 wr_desc <= ans_desc;
@@ -417,14 +420,11 @@ module line_ingress import arb_pkg::*; #(
           end
         end
 
-        // the next header may be taken while the completion leaves
+        // the report is formed once the previous one has left, and the next header is taken with it
         S_FINISH: begin
-          done_valid <= 1'b1;
-          done_session <= session_index;
-          done_hash <= ~crc ^ {21'd0, body_bytes};
-          done_clean <= final_clean;
-          done_first <= first_copy && !spare_copy;
-          if (entry_header) begin
+          if (report_ready) begin
+            state <= S_FINISH;
+          end else if (entry_header) begin
             state <= header_ok ? S_WAIT6 : S_SKIP;
           end else begin
             state <= S_IDLE;
@@ -444,8 +444,114 @@ module line_ingress import arb_pkg::*; #(
   assign req_words = body_words;
   assign req_empty = body_empty;
   assign req_ts = frame_ts;
-  assign done_seq = req_seq;
-  assign done_ts = frame_ts;
+
+  // End reports leave END_DELAY core cycles after their end record became readable, so the
+  // reports of one line cycle reach the table together and in line order however far each
+  // ingress lags behind its FIFO after waiting for its answer. A lag of up to END_DELAY - 4
+  // cycles at the end record is absorbed. End records become readable at least 17 core cycles
+  // apart, so two timers suffice, and a report held in S_FINISH for the previous one never
+  // delays the next word 6 while END_DELAY stays below 35.
+  localparam int END_DELAY = 32;
+  localparam int WAIT_BITS = $clog2(END_DELAY);
+  localparam int NUMBER_BITS = TAG_BITS + WINDOW_BITS;
+
+  logic [1:0] timer_valid;
+  logic [WAIT_BITS-1:0] timer_wait [2];
+  logic [1:0] timer_valid_next;
+  logic [WAIT_BITS-1:0] timer_wait_next [2];
+  logic timer_push;
+  logic head_drop;
+  logic tail_drop;
+  logic silent_end;
+  logic finish;
+  logic report_fire;
+  logic copy_open;
+  logic copy_first;
+  logic cut_answer;
+  logic cut_report;
+  logic [NUMBER_BITS-1:0] done_number;
+
+  // A line reset ends every copy that was answered FIRST, SPARE or LATE and has no report yet,
+  // including one answered while the reset holds the ingress. The copy's session, number and
+  // word-6 time stay in their registers until the next frame.
+  assign finish = (state == S_FINISH) && !report_ready && !rst_core_side;
+  assign cut_answer = ans_valid && (ans_kind != ANS_DROP) && (rst_core_side || (state != S_REQUEST));
+  assign cut_report = copy_open && !report_ready && (rst_core_side || ((state != S_BODY) && (state != S_FINISH)));
+  assign report_fire = (report_ready || finish) && (!timer_valid[0] || (timer_wait[0] <= WAIT_BITS'(1)));
+
+  // timers in record order, the head for the oldest record not yet reported; a line reset
+  // drops those whose record has no report, since the FIFO loses the records
+  assign silent_end = !rst_core_side && record_end && entry_take && (state != S_BODY);
+  assign head_drop = report_fire || (!report_ready && (silent_end || rst_core_side));
+  assign tail_drop = rst_core_side || (report_ready && silent_end);
+  assign timer_push = (arrival_end && !rst_core_side) || cut_report;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++)
+      timer_wait_next[t] = timer_wait[t] - WAIT_BITS'(timer_wait[t] != '0);
+    timer_valid_next = timer_valid & {!tail_drop, 1'b1};
+    if (head_drop) begin
+      timer_valid_next = {1'b0, timer_valid_next[1]};
+      timer_wait_next[0] = timer_wait_next[1];
+    end
+    if (timer_push) begin
+      if (timer_valid_next[0]) begin
+        timer_valid_next[1] = 1'b1;
+        timer_wait_next[1] = WAIT_BITS'(END_DELAY - 1);
+      end else begin
+        timer_valid_next[0] = 1'b1;
+        timer_wait_next[0] = WAIT_BITS'(END_DELAY - 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core_gated) begin
+    if (core_reset) begin
+      timer_valid <= 2'b00;
+      report_ready <= 1'b0;
+      copy_open <= 1'b0;
+      done_valid <= 1'b0;
+    end else begin
+      timer_valid <= timer_valid_next;
+      timer_wait <= timer_wait_next;
+      done_valid <= report_fire;
+
+      // copy answered and not yet reported
+      if (finish || cut_report) begin
+        copy_open <= 1'b0;
+      end
+      if (ans_valid && !rst_core_side && (state == S_REQUEST)) begin
+        copy_open <= ans_kind != ANS_DROP;
+        copy_first <= ans_kind == ANS_FIRST;
+      end
+      if (cut_answer) begin
+        copy_open <= 1'b1;
+        copy_first <= ans_kind == ANS_FIRST;
+      end
+
+      // report, held in the outputs until it leaves
+      if (report_fire) begin
+        report_ready <= 1'b0;
+      end else if (finish || cut_report) begin
+        report_ready <= 1'b1;
+      end
+      if (finish || cut_report) begin
+        done_session <= session_index;
+        done_number <= req_seq[NUMBER_BITS-1:0];
+        done_ts <= frame_ts;
+        done_hash <= ~crc ^ {21'd0, body_bytes};
+        done_clean <= finish && final_clean;
+        done_first <= copy_first;
+      end
+
+      // a last word still waiting at the body buffer is dropped by the line reset
+      if (rst_core_side && wr_valid && wr_last) begin
+        done_clean <= 1'b0;
+      end
+    end
+  end
+
+  assign done_seq = 64'(done_number);
 
   // events, header drops spread one per cycle
   logic header_rejected;
@@ -472,6 +578,23 @@ module line_ingress import arb_pkg::*; #(
     end
   end
 
+  // checks start once a reset has been held for eight cycles, since a random start
+  // can show the synchronized resets for up to six
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core_gated) begin
+    reset_run <= rst_core_side === 1'b1 ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3])
+      checks_armed <= 1'b1;
+  end
+
+  // a report is formed before its slot, and no third end record arrives while two wait
+  report_in_slot: assert property (@(posedge clk_core_gated) disable iff (rst_core_side !== 1'b0 || !checks_armed)
+    !finish || (timer_valid[0] && (timer_wait[0] != '0)));
+  timers_enough: assert property (@(posedge clk_core_gated) disable iff (rst_core_side !== 1'b0 || !checks_armed)
+    !arrival_end || !timer_valid[1] || head_drop || tail_drop);
+
   // line core root enable, on the ungated clock so that a closed gate can reopen
   always_ff @(posedge clk_core) begin
     core_busy <= rst_core_side
@@ -483,6 +606,9 @@ module line_ingress import arb_pkg::*; #(
               || wr_valid
               || req_valid
               || done_valid
+              || report_ready
+              || (timer_valid != 2'b00)
+              || copy_open
               || header_rejected
               || ev_header_drop
               || ev_overflow
