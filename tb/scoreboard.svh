@@ -228,6 +228,11 @@ function automatic string body_fault(int index, logic [63:0] words[$], bit error
     least = 1;
   body = body_words(copies[index].udp_length);
 
+  // a bad copy that may have ended with word 6 as its only word sent can be closed by one more
+  // word, whose data carry no meaning
+  if (bad_end && error && least <= 1 && words.size() == 2)
+    words.delete(1);
+
   if (words.size() < least || words.size() > most)
     return $sformatf("%0d words delivered, %0d to %0d sent", words.size(), least, most);
   if (error != bad_end)
