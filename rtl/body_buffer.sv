@@ -69,6 +69,7 @@ module body_buffer import arb_pkg::*; (
   logic [LINES*2*BLOCK_BITS-1:0] return_block;
   logic [LINES-1:0] item_valid;
   logic [LINES-1:0] item_has_data;
+  logic [LINES-1:0] item_lead;
   logic [LINES-1:0] item_bank;
   logic [LINES*8-1:0] item_addr;
   logic [LINES*128-1:0] item_data;
@@ -184,6 +185,7 @@ module body_buffer import arb_pkg::*; (
       .return_block(return_block[2*BLOCK_BITS*l +: 2*BLOCK_BITS]),
       .item_valid(item_valid[l]),
       .item_has_data(item_has_data[l]),
+      .item_lead(item_lead[l]),
       .item_bank(item_bank[l]),
       .item_addr(item_addr[8*l +: 8]),
       .item_data(item_data[128*l +: 128]),
@@ -204,6 +206,7 @@ module body_buffer import arb_pkg::*; (
     .rst(rst),
     .item_valid(item_valid),
     .item_has_data(item_has_data),
+    .item_lead(item_lead),
     .item_bank(item_bank),
     .item_addr(item_addr),
     .item_data(item_data),

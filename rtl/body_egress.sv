@@ -98,10 +98,14 @@ module body_egress import arb_pkg::*; (
   logic [BLOCK_BITS-1:0] read_block;
   logic current_done;
   logic current_free;
+  logic lead_alone;
+  logic lead_read;
+  logic closing;
 
   logic inflight_valid;
   logic inflight_bank;
   logic inflight_two;
+  logic inflight_skip;
   tag_t inflight_tag;
   logic [1:0] incoming_words;
   logic [127:0] incoming_data;
@@ -176,11 +180,17 @@ module body_egress import arb_pkg::*; (
   end
 
   // read issue
+  // Word 6 is read alone while word 7 is not committed, and its row is read again
+  // for word 7 or, if the copy ends first, for a closing word with the error.
   assign first_word = {entry, 1'b0};
-  assign readable = current_valid && first_word < current_count
-                    && (first_word + 8'd2 <= current_count || current_count == current.words
-                        || current_ended);
+  assign readable = current_valid
+                    && (lead_alone ? current_count >= 8'd2 || current_ended
+                                   : first_word < current_count
+                                     && (first_word + 8'd2 <= current_count || current_count == current.words
+                                         || current_ended || entry == 7'd0));
   assign issue = readable && queue_count + 3'(incoming_words) <= 3'd2;
+  assign lead_read = entry == 7'd0 && !lead_alone && current_count == 8'd1 && !current_ended;
+  assign closing = lead_alone && current_count < 8'd2;
   assign new_block = entry[2:0] == 3'd0 && entry != 7'd0;
   assign read_block = new_block ? link : current.block;
   assign current_done = current_valid && current_ended && first_word >= current_count;
@@ -197,11 +207,13 @@ module body_egress import arb_pkg::*; (
     if (rst) begin
       current_valid <= 1'b0;
       next_valid <= 1'b0;
+      lead_alone <= 1'b0;
     end else begin
       if (current_free) begin
         current_valid <= next_valid || fetch_take;
         current <= next_valid ? next_packet : fetched;
         entry <= '0;
+        lead_alone <= 1'b0;
         next_valid <= 1'b0;
       end else begin
         if (fetch_take) begin
@@ -209,7 +221,8 @@ module body_egress import arb_pkg::*; (
           next_packet <= fetched;
         end
         if (issue) begin
-          entry <= entry + 7'd1;
+          entry <= entry + 7'(!lead_read);
+          lead_alone <= lead_read;
           current.block <= read_block;
         end
       end
@@ -224,10 +237,12 @@ module body_egress import arb_pkg::*; (
       inflight_valid <= issue;
       if (issue) begin
         inflight_bank <= entry[0];
-        inflight_two <= first_word + 8'd2 <= current_count;
-        inflight_tag.closed <= 1'b0;
-        inflight_tag.last <= 1'b0;
-        inflight_tag.error <= 1'b0;
+        inflight_two <= first_word + 8'd2 <= current_count && !lead_alone;
+        inflight_skip <= lead_alone;
+        // word 6 read alone is never the last word, and a closing word always is
+        inflight_tag.closed <= lead_read || closing;
+        inflight_tag.last <= closing;
+        inflight_tag.error <= closing;
         inflight_tag.last_empty <= 3'd0;
         inflight_tag.index <= first_word;
         inflight_tag.session <= current.session;
@@ -253,7 +268,7 @@ module body_egress import arb_pkg::*; (
     for (int k = 0; k < 6; k++) begin
       if (k < 4 && 3'(k) < queue_count)
         slot[k] = queue[k];
-      else if (3'(k) == queue_count)
+      else if (3'(k) == queue_count && !inflight_skip)
         slot[k] = low;
       else
         slot[k] = high;
@@ -265,9 +280,11 @@ module body_egress import arb_pkg::*; (
 
   // Words of the current packet take their end from its progress registers;
   // words left behind when the packet is done carry their end in the tag.
-  // The newest committed word of an open copy is held back, so that a copy
-  // that ends bad can still mark a real word with the error flag.
-  assign load = head_present && (head.tag.closed || current_ended || head.tag.index + 8'd1 < current_count)
+  // From word 7 on, the newest committed word of an open copy is held back, so
+  // that a copy that ends bad can still mark a real word with the error flag.
+  assign load = head_present
+                && (head.tag.closed || current_ended || head.tag.index == 8'd0
+                    || head.tag.index + 8'd1 < current_count)
                 && !spare_valid;
   assign head_last = head.tag.closed ? head.tag.last : current_ended && head.tag.index + 8'd1 == current_count;
   assign head_error = head.tag.closed ? head.tag.error

@@ -23,6 +23,7 @@ module body_line_writer import arb_pkg::*; (
   output logic [2*BLOCK_BITS-1:0] return_block,
   output logic item_valid,
   output logic item_has_data,
+  output logic item_lead,
   output logic item_bank,
   output logic [7:0] item_addr,
   output logic [127:0] item_data,
@@ -80,6 +81,8 @@ module body_line_writer import arb_pkg::*; (
   logic crossing_next;
   logic [BLOCK_BITS-1:0] word_block;
   logic ending;
+  logic lead;
+  logic pair_hold;
   logic form_full;
   logic form_half;
   logic form_flush;
@@ -109,9 +112,13 @@ module body_line_writer import arb_pkg::*; (
   assign word_block = crossing ? spare_block : cur_block;
   assign ending = wr_last || wr_abort;
 
+  // Word 6 is written alone at once and kept for the full row with word 7, so the
+  // egress need not wait for word 7. Its row is then written a second time.
+  assign lead = stored && cur_count == 8'd0;
+  assign pair_hold = stored && !cur_count[0] && !ending && cur_count + 8'd1 != cur_words;
   assign form_full = stored && cur_count[0];
-  assign form_half = stored && !cur_count[0] && (ending || cur_count + 8'd1 == cur_words);
-  assign form_flush = wr_abort && pair_valid;
+  assign form_half = stored && !cur_count[0] && (!pair_hold || lead);
+  assign form_flush = wr_abort && pair_valid && act_count != 8'd1;
   assign form_nodata = ending && !form_full && !form_half && !form_flush;
 
   // block bookkeeping
@@ -187,10 +194,10 @@ module body_line_writer import arb_pkg::*; (
         end
         if (crossing || ending)
           spare_valid <= 1'b0;
-        if (stored && !cur_count[0] && !form_half) begin
+        if (pair_hold) begin
           pair_valid <= 1'b1;
           pair_data <= wr_data;
-        end else if (form_full || form_flush) begin
+        end else if (form_full || ending) begin
           pair_valid <= 1'b0;
         end
       end
@@ -212,6 +219,7 @@ module body_line_writer import arb_pkg::*; (
       item_valid <= 1'b1;
       item_desc <= cur_desc;
       item_has_data <= !form_nodata;
+      item_lead <= lead;
       item_end <= ending;
       item_bad <= ending && (wr_bad || wr_abort);
       if (form_flush) begin

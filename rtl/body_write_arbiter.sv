@@ -3,6 +3,7 @@ module body_write_arbiter import arb_pkg::*; (
   input  logic rst,
   input  logic [LINES-1:0] item_valid,
   input  logic [LINES-1:0] item_has_data,
+  input  logic [LINES-1:0] item_lead,
   input  logic [LINES-1:0] item_bank,
   input  logic [LINES*8-1:0] item_addr,
   input  logic [LINES*128-1:0] item_data,
@@ -23,10 +24,14 @@ module body_write_arbiter import arb_pkg::*; (
 
   logic [1:0] pointer [2];
   logic [LINES-1:0] request [2];
+  logic [LINES-1:0] lead [2];
+  logic [LINES-1:0] choice [2];
   logic [LINES-1:0] pick [2];
 
   // The egress read wins its bank, because it only reads committed words and
-  // every line item can wait a cycle behind it.
+  // every line item can wait a cycle behind it. A word-6 item goes before the
+  // other items, so the first word of a copy never waits for another line. Word-6
+  // items follow FIRST and SPARE answers, at least two cycles apart.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic egress_hit;
     logic [1:0] winner;
@@ -35,8 +40,11 @@ module body_write_arbiter import arb_pkg::*; (
     assign egress_hit = read_valid && read_bank == 1'(b);
 
     always_comb begin
-      for (int l = 0; l < LINES; l++)
+      for (int l = 0; l < LINES; l++) begin
         request[b][l] = item_valid[l] && item_has_data[l] && item_bank[l] == 1'(b);
+        lead[b][l] = request[b][l] && item_lead[l];
+      end
+      choice[b] = lead[b] != '0 ? lead[b] : request[b];
     end
 
     // round robin from the pointer
@@ -44,7 +52,7 @@ module body_write_arbiter import arb_pkg::*; (
       winner = pointer[b];
       found = 1'b0;
       for (int step = 0; step < LINES; step++) begin
-        if (!found && request[b][2'(pointer[b] + 2'(step))]) begin
+        if (!found && choice[b][2'(pointer[b] + 2'(step))]) begin
           winner = 2'(pointer[b] + 2'(step));
           found = 1'b1;
         end
