@@ -448,32 +448,42 @@ module body_buffer import arb_pkg::*; (
   assign busy = (|writer_busy) || release_busy || egress_busy || reclaim_wait != '0 || reclaim_fetch
                 || reclaim_walk;
 
-  // latency of in-order first arrivals through an idle egress
+  // Latency of in-order first arrivals. The bound runs from word 6 readable, or from the cycle
+  // after the last packet ahead has left if that is later, and is void once egr_ready has been
+  // low since then. Ages count core cycles and stop at 255.
   logic [15:0] arrival [DESCRIPTORS];
   logic [DESCRIPTORS-1:0] watched;
-  logic egress_idle;
-  logic [15:0] egr_arrival;
+  logic packet_left;
+  logic [7:0] free_age;
+  logic [7:0] ready_low_age;
+  logic [15:0] arrival_age;
+  logic [7:0] bound_age;
 
-  assign egress_idle = !release_busy && !egress_busy;
-  assign egr_arrival = arrival[egr_desc];
+  assign packet_left = (egr_valid && egr_ready && egr_last) || spare_drop || (head_pop && head_void)
+                       || desc_free_valid[1];
+  assign arrival_age = ts_value - arrival[egr_desc];
+  assign bound_age = arrival_age < 16'(free_age) ? 8'(arrival_age) : free_age;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       watched <= '0;
+      free_age <= '1;
+      ready_low_age <= '1;
     end else begin
       if (alloc_valid) begin
         arrival[next_desc] <= alloc_ts;
         watched[next_desc] <= !alloc_held && !alloc_spare;
       end
-      if (rel_valid && !egress_idle)
-        watched[rel_desc] <= 1'b0;
-      if (!egr_ready)
-        watched <= '0;
+      if (egr_valid && egr_first)
+        watched[egr_desc] <= 1'b0;
+      free_age <= packet_left ? 8'd0 : free_age + 8'(free_age != 8'hff);
+      ready_low_age <= !egr_ready ? 8'd1 : ready_low_age + 8'(ready_low_age != 8'hff);
     end
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-    !(egr_valid && egr_first && watched[egr_desc]) || (16'(ts_value - egr_arrival) <= 16'd16));
+    !(egr_valid && egr_first && watched[egr_desc]) || (ready_low_age != 8'hff && ready_low_age <= bound_age)
+    || bound_age <= 8'd16);
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     commit_valid != 2'b11 || commit_desc[DESC_BITS-1:0] != commit_desc[2*DESC_BITS-1:DESC_BITS]);
