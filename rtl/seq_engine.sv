@@ -522,9 +522,13 @@ module seq_engine import arb_pkg::*; (
   assign pass_write = cmp_valid && (first_granted || case_held || case_beyond || expiry_live);
   assign moved = cmp_valid && (grant_inorder || expiry_release || expiry_align) ? cmp_session_onehot : '0;
 
-  // an adoption in the cycle of an identifier write is the first arrival after it, so it wins
+  // An adoption in the cycle of an identifier write is the first arrival after it, so it wins.
+  // A running timer counts down in every cycle that does not reload or stop it, passes included.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SESSIONS; s++) begin
+      if (timer_run_q[s] && !timer_expired[s])
+        timer_q[s] <= timer_q[s] - 20'd1;
+
       if (rst) begin
         expected_q[s] <= '0;
         held_q[s] <= '0;
@@ -571,8 +575,6 @@ module seq_engine import arb_pkg::*; (
             timer_q[s] <= gap_limit;
           end
         end
-      end else if (timer_run_q[s] && !timer_expired[s]) begin
-        timer_q[s] <= timer_q[s] - 20'd1;
       end
     end
   end
