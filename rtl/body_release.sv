@@ -62,6 +62,9 @@ module body_release import arb_pkg::*; (
   logic [DESCRIPTORS-1:0] alloc_onehot;
   logic alloc_stale;
   logic reap;
+  logic [DESCRIPTORS-1:0] run_members;
+  logic [DESCRIPTORS-1:0] kept;
+  logic [DESCRIPTORS-1:0] kept_q;
 
   logic [DESC_BITS-1:0] order [DESCRIPTORS];
   logic [DESCRIPTORS-1:0] order_void;
@@ -69,7 +72,6 @@ module body_release import arb_pkg::*; (
   logic [DESC_BITS:0] write_pointer;
   logic [DESC_BITS:0] read_pointer;
   logic [DESC_BITS:0] ready_pointer;
-  logic [DESC_BITS:0] rel_pointer;
 
   // held descriptors, looked up by session and low sequence bits
   always_ff @(posedge clk) begin
@@ -114,10 +116,28 @@ module body_release import arb_pkg::*; (
       held_stale[d] = held[d] && recent_valid && held_session[d] == recent_session;
   end
 
+  // An offered run was decided before any reset seen while it waits, since the engine cancels a
+  // pass that meets a reset of its session. The session's held descriptors that were unmarked when
+  // the run came up are kept for it and stay held until the run is accepted. Those outside the run
+  // stay marked and leave after its lookup.
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++)
+      run_members[d] = held[d] && !doomed[d] && held_session[d] == run_session;
+  end
+
+  assign kept = run_valid ? kept_q | run_members : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      kept_q <= '0;
+    else
+      kept_q <= run_valid && !run_ready ? kept : '0;
+  end
+
   assign alloc_stale = alloc_valid && alloc_held && recent_valid && alloc_session == recent_session;
   assign alloc_onehot = DESCRIPTORS'(1) << alloc_desc;
   assign reap = !run_active && !match_valid;
-  assign discard = reap ? (doomed & held) | held_stale | (alloc_stale ? alloc_onehot : '0) : '0;
+  assign discard = reap ? ((doomed & held) | held_stale | (alloc_stale ? alloc_onehot : '0)) & ~kept : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,7 +147,7 @@ module body_release import arb_pkg::*; (
       held <= (match_valid ? held & ~match : held) & ~discard
               | (alloc_valid && alloc_held && !(alloc_stale && reap) ? alloc_onehot : '0);
       if (reap)
-        doomed <= '0;
+        doomed <= (doomed | held_stale) & kept;
       else
         doomed <= ((match_valid ? doomed & ~match : doomed) | held_stale)
                   & ~(alloc_valid ? alloc_onehot : '0) | (alloc_stale ? alloc_onehot : '0);
@@ -148,7 +168,7 @@ module body_release import arb_pkg::*; (
       run_current_session <= run_session;
       run_low <= run_first_low;
       run_left <= run_count;
-      eligible <= held & ~doomed & ~held_stale;
+      eligible <= held & (~doomed & ~held_stale | kept);
     end else if (run_active) begin
       run_low <= run_low + WINDOW_BITS'(1);
       run_left <= run_left - (WINDOW_BITS + 1)'(1);
@@ -176,16 +196,14 @@ module body_release import arb_pkg::*; (
     end
   end
 
-  // release order, a single release behind a run accepted in the same cycle
-  assign rel_pointer = run_accept ? write_pointer + (DESC_BITS + 1)'(run_count) : write_pointer;
-
-  // A run of a session reset after the engine decided it can find its
-  // numbers discarded. Its slot then stays void and the egress skips it.
+  // A single release in the cycle of a run's acceptance is the run's own
+  // in-order release, so it takes the slot ahead of the run. A run slot
+  // that finds no descriptor stays void and the egress skips it.
   always_ff @(posedge clk) begin
     if (rel_valid) begin
-      order[rel_pointer[DESC_BITS-1:0]] <= rel_desc;
-      order_void[rel_pointer[DESC_BITS-1:0]] <= 1'b0;
-      order_spare[rel_pointer[DESC_BITS-1:0]] <= rel_spare;
+      order[write_pointer[DESC_BITS-1:0]] <= rel_desc;
+      order_void[write_pointer[DESC_BITS-1:0]] <= 1'b0;
+      order_spare[write_pointer[DESC_BITS-1:0]] <= rel_spare;
     end
     if (match_valid) begin
       order[fill_pointer[DESC_BITS-1:0]] <= match_desc;
@@ -200,9 +218,9 @@ module body_release import arb_pkg::*; (
       read_pointer <= '0;
       fill_pointer <= '0;
     end else begin
-      write_pointer <= rel_pointer + (DESC_BITS + 1)'(rel_valid);
+      write_pointer <= write_pointer + (DESC_BITS + 1)'(rel_valid) + (run_accept ? (DESC_BITS + 1)'(run_count) : '0);
       if (run_accept)
-        fill_pointer <= write_pointer;
+        fill_pointer <= write_pointer + (DESC_BITS + 1)'(rel_valid);
       if (match_valid)
         fill_pointer <= fill_pointer + 1'b1;
       if (head_pop)

@@ -209,16 +209,11 @@ module seq_engine import arb_pkg::*; (
   logic [WINDOW_BITS:0] cmp_run;
   logic [WINDOW_BITS-1:0] cmp_gap;
 
-  logic run_stage_q;
-  logic [SESSION_BITS-1:0] run_stage_session;
-  logic [WINDOW_BITS-1:0] run_stage_first_low;
-  logic [WINDOW_BITS:0] run_stage_count;
-
   logic run_clear;
   logic sel_fire;
   logic sel_load;
 
-  assign run_clear = !run_stage_q && (!run_valid || run_ready);
+  assign run_clear = !run_valid || run_ready;
   assign sel_fire = sel_valid && !cmp_valid && run_clear;
   assign sel_load = !sel_valid || sel_fire;
 
@@ -626,7 +621,6 @@ module seq_engine import arb_pkg::*; (
       alloc_valid <= 1'b0;
       rel_valid <= 1'b0;
       slot_valid <= 1'b0;
-      run_stage_q <= 1'b0;
       run_valid <= 1'b0;
       ev_gap_loss <= 1'b0;
       ev_refused <= 1'b0;
@@ -658,20 +652,13 @@ module seq_engine import arb_pkg::*; (
       ev_expiry <= cmp_valid && (expiry_release || expiry_empty);
       ev_gap_loss <= cmp_valid && expiry_release;
 
+      // A run goes out beside its own in-order release, so that the release list sees an identifier
+      // write of the next cycles as coming after the decision and sends the run whole.
       if (cmp_valid && (case_inorder && inorder_room || expiry_release) && cmp_run != '0) begin
-        run_stage_q <= 1'b1;
-        run_stage_session <= cmp_session;
-        run_stage_first_low <= cmp_expected[WINDOW_BITS-1:0] + 1'b1;
-        run_stage_count <= cmp_run;
-      end else if (run_stage_q && (!run_valid || run_ready)) begin
-        run_stage_q <= 1'b0;
-      end
-
-      if (run_stage_q && (!run_valid || run_ready)) begin
         run_valid <= 1'b1;
-        run_session <= run_stage_session;
-        run_first_low <= run_stage_first_low;
-        run_count <= run_stage_count;
+        run_session <= cmp_session;
+        run_first_low <= cmp_expected[WINDOW_BITS-1:0] + 1'b1;
+        run_count <= cmp_run;
       end else if (run_ready) begin
         run_valid <= 1'b0;
       end
@@ -694,7 +681,7 @@ module seq_engine import arb_pkg::*; (
     end
   end
 
-  assign busy = |req_valid || sel_valid || cmp_valid || run_stage_q || run_valid || |timer_run_q ||
+  assign busy = |req_valid || sel_valid || cmp_valid || run_valid || |timer_run_q ||
                 |ans_valid || alloc_valid || rel_valid || slot_valid ||
                 ev_gap_loss || ev_refused || ev_beyond || ev_expiry;
 
@@ -711,7 +698,7 @@ module seq_engine import arb_pkg::*; (
       assert ((ans_spare & (ans_spare - 1'b1)) == '0);
       if (cmp_valid && grant_spare)
         assert (cmp_armed && cmp_seq_next == cmp_expected);
-      if (rel_valid)
+      if (cmp_valid)
         assert (!run_valid);
     end
   end
