@@ -63,11 +63,13 @@ module seq_table import arb_pkg::*; (
     .pop(init_pop),
     .head_valid(init_valid),
     .head_data(init_data),
+    .head_new(),
     .overflow(init_overflow)
   );
 
   logic [LINES-1:0] done_head_valid;
   logic [DONE_WIDTH-1:0] done_head [LINES];
+  logic [LINES-1:0] done_head_new;
   logic [LINES-1:0] done_pop;
   logic [LINES-1:0] done_overflow;
 
@@ -81,6 +83,7 @@ module seq_table import arb_pkg::*; (
       .pop(done_pop[l]),
       .head_valid(done_head_valid[l]),
       .head_data(done_head[l]),
+      .head_new(done_head_new[l]),
       .overflow(done_overflow[l])
     );
   end
@@ -92,6 +95,7 @@ module seq_table import arb_pkg::*; (
   logic [TIME_BITS-1:0] init_time;
   logic [SESSION_BITS-1:0] head_session [LINES];
   logic [NUMBER_BITS-1:0] head_number [LINES];
+  logic [LINES-1:0] head_first;
 
   assign {init_session, init_number, init_line, init_time} = init_data;
 
@@ -99,6 +103,7 @@ module seq_table import arb_pkg::*; (
     for (int l = 0; l < LINES; l++) begin
       head_session[l] = done_head[l][DONE_WIDTH-1 -: SESSION_BITS];
       head_number[l] = done_head[l][DONE_WIDTH-SESSION_BITS-1 -: NUMBER_BITS];
+      head_first[l] = done_head[l][16];
     end
   end
 
@@ -119,24 +124,32 @@ module seq_table import arb_pkg::*; (
   // issue: a bank that writes this cycle takes no read, which also orders operations on one slot
   logic [LINES-1:0] line_ready;
   logic init_ready;
+  logic [1:0] line_rank [LINES];
+  logic [LINES-1:0] line_ahead [LINES];
   logic [LINES-1:0] line_grant;
   logic issue_valid;
   logic issue_bank;
   logic [SESSION_BITS-1:0] issue_session;
   logic [NUMBER_BITS-1:0] issue_number;
 
+  // End report order: one that waited from an earlier cycle, then a first copy, then the lower
+  // line. The order between lines comes from head flip-flops alone, so that the grant takes one
+  // gate level more than a fixed priority.
+  always_comb begin
+    for (int l = 0; l < LINES; l++)
+      line_rank[l] = {done_head_new[l], !head_first[l]};
+    for (int l = 0; l < LINES; l++)
+      for (int m = 0; m < LINES; m++)
+        line_ahead[l][m] = m != l && (line_rank[m] < line_rank[l] || (line_rank[m] == line_rank[l] && m < l));
+  end
+
   always_comb begin
     init_ready = init_valid && !(access_valid && access_bank == init_number[0]);
     for (int l = 0; l < LINES; l++)
       line_ready[l] = done_head_valid[l] && !(access_valid && access_bank == head_number[l][0]);
 
-    // End reports go lowest line first. The specification serves the first copy's report ahead of a
-    // lower line's, which waits for a change of every mask (design review, row E2).
-    line_grant = '0;
-    if (!init_ready)
-      for (int l = LINES - 1; l >= 0; l--)
-        if (line_ready[l])
-          line_grant = LINES'(1) << l;
+    for (int l = 0; l < LINES; l++)
+      line_grant[l] = !init_ready && line_ready[l] && !(|(line_ready & line_ahead[l]));
 
     init_pop = init_ready;
     done_pop = line_grant;

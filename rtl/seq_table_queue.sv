@@ -9,6 +9,7 @@ module seq_table_queue #(
   input  logic pop,
   output logic head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic head_new,
   output logic overflow
 );
 
@@ -23,32 +24,42 @@ module seq_table_queue #(
       checks_armed <= 1'b1;
   end
 
-  localparam int INDEX_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] entry [DEPTH];
-  logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS:0] count;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] kept;
   logic full;
+  logic take;
+  logic leave;
 
-  assign full = count == (INDEX_BITS+1)'(DEPTH);
-  assign head_valid = count != '0;
-  assign head_data = entry[read_index];
+  assign full = count == COUNT_BITS'(DEPTH);
+  assign leave = pop && head_valid;
+  assign take = push && (!full || pop);
+  assign kept = count - COUNT_BITS'(leave);
   assign overflow = push && full && !pop;
+
+  // The head is always entry 0, so that readers take it straight from flip-flops. head_new marks a
+  // head pushed in the cycle before, which arrived after every head that was waiting then.
+  assign head_valid = count != '0;
+  assign head_data = entry[0];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (take && kept == COUNT_BITS'(i))
+        entry[i] <= push_data;
+      else if (leave && i < DEPTH - 1)
+        entry[i] <= entry[i < DEPTH - 1 ? i + 1 : i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_index <= '0;
-      write_index <= '0;
       count <= '0;
+      head_new <= 1'b0;
     end else begin
-      if (push && (!full || pop)) begin
-        entry[write_index] <= push_data;
-        write_index <= write_index == INDEX_BITS'(DEPTH - 1) ? '0 : write_index + 1'b1;
-      end
-      if (pop && head_valid)
-        read_index <= read_index == INDEX_BITS'(DEPTH - 1) ? '0 : read_index + 1'b1;
-      count <= count + (INDEX_BITS+1)'(push && (!full || pop)) - (INDEX_BITS+1)'(pop && head_valid);
+      count <= kept + COUNT_BITS'(take);
+      head_new <= take && kept == '0;
     end
   end
 
