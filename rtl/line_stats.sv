@@ -233,18 +233,42 @@ module line_stats import arb_pkg::*; (
   end
 
   // pulses to the health vote
+  // A slot reuse and an expiry can give a line two loss events in one cycle. The second waits in a
+  // pending count and pulses in a later cycle, so the vote sees one pulse for every event.
+  logic [1:0] loss_events [LINES];
+  logic [2:0] loss_total [LINES];
+  logic [1:0] loss_pending [LINES];
+  logic [LINES-1:0] loss_waiting;
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      loss_events[l] = 2'(ev_loss[l]) + 2'(ev_gap_loss);
+      loss_total[l] = 3'(loss_pending[l]) + 3'(loss_events[l]);
+      loss_waiting[l] = loss_pending[l] != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stat_loss <= '0;
       stat_mismatch <= '0;
       stat_active <= 1'b0;
+      for (int l = 0; l < LINES; l++)
+        loss_pending[l] <= '0;
     end else begin
-      stat_loss <= ev_loss | {LINES{ev_gap_loss}};
+      for (int l = 0; l < LINES; l++) begin
+        stat_loss[l] <= loss_total[l] != '0;
+        loss_pending[l] <= loss_total[l] == '0 ? '0 : 2'(loss_total[l] - 3'd1);
+      end
       stat_mismatch <= ev_mismatch;
       stat_active <= |ev_first;
     end
   end
 
-  assign busy = (|stat_loss) || (|stat_mismatch) || stat_active || read_pending || read_done;
+  for (genvar l = 0; l < LINES; l++) begin : g_loss_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) loss_total[l] <= 3'd4);
+  end
+
+  assign busy = (|stat_loss) || (|loss_waiting) || (|stat_mismatch) || stat_active || read_pending || read_done;
 
 endmodule
