@@ -114,8 +114,8 @@ module arb_tile import arb_pkg::*; (
   logic [1:0] slot_line;
   logic [15:0] slot_ts;
   logic ev_gap_loss;
-  logic ev_refused;
-  logic ev_beyond;
+  logic [2:0] ev_refused;
+  logic [2:0] ev_beyond;
   logic ev_expiry;
   logic [LINES-1:0] ev_first;
   logic [LINES-1:0] ev_late;

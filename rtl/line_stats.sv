@@ -10,8 +10,8 @@ module line_stats import arb_pkg::*; (
   input  logic [LINES-1:0] ev_header_drop,
   input  logic [LINES-1:0] ev_latency_valid,
   input  logic [LINES*16-1:0] ev_latency,
-  input  logic ev_refused,
-  input  logic ev_beyond,
+  input  logic [2:0] ev_refused,
+  input  logic [2:0] ev_beyond,
   input  logic ev_expiry,
   input  logic [LINES*8-1:0] line_clear,
   input  logic tile_clear,
@@ -215,18 +215,18 @@ module line_stats import arb_pkg::*; (
 
   // tile counters
   for (genvar k = 0; k < 3; k++) begin : g_tile
-    logic event_seen;
+    logic [2:0] events;
     logic [15:0] count;
 
-    assign event_seen = k == 0 ? ev_refused : k == 1 ? ev_beyond : ev_expiry;
+    assign events = k == 0 ? ev_refused : k == 1 ? ev_beyond : 3'(ev_expiry);
 
     always_ff @(posedge clk) begin
       if (rst)
         count <= '0;
       else if (tile_clear)
-        count <= 16'(event_seen);
-      else if (event_seen)
-        count <= count + 16'd1;
+        count <= 16'(events);
+      else if (events != '0)
+        count <= count + 16'(events);
     end
 
     assign tile_count[16*k +: 16] = count;

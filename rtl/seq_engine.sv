@@ -40,8 +40,8 @@ module seq_engine import arb_pkg::*; (
   output logic [1:0] slot_line,
   output logic [15:0] slot_ts,
   output logic ev_gap_loss,
-  output logic ev_refused,
-  output logic ev_beyond,
+  output logic [2:0] ev_refused,
+  output logic [2:0] ev_beyond,
   output logic ev_expiry,
   output logic [LINES-1:0] ev_first,
   output logic [LINES-1:0] ev_late,
@@ -173,11 +173,18 @@ module seq_engine import arb_pkg::*; (
   logic [7:0] sel_words;
   logic [2:0] sel_empty;
   logic [15:0] sel_ts;
+  logic [2:0] sel_requests;
 
   // requests stay up until answered, so the first line's fields are read in cycle 1
   assign sel_words = req_words[8*sel_first +: 8];
   assign sel_empty = req_empty[3*sel_first +: 3];
   assign sel_ts = req_ts[16*sel_first +: 16];
+
+  always_comb begin
+    sel_requests = '0;
+    for (int l = 0; l < LINES; l++)
+      sel_requests = sel_requests + 3'(sel_match[l]);
+  end
 
   logic cmp_valid;
   logic cmp_expiry;
@@ -185,6 +192,7 @@ module seq_engine import arb_pkg::*; (
   logic [SESSION_BITS-1:0] cmp_session;
   logic [SESSIONS-1:0] cmp_session_onehot;
   logic [LINES-1:0] cmp_match;
+  logic [2:0] cmp_requests;
   logic [1:0] cmp_first;
   logic [LINES-1:0] cmp_second;
   logic cmp_armed;
@@ -355,6 +363,7 @@ module seq_engine import arb_pkg::*; (
         cmp_session <= sel_session;
         cmp_session_onehot <= sel_session_onehot;
         cmp_match <= sel_expiry ? '0 : sel_match;
+        cmp_requests <= sel_expiry ? '0 : sel_requests;
         cmp_first <= sel_first;
         cmp_second <= sel_second;
         cmp_armed <= |(armed_q & sel_session_onehot);
@@ -623,8 +632,8 @@ module seq_engine import arb_pkg::*; (
       slot_valid <= 1'b0;
       run_valid <= 1'b0;
       ev_gap_loss <= 1'b0;
-      ev_refused <= 1'b0;
-      ev_beyond <= 1'b0;
+      ev_refused <= '0;
+      ev_beyond <= '0;
       ev_expiry <= 1'b0;
       ev_first <= '0;
       ev_late <= '0;
@@ -647,8 +656,9 @@ module seq_engine import arb_pkg::*; (
       alloc_valid <= cmp_valid && (first_granted || grant_spare);
       rel_valid <= cmp_valid && (grant_inorder || grant_spare);
       slot_valid <= cmp_valid && first_granted;
-      ev_refused <= cmp_valid && (case_adopt || case_inorder || case_held) && !first_granted;
-      ev_beyond <= cmp_valid && case_beyond;
+      // every request of a refused or beyond-window pass is answered DROP and counts
+      ev_refused <= cmp_valid && (case_adopt || case_inorder || case_held) && !first_granted ? cmp_requests : '0;
+      ev_beyond <= cmp_valid && case_beyond ? cmp_requests : '0;
       ev_expiry <= cmp_valid && (expiry_release || expiry_empty);
       ev_gap_loss <= cmp_valid && expiry_release;
 
@@ -683,7 +693,7 @@ module seq_engine import arb_pkg::*; (
 
   assign busy = |req_valid || sel_valid || cmp_valid || run_valid || |timer_run_q ||
                 |ans_valid || alloc_valid || rel_valid || slot_valid ||
-                ev_gap_loss || ev_refused || ev_beyond || ev_expiry;
+                ev_gap_loss || |ev_refused || |ev_beyond || ev_expiry;
 
   // checks
   always_ff @(posedge clk) begin
