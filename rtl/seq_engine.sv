@@ -178,12 +178,36 @@ module seq_engine import arb_pkg::*; (
   // requests stay up until answered, so the first line's fields are read in cycle 1
   assign sel_words = req_words[8*sel_first +: 8];
   assign sel_empty = req_empty[3*sel_first +: 3];
-  assign sel_ts = req_ts[16*sel_first +: 16];
 
   always_comb begin
     sel_requests = '0;
     for (int l = 0; l < LINES; l++)
       sel_requests = sel_requests + 3'(sel_match[l]);
+  end
+
+  // The slot's first arrival is the earliest word-6 stamp of the pass, which can be on a line above
+  // the FIRST copy's. Stamps wrap, so a stamp is earlier when the difference is negative, and equal
+  // stamps give their common value through the OR.
+  logic [15:0] line_ts [LINES];
+  logic [LINES-1:0] stamp_earlier [LINES];
+  logic [LINES-1:0] earliest;
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++)
+      line_ts[l] = req_ts[16*l +: 16];
+    for (int a = 0; a < LINES; a++)
+      for (int b = 0; b < LINES; b++)
+        stamp_earlier[a][b] = 16'(line_ts[a] - line_ts[b]) >= 16'h8000;
+
+    sel_ts = '0;
+    for (int a = 0; a < LINES; a++) begin
+      earliest[a] = sel_match[a];
+      for (int b = 0; b < LINES; b++)
+        if (sel_match[b] && stamp_earlier[b][a])
+          earliest[a] = 1'b0;
+      if (earliest[a])
+        sel_ts = sel_ts | line_ts[a];
+    end
   end
 
   logic cmp_valid;
