@@ -172,7 +172,6 @@ module seq_engine import arb_pkg::*; (
   logic [63:0] sel_seq;
   logic [7:0] sel_words;
   logic [2:0] sel_empty;
-  logic [15:0] sel_ts;
   logic [2:0] sel_requests;
 
   // requests stay up until answered, so the first line's fields are read in cycle 1
@@ -186,28 +185,18 @@ module seq_engine import arb_pkg::*; (
   end
 
   // The slot's first arrival is the earliest word-6 stamp of the pass, which can be on a line above
-  // the FIRST copy's. Stamps wrap, so a stamp is earlier when the difference is negative, and equal
-  // stamps give their common value through the OR.
+  // the FIRST copy's. Stamps wrap, so a stamp is earlier when their difference is negative. Cycle 1
+  // orders the lines and cycle 2 picks the stamp, because a subtraction and the pick in one cycle
+  // missed the clock. Equal stamps give their common value through the OR.
   logic [15:0] line_ts [LINES];
-  logic [LINES-1:0] stamp_earlier [LINES];
-  logic [LINES-1:0] earliest;
+  logic [LINES*LINES-1:0] stamp_earlier;
 
   always_comb begin
     for (int l = 0; l < LINES; l++)
       line_ts[l] = req_ts[16*l +: 16];
     for (int a = 0; a < LINES; a++)
       for (int b = 0; b < LINES; b++)
-        stamp_earlier[a][b] = 16'(line_ts[a] - line_ts[b]) >= 16'h8000;
-
-    sel_ts = '0;
-    for (int a = 0; a < LINES; a++) begin
-      earliest[a] = sel_match[a];
-      for (int b = 0; b < LINES; b++)
-        if (sel_match[b] && stamp_earlier[b][a])
-          earliest[a] = 1'b0;
-      if (earliest[a])
-        sel_ts = sel_ts | line_ts[a];
-    end
+        stamp_earlier[LINES*a + b] = line_ts[a][15] ^ line_ts[b][15] ^ (line_ts[a][14:0] < line_ts[b][14:0]);
   end
 
   logic cmp_valid;
@@ -226,7 +215,7 @@ module seq_engine import arb_pkg::*; (
   logic [63:0] cmp_seq_next;
   logic [7:0] cmp_words;
   logic [2:0] cmp_empty;
-  logic [15:0] cmp_ts;
+  logic [LINES*LINES-1:0] cmp_stamp_earlier;
   logic [NEED_BITS-1:0] cmp_need;
   logic [NEED_BITS:0] cmp_need_reserve;
   logic cmp_adopted;
@@ -395,7 +384,7 @@ module seq_engine import arb_pkg::*; (
         cmp_seq_next <= sel_seq + 64'd1;
         cmp_words <= sel_words;
         cmp_empty <= sel_empty;
-        cmp_ts <= sel_ts;
+        cmp_stamp_earlier <= stamp_earlier;
         cmp_need <= NEED_BITS'((sel_words + 8'd15) >> 4);
         cmp_need_reserve <= (NEED_BITS+1)'((sel_words + 8'd15) >> 4) + (NEED_BITS+1)'(RESERVE_BLOCKS);
         cmp_adopted <= |(adopted_q & sel_session_onehot);
@@ -461,6 +450,8 @@ module seq_engine import arb_pkg::*; (
   logic [63:0] advanced_expected;
   logic [WINDOW-1:0] advanced_held;
   logic [LINES-1:0] first_line_onehot;
+  logic [LINES-1:0] earliest;
+  logic [15:0] first_ts;
 
   always_comb begin
     // the distance to a number in the window fits the low bits, whichever high part it has
@@ -540,6 +531,16 @@ module seq_engine import arb_pkg::*; (
 
     first_line_onehot = '0;
     first_line_onehot[cmp_first] = 1'b1;
+
+    first_ts = '0;
+    for (int a = 0; a < LINES; a++) begin
+      earliest[a] = cmp_match[a];
+      for (int b = 0; b < LINES; b++)
+        if (cmp_match[b] && cmp_stamp_earlier[LINES*b + a])
+          earliest[a] = 1'b0;
+      if (earliest[a])
+        first_ts = first_ts | line_ts[a];
+    end
   end
 
   // session state update
@@ -711,7 +712,7 @@ module seq_engine import arb_pkg::*; (
       slot_session <= cmp_session;
       slot_number <= cmp_seq[SLOT_NUMBER_BITS-1:0];
       slot_line <= cmp_first;
-      slot_ts <= cmp_ts;
+      slot_ts <= first_ts;
     end
   end
 
