@@ -99,10 +99,11 @@ bench-review: $(REVIEW_BINARY)
 # every run listed in tests/review/misses.txt must still fail, judged as in bench; text after # is a comment
 bench-misses: $(REVIEW_BINARY)
 	@[ -f $(BENCH_MISSES) ] || { echo "bench-misses: no file $(BENCH_MISSES)"; exit 1; }
-	@failed=0; \
+	@failed=0; listed=0; \
 	while read -r line; do \
 	  args=$$(echo $${line%%#*}); \
 	  [ -z "$$args" ] && continue; \
+	  listed=$$((listed + 1)); \
 	  name=$$(echo $$args | sed 's/+test=//; s/ +/,/g; s/+//g'); \
 	  log=$(REVIEW_DIR)/$$name.miss.log; \
 	  $(REVIEW_BINARY) $$args $(BENCH_PERIOD) > $$log 2>&1; \
@@ -118,6 +119,7 @@ bench-misses: $(REVIEW_BINARY)
 	    printf '%-28s fails: %s\n' "$$name" "$$first"; \
 	  fi; \
 	done < $(BENCH_MISSES); \
+	echo "bench-misses: $$listed listed misses"; \
 	exit $$failed
 
 # a misses list that names a passing run must fail the target
