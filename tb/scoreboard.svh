@@ -206,7 +206,7 @@ function automatic void delivered_span(int index, output int least, output int m
     end
     END_LONG, END_OVERLONG: begin
       least = body;
-      most = copies[index].sent_words - 6;
+      most = body;
     end
     default: begin
       least = 1;
@@ -219,6 +219,7 @@ function automatic string body_fault(int index, logic [63:0] words[$], bit error
   int least;
   int most;
   int body;
+  int real_words;
   logic [63:0] mask;
   bit bad_end;
 
@@ -227,11 +228,15 @@ function automatic string body_fault(int index, logic [63:0] words[$], bit error
   if (cut)
     least = 1;
   body = body_words(copies[index].udp_length);
+  real_words = words.size();
 
-  // a bad copy that may have ended with word 6 as its only word sent can be closed by one more
-  // word, whose data carry no meaning
-  if (bad_end && error && least <= 1 && words.size() == 2)
-    words.delete(1);
+  // A copy that ends bad with word 6 as its only word sent can be closed by one more word,
+  // whose data carry no meaning. A reset cut leaves open whether word 7 came before the end.
+  if (bad_end && error && least == 1 && words.size() == 2) begin
+    real_words = 1;
+    if (most == 1)
+      most = 2;
+  end
 
   if (words.size() < least || words.size() > most)
     return $sformatf("%0d words delivered, %0d to %0d sent", words.size(), least, most);
@@ -239,7 +244,7 @@ function automatic string body_fault(int index, logic [63:0] words[$], bit error
     return $sformatf("out_error %0d on a copy that ends %s", error, bad_end ? "bad" : "clean");
   if (!bad_end && empty != frame_empty(copies[index].udp_length))
     return $sformatf("out_empty %0d, expected %0d", empty, frame_empty(copies[index].udp_length));
-  for (int j = 0; j < words.size(); j++) begin
+  for (int j = 0; j < real_words; j++) begin
     mask = '1;
     if (j == body - 1)
       mask = byte_mask(frame_empty(copies[index].udp_length));
@@ -378,7 +383,7 @@ function automatic void packet_delivered(int feed, int session, logic [63:0] wor
     return;
   end
 
-  // any copy of the number may have been taken, and a reset may have cut it
+  // any copy of the number may have been taken, and a reset near its word 6 may have cut it
   index = copy_by_key.exists(sequence_key(feed, session, n)) ? copy_by_key[sequence_key(feed, session, n)] : -1;
   if (index < 0) begin
     fail($sformatf("feed %0d session %0d: number %0d was never sent", feed, session, n));
@@ -386,7 +391,7 @@ function automatic void packet_delivered(int feed, int session, logic [63:0] wor
   end
   fault = "no copy";
   while (index >= 0 && fault != "") begin
-    trial = body_fault(index, words, error, empty, error);
+    trial = body_fault(index, words, error, empty, error && reset_ns > copies[index].sample6_ns - 100.0);
     if (trial == "" || fault == "no copy")
       fault = trial;
     index = copies[index].previous_same;
