@@ -1,6 +1,6 @@
 import unittest
 
-from frames import build_frame, corrupted, lengthened, truncated
+from frames import build_frame, corrupted, lengthened, to_words, truncated
 from tile import (BAD_END, BLOCKS, DESCRIPTORS, DROP, FIRST, FIRST_COPIES, LATE, LATE_COPIES,
                   LATENCY_MAX, LATENCY_SUM, LOSS, MISMATCH, HEADER_DROP, SPARE, Tile)
 
@@ -97,6 +97,40 @@ class ErrorClosingTest(unittest.TestCase):
         self.assertTrue(packet.error)
         self.assertEqual(len(packet.words), 20)
         self.assertTrue(copy.bad)
+
+    def test_line_reset_after_word_6_alone(self):
+        tile = tile_for()
+        frame = build_frame(FEED, 100, body_length=200)
+        tile.frame(100, 0, frame)
+        tile.line_reset(101)
+        tile.run()
+        packet = tile.packets[0]
+        self.assertTrue(packet.error)
+        self.assertEqual(packet.words, [to_words(frame.body)[0], None])
+        self.assertIsNone(packet.empty)
+
+    def test_word_6_alone_with_its_end(self):
+        frame = truncated(build_frame(FEED, 100, body_length=200), 56)
+        packet = self.deliver(frame).packets[0]
+        self.assertTrue(packet.error)
+        self.assertEqual(packet.words, to_words(frame.body))
+
+    def test_two_words_and_a_mac_error(self):
+        frame = build_frame(FEED, 100, body_length=12, error=True)
+        packet = self.deliver(frame).packets[0]
+        self.assertTrue(packet.error)
+        self.assertEqual(packet.words, to_words(frame.body))
+        self.assertEqual(len(packet.words), 2)
+
+    def test_held_copy_cut_after_word_6(self):
+        tile = tile_for()
+        tile.frame(100, 0, build_frame(FEED, 100))
+        tile.frame(124, 1, build_frame(FEED, 102, body_length=200))
+        tile.line_reset(125)
+        tile.frame(160, 0, build_frame(FEED, 101))
+        tile.run()
+        self.assertEqual([(packet.seq, packet.error, len(packet.words)) for packet in tile.packets],
+                         [(100, False, 2), (101, False, 2), (102, True, 1)])
 
 
 

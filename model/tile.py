@@ -345,6 +345,11 @@ class Tile:
             copy.packet.words = to_words(body)
             copy.packet.empty = -len(body) % 8
             copy.packet.error = not clean
+            # word 6 sent alone before a bad end: a closing word, None for its data and empty
+            sent = 0 <= copy.packet.released_at < time and not copy.packet.pending
+            if not clean and len(copy.packet.words) == 1 and sent:
+                copy.packet.words.append(None)
+                copy.packet.empty = None
             copy.packet.ended = True
             if copy.packet.spare is not None and copy.packet.spare.pending:
                 self._settle_spare(time, copy.packet)
