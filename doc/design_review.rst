@@ -227,50 +227,40 @@ Reading review of the release 1.3 RTL
 After release 1.3 the RTL of both levels was read against the interface and the
 specification, ordinary traffic and register accesses first, then limits, errors and mode
 changes. It found E1 to E8. The directed runs written for E7 found E9. Each finding has a
-directed run that was run on release 1.3's RTL before any change (``tests/review``,
-``make bench-review`` for those that pass and ``make bench-misses`` for the listed misses,
-which must keep failing). Release 1.4 fixes what the spare cells of release 1.3 can carry
-in the metal layers alone, and the rest waits for a change of every mask.
+directed run that failed on release 1.3's RTL (``tests/review``, ``make bench-review``).
+Release 1.4 fixed E1, E2's order and E3 in the metal layers alone, and release 1.5 fixes
+the rest in the RTL and a new layout of both levels.
 
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | Id  | Severity | Failing case                                 | Fix                                    | Covered by                     |
 +=====+==========+==============================================+========================================+================================+
 | E1  | moderate | A ``VOTE_WINDOW`` write discarded the open   | The write is taken at the next reload, | window_write, window_twice,    |
-|     |          | window without a vote, so a host writing     | so the open window still votes. Metal: | window_edge, window_often      |
-|     |          | more often than the window never got one,    | the window-write register's loads tied |                                |
-|     |          | and a write in the window's last cycle had   | low at the top (release 1.4).          |                                |
+|     |          | window without a vote, so a host writing     | so the open window still votes.        | window_edge, window_often      |
+|     |          | more often than the window never got one,    |                                        |                                |
+|     |          | and a write in the window's last cycle had   |                                        |                                |
 |     |          | the next cycle vote on one cycle of events.  |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| E2  | serious  | End reports of one cycle were granted round  | Lowest line first: the round-robin     | first_copy_order; the first    |
-|     |          | robin, so with aligned lines one corrupting  | pointer's loads tied low in the tile   | copy's preference by           |
-|     |          | line could make the three good paths count   | (release 1.4). A first copy on a       | first_copy_preference, a       |
-|     |          | the mismatches and be voted bad.             | higher line is still served after a    | listed miss                    |
-|     |          |                                              | lower line of the same cycle. That     |                                |
-|     |          |                                              | needs three gate levels ahead of the   |                                |
-|     |          |                                              | grant, which had 80 to 97 ps of setup  |                                |
-|     |          |                                              | slack, and waits for a change of every |                                |
-|     |          |                                              | mask.                                  |                                |
+| E2  | serious  | End reports of one cycle were granted round  | The first copy first, then increasing  | first_copy_order,              |
+|     |          | robin, so with aligned lines one corrupting  | line order, from an order that reads   | first_copy_preference          |
+|     |          | line could make the three good paths count   | only the report queues' head           |                                |
+|     |          | the mismatches and be voted bad.             | flip-flops.                            |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | E3  | minor    | A read of ``LINE_COUNT[l][k]``, k 0 to 5, at | Bit 32 of the read value is cleared    | counter_wrap                   |
-|     |          | 0xFFFF_FFFF with one event pending returned  | unless k is 6. Metal: one spare AND    |                                |
-|     |          | 0x1_0000_0000.                               | gate beside the read register          |                                |
-|     |          |                                              | (release 1.4).                         |                                |
+|     |          | 0xFFFF_FFFF with one event pending returned  | unless k is 6.                         |                                |
+|     |          | 0x1_0000_0000.                               |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| E4  | minor    | A slot-reuse loss and a gap-expiry loss on   | Listed. One carry flip-flop a line     | double_loss, a listed miss     |
-|     |          | one line in one cycle add 2 to the counter   | still drops an event when another      |                                |
-|     |          | and pulse ``stat_loss`` once.                | follows in the next cycle, and an      |                                |
-|     |          |                                              | exact count needs a pending count a    |                                |
-|     |          |                                              | line, more than a metal change should  |                                |
-|     |          |                                              | carry.                                 |                                |
+| E4  | minor    | A slot-reuse loss and a gap-expiry loss on   | A two-bit pending count a line, so     | double_loss                    |
+|     |          | one line in one cycle added 2 to the counter | every event pulses, the second in a    |                                |
+|     |          | and pulsed ``stat_loss`` once.               | following cycle.                       |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| E5  | minor    | Copies merged into one engine pass and       | Listed. The interface states the count | drop_count, a listed miss      |
-|     |          | answered DROP add one refused or one         | as it stands. Counting each request    |                                |
-|     |          | beyond-window arrival, not one a request.    | waits for a change of every mask.      |                                |
+| E5  | minor    | Copies merged into one engine pass and       | The engine gives the number of         | drop_count                     |
+|     |          | answered DROP added one refused or one       | requests in a DROP pass and            |                                |
+|     |          | beyond-window arrival, not one a request.    | ``TILE_COUNT`` adds it.                |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| E6  | moderate | A higher line's word 6 stamped a few cycles  | Listed, and stated in the interface.   | merged_latency, a listed miss  |
-|     |          | before a lower line's, both in one pass:     | The first arrival's stamp should be    |                                |
-|     |          | FIRST goes to the lower line, and the        | the slot's.                            |                                |
-|     |          | earlier line records 2^15 minus the lag      |                                        |                                |
+| E6  | moderate | A higher line's word 6 stamped a few cycles  | The slot's first-arrival time is the   | merged_latency                 |
+|     |          | before a lower line's, both in one pass:     | earliest word-6 stamp among the        |                                |
+|     |          | FIRST went to the lower line, and the        | pass's copies.                         |                                |
+|     |          | earlier line recorded 2^15 minus the lag     |                                        |                                |
 |     |          | (32,765 for a lag of 3).                     |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | E7  | none     | An in-order arrival between the two steps of | No fault. Both orders that the         | expiry_race                    |
@@ -278,14 +268,44 @@ in the metal layers alone, and the rest waits for a change of every mask.
 |     |          | numbers without a loss or an expiry count.   | the crossing hit cycle by cycle in     |                                |
 |     |          |                                              | three setups.                          |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| E8  | moderate | A line reset in the middle of a copy drops   | Listed, and stated in the interface.   | line_reset_end, a listed miss  |
-|     |          | the copy's end report, so no bad end is      | The packet is still closed with        |                                |
-|     |          | counted for any copy that it cuts.           | ``out_error``.                         |                                |
+| E8  | moderate | A line reset in the middle of a copy dropped | Every answered copy that a line reset  | line_reset_end                 |
+|     |          | the copy's end report, so no bad end was     | cuts reports a bad end.                |                                |
+|     |          | counted for any copy that it cut.            |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| E9  | minor    | An in-order arrival behind an expiry pass    | Listed. The expiry's extra engine pass | expiry_bound, a listed miss    |
-|     |          | that wins the race leaves the tile up to     | is not in the latency budget of the    |                                |
-|     |          | 16.7 core cycles after word 6, against a     | specification.                         |                                |
-|     |          | bound of 16.                                 |                                        |                                |
+| E9  | minor    | An in-order arrival behind an expiry pass    | Word 6 no longer waits for word 7      | expiry_bound                   |
+|     |          | that won the race left the tile up to 16.7   | (F1).                                  |                                |
+|     |          | core cycles after word 6, against 16.        |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+
+Faults found in release 1.4
+---------------------------
+
+Four more faults were found in release 1.4 by driving the ports cycle by cycle. Each has
+directed runs that failed on release 1.4's RTL and pass on release 1.5.
+
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| Id  | Severity | Failing case                                 | Fix                                    | Covered by                     |
++=====+==========+==============================================+========================================+================================+
+| F1  | serious  | Word 6 could leave the tile only once word 7 | Word 6 is written and committed alone  | latency_filler,                |
+|     |          | was written and committed, so an engine      | and sent at once, ahead of other       | latency_adoption,              |
+|     |          | wait, a bank conflict or a pause of the line | lines' writes at its bank. Only words  | latency_banks, latency_pause   |
+|     |          | after word 6 took it past 16 cycles (up to   | from word 7 on are held back for error |                                |
+|     |          | 28).                                         | closing.                               |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| F2  | serious  | A spare answered in a later pass reported    | Every end report reaches the table a   | report_order_bad_first,        |
+|     |          | its end after other copies that ended in the | fixed time after its end record became | report_order_late_first        |
+|     |          | same line cycle, so a corrupting line's      | readable in the line FIFO.             |                                |
+|     |          | mismatches were counted on good lines.       |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| F3  | moderate | An identifier write in the cycles between a  | The release list keeps the held        | id_write_run                   |
+|     |          | filler's pass and the release list's taking  | descriptors of an offered run through  |                                |
+|     |          | of its run discarded the run, so a released  | the write until the run is taken.      |                                |
+|     |          | number was lost.                             |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| F4  | moderate | The gap timer skipped its tick in every      | A running timer counts down in every   | gap_timer_exact                |
+|     |          | engine pass of its session that did not      | cycle.                                 |                                |
+|     |          | reload it, so it expired up to 1.2 times     |                                        |                                |
+|     |          | late.                                        |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 
 Noted, not a fault: hold repair on the fake SRAMs' inputs (about 50 ps at every corner)

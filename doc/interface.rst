@@ -167,7 +167,8 @@ moves. Packets leave whole and one after another, from the word with ``egr_first
 the word with ``egr_last``. ``egr_valid`` can be low between words of a packet while
 the copy is still arriving. ``egr_session`` is the same on every word of a packet.
 ``egr_empty`` is meaningful only with ``egr_last`` and ``egr_error`` low. The unused
-bytes of a last word carry no meaning.
+bytes of a last word carry no meaning. A copy that ends bad after word 6 alone has left is
+closed by one more word with ``egr_last`` and ``egr_error``, whose data carry no meaning.
 
 The sequence numbers of a session increase from packet to packet with one exception. A
 packet closed with ``egr_error`` can be followed by a second packet with the same number,
@@ -375,14 +376,15 @@ Contention
 | two enabled sessions with one  | the lower session index                                      |
 | identifier                     |                                                              |
 +--------------------------------+--------------------------------------------------------------+
-| end reports of one slot in one | the first line, then increasing line order, the hash written |
-| cycle                          | before any compare                                           |
+| end reports of one slot        | in the order in which the copies end on their lines; copies  |
+|                                | that end in one line cycle first copy first, then increasing |
+|                                | line order, the hash written before any compare              |
 +--------------------------------+--------------------------------------------------------------+
 | a slot initialization and an   | the initialization first                                     |
 | end report in one cycle        |                                                              |
 +--------------------------------+--------------------------------------------------------------+
-| line writes at the body-buffer | order free, each line's words in order                       |
-| banks                          |                                                              |
+| line writes at the body-buffer | word 6 of a copy first, otherwise order free, each line's    |
+| banks                          | words in order                                               |
 +--------------------------------+--------------------------------------------------------------+
 | feed beats at the output       | round robin, order free, at most seven other beats ahead of  |
 | arbiter                        | a ready beat                                                 |
@@ -398,35 +400,3 @@ Contention
 | a ``line_sop`` inside an open  | the open copy ends bad and the new frame starts              |
 | frame                          |                                                              |
 +--------------------------------+--------------------------------------------------------------+
-
-
-Known limitations
------------------
-
-Release 1.4 differs from the rules above in these cases, each listed in the design review
-with a directed run that fails until it is fixed in a change of every mask.
-
-+-----+--------------------------------------+-----------------------------------------+---------------------------------------+
-| Id  | Case                                 | Release 1.4                             | Rule                                  |
-+=====+======================================+=========================================+=======================================+
-| E2  | end reports of one slot in one       | increasing line order, so a first copy  | the first copy's report first, then   |
-|     | cycle, the first copy on a higher    | on a higher line is compared with the   | increasing line order                 |
-|     | line                                 | hash of a lower line                    |                                       |
-+-----+--------------------------------------+-----------------------------------------+---------------------------------------+
-| E4  | a slot-reuse loss and a gap-expiry   | the counter adds 2, ``stat_loss``       | one pulse for each event              |
-|     | loss on one line in one cycle        | pulses once                             |                                       |
-+-----+--------------------------------------+-----------------------------------------+---------------------------------------+
-| E5  | copies of one number merged into one | ``TILE_COUNT`` adds one refused or one  | one for each request answered DROP    |
-|     | engine pass and answered DROP        | beyond-window arrival for the pass      |                                       |
-+-----+--------------------------------------+-----------------------------------------+---------------------------------------+
-| E6  | a higher line's word 6 stamped a few | the earlier copy, answered LATE,        | a latency measured from the first     |
-|     | cycles before a lower line's, both   | records 2^15 minus the lag as its       | arrival on any line                   |
-|     | in one engine pass                   | latency and adds it to the sum          |                                       |
-+-----+--------------------------------------+-----------------------------------------+---------------------------------------+
-| E8  | a line reset in the middle of an     | the packet is closed with ``out_error`` | every open copy ends bad and counts   |
-|     | answered copy                        | and no bad end is counted               | a bad end                             |
-+-----+--------------------------------------+-----------------------------------------+---------------------------------------+
-| E9  | an in-order arrival behind a gap     | word 6 can leave the tile up to 16.7    | 16 core cycles                        |
-|     | expiry that wins the race at the     | core cycles after it is readable        |                                       |
-|     | engine                               |                                         |                                       |
-+-----+--------------------------------------+-----------------------------------------+---------------------------------------+

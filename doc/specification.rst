@@ -190,7 +190,9 @@ valid afterwards, so they give no loss, mismatch or latency event.
 
 A line reset alone drops the frames in progress on all 32 lines and keeps everything
 behind the engine. Every copy whose words were being written to the body buffer ends
-bad, and its packet is closed with ``egr_error`` as described under Error closing.
+bad, and its packet is closed with ``egr_error`` as described under Error closing. Every
+copy answered FIRST, SPARE or LATE whose end was not yet reported, one answered during
+the reset included, reports a bad end, which counts on its line.
 The gap timers keep running, so numbers that no line delivers during the reset are
 declared lost in the normal way.
 
@@ -384,7 +386,8 @@ A session is not adopted after a core reset and after any write of its
 either is therefore adopted whatever its number, so a feed can start at any number. A
 write of ``SESSION_ID`` also clears the session's held bitmap and stops its timer. Its
 held packets are discarded without release and their space returns to the free pool
-once their copies have ended. Discarded numbers are not counted as lost.
+once their copies have ended, except those of a run that the engine released before the
+write took effect, which is sent whole. Discarded numbers are not counted as lost.
 
 When all lines lose more than a window of packets, every arrival is beyond the window.
 The first of them starts the gap timer. When the timer expires with nothing held, the
@@ -425,8 +428,11 @@ and those before candidates with an untrusted late flag. All requests for the sa
 session and number that are pending in the same cycle are answered in one pass, with
 FIRST to the lowest line and LATE to the others. Among other candidates of the same
 class the order is free. With late copies bypassing the loop and equal copies merged,
-an in-order candidate waits behind at most the one candidate already in the loop, and
-is selected at most two cycles after it reaches the engine.
+an in-order candidate waits behind at most the one pass already in the loop, and is
+selected at most two cycles after it reaches the engine, or three when a gap expiry took
+the select stage in the cycle before. While a released run waits for the release list,
+no pass starts, and a packet released before an in-order arrival moves the start of its
+latency bound as described under Latency bounds.
 
 An in-order flag goes stale when the loop moves its session's expected value after the
 flag was taken. A copy of the number that the loop has just passed would then compete
@@ -461,8 +467,11 @@ Error closing
 A first copy that ends bad after part of it has left is closed with ``egr_error`` on
 its last word. It carries every body word that arrived up to the word with ``line_eop``
 (the last body word on a late ``line_eop``), or up to the last word before the
-``line_sop`` that cut it. The egress holds back the most recent word of an open copy
-until the next word or the end arrives, so the error always sits on a real word. Word 6
+``line_sop`` that cut it. The egress sends word 6 as soon as it is written. From word 7
+on, it holds back the most recent word of an open copy until the next word or the end
+arrives, so the error sits on a real word. A copy that ends bad after word 6 alone has
+left is closed by one more word that carries ``egr_last`` and ``egr_error``, whose data
+carry no meaning. When the end is known before word 6 leaves, word 6 carries them. Word 6
 of a copy answered FIRST is always written, so only a line reset can close a first copy
 with nothing sent. A bad end counts on the copy's line as a bad end, never
 as a mismatch, and the session's hash for that number is taken from the next copy that
@@ -515,7 +524,8 @@ Sequence table
 The table has one slot per session and number modulo 32 (512 slots). A slot holds the
 first copy's hash and a hash-valid bit, the arrival mask of the four lines, the first
 line, a tag (bits 14 to 5 of the number) and the first-arrival time (bits 14 to 0 of
-``ts_value`` when word 6 of the first copy became readable). A spare is a later copy to
+``ts_value`` when word 6 of the earliest copy answered in the FIRST pass became
+readable). A spare is a later copy to
 the table.
 
 A FIRST answer initializes the number's slot. If the old slot is valid, every line
@@ -526,9 +536,13 @@ mask bit is set, a late copy's latency is recorded, and a clean copy either writ
 hash (when none is valid) or is compared with it. A difference is a mismatch event on
 the compared copy's line.
 
-Operations on one slot are served in order of arrival. A slot initialization is served
-before any end report of the same cycle. End reports of the same slot in the same
-cycle are served first line first, then in increasing line order, and a hash write is
+End reports reach the table in the order in which the copies end on their lines. Each
+ingress stamps the core cycle in which an end record becomes readable in its FIFO, and
+its report reaches the table 32 core cycles later, so copies that end in the same line
+cycle reach it in the same cycle. Operations on one slot are served in order of arrival.
+A slot initialization is served before any end report of the same cycle. End reports of
+the same slot in the same cycle are served first copy first, then in increasing line
+order, and a hash write is
 served before any later read of the slot. Copies that end in the same cycle are
 compared directly with the hash being written, so aligned copies never read an old
 hash. When the first copy ends bad in the same cycle, the lowest line that ends clean
@@ -580,7 +594,8 @@ refusal counters (``TILE_COUNT``). The events are:
 +---------------+-----------------------------------------+
 
 ``stat_loss`` and ``stat_mismatch`` pulse once per event and line, and ``stat_active``
-pulses once per FIRST answer. A SPARE answer counts as a late copy and never as a first
+pulses once per FIRST answer. A second loss event of a line in the same cycle pulses in a
+following cycle. A SPARE answer counts as a late copy and never as a first
 copy, a spare refused for lack of room is answered LATE and not counted as refused, and a
 dropped spare counts nowhere else.
 
@@ -650,11 +665,12 @@ Latency bounds
 |       | tile port                             |                                          |           |
 +-------+---------------------------------------+------------------------------------------+-----------+
 
-The tile bound holds for an in-order first arrival with ``egr_ready`` high once every
-packet released before it has left the tile, spares included, whether sent or dropped.
-Word 6 is readable at most two line cycles and three core cycles after the line edge at
-which the top's ports sample it.
-The top bound holds with ``out_ready`` high once every earlier beat of the same feed has
+The tile bound holds for an in-order first arrival, an adoption included, with
+``egr_ready`` high. When a packet released before it is still leaving the tile (spares
+included, whether sent or dropped), the bound runs from the cycle after that packet has
+left. Word 6 does not wait for word 7 or for the end, so a pause of the line after word 6
+does not delay it. Word 6 is readable at most two line cycles and three core cycles after
+the line edge at which the top's ports sample it. The top bound holds with ``out_ready`` high once every earlier beat of the same feed has
 left.
 
 Cut-through never holds a packet's tail back for a later packet. Two more rules bound
@@ -685,15 +701,13 @@ Tile pipeline
 +---------------------------------------+--------+
 | arbitration                           | 1      |
 +---------------------------------------+--------+
-| wait behind the candidate in the loop | 2      |
+| wait behind the pass in the loop      | 3      |
 +---------------------------------------+--------+
 | engine compare and update             | 2      |
 +---------------------------------------+--------+
 | answer to the ingress                 | 1      |
 +---------------------------------------+--------+
-| body-buffer write                     | 1      |
-+---------------------------------------+--------+
-| release                               | 1      |
+| word-6 write and commit               | 1      |
 +---------------------------------------+--------+
 | body-buffer read                      | 2      |
 +---------------------------------------+--------+
@@ -703,7 +717,9 @@ Tile pipeline
 +---------------------------------------+--------+
 
 Only words from word 6 on are written to the body buffer, so no word waits while the
-engine decides. The ingress stops reading its FIFO after word 6 until the answer
+engine decides. Word 6 is written alone as soon as the answer reaches the ingress, ahead
+of other lines' writes at its bank, and is written again with word 7 in the full row.
+The release and the descriptor fetch run beside the write. The ingress stops reading its FIFO after word 6 until the answer
 arrives, and the FIFO absorbs the pause. The FIFO read port runs at one word per core
 cycle against 4/3 words per core cycle into the tile at full line rate, and first
 copies are at most one line's rate in the long run.
@@ -1257,8 +1273,10 @@ both latency bounds in every run. Its runs are:
 |               | adoption and identifier writes           |
 +---------------+------------------------------------------+
 
-The findings of the design review's reading of release 1.3 have directed runs of their
-own in ``tests/review``, built with the same testbench and drivers. They watch the
-tiles' ports and preload counters, which the main runs do not, and they also run on the
-final netlists of both levels. A run that shows a fault not yet fixed is listed as a
-miss and must keep failing until the fix.
+The design review's findings E1 to E9 and F1 to F4 have directed runs of their own in
+``tests/review``, built with the same testbench and drivers. They watch the tiles' ports
+and preload counters, which the main runs do not, and they also run on the final
+netlists of both levels. The latency runs take the cycle in which word 6 becomes
+readable from the line FIFO on the RTL, and on a netlist the latest cycle that the ports
+allow. A run that shows a fault not yet fixed is listed as a miss and must keep failing
+until the fix.
