@@ -1046,6 +1046,175 @@ task automatic test_report_order_late_first();
            $size(lengths));
 endtask
 
+// end reports behind held runs
+// Several sessions hold runs up to the reserve rule, and their fillers arrive on lines 0 and 1
+// (or 0 to 2) in one line cycle, so that each run after the first waits for the lookup of the
+// one before it and no candidate pass fires meanwhile. Short frames of another session on the
+// remaining lines wait for their answers behind those runs. By the specification (Sequence
+// table) each end report is served at a fixed time after its end record became readable, and
+// in line order at a slot, so every round must count one mismatch on the line with the changed
+// body alone. The lag of the ingress at each end record is measured from the cycle in which the
+// record became readable to the cycle in which the ingress reads it from its FIFO, and it must
+// stay within END_DELAY - 4 (28) core cycles, or the report is formed after its slot.
+localparam int LAG_BOUND = 28;
+int lag_worst;
+int lag_round_worst;
+int lag_round_line;
+string lag_worst_round;
+
+`ifndef NETLIST_BENCH
+bit lag_watch;
+longint unsigned lag_cycle;
+longint unsigned lag_readable[LINES][$];
+
+wire [LINES-1:0] lag_arrival = {dut.u_tile0.u_ingress3.arrival_end, dut.u_tile0.u_ingress2.arrival_end,
+                                dut.u_tile0.u_ingress1.arrival_end, dut.u_tile0.u_ingress0.arrival_end};
+wire [LINES-1:0] lag_read = {
+  dut.u_tile0.u_ingress3.pop && dut.u_tile0.u_ingress3.u_fifo.control_flag[dut.u_tile0.u_ingress3.u_fifo.read_pointer[5:0]][1],
+  dut.u_tile0.u_ingress2.pop && dut.u_tile0.u_ingress2.u_fifo.control_flag[dut.u_tile0.u_ingress2.u_fifo.read_pointer[5:0]][1],
+  dut.u_tile0.u_ingress1.pop && dut.u_tile0.u_ingress1.u_fifo.control_flag[dut.u_tile0.u_ingress1.u_fifo.read_pointer[5:0]][1],
+  dut.u_tile0.u_ingress0.pop && dut.u_tile0.u_ingress0.u_fifo.control_flag[dut.u_tile0.u_ingress0.u_fifo.read_pointer[5:0]][1]};
+
+// sampled between edges, where the FIFO's flags show the cycle that has just begun
+always @(negedge clk_core)
+  if (lag_watch) begin
+    lag_cycle++;
+    for (int l = 0; l < line_total; l++) begin
+      if (lag_arrival[l] === 1'b1)
+        lag_readable[l].push_back(lag_cycle);
+      if (lag_read[l] === 1'b1 && lag_readable[l].size() != 0) begin
+        int lag;
+        lag = int'(lag_cycle - lag_readable[l].pop_front());
+        if (lag > lag_round_worst) begin
+          lag_round_worst = lag;
+          lag_round_line = l;
+        end
+      end
+    end
+  end
+`endif
+
+longint unsigned lag_expected[SESSIONS];
+
+// numbers first + 1 to first + count of a session, held behind the missing first
+function automatic void lag_hold(int session, int count, inout int line);
+  for (int i = 1; i <= count; i++) begin
+    add_frame(0, line, session, lag_expected[session] + i, MIN_UDP_LENGTH);
+    line = (line + 1) % LINES;
+  end
+endfunction
+
+task automatic lag_round(string name, int odd_line);
+  report_check(name, odd_line);
+  $display("report_lag: %s: worst lag %0d core cycles on line %0d", name, lag_round_worst, lag_round_line);
+  if (lag_round_worst > lag_worst) begin
+    lag_worst = lag_round_worst;
+    lag_worst_round = name;
+  end
+  if (lag_round_worst > LAG_BOUND)
+    fail($sformatf("%s: line %0d read an end record %0d core cycles after it became readable, bound %0d", name,
+                   lag_round_line, lag_round_worst, LAG_BOUND));
+  lag_round_worst = 0;
+endtask
+
+// Sessions 0 and 1 hold 32 and 20 numbers, their fillers start on lines 0 and 1, and lines 2
+// and 3 bring a number of session 2 a line cycle before to two after, line 3's body differing.
+// Then sessions 0, 1 and 3 hold 32, 19 and 1 or 25, 26 and 1 numbers with fillers on lines 0
+// to 2, line 3 brings the number of session 2 alone, and lines 0 to 2 bring it again behind
+// their fillers, line 0's body differing.
+task automatic test_report_lag();
+  int frame_lengths[3] = '{26, 34, 42};
+  int splits[2][3] = '{'{32, 19, 1}, '{25, 26, 1}};
+  int line;
+  longint unsigned n;
+  string name;
+
+  power_on();
+  configure_feeds(8'h01, 4);
+  cfg_write(0, GAP_LIMIT_ADDRESS, 60000);
+  wait_core(32);
+  for (int s = 0; s < 4; s++) begin
+    lag_expected[s] = 64'd90_000 + 64'd10_000 * s;
+    add_frame(0, s, s, lag_expected[s], MIN_UDP_LENGTH);
+    lag_expected[s]++;
+  end
+  drain();
+  read_line_counts(0, COUNT_MISMATCH, report_counts);
+  for (int l = 0; l < line_total; l++)
+    report_pulses[l] = tap_mismatch_count[0][l];
+  report_wrong = 0;
+  lag_worst = 0;
+  lag_round_worst = 0;
+  lag_round_line = 0;
+`ifndef NETLIST_BENCH
+  lag_watch = 1;
+`endif
+  n = lag_expected[2];
+
+  // two runs, the candidates on lines 2 and 3
+  foreach (frame_lengths[u])
+    for (int filler_step = 0; filler_step <= 1; filler_step++)
+      for (int offset = -1; offset <= 2; offset++) begin
+        line = 0;
+        lag_hold(0, 32, line);
+        lag_hold(1, 20, line);
+        wait_lines_idle();
+        wait_core(64);
+        expect_free_space(0, BLOCKS - 52, DESCRIPTORS - 52, "STATUS with 52 numbers held");
+
+        @(posedge clk_line);
+        add_idle(0, 0, 2);
+        add_frame(0, 0, 0, lag_expected[0], MIN_UDP_LENGTH);
+        add_idle(0, 1, 2 + filler_step);
+        add_frame(0, 1, 1, lag_expected[1], MIN_UDP_LENGTH);
+        for (int l = 2; l < 4; l++) begin
+          add_idle(0, l, 2 + offset);
+          add_frame(0, l, 2, n, frame_lengths[u], END_CLEAN, (l == 3) ? 7 : 0);
+        end
+        name = $sformatf("%0d-word copies on lines 2 and 3, %0d line cycles after line 0's filler, line 1's %0d after",
+                         frame_words(frame_lengths[u]), offset, filler_step);
+        lag_round(name, 3);
+        lag_expected[0] += 33;
+        lag_expected[1] += 21;
+        n++;
+      end
+
+  // three runs, the candidate on line 3 and its later copies behind the fillers
+  foreach (splits[k])
+    for (int offset = 0; offset <= 1; offset++) begin
+      line = 0;
+      lag_hold(0, splits[k][0], line);
+      lag_hold(1, splits[k][1], line);
+      lag_hold(3, splits[k][2], line);
+      wait_lines_idle();
+      wait_core(64);
+      expect_free_space(0, BLOCKS - 52, DESCRIPTORS - 52, "STATUS with 52 numbers held");
+
+      @(posedge clk_line);
+      for (int l = 0; l < 3; l++) begin
+        add_idle(0, l, 2);
+        add_frame(0, l, (l == 2) ? 3 : l, lag_expected[(l == 2) ? 3 : l], MIN_UDP_LENGTH);
+        add_frame(0, l, 2, n, MIN_UDP_LENGTH, END_CLEAN, (l == 0) ? 7 : 0);
+      end
+      add_idle(0, 3, 2 + offset);
+      add_frame(0, 3, 2, n, MIN_UDP_LENGTH);
+      name = $sformatf("runs of %0d, %0d and %0d, the candidate on line 3 %0d line cycles after the fillers",
+                       splits[k][0], splits[k][1], splits[k][2], offset);
+      lag_round(name, 0);
+      lag_expected[0] += splits[k][0] + 1;
+      lag_expected[1] += splits[k][1] + 1;
+      lag_expected[3] += splits[k][2] + 1;
+      n++;
+    end
+
+`ifndef NETLIST_BENCH
+  lag_watch = 0;
+  $display("report_lag: worst lag %0d core cycles from an end record readable to its read (bound %0d), %s", lag_worst,
+           LAG_BOUND, lag_worst_round);
+`endif
+  $display("report_lag: %0d rounds counted a mismatch on another line", report_wrong);
+endtask
+
 // identifier write across a filler's pass
 // Number e + 1 is held on path 1 and path 2 brings e thirty line cycles later. A write of the same
 // SESSION_ID value is aimed one core cycle later each step, its last host word sampled from 3 to
@@ -1249,6 +1418,7 @@ task automatic review_open_test(input string name, output bit found);
     "latency_pause": test_latency_pause();
     "report_order_bad_first": test_report_order_bad_first();
     "report_order_late_first": test_report_order_late_first();
+    "report_lag": test_report_lag();
     "id_write_run": test_id_write_run();
     "gap_timer_exact": test_gap_timer_exact();
     default: found = 1'b0;
