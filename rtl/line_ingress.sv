@@ -446,11 +446,13 @@ module line_ingress import arb_pkg::*; #(
   assign req_ts = frame_ts;
 
   // End reports leave END_DELAY core cycles after their end record became readable, so the
-  // reports of one line cycle reach the table together and in line order however far each
-  // ingress lags behind its FIFO after waiting for its answer. A lag of up to END_DELAY - 4
-  // cycles at the end record is absorbed. End records become readable at least 17 core cycles
-  // apart, so two timers suffice, and a report held in S_FINISH for the previous one never
-  // delays the next word 6 while END_DELAY stays below 35.
+  // reports of one line cycle reach the table together and in line order after each ingress
+  // has waited for its answer. A lag of up to END_DELAY - 4 cycles at the end record is
+  // absorbed. The answer comes at most 24 cycles after word 6 is readable (four passes ahead and
+  // at most nine cycles of run lookups), which leaves a lag of at most 20 cycles at the end
+  // record of a minimum frame. End records become readable at least 17 core cycles apart, so
+  // two timers suffice, and a report held in S_FINISH for the previous one never delays the
+  // next word 6 while END_DELAY stays below 35.
   localparam int END_DELAY = 32;
   localparam int WAIT_BITS = $clog2(END_DELAY);
   localparam int NUMBER_BITS = TAG_BITS + WINDOW_BITS;
