@@ -664,6 +664,85 @@ task automatic test_line_reset_end();
   expect_free_space(0, BLOCKS, DESCRIPTORS, "STATUS after the line reset sweep");
 endtask
 
+// line reset while a report waits behind the one before
+// Line 0 brings two minimum frames back to back, so that the second copy's end record is read
+// while the first copy's report still waits for its slot. The line reset moves by one core cycle
+// per step across the second copy's end. By the specification (Resets, Statistics) a first copy
+// whose packet left clean counts no bad end, and an answered copy that was cut or closed with
+// out_error counts one, so the bad ends must be the answered copies less the clean packets.
+task automatic test_line_reset_waiting();
+  int first_position = 12;
+  int last_position = 22;
+  int wrong;
+  int rounds;
+  longint unsigned n;
+  longint unsigned firsts;
+  longint unsigned firsts_after;
+  longint unsigned bad;
+  longint unsigned bad_after;
+  int second;
+  int answered;
+  int clean_packets;
+  int want;
+  string where;
+  string missed;
+
+  power_on();
+  configure_feeds(8'h01, 1);
+  wait_core(32);
+  n = 64'd76_000;
+  wrong = 0;
+  rounds = 0;
+  missed = "";
+  for (int position = first_position; position <= last_position; position++)
+    for (int phase = 0; phase < 3; phase++) begin
+      write_session(0, 0, 1'b1);
+      have_last[slot_of(0, 0)] = 0;
+      read_count(0, 0, COUNT_FIRST, firsts);
+      read_count(0, 0, COUNT_BAD_END, bad);
+      open_session_watch_start(0);
+
+      @(posedge clk_line);
+      add_frame(0, 0, 0, n, MIN_UDP_LENGTH);
+      second = copies.size() + 1;
+      add_frame(0, 0, 0, n + 1, MIN_UDP_LENGTH);
+      wait_line(position);
+      #(LINE_DRIVE_NS + 0.1 + phase * core_period_ns);
+      assert_resets(0, 1);
+      for (int i = 0; i < top_line_total; i++)
+        line_queue[i].delete();
+      #(RESET_MIN_NS);
+      rst_line_n = 1'b1;
+      drain();
+      open_session_watch = 0;
+
+      read_count(0, 0, COUNT_FIRST, firsts_after);
+      read_count(0, 0, COUNT_BAD_END, bad_after);
+      answered = int'(firsts_after - firsts);
+      clean_packets = 0;
+      foreach (open_watched_numbers[i])
+        if (!open_watched_errors[i])
+          clean_packets++;
+      want = answered - clean_packets;
+      where = $sformatf("reset %0d line and %0d core cycles after the first sop", position, phase);
+      if (verbose)
+        $display("%s: %0d copies answered, the second's eop sent %0d, out_ %s, bad ends %0d", where, answered,
+                 copies[second].last_ns != 0.0, open_watched_list(), bad_after - bad);
+      if (bad_after - bad != want) begin
+        wrong++;
+        missed = {missed, $sformatf(" %0d.%0d", position, phase)};
+        fail($sformatf("%s: %0d copies answered, the second %s, out_ delivered %s, and line 0 counted %0d bad ends, expected %0d",
+                       where, answered, copies[second].last_ns != 0.0 ? "sent its eop" : "was cut", open_watched_list(),
+                       bad_after - bad, want));
+      end
+      rounds++;
+      n += 2;
+    end
+  $display("line_reset_waiting: %0d of %0d resets counted the bad ends wrong (line and core cycles:%s)", wrong, rounds,
+           missed == "" ? " none" : missed);
+  expect_free_space(0, BLOCKS, DESCRIPTORS, "STATUS after the line reset sweep");
+endtask
+
 // word 6 of tile 0 from its line's FIFO to the tile's egress
 // The specification (Latency bounds) gives an in-order first arrival 16 core cycles from the
 // cycle in which the synchronized write pointer covers word 6 to the cycle in which it is valid
@@ -1412,6 +1491,7 @@ task automatic review_open_test(input string name, output bit found);
     "expiry_race": test_expiry_race();
     "expiry_bound": test_expiry_bound();
     "line_reset_end": test_line_reset_end();
+    "line_reset_waiting": test_line_reset_waiting();
     "latency_filler": test_latency_filler();
     "latency_adoption": test_latency_adoption();
     "latency_banks": test_latency_banks();
