@@ -409,7 +409,6 @@ module line_ingress import arb_pkg::*; #(
               wr_valid <= words_left != 8'd1;
             end
           end else if (record_end && entry_take) begin
-            final_clean <= record_clean && (words_left == 8'd0);
             if (first_copy) begin
               wr_valid <= 1'b1;
               wr_last <= 1'b1;
@@ -438,6 +437,19 @@ module line_ingress import arb_pkg::*; #(
         end
       endcase
     end
+  end
+
+  // A copy ends clean only once its end record has been read clean. A line reset that finds its
+  // last word still waiting at the body buffer drops that word, so the copy ends bad.
+  logic last_dropped;
+
+  assign last_dropped = rst_core_side && wr_valid && wr_last;
+
+  always_ff @(posedge clk_core_gated) begin
+    if (ans_valid || last_dropped)
+      final_clean <= 1'b0;
+    else if (!rst_core_side && (state == S_BODY) && record_end && entry_take)
+      final_clean <= record_clean && (words_left == 8'd0);
   end
 
   assign req_session = session_index;
@@ -542,12 +554,13 @@ module line_ingress import arb_pkg::*; #(
         done_number <= req_seq[NUMBER_BITS-1:0];
         done_ts <= frame_ts;
         done_hash <= ~crc ^ {21'd0, body_bytes};
-        done_clean <= finish && final_clean;
+        done_clean <= final_clean && !last_dropped;
         done_first <= copy_first;
       end
 
-      // a last word still waiting at the body buffer is dropped by the line reset
-      if (rst_core_side && wr_valid && wr_last) begin
+      // A formed report waits while the next copy runs, so a dropped last word is the
+      // report's own only once its copy has been reported.
+      if (last_dropped && !copy_open) begin
         done_clean <= 1'b0;
       end
     end
@@ -596,6 +609,12 @@ module line_ingress import arb_pkg::*; #(
     !finish || (timer_valid[0] && (timer_wait[0] != '0)));
   timers_enough: assert property (@(posedge clk_core_gated) disable iff (rst_core_side !== 1'b0 || !checks_armed)
     !arrival_end || !timer_valid[1] || head_drop || tail_drop);
+
+  // A request that the engine holds when a line reset starts is answered within the reset,
+  // since the answer comes at most 24 cycles after word 6 and the reset lasts 28, so no answer
+  // finds the ingress past its reset with the line's clock gate closed.
+  answer_in_request: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+    !ans_valid || rst_core_side || (state == S_REQUEST));
 
   // line core root enable, on the ungated clock so that a closed gate can reopen
   always_ff @(posedge clk_core) begin
