@@ -1143,7 +1143,6 @@ string lag_worst_round;
 
 `ifndef NETLIST_BENCH
 bit lag_watch;
-longint unsigned lag_cycle;
 longint unsigned lag_readable[LINES][$];
 
 wire [LINES-1:0] lag_arrival = {dut.u_tile0.u_ingress3.arrival_end, dut.u_tile0.u_ingress2.arrival_end,
@@ -1154,23 +1153,23 @@ wire [LINES-1:0] lag_read = {
   dut.u_tile0.u_ingress1.pop && dut.u_tile0.u_ingress1.u_fifo.control_flag[dut.u_tile0.u_ingress1.u_fifo.read_pointer[5:0]][1],
   dut.u_tile0.u_ingress0.pop && dut.u_tile0.u_ingress0.u_fifo.control_flag[dut.u_tile0.u_ingress0.u_fifo.read_pointer[5:0]][1]};
 
-// sampled between edges, where the FIFO's flags show the cycle that has just begun
-always @(negedge clk_core)
-  if (lag_watch) begin
-    lag_cycle++;
-    for (int l = 0; l < line_total; l++) begin
+// sampled between the edges of each line's gated core clock, where the FIFO's flags show the
+// cycle that has just begun, and timed by the core cycle count of the monitor
+for (genvar l = 0; l < LINES; l++) begin : g_lag_probe
+  always @(negedge dut.u_tile0.clk_line_core[l])
+    if (lag_watch) begin
       if (lag_arrival[l] === 1'b1)
-        lag_readable[l].push_back(lag_cycle);
+        lag_readable[l].push_back(core_cycle);
       if (lag_read[l] === 1'b1 && lag_readable[l].size() != 0) begin
         int lag;
-        lag = int'(lag_cycle - lag_readable[l].pop_front());
+        lag = int'(core_cycle - lag_readable[l].pop_front());
         if (lag > lag_round_worst) begin
           lag_round_worst = lag;
           lag_round_line = l;
         end
       end
     end
-  end
+end
 `endif
 
 longint unsigned lag_expected[SESSIONS];
@@ -1179,6 +1178,17 @@ longint unsigned lag_expected[SESSIONS];
 function automatic void lag_hold(int session, int count, inout int line);
   for (int i = 1; i <= count; i++) begin
     add_frame(0, line, session, lag_expected[session] + i, MIN_UDP_LENGTH);
+    line = (line + 1) % LINES;
+  end
+endfunction
+
+// the same, counting the line cycles that each line has queued
+int lag_used[LINES];
+
+function automatic void lag_hold_timed(int session, int count, inout int line);
+  for (int i = 1; i <= count; i++) begin
+    add_frame(0, line, session, lag_expected[session] + i, MIN_UDP_LENGTH);
+    lag_used[line] += MIN_FRAME_WORDS;
     line = (line + 1) % LINES;
   end
 endfunction
@@ -1200,21 +1210,28 @@ endtask
 // and 3 bring a number of session 2 a line cycle before to two after, line 3's body differing.
 // Then sessions 0, 1 and 3 hold 32, 19 and 1 or 25, 26 and 1 numbers with fillers on lines 0
 // to 2, line 3 brings the number of session 2 alone, and lines 0 to 2 bring it again behind
-// their fillers, line 0's body differing.
+// their fillers, line 0's body differing. Last, session 4's run is released by its gap timer
+// as the same burst arrives.
 task automatic test_report_lag();
   int frame_lengths[3] = '{26, 34, 42};
   int splits[2][3] = '{'{32, 19, 1}, '{25, 26, 1}};
+  int expiry_splits[2][4] = '{'{17, 17, 17, 1}, '{25, 25, 1, 1}};
+  int expiry_gap = 20;
+  int expiry_burst = 150;
+  int expiry_first = 3 * expiry_burst - 14;
+  int expiry_last = 3 * expiry_burst - 4;
+  int start;
   int line;
   longint unsigned n;
   string name;
 
   power_on();
-  configure_feeds(8'h01, 4);
+  configure_feeds(8'h01, 5);
   cfg_write(0, GAP_LIMIT_ADDRESS, 60000);
   wait_core(32);
-  for (int s = 0; s < 4; s++) begin
+  for (int s = 0; s < 5; s++) begin
     lag_expected[s] = 64'd90_000 + 64'd10_000 * s;
-    add_frame(0, s, s, lag_expected[s], MIN_UDP_LENGTH);
+    add_frame(0, s % LINES, s, lag_expected[s], MIN_UDP_LENGTH);
     lag_expected[s]++;
   end
   drain();
@@ -1285,6 +1302,46 @@ task automatic test_report_lag();
       lag_expected[3] += splits[k][2] + 1;
       n++;
     end
+
+  // A gap expiry of session 4 releases its run as the fillers arrive, so that four passes with
+  // runs go ahead of the candidate. The expiry comes GAP_LIMIT cycles after session 4's first held
+  // number, which arrives first, and GAP_LIMIT moves by one cycle a round across the burst. The
+  // other sessions hold theirs later, so their timers are still running at the burst.
+  reference_loose_session(0, 4);
+  foreach (expiry_splits[k])
+    for (int limit = expiry_first; limit <= expiry_last; limit++) begin
+      cfg_write(0, GAP_LIMIT_ADDRESS, limit);
+      for (int l = 0; l < line_total; l++)
+        lag_used[l] = 0;
+      line = 0;
+      @(posedge clk_line);
+      lag_hold_timed(4, expiry_splits[k][0], line);
+      start = lag_used[0] + expiry_gap;
+      for (int l = 0; l < line_total; l++) begin
+        add_idle(0, l, start - lag_used[l]);
+        lag_used[l] = start;
+      end
+      line = 0;
+      lag_hold_timed(0, expiry_splits[k][1], line);
+      lag_hold_timed(1, expiry_splits[k][2], line);
+      lag_hold_timed(3, expiry_splits[k][3], line);
+      for (int l = 0; l < 3; l++) begin
+        add_idle(0, l, expiry_burst - lag_used[l]);
+        add_frame(0, l, (l == 2) ? 3 : l, lag_expected[(l == 2) ? 3 : l], MIN_UDP_LENGTH);
+        add_frame(0, l, 2, n, MIN_UDP_LENGTH, END_CLEAN, (l == 0) ? 7 : 0);
+      end
+      add_idle(0, 3, expiry_burst - lag_used[3]);
+      add_frame(0, 3, 2, n, MIN_UDP_LENGTH);
+      name = $sformatf("an expiry run of %0d and runs of %0d, %0d and %0d, GAP_LIMIT %0d", expiry_splits[k][0],
+                       expiry_splits[k][1], expiry_splits[k][2], expiry_splits[k][3], limit);
+      lag_round(name, 0);
+      lag_expected[4] += expiry_splits[k][0] + 1;
+      lag_expected[0] += expiry_splits[k][1] + 1;
+      lag_expected[1] += expiry_splits[k][2] + 1;
+      lag_expected[3] += expiry_splits[k][3] + 1;
+      n++;
+    end
+  cfg_write(0, GAP_LIMIT_ADDRESS, 60000);
 
 `ifndef NETLIST_BENCH
   lag_watch = 0;
