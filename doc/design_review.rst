@@ -268,8 +268,9 @@ the rest in the RTL and a new layout of both levels.
 |     |          | numbers without a loss or an expiry count.   | the crossing hit cycle by cycle in     |                                |
 |     |          |                                              | three setups.                          |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
-| E8  | moderate | A line reset in the middle of a copy dropped | Every answered copy that a line reset  | line_reset_end                 |
-|     |          | the copy's end report, so no bad end was     | cuts reports a bad end.                |                                |
+| E8  | moderate | A line reset in the middle of a copy dropped | Every answered copy that a line reset  | line_reset_end,                |
+|     |          | the copy's end report, so no bad end was     | cuts reports a bad end, and a copy     | line_reset_waiting             |
+|     |          | counted for any copy that it cut.            | that ended before it reports clean.    |                                |
 |     |          | counted for any copy that it cut.            |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | E9  | minor    | An in-order arrival behind an expiry pass    | Word 6 no longer waits for word 7      | expiry_bound                   |
@@ -293,9 +294,11 @@ directed runs that failed on release 1.4's RTL and pass on release 1.5.
 |     |          | 28).                                         | closing.                               |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | F2  | serious  | A spare answered in a later pass reported    | Every end report reaches the table a   | report_order_bad_first,        |
-|     |          | its end after other copies that ended in the | fixed time after its end record became | report_order_late_first        |
-|     |          | same line cycle, so a corrupting line's      | readable in the line FIFO.             |                                |
-|     |          | mismatches were counted on good lines.       |                                        |                                |
+|     |          | its end after other copies that ended in the | fixed time after its end record became | report_order_late_first,       |
+|     |          | same line cycle, so a corrupting line's      | readable in the line FIFO. The release | report_lag                     |
+|     |          | mismatches were counted on good lines. An    | list looks up runs eight numbers a     |                                |
+|     |          | ingress held behind released runs lagged its | cycle, which bounds the engine's       |                                |
+|     |          | FIFO by up to 63 cycles in the same way.     | answer wait to 24 cycles.              |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 | F3  | moderate | An identifier write in the cycles between a  | The release list keeps the held        | id_write_run                   |
 |     |          | filler's pass and the release list's taking  | descriptors of an offered run through  |                                |

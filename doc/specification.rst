@@ -430,9 +430,11 @@ FIRST to the lowest line and LATE to the others. Among other candidates of the s
 class the order is free. With late copies bypassing the loop and equal copies merged,
 an in-order candidate waits behind at most the one pass already in the loop, and is
 selected at most two cycles after it reaches the engine, or three when a gap expiry took
-the select stage in the cycle before. While a released run waits for the release list,
-no pass starts, and a packet released before an in-order arrival moves the start of its
-latency bound as described under Latency bounds.
+the select stage in the cycle before. The release list looks up a run eight numbers a
+cycle, and no pass starts while a released run waits for it. Every request is therefore
+answered at most 24 core cycles after its word 6 becomes readable. A packet released
+ahead of an in-order arrival moves the start of its latency bound, as Latency bounds
+describes.
 
 An in-order flag goes stale when the loop moves its session's expected value after the
 flag was taken. A copy of the number that the loop has just passed would then compete
@@ -539,7 +541,9 @@ the compared copy's line.
 End reports reach the table in the order in which the copies end on their lines. Each
 ingress stamps the core cycle in which an end record becomes readable in its FIFO, and
 its report reaches the table 32 core cycles later, so copies that end in the same line
-cycle reach it in the same cycle. Operations on one slot are served in order of arrival.
+cycle reach it in the same cycle. With the engine's answer bound, an ingress reads an end
+record at most 20 core cycles after it becomes readable, within the 28 that the delay
+absorbs. Operations on one slot are served in order of arrival.
 A slot initialization is served before any end report of the same cycle. End reports of
 the same slot in the same cycle are served first copy first, then in increasing line
 order, and a hash write is
