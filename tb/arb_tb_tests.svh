@@ -323,6 +323,58 @@ task automatic line_reset_sweep(int steps);
   drain();
   for (int f = 0; f < feed_total; f++)
     expect_free_space(f, BLOCKS, DESCRIPTORS, "STATUS after the store was filled behind the sweep");
+
+  reset_end_sweep();
+endtask
+
+// Feed f brings two minimum frames back to back on line f, so that the second copy's end record
+// is read while the first copy's report still waits for its slot. The line reset moves by one
+// core cycle per step across the second copy's end. A copy whose packet left clean counts no
+// bad end and every other answered copy counts one.
+task automatic reset_end_sweep();
+  longint unsigned number;
+  longint unsigned firsts[LINES];
+  longint unsigned bad[LINES];
+  longint unsigned firsts_after;
+  longint unsigned bad_after;
+  int clean_before[LINES];
+  int want;
+  number = 64'd95_000;
+  for (int position = 12; position <= 22; position++)
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int f = 0; f < line_total; f++) begin
+        write_session(f, 0, 1'b1);
+        have_last[slot_of(f, 0)] = 0;
+        read_count(f, f, COUNT_FIRST, firsts[f]);
+        read_count(f, f, COUNT_BAD_END, bad[f]);
+        clean_before[f] = feed_clean[f];
+      end
+      @(posedge clk_line);
+      for (int f = 0; f < line_total; f++) begin
+        add_frame(f, f, 0, number, MIN_UDP_LENGTH);
+        add_frame(f, f, 0, number + 1, MIN_UDP_LENGTH);
+      end
+      wait_line(position);
+      #(LINE_DRIVE_NS + 0.1 + phase * core_period_ns);
+      assert_resets(0, 1);
+      for (int i = 0; i < top_line_total; i++)
+        line_queue[i].delete();
+      #(RESET_MIN_NS);
+      rst_line_n = 1'b1;
+      drain();
+      for (int f = 0; f < line_total; f++) begin
+        read_count(f, f, COUNT_FIRST, firsts_after);
+        read_count(f, f, COUNT_BAD_END, bad_after);
+        want = int'(firsts_after - firsts[f]) - (feed_clean[f] - clean_before[f]);
+        if (bad_after - bad[f] != want)
+          fail($sformatf("feed %0d line %0d: reset %0d line and %0d core cycles after the first sop, %0d copies answered, %0d packets clean, %0d bad ends",
+                         f, f, position, phase, firsts_after - firsts[f], feed_clean[f] - clean_before[f],
+                         bad_after - bad[f]));
+      end
+      number += 2;
+    end
+  for (int f = 0; f < feed_total; f++)
+    reference_strict(f);
 endtask
 
 // runs
@@ -585,6 +637,29 @@ task automatic test_errors();
   drain();
   expect_count(1, 1, COUNT_HEADER_DROP, 4, "header drops");
   expect_count(1, 0, COUNT_HEADER_DROP, 0, "header drops");
+
+  truncated_held(feed_base(0) + 13);
+endtask
+
+// A first copy truncated after 1 to 6 body words on each line is held behind a missing
+// number, so the egress reads its words only once the copy has ended. The next line then
+// brings the missing number and a clean copy of the held one.
+task automatic truncated_held(longint unsigned number);
+  longint unsigned bad[LINES];
+  int other;
+  read_line_counts(0, COUNT_BAD_END, bad);
+  for (int l = 0; l < line_total; l++)
+    for (int words = 1; words <= 6; words++) begin
+      other = (l + 1) % LINES;
+      add_frame(0, l, 0, number + 1, udp_for_words(words + 8), END_TRUNCATED);
+      add_idle(0, other, words + 16);
+      add_frame(0, other, 0, number, MIN_UDP_LENGTH);
+      add_frame(0, other, 0, number + 1, udp_for_words(words + 8));
+      drain();
+      number += 2;
+    end
+  expect_count_change(0, COUNT_BAD_END, bad, 6, "bad ends after truncated held copies");
+  expect_free_space(0, BLOCKS, DESCRIPTORS, "STATUS after truncated held copies");
 endtask
 
 task automatic test_gaps();
@@ -886,13 +961,18 @@ task automatic test_store_limits();
       queue_line(f, l, 2, discarded + 100, 4, udp_for_words(held_words[l]), l);
   drain();
 
-  // store full behind out_ready low
+  // store full behind out_ready low, with two packets of session 2 held from before
+  add_every_feed(1, 2, discarded + 105, MIN_UDP_LENGTH);
+  add_every_feed(1, 2, discarded + 106, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  wait_core(40);
   write_every_feed(3);
   first = 30000;
   cfg_read(0, TILE_COUNT_ADDRESS, tile_before);
   for (int l = 0; l < line_total; l++)
     for (int f = 0; f < feed_total; f++)
       queue_line(f, l, 3, first, 72, MIN_UDP_LENGTH, (l == 0) ? 0 : 900);
+  add_every_feed(2, 2, discarded + 104, MIN_UDP_LENGTH);
   @(posedge clk_core);
   #(HOST_DRIVE_NS);
   out_ready = 1'b0;
@@ -911,9 +991,38 @@ task automatic test_store_limits();
   if (data[15:0] == tile_before[15:0])
     fail("no in-order packet was refused with every block taken");
   expect_register(0, 12'h043, '1, first + 72, "EXPECTED after the store was full");
+  expect_register(0, 12'h042, '1, discarded + 107, "EXPECTED after the packets held through the full store");
   for (int f = 0; f < feed_total; f++)
     expect_free_space(f, 64, 64, "STATUS after the full store drained");
+
+  runs_in_one_cycle();
   cfg_write(0, GAP_LIMIT_ADDRESS, 300);
+endtask
+
+// Each line holds a run of its own session, and the four missing numbers arrive in one line
+// cycle. The run of 20 keeps the release list busy while the next runs are decided.
+task automatic runs_in_one_cycle();
+  int run_words[LINES] = '{20, 10, 10, 8};
+  longint unsigned base[LINES];
+  for (int l = 0; l < line_total; l++) begin
+    write_every_feed(l);
+    base[l] = 64'd40_000 + 64'd1000 * l;
+    add_every_feed(l, l, base[l], MIN_UDP_LENGTH);
+  end
+  drain();
+  for (int l = 0; l < line_total; l++)
+    for (int i = 2; i < run_words[l] + 2; i++)
+      add_every_feed(l, l, base[l] + i, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  wait_core(60);
+  @(posedge clk_line);
+  for (int l = 0; l < line_total; l++)
+    add_every_feed(l, l, base[l] + 1, MIN_UDP_LENGTH);
+  drain();
+  for (int l = 0; l < line_total; l++)
+    expect_register(0, 12'h040 + l, '1, base[l] + run_words[l] + 2, "EXPECTED after runs decided in one line cycle");
+  for (int f = 0; f < feed_total; f++)
+    expect_free_space(f, 64, 64, "STATUS after runs decided in one line cycle");
 endtask
 
 task automatic test_config();

@@ -19,6 +19,7 @@ bit forbidden[longint unsigned];
 bit required[longint unsigned];
 int packets_delivered;
 int packets_errored;
+int feed_clean[FEEDS];
 int offered_count;
 int delivered_count;
 bit offered[longint unsigned];
@@ -339,6 +340,8 @@ function automatic void packet_delivered(int feed, int session, logic [63:0] wor
              $realtime, feed, session, word_sequence(words[0]), words.size(), error, empty);
   if (error)
     packets_errored++;
+  else
+    feed_clean[feed]++;
   if (session >= SESSIONS || words.size() == 0) begin
     fail($sformatf("feed %0d: packet on session %0d with %0d words", feed, session, words.size()));
     return;
