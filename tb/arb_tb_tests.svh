@@ -996,7 +996,60 @@ task automatic test_store_limits();
     expect_free_space(f, 64, 64, "STATUS after the full store drained");
 
   runs_in_one_cycle();
+  runs_at_upper_descriptors();
   cfg_write(0, GAP_LIMIT_ADDRESS, 300);
+endtask
+
+// Session 5 holds 32 numbers and session 6 holds 9 or 20 more, so that the store holds 41 or
+// 52 packets when session 5's missing number arrives. Once session 5's run has left, one more
+// held number of session 6 takes the next free descriptor beyond them, and its column moves
+// with the feed. Session 6's run then leaves with it.
+task automatic runs_at_upper_descriptors();
+  longint unsigned first[FEEDS];
+  longint unsigned second[FEEDS];
+  int held[FEEDS];
+  write_every_feed(5);
+  write_every_feed(6);
+  for (int f = 0; f < feed_total; f++) begin
+    held[f] = (f % 2) ? 20 : 9;
+    first[f] = 64'd50_000;
+    second[f] = 64'd60_000 + (f + 64 - held[f]) % 8;
+  end
+
+  // adoptions one at a time, into an empty store
+  for (int f = 0; f < feed_total; f++)
+    add_frame(f, 0, 5, first[f], MIN_UDP_LENGTH);
+  drain();
+  for (int f = 0; f < feed_total; f++)
+    add_frame(f, 0, 6, second[f], MIN_UDP_LENGTH);
+  drain();
+
+  for (int f = 0; f < feed_total; f++) begin
+    for (int i = 2; i <= WINDOW + 1; i++)
+      add_frame(f, 0, 5, first[f] + i, MIN_UDP_LENGTH);
+    for (int i = 2; i <= held[f] + 1; i++)
+      add_frame(f, 0, 6, second[f] + i, MIN_UDP_LENGTH);
+  end
+  wait_lines_idle();
+  wait_core(60);
+  for (int f = 0; f < feed_total; f++)
+    add_frame(f, 1, 5, first[f] + 1, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  while (expected_backlog() != 0)
+    @(posedge clk_core);
+  wait_core(100);
+  for (int f = 0; f < feed_total; f++)
+    add_frame(f, 2, 6, second[f] + held[f] + 2, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  wait_core(60);
+  for (int f = 0; f < feed_total; f++)
+    add_frame(f, 3, 6, second[f] + 1, MIN_UDP_LENGTH);
+  drain();
+  for (int f = 0; f < feed_total; f++) begin
+    expect_register(f, 12'h045, '1, first[f] + WINDOW + 2, "EXPECTED after a run of 33");
+    expect_register(f, 12'h046, '1, second[f] + held[f] + 3, "EXPECTED after a run beyond the upper descriptors");
+    expect_free_space(f, 64, 64, "STATUS after runs at the upper descriptors");
+  end
 endtask
 
 // Each line holds a run of its own session, and the four missing numbers arrive in one line
