@@ -273,6 +273,62 @@ foreach clock $clocks {
         $delayed [join [lmap need $needs { format %+.1f $need }] /] $target $worst]
 }
 
+# useful skew for the output stage
+# out_ready's budget counts from the late clock of the register nearest the mean arrival at the top's
+# registers, and its capture from the output stage's early clock, 88 ps apart after routing. The eight
+# packers' beat buses and the registered take hold the stage about 300 um from the west edge, so out_ready
+# crosses that distance and missed setup by 11 ps after the ECO stage, while the stage's outputs to the
+# pins, which no repair had worked on, kept 6 ps (P19 trials). Each leaf net of such a group gets a
+# clock_lag_buffer for the group's registers, a level at a time, until the group's mean arrival at the
+# slow corner is its lag after the mean of all the top's registers, and the repairs below then work on
+# the outputs.
+proc group_mean {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [clock_midpoint [get_pins $pin] slow]}] }
+    expr {$sum / [llength $pins]}
+}
+set register_mean [mean_clock_arrival clk_core slow]
+foreach {pattern lag} $clock_lags {
+    set group_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set term [$inst findITerm CLK]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        dict lappend group_nets [[$term getNet] getName] "[$inst getName]/CLK"
+    }
+    if {[dict size $group_nets] == 0} { error "clock: no registers of $pattern" }
+    set group_pins [concat {*}[dict values $group_nets]]
+    set target [expr {$register_mean + $lag}]
+    set start [group_mean $group_pins]
+    set levels 0
+    while {[group_mean $group_pins] < $target && $levels < $clock_lag_levels} {
+        set index 0
+        dict for {net pins} $group_nets {
+            set xs {}
+            set ys {}
+            foreach pin $pins {
+                lassign [pin_centre [[$block findInst [file dirname $pin]] findITerm CLK]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set name clock_lag_[llength $chain_cells]
+            set inst [insert_buffer -buffer_cell $clock_lag_buffer -load_pins [get_pins $pins] -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net]
+            set inst [$block findInst [get_full_name $inst]]
+            $inst rename $name
+            [[$inst findITerm Y] getNet] rename ${name}_net
+            lappend chain_cells $name
+            incr index
+        }
+        incr levels
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s %d registers on %d leaf nets, %d lag levels, slow mean %.1f to %.1f ps against %.1f" \
+        $pattern [llength $group_pins] [dict size $group_nets] $levels $start [group_mean $group_pins] $target]
+}
+
 # the chain sits beside its root, which may be a row edge, so the legalizer gets to move it
 foreach name $chain_cells { [$block findInst $name] setPlacementStatus PLACED }
 detailed_placement

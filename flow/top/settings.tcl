@@ -37,6 +37,13 @@ set place_density 0.55
 # registers of a counter kept in one box, and the share of that box that they and their carry logic fill
 set counters {reply_drops u_host.reply_drops*}
 set counter_fill 0.15
+# registers clocked later than the mean arrival of the top's registers at the slow corner, by at most
+# clock_lag_levels delay cells on their leaf nets: pattern and lag in ps
+set clock_lags {
+    u_arbiter.* 40.0
+}
+set clock_lag_levels 4
+set clock_lag_buffer BUFx12_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
 set signal_layers M2-M7
 set clock_layers M4-M7
