@@ -142,6 +142,35 @@ proc slow_clock_drivers {} {
     return $found
 }
 
+# Clock buffer inputs over sign-off's clock-path slew limit at SS, each with its driver. A run of the
+# top's clk_line tree from the spine over a tile to an edge strip, 215 um from the root's BUFx24, read
+# 108 ps there (P19 trials), and no larger buffer exists. Such an input gets a buffer of its own at the
+# corner of the run nearest the driver's rows, level with the driver and in line with the inputs, so that
+# the run over the tile starts at a driver with no other load (a buffer beside the root left 103 ps).
+set clock_path_slew 98.0
+proc slow_clock_inputs {} {
+    global clock_path_slew
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set slow {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+                continue
+            }
+            if {![string match BUF* [[[$term getInst] getMaster] getName]]} continue
+            set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            if {[get_property $pin slew_max] > $clock_path_slew} { lappend slow $term }
+        }
+        if {$driver ne "" && [llength $slow] > 0 && [llength $slow] < [llength [$net getITerms]] - 1} {
+            lappend found [list $net $driver $slow]
+        }
+    }
+    return $found
+}
+
 # routed parasitics
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach corner $corners {
@@ -163,6 +192,9 @@ dict set before_counts reach [llength $far_gates]
 set slow_clocks [slow_clock_drivers]
 puts "eco: [llength $slow_clocks] clock drivers with sinks over $clock_pin_slew ps of slew"
 dict set before_counts clock_slew [llength $slow_clocks]
+set slow_inputs [slow_clock_inputs]
+puts "eco: [llength $slow_inputs] clock nets with buffer inputs over $clock_path_slew ps of slew"
+dict set before_counts clock_input_slew [llength $slow_inputs]
 
 if {[tcl::mathop::+ {*}[dict values $before_counts]] == 0} {
     set unrouted [count_unrouted]
@@ -213,13 +245,33 @@ foreach entry $slow_clocks {
     puts [format "eco: %s from %s to %s for %.1f ps of clock slew" [$driver getName] $master $next $worst]
     incr resized_clocks
 }
+
+# a buffer beside the driver for each slow clock buffer input
+set split_clocks 0
+foreach entry $slow_inputs {
+    lassign $entry net driver terms
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$driver getLocation] - y
+    set x [expr {[tcl::mathop::+ {*}[lmap term $terms { lindex [[$term getInst] getLocation] 0 }]] / double([llength $terms])}]
+    set pins [lmap term $terms { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    set name eco_clock_split_$split_clocks
+    set released [list $net {*}[lmap term $terms { $term getInst }]]
+    set holds [lmap object $released { $object isDoNotTouch }]
+    foreach object $released { $object setDoNotTouch 0 }
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [get_pins $pins] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+    foreach object $released hold $holds { $object setDoNotTouch $hold }
+    puts [format "eco: %s drives %s alone from %s at %.1f %.1f um" $name [join $pins] [$driver getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr split_clocks
+}
 if {[dict get $before_counts slew] + [dict get $before_counts capacitance] > 0} {
     repair_design
 }
-if {[dict get $before_counts setup] > 0 || $resized_clocks > 0} {
+if {[dict get $before_counts setup] > 0 || $resized_clocks + $split_clocks > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
-if {[dict get $before_counts hold] > 0 || $resized_clocks > 0} {
+if {[dict get $before_counts hold] > 0 || $resized_clocks + $split_clocks > 0} {
     if {$::env(LEVEL) eq "top"} { unset_dont_use [get_lib_cells $hold_cells] }
     repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 }
@@ -360,6 +412,7 @@ write_db $::env(OUT)
 extract_parasitics -for_timing -ext_model_file $rules
 summarize after
 puts "eco: after, [llength [slow_clock_drivers]] clock drivers with sinks over $clock_pin_slew ps of slew"
+puts "eco: after, [llength [slow_clock_inputs]] clock nets with buffer inputs over $clock_path_slew ps of slew"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports.paths.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $reports.paths.txt
 report_design_area
