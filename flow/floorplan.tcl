@@ -49,8 +49,13 @@ set row_height 0.27
 set site_width 0.054
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f, macros %.1f, core %.2f x %.2f um" \
-    $cell_area $scan_growth $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f, macros %.1f, core %.2f x %.2f um at %.0f%%" \
+    $cell_area $scan_growth $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+    puts [format "floorplan: core held at %.2f x %.2f um, %.1f%% by the same estimate" $core_width $core_height \
+        [expr {100 * $core_area * $utilization / ($core_width * $core_height)}]]
+}
 
 set x0 $core_margin
 set y0 $core_margin
