@@ -56,7 +56,7 @@ names = [
     "cfg_wdata[41]", "cfg_wdata[42]", "cfg_wdata[43]", "cfg_wdata[44]", "cfg_wdata[45]", "cfg_wdata[46]", "cfg_wdata[47]", "cfg_wdata[48]",
     "cfg_wdata[49]", "cfg_wdata[50]", "cfg_wdata[51]", "cfg_wdata[52]", "cfg_wdata[53]", "cfg_wdata[54]", "cfg_wdata[55]", "cfg_wdata[56]",
     "cfg_wdata[57]", "cfg_wdata[58]", "cfg_wdata[59]", "cfg_wdata[60]", "cfg_wdata[61]", "cfg_wdata[62]", "cfg_wdata[63]",
-    "ts_value[15]", "ts_value[16]", "ts_value[17]", "ts_value[18]", "ts_value[19]", "ts_value[20]", "ts_value[21]", "ts_value[22]",
+    "ts_value[16]", "ts_value[17]", "ts_value[18]", "ts_value[19]", "ts_value[20]", "ts_value[21]", "ts_value[22]",
     "ts_value[23]", "ts_value[24]", "ts_value[25]", "ts_value[26]", "ts_value[27]", "ts_value[28]", "ts_value[29]", "ts_value[30]",
     "ts_value[31]", "ts_value[32]", "ts_value[33]", "ts_value[34]", "ts_value[35]", "ts_value[36]", "ts_value[37]", "ts_value[38]",
     "ts_value[39]", "ts_value[40]", "ts_value[41]", "ts_value[42]", "ts_value[43]", "ts_value[44]", "ts_value[45]", "ts_value[46]",
@@ -64,10 +64,10 @@ names = [
     "ts_value[55]", "ts_value[56]", "ts_value[57]", "ts_value[58]", "ts_value[59]", "ts_value[60]", "ts_value[61]", "ts_value[62]",
     "ts_value[63]"
 ]
-reason = "the widest tile register takes 33 bits of write data, and the sequence table keeps 15 bits of the timestamp, while both buses stay 64 bits wide at the port"
+reason = "the widest tile register takes 33 bits of write data, and the ingress stamps keep 16 bits of the timestamp, while both buses stay 64 bits wide at the port"
 
-# Port budgets follow the top. The line inputs see the top's 1.02 ns at the die edge plus 60 ps for
-# the edge buffer and the short wire to the tile's north edge. Egress, configuration and statistics
+# Port budgets follow the top. The line inputs come from the top's capture registers at the die edge,
+# held at the top ports' 1.02 ns plus 60 ps (specification, Tile port budgets). Egress, configuration and statistics
 # outputs leave from tile registers and keep 0.5 ns for the top's wire to its first spine register.
 # Inputs from the spine's last stage take 0.4 ns. The timestamp comes unpipelined from the counter at
 # the spine centre, up to 350 um away, and is given 0.55 ns.
