@@ -280,8 +280,10 @@ foreach clock $clocks {
 # crosses that distance and missed setup by 11 ps after the ECO stage, while the stage's outputs to the
 # pins, which no repair had worked on, kept 6 ps (P19 trials). Each leaf net of such a group gets a
 # clock_lag_buffer for the group's registers, a level at a time, until the group's mean arrival at the
-# slow corner is its lag after the mean of all the top's registers, and the repairs below then work on
-# the outputs.
+# slow corner is its lag after the mean of all the top's registers or clock_lag_levels are in, and the
+# repairs below then work on the outputs. Three levels took the stage's latest register to 598 ps at
+# SS after routing, past the 595 ps of insertion and 100 ps of skew through both levels, so two are
+# allowed.
 proc group_mean {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [clock_midpoint [get_pins $pin] slow]}] }
@@ -302,7 +304,6 @@ foreach {pattern lag} $clock_lags {
     set start [group_mean $group_pins]
     set levels 0
     while {[group_mean $group_pins] < $target && $levels < $clock_lag_levels} {
-        set index 0
         dict for {net pins} $group_nets {
             set xs {}
             set ys {}
@@ -320,13 +321,14 @@ foreach {pattern lag} $clock_lags {
             $inst rename $name
             [[$inst findITerm Y] getNet] rename ${name}_net
             lappend chain_cells $name
-            incr index
         }
         incr levels
         estimate_parasitics -placement
     }
-    puts [format "clock: %s %d registers on %d leaf nets, %d lag levels, slow mean %.1f to %.1f ps against %.1f" \
-        $pattern [llength $group_pins] [dict size $group_nets] $levels $start [group_mean $group_pins] $target]
+    set arrivals [lmap pin $group_pins { clock_midpoint [get_pins $pin] slow }]
+    puts [format "clock: %s %d registers on %d leaf nets, %d lag levels, slow mean %.1f to %.1f ps against %.1f, latest %.1f ps" \
+        $pattern [llength $group_pins] [dict size $group_nets] $levels $start [group_mean $group_pins] $target \
+        [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # the chain sits beside its root, which may be a row edge, so the legalizer gets to move it

@@ -42,7 +42,7 @@ set counter_fill 0.15
 set clock_lags {
     u_arbiter.* 40.0
 }
-set clock_lag_levels 4
+set clock_lag_levels 1
 set clock_lag_buffer BUFx12_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
 set signal_layers M2-M7
