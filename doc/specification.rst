@@ -962,6 +962,16 @@ of the gate, in the clock-tree stage before balancing and hold repair (14 buffer
 run P17). The ECO stage still buffers any sink that is beyond that reach on the routed
 layout, but then after its own repair.
 
+The output stage takes ``out_ready`` with 380 ps counted from the late clock of the
+reference register, and captures it on its own early clock, which comes before the mean
+because the stage has no clock gate. Each of its leaf nets therefore gets one BUFx12 in
+the clock-tree stage, ahead of repair, about 22 ps at the slow corner, and the stage's
+outputs to the pins give up that much. More levels would take the stage's latest
+register past the insertion and skew budgets above. A clock buffer input that reads over 98 ps of slew on the routed layout
+gets a BUFx24 of its own in the ECO stage, level with its driver and in line with the
+input, so that a run from the spine over a tile to an edge strip starts at a driver with
+no other load.
+
 Inside the tile, each clock pin feeds a short ungated trunk to the root gates at the
 middle of the spine edge. The stack of gates on ``clk_core`` is the tile root, one line
 core root for each line, and the register-level gates that synthesis adds, so a leaf
