@@ -324,7 +324,51 @@ task automatic line_reset_sweep(int steps);
   for (int f = 0; f < feed_total; f++)
     expect_free_space(f, BLOCKS, DESCRIPTORS, "STATUS after the store was filled behind the sweep");
 
+  store_to_last_block();
   reset_end_sweep();
+endtask
+
+// A block that a line reset failed to return is missed only when every block is taken. The
+// last tile holds in-order packets of 62 blocks behind out_ready low, and one-block packets then
+// take the last blocks until the rest are refused. A lagging line brings the refused numbers
+// again. One tile is enough, since every tile had the same sweep, and it keeps the drain short.
+task automatic store_to_last_block();
+  int feed = feed_total - 1;
+  int packets[LINES] = '{4, 4, 3, 3};
+  int tail = 8;
+  longint unsigned number[LINES];
+  for (int l = 0; l < line_total; l++) begin
+    write_session(feed, l, 1'b1);
+    have_last[slot_of(feed, l)] = 0;
+    number[l] = 64'd70_000 + 64'd1000 * l;
+  end
+  @(posedge clk_core);
+  #(HOST_DRIVE_NS);
+  out_ready = 1'b0;
+  for (int l = 0; l < line_total; l++) begin
+    add_frame(feed, l, l, number[l], MIN_UDP_LENGTH);
+    for (int i = 1; i <= packets[l]; i++)
+      add_frame(feed, l, l, number[l] + i, udp_for_words(56));
+    number[l] += packets[l] + 1;
+  end
+  add_frame(feed, 3, 3, number[3], udp_for_words(30));
+  number[3]++;
+  wait_lines_idle();
+  wait_core(60);
+  for (int i = 0; i < tail; i++)
+    add_frame(feed, 0, 0, number[0] + i, MIN_UDP_LENGTH);
+  wait_lines_idle();
+  wait_core(60);
+  #(HOST_DRIVE_NS);
+  out_ready = 1'b1;
+  wait_core(600);
+  for (int i = 0; i < tail; i++)
+    add_frame(feed, 1, 0, number[0] + i, MIN_UDP_LENGTH);
+  number[0] += tail;
+  drain();
+  for (int l = 0; l < line_total; l++)
+    expect_register(feed, 12'h040 + l, '1, number[l], "EXPECTED after the store was filled to its last block");
+  expect_free_space(feed, BLOCKS, DESCRIPTORS, "STATUS after the store was filled to its last block");
 endtask
 
 // Feed f brings two minimum frames back to back on line f, so that the second copy's end record
