@@ -21,6 +21,7 @@ all: bench
 -include checks/ir.mk
 -include checks/units.mk
 -include checks/release.mk
+-include checks/proof.mk
 
 # continuous integration
 ci: function flow-ci flow-ci-bad floorplan-check floorplan-check-bad equiv-ci early-tile early-top-ci \
