@@ -366,42 +366,33 @@ With each memory counted once, runs T10 and P14 sign off both levels on the same
 layouts, and release 1.1 (commit ``2d66c86``) is signed off at both levels. Release 1.2
 (commit ``ea47101``, layouts T11 and P16) is signed off at both levels and passes flat
 timing through both. Release 1.3 (commit ``28d7edb``, layouts T12 and P17) adds the spare
-cells and is signed off at both levels, with flat timing passing (run F11). Release 1.4
-is release 1.3 with E1, E2's order and E3 of the design review fixed in the metal layers
-alone (runs T13 and P18), every cell and its place unchanged. The open items are:
+cells. Release 1.4 is release 1.3 with three of the design review's findings fixed in the
+metal layers alone (runs T13 and P18). Release 1.5 (layouts T14 and P19) mends every
+finding of the design review in the RTL and lays out both levels again. The open items are:
 
-* The cases where release 1.4 still differs from the interface's rules are listed in the
-  interface, section Known limitations, and in the design review (E2's first-copy
-  preference, E4, E5, E6, E8 and E9). Each has a directed run that keeps failing until it
-  is fixed in a change of every mask.
 * A ``VOTE_WINDOW`` write is taken at the next reload, one window later when it arrives in
   a window's last cycle. A host that needs a vote at once after a length change must wait
   out the open window, up to 2^24 cycles.
-
 * A first copy that ends bad when no spare was taken reaches the book builder only
   closed with ``out_error``. This happens when the other lines lag by more than one
   frame, when the first copy released a run, and when the reserve rule left no room.
   The book builder must then recover the number by other means.
+* Copies that end in one line cycle reach the sequence table in one core cycle in
+  simulation. Each line's FIFO write pointer passes its own synchronizer, so in silicon
+  such copies can arrive one core cycle apart, and they are then served in that order.
+* The tile keeps the outline fixed at RTL freeze, and the routed tile fills about 59% of
+  its core against the 53% that set the outline.
 * Sign-off's static-drop model puts each tile's whole current on the one vertical line
-  through the tile's centre, which no tile draws. It reads 1.45% on VDD at the top (run
-  P16), and the project's own check (``make top-ir-own``), which spreads each tile's
-  current over its M6 stripes by the tile's power map, reads 0.86% (release 1.2).
-* Flat timing on sign-off's own parasitics of both levels (probe F8) read clk_line
-  skew of 101.3 ps at SS against 100 ps and clock-path slews up to 199.2 ps on the
-  top's clk_line tree of release 1.1, whose flat timing had read the router's
-  extraction (72.2 ps and 157.7 ps on the same layouts). Release 1.2's layouts (T11 and
-  P16) read 71.9 ps of clk_line skew and at most 79.6 ps of clock-path slew there (run
-  F10), and release 1.3's (T12 and P17) 58.2 ps and 82.3 ps (run F11).
-* The top keeps setup +5.5 ps at SS and hold +4.6 ps at FF (run P17), and flat timing
-  +3.7 ps and +4.7 ps (run F11). Release 1.4's change at the top reads +6.0 ps and +4.6 ps
-  (run P18). A further change in the metal layers has that much to spend at the top.
+  through the tile's centre, which no tile draws. The project's own check
+  (``make top-ir-own``) spreads each tile's current over its M6 stripes by the tile's
+  power map.
 * The tile passes DRC rule M4.S.2 only because none of sign-off's sampled windows covers
   a memory's signal pin beside a supply pin of its own abstract. A real memory's layout
   replaces the abstract there.
 * ``scan_en`` is timed into no clock-gate test enable or scan flip-flop in either mode.
   It must change only while both clocks are stopped, or at least 300 ps after the last
   edge and at least one shift period before the next edge. Only the project's flat
-  timing checks the two times (run F11).
+  timing checks the two times.
 
 These figures are estimates:
 

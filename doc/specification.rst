@@ -1201,9 +1201,9 @@ centre.
 | Level | Reach | Pitch | Groups | Spare cells           | Spare area (um\ :sup:`2`)  | Farthest   | Run |
 |       |       |       |        |                       |                            | logic cell |     |
 +=======+=======+=======+========+=======================+============================+============+=====+
-| Tile  | 30 um | 30 um | 35     | 735 of 64,375 (1.14%) | 102.1 of 10,091 (1.01%)    | 25.5 um    | T12 |
+| Tile  | 30 um | 30 um | 36     | 756 of 69,869 (1.08%) | 105.0 of 10,799 (0.97%)    | 24.3 um    | T14 |
 +-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
-| Top   | 45 um | 80 um | 33     | 693 of 40,073 (1.73%) | 96.2 of 6,552 (1.47%)      | 42.0 um    | P17 |
+| Top   | 45 um | 80 um | 33     | 693 of 41,272 (1.68%) | 96.2 of 6,777 (1.42%)      | 42.3 um    | P19 |
 +-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
 
 Cells and area are those of the level's standard cells less taps, fillers and decaps,
