@@ -380,8 +380,10 @@ finding of the design review in the RTL and lays out both levels again. The open
 * Copies that end in one line cycle reach the sequence table in one core cycle in
   simulation. Each line's FIFO write pointer passes its own synchronizer, so in silicon
   such copies can arrive one core cycle apart, and they are then served in that order.
-* The tile keeps the outline fixed at RTL freeze, and the routed tile fills about 59% of
-  its core against the 53% that set the outline.
+* The tile keeps the outline fixed at RTL freeze, and the routed tile fills 55.86% of its
+  core against the 53% that set the outline.
+* Flat timing reads 102.5 ps of clk_core skew through both levels at SS against 100 ps
+  (run F13), with the output stage's clock one buffer later for ``out_ready``.
 * Sign-off's static-drop model puts each tile's whole current on the one vertical line
   through the tile's centre, which no tile draws. The project's own check
   (``make top-ir-own``) spreads each tile's current over its M6 stripes by the tile's

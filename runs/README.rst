@@ -130,6 +130,35 @@ reached or the figure was not taken.
 |     |       | metal (E1) on T13,        |           |      |          |          |           |                   |                        |
 |     |       | partial sign-off          |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T14a| tile  | release 1.5 RTL, core at  | +44.0     | 0    | +7.6     | 0        | 0         | 31,147 die        | relayout_1.rst         |
+|     |       | 53%, whole sign-off, FAIL |           |      |          |          |           |                   |                        |
+|     |       | (die 31,147 um2)          |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T14 | tile  | locked outline, GDS, whole| +48.7     | 0    | +7.8     | 0        | 0         | 10,799 / 28,897   | relayout_1.rst         |
+|     |       | sign-off, PASS            |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P19a| top   | release 1.3 top flow on   | -10.8     | \-   | +6.7     | 0        | \-        | die 282,902       | relayout_1.rst         |
+|     |       | T14a, ECO (flow)          |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P19b| top   | output stage box at the   | -87.5     | \-   | \-       | 142%     | \-        | \-                | relayout_1.rst         |
+|     |       | west edge, stopped at     |           |      |          |          |           |                   |                        |
+|     |       | global route              |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P19c| top   | box 40 um in, ECO (flow)  | -5.1      | \-   | +8.0     | 0        | \-        | \-                | relayout_1.rst         |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P19d| top   | boxes for the reply queue | -486      | \-   | \-       | \-       | \-        | \-                | relayout_1.rst         |
+|     |       | and each merge, stopped   |           |      |          |          |           |                   |                        |
+|     |       | at placement              |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P19e| top   | stage clock three levels  | +5.9      | \-   | +8.2     | 0        | \-        | \-                | relayout_1.rst         |
+|     |       | later, ECO (flow)         |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P19i| top   | two levels, on T14, ECO   | +14.7     | \-   | +6.0     | 0        | \-        | \-                | relayout_1.rst         |
+|     |       | (flow)                    |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P19 | top   | one level, on T14, GDS,   | +4.3      | 0    | +8.1     | 0        | 0         | die 282,902       | relayout_1.rst         |
+|     |       | whole sign-off, OPEN      |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 | R1  | both  | release 1.0 at 8af8b04,   | +58.8,    | 0    | +7.6,    | 0        | 0         | as T9 and P13     | release_1.rst          |
 |     |       | clean make signoff and    | +21.5     |      | +11.3    |          |           |                   |                        |
 |     |       | --release: tile PASS, top |           |      |          |          |           |                   |                        |
@@ -202,6 +231,11 @@ reached or the figure was not taken.
 |     |       | P18 on sign-off's         |           |      |          |          |           |                   |                        |
 |     |       | parasitics, pass          |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F13 | both  | flat timing of T14 and    | +6.2      | \-   | +7.8     | \-       | \-        | \-                | release_7.rst          |
+|     |       | P19 on sign-off's         |           |      |          |          |           |                   |                        |
+|     |       | parasitics, FAIL          |           |      |          |          |           |                   |                        |
+|     |       | (clk_core skew 102.5 ps)  |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
 T5 to T7, T9 to T13, P3, P4, P5, P9 to P16, P17 and P18 slack and hold are sign-off's, on parasitics that
 it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
@@ -211,7 +245,7 @@ enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold t
 change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
 top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14), in signoff_power_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
-release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, release 1.3 in release_4.rst (first clean run) and release_5.rst, release 1.4 in release_6.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17, F11 and P18a with the spare cells in base_1.rst, release 1.4's change in metal (T13a, T13, P18, F12) in change_1.rst, and the ECO stage in
+release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, release 1.3 in release_4.rst (first clean run) and release_5.rst, release 1.4 in release_6.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17, F11 and P18a with the spare cells in base_1.rst, release 1.4's change in metal (T13a, T13, P18, F12) in change_1.rst, release 1.5's layouts (T14a, T14, P19a to P19j, P19) in relayout_1.rst and their sign-off and F13 in release_7.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), die_2.png (P16 with T11), die_3.png (P17 with T12, ``make top-die-picture``),

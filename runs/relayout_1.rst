@@ -14,8 +14,8 @@ The mended RTL synthesizes to 60,790 cells (release 1.4: 54,434), 12,595 of them
 The floorplan sized the core at 53% of the cell area and gave a 213.46 by 142.29 um core,
 whose die of 31,147 um2 failed sign-off's locked ``die_area_um2`` of 29,652 um2 in the first
 whole run (``goals``, FAIL). The core is now held at the outline fixed at RTL freeze,
-208.224 by 138.78 um, and the same routed tile fills it to about 59% (standard cells,
-taps and hold buffers 11,842 um2 with the memories' 5,237 um2).
+208.224 by 138.78 um, which the routed tile fills to 55.86% by the target script's count
+(53% +/- 2 asked), so the outline target fails.
 
 +----------------------+-----------------+------------------+
 | Tile                 | core at 53%     | locked outline   |
