@@ -1125,6 +1125,205 @@ task automatic test_report_order_late_first();
            $size(lengths));
 endtask
 
+// end reports whose end records cross into clk_core in different cycles
+// Each line's write pointer has a synchronizer of its own, so the end records of one line edge
+// can become readable a core cycle apart. A round makes one line's crossing late by giving the
+// first stage of the pointer bit that the end record's write changes its old value again, in
+// the cycle after that stage took the new one. By the specification (Sequence table) copies that
+// end in one line cycle reach the table in one cycle and are served first copy first, then by
+// line, so every round must add one mismatch on the line with the changed body and none
+// elsewhere, whichever line's crossing is late.
+localparam real SKEW_MARGIN_NS = 0.05;
+localparam int SKEW_TRIES = 4;
+longint unsigned skew_writes[LINES];
+logic [1:0] skew_value;
+
+// header, body words and end record of a clean frame
+function automatic void skew_count(int line, int udp_length);
+  skew_writes[line] += body_words(udp_length) + 2;
+endfunction
+
+function automatic logic [6:0] skew_gray(longint unsigned pointer);
+  logic [6:0] value;
+  value = 7'(pointer);
+  return value ^ (value >> 1);
+endfunction
+
+`ifndef NETLIST_BENCH
+wire [LINES-1:0][6:0] skew_pointer = {dut.u_tile0.u_ingress3.u_fifo.write_pointer,
+                                      dut.u_tile0.u_ingress2.u_fifo.write_pointer,
+                                      dut.u_tile0.u_ingress1.u_fifo.write_pointer,
+                                      dut.u_tile0.u_ingress0.u_fifo.write_pointer};
+wire [LINES-1:0][6:0][1:0] skew_stage;
+
+for (genvar b = 0; b < 7; b++) begin : g_skew_probe
+  assign skew_stage[0][b] = dut.u_tile0.u_ingress0.u_fifo.g_sync[b].u_write_gray_sync.stage;
+  assign skew_stage[1][b] = dut.u_tile0.u_ingress1.u_fifo.g_sync[b].u_write_gray_sync.stage;
+  assign skew_stage[2][b] = dut.u_tile0.u_ingress2.u_fifo.g_sync[b].u_write_gray_sync.stage;
+  assign skew_stage[3][b] = dut.u_tile0.u_ingress3.u_fifo.g_sync[b].u_write_gray_sync.stage;
+end
+
+task automatic skew_expect(int line, int bit_index, logic [1:0] stage, string when);
+  if (skew_stage[line][bit_index] !== stage) begin
+    fail($sformatf("line %0d, bit %0d of the write pointer synchronizer %s: stages %b, expected %b", line, bit_index,
+                   when, skew_stage[line][bit_index], stage));
+    finish_run();
+  end
+endtask
+`endif
+
+// skew_value holds the deposit, since a force takes no automatic variable
+task automatic skew_put(int line, int bit_index);
+  case (8 * line + bit_index)
+    8: `deposit_register(dut.u_tile0.u_ingress1.u_fifo.g_sync[0].u_write_gray_sync.stage, skew_value)
+    9: `deposit_register(dut.u_tile0.u_ingress1.u_fifo.g_sync[1].u_write_gray_sync.stage, skew_value)
+    10: `deposit_register(dut.u_tile0.u_ingress1.u_fifo.g_sync[2].u_write_gray_sync.stage, skew_value)
+    11: `deposit_register(dut.u_tile0.u_ingress1.u_fifo.g_sync[3].u_write_gray_sync.stage, skew_value)
+    12: `deposit_register(dut.u_tile0.u_ingress1.u_fifo.g_sync[4].u_write_gray_sync.stage, skew_value)
+    13: `deposit_register(dut.u_tile0.u_ingress1.u_fifo.g_sync[5].u_write_gray_sync.stage, skew_value)
+    14: `deposit_register(dut.u_tile0.u_ingress1.u_fifo.g_sync[6].u_write_gray_sync.stage, skew_value)
+    24: `deposit_register(dut.u_tile0.u_ingress3.u_fifo.g_sync[0].u_write_gray_sync.stage, skew_value)
+    25: `deposit_register(dut.u_tile0.u_ingress3.u_fifo.g_sync[1].u_write_gray_sync.stage, skew_value)
+    26: `deposit_register(dut.u_tile0.u_ingress3.u_fifo.g_sync[2].u_write_gray_sync.stage, skew_value)
+    27: `deposit_register(dut.u_tile0.u_ingress3.u_fifo.g_sync[3].u_write_gray_sync.stage, skew_value)
+    28: `deposit_register(dut.u_tile0.u_ingress3.u_fifo.g_sync[4].u_write_gray_sync.stage, skew_value)
+    29: `deposit_register(dut.u_tile0.u_ingress3.u_fifo.g_sync[5].u_write_gray_sync.stage, skew_value)
+    30: `deposit_register(dut.u_tile0.u_ingress3.u_fifo.g_sync[6].u_write_gray_sync.stage, skew_value)
+    default: fail($sformatf("no deposit for bit %0d of line %0d's write pointer synchronizer", bit_index, line));
+  endcase
+endtask
+
+// The port samples the eop word at one line edge, and the die-edge register, the framer and the
+// end record's write take one line edge each after it. The first core edge after the write loads
+// the changed bit into the first stage, and the deposit follows at the falling edge. A core edge
+// within SKEW_MARGIN_NS of the write leaves that capture to the simulator's order of events, so
+// the round makes no deposit and is run again. A deposit one cycle later would find the new bit
+// in the second stage too and move the synchronized pointer back.
+task automatic skew_late(int line, int udp_length, output bit made);
+  longint unsigned pointer;
+  logic [6:0] old_gray;
+  logic [6:0] new_gray;
+  int bit_index;
+  logic old_bit;
+  realtime write_time;
+  realtime gap;
+
+  pointer = skew_writes[line] + body_words(udp_length) + 1;
+  old_gray = skew_gray(pointer);
+  new_gray = skew_gray(pointer + 1);
+  bit_index = 0;
+  for (int b = 0; b < 7; b++)
+    if (old_gray[b] != new_gray[b])
+      bit_index = b;
+  old_bit = old_gray[bit_index];
+
+  do
+    @(posedge clk_line);
+  while (!(line_valid[line] && line_eop[line]));
+  repeat (3) @(posedge clk_line);
+  write_time = $realtime;
+  @(posedge clk_core);
+  gap = $realtime - write_time;
+  made = gap >= SKEW_MARGIN_NS && gap <= core_period_ns - SKEW_MARGIN_NS;
+  if (!made) begin
+    $display("report_crossing_skew: the core edge came %0.0f ps after line %0d's end record was written, %s",
+             1000.0 * gap, line, "so the round runs again");
+    return;
+  end
+  @(negedge clk_core);
+
+`ifndef NETLIST_BENCH
+  if (skew_pointer[line] !== 7'(pointer + 1)) begin
+    fail($sformatf("line %0d's end record: write pointer %0d, expected %0d", line, skew_pointer[line],
+                   7'(pointer + 1)));
+    finish_run();
+  end
+  skew_expect(line, bit_index, {old_bit, !old_bit}, "before the deposit");
+`endif
+  skew_value = {old_bit, old_bit};
+  skew_put(line, bit_index);
+
+  // the new bit goes through one core cycle late
+`ifndef NETLIST_BENCH
+  @(negedge clk_core);
+  skew_expect(line, bit_index, {old_bit, !old_bit}, "a cycle after the deposit");
+  @(negedge clk_core);
+  skew_expect(line, bit_index, {!old_bit, !old_bit}, "two cycles after the deposit");
+`endif
+endtask
+
+// Variants 0 and 1 are the rounds of report_order_late_first with path 1's or path 3's crossing
+// late: path 1, the spare, writes the hash, path 3 counts one mismatch, and path 0, the first
+// copy ending last, matches. In variant 2 path 1 brings the first copy with line_valid low for
+// four line cycles after word 7, and path 0 starts four line cycles later with another body, so
+// both end in one line cycle and path 0 counts the mismatch.
+task automatic skew_round(int variant, int udp_length, output bit made);
+  string name;
+  int late_line;
+  int odd_line;
+  logic [LINES-1:0] used;
+
+  @(posedge clk_line);
+  if (variant < 2) begin
+    late_line = (variant == 0) ? 1 : 3;
+    odd_line = 3;
+    used = 4'b1011;
+    add_frame(0, 0, 0, report_next, udp_length, END_CLEAN, 0, FAULT_NONE, 8, 4);
+    add_frame(0, 1, 0, report_next, udp_length);
+    add_frame(0, 3, 0, report_next, udp_length, END_CLEAN, 7);
+    name = $sformatf("%0d-word copies on paths 0, 1 and 3, path 0 first ending last, path 3 differing",
+                     frame_words(udp_length));
+  end else begin
+    late_line = 1;
+    odd_line = 0;
+    used = 4'b0011;
+    add_frame(0, 1, 0, report_next, udp_length, END_CLEAN, 0, FAULT_NONE, 8, 4);
+    add_idle(0, 0, 4);
+    add_frame(0, 0, 0, report_next, udp_length, END_CLEAN, 7);
+    name = $sformatf("%0d-word copies on paths 0 and 1 ending together, path 1 first, path 0 differing",
+                     frame_words(udp_length));
+  end
+  skew_late(late_line, udp_length, made);
+  report_check({name, made ? $sformatf(", path %0d's crossing late", late_line) : ""}, odd_line);
+
+  for (int l = 0; l < line_total; l++)
+    if (used[l])
+      skew_count(l, udp_length);
+  report_next++;
+endtask
+
+task automatic test_report_crossing_skew();
+  string variants[3] = '{"path 1's crossing late", "path 3's crossing late", "the first copy's crossing late"};
+  int lengths[8] = '{31, 42, 38, 46, 34, 40, 36, 44};
+  int wrong_start;
+  int rounds;
+  int tries;
+  bit made;
+
+  report_begin();
+  for (int l = 0; l < line_total; l++) begin
+    skew_writes[l] = 0;
+    skew_count(l, MIN_UDP_LENGTH);
+  end
+
+  foreach (variants[v]) begin
+    wrong_start = report_wrong;
+    rounds = 0;
+    foreach (lengths[i]) begin
+      tries = 0;
+      do begin
+        skew_round(v, lengths[i], made);
+        tries++;
+      end while (!made && tries < SKEW_TRIES);
+      if (!made)
+        fail($sformatf("%s: no deposit in %0d tries", variants[v], tries));
+      rounds += tries;
+    end
+    $display("report_crossing_skew: %0d of %0d rounds with %s counted the mismatch on the wrong line",
+             report_wrong - wrong_start, rounds, variants[v]);
+  end
+endtask
+
 // end reports behind held runs
 // Several sessions hold runs up to the reserve rule, and their fillers arrive on lines 0 and 1
 // (or 0 to 2) in one line cycle, so that each run after the first waits for the lookup of the
@@ -1555,6 +1754,7 @@ task automatic review_open_test(input string name, output bit found);
     "latency_pause": test_latency_pause();
     "report_order_bad_first": test_report_order_bad_first();
     "report_order_late_first": test_report_order_late_first();
+    "report_crossing_skew": test_report_crossing_skew();
     "report_lag": test_report_lag();
     "id_write_run": test_id_write_run();
     "gap_timer_exact": test_gap_timer_exact();
