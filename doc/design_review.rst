@@ -311,5 +311,23 @@ directed runs that failed on release 1.4's RTL and pass on release 1.5.
 |     |          | late.                                        |                                        |                                |
 +-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
 
+Fault found in release 1.5
+--------------------------
+
+One fault remained in release 1.5's fix of F2. Its directed run makes one line's pointer
+crossing resolve a core cycle late, fails on release 1.5's RTL and passes on release 1.6.
+
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+| Id  | Severity | Failing case                                 | Fix                                    | Covered by                     |
++=====+==========+==============================================+========================================+================================+
+| F5  | serious  | Each end report was timed from the cycle in  | The tile crosses a two-bit Gray line   | report_crossing_skew           |
+|     |          | which its own line's synchronized write      | time once for all lines, and each      |                                |
+|     |          | pointer passed the end record. Copies that   | report is timed from the cycle in      |                                |
+|     |          | ended in one line cycle reached the table a  | which that crossing shows the line     |                                |
+|     |          | cycle apart when their crossings resolved in | cycle of its end record's write.       |                                |
+|     |          | different cycles, so a spare or the first    |                                        |                                |
+|     |          | copy could count another line's mismatch.    |                                        |                                |
++-----+----------+----------------------------------------------+----------------------------------------+--------------------------------+
+
 Noted, not a fault: hold repair on the fake SRAMs' inputs (about 50 ps at every corner)
 adds several thousand buffers per tile, which count among the placed cells.

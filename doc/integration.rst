@@ -377,9 +377,6 @@ finding of the design review in the RTL and lays out both levels again. The open
   closed with ``out_error``. This happens when the other lines lag by more than one
   frame, when the first copy released a run, and when the reserve rule left no room.
   The book builder must then recover the number by other means.
-* Copies that end in one line cycle reach the sequence table in one core cycle in
-  simulation. Each line's FIFO write pointer passes its own synchronizer, so in silicon
-  such copies can arrive one core cycle apart, and they are then served in that order.
 * The tile keeps the outline fixed at RTL freeze, and the routed tile fills 55.86% of its
   core against the 53% that set the outline.
 * Flat timing reads 102.5 ps of clk_core skew through both levels at SS against 100 ps

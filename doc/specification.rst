@@ -128,8 +128,8 @@ Clocks and modes
 +--------------+--------------+----------+--------------------------+-----------------------------+
 
 The core clock is three times the line word rate. The two clocks are asynchronous.
-Every crossing is a Gray-coded FIFO pointer or a flag through a two-stage
-``sync_bit``, or a reset through a three-stage ``sync_reset``.
+Every crossing is a Gray-coded FIFO pointer, the tile's two-bit Gray line time or a flag
+through a two-stage ``sync_bit``, or a reset through a three-stage ``sync_reset``.
 
 The functional mode is ``func``. In the ``shift`` mode both clock ports run at 100 MHz
 (10 ns) under the same clock names and ``scan_en`` is 1. Capture uses the functional
@@ -538,12 +538,17 @@ mask bit is set, a late copy's latency is recorded, and a clean copy either writ
 hash (when none is valid) or is compared with it. A difference is a mismatch event on
 the compared copy's line.
 
-End reports reach the table in the order in which the copies end on their lines. Each
-ingress stamps the core cycle in which an end record becomes readable in its FIFO, and
-its report reaches the table 32 core cycles later, so copies that end in the same line
-cycle reach it in the same cycle. With the engine's answer bound, an ingress reads an end
-record at most 20 core cycles after it becomes readable, within the 28 that the delay
-absorbs. Operations on one slot are served in order of arrival.
+End reports reach the table in the order in which the copies end on their lines. The
+tile counts line cycles in a two-bit Gray line time on ``clk_line``, which crosses into
+``clk_core`` once for all four lines. Each ingress records the line time of the edge that
+writes an end record into its FIFO, and the report reaches the table 32 core cycles after
+the crossed line time first shows that value. Copies that end in the same line cycle
+therefore reach the table in the same cycle, whichever core cycle each line's own pointer
+crossing resolves in. The two crossings resolve at most one core cycle apart, so a report
+leaves 31 to 33 core cycles after its end record becomes readable. With the engine's
+answer bound, an ingress reads an end record at most 20 core cycles after it becomes
+readable, within the 27 that the delay absorbs. Operations on one slot are served in
+order of arrival.
 A slot initialization is served before any end report of the same cycle. End reports of
 the same slot in the same cycle are served first copy first, then in increasing line
 order, and a hash write is
@@ -779,8 +784,9 @@ clocked at the leaves' insertion delay and never from an early branch, with at m
 few gates before the clock gate. Their timing at the budgeted insertion is given under
 Clock structure.
 
-Only the reset and pointer synchronizers, the enable flip-flops, the line activity
-flags on ``clk_line`` and the tile's hold counter run on ungated clocks. Synthesis adds
+Only the reset, pointer and line-time synchronizers, the enable flip-flops, the line
+activity flags and the line time on ``clk_line``, the tile's hold counter and the line
+time's tick counter run on ungated clocks. Synthesis adds
 register-level gates below the roots, so that at least 92% of
 flip-flops sit behind a gate. Every SRAM enable is low whenever its unit has no work.
 A quiet line wakes in about six core cycles, against the 192 core cycles that its

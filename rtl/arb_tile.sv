@@ -186,6 +186,43 @@ module arb_tile import arb_pkg::*; (
     );
   end
 
+  // Line time, a Gray count of line cycles that crosses once for all lines. End reports are timed
+  // from it, so copies that end at one line edge report in one core cycle even when the lines'
+  // own pointer crossings resolve in different cycles.
+  logic [1:0] line_time;
+  logic [1:0] line_time_core;
+  logic [1:0] line_time_seen;
+  logic line_tick;
+  logic [2:0] line_tick_age;
+
+  always_ff @(posedge clk_line) begin
+    if (reset_line_side)
+      line_time <= 2'b00;
+    else
+      line_time <= {line_time[0], ~line_time[1]};
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_time
+    sync_bit #(.STAGES(2)) u_sync_time (
+      .clk(clk_core),
+      .rst(reset_core_side),
+      .d(line_time[b]),
+      .q(line_time_core[b])
+    );
+  end
+
+  assign line_tick = line_time_core != line_time_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core_side) begin
+      line_time_seen <= 2'b00;
+      line_tick_age <= 3'd0;
+    end else begin
+      line_time_seen <= line_time_core;
+      line_tick_age <= line_tick ? 3'd1 : line_tick_age + 3'(line_tick_age != 3'd7);
+    end
+  end
+
   // Tile root gate. Its enable stays up for three cycles after the last work
   // so that the registered pulses at the ports return to zero.
   assign tile_wake = (|core_busy) || (|line_active_core) || engine_busy || table_busy || body_busy
@@ -239,6 +276,10 @@ module arb_tile import arb_pkg::*; (
     .rst_line_side(reset_line_side),
     .rst_core_side(reset_core_side),
     .core_reset(core_reset_core),
+    .line_time(line_time),
+    .line_time_core(line_time_core),
+    .line_tick(line_tick),
+    .line_tick_age(line_tick_age),
     .line_valid(line_valid[0]),
     .line_sop(line_sop[0]),
     .line_eop(line_eop[0]),
@@ -290,6 +331,10 @@ module arb_tile import arb_pkg::*; (
     .rst_line_side(reset_line_side),
     .rst_core_side(reset_core_side),
     .core_reset(core_reset_core),
+    .line_time(line_time),
+    .line_time_core(line_time_core),
+    .line_tick(line_tick),
+    .line_tick_age(line_tick_age),
     .line_valid(line_valid[1]),
     .line_sop(line_sop[1]),
     .line_eop(line_eop[1]),
@@ -341,6 +386,10 @@ module arb_tile import arb_pkg::*; (
     .rst_line_side(reset_line_side),
     .rst_core_side(reset_core_side),
     .core_reset(core_reset_core),
+    .line_time(line_time),
+    .line_time_core(line_time_core),
+    .line_tick(line_tick),
+    .line_tick_age(line_tick_age),
     .line_valid(line_valid[2]),
     .line_sop(line_sop[2]),
     .line_eop(line_eop[2]),
@@ -392,6 +441,10 @@ module arb_tile import arb_pkg::*; (
     .rst_line_side(reset_line_side),
     .rst_core_side(reset_core_side),
     .core_reset(core_reset_core),
+    .line_time(line_time),
+    .line_time_core(line_time_core),
+    .line_tick(line_tick),
+    .line_tick_age(line_tick_age),
     .line_valid(line_valid[3]),
     .line_sop(line_sop[3]),
     .line_eop(line_eop[3]),

@@ -8,6 +8,10 @@ module line_ingress import arb_pkg::*; #(
   input  logic rst_line_side,
   input  logic rst_core_side,
   input  logic core_reset,
+  input  logic [1:0] line_time,
+  input  logic [1:0] line_time_core,
+  input  logic line_tick,
+  input  logic [2:0] line_tick_age,
   input  logic line_valid,
   input  logic line_sop,
   input  logic line_eop,
@@ -100,6 +104,15 @@ module line_ingress import arb_pkg::*; #(
   );
 
   assign capture_busy = word_valid || record_pending;
+
+  // line time after the edge that writes an end record, read on the core side once the
+  // synchronized write pointer has passed that record
+  logic [1:0] end_cycle;
+
+  always_ff @(posedge clk_line_gated) begin
+    if (push && push_end)
+      end_cycle <= {line_time[0], ~line_time[1]};
+  end
 
   // clock crossing
   logic fifo_empty;
@@ -457,23 +470,32 @@ module line_ingress import arb_pkg::*; #(
   assign req_empty = body_empty;
   assign req_ts = frame_ts;
 
-  // End reports leave END_DELAY core cycles after their end record became readable, so the
-  // reports of one line cycle reach the table together and in line order after each ingress
-  // has waited for its answer. A lag of up to END_DELAY - 4 cycles at the end record is
-  // absorbed. The answer comes at most 24 cycles after word 6 is readable (four passes ahead and
-  // at most nine cycles of run lookups), which leaves a lag of at most 20 cycles at the end
-  // record of a minimum frame. End records become readable at least 17 core cycles apart, so
-  // two timers suffice, and a report held in S_FINISH for the previous one never delays the
-  // next word 6 while END_DELAY stays below 35.
+  // End reports leave END_DELAY core cycles after the tile's shared line time showed the line
+  // cycle in which their end record was written, so the reports of one line cycle reach the
+  // table together and in line order after each ingress has waited for its answer, whichever
+  // cycle each line's own pointer crossing resolves in. That crossing and the shared one resolve
+  // at most a cycle apart, so a timer starts at most one cycle before or after its end record
+  // becomes readable, and a lag of up to END_DELAY - 5 cycles at the end record is absorbed. The
+  // answer comes at most 24 cycles after word 6 is readable (four passes ahead and at most nine
+  // cycles of run lookups), which leaves a lag of at most 20 cycles at the end record of a
+  // minimum frame. End records become readable at least 17 core cycles apart, so two timers
+  // suffice, and a report held in S_FINISH for the previous one never delays the next word 6
+  // while END_DELAY stays below 34.
   localparam int END_DELAY = 32;
   localparam int WAIT_BITS = $clog2(END_DELAY);
   localparam int NUMBER_BITS = TAG_BITS + WINDOW_BITS;
 
   logic [1:0] timer_valid;
+  logic [1:0] timer_armed;
   logic [WAIT_BITS-1:0] timer_wait [2];
   logic [1:0] timer_valid_next;
+  logic [1:0] timer_armed_next;
   logic [WAIT_BITS-1:0] timer_wait_next [2];
   logic timer_push;
+  logic push_armed;
+  logic [WAIT_BITS-1:0] push_wait;
+  logic end_shown;
+  logic end_coming;
   logic head_drop;
   logic tail_drop;
   logic silent_end;
@@ -500,21 +522,34 @@ module line_ingress import arb_pkg::*; #(
   assign tail_drop = rst_core_side || (report_ready && silent_end);
   assign timer_push = (arrival_end && !rst_core_side) || cut_report;
 
+  // An end record's timer counts from the core cycle in which the shared line time first showed
+  // its line cycle. If that is still to come, the timer waits armed for the next tick.
+  assign end_shown = line_time_core == end_cycle;
+  assign end_coming = line_time_core == {~end_cycle[0], end_cycle[1]};
+  assign push_armed = arrival_end && end_coming;
+  assign push_wait = WAIT_BITS'(END_DELAY - 1)
+                   - ((arrival_end && end_shown && !line_tick) ? WAIT_BITS'(line_tick_age) : '0);
+
   always_comb begin
-    for (int t = 0; t < 2; t++)
-      timer_wait_next[t] = timer_wait[t] - WAIT_BITS'(timer_wait[t] != '0);
+    for (int t = 0; t < 2; t++) begin
+      timer_wait_next[t] = timer_wait[t] - WAIT_BITS'((timer_wait[t] != '0) && !timer_armed[t]);
+      timer_armed_next[t] = timer_armed[t] && !line_tick;
+    end
     timer_valid_next = timer_valid & {!tail_drop, 1'b1};
     if (head_drop) begin
       timer_valid_next = {1'b0, timer_valid_next[1]};
+      timer_armed_next = {1'b0, timer_armed_next[1]};
       timer_wait_next[0] = timer_wait_next[1];
     end
     if (timer_push) begin
       if (timer_valid_next[0]) begin
         timer_valid_next[1] = 1'b1;
-        timer_wait_next[1] = WAIT_BITS'(END_DELAY - 1);
+        timer_armed_next[1] = push_armed;
+        timer_wait_next[1] = push_wait;
       end else begin
         timer_valid_next[0] = 1'b1;
-        timer_wait_next[0] = WAIT_BITS'(END_DELAY - 1);
+        timer_armed_next[0] = push_armed;
+        timer_wait_next[0] = push_wait;
       end
     end
   end
@@ -522,11 +557,13 @@ module line_ingress import arb_pkg::*; #(
   always_ff @(posedge clk_core_gated) begin
     if (core_reset) begin
       timer_valid <= 2'b00;
+      timer_armed <= 2'b00;
       report_ready <= 1'b0;
       copy_open <= 1'b0;
       done_valid <= 1'b0;
     end else begin
       timer_valid <= timer_valid_next;
+      timer_armed <= timer_armed_next;
       timer_wait <= timer_wait_next;
       done_valid <= report_fire;
 
@@ -609,6 +646,10 @@ module line_ingress import arb_pkg::*; #(
     !finish || (timer_valid[0] && (timer_wait[0] != '0)));
   timers_enough: assert property (@(posedge clk_core_gated) disable iff (rst_core_side !== 1'b0 || !checks_armed)
     !arrival_end || !timer_valid[1] || head_drop || tail_drop);
+
+  // the line's own pointer crossing and the shared line time resolve at most a cycle apart
+  end_in_reach: assert property (@(posedge clk_core_gated) disable iff (rst_core_side !== 1'b0 || !checks_armed)
+    !arrival_end || end_coming || (end_shown && (line_tick || (line_tick_age <= 3'd2))));
 
   // A request that the engine holds when a line reset starts is answered within the reset,
   // since the answer comes at most 24 cycles after word 6 and the reset lasts 28, so no answer

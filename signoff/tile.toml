@@ -106,6 +106,16 @@ from = ["line_active*"]
 reason = "line activity flags for the tile root gate, one bit each"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["line_time"]
+reason = "line time that times the end reports, two bits in Gray code through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress*.end_cycle"]
+reason = "line time of each line's last end record, read on clk_core only when the synchronized write pointer passes that record"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_line_n"]
 modes = ["func"]
