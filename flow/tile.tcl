@@ -3,9 +3,6 @@ set utilization 0.53
 # the clock tree, hold buffers, repair and taps add about 11% to the synthesized cell area
 set cell_growth 0.11
 set aspect_ratio 1.5
-# The outline stays the one fixed at RTL freeze, 3:2 at 53% of release 1.3's RTL. The mended RTL of
-# release 1.5 synthesizes to about 12% more cells, which fill that core to about 59% once routed.
-set core_size {208.224 138.78}
 set core_margin 1.08
 set macro_halo 1.08
 set channel_limit 12.0

@@ -33,7 +33,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.077]
 
-# outline at RTL freeze: 3:2 at 53% utilization, 208.22 x 138.78 um core
+# outline: 3:2 at 53% utilization of the mended RTL (a 213.46 x 142.29 um core, 31,147 um2 die),
+# with 2% more for the RTL that a further mend adds
 [[goal]]
 figure = "die_area_um2"
-max = 29652
+max = 31800

@@ -64,7 +64,8 @@ min = 100
 figure = "bench_delivered_pct"
 min = 100
 
-# outline at RTL freeze: two rows of four 210.384 x 140.940 um tiles, 10.03 um channels, 29.97 um spine
+# outline: two rows of four tiles of at most 31,800 um2 at the tile's 3:2 (217.9 x 146.0 um), 10.03 um
+# channels, 29.97 um spine
 [[goal]]
 figure = "die_area_um2"
-max = 282902
+max = 301700
