@@ -246,13 +246,15 @@ foreach entry $slow_clocks {
     incr resized_clocks
 }
 
-# a buffer beside the driver for each slow clock buffer input
+# A buffer for each slow clock buffer input, in the driver's row and halfway to the inputs in x, so
+# that a long run is cut in two. At the inputs' own x its input took the whole run (101.8 ps, P20c).
 set split_clocks 0
 foreach entry $slow_inputs {
     lassign $entry net driver terms
     set dbu [$block getDbUnitsPerMicron]
-    lassign [$driver getLocation] - y
+    lassign [$driver getLocation] driver_x y
     set x [expr {[tcl::mathop::+ {*}[lmap term $terms { lindex [[$term getInst] getLocation] 0 }]] / double([llength $terms])}]
+    set x [expr {($x + $driver_x) / 2.0}]
     set pins [lmap term $terms { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
     set name eco_clock_split_$split_clocks
     set released [list $net {*}[lmap term $terms { $term getInst }]]

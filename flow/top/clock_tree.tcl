@@ -32,6 +32,39 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -max_skew $clock_skew_limit -distance_between_buffers $clock_buffer_distance -apply_ndr none
 
+# A point in a channel, over a tile or in a counter's box has no free row, and the legalizer took such
+# a buffer up to 154 um away into an edge strip (P20a). The point moves to the nearest row of the spine
+# or an edge strip that spans its x, since the short rows at a channel's mouth lie under the tiles'
+# halos, and then out of any box.
+proc row_point {x y} {
+    global block dbu
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] - [$box xMin] < 100 * $dbu} continue
+        if {$x * $dbu < [$box xMin] || $x * $dbu >= [$box xMax]} continue
+        set y0 [expr {double([$box yMin]) / $dbu}]
+        set y1 [expr {double([$box yMax]) / $dbu}]
+        set near [expr {min(max($y, $y0), $y1)}]
+        if {$best eq "" || abs($near - $y) < abs([lindex $best 1] - $y)} { set best [list $x $near] }
+    }
+    if {$best eq ""} { return [list $x $y] }
+    lassign $best x y
+
+    # the legalizer keeps other cells out of the counters' boxes
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            set x0 [expr {double([$box xMin]) / $dbu}]
+            set x1 [expr {double([$box xMax]) / $dbu}]
+            set y0 [expr {double([$box yMin]) / $dbu}]
+            set y1 [expr {double([$box yMax]) / $dbu}]
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 - 1.0 : $x1 + 1.0}]
+        }
+    }
+    return [list $x $y]
+}
+
 # A repeater halves each run of the register trees along the spine or an edge strip that is longer than
 # the builder's distance, which it gives up on where the rowless channels between the tiles lie. The runs
 # across the channels stay whole.
@@ -55,6 +88,7 @@ foreach net [$block getNets] {
         set pins [lmap sink $sinks { string cat [[[lindex $sink 0] getInst] getName] / [[[lindex $sink 0] getMTerm] getName] }]
         set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]) / 2.0}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
+        lassign [row_point $x $y] x y
         insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [get_pins $pins] -location [list $x $y] \
             -buffer_name clock_repeater_$repeaters -net_name clock_repeater_${repeaters}_net
         incr repeaters
@@ -89,6 +123,7 @@ foreach inst [$block getInsts] {
         set share [expr {min(1.0, $clock_gate_buffer_reach / $distance)}]
         set x [expr {$gate_x + ($mean_x - $gate_x) * $share}]
         set y [expr {$gate_y + ($mean_y - $gate_y) * $share}]
+        lassign [row_point $x $y] x y
         insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $pins] -location [list $x $y] \
             -buffer_name gate_repeater_$gate_buffers -net_name gate_repeater_${gate_buffers}_net
         incr gate_buffers
@@ -107,8 +142,34 @@ proc fix_on_site {inst x y} {
     set site [[$row getSite] getWidth]
     set width [[$inst getMaster] getWidth]
     set site_x [expr {[$box xMin] + round(($x * $dbu - $width / 2.0 - [$box xMin]) / $site) * $site}]
+
+    # step east past taps and cells fixed earlier in the row
+    global fixed_spans
+    if {![info exists fixed_spans]} {
+        set fixed_spans {}
+        foreach other [$block getInsts] {
+            if {[$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+            set other_box [$other getBBox]
+            dict lappend fixed_spans [$other_box yMin] [list [$other_box xMin] [$other_box xMax]]
+        }
+    }
+    set row_y0 [$box yMin]
+    set spans [expr {[dict exists $fixed_spans $row_y0] ? [dict get $fixed_spans $row_y0] : {}}]
+    set clear 0
+    while {!$clear} {
+        set clear 1
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$site_x < $x1 && $x0 < $site_x + $width} {
+                set site_x [expr {[$box xMin] + int(ceil(double($x1 - [$box xMin]) / $site)) * $site}]
+                set clear 0
+            }
+        }
+    }
+    dict lappend fixed_spans $row_y0 [list $site_x [expr {$site_x + $width}]]
+
     $inst setOrient [$row getOrient]
-    $inst setLocation $site_x [$box yMin]
+    $inst setLocation $site_x $row_y0
     $inst setPlacementStatus FIRM
 }
 
@@ -273,7 +334,7 @@ foreach clock $clocks {
         $delayed [join [lmap need $needs { format %+.1f $need }] /] $target $worst]
 }
 
-# useful skew for the output stage
+# useful skew for the output stage and the host's reply entries
 # out_ready's budget counts from the late clock of the register nearest the mean arrival at the top's
 # registers, and its capture from the output stage's early clock, 88 ps apart after routing. The eight
 # packers' beat buses and the registered take hold the stage about 300 um from the west edge, so out_ready
@@ -281,9 +342,11 @@ foreach clock $clocks {
 # pins, which no repair had worked on, kept 6 ps (P19 trials). Each leaf net of such a group gets a
 # clock_lag_buffer for the group's registers, a level at a time, until the group's mean arrival at the
 # slow corner is its lag after the mean of all the top's registers or clock_lag_levels are in, and the
-# repairs below then work on the outputs. Three levels took the stage's latest register to 598 ps at
-# SS after routing, past the 595 ps of insertion and 100 ps of skew through both levels, so two are
-# allowed.
+# repairs below then work on the outputs. The host's reply entries take the tiles' cfg_rdata and cfg_ack
+# from up to 600 um away, and the tiles of the 53% outline drive them 27 ps later and 20 ps further
+# (-37.9 ps after the ECO stage in P20b). A buffer that takes a leaf net's latest register past
+# clock_lag_ceiling after that mean is taken out again, since the early leaf nets bound out_ready and
+# the late ones bound the skew through both levels (one level on every leaf net gave 102.5 ps in P19).
 proc group_mean {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [clock_midpoint [get_pins $pin] slow]}] }
@@ -303,6 +366,7 @@ foreach {pattern lag} $clock_lags {
     set target [expr {$register_mean + $lag}]
     set start [group_mean $group_pins]
     set levels 0
+    set group_buffers {}
     while {[group_mean $group_pins] < $target && $levels < $clock_lag_levels} {
         dict for {net pins} $group_nets {
             set xs {}
@@ -314,21 +378,36 @@ foreach {pattern lag} $clock_lags {
             }
             set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            set name clock_lag_[llength $chain_cells]
+            lassign [row_point $x $y] x y
+            set name clock_lag_[expr {[llength $chain_cells] + [llength $group_buffers]}]
             set inst [insert_buffer -buffer_cell $clock_lag_buffer -load_pins [get_pins $pins] -location [list $x $y] \
                 -buffer_name $name -net_name ${name}_net]
             set inst [$block findInst [get_full_name $inst]]
             $inst rename $name
             [[$inst findITerm Y] getNet] rename ${name}_net
-            lappend chain_cells $name
+            lappend group_buffers $name
         }
         incr levels
         estimate_parasitics -placement
     }
+    set removed {}
+    foreach name $group_buffers {
+        set latest [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets ${name}_net] -filter "direction == input"] {
+            clock_midpoint $pin slow
+        }]]
+        if {$latest > $register_mean + $clock_lag_ceiling} { lappend removed $name }
+    }
+    if {[llength $removed] > 0} {
+        remove_buffers {*}$removed
+        estimate_parasitics -placement
+    }
+    foreach name $group_buffers {
+        if {$name ni $removed} { lappend chain_cells $name }
+    }
     set arrivals [lmap pin $group_pins { clock_midpoint [get_pins $pin] slow }]
-    puts [format "clock: %s %d registers on %d leaf nets, %d lag levels, slow mean %.1f to %.1f ps against %.1f, latest %.1f ps" \
-        $pattern [llength $group_pins] [dict size $group_nets] $levels $start [group_mean $group_pins] $target \
-        [tcl::mathfunc::max {*}$arrivals]]
+    puts [format "clock: %s %d registers on %d leaf nets, %d lag levels, %d buffers over the ceiling taken out, slow mean %.1f to %.1f ps against %.1f, latest %.1f ps" \
+        $pattern [llength $group_pins] [dict size $group_nets] $levels [llength $removed] $start [group_mean $group_pins] \
+        $target [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # the chain sits beside its root, which may be a row edge, so the legalizer gets to move it

@@ -41,8 +41,10 @@ set counter_fill 0.15
 # clock_lag_levels delay cells on their leaf nets: pattern and lag in ps
 set clock_lags {
     u_arbiter.* 40.0
+    u_host.entry_data* 30.0
 }
 set clock_lag_levels 1
+set clock_lag_ceiling 40.0
 set clock_lag_buffer BUFx12_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DHL* DLL*}
 set signal_layers M2-M7
