@@ -144,9 +144,10 @@ proc slow_clock_drivers {} {
 
 # Clock buffer inputs over sign-off's clock-path slew limit at SS, each with its driver. A run of the
 # top's clk_line tree from the spine over a tile to an edge strip, 215 um from the root's BUFx24, read
-# 108 ps there (P19 trials), and no larger buffer exists. Such an input gets a buffer of its own at the
-# corner of the run nearest the driver's rows, level with the driver and in line with the inputs, so that
-# the run over the tile starts at a driver with no other load (a buffer beside the root left 103 ps).
+# 108 ps there (P19 trials), and no larger buffer exists. Where the driver has other loads, the slow
+# inputs get a buffer of their own in the driver's row. Where they are its only loads, the run itself is
+# too long (113.8 ps over 180 um from the spine's bottom row to the north strip, P20d), and the buffer
+# stands where the driver's rows end towards the inputs, so that the run without rows is all it drives.
 set clock_path_slew 98.0
 proc slow_clock_inputs {} {
     global clock_path_slew
@@ -164,8 +165,8 @@ proc slow_clock_inputs {} {
             set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
             if {[get_property $pin slew_max] > $clock_path_slew} { lappend slow $term }
         }
-        if {$driver ne "" && [llength $slow] > 0 && [llength $slow] < [llength [$net getITerms]] - 1} {
-            lappend found [list $net $driver $slow]
+        if {$driver ne "" && [llength $slow] > 0} {
+            lappend found [list $net $driver $slow [expr {[llength $slow] == [llength [$net getITerms]] - 1}]]
         }
     }
     return $found
@@ -246,15 +247,35 @@ foreach entry $slow_clocks {
     incr resized_clocks
 }
 
-# A buffer for each slow clock buffer input, in the driver's row and halfway to the inputs in x, so
-# that a long run is cut in two. At the inputs' own x its input took the whole run (101.8 ps, P20c).
+# A buffer for each slow clock buffer input, halfway to the inputs in x, so that a long run is cut in
+# two (at the inputs' own x its input took the whole run, 101.8 ps, P20c). With no other loads it moves
+# from the driver's row towards the inputs along the rows that span its x, up to the last one.
 set split_clocks 0
 foreach entry $slow_inputs {
-    lassign $entry net driver terms
+    lassign $entry net driver terms alone
     set dbu [$block getDbUnitsPerMicron]
     lassign [$driver getLocation] driver_x y
+    set input_y [expr {[tcl::mathop::+ {*}[lmap term $terms { lindex [[$term getInst] getLocation] 1 }]] / double([llength $terms])}]
     set x [expr {[tcl::mathop::+ {*}[lmap term $terms { lindex [[$term getInst] getLocation] 0 }]] / double([llength $terms])}]
     set x [expr {($x + $driver_x) / 2.0}]
+    if {$alone} {
+        set rows {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$x < [$box xMin] || $x >= [$box xMax]} continue
+            if {($input_y - $y) * ([$box yMin] - $y) < 0} continue
+            lappend rows [list [expr {abs([$box yMin] - $y)}] [$box yMin]]
+        }
+        set reach 0
+        foreach row [lsort -real -index 0 $rows] {
+            lassign $row distance row_y
+            if {$distance - $reach > [[$driver getMaster] getHeight]} break
+            set reach $distance
+            set last_y $row_y
+        }
+        if {[info exists last_y]} { set y $last_y }
+        unset -nocomplain last_y
+    }
     set pins [lmap term $terms { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
     set name eco_clock_split_$split_clocks
     set released [list $net {*}[lmap term $terms { $term getInst }]]

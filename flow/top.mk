@@ -93,8 +93,10 @@ $(T)/route.odb: $(T)/route.hash | $(T)/clock_tree.odb
 .SECONDARY: $(T)/route.def
 # the stage reads the worst ends within 0.5 ps of sign-off, and port paths up to 2.2 ps worse, so the aims
 # only cover the nets that its own edits change, which it times on estimates until sign-off extracts them
+# On the 53% tile a setup aim of 4 ps left the packers at -11.7 ps once the touched nets were routed
+# again (from -5.9 ps, P20d), and 12 ps gave +5.4 ps.
 $(T)/eco.hash $(T)/final.odb: ECO_HOLD_MARGIN = 4
-$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 4
+$(T)/eco.hash $(T)/final.odb: ECO_SETUP_MARGIN = 12
 $(T)/eco.hash $(T)/final.odb: ECO_SPEF_DIR = $(BUILD)/signoff/top-route/parasitics
 $(T)/final.odb: $(T)/eco.hash | $(T)/route.odb $(BUILD)/signoff/top-route/parasitics/SS.spef
 	$(TOP_REPAIR) LEVEL=top $(ECO) IN=$(T)/route.odb OUT=$@ $(PNR) flow/eco.tcl > $(T)/eco.log 2>&1

@@ -88,6 +88,18 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $removed row pieces removed from the channels"
 
+# The global placer does not see that the channels have no rows, and the legalizer then took the cells
+# that it put there up to 145 um into an edge strip, so that the vote's window counter ran through both
+# strips and the spine (-13.3 ps in flat timing of P20). Hard blockages keep the placer out of them.
+foreach upper {u_tile0 u_tile1 u_tile2} lower {u_tile4 u_tile5 u_tile6} {
+    foreach name [list $upper $lower] {
+        set box [[$block findInst $name] getBBox]
+        set next [[$block findInst [string replace $name end end [expr {[string index $name end] + 1}]]] getBBox]
+        odb::dbBlockage_create $block [$box xMax] [$box yMin] [$next xMin] [$box yMax]
+    }
+}
+puts "floorplan: [llength [$block getBlockages]] channel blockages"
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $tile_halo -halo_width_y $tile_halo
 

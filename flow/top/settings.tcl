@@ -74,8 +74,10 @@ set chain_buffer BUFx4_ASAP7_75t_L
 set chain_limit 24
 # Routing moves each register tree against the tiles by its own amount, from the placement estimate to
 # sign-off's parasitics. On the top rebuilt for 100 ps of clock slew clk_core came 7 ps later and clk_line
-# 28 ps earlier.
-set chain_routing_delay {clk_core 7 clk_line -28}
+# 28 ps earlier. The 53% tile's leaves come later in flat timing than its timing view gives, and clk_core's
+# register tree stood 22 ps before the tiles' mean at SS and 42 ps at FF (98.4 ps of skew at FF, P20), so
+# the chain now aims 15 ps past the mean.
+set chain_routing_delay {clk_core -15 clk_line -28}
 # delay cells that even out the routed trunk sides, tried in turn at both corners
 set trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
     HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
