@@ -36,90 +36,90 @@ name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 lib = { slow = "build/memory_views/fakeregfile_64x64.lib", typical = "build/memory_views/fakeregfile_64x64.lib", fast = "build/memory_views/fakeregfile_64x64.lib" }
 
-# Feed points are each bump's footprint on the M9 straps of its net, for the 873.882 x 323.730 um die.
+# Feed points are each bump's footprint on the M9 straps of its net, for the 895.590 x 330.750 um die.
 # flow/top/power_grid.tcl writes them to build/top/bumps.toml, and they are copied here from there.
 [power]
 sources.VDD = [
-    ["M9", 30.691, 36.865], ["M9", 35.691, 36.865], ["M9", 40.691, 36.865], ["M9", 30.691, 136.865],
-    ["M9", 35.691, 136.865], ["M9", 40.691, 136.865], ["M9", 30.691, 236.865], ["M9", 35.691, 236.865],
-    ["M9", 40.691, 236.865], ["M9", 80.691, 86.865], ["M9", 85.691, 86.865], ["M9", 90.691, 86.865],
-    ["M9", 80.691, 186.865], ["M9", 85.691, 186.865], ["M9", 90.691, 186.865], ["M9", 80.691, 286.865],
-    ["M9", 85.691, 286.865], ["M9", 90.691, 286.865], ["M9", 130.691, 36.865], ["M9", 135.691, 36.865],
-    ["M9", 140.691, 36.865], ["M9", 130.691, 136.865], ["M9", 135.691, 136.865], ["M9", 140.691, 136.865],
-    ["M9", 130.691, 236.865], ["M9", 135.691, 236.865], ["M9", 140.691, 236.865], ["M9", 180.691, 86.865],
-    ["M9", 185.691, 86.865], ["M9", 190.691, 86.865], ["M9", 180.691, 186.865], ["M9", 185.691, 186.865],
-    ["M9", 190.691, 186.865], ["M9", 180.691, 286.865], ["M9", 185.691, 286.865], ["M9", 190.691, 286.865],
-    ["M9", 230.691, 36.865], ["M9", 235.691, 36.865], ["M9", 240.691, 36.865], ["M9", 230.691, 136.865],
-    ["M9", 235.691, 136.865], ["M9", 240.691, 136.865], ["M9", 230.691, 236.865], ["M9", 235.691, 236.865],
-    ["M9", 240.691, 236.865], ["M9", 280.691, 86.865], ["M9", 285.691, 86.865], ["M9", 290.691, 86.865],
-    ["M9", 280.691, 186.865], ["M9", 285.691, 186.865], ["M9", 290.691, 186.865], ["M9", 280.691, 286.865],
-    ["M9", 285.691, 286.865], ["M9", 290.691, 286.865], ["M9", 330.691, 36.865], ["M9", 335.691, 36.865],
-    ["M9", 340.691, 36.865], ["M9", 330.691, 136.865], ["M9", 335.691, 136.865], ["M9", 340.691, 136.865],
-    ["M9", 330.691, 236.865], ["M9", 335.691, 236.865], ["M9", 340.691, 236.865], ["M9", 380.691, 86.865],
-    ["M9", 385.691, 86.865], ["M9", 390.691, 86.865], ["M9", 380.691, 186.865], ["M9", 385.691, 186.865],
-    ["M9", 390.691, 186.865], ["M9", 380.691, 286.865], ["M9", 385.691, 286.865], ["M9", 390.691, 286.865],
-    ["M9", 430.691, 36.865], ["M9", 435.691, 36.865], ["M9", 440.691, 36.865], ["M9", 430.691, 136.865],
-    ["M9", 435.691, 136.865], ["M9", 440.691, 136.865], ["M9", 430.691, 236.865], ["M9", 435.691, 236.865],
-    ["M9", 440.691, 236.865], ["M9", 480.691, 86.865], ["M9", 485.691, 86.865], ["M9", 490.691, 86.865],
-    ["M9", 480.691, 186.865], ["M9", 485.691, 186.865], ["M9", 490.691, 186.865], ["M9", 480.691, 286.865],
-    ["M9", 485.691, 286.865], ["M9", 490.691, 286.865], ["M9", 530.691, 36.865], ["M9", 535.691, 36.865],
-    ["M9", 540.691, 36.865], ["M9", 530.691, 136.865], ["M9", 535.691, 136.865], ["M9", 540.691, 136.865],
-    ["M9", 530.691, 236.865], ["M9", 535.691, 236.865], ["M9", 540.691, 236.865], ["M9", 580.691, 86.865],
-    ["M9", 585.691, 86.865], ["M9", 590.691, 86.865], ["M9", 580.691, 186.865], ["M9", 585.691, 186.865],
-    ["M9", 590.691, 186.865], ["M9", 580.691, 286.865], ["M9", 585.691, 286.865], ["M9", 590.691, 286.865],
-    ["M9", 630.691, 36.865], ["M9", 635.691, 36.865], ["M9", 640.691, 36.865], ["M9", 630.691, 136.865],
-    ["M9", 635.691, 136.865], ["M9", 640.691, 136.865], ["M9", 630.691, 236.865], ["M9", 635.691, 236.865],
-    ["M9", 640.691, 236.865], ["M9", 680.691, 86.865], ["M9", 685.691, 86.865], ["M9", 690.691, 86.865],
-    ["M9", 680.691, 186.865], ["M9", 685.691, 186.865], ["M9", 690.691, 186.865], ["M9", 680.691, 286.865],
-    ["M9", 685.691, 286.865], ["M9", 690.691, 286.865], ["M9", 730.691, 36.865], ["M9", 735.691, 36.865],
-    ["M9", 740.691, 36.865], ["M9", 730.691, 136.865], ["M9", 735.691, 136.865], ["M9", 740.691, 136.865],
-    ["M9", 730.691, 236.865], ["M9", 735.691, 236.865], ["M9", 740.691, 236.865], ["M9", 780.691, 86.865],
-    ["M9", 785.691, 86.865], ["M9", 790.691, 86.865], ["M9", 780.691, 186.865], ["M9", 785.691, 186.865],
-    ["M9", 790.691, 186.865], ["M9", 780.691, 286.865], ["M9", 785.691, 286.865], ["M9", 790.691, 286.865],
-    ["M9", 830.691, 36.865], ["M9", 835.691, 36.865], ["M9", 840.691, 36.865], ["M9", 830.691, 136.865],
-    ["M9", 835.691, 136.865], ["M9", 840.691, 136.865], ["M9", 830.691, 236.865], ["M9", 835.691, 236.865],
-    ["M9", 840.691, 236.865],
+    ["M9", 41.545, 40.375], ["M9", 46.545, 40.375], ["M9", 51.545, 40.375], ["M9", 41.545, 140.375],
+    ["M9", 46.545, 140.375], ["M9", 51.545, 140.375], ["M9", 41.545, 240.375], ["M9", 46.545, 240.375],
+    ["M9", 51.545, 240.375], ["M9", 91.545, 90.375], ["M9", 96.545, 90.375], ["M9", 101.545, 90.375],
+    ["M9", 91.545, 190.375], ["M9", 96.545, 190.375], ["M9", 101.545, 190.375], ["M9", 91.545, 290.375],
+    ["M9", 96.545, 290.375], ["M9", 101.545, 290.375], ["M9", 141.545, 40.375], ["M9", 146.545, 40.375],
+    ["M9", 151.545, 40.375], ["M9", 141.545, 140.375], ["M9", 146.545, 140.375], ["M9", 151.545, 140.375],
+    ["M9", 141.545, 240.375], ["M9", 146.545, 240.375], ["M9", 151.545, 240.375], ["M9", 191.545, 90.375],
+    ["M9", 196.545, 90.375], ["M9", 201.545, 90.375], ["M9", 191.545, 190.375], ["M9", 196.545, 190.375],
+    ["M9", 201.545, 190.375], ["M9", 191.545, 290.375], ["M9", 196.545, 290.375], ["M9", 201.545, 290.375],
+    ["M9", 241.545, 40.375], ["M9", 246.545, 40.375], ["M9", 251.545, 40.375], ["M9", 241.545, 140.375],
+    ["M9", 246.545, 140.375], ["M9", 251.545, 140.375], ["M9", 241.545, 240.375], ["M9", 246.545, 240.375],
+    ["M9", 251.545, 240.375], ["M9", 291.545, 90.375], ["M9", 296.545, 90.375], ["M9", 301.545, 90.375],
+    ["M9", 291.545, 190.375], ["M9", 296.545, 190.375], ["M9", 301.545, 190.375], ["M9", 291.545, 290.375],
+    ["M9", 296.545, 290.375], ["M9", 301.545, 290.375], ["M9", 341.545, 40.375], ["M9", 346.545, 40.375],
+    ["M9", 351.545, 40.375], ["M9", 341.545, 140.375], ["M9", 346.545, 140.375], ["M9", 351.545, 140.375],
+    ["M9", 341.545, 240.375], ["M9", 346.545, 240.375], ["M9", 351.545, 240.375], ["M9", 391.545, 90.375],
+    ["M9", 396.545, 90.375], ["M9", 401.545, 90.375], ["M9", 391.545, 190.375], ["M9", 396.545, 190.375],
+    ["M9", 401.545, 190.375], ["M9", 391.545, 290.375], ["M9", 396.545, 290.375], ["M9", 401.545, 290.375],
+    ["M9", 441.545, 40.375], ["M9", 446.545, 40.375], ["M9", 451.545, 40.375], ["M9", 441.545, 140.375],
+    ["M9", 446.545, 140.375], ["M9", 451.545, 140.375], ["M9", 441.545, 240.375], ["M9", 446.545, 240.375],
+    ["M9", 451.545, 240.375], ["M9", 491.545, 90.375], ["M9", 496.545, 90.375], ["M9", 501.545, 90.375],
+    ["M9", 491.545, 190.375], ["M9", 496.545, 190.375], ["M9", 501.545, 190.375], ["M9", 491.545, 290.375],
+    ["M9", 496.545, 290.375], ["M9", 501.545, 290.375], ["M9", 541.545, 40.375], ["M9", 546.545, 40.375],
+    ["M9", 551.545, 40.375], ["M9", 541.545, 140.375], ["M9", 546.545, 140.375], ["M9", 551.545, 140.375],
+    ["M9", 541.545, 240.375], ["M9", 546.545, 240.375], ["M9", 551.545, 240.375], ["M9", 591.545, 90.375],
+    ["M9", 596.545, 90.375], ["M9", 601.545, 90.375], ["M9", 591.545, 190.375], ["M9", 596.545, 190.375],
+    ["M9", 601.545, 190.375], ["M9", 591.545, 290.375], ["M9", 596.545, 290.375], ["M9", 601.545, 290.375],
+    ["M9", 641.545, 40.375], ["M9", 646.545, 40.375], ["M9", 651.545, 40.375], ["M9", 641.545, 140.375],
+    ["M9", 646.545, 140.375], ["M9", 651.545, 140.375], ["M9", 641.545, 240.375], ["M9", 646.545, 240.375],
+    ["M9", 651.545, 240.375], ["M9", 691.545, 90.375], ["M9", 696.545, 90.375], ["M9", 701.545, 90.375],
+    ["M9", 691.545, 190.375], ["M9", 696.545, 190.375], ["M9", 701.545, 190.375], ["M9", 691.545, 290.375],
+    ["M9", 696.545, 290.375], ["M9", 701.545, 290.375], ["M9", 741.545, 40.375], ["M9", 746.545, 40.375],
+    ["M9", 751.545, 40.375], ["M9", 741.545, 140.375], ["M9", 746.545, 140.375], ["M9", 751.545, 140.375],
+    ["M9", 741.545, 240.375], ["M9", 746.545, 240.375], ["M9", 751.545, 240.375], ["M9", 791.545, 90.375],
+    ["M9", 796.545, 90.375], ["M9", 801.545, 90.375], ["M9", 791.545, 190.375], ["M9", 796.545, 190.375],
+    ["M9", 801.545, 190.375], ["M9", 791.545, 290.375], ["M9", 796.545, 290.375], ["M9", 801.545, 290.375],
+    ["M9", 841.545, 40.375], ["M9", 846.545, 40.375], ["M9", 851.545, 40.375], ["M9", 841.545, 140.375],
+    ["M9", 846.545, 140.375], ["M9", 851.545, 140.375], ["M9", 841.545, 240.375], ["M9", 846.545, 240.375],
+    ["M9", 851.545, 240.375]
 ]
 sources.VSS = [
-    ["M9", 33.191, 86.865], ["M9", 38.191, 86.865], ["M9", 43.191, 86.865], ["M9", 33.191, 186.865],
-    ["M9", 38.191, 186.865], ["M9", 43.191, 186.865], ["M9", 33.191, 286.865], ["M9", 38.191, 286.865],
-    ["M9", 43.191, 286.865], ["M9", 83.191, 36.865], ["M9", 88.191, 36.865], ["M9", 93.191, 36.865],
-    ["M9", 83.191, 136.865], ["M9", 88.191, 136.865], ["M9", 93.191, 136.865], ["M9", 83.191, 236.865],
-    ["M9", 88.191, 236.865], ["M9", 93.191, 236.865], ["M9", 133.191, 86.865], ["M9", 138.191, 86.865],
-    ["M9", 143.191, 86.865], ["M9", 133.191, 186.865], ["M9", 138.191, 186.865], ["M9", 143.191, 186.865],
-    ["M9", 133.191, 286.865], ["M9", 138.191, 286.865], ["M9", 143.191, 286.865], ["M9", 183.191, 36.865],
-    ["M9", 188.191, 36.865], ["M9", 193.191, 36.865], ["M9", 183.191, 136.865], ["M9", 188.191, 136.865],
-    ["M9", 193.191, 136.865], ["M9", 183.191, 236.865], ["M9", 188.191, 236.865], ["M9", 193.191, 236.865],
-    ["M9", 233.191, 86.865], ["M9", 238.191, 86.865], ["M9", 243.191, 86.865], ["M9", 233.191, 186.865],
-    ["M9", 238.191, 186.865], ["M9", 243.191, 186.865], ["M9", 233.191, 286.865], ["M9", 238.191, 286.865],
-    ["M9", 243.191, 286.865], ["M9", 283.191, 36.865], ["M9", 288.191, 36.865], ["M9", 293.191, 36.865],
-    ["M9", 283.191, 136.865], ["M9", 288.191, 136.865], ["M9", 293.191, 136.865], ["M9", 283.191, 236.865],
-    ["M9", 288.191, 236.865], ["M9", 293.191, 236.865], ["M9", 333.191, 86.865], ["M9", 338.191, 86.865],
-    ["M9", 343.191, 86.865], ["M9", 333.191, 186.865], ["M9", 338.191, 186.865], ["M9", 343.191, 186.865],
-    ["M9", 333.191, 286.865], ["M9", 338.191, 286.865], ["M9", 343.191, 286.865], ["M9", 383.191, 36.865],
-    ["M9", 388.191, 36.865], ["M9", 393.191, 36.865], ["M9", 383.191, 136.865], ["M9", 388.191, 136.865],
-    ["M9", 393.191, 136.865], ["M9", 383.191, 236.865], ["M9", 388.191, 236.865], ["M9", 393.191, 236.865],
-    ["M9", 433.191, 86.865], ["M9", 438.191, 86.865], ["M9", 443.191, 86.865], ["M9", 433.191, 186.865],
-    ["M9", 438.191, 186.865], ["M9", 443.191, 186.865], ["M9", 433.191, 286.865], ["M9", 438.191, 286.865],
-    ["M9", 443.191, 286.865], ["M9", 483.191, 36.865], ["M9", 488.191, 36.865], ["M9", 493.191, 36.865],
-    ["M9", 483.191, 136.865], ["M9", 488.191, 136.865], ["M9", 493.191, 136.865], ["M9", 483.191, 236.865],
-    ["M9", 488.191, 236.865], ["M9", 493.191, 236.865], ["M9", 533.191, 86.865], ["M9", 538.191, 86.865],
-    ["M9", 543.191, 86.865], ["M9", 533.191, 186.865], ["M9", 538.191, 186.865], ["M9", 543.191, 186.865],
-    ["M9", 533.191, 286.865], ["M9", 538.191, 286.865], ["M9", 543.191, 286.865], ["M9", 583.191, 36.865],
-    ["M9", 588.191, 36.865], ["M9", 593.191, 36.865], ["M9", 583.191, 136.865], ["M9", 588.191, 136.865],
-    ["M9", 593.191, 136.865], ["M9", 583.191, 236.865], ["M9", 588.191, 236.865], ["M9", 593.191, 236.865],
-    ["M9", 633.191, 86.865], ["M9", 638.191, 86.865], ["M9", 643.191, 86.865], ["M9", 633.191, 186.865],
-    ["M9", 638.191, 186.865], ["M9", 643.191, 186.865], ["M9", 633.191, 286.865], ["M9", 638.191, 286.865],
-    ["M9", 643.191, 286.865], ["M9", 683.191, 36.865], ["M9", 688.191, 36.865], ["M9", 693.191, 36.865],
-    ["M9", 683.191, 136.865], ["M9", 688.191, 136.865], ["M9", 693.191, 136.865], ["M9", 683.191, 236.865],
-    ["M9", 688.191, 236.865], ["M9", 693.191, 236.865], ["M9", 733.191, 86.865], ["M9", 738.191, 86.865],
-    ["M9", 743.191, 86.865], ["M9", 733.191, 186.865], ["M9", 738.191, 186.865], ["M9", 743.191, 186.865],
-    ["M9", 733.191, 286.865], ["M9", 738.191, 286.865], ["M9", 743.191, 286.865], ["M9", 783.191, 36.865],
-    ["M9", 788.191, 36.865], ["M9", 793.191, 36.865], ["M9", 783.191, 136.865], ["M9", 788.191, 136.865],
-    ["M9", 793.191, 136.865], ["M9", 783.191, 236.865], ["M9", 788.191, 236.865], ["M9", 793.191, 236.865],
-    ["M9", 833.191, 86.865], ["M9", 838.191, 86.865], ["M9", 843.191, 86.865], ["M9", 833.191, 186.865],
-    ["M9", 838.191, 186.865], ["M9", 843.191, 186.865], ["M9", 833.191, 286.865], ["M9", 838.191, 286.865],
-    ["M9", 843.191, 286.865],
+    ["M9", 44.045, 90.375], ["M9", 49.045, 90.375], ["M9", 54.045, 90.375], ["M9", 44.045, 190.375],
+    ["M9", 49.045, 190.375], ["M9", 54.045, 190.375], ["M9", 44.045, 290.375], ["M9", 49.045, 290.375],
+    ["M9", 54.045, 290.375], ["M9", 94.045, 40.375], ["M9", 99.045, 40.375], ["M9", 104.045, 40.375],
+    ["M9", 94.045, 140.375], ["M9", 99.045, 140.375], ["M9", 104.045, 140.375], ["M9", 94.045, 240.375],
+    ["M9", 99.045, 240.375], ["M9", 104.045, 240.375], ["M9", 144.045, 90.375], ["M9", 149.045, 90.375],
+    ["M9", 154.045, 90.375], ["M9", 144.045, 190.375], ["M9", 149.045, 190.375], ["M9", 154.045, 190.375],
+    ["M9", 144.045, 290.375], ["M9", 149.045, 290.375], ["M9", 154.045, 290.375], ["M9", 194.045, 40.375],
+    ["M9", 199.045, 40.375], ["M9", 204.045, 40.375], ["M9", 194.045, 140.375], ["M9", 199.045, 140.375],
+    ["M9", 204.045, 140.375], ["M9", 194.045, 240.375], ["M9", 199.045, 240.375], ["M9", 204.045, 240.375],
+    ["M9", 244.045, 90.375], ["M9", 249.045, 90.375], ["M9", 254.045, 90.375], ["M9", 244.045, 190.375],
+    ["M9", 249.045, 190.375], ["M9", 254.045, 190.375], ["M9", 244.045, 290.375], ["M9", 249.045, 290.375],
+    ["M9", 254.045, 290.375], ["M9", 294.045, 40.375], ["M9", 299.045, 40.375], ["M9", 304.045, 40.375],
+    ["M9", 294.045, 140.375], ["M9", 299.045, 140.375], ["M9", 304.045, 140.375], ["M9", 294.045, 240.375],
+    ["M9", 299.045, 240.375], ["M9", 304.045, 240.375], ["M9", 344.045, 90.375], ["M9", 349.045, 90.375],
+    ["M9", 354.045, 90.375], ["M9", 344.045, 190.375], ["M9", 349.045, 190.375], ["M9", 354.045, 190.375],
+    ["M9", 344.045, 290.375], ["M9", 349.045, 290.375], ["M9", 354.045, 290.375], ["M9", 394.045, 40.375],
+    ["M9", 399.045, 40.375], ["M9", 404.045, 40.375], ["M9", 394.045, 140.375], ["M9", 399.045, 140.375],
+    ["M9", 404.045, 140.375], ["M9", 394.045, 240.375], ["M9", 399.045, 240.375], ["M9", 404.045, 240.375],
+    ["M9", 444.045, 90.375], ["M9", 449.045, 90.375], ["M9", 454.045, 90.375], ["M9", 444.045, 190.375],
+    ["M9", 449.045, 190.375], ["M9", 454.045, 190.375], ["M9", 444.045, 290.375], ["M9", 449.045, 290.375],
+    ["M9", 454.045, 290.375], ["M9", 494.045, 40.375], ["M9", 499.045, 40.375], ["M9", 504.045, 40.375],
+    ["M9", 494.045, 140.375], ["M9", 499.045, 140.375], ["M9", 504.045, 140.375], ["M9", 494.045, 240.375],
+    ["M9", 499.045, 240.375], ["M9", 504.045, 240.375], ["M9", 544.045, 90.375], ["M9", 549.045, 90.375],
+    ["M9", 554.045, 90.375], ["M9", 544.045, 190.375], ["M9", 549.045, 190.375], ["M9", 554.045, 190.375],
+    ["M9", 544.045, 290.375], ["M9", 549.045, 290.375], ["M9", 554.045, 290.375], ["M9", 594.045, 40.375],
+    ["M9", 599.045, 40.375], ["M9", 604.045, 40.375], ["M9", 594.045, 140.375], ["M9", 599.045, 140.375],
+    ["M9", 604.045, 140.375], ["M9", 594.045, 240.375], ["M9", 599.045, 240.375], ["M9", 604.045, 240.375],
+    ["M9", 644.045, 90.375], ["M9", 649.045, 90.375], ["M9", 654.045, 90.375], ["M9", 644.045, 190.375],
+    ["M9", 649.045, 190.375], ["M9", 654.045, 190.375], ["M9", 644.045, 290.375], ["M9", 649.045, 290.375],
+    ["M9", 654.045, 290.375], ["M9", 694.045, 40.375], ["M9", 699.045, 40.375], ["M9", 704.045, 40.375],
+    ["M9", 694.045, 140.375], ["M9", 699.045, 140.375], ["M9", 704.045, 140.375], ["M9", 694.045, 240.375],
+    ["M9", 699.045, 240.375], ["M9", 704.045, 240.375], ["M9", 744.045, 90.375], ["M9", 749.045, 90.375],
+    ["M9", 754.045, 90.375], ["M9", 744.045, 190.375], ["M9", 749.045, 190.375], ["M9", 754.045, 190.375],
+    ["M9", 744.045, 290.375], ["M9", 749.045, 290.375], ["M9", 754.045, 290.375], ["M9", 794.045, 40.375],
+    ["M9", 799.045, 40.375], ["M9", 804.045, 40.375], ["M9", 794.045, 140.375], ["M9", 799.045, 140.375],
+    ["M9", 804.045, 140.375], ["M9", 794.045, 240.375], ["M9", 799.045, 240.375], ["M9", 804.045, 240.375],
+    ["M9", 844.045, 90.375], ["M9", 849.045, 90.375], ["M9", 854.045, 90.375], ["M9", 844.045, 190.375],
+    ["M9", 849.045, 190.375], ["M9", 854.045, 190.375], ["M9", 844.045, 290.375], ["M9", 849.045, 290.375],
+    ["M9", 854.045, 290.375]
 ]
 
 [[mode]]
