@@ -13,8 +13,8 @@ and register formats are given in the interface document.
 Outline and pins
 ----------------
 
-The block is 873.882 by 323.730 um. Two rows of four tiles, each 210.384 by 140.940 um,
-sit about a horizontal spine of 29.97 um, with 10.03 um channels between the columns.
+The block is 895.590 by 330.750 um. Two rows of four tiles, each 215.838 by 144.450 um,
+sit about a horizontal spine of 29.97 um, with 10.00 um channels between the columns.
 The upper row (``u_tile0`` to ``u_tile3``, west to east) is placed R0 and the lower row
 (``u_tile4`` to ``u_tile7``) MX, so every tile has its line pins at the die edge.
 
@@ -27,20 +27,20 @@ the block.
 +================================+=======+=======+===========================================+
 | ``line_`` ports of feeds 0     | north | M5    | each bit straight across from its tile    |
 | to 3                           |       |       | pin, over its own feed's tile, x from     |
-|                                |       |       | 15.1 to 838.9                             |
+|                                |       |       | 17.7 to 859.9                             |
 +--------------------------------+-------+-------+-------------------------------------------+
 | ``line_`` ports of feeds 4     | south | M5    | as for feeds 0 to 3, under feeds 4 to 7   |
 | to 7                           |       |       |                                           |
 +--------------------------------+-------+-------+-------------------------------------------+
 | ``clk_core``, ``clk_line``     | north | M7    | channel between columns 1 and 2, x about  |
-|                                |       |       | 436.3 and 437.6                           |
+|                                |       |       | 447.1 and 448.4                           |
 +--------------------------------+-------+-------+-------------------------------------------+
-| ``rst_core_n``, ``rst_line_n`` | north | M5    | same channel, x about 434.5 and 439.3     |
+| ``rst_core_n``, ``rst_line_n`` | north | M5    | same channel, x about 445.4 and 450.2     |
 +--------------------------------+-------+-------+-------------------------------------------+
-| ``scan_en``, ``scan_in``,      | south | M5,   | same channel, x from 432.9 to 440.9       |
+| ``scan_en``, ``scan_in``,      | south | M5,   | same channel, x from 443.8 to 451.7       |
 | ``scan_out``                   |       | M7    |                                           |
 +--------------------------------+-------+-------+-------------------------------------------+
-| ``out_``, ``host_``            | west  | M4,   | within the spine, y from 147.4 to 176.4   |
+| ``out_``, ``host_``            | west  | M4,   | within the spine, y from 152.3 to 176.7   |
 |                                |       | M6    |                                           |
 +--------------------------------+-------+-------+-------------------------------------------+
 | ``VDD``, ``VSS``               | face  | M9    | the vertical straps of the supply mesh    |
@@ -59,7 +59,7 @@ The top's grid is a mesh of 1.5 um straps on M8 (horizontal) and M9 (vertical) a
 every 10 um. M7 straps at 10.8 um join it to the tiles' M6 supply pins.
 
 The mesh is sized for bumps over the block on a 50 um grid centred on the die: 17
-columns by 6 rows, the first at (36.941, 36.865), with VDD and VSS in a checkerboard and
+columns by 6 rows, the first at (47.795, 40.375), with VDD and VSS in a checkerboard and
 VDD at the south-west corner. Bumps of one net are then 70.7 um apart. Each bump feeds
 the three M9 straps of its own net under its footprint, which gives 153 feed points per
 net. Every static-drop figure below uses these feed points, which are listed in the
@@ -302,16 +302,17 @@ compares every bit.
 Spare cells
 -----------
 
-Both levels hold groups of 21 spare cells for changes in the metal layers alone: 35
-groups in each tile and 33 at the top, 6,573 cells in the block (runs T12 and P17). The
+Both levels hold groups of 21 spare cells for changes in the metal layers alone: 40
+groups in each tile and 38 at the top, 7,518 cells in the block (runs T15 and P20). The
 specification lists a group's cells and where the groups stand. Every spare is named
 ``spare_gNN_ROLE``, its inputs lie on its group's tie nets ``spare_gNN_lo`` and
 ``spare_gNN_hi``, and its outputs are open. The gates, tie cells and tie nets are
 dont_touch, so a later change must lift that on the cells that it wires in. The spare
 flip-flops take no clock and sit in no scan chain, so a change that clocks one also
 decides whether it joins a chain. ``make spares-check`` lists each group's cells, ties
-and the farthest logic cell from a group, and ``runs/tile_spares_1.png`` and
-``runs/top_spares_1.png`` show where the groups stand.
+and the farthest logic cell from a group. ``make spares-picture`` draws where the groups
+stand, and ``runs/tile_spares_1.png`` and ``runs/top_spares_1.png`` show them for runs
+T12 and P17.
 
 
 Hand-off views

@@ -834,26 +834,26 @@ tree, hold buffers, repair and taps add about 11% to the cell area by the routed
 +-----------------------------+------------------------------+---------------------+
 | Item                        | Arithmetic                   | Area (um\ :sup:`2`) |
 +=============================+==============================+=====================+
-| synthesized cells           | 54,689 cells, 9 macros (T9)  | 8,208               |
+| synthesized cells           | 60,860 cells, 9 macros (T15) | 8,880               |
 +-----------------------------+------------------------------+---------------------+
-| scan flops' extra area      |                              | 872                 |
+| scan flops' extra area      |                              | 920                 |
 +-----------------------------+------------------------------+---------------------+
-| growth to the routed layout | 9,080 x 0.11                 | 999                 |
+| growth to the routed layout | 9,800 x 0.11                 | 1,078               |
 +-----------------------------+------------------------------+---------------------+
 | macros                      | as above                     | 5,238               |
 +-----------------------------+------------------------------+---------------------+
-| Core at 53%                 | 15,317 / 0.53                | 28,900              |
+| Core at 53%                 | 16,116 / 0.53                | 30,407              |
 +-----------------------------+------------------------------+---------------------+
 
-A 3:2 core of 28,900 um\ :sup:`2` is 208.22 by 138.78 um. The routed tile of run T9
-fills it to 52.98%.
+A 3:2 core of 30,407 um\ :sup:`2` is 213.68 by 142.29 um. The routed tile of run T15
+fills it to 53.12%.
 
 Inside the tile (R0, lines on the north edge, spine on the south edge):
 
 * The four FIFO macros stand along the north edge, each under its own line's pins.
 * The body-buffer macros stand against the west and east core edges from the south
   edge up, the western one flipped MY, so both pin edges face inward. At 84 um they
-  leave 15 um at the north edge, so the FIFO macros stand clear of them.
+  leave 58 um at the north edge, so the FIFO macros stand clear of them.
 * The sequence-table macros are at the centre, beside the sequence engine.
 * The descriptor store is at the south edge next to the egress pins.
 * Macro halos leave room for hold buffers on the macro pins, and narrow channels get
@@ -869,8 +869,8 @@ Die
 Channels between tiles are 10 um (at most 12 um), the spine is 30 um, a 6 um strip at
 the north and south edges holds the line ports' buffers and capture registers, and
 a margin is kept at the west and east edges. With the first estimate the die would be
-about 646 by 241 um. With the routed tile's outline of 210.384 by 140.940 um the die
-is 873.882 by 323.730 um (0.283 mm\ :sup:`2`), with channels of 10.03 um and a spine of
+about 646 by 241 um. With the routed tile's outline of 215.838 by 144.450 um the die
+is 895.590 by 330.750 um (0.296 mm\ :sup:`2`), with channels of 10.00 um and a spine of
 29.97 um. The ``out_`` and ``host_`` ports are on the west
 edge at the spine. ``clk_core``, ``clk_line`` and both resets enter on the north edge in
 the channel between columns 1 and 2, so the top's tree starts at the die centre and
@@ -1198,27 +1198,25 @@ placement's legalization fits its cells into the rows. The points are chosen as 
   reach of a point, and a point is added where they do not. The rows count as well as
   the logic because repair and the clock tree add cells after this stage.
 
-The tile's pitch equals its reach, so a slot's corner lies 21 um from the slot's centre
-and the rest of the reach covers the move onto the logic and off the memories. The
-top's slots are 79.3 um long in the 30 um spine, so a corner lies 42 um from the slot's
-centre.
+The tile's pitch equals its reach. Its core is cut into slots of 26.7 by 28.5 um, so a
+slot's corner lies 19.5 um from the slot's centre and the rest of the reach covers the
+move onto the logic and off the memories. The top's slots are 74.5 um long in the 30 um
+spine, so a corner lies 40 um from the slot's centre.
 
 +-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
 | Level | Reach | Pitch | Groups | Spare cells           | Spare area (um\ :sup:`2`)  | Farthest   | Run |
 |       |       |       |        |                       |                            | logic cell |     |
 +=======+=======+=======+========+=======================+============================+============+=====+
-| Tile  | 30 um | 30 um | 36     | 756 of 69,869 (1.08%) | 105.0 of 10,799 (0.97%)    | 24.3 um    | T14 |
+| Tile  | 30 um | 30 um | 40     | 840 of 70,359 (1.19%) | 116.6 of 10,805 (1.08%)    | 22.3 um    | T15 |
 +-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
-| Top   | 45 um | 80 um | 33     | 693 of 41,272 (1.68%) | 96.2 of 6,777 (1.42%)      | 42.3 um    | P19 |
+| Top   | 45 um | 80 um | 38     | 798 of 43,018 (1.86%) | 110.8 of 6,889 (1.61%)     | 40.0 um    | P20 |
 +-------+-------+-------+--------+-----------------------+----------------------------+------------+-----+
 
 Cells and area are those of the level's standard cells less taps, fillers and decaps,
 spares included. The farthest logic cell is measured in the final layout, in a straight
 line from a cell's centre to the centre of the nearest group (``make spares-check``).
-Between the spare stage and the final layout no spare moved more than 3.6 um in the
-tile (Manhattan distance). At the top the groups at the middle of the two edge strips
-moved by up to 8.9 um, where the clock ports' fixed buffers and repair's large buffers
-crowd the rows, and the others by at most 2.3 um.
+Between the spare stage and the final layout no spare moved more than 1.7 um in the
+tile and 3.9 um at the top (Manhattan distance).
 
 The project's checks that count flip-flops or clock inputs (gated flops, scan shift,
 the floorplan check, the activity annotation of the power reports and flat timing)
