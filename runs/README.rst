@@ -236,8 +236,28 @@ reached or the figure was not taken.
 |     |       | parasitics, FAIL          |           |      |          |          |           |                   |                        |
 |     |       | (clk_core skew 102.5 ps)  |           |      |          |          |           |                   |                        |
 +-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| T15 | tile  | GDS, whole sign-off, PASS | +48.8     | 0    | +6.5     | 0        | 0         | 10,805 / 30,404   | relayout_2.rst         |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P20a| top   | tree stage                | -196.6    | \-   | \-       | \-       | \-        | die 296,216       | relayout_2.rst         |
+|     |       |                           | (tree)    |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P20b| top   | GDS                       | -37.9     | \-   | +7.2     | 0        | 0         | die 296,216       | relayout_2.rst         |
+|     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P20c| top   | GDS, flat timing          | +16.9     | \-   | +7.2     | 0        | 0         | die 296,216       | relayout_2.rst         |
+|     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P20d| top   | GDS                       | -11.7     | \-   | +7.7     | 0        | 0         | die 296,216       | relayout_2.rst         |
+|     |       |                           | (flow)    |      | (flow)   |          | (router)  |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| P20 | top   | GDS, whole sign-off, OPEN | +28.9     | 0    | +7.5     | 0        | 0         | die 296,216       | relayout_2.rst         |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
+| F14 | both  | flat timing of T15 and    | +23.7     | \-   | +6.5     | \-       | \-        | \-                | relayout_2.rst         |
+|     |       | P20 on sign-off's         |           |      |          |          |           |                   |                        |
+|     |       | parasitics, pass          |           |      |          |          |           |                   |                        |
++-----+-------+---------------------------+-----------+------+----------+----------+-----------+-------------------+------------------------+
 
-T5 to T7, T9 to T13, P3, P4, P5, P9 to P16, P17 and P18 slack and hold are sign-off's, on parasitics that
+T5 to T7, T9 to T15, P3, P4, P5, P9 to P20 (not P19a to P20d) slack and hold are sign-off's, on parasitics that
 it extracts (P3, P5, P9 and P10 from partial runs). Figures marked flow are the ECO
 stage's own, on the flow's extraction. T1 to T4, P1 and P2 are the flow's own placed
 timing. F1 to F7 are the project's flat timing on the router's extraction, F8 a probe of it on sign-off's own parasitics of both levels (clk_line skew 101.3 ps at SS, clock-path slew up to 199.2 ps), and F9 and F10 flat timing as it now runs, on sign-off's parasitics (F9r one session of F9 with the port reference of the top's own registers). F6 adds scan_en's latest arrival at every test
@@ -245,7 +265,7 @@ enable in the shift runs (2,609.5 ps at SS, 1,409.0 ps at FF), and F7 its hold t
 change 300 ps after an edge (+147.3 ps at FF, +171.3 ps at SS). Mutant rounds are in mutants_1.rst,
 mutants_2.rst and mutants_3.rst, the clock trees of both levels in clock_tree_1.rst, the
 top's static drop in top_ir_1.rst and, with each memory counted once (T10, P14), in signoff_power_1.rst, its DRC in top_drc_1.rst (M4.W.3) and top_drc_2.rst (M4.S.2, P13), release 1.0 in
-release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, release 1.3 in release_4.rst (first clean run) and release_5.rst, release 1.4 in release_6.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17, F11 and P18a with the spare cells in base_1.rst, release 1.4's change in metal (T13a, T13, P18, F12) in change_1.rst, release 1.5's layouts (T14a, T14, P19a to P19j, P19) in relayout_1.rst and their sign-off and F13 in release_7.rst, and the ECO stage in
+release_1.rst, release 1.1 in release_2.rst, release 1.2 in release_3.rst, release 1.3 in release_4.rst (first clean run) and release_5.rst, release 1.4 in release_6.rst, the timers' agreement, the clock-path slew and runs T11, P15 and F9 in eco_correlation_1.rst, runs P16, F9r and F10 and the timers on the final layouts in eco_correlation_2.rst, the tile's setup margin (T12a) in tile_setup_1.rst, its rail-end straps (T12b) in tile_ir_1.rst, runs T12, P17a to P17c, P17, F11 and P18a with the spare cells in base_1.rst, release 1.4's change in metal (T13a, T13, P18, F12) in change_1.rst, release 1.5's layouts (T14a, T14, P19a to P19j, P19) in relayout_1.rst and their sign-off and F13 in release_7.rst, release 1.6's layouts (T15, P20a to P20d, P20) and F14 in relayout_2.rst and their sign-off in release_8.rst, and the ECO stage in
 eco_1.rst. Pictures: tile_route_1.png (T6), tile_route_2.png (T7), tile_route_3.png (T9),
 top_route_1.png (P3), top_route_2.png (P4), top_route_3.png (P11), die_1.png (the whole
 die of P11 with T9 merged), die_2.png (P16 with T11), die_3.png (P17 with T12, ``make top-die-picture``),
