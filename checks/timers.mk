@@ -4,9 +4,9 @@ TIMER_INPUT ?= $(BUILD)
 TIMER_LEVELS = tile top
 TIMER_TILE_VIEWS = $(TIMER_INPUT)/tile/views
 
-# How far the flow may read an end more optimistic than sign-off. At the top it is the ECO stage's
-# aim of 4 ps. The tile's stage aims at zero, so the tile is allowed the 2 ps within which the two
-# timers are said to agree.
+# How far the flow may read an end more optimistic than sign-off. At the top it is the ECO stage's hold
+# aim of 4 ps, and its setup aim of 12 ps only adds margin. The tile's stage aims at zero, so the tile
+# is allowed the 2 ps within which the two timers are said to agree.
 TIMER_ALLOWANCE_tile = 2
 TIMER_ALLOWANCE_top = 4
 
