@@ -368,8 +368,12 @@ layouts, and release 1.1 (commit ``2d66c86``) is signed off at both levels. Rele
 (commit ``ea47101``, layouts T11 and P16) is signed off at both levels and passes flat
 timing through both. Release 1.3 (commit ``28d7edb``, layouts T12 and P17) adds the spare
 cells. Release 1.4 is release 1.3 with three of the design review's findings fixed in the
-metal layers alone (runs T13 and P18). Release 1.5 (layouts T14 and P19) mends every
-finding of the design review in the RTL and lays out both levels again. The open items are:
+metal layers alone (runs T13 and P18). Release 1.5 (layouts T14 and P19) mends the
+design review's findings in the RTL and lays out both levels again. Release 1.6 (layouts
+T15 and P20) mends F5, sizes the tile at 53% again and passes flat timing through both
+levels (run F14). The top's sign-off stays open on its mutant draw alone, where the
+sign-off command does not try its no-output-difference proof at the top. The open items
+are:
 
 * A ``VOTE_WINDOW`` write is taken at the next reload, one window later when it arrives in
   a window's last cycle. A host that needs a vote at once after a length change must wait
@@ -378,10 +382,6 @@ finding of the design review in the RTL and lays out both levels again. The open
   closed with ``out_error``. This happens when the other lines lag by more than one
   frame, when the first copy released a run, and when the reserve rule left no room.
   The book builder must then recover the number by other means.
-* The tile keeps the outline fixed at RTL freeze, and the routed tile fills 55.86% of its
-  core against the 53% that set the outline.
-* Flat timing reads 102.5 ps of clk_core skew through both levels at SS against 100 ps
-  (run F13), with the output stage's clock one buffer later for ``out_ready``.
 * Sign-off's static-drop model puts each tile's whole current on the one vertical line
   through the tile's centre, which no tile draws. The project's own check
   (``make top-ir-own``) spreads each tile's current over its M6 stripes by the tile's
