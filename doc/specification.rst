@@ -970,13 +970,17 @@ layout, but then after its own repair.
 
 The output stage takes ``out_ready`` with 380 ps counted from the late clock of the
 reference register, and captures it on its own early clock, which comes before the mean
-because the stage has no clock gate. Each of its leaf nets therefore gets one BUFx12 in
-the clock-tree stage, ahead of repair, about 22 ps at the slow corner, and the stage's
-outputs to the pins give up that much. More levels would take the stage's latest
-register past the insertion and skew budgets above. A clock buffer input that reads over 98 ps of slew on the routed layout
-gets a BUFx24 of its own in the ECO stage, level with its driver and in line with the
-input, so that a run from the spine over a tile to an edge strip starts at a driver with
-no other load.
+because the stage has no clock gate. The host's reply entries take the tiles' ``cfg_ack``
+and ``cfg_rdata`` from up to 600 um away. Each leaf net of either group therefore gets one
+BUFx12 in the clock-tree stage, ahead of repair, about 22 ps at the slow corner, unless it
+would take that net's latest register more than 40 ps past the mean of the top's
+registers. The late leaf nets bound the skew through both levels and the early ones bound
+the setup that the lag is for, so the cap costs the setup nothing. A clock buffer input
+that reads over 98 ps of slew on the routed layout gets a BUFx24 of its own in the ECO
+stage. Where its driver has other loads, the BUFx24 stands in the driver's row halfway to
+the input. Where the input is the driver's only load, it stands where the driver's rows
+end toward the input, so that the rowless run across a channel to an edge strip is all
+that it drives.
 
 Inside the tile, each clock pin feeds a short ungated trunk to the root gates at the
 middle of the spine edge. The stack of gates on ``clk_core`` is the tile root, one line
