@@ -871,7 +871,8 @@ the north and south edges holds the line ports' buffers and capture registers, a
 a margin is kept at the west and east edges. With the first estimate the die would be
 about 646 by 241 um. With the routed tile's outline of 215.838 by 144.450 um the die
 is 895.590 by 330.750 um (0.296 mm\ :sup:`2`), with channels of 10.00 um and a spine of
-29.97 um. The ``out_`` and ``host_`` ports are on the west
+29.97 um. The channels have no rows, and hard placement blockages keep the placer out of
+them. The ``out_`` and ``host_`` ports are on the west
 edge at the spine. ``clk_core``, ``clk_line`` and both resets enter on the north edge in
 the channel between columns 1 and 2, so the top's tree starts at the die centre and
 reaches the eight tile clock pins over equal paths.
