@@ -361,7 +361,12 @@ Contention
 +================================+==============================================================+
 | copies of one session and      | FIRST to the lowest line, LATE to the others, in one pass.   |
 | number at the engine in one    | After an in-order FIRST that can take a spare, the next      |
-| cycle                          | lowest line is answered SPARE in a following pass.           |
+| cycle                          | lowest line comes back in a following pass and is answered   |
+|                                | SPARE unless a copy that reached the engine in the next      |
+|                                | cycle was answered SPARE first. Copies whose words reach the |
+|                                | ports in one line cycle can reach the engine one core cycle  |
+|                                | apart, so which of them is FIRST and which is the spare is   |
+|                                | free.                                                        |
 +--------------------------------+--------------------------------------------------------------+
 | an in-order candidate and      | the in-order candidate first                                 |
 | candidates above the expected  |                                                              |

@@ -491,8 +491,12 @@ for a spare. The next candidate of the same session whose number is expected - 1
 answered SPARE if the reserve rule for a held FIRST allows, and LATE otherwise. A SPARE
 answer, a later in-order FIRST, a timer expiry and an identifier write disarm the
 session, so a number has at most one spare. When copies of the number meet the
-in-order FIRST in one pass, the lowest of the other lines is left unanswered and comes
-back as the spare in a following pass. The other copies are answered LATE.
+in-order FIRST in one pass, the lowest of the other lines is left unanswered and the
+others are answered LATE. The unanswered copy comes back in a following pass and is the
+spare, unless a copy that reached the engine in the next cycle was answered SPARE first.
+Each line's word 6 becomes readable when that line's own pointer crossing resolves, so
+copies whose words reach the ports in one line cycle can reach the engine one core cycle
+apart, and which of them is FIRST and which is the spare is free.
 
 The ingress writes a spare's body like that of a first copy and reports its end as a
 later copy. The spare takes its place in the release list when it is answered, so it
